@@ -1,0 +1,36 @@
+# Nile-IDM channel partition: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# Twice the partition's estimate of 27,000 cells
+cells = 54000
+
+# Partition share of the 2% static IR limit per rail; the top holds the other 1.5%
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# Macro power for IR analysis: 3 mW two-port, 2 mW single-port
+[power]
+macro_mw.fakeram7_256x32 = 2.0
+macro_mw.fakeram7_128x64 = 2.0
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeregfile_64x64 = 3.0
+macro_mw.fakeregfile_32x46 = 3.0
+
+# Sample clock, 1.1 GHz
+[[timing.clock]]
+name = ["clk_smp"]
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.010, 0.030]
+
+# Scan shift, 200 MHz
+[[timing.clock]]
+name = ["clk_smp"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.030]
