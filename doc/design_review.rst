@@ -1,0 +1,146 @@
+Nile-IDM design review
+======================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each row gives the failing case, its severity, the
+fix that was taken into the plan and the specification, and the test or run
+that covers it. Rows R2-1 to R2-5 come from a second pass over the plan and the
+specification. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - Both resets at power-up with the block disabled: the partition root gate
+       stays closed, so no partition flop sees the synchronous reset and
+       ``pix_*`` keep their power-up values.
+     - high
+     - The root gate is also enabled by the partition's synchronized reset. A
+       start pulse on the rise of ``ctl_run`` clears valid and position state.
+       The steering logic ignores stopped partitions.
+     - four-state simulation from all-X with the block disabled; bench
+       ``smp_reset`` (reset at line 3 of a 32-line frame, new trigger)
+   * - DR-02
+     - Clearing the enable at line 4 lets the frame run on, while a coefficient
+       write steals a datapath read, and a changed ``FRAME_LINES`` reaches
+       ``clk_smp`` bit by bit.
+     - high
+     - The frame registers are copied at the accepted trigger. A busy status
+       (reset value busy) crosses back. Table accesses and frame-register writes
+       end with PSLVERR while enabled or busy. A disable lets the frame finish.
+     - bench ``apb_reset`` (disable at line 4, then coefficient and
+       ``FRAME_LINES`` writes; APB reset in mid-frame)
+   * - DR-03
+     - ``rst_smp_n`` falls just before the sample side performs a write, so the
+       word changes while the access ends in PSLVERR.
+     - medium
+     - The request is raised only while the synchronized reset status shows the
+       sample domain running. A reset seen before the acknowledge ends the
+       access with PSLVERR, and the specification states that the word may or
+       may not have been written.
+     - bench ``reset_sweep``
+   * - DR-04
+     - A trigger in the last cycle of a period with ``FRAME_DELAY`` = 0 gives the
+       partition its first clock edge after the strobe, so line 0 is transformed
+       from a stale sample count.
+     - medium
+     - Line 0 is the first period whose strobe is at least eight cycles after
+       the trigger (see R2-3), ``ctl_run`` rises at least four cycles before that
+       strobe, and counters load from the registered strobe.
+     - bench ``trigger_phase``
+   * - DR-05
+     - A reset at minimum length cannot clear 128 bank words, so unmapped
+       pixels return old or unknown data.
+     - medium
+     - A 128-cycle zero walk follows every sample reset, and no slot is given
+       out before it ends.
+     - bench ``clear_walk``; four-state simulation
+   * - DR-06
+     - A root gate enabled by the table request closes on the edge at which the
+       acknowledge should fall, so the second access hangs or is lost, and the
+       channel's datapath steps out of line with the others.
+     - medium
+     - The root gate takes ``ctl_run`` and reset only. ``chan_table`` and the
+       single-port SRAM clocks sit behind a second gate enabled by ``ctl_run``,
+       request, acknowledge or reset. Mismatch is compared only on frame lines.
+     - bench ``table_idle``
+   * - DR-07
+     - The kit's simulation models of the five macro types are single-port,
+       missing or OR their writes.
+     - medium
+     - Own behavioural models with the LEF's pins, masked overwrite, one-cycle
+       read latency and X on a same-word read and write; a CI script compares
+       their pins with the LEF.
+     - bench ``workload``, ``tables`` (complementary rewrites), ``unmap``; the
+       macro model pin check in CI
+   * - DR-08
+     - Partitions tapped in series along a channel use most of the 100 ps skew,
+       and a partition tree needs about 300 ps against a 220 ps share.
+     - high
+     - Four equal branches from the channel crossing and a delay-matched branch
+       to the top region; insertion split 230, 340 and 30 ps.
+     - flat clock script over every ``clk_smp`` sink at SS and FF; partition run
+       reports its own insertion
+   * - DR-09
+     - Two partitions and a channel fill the die height, so ports run straight
+       into partition pins with no top buffer.
+     - high
+     - A 5 um ring on the west, south and north sides for port buffers and
+       taps; die about 306 by 191 um.
+     - first placed top under the early sign-off run; the floorplan check in CI
+   * - DR-10
+     - The bank array draws about 5 W/mm², which a feed over every strap hides.
+     - medium
+     - Supply fed at stated bump sites; a 30 um bump lattice per rail sized
+       for 1.5% over the banks.
+     - sign-off IR at both levels with the bump sources; the sum in the README
+   * - DR-11
+     - A wide M7 strap on a free track leaves 0.032 um to a chip wire on the
+       next reserved track, where 0.072 um is needed.
+     - medium
+     - Keep-out of 0.048 um for 0.032 um shapes and 0.088 um for wider ones;
+       top M7 carries only 0.032 um wires.
+     - the reserved-track rule script; DRC of a copy with a wire on every
+       reserved track
+   * - R2-1
+     - A table write straight after a disable passes the busy check while the
+       sample domain, which still sees the enable, accepts a trigger.
+     - high
+     - ``STATUS.BUSY`` includes the sample domain's synchronized enable, so it
+       falls only after the disable has been seen and no frame remains.
+     - bench ``apb_reset`` (table access in the cycles after a disable with a
+       trigger pending)
+   * - R2-2
+     - A sample reset does not clock ``chan_table`` when the second gate ignores
+       reset, so a stopped channel keeps a half-done access through the reset.
+     - high
+     - The second gate is also enabled by the partition's reset, and SRAM
+       selects and write enables are held inactive during reset.
+     - bench ``reset_sweep``; four-state simulation
+   * - R2-3
+     - With the strobe four cycles after the trigger, ``ctl_run`` cannot lead the
+       strobe of line 0 by four cycles.
+     - medium
+     - Line 0 is the first period whose strobe is at least eight cycles after
+       the trigger.
+     - bench ``trigger_phase`` (every phase around the eight-cycle boundary)
+   * - R2-4
+     - A trigger during the drain of the last line is either a new frame or
+       ignored, and if accepted it stops the partitions inside line 0.
+     - medium
+     - A frame lasts until ``ctl_run`` has fallen; every trigger in that time is
+       ignored and counted.
+     - bench ``trigger_phase`` (trigger during the drain)
+   * - R2-5
+     - An APB reset clears the enable and the frame registers on one edge, so a
+       trigger accepted in the next cycle can copy a mixed ``FRAME_LINES``.
+     - medium
+     - The enable is cleared one ``apb_pclk`` cycle before the frame registers
+       return to their defaults, within the 4-cycle minimum reset.
+     - bench ``apb_reset`` (APB reset while running); the crossing check

@@ -1,0 +1,311 @@
+Nile-IDM implementation plan
+============================
+
+Nile-IDM is the RF-tagged fluorescence image demodulator of the image-enabled
+cell sorter. Four photodetector channels arrive as signed 12-bit samples at
+1.1 GS/s. Excitation tones tag positions across the flow channel, so one
+256-point FFT of a 256-sample pixel period gives one image line: the power in
+each tagged bin, scaled by a per-bin gain and background, is the value of one
+pixel. The four channel values of a pixel are stored together in a line buffer
+and read out in raster order to the image classifier. The behaviour at the
+ports is specified in the Nile-IDM interface and behaviour document; this plan
+covers how the block is built.
+
+The block is implemented in ASAP7 at 1.1 GHz in two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - own cells (estimate)
+     - SRAM macros
+   * - channel partition
+     - ``nile_chan``
+     - ``u_chan0`` to ``u_chan3``
+     - 27,000 each
+     - 5 each
+   * - top
+     - ``nile_idm``
+     - one
+     - 16,000
+     - 16
+
+That is about 124,000 placed cells and 36 macros, of which 43,000 cells are
+unique. The partition is hardened once and placed four times.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - ``func``
+     - ``shift``
+   * - ``clk_smp``
+     - ADC interface, southwest corner pin
+     - 909 ps
+     - 5.0 ns
+   * - ``apb_pclk``
+     - APB, north edge
+     - 10.0 ns
+     - 5.0 ns
+
+The clocks are asynchronous to each other. Uncertainty is 30 ps for setup and
+10 ps for hold in both modes, and every timing figure includes 5% OCV on cells
+and nets (10% on the SRAM macros, whose only timing view is typical). Setup and
+hold are met at SS (0.63 V, 100 C) and hold also at FF. In ``func`` mode
+``scan_en`` and ``test_mode`` are 0, in ``shift`` mode both are 1. Scan chains never
+mix the two clocks.
+
+Channel partition
+-----------------
+
+The partition is a straight pipeline, west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - macro
+   * - ``chan_capture``
+     - registers the samples and the strobe, counts the sample index, reads the
+       window coefficient one cycle ahead and multiplies
+     - ``fakeram7_256x32`` (single port)
+   * - ``chan_fft``
+     - 256-point radix-2² single-path delay feedback FFT, eight butterflies
+       and three twiddle multipliers, bit-reversed output
+     - ``fakeregfile_128x64``, ``fakeregfile_64x64``, ``fakeregfile_32x46`` for the
+       delays 128, 64 and 32
+   * - ``chan_power``
+     - re² + im²
+     -
+   * - ``chan_bins``
+     - bin table lookup, pixel value, ``pix_*`` output flops
+     - ``fakeram7_128x64`` (single port)
+   * - ``chan_table``
+     - table port to both single-port SRAMs while the channel is stopped
+     -
+   * - ``chan_clock``
+     - root clock gate (``ctl_run`` or reset) and table clock gate (``ctl_run``,
+       request, acknowledge or reset)
+     -
+
+The FFT word width ``FFT_WIDTH`` is 18 bits. It may lie between 16 and 20 with
+no change to throughput, and it moves the partition's size more than anything
+else. A complex word is 2W bits, which fits every delay SRAM. Each butterfly
+halves its result with rounding, so no stage can overflow; only the twiddle
+products and the rare a - b = 2^(W-1) case saturate.
+
+The read address of a delay SRAM runs one word ahead of its write address, so
+a word is never read and written in the same cycle, and the registers inside a
+feedback loop count toward its delay.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``idm_ingress``
+     - edge-ring registers for the samples, the strobe and the trigger
+   * - ``idm_steer``
+     - bank-steering flops, mismatch status
+   * - ``idm_linebuf``
+     - 16 banks of ``fakeregfile_128x64`` with write and read clock gates, slot
+       clearing and the zero walk after reset
+   * - ``idm_readout``
+     - raster read, 16-to-4 bank mux and output skid register
+   * - ``idm_frame``
+     - trigger, frame delay and length, the ring of 32 line slots, tags, run
+       enables and counters
+   * - ``idm_regs``
+     - APB4 slave, register file, table window with wait states
+   * - ``idm_handshake``, ``idm_sync``, ``idm_reset_sync``
+     - table and counter handshake, two-flop synchronizers, reset synchronizers
+       and reset stages to the partitions
+
+Line latency
+------------
+
+The limit is 300 ``clk_smp`` cycles from the last sample of a pixel period at the
+ports to the first beat of its line at ``out_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - FFT feedback delays, last sample to output position 254
+     - 254
+   * - capture and windowing
+     - 3
+   * - eight butterflies and three twiddle multipliers
+     - 14
+   * - power
+     - 2
+   * - bin lookup, gain and background, output flop
+     - 4
+   * - pixel hop to the steering flops
+     - 1
+   * - bank write
+     - 2
+   * - line complete to first beat at ``out_valid``
+     - 3
+   * - total budget
+     - 283
+
+The edge-ring register in front of the partitions adds one cycle to this
+budget, so 284 cycles are planned against the limit of 300. The testbench
+reports the worst line as ``line_latency_cycles``, and the sustained rate as
+``line_cycles`` (256 planned).
+
+Floorplan
+---------
+
+Partition
+   The partition core is sized from the synthesized cell area A_cells and the
+   macro area A_macro at 54% utilization: A_core = (A_cells + A_macro) / 0.54,
+   with a height of about 0.8 times the width so that the 2 by 2 block keeps the
+   die near 1.6:1. In the partition's own frame the samples enter on the west
+   edge, pixels and the table port leave on the east edge, the clock pin is at
+   the middle of the north edge and the scan ports are on the south edge. The
+   coefficient SRAM sits at the west beside the capture logic, the three delay
+   SRAMs follow in butterfly order, and the bin table sits at the east beside the
+   pixel output flops. Every SRAM pin edge keeps about 5 um free for hold buffers.
+
+Top
+   The four partitions form a 2 by 2 block at the west with a horizontal and a
+   vertical channel of at most 12 um. ``u_chan0`` (southwest) and ``u_chan1``
+   (southeast) are placed R0, ``u_chan2`` (northwest) and ``u_chan3`` (northeast) MX,
+   so every partition's clock edge faces the horizontal channel and its scan edge
+   faces the die edge. A ring of about 5 um on the west, south and north sides of
+   the block holds the top's port buffers and their taps. The region east of the
+   partitions, about 77 um wide, holds the 16 banks as a 4 by 4 array, with the
+   steering flops on its west side and the read mux and output flops on its east
+   side against the ``out_`` pins. Frame control and the register file sit in the
+   north part near the ``apb_`` and ``trig_`` pins. The first estimate of the die is
+   306 by 191 um (1.6:1); it is fixed at RTL freeze from the counted cells.
+
+Pins
+   ``smp_*`` and ``rst_smp_n`` on the west edge, ``clk_smp`` at the southwest corner,
+   ``trig_event`` and ``apb_*`` on the north edge, ``out_*`` on the east edge, and the
+   scan ports and ``test_mode`` on the south edge.
+
+Clocking
+--------
+
+The clock enters at the southwest corner. The top trunk runs on M5 to M7 to
+the crossing of the two channels. From there four equal branches of about 60 um
+reach the partition clock pins, and a fifth, delay-matched branch feeds a
+balanced tree over the top region. Tapping the partitions one after another
+along a channel would put the east pair about 65 ps behind the west pair, so it
+is not done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share of the 600 ps insertion limit (SS)
+     - ps
+   * - top trunk and branch to a partition clock pin
+     - 230
+   * - inside a partition (root gate and tree)
+     - 340
+   * - kept in hand
+     - 30
+
+Skew over every ``clk_smp`` sink of both levels (flops and SRAM clock pins) is at
+most 100 ps. The partition run reports its own insertion delay against its 340
+ps share, and a script on flat timing measures both figures over the whole
+hierarchy.
+
+Power grid and IR drop
+----------------------
+
+Both levels have M1 and M2 rails and M5 and M6 straps. The partition's supply
+pins are its M6 straps. The top adds an M8 and M9 mesh, reaching the partition
+M6 straps through single-cut via stacks whose M7 pads are 0.032 um wide and sit
+on free M7 tracks. The static IR limit of 2% per rail is shared as 0.5% inside a
+partition and 1.5% at the top. For the analysis each two-port macro counts 3 mW
+and each single-port macro 2 mW, 100 mW for the 36 macros, which is about
+5 W/mm² over the bank array. The top's drop is analysed with the supply fed at
+the bump sites given in the integration notes. A feed over every strap would
+read under 1% and hide the bank array.
+
+The bump pitch follows from a drop of about 1.3% at 1.6 W/mm² with each rail's
+bumps 50 um apart. The drop grows with the power density and with the square of
+the pitch, so 1.5% at 5.2 W/mm² needs a pitch of 50 x sqrt((1.5 / 1.3) x
+(1.6 / 5.2)), about 30 um for each rail. The top therefore takes a 30 um bump
+lattice for each rail, the VSS lattice offset from the VDD lattice by half a
+pitch in both directions. This is a scaled estimate until the top's IR run.
+
+Manufacturability rules
+-----------------------
+
+Each rule is built by script from the installed kit and checked on the final
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - set-up
+     - check
+   * - clock layers
+     - every clock net from the root to the input of the last buffer stage is
+       routed on M5 to M7 at the top and M5 to M6 in a partition
+     - no such wire below M5 except the via stack and stub at a pin
+   * - padding
+     - every cell master with five or more signal pins, counted in the kit's
+       LEF, gets one site of padding on each side before every legalization
+     - no other cell with a signal pin within one site of any such instance
+   * - reserved tracks
+     - M7 tracks lie at x = 0.016 + 0.064k um, and track k is reserved where
+       k mod 4 = 3
+     - no shape or pin of either level within 0.048 um of a reserved centreline
+       if it is 0.032 um wide, or within 0.088 um if wider
+
+The keep-out of the reserved tracks follows from the M7 spacing of 0.032 um
+(0.072 um beside a wider shape) and the half-width of 0.016 um of a chip wire
+on the track. The top's M7 therefore carries only 0.032 um wires.
+
+Test
+----
+
+The design has full scan with chains of at most 400 flops, split by clock
+domain, and no chain ends on a synchronizer's first stage. The partition has 16
+chains and the top six ``clk_smp`` and two ``apb_pclk`` chains of its own. Scan
+ports are declared in the RTL with the outputs tied low, so the partition's LEF
+and RTL agree. The flow swaps the flops for the kit's SDFH scan flops after the
+floorplan and stitches the chains by location after the first global placement.
+SDFH has only QN, so chains invert. Clock gates take ``scan_en`` or ``test_mode`` on
+their test enable.
+
+Targets and where they are measured
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - measured by
+   * - setup and hold at SS with OCV, hold at FF, both modes, both levels
+     - sign-off run per level, and flat timing across the hierarchy
+   * - clock insertion at most 600 ps, skew at most 100 ps
+     - own script on flat timing
+   * - SLVT at most 25% of cells
+     - own script
+   * - static IR at most 2% per rail (0.5% partition, 1.5% top)
+     - sign-off run per level, and the sum in the README
+   * - line latency at most 300 cycles, one line per channel every 256 cycles
+     - testbench figures ``line_latency_cycles`` and ``line_cycles``, held by goals
+   * - clock layers, padding, reserved tracks
+     - own scripts
+   * - scan chains of at most 400 flops, shifted through
+     - own scan simulation
