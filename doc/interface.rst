@@ -305,7 +305,7 @@ even position) wins. A pixel that no valid bin maps to reads as zero.
 The slot for a line is chosen in the cycle in which the line's first pixel write,
 or its ``pix_last`` if it has no valid bin, reaches the steering flops. If no
 cleared slot is free then, the whole line is dropped and ``LINES_DROPPED``
-increments. A slot is free again after its 16 beats have been accepted and it
+increments in that cycle. A slot is free again after its 16 beats have been accepted and it
 has been cleared (four cycles of zero writes, taken in cycles without a pixel
 write). After every sample-domain reset all 128 words of every bank are written
 with zero (128 cycles), and no slot is given out before that ends.
@@ -320,7 +320,10 @@ line number within its frame and bits 15:5 the frame number (accepted triggers
 since the sample-domain reset, first frame 0, modulo 2048). While ``out_valid`` is
 high and ``out_ready`` low, ``out_valid``, ``out_data``, ``out_tag`` and ``out_last`` hold.
 ``out_valid`` is low during and after a sample-domain reset until a line is
-complete. ``out_valid`` never depends on ``out_ready`` in the same cycle.
+complete. ``out_valid`` never depends on ``out_ready`` in the same cycle, and it is
+low for one cycle after every accepted beat, so a line takes at least 32 cycles
+at the port. This keeps ``out_ready`` off the enables of the 273 output flops and
+is far inside the rate of one line every 64 cycles that four channels need.
 
 Line latency
    For a line whose last sample (sample 255) is at the ports in cycle t, with
@@ -347,7 +350,13 @@ acceptance, and the frame runs on the copy.
   until ``ctl_run`` has fallen after the last line has left the partitions. Every
   trigger in that time is ignored and counted in ``TRIG_IGNORED``. A trigger while
   ``CTRL.ENABLE`` is clear (as seen in the sample domain) is ignored and not counted.
-- Clearing ``CTRL.ENABLE`` lets a frame in flight finish.
+- Clearing ``CTRL.ENABLE`` lets a frame in flight finish. Triggers after the
+  sample domain has seen the clear are neither accepted nor counted.
+- ``ctl_run`` rises at least four cycles before the strobe of line 0 and falls
+  in the cycle after the last line's ``pix_last`` from ``u_chan0`` reaches the
+  steering flops. The frame ends with that edge. A trigger before the first
+  strobe after a sample reset can give a short run pulse before the one that
+  carries line 0, so a partition must restart cleanly after any run length.
 
 ``STATUS.BUSY`` is set while the sample domain sees ``CTRL.ENABLE`` set, or a frame
 is in progress. It crosses to the APB side through a synchronizer that resets to
@@ -379,7 +388,8 @@ table handshake and take wait states.
      - ro
      - 0x3
      - bit 0 ``BUSY``, bit 1 ``SMP_RESET`` (sample domain in reset), bit 2
-       ``MISMATCH`` (sticky, cleared by an accepted trigger and by a sample reset)
+       ``MISMATCH`` (sticky, cleared by an accepted trigger and by a sample reset;
+       ``pix_index`` is compared only where ``u_chan0`` has ``pix_valid`` high)
    * - 0x0008
      - ``FRAME_LINES``
      - rw
@@ -474,11 +484,13 @@ On an APB reset ``CTRL.ENABLE`` is cleared one ``apb_pclk`` cycle before
 sees the disable before any frame register bit moves.
 
 First cycles after a reset
-   While its reset synchronizer holds the APB logic in reset, ``apb_pready`` is low,
-   so an access started in the first cycle after ``apb_presetn`` rises takes wait
-   states and then completes normally. A trigger in the first eight ``clk_smp``
-   cycles after ``rst_smp_n`` rises is ignored and not counted; from the eighth
-   cycle on triggers are accepted. ``STATUS.SMP_RESET`` falls within four
+   While its reset synchronizer holds the APB logic in reset, and for three
+   ``apb_pclk`` cycles after, ``apb_pready`` is low, so an access started in the
+   first cycle after ``apb_presetn`` rises takes wait states and then completes
+   normally. The three cycles let ``STATUS.BUSY`` and ``STATUS.SMP_RESET`` leave their
+   reset value (set) before the first access is decided. Counting from the first cycle that samples
+   ``rst_smp_n`` high as cycle 0, a trigger in cycles 0 to 7 is ignored and not
+   counted, and one in cycle 8 or later is handled normally. ``STATUS.SMP_RESET`` falls within four
    ``apb_pclk`` cycles after ``rst_smp_n`` rises, and from then table accesses are
    served.
 
