@@ -1,0 +1,79 @@
+// FFT twiddle multiplier
+
+module chan_fft_twiddle #(
+  parameter int WIDTH = 18,
+  parameter int STAGE = 0
+) (
+  input  logic                    clk,
+  input  logic [7-2*STAGE:0]      index,
+  input  logic signed [WIDTH-1:0] in_re,
+  input  logic signed [WIDTH-1:0] in_im,
+  output logic signed [WIDTH-1:0] out_re,
+  output logic signed [WIDTH-1:0] out_im
+);
+
+  localparam int PRODUCT_BITS = WIDTH + 16;
+  localparam int SUM_BITS = PRODUCT_BITS + 1;
+  localparam int SHIFTED_BITS = SUM_BITS - 14;
+  localparam logic signed [SUM_BITS-1:0] HALF = SUM_BITS'(8192);
+  localparam logic signed [SHIFTED_BITS-1:0] LARGEST = SHIFTED_BITS'((1 << (WIDTH - 1)) - 1);
+  localparam logic signed [SHIFTED_BITS-1:0] SMALLEST = -SHIFTED_BITS'(1 << (WIDTH - 1));
+
+  // Clamp to the signed word range
+  function automatic logic signed [WIDTH-1:0] saturate(input logic signed [SHIFTED_BITS-1:0] value);
+    if (value > LARGEST) begin
+      return LARGEST[WIDTH-1:0];
+    end
+    if (value < SMALLEST) begin
+      return SMALLEST[WIDTH-1:0];
+    end
+    return value[WIDTH-1:0];
+  endfunction
+
+  logic signed [15:0]              rom_cosine;
+  logic signed [15:0]              rom_sine;
+  logic signed [15:0]              cosine;
+  logic signed [15:0]              sine;
+  logic signed [PRODUCT_BITS-1:0]  re_cosine;
+  logic signed [PRODUCT_BITS-1:0]  im_sine;
+  logic signed [PRODUCT_BITS-1:0]  re_sine;
+  logic signed [PRODUCT_BITS-1:0]  im_cosine;
+  logic signed [SUM_BITS-1:0]      sum_re;
+  logic signed [SUM_BITS-1:0]      sum_im;
+  logic signed [SHIFTED_BITS-1:0]  shifted_re;
+  logic signed [SHIFTED_BITS-1:0]  shifted_im;
+
+  // Look up the coefficient one cycle ahead
+  chan_fft_twiddle_rom #(
+    .STAGE (STAGE)
+  ) u_rom (
+    .index  (index),
+    .cosine (rom_cosine),
+    .sine   (rom_sine)
+  );
+
+  always_ff @(posedge clk) begin
+    cosine <= rom_cosine;
+    sine   <= rom_sine;
+  end
+
+  // Multiply
+  always_ff @(posedge clk) begin
+    re_cosine <= in_re * cosine;
+    im_sine   <= in_im * sine;
+    re_sine   <= in_re * sine;
+    im_cosine <= in_im * cosine;
+  end
+
+  // Combine, round and saturate
+  assign sum_re = re_cosine - im_sine + HALF;
+  assign sum_im = re_sine + im_cosine + HALF;
+  assign shifted_re = SHIFTED_BITS'(sum_re >>> 14);
+  assign shifted_im = SHIFTED_BITS'(sum_im >>> 14);
+
+  always_ff @(posedge clk) begin
+    out_re <= saturate(shifted_re);
+    out_im <= saturate(shifted_im);
+  end
+
+endmodule
