@@ -1,0 +1,48 @@
+# Channel partition settings
+
+set macro_masters {fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram7_128x64}
+
+# Floorplan
+set target_utilization 0.54
+set aspect_ratio 0.8
+set core_margin_x 1.296
+set core_margin_y 1.350
+set macro_halo 1.0
+set macro_pin_keepout 5.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set rail_width 0.018
+set strap_pitch 5.4
+set m5_strap_width 0.12
+set m6_strap_width 0.288
+set m5_strap_offset 1.0
+set m6_strap_offset 1.0
+set supply_pin_layer M6
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+# Rules
+set signal_layers M2-M6
+set clock_layers M5-M6
+set padding_pin_count 5
+set padding_sites 1
+set clock_ndr_width {M1:M4 *1 M5:M6 *2 M7:Pad *1}
+set clock_ndr_spacing *2
+
+# Scan
+set scan_chains {clk_smp 0 16}
+set scan_chain_limit 400
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_port_buffer {}
+
+# Placement
+set place_density 0.62
+set vt_dont_use {*_ASAP7_75t_SL}
+
+# Picture
+set picture_resolution 0.2

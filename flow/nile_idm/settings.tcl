@@ -1,0 +1,68 @@
+# Top settings
+
+set macro_masters {fakeregfile_128x64}
+set block_master nile_chan
+
+# Floorplan
+set aspect_ratio 1.6
+set core_margin_x 1.296
+set core_margin_y 1.350
+set edge_ring 5.0
+set channel_width 12.0
+set bank_columns 4
+set bank_rows 4
+set macro_halo 1.0
+set macro_pin_keepout 5.0
+set block_halo 0.5
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set rail_width 0.018
+set strap_pitch 5.4
+set m5_strap_width 0.12
+set m6_strap_width 0.288
+set m5_strap_offset 1.0
+set m6_strap_offset 1.0
+set m7_strap_width 0.032
+set m7_strap_pitch 2.56
+set m7_vss_tracks 20
+set upper_strap_pitch 10.8
+set m8_strap_width 1.0
+set m9_strap_width 1.6
+set m8_strap_offset 1.0
+set m9_strap_offset 2.0
+set m8_m9_cut_pitch 0.114
+set supply_pin_layer M9
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+# Rules
+set signal_layers M2-M7
+set clock_layers M5-M7
+set padding_pin_count 5
+set padding_sites 1
+set clock_ndr_width {M1:M4 *1 M5:M6 *2 M7:Pad *1}
+set clock_ndr_spacing *2
+set reserved_track_layer M7
+set reserved_track_offset 0.016
+set reserved_track_pitch 0.064
+set reserved_track_period 4
+set reserved_track_index 3
+
+# Scan
+set scan_chains {clk_smp 64 6 apb_pclk 70 2}
+set scan_chain_limit 400
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_port_buffer BUFx4_ASAP7_75t_R
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Placement
+set place_density 0.60
+set vt_dont_use {*_ASAP7_75t_SL}
+
+# Picture
+set picture_resolution 0.3
