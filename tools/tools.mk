@@ -1,0 +1,31 @@
+# Tool commands
+
+# Threads
+SYNTH_THREADS := 4
+EQUIV_THREADS := 4
+SIM_THREADS := 4
+FLOW_THREADS := 8
+
+# Synthesis, set by the SYNTH_* variables of tools/synth.tcl
+SYNTH := gatesyn tools/synth.tcl
+
+# Print the script's own lines and the notes on the clock
+SYNTH_SUMMARY := grep -E "^synth:|FLOW-04[0-2]"
+
+# Place and route, on OpenROAD's command line and Tcl
+PNR := laypnr
+PNR_FLAGS := -no_init -no_splash -exit
+
+# Read the router's databases with the router itself, since OpenROAD can't
+CHECK_TOOL := laypnr
+
+# Simulation
+# $(1) top, $(2) source files, $(3) plusargs, $(4) log
+sim_run = poppy sim --threads $(SIM_THREADS) --top $(1) --seed 1 $(2) $(3) > $(4) 2>&1
+
+# Equivalence of a netlist with the RTL
+# $(1) level, $(2) top, $(3) netlist, $(4) synthesis stages, $(5) clocks, $(6) macros, $(7) RTL
+equiv_run = env EQCHECK_THREADS=$(EQUIV_THREADS) tools/eqcheck.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(7)
+
+# Files that the equivalence step depends on
+EQUIV_SCRIPTS := tools/eqcheck.sh tools/drop_ports.py
