@@ -1,0 +1,115 @@
+# Nile-IDM build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := ci
+
+include tools/tools.mk
+include flow/flow.mk
+
+STAMP := scripts/stamp.sh
+SIGNOFF := signoff
+
+# Files of a design, from its JSON
+# $(1) level, $(2) key, such as files or bench.files
+design_files = $(shell python3 -c 'import glob, json, sys; \
+  value = json.load(open(sys.argv[1])); \
+  [value := value[key] for key in sys.argv[2].split(".")]; \
+  print(" ".join(path for pattern in value for path in sorted(glob.glob(pattern))))' designs/$(1).json $(2))
+
+CHAN_RTL := $(call design_files,nile_chan,files)
+TOP_RTL := $(call design_files,nile_idm,files)
+BENCH_FILES := $(call design_files,nile_idm,bench.files)
+BENCH_TESTS := $(patsubst +test=%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/nile_idm.json"))["bench"]["plusargs"]))'))
+MODELS := $(sort $(wildcard models/*.sv))
+
+CHAN_MACROS := fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
+TOP_MACROS := fakeregfile_128x64
+CHAN_UNITS := chan_capture chan_fft chan_power chan_bins chan_table chan_clock
+
+CHAN_SYNTH := build/nile_chan/synth
+TOP_SYNTH := build/nile_idm/synth
+CHAN_PLACED_DEF := $(CHAN_PNR)/7_global_place.def
+BENCH_DIR := build/signoff/bench
+
+.PHONY: ci signoff synth-chan synth-top synth-widths synth-chan-width equiv-chan bench early early-chan early-top \
+	ci-checks-chan ci-checks-top macro-models signoff-chan signoff-top FORCE
+
+# Synthesis
+# The FFT word width is the partition's only parameter. Other widths than the
+# RTL's are built beside the main netlist, which the layout reads.
+synth-chan: $(CHAN_SYNTH)/nile_chan.v
+
+synth-top: $(TOP_SYNTH)/nile_idm.v
+
+synth-widths:
+	$(MAKE) synth-chan-width FFT_WIDTH=16
+	$(MAKE) synth-chan-width FFT_WIDTH=20
+
+# $(1) level, $(2) folder, $(3) top, $(4) RTL, $(5) macros, $(6) kept modules, $(7) black boxes, $(8) parameters
+define synth_step
+	@mkdir -p $(2)
+	@$(STAMP) $(2)/synth.stamp --in $(4) constraints/$(1).sdc tools/synth.tcl --out $(2)/$(1).v -- \
+	  env SYNTH_TOP=$(3) SYNTH_FILES="$(4)" SYNTH_SDC=constraints/$(1).sdc \
+	  SYNTH_NETLIST=$(2)/$(1).v SYNTH_REPORTS=$(2)/reports SYNTH_STAGES=$(2)/stages \
+	  SYNTH_MACROS="$(5)" SYNTH_KEEP="$(6)" SYNTH_BLACKBOXES="$(7)" SYNTH_PARAMETERS="$(8)" \
+	  SYNTH_THREADS=$(SYNTH_THREADS) bash -c '$(SYNTH) > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }; \
+	    $(SYNTH_SUMMARY) $(2)/synth.log; cat $(2)/reports/vt.txt'
+endef
+
+$(CHAN_SYNTH)/nile_chan.v: FORCE
+	$(call synth_step,nile_chan,$(CHAN_SYNTH),nile_chan,$(CHAN_RTL),$(CHAN_MACROS),$(CHAN_UNITS),none,none)
+
+$(TOP_SYNTH)/nile_idm.v: FORCE
+	$(call synth_step,nile_idm,$(TOP_SYNTH),nile_idm,$(TOP_RTL),$(TOP_MACROS),none,nile_chan,none)
+
+synth-chan-width: FORCE
+	$(call synth_step,nile_chan,$(CHAN_SYNTH)/width$(FFT_WIDTH),nile_chan,$(CHAN_RTL),$(CHAN_MACROS),$(CHAN_UNITS),none,FFT_WIDTH=$(FFT_WIDTH))
+
+# Equivalence of the partition's last CI netlist with the RTL
+equiv-chan: $(CHAN_LAST_NETLIST) $(CHAN_SYNTH)/nile_chan.v
+	@$(STAMP) build/eq/nile_chan.stamp --in $(CHAN_LAST_NETLIST) $(CHAN_RTL) $(CHAN_SYNTH)/stages $(EQUIV_SCRIPTS) -- \
+	  $(call equiv_run,nile_chan,nile_chan,$(CHAN_LAST_NETLIST),$(CHAN_SYNTH)/stages,clk_smp,$(CHAN_MACROS),$(CHAN_RTL))
+
+# Simulation of every bench run on the RTL
+bench: $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_TESTS)))
+
+$(BENCH_DIR)/%.log: FORCE
+	@mkdir -p $(BENCH_DIR)
+	@echo "bench: $*"
+	@$(STAMP) $(BENCH_DIR)/$*.stamp --in $(TOP_RTL) $(MODELS) $(BENCH_FILES) -- bash -c \
+	  '$(call sim_run,nile_tb,$(TOP_RTL) $(MODELS) $(BENCH_FILES),+test=$*,$@) || true; \
+	   tail -1 $@; tail -1 $@ | grep -qx "BENCH PASS"'
+
+# Constraints and taps before routing, the partition on its placed DEF
+early: early-chan early-top
+
+early-chan: place-chan
+	$(SIGNOFF) run signoff/nile_chan.toml --early $(CHAN_PLACED_DEF) --out build/signoff/nile_chan.early
+
+early-top: synth-top
+	$(SIGNOFF) run signoff/nile_idm.toml --early $(TOP_SYNTH)/nile_idm.v --out build/signoff/nile_idm.early
+
+# Continuous integration
+ci-checks-chan:
+	$(SIGNOFF) run signoff/nile_chan.toml --only lock,design,bench --out build/signoff/nile_chan.ci
+
+ci-checks-top:
+	$(SIGNOFF) run signoff/nile_idm.toml --only lock,design,bench --out build/signoff/nile_idm.ci
+
+macro-models:
+	python3 scripts/check_macro_models.py
+
+ci: ci-checks-chan ci-checks-top synth-chan place-chan equiv-chan early macro-models floorplan-check
+	@echo "ci: passed"
+
+# Sign-off from committed files, partition first
+signoff-chan: synth-chan layout-chan
+	$(SIGNOFF) run signoff/nile_chan.toml --out build/signoff/nile_chan
+
+signoff-top: signoff-chan synth-top layout-top
+	$(SIGNOFF) run signoff/nile_idm.toml --out build/signoff/nile_idm
+
+signoff: signoff-top
+
+FORCE:

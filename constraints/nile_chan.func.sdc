@@ -1,0 +1,4 @@
+# Channel partition, functional mode
+
+set sdc_mode func
+source [file join [file dirname [info script]] nile_chan.sdc]

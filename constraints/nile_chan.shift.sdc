@@ -1,0 +1,4 @@
+# Channel partition, scan shift mode
+
+set sdc_mode shift
+source [file join [file dirname [info script]] nile_chan.sdc]

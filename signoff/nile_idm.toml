@@ -1,0 +1,101 @@
+# Top-level sign-off
+
+include = "signoff/nile_idm.limits.toml"
+design = "designs/nile_idm.json"
+
+[files]
+synth = "build/nile_idm/synth/nile_idm.v"
+def = "build/nile_idm/final/nile_idm.def"
+gds = "build/nile_idm/final/nile_idm.gds"
+
+# Functional mode comes first, as the main mode
+[[mode]]
+name = "func"
+sdc = ["constraints/nile_idm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nile_idm.shift.sdc"]
+
+# Channel partition, hardened once and placed four times
+[[macro]]
+name = "nile_chan"
+lef = "build/nile_chan/views/nile_chan.lef"
+gds = "build/nile_chan/final/nile_chan.gds"
+lib = { slow = "build/nile_chan/views/nile_chan_ss.lib", typical = "build/nile_chan/views/nile_chan_tt.lib", fast = "build/nile_chan/views/nile_chan_ff.lib" }
+
+# The kit's models of these macros are wrong or missing, so the project's own stand in
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "apb_presetn"]
+modes = ["func"]
+reason = "outside pins, each synchronized by two flops in its own domain and acting synchronously behind them"
+
+# Control and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.enable", "u_regs.frame_lines", "u_regs.frame_delay"]
+to = ["u_frame.u_settings_sync.first_stage"]
+reason = "enable and frame registers, which the APB side changes only while the block is disabled"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame.busy", "u_frame.reset_status", "u_steer.mismatch"]
+to = ["u_regs.u_status_sync.first_stage"]
+reason = "busy, sample reset and mismatch status, each a level that holds for many APB cycles"
+
+# Table and counter handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_handshake.request"]
+to = ["u_handshake.u_request_sync.first_stage"]
+reason = "four-phase request, which holds until the acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_handshake.done"]
+to = ["u_handshake.u_done_sync.first_stage"]
+reason = "four-phase acknowledge, which holds until the request is seen low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake.held_*"]
+reason = "access held on the APB side from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake.response"]
+reason = "response held in the sample domain from before the acknowledge rises until the next access"
+
+# Inputs that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB protection attributes and the byte address bits 1:0 are ignored, since every register is a 32-bit word"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps flops for scan flops after the floorplan and stitches the chains after global placement"
