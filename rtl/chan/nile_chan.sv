@@ -1,7 +1,7 @@
 // Channel partition
 
 module nile_chan #(
-  parameter int FFT_WIDTH = 18
+  parameter int FFT_WIDTH = 20
 ) (
   input  logic        clk_smp,
   input  logic        rst_smp_n,
