@@ -276,7 +276,10 @@ Run and pixel output
    number of at most 278 cycles, given in the plan. At an even position i with a
    valid bin, ``pix_valid`` is high with that bin's pixel index and value. At
    position 254 (bin 127), ``pix_last`` is high, whether or not the bin is valid.
-   In all other cycles ``pix_valid`` and ``pix_last`` are low. ``ctl_run`` must rise
+   In all other cycles ``pix_valid`` and ``pix_last`` are low, and ``pix_index`` and
+   ``pix_value`` are 0 whenever ``pix_valid`` is low. Both flags clear on the edge
+   at which ``ctl_run`` is first seen low, so they stay low while the partition
+   is stopped. ``ctl_run`` must rise
    at least four cycles before the strobe of the first period to be transformed,
    and may fall in any cycle after the last wanted ``pix_last``.
 
@@ -284,9 +287,10 @@ Table port
    A four-phase handshake inside ``clk_smp``. The top raises ``mem_req`` with
    ``mem_write``, ``mem_sel``, ``mem_addr`` and ``mem_wdata`` stable, the partition
    performs one SRAM access and raises ``mem_ack`` with ``mem_rdata`` valid, the top
-   lowers ``mem_req``, and the partition lowers ``mem_ack``. ``mem_rdata`` holds until
-   the next access. ``mem_req`` is only raised while ``ctl_run`` is low. After its
-   reset the partition ignores ``mem_req`` until it has seen it low. ``mem_ack``
+   lowers ``mem_req``, and the partition lowers ``mem_ack``. ``mem_rdata`` resets to 0,
+   holds until the next read and is not changed by a write. ``mem_req`` is only raised while ``ctl_run`` is low. After its
+   reset the partition ignores ``mem_req`` until it has seen it low, so the top
+   keeps ``mem_req`` low for at least two cycles after the partition's reset ends. ``mem_ack``
    falls within 8 cycles of ``mem_req`` falling.
 
 Pixels, lines and the line ring
