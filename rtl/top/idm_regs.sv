@@ -5,9 +5,10 @@ module idm_regs (
   input  logic        reset_n,
 
   input  logic        psel,
-  input  logic        penable,
-  // Byte lanes are not decoded, so paddr[1:0] is ignored
+  // The access phase is implied by the registered pready, and paddr[1:0]
+  // is ignored
   // verilator lint_off UNUSEDSIGNAL
+  input  logic        penable,
   input  logic [15:0] paddr,
   // verilator lint_on UNUSEDSIGNAL
   input  logic        pwrite,
@@ -129,11 +130,8 @@ module idm_regs (
     endcase
   end
 
-  // Decide each transfer in its setup phase, so pready can come from a flop
-  // in the first cycle of the access phase
-  assign start         = active & (state == IDLE) & psel & ~penable & ~pready;
-
   // Form the sample-domain request
+  assign start         = active & (state == IDLE) & psel & ~pready;
   assign request_raise = ((start & ~error & remote) | (active & (state == WAIT_FREE) & ~sample_reset))
                        & ~acknowledge;
   assign request_drop  = active & (state == WAIT_ACK) & (acknowledge | sample_reset);
@@ -206,7 +204,7 @@ module idm_regs (
     end else begin
       case (state)
         IDLE: begin
-          if (psel && !penable) begin
+          if (psel) begin
             if (error) begin
               pready  <= 1'b1;
               pslverr <= 1'b1;
