@@ -6,6 +6,7 @@ SHELL := bash
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 STAMP := scripts/stamp.sh
 SIGNOFF := signoff
@@ -110,6 +111,8 @@ signoff-chan: synth-chan layout-chan
 signoff-top: signoff-chan synth-top layout-top
 	$(SIGNOFF) run signoff/nile_idm.toml --out build/signoff/nile_idm
 
+# Own checks run after both sign-off runs; -k lets every check report
 signoff: signoff-top
+	$(MAKE) -k checks
 
 FORCE:

@@ -1,0 +1,120 @@
+# Project checks after sign-off
+
+CHECKS_DIR := build/checks
+CHECK_THREADS := 4
+CHAN_SIGNOFF ?= build/signoff/nile_chan
+TOP_SIGNOFF ?= build/signoff/nile_idm
+CHECK_CHAN_FINAL ?= build/nile_chan/final
+CHECK_TOP_FINAL ?= build/nile_idm/final
+CHECK_PARTITIONS := u_chan0 u_chan1 u_chan2 u_chan3
+
+# Static timing, in the layout tool's timer
+CHECK_STA ?= $(PNR) $(PNR_FLAGS)
+
+# Gate-level simulation of the scan chains
+SCAN_SIMULATOR ?= verilator --binary -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
+CELL_READER ?= yosys
+
+# Kit views
+CHECK_KIT := $(FLOW_HOME)/platforms/asap7
+CHECK_CELL_LEF := $(foreach flavor,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CHECK_CHAN_LEF := $(CHECK_CELL_LEF) $(foreach macro,fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46,$(CHECK_KIT)/lef/$(macro).lef)
+CHECK_TOP_LEF := $(CHECK_CELL_LEF) $(CHECK_KIT)/lef/fakeregfile_128x64.lef build/nile_chan/views/nile_chan.lef
+CHECK_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach flavor,RVT LVT SLVT,$(firstword $(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_2*))))
+CHECK_DECK := $(CHECK_KIT)/drc/asap7.lydrc
+CHECK_PYTHON ?= $(PYTHON_EXE)
+
+.PHONY: checks check-flat check-clock check-vt check-ir check-rules check-scan
+
+# Run every check
+# Call it with make -k, so that a failed check does not stop the others.
+checks: check-flat check-clock check-vt check-ir check-rules check-scan
+	@echo "checks: PASS"
+
+# Flat timing of the top with every partition copy
+# Setup and hold at the slow corner and hold at the fast one, in each mode,
+# one corner and mode to a session.
+FLAT_SESSIONS := func:SS:setup,hold func:FF:hold shift:SS:setup,hold shift:FF:hold
+
+check-flat:
+	@rm -rf $(CHECKS_DIR)/flat; mkdir -p $(CHECKS_DIR)/flat; failed=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  IFS=: read -r mode corner checks <<< "$$session"; \
+	  echo "check-flat: $$mode $$corner"; \
+	  env FLAT_TOP=nile_idm FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CHECKS="$${checks//,/ }" \
+	    FLAT_NETLISTS="$(CHAN_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v" \
+	    FLAT_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef FLAT_BLOCK_SPEF=$(CHAN_SIGNOFF)/parasitics/$$corner.spef \
+	    FLAT_INSTANCES="$(CHECK_PARTITIONS)" FLAT_SDC=constraints/nile_idm.$$mode.sdc \
+	    FLAT_OUT=$(CHECKS_DIR)/flat/$${mode}_$$corner FLAT_THREADS=$(CHECK_THREADS) \
+	    $(CHECK_STA) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$${mode}_$$corner.log 2>&1 || failed=1; \
+	  grep "^flat_timing: \(pass\|FAIL\|PASS\)" $(CHECKS_DIR)/flat/$${mode}_$$corner.log \
+	    | tee -a $(CHECKS_DIR)/flat/report.txt || true; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "check-flat: FAIL, logs in $(CHECKS_DIR)/flat"; exit 1; }; \
+	echo "check-flat: PASS"
+
+# Clock insertion and spread over every sample clock sink
+# The partition alone gives its own insertion against its share, and the top
+# with every partition copy gives the whole tree.
+CLOCK_NETLISTS_nile_chan = $(CHAN_SIGNOFF)/layout/final.v
+CLOCK_NETLISTS_nile_idm = $(CHAN_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v
+CLOCK_SPEF_nile_chan = $(CHAN_SIGNOFF)/parasitics
+CLOCK_SPEF_nile_idm = $(TOP_SIGNOFF)/parasitics
+CLOCK_INSTANCES_nile_idm = $(CHECK_PARTITIONS)
+
+# $(1) level, $(2) corner
+define clock_session
+echo "check-clock: $(1) $(2)"; \
+env FLAT_TOP=$(1) FLAT_MODE=func FLAT_CORNER=$(2) FLAT_NETLISTS="$(CLOCK_NETLISTS_$(1))" \
+  FLAT_SPEF=$(CLOCK_SPEF_$(1))/$(2).spef FLAT_BLOCK_SPEF=$(CHAN_SIGNOFF)/parasitics/$(2).spef \
+  FLAT_INSTANCES="$(CLOCK_INSTANCES_$(1))" FLAT_SDC=constraints/$(1).func.sdc \
+  FLAT_OUT=$(CHECKS_DIR)/clock/$(1)_$(2) FLAT_THREADS=$(CHECK_THREADS) \
+  $(CHECK_STA) scripts/clock_tree.tcl > $(CHECKS_DIR)/clock/$(1)_$(2).log 2>&1 || failed=1; \
+grep "^clock_tree: \|^flat_timing: FAIL" $(CHECKS_DIR)/clock/$(1)_$(2).log | tee -a $(CHECKS_DIR)/clock/report.txt || true;
+endef
+
+check-clock:
+	@rm -rf $(CHECKS_DIR)/clock; mkdir -p $(CHECKS_DIR)/clock; failed=0; \
+	$(foreach level,nile_chan nile_idm,$(foreach corner,SS FF,$(call clock_session,$(level),$(corner)))) \
+	[ $$failed -eq 0 ] || { echo "check-clock: FAIL, logs in $(CHECKS_DIR)/clock"; exit 1; }; \
+	echo "check-clock: PASS"
+
+# SLVT share of the placed cells
+check-vt:
+	python3 scripts/vt_share.py --partition $(CHECK_CHAN_FINAL)/nile_chan.def --top $(CHECK_TOP_FINAL)/nile_idm.def \
+	  --out $(CHECKS_DIR)/vt
+
+# Static IR drop of both levels added
+check-ir:
+	python3 scripts/ir_sum.py --partition $(CHAN_SIGNOFF)/report.json --top $(TOP_SIGNOFF)/report.json \
+	  --out $(CHECKS_DIR)/ir
+
+# Manufacturability rules on both levels, then their report
+check-rules:
+	@mkdir -p $(CHECKS_DIR)/rules
+	-python3 scripts/rule_clock_layers.py --level nile_chan --def $(CHECK_CHAN_FINAL)/nile_chan.def \
+	  $(addprefix --lef ,$(CHECK_CHAN_LEF)) --out $(CHECKS_DIR)/rules/clock_layers/nile_chan
+	-python3 scripts/rule_clock_layers.py --level nile_idm --def $(CHECK_TOP_FINAL)/nile_idm.def \
+	  $(addprefix --lef ,$(CHECK_TOP_LEF)) --out $(CHECKS_DIR)/rules/clock_layers/nile_idm
+	-python3 scripts/rule_padding.py --level nile_chan --def $(CHECK_CHAN_FINAL)/nile_chan.def \
+	  $(addprefix --lef ,$(CHECK_CELL_LEF)) --out $(CHECKS_DIR)/rules/padding/nile_chan
+	-python3 scripts/rule_padding.py --level nile_idm --def $(CHECK_TOP_FINAL)/nile_idm.def \
+	  $(addprefix --lef ,$(CHECK_CELL_LEF)) --out $(CHECKS_DIR)/rules/padding/nile_idm
+	-$(CHECK_PYTHON) scripts/rule_reserved_tracks.py --level nile_idm --gds $(CHECK_TOP_FINAL)/nile_idm.gds \
+	  --def $(CHECK_TOP_FINAL)/nile_idm.def --deck $(CHECK_DECK) --out $(CHECKS_DIR)/rules/reserved_tracks/nile_idm
+	python3 scripts/rules_report.py --results $(CHECKS_DIR)/rules --out $(CHECKS_DIR)/rules/report.rst \
+	  --expect clock_layers/nile_chan clock_layers/nile_idm padding/nile_chan padding/nile_idm reserved_tracks/nile_idm
+
+# Scan shift through every chain, the partition alone and the top with its partitions
+check-scan:
+	@failed=0; \
+	python3 scripts/scan_shift.py --top nile_chan --netlist $(CHAN_SIGNOFF)/layout/final.v \
+	  $(addprefix --model ,$(wildcard models/*.sv)) $(addprefix --liberty ,$(CHECK_LIBERTY)) --clock clk_smp \
+	  --simulator "$(SCAN_SIMULATOR)" --synthesizer "$(CELL_READER)" --out $(CHECKS_DIR)/scan/nile_chan || failed=1; \
+	python3 scripts/scan_shift.py --top nile_idm --netlist $(CHAN_SIGNOFF)/layout/final.v \
+	  --netlist $(TOP_SIGNOFF)/layout/final.v \
+	  $(addprefix --model ,$(wildcard models/*.sv)) $(addprefix --liberty ,$(CHECK_LIBERTY)) --clock clk_smp \
+	  --clock apb_pclk --simulator "$(SCAN_SIMULATOR)" --synthesizer "$(CELL_READER)" \
+	  --out $(CHECKS_DIR)/scan/nile_idm || failed=1; \
+	[ $$failed -eq 0 ] || { echo "check-scan: FAIL"; exit 1; }; \
+	echo "check-scan: PASS"
