@@ -33,7 +33,7 @@ TOP_SYNTH := build/nile_idm/synth
 CHAN_PLACED_DEF := $(CHAN_PNR)/7_global_place.def
 BENCH_DIR := build/signoff/bench
 
-.PHONY: ci signoff synth-chan synth-top synth-widths synth-chan-width equiv-chan bench early early-chan early-top \
+.PHONY: four-state unit-fft ci signoff synth-chan synth-top synth-widths synth-chan-width equiv-chan bench early early-chan early-top \
 	ci-checks-chan ci-checks-top macro-models signoff-chan signoff-top FORCE
 
 # Synthesis
@@ -82,6 +82,23 @@ $(BENCH_DIR)/%.log: FORCE
 	  '$(call sim_run,nile_tb,$(TOP_RTL) $(MODELS) $(BENCH_FILES),+test=$*,$@) || true; \
 	   tail -1 $@; tail -1 $@ | grep -qx "BENCH PASS"'
 
+# Four-state reset check of the top from an unknown start
+four-state:
+	SIM="$(FOUR_STATE_SIM)" FOUR_STATE_LOG=build/tb/four_state.log tests/four_state.sh
+
+# FFT unit bench against the arithmetic of the specification, at each width
+FFT_UNIT_DIR := build/unit/fft
+FFT_UNIT_FILES := $(MODELS) rtl/common/sram_tp_*.sv rtl/chan/chan_fft*.sv tests/unit/chan_fft_tb.sv
+
+unit-fft:
+	@mkdir -p $(FFT_UNIT_DIR)
+	@for width in 16 18 20; do \
+	  echo "unit-fft: width $$width"; \
+	  python3 tests/unit/chan_fft_vectors.py $(FFT_UNIT_DIR)/w$$width --width $$width; \
+	  $(call unit_sim_run,chan_fft_tb,WIDTH=$$width,$(FFT_UNIT_FILES),+vectors=$(FFT_UNIT_DIR)/w$$width,$(FFT_UNIT_DIR)/w$$width.log) || { tail -5 $(FFT_UNIT_DIR)/w$$width.log; exit 1; }; \
+	  tail -1 $(FFT_UNIT_DIR)/w$$width.log; \
+	done
+
 # Constraints and taps before routing, the partition on its placed DEF
 early: early-chan early-top
 
@@ -101,7 +118,7 @@ ci-checks-top:
 macro-models:
 	python3 scripts/check_macro_models.py
 
-ci: ci-checks-chan ci-checks-top synth-chan place-chan equiv-chan early macro-models floorplan-check
+ci: ci-checks-chan ci-checks-top four-state unit-fft synth-chan place-chan equiv-chan early macro-models floorplan-check
 	@echo "ci: passed"
 
 # Sign-off from committed files, partition first

@@ -8,6 +8,8 @@
     "top": "nile_tb",
     "files": ["rtl/top/*.sv", "tb/nile_ref_pkg.sv", "tb/nile_tb.sv"],
     "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "instance": "dut.u_chan0",
     "plusargs": ["+test=workload", "+test=backpressure", "+test=tables", "+test=smp_reset",
                  "+test=apb_reset", "+test=resets_both", "+test=reset_sweep", "+test=trigger_phase",

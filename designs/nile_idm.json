@@ -12,6 +12,8 @@
     "top": "nile_tb",
     "files": ["tb/nile_ref_pkg.sv", "tb/nile_tb.sv"],
     "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=backpressure", "+test=tables", "+test=smp_reset",
                  "+test=apb_reset", "+test=resets_both", "+test=reset_sweep", "+test=trigger_phase",
                  "+test=clear_walk", "+test=table_idle", "+test=unmap", "+test=golden"]

@@ -100,6 +100,15 @@ module chan_table (
   assign mem_ack = ack_q;
   assign mem_rdata = read_data_q;
 
+  // Check the release of the acknowledge
+  // The top raises its next request only after the acknowledge has fallen, so
+  // a slow release would stall every table load.
+  property ack_release;
+    @(posedge clk) disable iff (!reset_n) $fell(mem_req) |-> ##[0:8] !mem_ack;
+  endproperty
+
+  assert property (ack_release);
+
   // Share each SRAM, the datapath while running and the table port while stopped
   // Selects and write enables stay low in reset, so that a reset in the middle
   // of an access never writes a table.

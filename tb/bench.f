@@ -1,0 +1,2 @@
+tb/nile_ref_pkg.sv
+tb/nile_tb.sv
