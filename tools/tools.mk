@@ -29,3 +29,10 @@ equiv_run = env EQCHECK_THREADS=$(EQUIV_THREADS) tools/eqcheck.sh $(1) $(2) $(3)
 
 # Files that the equivalence step depends on
 EQUIV_SCRIPTS := tools/eqcheck.sh tools/drop_ports.py
+
+# Four-state simulation for the reset check
+FOUR_STATE_SIM := poppy sim --threads $(SIM_THREADS) --seed 1
+
+# Unit bench with a parameter set
+# $(1) top, $(2) parameter=value, $(3) source files, $(4) plusargs, $(5) log
+unit_sim_run = poppy sim --threads $(SIM_THREADS) --top $(1) --seed 1 -G$(2) $(3) $(4) > $(5) 2>&1
