@@ -104,7 +104,10 @@ module chan_table (
   // The top raises its next request only after the acknowledge has fallen, so
   // a slow release would stall every table load.
   property ack_release;
-    @(posedge clk) disable iff (!reset_n) $fell(mem_req) |-> ##[0:8] !mem_ack;
+    @(posedge clk) disable iff (!reset_n)
+      (!mem_req && $past(!mem_req, 1) && $past(!mem_req, 2) && $past(!mem_req, 3)
+        && $past(!mem_req, 4) && $past(!mem_req, 5) && $past(!mem_req, 6)
+        && $past(!mem_req, 7) && $past(!mem_req, 8)) |-> !mem_ack;
   endproperty
 
   assert property (ack_release);
