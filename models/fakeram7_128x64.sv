@@ -9,19 +9,17 @@ module fakeram7_128x64 (
   output logic [63:0] rd_out
 );
 
-  logic [63:0] memory [128];
-
-  // Write or read one word per selected edge
-  // The read port is left unknown after a write, so nothing may rely on it.
-  always_ff @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
-        memory[addr_in] <= wd_in;
-        rd_out <= 'x;
-      end else begin
-        rd_out <= memory[addr_in];
-      end
-    end
-  end
+  ram_model #(
+    .WORDS        (128),
+    .BITS         (64),
+    .ADDRESS_BITS (7)
+  ) u_model (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr_in),
+    .wd_in   (wd_in),
+    .rd_out  (rd_out)
+  );
 
 endmodule

@@ -9,19 +9,17 @@ module fakeram7_256x32 (
   output logic [31:0] rd_out
 );
 
-  logic [31:0] memory [256];
-
-  // Write or read one word per selected edge
-  // The read port is left unknown after a write, so nothing may rely on it.
-  always_ff @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
-        memory[addr_in] <= wd_in;
-        rd_out <= 'x;
-      end else begin
-        rd_out <= memory[addr_in];
-      end
-    end
-  end
+  ram_model #(
+    .WORDS        (256),
+    .BITS         (32),
+    .ADDRESS_BITS (8)
+  ) u_model (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr_in),
+    .wd_in   (wd_in),
+    .rd_out  (rd_out)
+  );
 
 endmodule

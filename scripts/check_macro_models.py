@@ -141,7 +141,14 @@ def main():
         print(f"FAIL: no LEF files in {lef_dir}")
         return 1
 
-    models = sorted(Path(args.models).glob("*.sv"))
+    # Shared model cores are instantiated by the macro models and have no LEF
+    # macro of their own
+    models = []
+    for model in sorted(Path(args.models).glob("*.sv")):
+        if model.stem.endswith("_model"):
+            print(f"skip {model.name} (shared core of the macro models)")
+        else:
+            models.append(model)
     if not models:
         print(f"FAIL: no models in {args.models}")
         return 1

@@ -39,23 +39,23 @@ sdc = ["constraints/nile_chan.shift.sdc"]
 # The kit's models of these macros are wrong or missing, so the project's own stand in
 [[macro]]
 name = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.sv"]
+model = ["models/ram_model.sv", "models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.sv"]
+model = ["models/ram_model.sv", "models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
+model = ["models/regfile_model.sv", "models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.sv"]
+model = ["models/regfile_model.sv", "models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["models/fakeregfile_32x46.sv"]
+model = ["models/regfile_model.sv", "models/fakeregfile_32x46.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
