@@ -105,6 +105,61 @@ The read address of a delay SRAM runs one word ahead of its write address, so
 a word is never read and written in the same cycle, and the registers inside a
 feedback loop count toward its delay.
 
+Cell counts
+-----------
+
+The partition was counted at the first synthesis (909 ps, SS libraries) at each
+allowed FFT width. Every width lies below the estimate of 27,000 cells, so
+``FFT_WIDTH`` is set to 20, the width that comes nearest. No logic was added to
+reach the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FFT_WIDTH``
+     - partition cells
+     - registers
+     - SQNR, Gaussian input at a quarter of full scale
+   * - 16
+     - 16,310
+     - 2,452
+     - 54 dB
+   * - 18
+     - 18,129
+     - 2,666
+     - 66 dB
+   * - 20
+     - 19,817
+     - 2,880
+     - 78 dB
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit at 20 bits
+     - cells
+   * - ``chan_fft``
+     - 16,366
+   * - ``chan_bins``
+     - 1,239
+   * - ``chan_power``
+     - 1,187
+   * - ``chan_capture``
+     - 608
+   * - ``chan_table``
+     - 385
+   * - ``chan_clock``
+     - 13
+   * - ports, ties and macros
+     - 19
+   * - partition total
+     - 19,817
+
+The top synthesizes to 7,348 cells with the partitions as black boxes, against
+an estimate of 16,000. The line buffer is in SRAM and the output skid register
+is the largest block of flops (1,891 registers in all). The whole design is
+therefore about 86,600 cells after synthesis, against the 124,000 planned.
+
 Top
 ---
 
@@ -190,8 +245,17 @@ Top
    partitions, about 77 um wide, holds the 16 banks as a 4 by 4 array, with the
    steering flops on its west side and the read mux and output flops on its east
    side against the ``out_`` pins. Frame control and the register file sit in the
-   north part near the ``apb_`` and ``trig_`` pins. The first estimate of the die is
-   306 by 191 um (1.6:1); it is fixed at RTL freeze from the counted cells.
+   north part near the ``apb_`` and ``trig_`` pins. The first estimate of the die was
+   306 by 191 um (1.6:1).
+
+Outline from the counted cells
+   At 20 bits the partition's synthesized cells (3,271 um² with scan flops)
+   and macros (1,329 um²) at 54% give a core of about 8,500 um². With the
+   partition's rows, tap columns and SRAM keep-outs the layout flow sets a
+   partition die of 102.816 by 82.620 um. The top's height is then two
+   partitions, the 12 um channel, the two 5 um ring strips and the edge margins,
+   189.81 um, and its width 1.6 times that, 303.696 um, which leaves a top
+   region of about 77 um east of the partitions. The die area is 57,645 um².
 
 Pins
    ``smp_*`` and ``rst_smp_n`` on the west edge, ``clk_smp`` at the southwest corner,
