@@ -249,10 +249,10 @@ Top
    306 by 191 um (1.6:1).
 
 Outline from the counted cells
-   At 20 bits the partition's synthesized cells (3,271 um² with scan flops)
-   and macros (1,329 um²) at 54% give a core of about 8,500 um². With the
-   partition's rows, tap columns and SRAM keep-outs the layout flow sets a
-   partition die of 102.816 by 82.620 um. The top's height is then two
+   At 20 bits the partition's synthesized cells (2,994.2 um², flops counted as
+   their scan versions) and macros (1,329.4 um²) at 54% give a core of
+   8,006.6 um². At a height of 0.8 times the width on the row and site grid this
+   is a core of 100.224 by 79.920 um and a partition die of 102.816 by 82.620 um. The top's height is then two
    partitions, the 12 um channel, the two 5 um ring strips and the edge margins,
    189.81 um, and its width 1.6 times that, 303.696 um, which leaves a top
    region of about 77 um east of the partitions. The die area is 57,645 um².
