@@ -24,10 +24,16 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the SRAMs' M4 supply pins to the M5 straps that cross them
+# Join the SRAMs' M4 supply pins to the M6 straps through M5 straps of their own
+# The core's M5 straps run too far apart for an SRAM's current. Over the
+# smallest SRAM only one strap of each net crossed it, and sign-off read a
+# drop of 1.7% there.
 define_pdn_grid -name sram -voltage_domains Core -macro -cells $macro_masters \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
+  -spacing [expr {$macro_strap_pitch / 2.0 - $macro_strap_width}] -offset $macro_strap_offset
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 # Add the top's upper grid
 if {[file exists [file join $flow_dir $level pdn.tcl]]} {

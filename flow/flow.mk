@@ -1,38 +1,39 @@
-# Layout flow, floorplan through global placement
+# Layout flow
 
 PNR ?= openroad
 PNR_FLAGS ?= -no_init -no_splash -exit
 PICTURE_TOOL ?= openroad
 FLOW_THREADS ?= 8
-FLOW_COMMON := $(wildcard flow/common/*.tcl)
+FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/stage.sh
+FLOW_STAMP ?= scripts/stamp.sh
 
 CHAN_PNR := build/nile_chan/pnr
 TOP_PNR := build/nile_idm/pnr
-CHAN_VIEWS := $(CHAN_PNR)/views
+CHAN_VIEWS := build/nile_chan/views
+CHAN_FINAL := build/nile_chan/final
+TOP_FINAL := build/nile_idm/final
 CHAN_LAST_NETLIST := $(CHAN_PNR)/7_global_place.v
 
 # Hooks for tool-specific commands, as FLOW_HOOK_<STAGE>=FILE words
 FLOW_HOOKS ?=
 
-.PHONY: place-chan place-top floorplan-check picture-chan picture-top chan-views
+.PHONY: place-chan place-top floorplan-check picture-chan picture-top chan-views views-chan \
+	route-chan route-top final-chan final-top layout-chan layout-top eco-chan eco-top
 
 place-chan: $(CHAN_PNR)/7_global_place.odb
 place-top: $(TOP_PNR)/7_global_place.odb
 
 # Run one stage of one level
-# $(1) level, $(2) stage, $(3) the file that the stage starts from
+# A stage runs again only when the content of one of its inputs has changed.
+# $(1) level, $(2) stage, $(3) the files that the stage starts from
 define flow_stage
 build/$(1)/pnr/$(2).odb: flow/$(2).tcl $(3) $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) $$(FLOW_EXTRA_$(1))
-	@mkdir -p build/$(1)/pnr/logs
-	@echo "flow: $(1) $(2)"
-	@start=$$$$(date +%s); \
-	env FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1)/pnr FLOW_THREADS=$(FLOW_THREADS) \
+	@$(FLOW_STAMP) build/$(1)/pnr/logs/$(2).stamp --in $$^ --out $$@ -- \
+	  env FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1)/pnr FLOW_FINAL=build/$(1)/final FLOW_THREADS=$(FLOW_THREADS) \
 	  FLOW_NETLIST=build/$(1)/synth/$(1).v FLOW_SDC=constraints/$(1).sdc \
-	  FLOW_BLOCK_VIEWS="$$(FLOW_BLOCK_VIEWS_$(1))" $(FLOW_HOOKS) \
-	  $(PNR) $(PNR_FLAGS) -log build/$(1)/pnr/logs/$(2).log flow/$(2).tcl > /dev/null \
-	  || { tail -20 build/$(1)/pnr/logs/$(2).log; exit 1; }; \
-	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" > build/$(1)/pnr/logs/$(2).time; \
-	cat build/$(1)/pnr/logs/$(2).time
+	  FLOW_BLOCK_VIEWS="$$(FLOW_BLOCK_VIEWS_$(1))" FLOW_CORNERS="$$(FLOW_CORNERS_$(2))" $(FLOW_HOOKS) \
+	  FLOW_ECO_PARASITICS=$$(FLOW_ECO_RUN_$(1))/parasitics \
+	  FLOW_TOOL="$(PNR) $(PNR_FLAGS)" flow/stage.sh $(1) $(2)
 endef
 
 # Chain the stages of a level, the first from the synthesized netlist
@@ -44,28 +45,98 @@ $(call flow_stage,$(1),4_rules,build/$(1)/pnr/3_taps.odb)
 $(call flow_stage,$(1),5_scan_swap,build/$(1)/pnr/4_rules.odb)
 $(call flow_stage,$(1),6_scan_stitch,build/$(1)/pnr/5_scan_swap.odb)
 $(call flow_stage,$(1),7_global_place,build/$(1)/pnr/6_scan_stitch.odb)
+$(call flow_stage,$(1),8_detail_place,build/$(1)/pnr/7_global_place.odb)
+$(call flow_stage,$(1),9_clock_tree,build/$(1)/pnr/8_detail_place.odb)
+$(call flow_stage,$(1),10_global_route,build/$(1)/pnr/9_clock_tree.odb)
+$(call flow_stage,$(1),11_detail_route,build/$(1)/pnr/10_global_route.odb)
+$(call flow_stage,$(1),12_final,build/$(1)/pnr/11_detail_route.odb)
+$(call flow_stage,$(1),13_eco,build/$(1)/pnr/12_final.odb $$(wildcard $$(FLOW_ECO_RUN_$(1))/parasitics/*.spef))
 endef
 
-# The top places the partition from its abstract and timing view
-FLOW_BLOCK_VIEWS_nile_idm = $(CHAN_VIEWS)/nile_chan.lef $(CHAN_VIEWS)/nile_chan_SS.lib
-FLOW_EXTRA_nile_idm = $(CHAN_VIEWS)/nile_chan.lef $(CHAN_VIEWS)/nile_chan_SS.lib
+# Time the stages from the clock tree on at the slow and fast corners
+FLOW_CORNERS_9_clock_tree = SS FF
+FLOW_CORNERS_10_global_route = SS FF
+FLOW_CORNERS_11_detail_route = SS FF
+FLOW_CORNERS_12_final = SS FF
+FLOW_CORNERS_13_eco = SS FF
+
+# Take the final layout from the fill stage, or with FLOW_LAST_<level>=13_eco
+# from the ECO on the parasitics of a sign-off run
+FLOW_LAST_nile_chan ?= 12_final
+FLOW_LAST_nile_idm ?= 12_final
+FLOW_ECO_RUN_nile_chan ?= build/signoff/nile_chan
+FLOW_ECO_RUN_nile_idm ?= build/signoff/nile_idm
+
+# The top places the partition from its final abstract and timing views
+# The view's name holds %s for the corner.
+FLOW_BLOCK_VIEWS_nile_idm = $(CHAN_VIEWS)/nile_chan.lef $(CHAN_VIEWS)/nile_chan_%s.lib
+FLOW_EXTRA_nile_idm = $(CHAN_VIEWS)/nile_chan.lef $(CHAN_VIEWS)/nile_chan_ss.lib $(CHAN_VIEWS)/nile_chan_ff.lib
 
 $(eval $(call flow_level,nile_chan))
 $(eval $(call flow_level,nile_idm))
 
 $(CHAN_PNR)/7_global_place.v: $(CHAN_PNR)/7_global_place.odb
 
-# Write the partition's abstract and slow-corner timing view from its placement
-chan-views: $(CHAN_VIEWS)/nile_chan.lef $(CHAN_VIEWS)/nile_chan_SS.lib
+# Route each level
+route-chan: $(CHAN_PNR)/11_detail_route.odb
+route-top: $(TOP_PNR)/11_detail_route.odb
 
-$(CHAN_VIEWS)/nile_chan.lef $(CHAN_VIEWS)/nile_chan_SS.lib &: $(CHAN_PNR)/7_global_place.odb flow/views.tcl constraints/nile_chan.views.sdc
-	@mkdir -p $(CHAN_VIEWS)
-	@echo "flow: nile_chan views"
-	env FLOW_LEVEL=nile_chan FLOW_RESULTS=$(CHAN_PNR) FLOW_THREADS=$(FLOW_THREADS) \
-	  FLOW_SDC=constraints/nile_chan.views.sdc FLOW_VIEWS=$(CHAN_VIEWS) FLOW_CORNER=SS \
-	  $(PNR) $(PNR_FLAGS) -log $(CHAN_PNR)/logs/views.log flow/views.tcl > /dev/null
+# Stream each final level to GDS
+# The fakeregfile and fakeram macros have no layout and stay empty cells. The
+# top takes in the partition's GDS.
+FLOW_KIT := $(FLOW_HOME)/platforms/asap7
+FLOW_KIT_LEF := $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(FLOW_KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+FLOW_KIT_GDS := $(foreach flavor,R L SL,$(FLOW_KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+FLOW_MACRO_LEF_nile_chan := $(foreach macro,fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46,$(FLOW_KIT)/lef/$(macro).lef)
+FLOW_MACRO_LEF_nile_idm := $(FLOW_KIT)/lef/fakeregfile_128x64.lef $(CHAN_VIEWS)/nile_chan.lef
+FLOW_BLOCK_GDS_nile_idm := $(CHAN_FINAL)/nile_chan.gds
+FLOW_GDS_EMPTY := fake.*
+PYTHON_EXE ?= python3
 
-# Draw each placed level
+define flow_final
+build/$(1)/final/$(1).def build/$(1)/final/$(1).v: build/$(1)/pnr/$$(FLOW_LAST_$(1)).odb
+	@test -f $$@
+
+build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def flow/gds.py $$(FLOW_BLOCK_GDS_$(1))
+	@$(FLOW_STAMP) build/$(1)/final/gds.stamp --in $$^ --out $$@ -- \
+	  $(PYTHON_EXE) flow/gds.py --def build/$(1)/final/$(1).def --out $$@ \
+	    --tech $(FLOW_KIT)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(FLOW_KIT_LEF) $(FLOW_MACRO_LEF_$(1))) \
+	    $(addprefix --gds ,$(FLOW_KIT_GDS) $(FLOW_BLOCK_GDS_$(1))) \
+	    --allow-empty '$(FLOW_GDS_EMPTY)'
+endef
+
+$(eval $(call flow_final,nile_chan))
+$(eval $(call flow_final,nile_idm))
+
+final-chan: $(CHAN_FINAL)/nile_chan.gds doc/images/nile_chan_final.png
+final-top: $(TOP_FINAL)/nile_idm.gds doc/images/nile_idm_final.png
+layout-chan: final-chan views-chan
+layout-top: final-top
+
+# Repair the last violations on the routed layout from sign-off's parasitics
+eco-chan:
+	$(MAKE) FLOW_LAST_nile_chan=13_eco final-chan views-chan
+
+eco-top:
+	$(MAKE) FLOW_LAST_nile_idm=13_eco final-top
+
+# Write the partition's abstract and a timing view of each corner
+# Each corner is written in a session of its own.
+views-chan: $(CHAN_VIEWS)/nile_chan.lef $(CHAN_VIEWS)/nile_chan_ss.lib $(CHAN_VIEWS)/nile_chan_tt.lib $(CHAN_VIEWS)/nile_chan_ff.lib
+chan-views: views-chan
+
+$(CHAN_VIEWS)/nile_chan.lef: $(CHAN_VIEWS)/nile_chan_ss.lib
+
+$(CHAN_VIEWS)/nile_chan_%.lib: $(CHAN_PNR)/$(FLOW_LAST_nile_chan).odb flow/views.tcl constraints/nile_chan.views.sdc constraints/nile_chan.sdc $(FLOW_COMMON)
+	@mkdir -p $(CHAN_VIEWS) $(CHAN_PNR)/logs
+	@$(FLOW_STAMP) $(CHAN_VIEWS)/nile_chan_$*.stamp --in $^ --out $@ -- \
+	  env FLOW_LEVEL=nile_chan FLOW_RESULTS=$(CHAN_PNR) FLOW_THREADS=$(FLOW_THREADS) \
+	  FLOW_SDC=constraints/nile_chan.views.sdc FLOW_VIEWS=$(CHAN_VIEWS) FLOW_VIEWS_STAGE=$(FLOW_LAST_nile_chan) \
+	  FLOW_CORNERS=$(shell echo $* | tr a-z A-Z) FLOW_VIEWS_LEF=$(filter ss,$*) \
+	  $(PNR) $(PNR_FLAGS) -log $(CHAN_PNR)/logs/views_$*.log flow/views.tcl > /dev/null
+
+# Draw each level placed and final
 picture-chan: doc/images/nile_chan_placed.png
 picture-top: doc/images/nile_idm_placed.png
 
@@ -74,6 +145,14 @@ doc/images/%_placed.png: build/%/pnr/7_global_place.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$* FLOW_RESULTS=build/$*/pnr FLOW_THREADS=$(FLOW_THREADS) \
 	  FLOW_PICTURE_STAGE=7_global_place FLOW_BLOCK_VIEWS="$(FLOW_BLOCK_VIEWS_$*)" \
 	  $(PICTURE_TOOL) -no_init -no_splash -exit -log build/$*/pnr/logs/picture.log flow/picture.tcl > /dev/null
+	cp build/$*/pnr/$*.png $@
+
+.SECONDEXPANSION:
+doc/images/%_final.png: build/%/pnr/$$(FLOW_LAST_$$*).odb flow/picture.tcl
+	@mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$* FLOW_RESULTS=build/$*/pnr FLOW_THREADS=$(FLOW_THREADS) \
+	  FLOW_PICTURE_STAGE=$(FLOW_LAST_$*) FLOW_BLOCK_VIEWS="$(FLOW_BLOCK_VIEWS_$*)" \
+	  $(PICTURE_TOOL) -no_init -no_splash -exit -log build/$*/pnr/logs/picture_final.log flow/picture.tcl > /dev/null
 	cp build/$*/pnr/$*.png $@
 
 # Hold the placed levels to the floorplan and scan targets

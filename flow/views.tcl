@@ -1,14 +1,30 @@
 # Partition abstract and timing view
 
 source [file join [file dirname [info script]] common setup.tcl]
-load_stage 7_global_place
-estimate_parasitics -placement
+
+# Time the ports from the built tree
+# The view of each corner is written in a session of its own with that one
+# corner loaded, since the model takes the clock-to-output of the first corner
+# for every other one. The views SDC sets no driving cell, which the model
+# would add into every arc.
+set ::clock_tree_built 1
+set stage $::env(FLOW_VIEWS_STAGE)
+load_stage $stage
+if {[regexp {route|final|eco} $stage]} {
+  extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the abstract with every used layer blocked but for the pins
-set views $::env(FLOW_VIEWS)
-write_abstract_lef -bloat_occupied_layers [file join $views $level.lef]
+set views [file normalize $::env(FLOW_VIEWS)]
+file mkdir $views
+set corner [lindex [flow_corners] 0]
+if {$::env(FLOW_VIEWS_LEF) ne ""} {
+  write_abstract_lef -bloat_occupied_layers [file join $views $level.lef]
+}
 
 # Write the timing view of the one corner loaded
-# The views SDC sets no driving cell, which the model would add into every arc.
-set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
-write_timing_model -library_name ${level}_$corner [file join $views ${level}_$corner.lib]
+set name ${level}_[string tolower $corner]
+write_timing_model -library_name $name [file join $views $name.lib]
+report_clock_latency -digits 1

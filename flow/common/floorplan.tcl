@@ -55,6 +55,27 @@ proc place_macro_corner {inst x y orientation} {
   puts [format "  %-40s %-20s %-3s at %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] $orientation $x $y]
 }
 
+# Move x to the nearest site at which an M5 track runs along a macro's west edge
+# The router then reaches the macro's M4 pins from a via just off the edge.
+# A track that crosses the middle of a pin draws the vias into the pin, where
+# their M4 pads meet the macro's supply pins.
+proc on_edge_track {x} {
+  lassign [layer_grid [[ord::get_db_tech] findLayer M5]] pitch offset
+  set site 0.054
+  set best {}
+  for {set step -8} {$step <= 8} {incr step} {
+    set candidate [expr {[snap_near $x $site] + $step * $site}]
+    set off [expr {fmod($candidate - $offset + 100 * $pitch, $pitch)}]
+    if {min($off, $pitch - $off) < 1e-4 && ($best eq "" || abs($candidate - $x) < abs($best - $x))} {
+      set best $candidate
+    }
+  }
+  if {$best eq ""} {
+    error "no site near $x meets an M5 track"
+  }
+  return $best
+}
+
 # Tell on which side of a placed macro its signal pins lie
 proc macro_pin_side {inst} {
   set sum 0.0

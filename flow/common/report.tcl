@@ -1,6 +1,6 @@
 # Placement report
 
-# Report the core utilization of cells, taps and macros
+# Report the core utilization of cells, taps and macros, fill left out
 proc report_utilization {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -10,6 +10,9 @@ proc report_utilization {} {
   set count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
@@ -60,10 +63,23 @@ proc report_placed {stage} {
 proc check_placed_design {} {
   sta::redirect_string_begin
   check_setup -unconstrained_endpoints -verbose
-  set unconstrained [string trim [sta::redirect_string_end]]
-  if {$unconstrained ne ""} {
-    puts $unconstrained
-    error "unconstrained endpoints"
+  set report [string trim [sta::redirect_string_end]]
+
+  # Accept the endpoints that a path delay bound alone constrains
+  # The raw resets reach their synchronizers under set_max_delay with no
+  # input delay, which check_setup counts as unconstrained.
+  set unconstrained {}
+  foreach line [split $report \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    if {[llength [find_timing_paths -to [get_pins $name] -path_delay max]] == 0} {
+      lappend unconstrained $name
+    }
+  }
+  if {[llength $unconstrained] > 0} {
+    puts $report
+    error "[llength $unconstrained] unconstrained endpoints, such as [lindex $unconstrained 0]"
   }
 
   set block [ord::get_db_block]
@@ -101,4 +117,26 @@ proc check_placed_design {} {
     lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   puts "Design checks: every endpoint constrained, every supply pin connected, [llength $boxes] macros legal"
+}
+
+# Report setup and hold at every corner of the session
+proc report_corners {stage} {
+  global results_dir
+  puts "Report of $stage"
+  report_utilization
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    puts "Corner $corner"
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+  }
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+  report_worst_paths 10
+  report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 \
+    > [file join $results_dir $stage.paths.rpt]
+  report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 \
+    > [file join $results_dir $stage.hold.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > [file join $results_dir $stage.electrical.rpt]
 }

@@ -252,9 +252,12 @@ proc input_net {port {buffer_master ""}} {
   if {[llength $loads] > 0 || $buffer_master eq ""} {
     return $net
   }
+  # Name the buffer without the port's brackets, which the parasitics would
+  # write escaped and the timer then fails to match
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] "${port}_buffer"]
-  set output [odb::dbNet_create $block "${port}_buffered"]
+  set base [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] "${base}_buffer"]
+  set output [odb::dbNet_create $block "${base}_buffered"]
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm connect $net

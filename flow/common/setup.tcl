@@ -32,21 +32,60 @@ proc read_kit_layout {} {
 
 proc read_kit_timing {} {
   global platform_dir macro_masters
+  set corners [flow_corners]
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set scope {}
+    if {[llength $corners] > 1} {
+      set scope [list -corner $corner]
+    }
+    foreach lib [kit_libraries $corner] {
+      read_liberty {*}$scope $lib
+    }
+    foreach {lef lib} [block_views] {
+      read_liberty {*}$scope [block_library $lib $corner]
+    }
+  }
+}
+
+# Name the corners of the session, the slow one first
+proc flow_corners {} {
+  if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+    return $::env(FLOW_CORNERS)
+  }
+  if {[info exists ::env(FLOW_CORNER)]} {
+    return [list $::env(FLOW_CORNER)]
+  }
+  return SS
+}
+
+# List the kit's Liberty files of one corner, macros last
+# The fast corner ships two releases of some groups, so the first is taken in
+# every corner. The macros have a typical view only, which serves every corner.
+proc kit_libraries {corner} {
+  global platform_dir macro_masters
   set lib_dir [file join $platform_dir lib NLDM]
-  set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+  set libs {}
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     foreach flavor {RVT LVT SLVT} {
-      foreach lib [glob [file join $lib_dir asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*]] {
-        read_liberty $lib
-      }
+      lappend libs [lindex [lsort [glob [file join $lib_dir asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*]]] 0]
     }
   }
   foreach master $macro_masters {
-    read_liberty [file join $lib_dir $master.lib]
+    lappend libs [file join $lib_dir $master.lib]
   }
-  foreach {lef lib} [block_views] {
-    read_liberty $lib
+  return $libs
+}
+
+# Name a hardened block's timing view of one corner
+# The view's name holds %s where the corner goes, in lower case.
+proc block_library {pattern corner} {
+  if {[string first %s $pattern] < 0} {
+    return $pattern
   }
+  return [format $pattern [string tolower $corner]]
 }
 
 # List the abstract and timing view of each hardened block

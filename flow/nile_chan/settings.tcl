@@ -19,6 +19,9 @@ set m5_strap_width 0.12
 set m6_strap_width 0.288
 set m5_strap_offset 1.0
 set m6_strap_offset 1.0
+set macro_strap_width 0.12
+set macro_strap_pitch 1.08
+set macro_strap_offset 0.3
 set supply_pin_layer M6
 
 # Taps
@@ -39,10 +42,41 @@ set scan_chain_limit 400
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_port_buffer {}
+set port_buffer BUFx4_ASAP7_75t_R
 
 # Placement
 set place_density 0.62
 set vt_dont_use {*_ASAP7_75t_SL}
+
+# Detailed placement
+set repair_slew_margin 10
+set repair_cap_margin 10
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set clock_hung_masters $macro_masters
+set clock_macro_buffer BUFx8_ASAP7_75t_L
+set clock_macro_gate ICGx4_ASAP7_75t_R
+set cts_setup_margin 10
+set cts_hold_margin 15
+
+# Global route
+set route_setup_margin 5
+set route_hold_margin 10
+
+# Detailed route
+set route_passes 4
+
+# ECO
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# Final
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Picture
 set picture_resolution 0.2

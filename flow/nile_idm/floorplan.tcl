@@ -31,13 +31,16 @@ lassign [die_box] die_llx die_lly die_urx die_ury
 
 # Place the partitions
 # Every corner sits on a multiple of the lower layers' pitches, so the
-# partition's pins land on the top's tracks. A mirrored copy sits half an M4
-# pitch off that grid, which puts its mirrored M4 pins back on the tracks.
+# partition's pins land on the top's tracks. A mirrored copy is shifted off
+# that grid by twice the M4 track offset less its height, taken modulo the
+# pitch, which puts its mirrored M4 pins back on the tracks.
 puts "Partitions"
+lassign [layer_grid [[ord::get_db_tech] findLayer M4]] m4_pitch m4_offset
+set mirror_shift [expr {fmod(2 * $m4_offset - fmod($partition_height, $m4_pitch) + 2 * $m4_pitch, $m4_pitch)}]
 set west [snap_near [expr {$core_llx + $edge_ring}] 0.432]
 set east [snap_down [expr {$west + $partition_width + $channel_width}] 0.432]
-set south [snap_near [expr {$core_lly + $edge_ring}] 0.048]
-set north [expr {[snap_down [expr {$south + $partition_height + $channel_width - 0.024}] 0.048] + 0.024}]
+set south [snap_near [expr {$core_lly + $edge_ring}] $m4_pitch]
+set north [expr {[snap_down [expr {$south + $partition_height + $channel_width - $mirror_shift}] $m4_pitch] + $mirror_shift}]
 foreach {name x y orientation} [list \
     u_chan0 $west $south R0 \
     u_chan1 $east $south R0 \
@@ -65,7 +68,7 @@ set share [expr {$free_width / ($bank_columns + 2)}]
 set row_pitch [expr {$bank_height + 2 * $macro_halo + 0.5}]
 set array_south [expr {$core_lly + $macro_halo}]
 for {set column 0} {$column < $bank_columns} {incr column} {
-  set x [expr {$region_west + $share + $macro_pin_keepout + $column * ($bank_width + $macro_pin_keepout + $share)}]
+  set x [on_edge_track [expr {$region_west + $share + $macro_pin_keepout + $column * ($bank_width + $macro_pin_keepout + $share)}]]
   for {set row 0} {$row < $bank_rows} {incr row} {
     set bank [expr {$bank_rows * $column + $row}]
     set inst [$block findInst "u_linebuf.bank\[$bank\].u_bank.u_macro"]

@@ -2,8 +2,8 @@
 
 # Put the M7 straps on free tracks
 # A strap is a single 0.032 um wire on track k with k mod 4 = 1, the middle of
-# the three free tracks between reserved ones. The VSS strap is 20 tracks on,
-# which keeps it on the same kind of track.
+# the three free tracks between reserved ones. The VSS strap follows by a
+# multiple of four tracks, which keeps it on the same kind of track.
 lassign [core_box] core_llx core_lly core_urx core_ury
 set track [expr {int(ceil(($core_llx - $reserved_track_offset) / $reserved_track_pitch))}]
 while {$track % $reserved_track_period != 1} {
@@ -16,12 +16,18 @@ puts [format "M7 straps on track %d at x = %.3f um, every %.2f um" $track $m7_ce
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch \
   -spacing $m7_spacing -offset $m7_offset
 
-# Lay the M8 and M9 mesh, VSS half a pitch from VDD
+# Lay the M8 and M9 mesh under the bump lattices
+# The strap pitch divides the bump pitch, each VDD strap's centre lies on the
+# VDD lattice and VSS runs half a pitch on, so every bump site lies on a
+# crossing of an M8 and an M9 strap of its own net. The offset places the
+# centre of the first strap, counted from the core's edge.
 set upper_half [expr {$upper_strap_pitch / 2.0}]
+set m8_offset [expr {fmod($vdd_bump_origin - $core_lly + 100 * $upper_strap_pitch, $upper_strap_pitch)}]
+set m9_offset [expr {fmod($vdd_bump_origin - $core_llx + 100 * $upper_strap_pitch, $upper_strap_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $upper_strap_pitch \
-  -spacing [expr {$upper_half - $m8_strap_width}] -offset $m8_strap_offset
+  -spacing [expr {$upper_half - $m8_strap_width}] -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $upper_strap_pitch \
-  -spacing [expr {$upper_half - $m9_strap_width}] -offset $m9_strap_offset
+  -spacing [expr {$upper_half - $m9_strap_width}] -offset $m9_offset -starts_with POWER
 
 # Join M6 to M8 through single cuts on the M7 straps
 # M6 and M8 both run across, so the stack goes through an M7 wire of minimum

@@ -24,14 +24,18 @@ set m5_strap_width 0.12
 set m6_strap_width 0.288
 set m5_strap_offset 1.0
 set m6_strap_offset 1.0
+set macro_strap_width 0.12
+set macro_strap_pitch 2.16
+set macro_strap_offset 0.3
 set m7_strap_width 0.032
-set m7_strap_pitch 2.56
-set m7_vss_tracks 20
-set upper_strap_pitch 10.8
+set m7_strap_pitch 1.28
+set m7_vss_tracks 8
+set bump_pitch 30.0
+set vdd_bump_origin 15.0
+set vss_bump_origin 0.0
+set upper_strap_pitch 6.0
 set m8_strap_width 1.0
 set m9_strap_width 1.6
-set m8_strap_offset 1.0
-set m9_strap_offset 2.0
 set m8_m9_cut_pitch 0.114
 set supply_pin_layer M9
 
@@ -63,6 +67,41 @@ set port_buffer BUFx4_ASAP7_75t_R
 # Placement
 set place_density 0.60
 set vt_dont_use {*_ASAP7_75t_SL}
+
+# Detailed placement
+set repair_slew_margin 10
+set repair_cap_margin 10
+
+# Clock tree
+set clock_hung_masters {}
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_trunk_step 50.0
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_macro_buffer BUFx8_ASAP7_75t_L
+set clock_macro_gate ICGx4_ASAP7_75t_R
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_match_step 40.0
+set clock_match_limit 12
+set clock_max_skew 25
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set cts_setup_margin 10
+set cts_hold_margin 15
+
+# Global route
+set route_setup_margin 5
+set route_hold_margin 10
+
+# Detailed route
+set route_passes 4
+
+# ECO
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# Final
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Picture
 set picture_resolution 0.3

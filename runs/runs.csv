@@ -1,0 +1,27 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+chan-route-ideal-ports,2026-12-25,nile_chan,10_global_route,-54.8,-2661.9,-167.2,0,,2907,ports timed from the ideal clock after the tree; 1166 hold buffers went to input ports
+chan-route,2026-12-25,nile_chan,10_global_route,17.4,0.0,13.4,0,,3054,clock_tree_built set in every stage after the tree
+chan-final-1,2026-12-25,nile_chan,12_final,20.1,0.0,10.6,0,0,5639,extracted; hold is the FF figure; area counts fill
+chan-signoff-pe1,2026-12-25,nile_chan,signoff slack electrical,24.8,0.0,11.8,,,,electrical failed: mem_req and smp_period without a port buffer
+chan-signoff-pe2,2026-12-25,nile_chan,signoff slack electrical,24.6,0.0,11.5,,,,inputs buffered; slack and electrical pass
+top-route-1,2026-12-25,nile_idm,11_detail_route,,,,0,3698,,banks off the M5 track grid; violations at the pin edges of bank columns 1 and 2
+top-route-2,2026-12-25,nile_idm,11_detail_route,,,,0,12966,,M4 blockage over the bank edge strips; pins shut in; reverted
+top-route-3,2026-12-25,nile_idm,11_detail_route,,,,0,54,,bank columns on sites where an M5 track runs along the pin edge
+top-route-4,2026-12-25,nile_idm,11_detail_route,,,,0,0,,second router pass from the wires left
+top-signoff-pe1,2026-12-25,nile_idm,signoff slack electrical,11.6,0.0,13.0,,,,bank gates clocked at the root; bank clock pins about 100 ps ahead of the registers
+top-final-gates,2026-12-25,nile_idm,12_final,28.0,0.0,13.8,0,0,11395,bank gates moved to their banks and hung one level above the register leaves; hold is the FF figure
+chan-w20-final,2026-12-25,nile_chan,12_final,13.6,0.0,11.0,0,0,3317,FFT width 20; 19817 cells from synthesis; die 102.816 x 82.620 um; hold is the FF figure
+chan-w20-signoff-pe3,2026-12-25,nile_chan,signoff slack electrical clocks,18.3,0.0,11.3,,,,FFT width 20; all three pass
+top-w20-final,2026-12-25,nile_idm,12_final,33.7,0.0,11.8,0,0,2300,partition views of width 20; die 303.696 x 189.81 um; hold is the FF figure
+chan-w20-signoff-full2,2026-12-25,nile_chan,signoff whole,18.3,0.0,11.3,,0,3271,ir failed at the delay-32 SRAM (VDD 1.117% and VSS 1.665% against 0.5%); gatesim fails from ones on both netlists; bench row pending stale
+chan-w20-sram-straps,2026-12-25,nile_chan,12_final,12.8,0.0,11.6,0,0,3296,SRAM M5 straps at 1.08 um; hold is the FF figure
+chan-w20-signoff-ir1,2026-12-25,nile_chan,signoff power ir drc routing grid,,,,,0,,ir passes: VDD 0.314% and VSS 0.344%; drc passes
+top-w20-sram-straps,2026-12-25,nile_idm,12_final,98.2,0.0,12.9,0,0,2266,bank M5 straps at 2.16 um and bump-aligned M8 and M9 mesh; hold is the FF figure
+top-w20-signoff-pe4,2026-12-25,nile_idm,signoff slack electrical clocks,95.3,0.0,12.1,,,,all three pass
+chan-w20-signoff-full3,2026-12-25,nile_chan,signoff whole,15.4,0.0,10.8,,0,3250,26 checks pass; bench fails only on a stale pending row; record wants a --record run; ir 0.344%; clock latency 201 ps and skew 18 ps at SS
+chan-w20-eco-trial,2026-12-25,nile_chan,13_eco,12.8,0.0,20.2,,0,,trial of the ECO stage on sign-off's SPEF with a 20 ps hold margin; 1608 hold buffers and 3210 nets rerouted without violation; not kept
+top-w20-signoff-full1,2026-12-25,nile_idm,signoff whole,95.3,0.0,12.1,,,2011,mirrored partitions misplaced in the GDS (relative LEF path lost); 16 scan port nets unmatched in the parasitics (bracketed buffer names); RTL does not elaborate (chan_table.sv:107)
+chan-w20-signoff-full4,2026-12-25,nile_chan,signoff whole,15.4,0.0,10.8,,0,3250,27 checks pass; only record fails (no --record run yet); ir 0.344%; power 16.9 mW
+top-w20-signoff-pe5,2026-12-25,nile_idm,signoff layout and timing,95.3,0.0,12.1,,0,,partition GDS placed by full LEF paths and scan port buffers renamed; parasitics drc lvs routing slack electrical clocks pass
+top-w20-signoff-full2,2026-12-25,nile_idm,signoff whole,95.3,0.0,12.1,,0,2011,all pass but ir (VSS 1.724% fed over the M9 straps) and levels and record
+top-w20-dense-mesh,2026-12-25,nile_idm,signoff power ir drc grid slack,84.7,0.0,10.9,0,0,2252,M7 straps every 1.28 um and M8 and M9 every 6 um; ir 0.832% over the straps and 1.273% at the bump sites; drc passes
