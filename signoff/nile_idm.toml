@@ -1,6 +1,6 @@
 # Top-level sign-off
 
-include = "signoff/nile_idm.limits.toml"
+include = ["signoff/nile_idm.limits.toml", "signoff/nile_idm.power.toml"]
 design = "designs/nile_idm.json"
 
 [files]
