@@ -114,15 +114,16 @@ specification. Bench runs are named by their ``+test=`` argument.
      - high
      - ``STATUS.BUSY`` includes the sample domain's synchronized enable, so it
        falls only after the disable has been seen and no frame remains.
-     - bench ``apb_reset`` (table access in the cycles after a disable with a
-       trigger pending)
+     - bench ``tables`` (table accesses swept over the cycles after a disable
+       while a trigger is accepted)
    * - R2-2
      - A sample reset does not clock ``chan_table`` when the second gate ignores
        reset, so a stopped channel keeps a half-done access through the reset.
      - high
      - The second gate is also enabled by the partition's reset, and SRAM
        selects and write enables are held inactive during reset.
-     - bench ``reset_sweep``; four-state simulation
+     - bench ``reset_sweep`` and ``resets_both`` (a double reset in each cycle of
+       a table write); four-state simulation
    * - R2-3
      - With the strobe four cycles after the trigger, ``ctl_run`` cannot lead the
        strobe of line 0 by four cycles.
@@ -136,7 +137,8 @@ specification. Bench runs are named by their ``+test=`` argument.
      - medium
      - A frame lasts until ``ctl_run`` has fallen; every trigger in that time is
        ignored and counted.
-     - bench ``trigger_phase`` (trigger during the drain)
+     - bench ``workload`` (triggers inside the frame and ten cycles into the
+       last line's drain: counted, no new frame)
    * - R2-5
      - An APB reset clears the enable and the frame registers on one edge, so a
        trigger accepted in the next cycle can copy a mixed ``FRAME_LINES``.
