@@ -110,10 +110,10 @@ early-top: synth-top
 
 # Continuous integration
 ci-checks-chan:
-	$(SIGNOFF) run signoff/nile_chan.toml --only lock,design,bench,mutants --out build/signoff/nile_chan.ci
+	$(SIGNOFF) run signoff/nile_chan.toml --only lock,design,bench,coverage,mutants --out build/signoff/nile_chan.ci
 
 ci-checks-top:
-	$(SIGNOFF) run signoff/nile_idm.toml --only lock,design,bench,mutants --out build/signoff/nile_idm.ci
+	$(SIGNOFF) run signoff/nile_idm.toml --only lock,design,bench,coverage,mutants --out build/signoff/nile_idm.ci
 
 macro-models:
 	python3 scripts/check_macro_models.py

@@ -373,3 +373,11 @@ Targets and where they are measured
      - own scripts
    * - scan chains of at most 400 flops, shifted through
      - own scan simulation
+
+RTL freeze
+----------
+
+The RTL is frozen from this point: the FFT width is 20 bits, both levels have
+reached GDS, and line and branch coverage pass at both levels. From here an RTL
+change needs a reason from a report, a review or a failing test, and is made
+as an ECO with its own configuration when the layout is to be kept.
