@@ -52,3 +52,15 @@ partition, was not run. A trial of the ECO stage on this run's parasitics
 agreed with sign-off to 0.7 ps of setup and exactly on FF hold, and with a
 20 ps hold margin added 1,608 hold buffers and routed them without a
 violation. Its layout was not kept.
+
+Recorded run
+------------
+
+The same layout was run once more with ``--record`` from commit b7e643b, and its
+figures were committed as the partition's row of ``runs/signoff.csv``::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: setup_slack_ns=0.015447 hold_slack_ns=0.010831 power_mw=16.877
+    SIGNOFF PASS nile_chan: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
