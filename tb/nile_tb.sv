@@ -2252,10 +2252,11 @@ module nile_tb;
       2: bin_half_write(2, 66, 1, 32'(hash(32'(step) + 32'h2000)));
       3: bin_half_read(2, 66, 1, value);
       4: reg_read(FRAME_COUNT, value);
-      default: begin
+      5: begin
         coef_write(1, 77, 32'(hash(32'(step) + 32'h3000)), 1);
         coef_read(1, 77, value);
       end
+      default: coef_read(3, 30, value);
     endcase
   endtask
 
@@ -2264,16 +2265,18 @@ module nile_tb;
     longint setup;
     longint span;
     logic [31:0] value;
-    string kinds [6];
+    string kinds [7];
     kinds = '{"coefficient write", "coefficient read", "bin upper-half write", "bin read", "counter read",
-              "coefficient write and read back to back"};
+              "coefficient write and read back to back", "channel 3 coefficient read"};
     start_run();
     coef_write_ok(1, 77, 32'h0000_7777);
     bin_write_ok(2, 66, 64'h6666_0000_0000_6666);
+    coef_write_ok(3, 30, 32'h0003_0030);
+    coef_write_ok(3, 31, 32'h0003_CFCF);
 
     for (int apb_side = 0; apb_side < 2; apb_side++) begin
-      for (int kind = 0; kind < 6; kind++) begin
-        if (apb_side == 1 && (kind == 1 || kind == 3 || kind == 5)) begin
+      for (int kind = 0; kind < 7; kind++) begin
+        if (apb_side == 1 && (kind == 1 || kind == 3 || kind >= 5)) begin
           continue;
         end
 
@@ -2325,6 +2328,10 @@ module nile_tb;
             bin_read(2, 66);
             wait_cycles(60);
             bin_read(2, 66);
+          end else if (kind == 6) begin
+            // Read another word first, so that a read left pending by the reset shows
+            coef_read(3, 31, value);
+            coef_read(3, 30, value);
           end else begin
             check_counters("counter read across a reset");
           end
