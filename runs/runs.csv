@@ -26,3 +26,5 @@ top-w20-signoff-pe5,2026-12-25,nile_idm,signoff layout and timing,95.3,0.0,12.1,
 top-w20-signoff-full2,2026-12-25,nile_idm,signoff whole,95.3,0.0,12.1,,0,2011,all pass but ir (VSS 1.724% fed over the M9 straps) and levels and record
 top-w20-dense-mesh,2026-12-25,nile_idm,signoff power ir drc grid slack,84.7,0.0,10.9,0,0,2252,M7 straps every 1.28 um and M8 and M9 every 6 um; ir 0.832% over the straps and 1.273% at the bump sites; drc passes
 chan-w20-signoff-record,2026-12-25,nile_chan,signoff whole,15.4,0.0,10.8,,0,3250,SIGNOFF PASS with --record from b7e643b; 27 checks pass
+top-w20-signoff-record,2026-12-25,nile_idm,signoff whole,84.7,0.0,10.9,,0,1997,SIGNOFF PASS with --record from b7e643b; 29 checks pass; IR 1.273% VDD and 1.249% VSS fed at the bump lattice; power 122 mW
+checks-1,2026-12-25,both,own checks,25.6,0.0,3.5,,,,flat timing passes in both modes (setup SS +25.6 ps; hold FF +3.5 ps); insertion 456.4 ps and spread 73.1 ps at SS; SLVT 3.56%; IR sum 1.592%; scan 72 chains pass; clock layers fail (8 and 39 pieces below M5)
