@@ -9,38 +9,39 @@ line slots. Complete lines leave in raster order on a 256-bit valid/ready
 stream to the image classifier. The block is built in ASAP7 at 1.1 GHz as four
 hardened channel partitions (`nile_chan`) under a top (`nile_idm`).
 
-![Routed top with the four partitions](doc/images/nile_idm_final.png)
+![Routed top with the four partitions](doc/images/nile_idm_small.png)
 
-**Status: not signed off.** The partition passes every sign-off check that has
-run on it except the record of its figures; the top's first whole sign-off run
-and several of the project's own checks are still open (see below and
-`signoff/pending`).
+The full-size pictures of both levels are in `doc/images/`.
+
+**Status: not signed off.** Both levels give SIGNOFF PASS in a whole sign-off
+run, and every project check passes except the clock-layer rule, which still
+finds clock trunk wires below M5 (see `signoff/pending` and `runs/checks.rst`).
 
 ## Targets against results
 
 Each figure names the run that made it (rows of `runs/runs.csv`, records in
-`runs/`). Figures that rest on the SRAMs' typical-only timing and power views
-are estimates.
+`runs/`). The sign-off runs `chan-w20-signoff-record` and
+`top-w20-signoff-record` and the own checks `checks-1` ran on the layouts built
+from commit b7e643b. Figures that rest on the SRAMs' typical-only timing and
+power views are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS with OCV, partition | >= 0 ps | +15.4 ps | chan-w20-signoff-full3 |
-| hold (worst of SS and FF), partition | >= 0 ps | +10.8 ps | chan-w20-signoff-full3 |
-| setup at SS with OCV, top | >= 0 ps | +95.3 ps | top-w20-signoff-pe4 |
-| hold (worst of SS and FF), top | >= 0 ps | +12.1 ps | top-w20-signoff-pe4 |
-| flat setup and hold across the hierarchy | >= 0 ps | open: first figures (+1.8 ps setup, +8.3 ps hold at FF) came from development inputs, not sign-off parasitics | own check, not yet run on sign-off outputs |
-| clock insertion, all `clk_smp` sinks, SS | <= 600 ps | 453 ps (partition alone 201 ps) | flat clock check on development inputs; chan-w20-signoff-full3 |
-| clock skew, all `clk_smp` sinks | <= 100 ps | 75 ps (partition alone 18 ps) | as above |
-| SLVT share of cells | <= 25% | 3.6% | own check on the first routed layouts |
-| static IR, partition | <= 0.5% | 0.344% (VSS), 0.314% (VDD) | chan-w20-signoff-full3 |
-| static IR, top, and the sum | <= 1.5%, <= 2% | open: the top's whole run has not finished | |
-| line latency | <= 300 cycles | 283 cycles | bench `workload`, chan-w20-signoff-full3 |
+| setup at SS with OCV, partition / top | >= 0 ps | +15.4 ps / +84.7 ps | chan-w20-signoff-record, top-w20-signoff-record |
+| hold at SS and FF, partition / top | >= 0 ps | +10.8 ps / +10.9 ps | as above |
+| flat setup (SS) and hold (FF) across the hierarchy, both modes | >= 0 ps | +25.6 ps / +3.5 ps | checks-1 |
+| clock insertion over every `clk_smp` sink, SS | <= 600 ps | 456.4 ps (partition pins 178 ps, inside a partition 254 ps) | checks-1 |
+| clock skew over every `clk_smp` sink, SS | <= 100 ps | 73.1 ps | checks-1 |
+| SLVT share of cells | <= 25% | 3.56% | checks-1 |
+| static IR per rail: partition, top, sum | 0.5%, 1.5%, 2% | VDD 0.314, 1.273, 1.587%; VSS 0.344, 1.249, 1.592% | both sign-off runs, checks-1 |
+| line latency | <= 300 cycles | 283 cycles | bench `workload` in both sign-off runs |
 | throughput | 256 cycles a line | 256 cycles | bench `workload` |
-| scan chains | <= 400 flops | 167 (partition), 286 (top), every chain shifted | own scan check on the first routed layouts |
-| padding and reserved M7 tracks | no violation | none | own rule checks |
-| clock layers (M5 and up) | no wire below M5 | open: 10 stubs in the partition, 21 in the top | own rule check |
-| partition size | about 27,000 cells | 19,812 cells after synthesis at `FFT_WIDTH` = 20 | synthesis |
-| top size | about 16,000 cells | 7,345 cells after synthesis | synthesis |
+| scan chains | <= 400 flops, shifted | 72 chains, longest 286, all shift | checks-1 |
+| padding on cells with five or more signal pins | no violation | 0 | checks-1 |
+| reserved M7 tracks | no shape in the keep-out | 0, and a chip wire on every reserved track adds no DRC marker | checks-1 |
+| clock trunks on M5 and above | no wire below M5 beyond the pin stub | **missed**: 8 pieces in the partition, 39 in the top | checks-1 |
+| partition size | about 27,000 cells | 19,812 after synthesis at `FFT_WIDTH` = 20 | synthesis |
+| top size | about 16,000 cells | 7,328 after synthesis | synthesis |
 
 The design is smaller than the estimate of 124,000 cells: about 86,000 cells
 after synthesis. No logic was added to reach the estimate. `FFT_WIDTH` is 20,
