@@ -128,6 +128,10 @@ signoff-chan: synth-chan layout-chan
 signoff-top: signoff-chan synth-top layout-top
 	$(SIGNOFF) run signoff/nile_idm.toml --out build/signoff/nile_idm
 
+# Small picture of the routed top for the README
+doc/images/nile_idm_small.png: doc/images/nile_idm_final.png
+	convert $< -resize 540x $@
+
 # Hand-off views for chip integration, from the final layouts and the
 # sign-off runs' netlists and parasitics
 HANDOFF := build/handoff
