@@ -60,6 +60,8 @@ simulation and equivalence tools listed with their versions in
 | `make ci` | the test command: lock, design, bench and mutants at both levels, the FFT unit bench, the four-state reset check, synthesis and placement of the partition, equivalence of its placed netlist with the RTL, early sign-off of both levels, the macro model pin check and the floorplan check |
 | `make signoff` | rebuilds both levels from the sources to GDS, runs `signoff` on each and then the project's own checks |
 | `make bench` | every bench run on the RTL in the simulator |
+| `make handoff` | collects the GDS of both levels, the partition's LEF and Liberty views, the final netlists, SPEF and SDC in `build/handoff` |
+| `make checks` | the project's own checks on the sign-off outputs: flat timing, clock insertion and skew, SLVT share, IR sum, the three layout rules, scan shift |
 
 CI runs `.ci/run`, which calls `make ci`.
 
