@@ -19,7 +19,8 @@ source [file join $flow_dir $level clock.tcl]
 
 # Hang the SRAM clock pins and their gates on the register tree
 hang_macro_clocks $detached $clock_macro_buffer $clock_cluster_diameter
-hang_macro_gates $detached_gates
+hang_macro_gates $detached_gates $clock_macro_buffer
+gather_close_clock_stages 3.0
 
 # Give every clock trunk net the clock rule
 set trunks 0

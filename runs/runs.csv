@@ -28,3 +28,6 @@ top-w20-dense-mesh,2026-12-25,nile_idm,signoff power ir drc grid slack,84.7,0.0,
 chan-w20-signoff-record,2026-12-25,nile_chan,signoff whole,15.4,0.0,10.8,,0,3250,SIGNOFF PASS with --record from b7e643b; 27 checks pass
 top-w20-signoff-record,2026-12-25,nile_idm,signoff whole,84.7,0.0,10.9,,0,1997,SIGNOFF PASS with --record from b7e643b; 29 checks pass; IR 1.273% VDD and 1.249% VSS fed at the bump lattice; power 122 mW
 checks-1,2026-12-25,both,own checks,25.6,0.0,3.5,,,,flat timing passes in both modes (setup SS +25.6 ps; hold FF +3.5 ps); insertion 456.4 ps and spread 73.1 ps at SS; SLVT 3.56%; IR sum 1.592%; scan 72 chains pass; clock layers fail (8 and 39 pieces below M5)
+chan-clock-layers,2026-12-25,nile_chan,signoff slack electrical clocks routing drc,17.1,0.0,8.9,,0,,close tree stages moved up against their drivers; clock-layer rule passes (longest stub 0.448 um)
+top-clock-layers-upper,2026-12-25,nile_idm,signoff slack electrical clocks routing drc,-4.1,-6.4,9.1,,0,,macro gates behind own buffers driven two levels above the leaves; 24 loads on a level-2 net; setup fails at SS
+top-clock-layers,2026-12-25,nile_idm,signoff slack electrical clocks routing drc,74.9,0.0,5.0,,0,,macro gates behind own buffers beside them; clock-layer rule passes (60 trunks; longest stub 0.364 um)

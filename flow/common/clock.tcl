@@ -216,8 +216,14 @@ proc move_gate_to_macro {inst output master_name} {
 
 # Connect each detached gate one level above the nearest leaf of its own tree
 # The gate then stands in for a leaf buffer, which puts its macro's clock
-# pin at about the latency of the registers.
-proc hang_macro_gates {detached} {
+# pin at about the latency of the registers. With a buffer master given, the
+# gate is fed by a buffer of its own beside it: the router keeps a net that
+# reaches a gate's clock pin off the clock layers, so only that short net is
+# left to the lower layers.
+proc hang_macro_gates {detached {master_name {}}} {
+  set block [ord::get_db_block]
+  set occupancy [row_occupancy]
+  set count 0
   set leaves_of [dict create]
   foreach entry $detached {
     lassign $entry iterm net_name
@@ -247,9 +253,26 @@ proc hang_macro_gates {detached} {
         set feed [$input getNet]
       }
     }
-    $iterm connect $feed
+    if {$master_name eq ""} {
+      $iterm connect $feed
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clock_gate_buffer_$count]
+    set net [odb::dbNet_create $block clock_gate_net_$count]
+    $net setSigType CLOCK
+    place_cell_near $buffer [microns $pin_x] [microns $pin_y] occupancy
+    $buffer setPlacementStatus PLACED
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $feed
+      } elseif {[$pin isOutputSignal]} {
+        $pin connect $net
+      }
+    }
+    $iterm connect $net
+    incr count
   }
-  puts "Hung [llength $detached] clock gates of macros one level above the register leaves"
+  puts "Hung [llength $detached] clock gates of macros one level above the register leaves, $count through a buffer of their own"
 }
 
 # Report each clock's latency and skew, macros' own latency included
@@ -261,4 +284,42 @@ proc report_clock_tree {} {
     report_clock_skew -setup -include_internal_latency -digits 1 -scenes $corner
     report_clock_skew -hold -include_internal_latency -digits 1 -scenes $corner
   }
+}
+
+# Move each tree stage that stands close to its driver up against the driver
+# The router joins two close pins of a trunk net on the lower layers, with a
+# jog too long for a pin stub, rather than climb to the clock layers.
+proc gather_close_clock_stages {reach} {
+  set block [ord::get_db_block]
+  set occupancy [row_occupancy]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu $reach]} {
+        continue
+      }
+      lassign [$inst getLocation] inst_x inst_y
+      place_cell_near $inst [microns [expr {$driver_x - $x + $inst_x}]] [microns [expr {$driver_y - $y + $inst_y}]] occupancy
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "Moved $moved clock tree stages up against their drivers"
 }
