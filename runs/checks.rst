@@ -61,3 +61,47 @@ that feeds the top's register tree runs on M4 between bank columns. The next
 layout run has to give the trunk nets a routing layer range of M5 and up with
 only the pin access below. The FF hold margin of 3.5 ps at an input port is
 thin but met. The full rule report is ``runs/rules_report.rst``.
+
+Second pass, clock trunks on M5 and up
+--------------------------------------
+
+The clock-layer misses were fixed in the clock tree stage (commit 6c913a1,
+record ``clock_layers.rst``). Both levels were run whole again with
+``--record`` and gave SIGNOFF PASS (27 and 29 checks), and the own checks ran
+on those outputs (run ``checks-2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first pass (b7e643b)
+     - second pass (6c913a1)
+   * - sign-off setup, partition / top
+     - +15.4 / +84.7 ps
+     - +17.1 / +74.9 ps
+   * - sign-off hold, partition / top
+     - +10.8 / +10.9 ps
+     - +8.9 / +5.0 ps
+   * - flat setup at SS
+     - +25.6 ps
+     - +17.8 ps
+   * - flat hold at FF
+     - +3.5 ps
+     - **-3.6 ps** on 4 endpoints (``smp_data1[*]`` to ``u_ingress``)
+   * - clock insertion and spread, all sinks, SS
+     - 456.4 and 73.1 ps
+     - 478.1 and 97.1 ps
+   * - clock layers
+     - 8 and 39 pieces below M5
+     - 0 and 0 (longest stubs 0.448 and 0.364 um)
+   * - SLVT, IR sum, scan, padding, reserved tracks
+     - pass
+     - pass (3.54%, 1.592%, every chain)
+
+The buffer that now drives each bank clock gate adds one stage to the bank
+clocks, so the mean clock arrival that the port budgets count from moved, and
+the flat hold at FF on four sample inputs fell below zero. The top's own run
+times the same paths at +5.0 ps. The flat miss stands in the open items; the
+next step is a hold ECO on those inputs with the ECO stage, or balancing the
+bank branches one stage shorter. The spread of 97.1 ps is inside the 100 ps
+limit with little to spare.

@@ -17,28 +17,28 @@ both levels (the reserved tracks on the top GDS with the partitions merged).
    * - Clock layers
      - no clock trunk wire below M5 but the via stack and stub at a pin
      - ``nile_chan``
-     - FAIL
-     - 19 checked, 8 violations, longest stub 0.729 um
+     - PASS
+     - 19 checked, 0 violations, longest stub 0.448 um
    * - Clock layers
      - no clock trunk wire below M5 but the via stack and stub at a pin
      - ``nile_idm``
-     - FAIL
-     - 29 checked, 39 violations, longest stub 3.554 um
+     - PASS
+     - 60 checked, 0 violations, longest stub 0.364 um
    * - Padding
      - one free site on each side of every cell with five or more signal pins
      - ``nile_chan``
      - PASS
-     - 9750 checked, 0 violations
+     - 9751 checked, 0 violations
    * - Padding
      - one free site on each side of every cell with five or more signal pins
      - ``nile_idm``
      - PASS
-     - 4498 checked, 0 violations
+     - 4501 checked, 0 violations
    * - Reserved tracks
      - no shape or pin near a reserved M7 centreline, 0.048 um or 0.088 um
      - ``nile_idm``
      - PASS
-     - 34219 checked, 0 violations, chip wire test 0 new markers
+     - 34176 checked, 0 violations, chip wire test 0 new markers
 
 Clock layers: a trunk is every clock net that feeds a further buffer,
 inverter or clock gate, or a partition's clock pin. A stub below M5 may reach
@@ -47,7 +47,7 @@ nearest free M5 track to the pin's access point.
 
 Reserved tracks, ``nile_idm``: a 0.032 um M7 wire was drawn on each of the
 1186 reserved tracks across the die in a copy of the GDS, and the M7 rules of
-the kit's KLayout deck were run on the copy and on the unmodified GDS (96 s).
+the kit's KLayout deck were run on the copy and on the unmodified GDS (93 s).
 They gave 0 and 0 markers.
 Note that the deck holds M7 spacing to 0.032 um alone and has no rule for the
 0.072 um beside a wider shape, so that case rests on the 0.088 um keep-out check.
@@ -64,7 +64,5 @@ The padding details of ``nile_chan`` are in ``build/checks/rules/padding/nile_ch
 The padding details of ``nile_idm`` are in ``build/checks/rules/padding/nile_idm/report.rst``.
 The reserved tracks details of ``nile_idm`` are in ``build/checks/rules/reserved_tracks/nile_idm/report.rst``.
 
-Overall: FAIL
+Overall: PASS
 
-- clock_layers/nile_chan: 8 violations
-- clock_layers/nile_idm: 39 violations

@@ -31,3 +31,6 @@ checks-1,2026-12-25,both,own checks,25.6,0.0,3.5,,,,flat timing passes in both m
 chan-clock-layers,2026-12-25,nile_chan,signoff slack electrical clocks routing drc,17.1,0.0,8.9,,0,,close tree stages moved up against their drivers; clock-layer rule passes (longest stub 0.448 um)
 top-clock-layers-upper,2026-12-25,nile_idm,signoff slack electrical clocks routing drc,-4.1,-6.4,9.1,,0,,macro gates behind own buffers driven two levels above the leaves; 24 loads on a level-2 net; setup fails at SS
 top-clock-layers,2026-12-25,nile_idm,signoff slack electrical clocks routing drc,74.9,0.0,5.0,,0,,macro gates behind own buffers beside them; clock-layer rule passes (60 trunks; longest stub 0.364 um)
+chan-clklayers-signoff-record,2026-12-25,nile_chan,signoff whole,17.1,0.0,8.9,,0,3251,SIGNOFF PASS with --record from 6c913a1 (clock trunks on M5 and up)
+top-clklayers-signoff-record,2026-12-25,nile_idm,signoff whole,74.9,0.0,5.0,,0,2044,SIGNOFF PASS with --record from 6c913a1; power 122.1 mW
+checks-2,2026-12-25,both,own checks,17.8,0.0,-3.6,,,,all pass but flat hold at FF (-3.6 ps on 4 smp_data1 input endpoints); clock layers pass; insertion 478.1 ps and spread 97.1 ps at SS; SLVT 3.54%; IR sum 1.592%; scan passes

@@ -2,31 +2,31 @@ name,figure,value
 nile_chan,bench_cycles,130927
 nile_chan,bench_line_cycles,256
 nile_chan,bench_line_latency_cycles,283
-nile_chan,cell_area_um2,3249.93
+nile_chan,cell_area_um2,3251.06
 nile_chan,core_area_um2,8009.9
 nile_chan,die_area_um2,8494.66
 nile_chan,excepted_endpoints,0
 nile_chan,exceptions,2
-nile_chan,hold_slack_ns,0.010831
+nile_chan,hold_slack_ns,0.008865
 nile_chan,period_ns,0.909
-nile_chan,power_mw,16.8768
-nile_chan,setup_slack_ns,0.015447
+nile_chan,power_mw,16.8774
+nile_chan,setup_slack_ns,0.017139
 nile_chan,synth_cells,19812
 nile_chan,timed_endpoints,12232
-nile_chan,wire_length_um,104213
+nile_chan,wire_length_um,103918
 nile_idm,bench_cycles,130927
 nile_idm,bench_line_cycles,256
 nile_idm,bench_line_latency_cycles,283
-nile_idm,cell_area_um2,1997.11
+nile_idm,cell_area_um2,2044.04
 nile_idm,core_area_um2,56339.6
 nile_idm,die_area_um2,57644.5
 nile_idm,excepted_endpoints,524
 nile_idm,exceptions,10
-nile_idm,hold_slack_ns,0.010855
+nile_idm,hold_slack_ns,0.005047
 nile_idm,max_delays_ns,15.909
 nile_idm,period_ns,0.909
-nile_idm,power_mw,121.997
-nile_idm,setup_slack_ns,0.084723
+nile_idm,power_mw,122.139
+nile_idm,setup_slack_ns,0.07489
 nile_idm,synth_cells,7328
 nile_idm,timed_endpoints,11796
-nile_idm,wire_length_um,201283
+nile_idm,wire_length_um,201230
