@@ -14,32 +14,34 @@ hardened channel partitions (`nile_chan`) under a top (`nile_idm`).
 The full-size pictures of both levels are in `doc/images/`.
 
 **Status: not signed off.** Both levels give SIGNOFF PASS in a whole sign-off
-run, and every project check passes except the clock-layer rule, which still
-finds clock trunk wires below M5 (see `signoff/pending` and `runs/checks.rst`).
+run, and every project check passes except flat timing across the hierarchy,
+which misses hold at FF by 3.6 ps on four sample inputs (see `signoff/pending`
+and `runs/checks.rst`).
 
 ## Targets against results
 
 Each figure names the run that made it (rows of `runs/runs.csv`, records in
-`runs/`). The sign-off runs `chan-w20-signoff-record` and
-`top-w20-signoff-record` and the own checks `checks-1` ran on the layouts built
-from commit b7e643b. Figures that rest on the SRAMs' typical-only timing and
-power views are estimates.
+`runs/`). The sign-off runs `chan-clklayers-signoff-record` and
+`top-clklayers-signoff-record` and the own checks `checks-2` ran on the layouts
+built from commit 6c913a1. Figures that rest on the SRAMs' typical-only timing
+and power views are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS with OCV, partition / top | >= 0 ps | +15.4 ps / +84.7 ps | chan-w20-signoff-record, top-w20-signoff-record |
-| hold at SS and FF, partition / top | >= 0 ps | +10.8 ps / +10.9 ps | as above |
-| flat setup (SS) and hold (FF) across the hierarchy, both modes | >= 0 ps | +25.6 ps / +3.5 ps | checks-1 |
-| clock insertion over every `clk_smp` sink, SS | <= 600 ps | 456.4 ps (partition pins 178 ps, inside a partition 254 ps) | checks-1 |
-| clock skew over every `clk_smp` sink, SS | <= 100 ps | 73.1 ps | checks-1 |
-| SLVT share of cells | <= 25% | 3.56% | checks-1 |
-| static IR per rail: partition, top, sum | 0.5%, 1.5%, 2% | VDD 0.314, 1.273, 1.587%; VSS 0.344, 1.249, 1.592% | both sign-off runs, checks-1 |
+| setup at SS with OCV, partition / top | >= 0 ps | +17.1 ps / +74.9 ps | chan-clklayers-signoff-record, top-clklayers-signoff-record |
+| hold at SS and FF, partition / top | >= 0 ps | +8.9 ps / +5.0 ps | as above |
+| flat setup at SS across the hierarchy, both modes | >= 0 ps | +17.8 ps | checks-2 |
+| flat hold at FF across the hierarchy, both modes | >= 0 ps | **missed: -3.6 ps** on 4 endpoints (`smp_data1[*]` to the edge-ring flops) | checks-2 |
+| clock insertion over every `clk_smp` sink, SS | <= 600 ps | 478.1 ps (partition pins 175 ps, inside a partition 248 ps) | checks-2 |
+| clock skew over every `clk_smp` sink, SS | <= 100 ps | 97.1 ps | checks-2 |
+| SLVT share of cells | <= 25% | 3.54% | checks-2 |
+| static IR per rail: partition, top, sum | 0.5%, 1.5%, 2% | VDD 0.314, 1.273, 1.587%; VSS 0.344, 1.249, 1.592% | both sign-off runs, checks-2 |
 | line latency | <= 300 cycles | 283 cycles | bench `workload` in both sign-off runs |
 | throughput | 256 cycles a line | 256 cycles | bench `workload` |
-| scan chains | <= 400 flops, shifted | 72 chains, longest 286, all shift | checks-1 |
-| padding on cells with five or more signal pins | no violation | 0 | checks-1 |
-| reserved M7 tracks | no shape in the keep-out | 0, and a chip wire on every reserved track adds no DRC marker | checks-1 |
-| clock trunks on M5 and above | no wire below M5 beyond the pin stub | **missed**: 8 pieces in the partition, 39 in the top | checks-1 |
+| scan chains | <= 400 flops, shifted | 72 chains, longest 286, all shift | checks-2 |
+| padding on cells with five or more signal pins | no violation | 0 | checks-2 |
+| reserved M7 tracks | no shape in the keep-out | 0, and a chip wire on every reserved track adds no DRC marker | checks-2 |
+| clock trunks on M5 and above | no wire below M5 beyond the pin stub | 0 (longest stubs 0.448 and 0.364 um) | checks-2 |
 | partition size | about 27,000 cells | 19,812 after synthesis at `FFT_WIDTH` = 20 | synthesis |
 | top size | about 16,000 cells | 7,328 after synthesis | synthesis |
 
