@@ -23,6 +23,6 @@
   "macros": ["nile_chan", "fakeram7_256x32", "fakeram7_128x64", "fakeregfile_128x64", "fakeregfile_64x64", "fakeregfile_32x46"],
   "platform": "asap7",
   "flow": {"config": "flow/nile_idm/settings.tcl", "sdc": ["constraints/nile_idm.sdc"]},
-  "goal": {"figure": "bench_max_line_latency_cycles", "claimed": null},
+  "goal": {"figure": "bench_line_latency_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

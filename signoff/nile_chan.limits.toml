@@ -34,3 +34,8 @@ name = ["clk_smp"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline fixed at RTL freeze: 102.816 x 82.620 um, from the counted cells and macros at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8500.0
