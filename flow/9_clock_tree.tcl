@@ -20,6 +20,12 @@ source [file join $flow_dir $level clock.tcl]
 # Hang the SRAM clock pins and their gates on the register tree
 hang_macro_clocks $detached $clock_macro_buffer $clock_cluster_diameter
 hang_macro_gates $detached_gates $clock_macro_buffer
+
+# Match the level's branches to each other
+set match_script [file join $flow_dir $level clock_match.tcl]
+if {[file exists $match_script]} {
+  source $match_script
+}
 gather_close_clock_stages 3.0
 
 # Give every clock trunk net the clock rule

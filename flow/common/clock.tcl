@@ -323,3 +323,14 @@ proc gather_close_clock_stages {reach} {
   }
   puts "Moved $moved clock tree stages up against their drivers"
 }
+
+# Give the clock arrival at a pin, midway between early and late
+proc clock_pin_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}

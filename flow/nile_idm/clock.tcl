@@ -74,9 +74,9 @@ foreach point $points {
 set crossing_net $net
 
 # Branch from the crossing to each partition clock pin and to the top tree
-# All five branch buffers stand at the crossing. The four partition branches
-# are alike by the symmetry of the block, and the fifth feeds the top's own
-# tree, which is delayed to meet the partitions' registers.
+# Every branch buffer stands at the crossing. The four partition branches are
+# alike by the symmetry of the block, and the fifth feeds the top's own tree,
+# which is delayed to meet the partitions' registers.
 foreach partition $partitions {
   set branch [add_clock_buffer clock_branch_$partition $trunk_master $crossing_net $crossing_x $crossing_y occupancy]
   [dict get $partition_pins $partition] connect $branch
@@ -87,81 +87,24 @@ foreach iterm $top_sinks {
 }
 puts "Clock branches: [dict size $partition_pins] partitions and [llength $top_sinks] top sinks"
 
-# Build the top's trees under the fifth branch and the APB clock
+# Put the bank clock gates on a sixth branch of their own
+# Among the registers the tree builder clocks a gate at a root level, some
+# 100 ps early, and hung below the register leaves a gate is one stage late.
+# On their own branch the gates get a balanced tree, whose delay is matched
+# to the registers once the tree is built.
+set bank_net [add_clock_buffer clock_branch_banks $trunk_master $crossing_net $crossing_x $crossing_y occupancy]
+set bank_gates {}
+foreach entry $detached_gates {
+  lassign $entry iterm net_name
+  $iterm connect $bank_net
+  lappend bank_gates [$iterm getInst]
+}
+set detached_gates {}
+puts "Clock branch of [llength $bank_gates] bank clock gates"
+
+# Build the top's trees under the fifth and sixth branches and the APB clock
 set apb_net [[$block findBTerm apb_pclk] getNet]
-clock_tree_synthesis -clk_nets [list [$top_net getName] [$apb_net getName]] \
+clock_tree_synthesis -clk_nets [list [$top_net getName] [$bank_net getName] [$apb_net getName]] \
   -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
-
-# Delay the top tree until its registers meet the partitions' registers
-# A partition register's latency is its clock pin's arrival and the clock
-# tree delay inside, which the timing view gives as min and max clock tree
-# paths. Delay buffers go in at the root of the fifth branch, one at a time,
-# until one more would pass the partitions by more than the gap left.
-proc block_tree_latency {lib_file} {
-  set text [read [set file [open $lib_file]]]
-  close $file
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern [format {timing_type : %s;\s*cell_rise\(\S+\) \x7b\s*values\("([0-9.]+)} $kind]
-    if {![regexp $pattern $text -> value]} {
-      error "no $kind in $lib_file"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-
-proc pin_arrival {pin corner} {
-  sta::redirect_string_begin
-  report_arrival -scene $corner -digits 3 $pin
-  set text [sta::redirect_string_end]
-  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no clock arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-set corner [lindex [flow_corners] 0]
-set inside [block_tree_latency [block_library [lindex [block_views] 1] $corner]]
-lassign [[net_driver $top_net] getAvgXY] found root_x root_y
-for {set count 0} {$count <= $clock_match_limit} {incr count} {
-  estimate_parasitics -placement
-  set partition_latency 0.0
-  foreach partition $partitions {
-    set partition_latency [expr {$partition_latency + [pin_arrival [get_pins $partition/clk_smp] $corner] / [llength $partitions]}]
-  }
-  set partition_latency [expr {$partition_latency + $inside}]
-  set top_latency [mean_clock_arrival clk_smp $corner]
-  set gap [expr {$partition_latency - $top_latency}]
-  puts [format "Clock match %d: partition registers %.1f ps, top registers %.1f ps, gap %.1f ps" \
-    $count $partition_latency $top_latency $gap]
-  if {$count > 0} {
-    set step [expr {$last_gap - $gap}]
-  } else {
-    set step $clock_match_step
-  }
-  if {$gap < $step / 2.0 || $count == $clock_match_limit} {
-    break
-  }
-  set last_gap $gap
-
-  # Put a delay buffer between the last driver and the fifth branch's tree
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] clock_delay_$count]
-  set delay_net [odb::dbNet_create $block clock_delay_${count}_net]
-  $delay_net setSigType CLOCK
-  set root_driver [net_driver $top_net]
-  $root_driver disconnect
-  $root_driver connect $delay_net
-  place_cell_near $delay [microns $root_x] [microns $root_y] occupancy
-  foreach pin [$delay getITerms] {
-    if {[$pin isInputSignal]} {
-      $pin connect $delay_net
-    } elseif {[$pin isOutputSignal]} {
-      $pin connect $top_net
-    }
-  }
-}

@@ -80,6 +80,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_macro_buffer BUFx8_ASAP7_75t_L
 set clock_macro_gate ICGx4_ASAP7_75t_R
+set clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_match_step 40.0
 set clock_match_limit 12
@@ -87,11 +88,11 @@ set clock_max_skew 25
 set clock_cluster_size 24
 set clock_cluster_diameter 20
 set cts_setup_margin 10
-set cts_hold_margin 15
+set cts_hold_margin 20
 
 # Global route
 set route_setup_margin 5
-set route_hold_margin 10
+set route_hold_margin 20
 
 # Detailed route
 set route_passes 4
