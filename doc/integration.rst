@@ -1,84 +1,345 @@
 Nile-IDM integration notes
 ==========================
 
-Nile-IDM is delivered as a hard block for the cell sorter ASIC: the top GDS
-with the four channel partitions merged, the partition GDS and abstract, the
-scan-inserted netlists, timing views and SDC by mode. This page gives what you
-need to place and connect the block on the chip.
+Nile-IDM is delivered as a hard block of 303.696 by 189.81 um for the cell
+sorter ASIC. Four copies of the channel partition fill a 2 by 2 block at its
+west end, and the 16 line-buffer banks fill the region east of them. The
+samples arrive from the ADC interface block on the west edge, and image lines
+leave for the image classifier from the east edge. The behaviour at the ports
+is specified in Nile-IDM interface and behaviour.
+
+The figures come from the layouts built from commit 6c913a1. Both levels
+passed sign-off in the runs ``chan-clklayers-signoff-record`` and
+``top-clklayers-signoff-record``, and the project's own checks on those
+layouts are run ``checks-2``. Positions are in um from the block's lower left
+corner, with the block unrotated (R0).
 
 Placement and pins
 ------------------
 
-The block is a 1.6:1 rectangle, wide side horizontal. Its ports sit on the
-edges that face their neighbours.
+The block is a 1.6:1 rectangle with the wide side horizontal. Pins on the west
+and east edges are on M4, and pins on the north and south edges are on M5.
+Each port sits on the edge that faces its neighbour, and the positions below
+are pin centres in the final layout.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ports
+     - position
      - neighbour
-     - budget
+     - budget in ``func``
    * - west
-     - ``smp_data0`` to ``smp_data3``, ``smp_period``, ``rst_smp_n``
+     - ``smp_data0``
+     - y = 50.7 to 51.8
      - ADC interface block, adjacent
      - input 320 ps
-   * - southwest corner
+   * - west
+     - ``smp_data1``, ``rst_smp_n``, ``smp_period``, ``smp_data3``
+     - y = 89.5 to 100.4, in the horizontal channel between the partitions
+     - ADC interface block
+     - input 320 ps, ``rst_smp_n`` asynchronous
+   * - west
+     - ``smp_data2``
+     - y = 138.1 to 139.2
+     - ADC interface block
+     - input 320 ps
+   * - south
      - ``clk_smp``
+     - x = 2.0
      - ADC interface block
      -
+   * - south
+     - ``scan_in`` and ``scan_out`` bits 15:0 and 31:16
+     - x = 17.8 to 89.6 and 132.3 to 204.1, under ``u_chan0`` and ``u_chan1``
+     - scan controller
+     - 40% of the ``clk_smp`` period
+   * - south
+     - ``scan_en``, ``test_mode``
+     - x = 225.3 and 225.4
+     - scan controller
+     - 40% of the ``clk_smp`` period
+   * - south
+     - ``scan_out`` bits 71:64
+     - x = 225.5 to 226.1
+     - scan controller
+     - 40% of the period of the chain's clock
+   * - south
+     - ``scan_in`` bits 71:64
+     - x = 299.7 to 301.3
+     - scan controller
+     - 40% of the period of the chain's clock
+   * - north
+     - ``scan_in`` and ``scan_out`` bits 47:32 and 63:48
+     - x = 17.8 to 89.6 and 132.3 to 204.1, over ``u_chan2`` and ``u_chan3``
+     - scan controller
+     - 40% of the ``clk_smp`` period
    * - north
      - ``trig_event``
+     - x = 225.4
      - cell-event detector
      - input 400 ps
    * - north
-     - ``apb_*``
+     - ``apb_*``, with ``apb_presetn`` at x = 231.7 and ``apb_pclk`` at x = 232.2
+     - x = 225.5 to 300.2
      - APB interconnect
-     - input and output 4.0 ns
+     - input and output 4.0 ns, ``apb_presetn`` asynchronous
    * - east
-     - ``out_*``
+     - ``out_data``, lane i (bits 64i+63 to 64i) beside bank row i
+     - lane 0 at y = 2.4 to 15.6, lane 1 at 38.5 to 50.5, lane 2 at 74.6 to
+       86.4, lane 3 at 110.7 to 122.0
      - image classifier, across the die
+     - output 450 ps
+   * - east
+     - ``out_valid``, ``out_ready``, ``out_last``, ``out_tag``
+     - y = 146.8 to 148.6
+     - image classifier
      - output 450 ps, ``out_ready`` input 450 ps
-   * - south
-     - ``scan_*``, ``test_mode``
-     - scan controller
-     - 40% of the shift period
 
-Every port is registered or buffered in the block's edge ring. Budgets count
-from the mean clock arrival at the block's registers.
+A budget is the part of the period that the outside of the block may use,
+counted from the mean clock arrival at the block's registers (see Clock). The
+minimum delay is 0 on every port. Scan bits 71:70 belong to ``apb_pclk`` chains,
+so their budget in ``func`` mode is 4.0 ns, and every other scan port gets
+364 ps. In ``shift`` mode every port gets 40% of the 5.0 ns shift period, which
+is 2.0 ns. Every port but the two clocks is registered or buffered just inside
+its pin.
+
+Flat timing across the hierarchy misses hold at FF by 3.6 ps on four
+``smp_data1`` inputs in run ``checks-2``, while the top's own sign-off run times
+the same paths at +5.0 ps. This is an open item. Until it is repaired, these
+inputs meet hold only if the samples change at least 3.6 ps after the mean
+clock arrival at FF.
 
 Clock
 -----
 
-``clk_smp`` enters at the southwest corner pin and reaches every sink within
-600 ps at SS with a skew of at most 100 ps, so the neighbours can balance to
-the block with a single latency figure. ``apb_pclk`` is asynchronous to it.
+``clk_smp`` enters at the south edge beside the southwest corner. A buffered
+trunk runs up the west ring and along the horizontal channel to the crossing of
+the two channels. From there four equal branches feed the partition clock
+pins, a fifth, delay-matched branch feeds the top's own registers, and a sixth,
+also delay-matched, feeds the 32 clock gates of the line-buffer banks. ``apb_pclk`` enters on the north edge and is asynchronous to
+``clk_smp``.
 
-Routing keep-outs
------------------
+Run ``checks-2`` measured the ``clk_smp`` tree over all of its 13,271 sinks
+(flops and SRAM clock pins), as late arrivals with the OCV derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_smp`` from the clock pin
+     - SS
+     - FF
+   * - to the four partition clock pins
+     - 174.9 to 177.2 ps
+     - 109.3 to 111.0 ps
+   * - inside a partition, largest of each copy
+     - 248.1 to 249.6 ps
+     - 145.6 to 146.4 ps
+   * - to every sink
+     - 381.0 to 478.1 ps
+     - 225.8 to 282.8 ps
+   * - spread over every sink
+     - 97.1 ps
+     - 57.0 ps
+
+The limits are 600 ps of insertion and 100 ps of spread at SS. The latest sink
+is the read clock of a line-buffer bank. The port budgets count from the mean
+arrival at the top's own registers, midway between early and late, which the
+top's sign-off run ``top-clklayers-signoff-record`` gives as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_smp``
+     - 372.7 ps
+     - 279.2 ps
+     - 226.8 ps
+   * - ``apb_pclk``
+     - 77.2 ps
+     - 55.7 ps
+     - 44.3 ps
+
+Balance the clock of each neighbour that exchanges data with the block to these
+arrivals.
+
+Routing over the block
+----------------------
 
 One M7 track in four is reserved for chip routing across the block. M7 tracks
-lie at x = 0.016 + 0.064k um from the block's left edge, and track k is
-reserved where k mod 4 = 3. The block has no shape or pin within 0.048 um of a
-reserved centreline (0.088 um for shapes wider than 0.032 um), so a 0.032 um
-chip wire on a reserved track keeps the LEF's spacing. M8 and M9 carry the
-block's power mesh.
+lie at x = 0.016 + 0.064k um, and track k is reserved where k mod 4 = 3, which
+gives 1,186 reserved tracks from x = 0.208 to 303.568 um. The block has no
+shape or pin within 0.048 um of a reserved centreline (0.088 um for shapes
+wider than 0.032 um), so a chip wire of 0.032 um on a reserved track keeps the
+kit's spacing. Run ``checks-2`` found none of the 34,176 M7 shapes in the
+keep-out, and a chip wire drawn on every reserved track added no DRC marker.
+The kit's DRC deck checks only the 0.032 um spacing, so the wider spacing
+beside a wide shape rests on the keep-out check alone. How the keep-out
+follows from the M7 rules is derived in Nile-IDM implementation plan, section
+Manufacturability rules.
+
+The block routes its signals on M2 to M7 and its clock trunks on M5 to M7. Its
+M7 power straps are single 0.032 um wires on tracks with k mod 4 = 1, VDD every
+1.28 um and VSS eight tracks after it. M8 and M9 carry the block's power mesh,
+so route chip wires across the block on the reserved tracks only.
 
 Power
 -----
 
-The block takes VDD and VSS through M9 bumps on two square lattices of 30 um
-pitch. VDD bumps sit at (15 + 30i, 15 + 30j) um and VSS bumps at (30i, 30j) um
-from the block's lower left corner, for every site inside the die. The block's
-IR figures assume this feed. The static drop is at most 1.5% at the top and
-0.5% inside a partition, 2% per rail in total.
+The block takes VDD and VSS (0.7 V) through M9 bumps on two square lattices of
+30 um pitch. VDD bumps sit at (15 + 30i, 15 + 30j) um and VSS bumps at
+(30i, 30j) um, for every site inside the die. That is 60 sites for each rail,
+VDD at x = 15 to 285 and y = 15 to 165, and VSS at x = 30 to 300 and y = 30 to
+180. The supply pins are the block's M9 straps. The M8 straps run horizontally
+(1.0 um wide) and the M9 straps vertically (1.6 um wide), one of each net every
+6 um, so every bump site lies on a crossing of an M8 and an M9 strap of its own
+net. The pitch is derived in Nile-IDM implementation plan, section Power grid
+and IR drop.
 
-Resets and test
----------------
+.. list-table::
+   :header-rows: 1
 
-``rst_smp_n`` must stay low for at least 48 ``clk_smp`` cycles and
-``apb_presetn`` for at least 4 ``apb_pclk`` cycles. Both are synchronized inside.
-In scan shift both clocks run at 200 MHz, ``scan_en`` and ``test_mode`` are high,
-and the 72 chains of at most 400 flops each run from ``scan_in`` to ``scan_out``.
-The scan flops have only an inverting output, so a chain inverts its data when
-it holds an odd number of flops.
+   * - figure
+     - VDD
+     - VSS
+     - limit
+     - run
+   * - static drop inside a partition
+     - 0.314%
+     - 0.344%
+     - 0.5%
+     - ``chan-clklayers-signoff-record``
+   * - static drop at the top, fed at the bump sites
+     - 1.273% (8.91 mV)
+     - 1.249% (8.74 mV)
+     - 1.5%
+     - ``top-clklayers-signoff-record``
+   * - sum
+     - 1.587%
+     - 1.592%
+     - 2%
+     - ``checks-2``
+
+The drop was analysed with ideal supplies at the bump sites, so the drop in the
+bumps and the package comes on top of these figures. The block draws 122.1 mW
+at TT on the bench workload in ``func`` mode (run
+``top-clklayers-signoff-record``), which is about 174 mA at 0.7 V. Each
+partition counts in it with the 16.9 mW of its own run
+(``chan-clklayers-signoff-record``).
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each is taken at any phase of its
+clock by a two-flop synchronizer in its own domain, and every flop behind it
+resets synchronously, so the clock must run while the reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum low time
+     - resets
+   * - ``rst_smp_n``
+     - ``clk_smp``
+     - 48 cycles
+     - the sample domain, the partitions included
+   * - ``apb_presetn``
+     - ``apb_pclk``
+     - 4 cycles
+     - the APB registers
+
+Either reset can be applied alone. After a sample reset the line buffer is
+cleared for 128 cycles before the first line can be stored. What each reset
+clears and keeps, and how the block behaves in its first cycles, is specified
+in Nile-IDM interface and behaviour, section Clock domains and resets.
+
+Test
+----
+
+The block has full scan with 72 chains. In ``shift`` mode both clocks run at
+200 MHz (5.0 ns), and ``scan_en`` and ``test_mode`` are high. Either of them
+opens every clock gate in the block. In functional operation both must be low.
+They are timed against ``clk_smp`` alone, so change them only while the clocks
+are stopped. Timing is signed off in ``func`` and ``shift`` mode only, and no
+capture mode with ``test_mode`` high and ``scan_en`` low is constrained.
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flops have
+only an inverting output, so a chain inverts its data when it holds an odd
+number of flops. Chains never mix the two clocks, and none ends on the first
+stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - clock
+     - chains of
+     - flops a chain
+     - inverts
+   * - 15:0
+     - ``clk_smp``
+     - ``u_chan0``
+     - 180
+     - no
+   * - 31:16
+     - ``clk_smp``
+     - ``u_chan1``
+     - 180
+     - no
+   * - 47:32
+     - ``clk_smp``
+     - ``u_chan2``
+     - 180
+     - no
+   * - 63:48
+     - ``clk_smp``
+     - ``u_chan3``
+     - 180
+     - no
+   * - 64
+     - ``clk_smp``
+     - top
+     - 285
+     - yes
+   * - 69:65
+     - ``clk_smp``
+     - top
+     - 286
+     - no
+   * - 71:70
+     - ``apb_pclk``
+     - top
+     - 88
+     - no
+
+The chains hold 13,411 flops. In run ``checks-2`` a random pattern was shifted
+through every chain of the final netlists in simulation, and all 11,789
+compares passed.
+
+Estimates from the SRAM views
+-----------------------------
+
+The five SRAM macros (``fakeram7_256x32``, ``fakeram7_128x64``,
+``fakeregfile_128x64``, ``fakeregfile_64x64`` and ``fakeregfile_32x46``) have only
+a typical Liberty view. The SDC of both levels uses it at every corner and
+derates the macros' cell delays by 10% (0.90 early, 1.10 late) where other
+cells take the 5% OCV derate. The partition's Liberty views for the top are
+written the same way. The following figures rest on these views and are
+estimates until views at the SS and FF corners exist.
+
+- Setup and hold at SS and FF on every path that starts or ends at an SRAM, at
+  both levels and in flat timing.
+- The power of 122.1 mW, of which 100 mW is the assumed SRAM power of 2 mW for
+  each single-port and 3 mW for each two-port macro.
+- The static IR drop, which spreads that power over the grid.
+
+Hand-off files
+--------------
+
+The list of delivered files is written when the release is built.
