@@ -108,3 +108,20 @@ clock_tree_synthesis -clk_nets [list [$top_net getName] [$bank_net getName] [$ap
   -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+
+# Feed each bank gate through a buffer beside it
+# The router keeps a net that reaches a gate's clock pin off the clock layers,
+# so the bank tree's leaf nets end on these buffers and only the short net to
+# the gate is left to the lower layers.
+set gate_buffer_master [[ord::get_db] findMaster $clock_macro_buffer]
+set index 0
+foreach gate $bank_gates {
+  set clock_pin [$gate findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  $clock_pin disconnect
+  set gate_net [add_clock_buffer clock_gate_buffer_$index $gate_buffer_master $leaf_net [microns $pin_x] [microns $pin_y] occupancy]
+  $clock_pin connect $gate_net
+  incr index
+}
+puts "Fed $index bank clock gates through buffers of their own"
