@@ -506,3 +506,52 @@ Resets alone and together
    flight finishes, and further triggers are ignored because the block is now
    disabled. Both resets together return the block to its power-up state,
    tables excepted.
+
+Clock gating
+------------
+
+The partitions and the line buffer idle between cells, so their clocks are
+gated. Each partition gates two clocks of its own, and each of the 16 line
+buffer banks has a gated write clock and a gated read clock. A clock must have
+no edge in a cycle for which the table below says it is stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gated clock
+     - what it clocks
+     - stopped in cycle n when
+   * - partition datapath clock
+     - capture, window, FFT, power and bins
+     - ``ctl_run`` was low in cycle n-1
+   * - partition table clock
+     - table port and the coefficient and bin SRAMs
+     - ``ctl_run``, ``mem_req`` and ``mem_ack`` were all low in cycle n-1
+   * - bank write clock
+     - one line buffer bank's write port
+     - the bank is not written in cycle n
+   * - bank read clock
+     - one line buffer bank's read port
+     - the bank is not read in cycle n
+
+The partition clocks follow their ports one cycle late. The datapath therefore
+sees the edge at which ``ctl_run`` is first seen low, which clears ``pix_valid``
+and ``pix_last``, and then no edge until the cycle after ``ctl_run`` is seen high
+again. Between frames and in the delay periods of a frame both partition clocks
+are stopped, except for the cycles of a table access. The latency of the table
+port from ``mem_req`` to ``mem_ack`` is not fixed, because the top waits for the
+acknowledge.
+
+A bank is written in a cycle of a pixel write to that bank, and in every cycle
+of the zero walk and of a slot clear, which write all 16 banks. It is read in
+the cycles in which it gives pixels for a beat (banks 4q to 4q+3 for beats j
+with j mod 4 = q).
+
+Two cases open the gates outside these rules:
+
+- While a partition's reset acts, both of its clocks may run, so that every
+  flop behind the gates sees the reset. This lasts from the cycle in which
+  ``rst_smp_n`` of the partition is first seen low to the third cycle after
+  the last cycle in which it is seen low.
+- In every cycle in which ``test_mode`` or ``scan_en`` is high, every gated
+  clock has an edge.

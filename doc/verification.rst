@@ -61,46 +61,162 @@ Separate checks are the FFT unit bench (``make unit-fft``, 5,416 outputs at 16,
 (``make four-state``), the macro model pin check and, after layout, the scan
 shift through every chain.
 
+Clock gate run
+--------------
+
+The gating rules of the interface specification (section Clock gating) are
+checked by the clock gate run, ``make bench-gates``, which is part of
+``make ci``. It repeats the twelve bench runs with probes on all 40 gated
+clocks: the datapath and table clocks of each partition at their gates, and
+the write and read clocks of the 16 line buffer banks at the banks' RAM pins.
+In every cycle a gated clock that has an edge where the rules say it is
+stopped fails the run. At the end of each run ``test_mode`` and then
+``scan_en`` are held high for eight cycles each, and every gated clock must
+have an edge in each of those cycles.
+
+The sign-off bench must not reach inside the design, so the probes are only
+compiled when a file that defines ``GATE_PROBES`` is read ahead of the bench,
+and the run fails when a log has no gate report. The twelve runs take about
+25 s with the probes, against about 8 s without them.
+
+Long run
+--------
+
+The counters and the frame field of ``out_tag`` wrap only after 2,048 and
+65,536 frames, which no bench run reaches. The ``counter_wrap`` run
+(``make bench-long``) takes the block past every wrap in about two minutes,
+which is too slow for CI, and it cannot join the sign-off bench, which has its
+limit of twelve runs. Its settings and result are in the run record Long bench
+run.
+
+Checks seen to fail
+-------------------
+
+Each check of the two runs above was seen to fail once, on a copy of the RTL
+with one change or, for the gate report, on a run without the probes. The
+gate checks ran on ``workload``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - change in the copy
+     - failure
+   * - partition datapath clock stopped while idle
+     - datapath gate enable register loads 1
+     - ``u_chan0 datapath clock ran while its logic was idle``, cycle 56
+   * - partition table clock stopped while idle
+     - table gate enable register loads 1
+     - ``u_chan0 table clock ran while its logic was idle``, cycle 56
+   * - bank write clock stopped while idle
+     - bank 5 write gate enable ORed with 1
+     - ``bank 5 write clock ran while its logic was idle``, cycle 7
+   * - bank read clock stopped while idle
+     - bank 9 read gate enable ORed with 1
+     - ``bank 9 read clock ran while its logic was idle``, cycle 7
+   * - ``test_mode`` opens every gate
+     - ``test_mode`` left out of the test enable, at the partition gates and
+       then at the bank gates
+     - ``u_chan0 datapath clock stopped with test_mode 1 and scan_en 0``, and
+       the same for ``bank 0 write clock``, cycle 130,929
+   * - ``scan_en`` opens every gate
+     - ``scan_en`` left out of the test enable, at the partition gates and
+       then at the bank gates
+     - ``u_chan0 datapath clock stopped with test_mode 0 and scan_en 1``, and
+       the same for ``bank 0 write clock``, cycle 130,945
+   * - clocks stopped while idle with ``test_mode`` low
+     - ``test_mode`` inverted at the partition gates, at the bank gates, and
+       at ``u_chan1`` alone
+     - ``u_chan0 datapath clock ran while its logic was idle``, ``bank 0 write
+       clock ...`` and ``u_chan1 datapath clock ...``, cycles 56, 7 and 56
+   * - the gate report is in every log
+     - no change, with an empty file in place of the defines
+     - ``bench-gates: workload FAILED`` after ``BENCH PASS``
+   * - ``FRAME_COUNT`` past its wrap
+     - the counter stops at 65,535
+     - ``FRAME_COUNT 65535, expected 0`` in window 127
+   * - ``TRIG_IGNORED`` past its wrap
+     - the counter stops at 65,535
+     - ``TRIG_IGNORED 65535, expected 0 to 0`` in window 63
+   * - ``LINES_DROPPED`` past its wrap
+     - the counter stops at 65,535
+     - ``480 lines missing, LINES_DROPPED went from 65248 to 65535`` in window 137
+   * - frame field of ``out_tag`` past its wrap
+     - the field stops at 2,047
+     - ``line ffe0 came out twice`` in window 4
+
 Mutants that survive
 --------------------
 
-The sign-off mutant check passes at both levels. The mutants below still
-survive. Each was run on all twelve runs from zero, all-ones and random start
-states without a failure, and none of them changes behaviour at the ports that
-the specification defines. The reason is given for each.
+The sign-off mutant check passes at both levels. The figures are from the
+mutant runs ``bench_gate/mut_chan`` and ``bench_gate/mut_top``
+(``signoff run ... --only mutants``), and they equal those of the last whole
+sign-off runs of both levels, since the twelve runs drive the block exactly as
+before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - all modules
+     - control logic
+   * - ``nile_chan``
+     - ``bench_gate/mut_chan``
+     - 27 of 30 caught
+     - 15 of 20 caught, 2 proved equivalent, 2 set aside
+   * - ``nile_idm``
+     - ``bench_gate/mut_top``
+     - 26 of 30 caught, 2 set aside
+     - 18 of 20 caught, 1 proved equivalent, 2 set aside
+
+The mutants below survive the sign-off bench. Each was run on all twelve runs
+from zero, all-ones and random start states without a failure. The numbers are
+those of the two runs above, and the reason is given for each.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why no port-level test can catch it
-   * - root or table clock gate enable stuck open (``chan_clock``,
-       ``clock_gate``), or ``test_mode`` inverted at a gate's test enable
-     - an open gate only clocks stopped logic whose outputs are qualified by
-       ``ctl_run`` and flushed at the start pulse; the table port then answers
-       one cycle earlier, and the specification sets no table-access latency.
-       The cost is power
+     - why the sign-off bench cannot catch it
+   * - datapath or table clock gate enable stuck open (``chan_clock``,
+       ``clock_gate``; ``nile_chan`` 2, 14 and 98), or ``test_mode`` inverted
+       at a gate's test enable (``nile_idm`` 112)
+     - the clock gate run fails on copies of the RTL with each of these
+       changes, but it reaches inside the design and so cannot be part of the
+       sign-off bench. At the ports an open gate only clocks stopped
+       logic whose outputs are qualified by ``ctl_run`` and flushed at the start
+       pulse, and the table port answers one cycle earlier, a latency that the
+       specification leaves free
    * - ``armed_q`` loads ``mem_req`` instead of its inverse in reset
-       (``chan_table``)
+       (``chan_table``; ``nile_chan`` 3)
      - the top holds ``mem_req`` low during the partition's reset and for two
        cycles after it, so both forms arm the port
-   * - ``fft_valid_q`` stuck at 1 (``chan_capture``)
+   * - ``fft_valid_q`` stuck at 1, or ``active_q`` stuck at 1 in its logic
+       (``chan_capture``; ``nile_chan`` 90, ``nile_idm`` 3)
      - with a periodic strobe the valid is continuous from the first strobe of
        a run, and the FFT ignores it before that strobe
-   * - ``last_out`` not qualified by ``ctl_run`` (``chan_bins``)
+   * - ``last_out`` not qualified by ``ctl_run`` (``chan_bins``; ``nile_chan``
+       95)
      - ``ctl_run`` falls only after ``pix_last``, and the next last flag is 256
        cycles later
-   * - FFT sample counter reset to 32 (``chan_fft``)
+   * - FFT sample counter reset to 32 (``chan_fft``; ``nile_chan`` 105)
      - the counter is loaded at the first strobe before any output depends on it
-   * - ``pix_last_q`` without reset (``chan_bins``)
+   * - ``pix_last_q`` without reset (``chan_bins``; ``nile_chan`` 113)
      - the datapath clock runs in reset with ``ctl_run`` low, which clears it
-   * - bank read select bit inverted for one bank of 8 to 15 (``idm_linebuf``)
+   * - bank read select bit inverted for one bank of 8 to 15 (``idm_linebuf``;
+       ``nile_idm`` 8)
      - the bank is read two beats early at the same word, which cannot change
        before the slot's 16 beats are accepted
-   * - handshake fields captured outside IDLE (``idm_handshake``)
+   * - handshake fields captured outside IDLE (``idm_handshake``; ``nile_idm``
+       15 and 104)
      - the held fields change only with a new request, which waits for the
        acknowledge to fall; the ``mem_sel`` case is an unqualified crossing in
        silicon, which simulation cannot show
+   * - ``read_remote`` set on a write (``idm_regs``; ``nile_idm`` 4)
+     - a write to a table then ends with the last response on ``apb_prdata``
+       instead of 0. The specification defines ``apb_prdata`` only for reads,
+       so the bench does not judge it on a write
 
 These are listed as weaknesses of the bench: a survivor may still hide a fault
 that the arguments above do not foresee.

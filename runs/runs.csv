@@ -34,3 +34,4 @@ top-clock-layers,2026-12-25,nile_idm,signoff slack electrical clocks routing drc
 chan-clklayers-signoff-record,2026-12-25,nile_chan,signoff whole,17.1,0.0,8.9,,0,3251,SIGNOFF PASS with --record from 6c913a1 (clock trunks on M5 and up)
 top-clklayers-signoff-record,2026-12-25,nile_idm,signoff whole,74.9,0.0,5.0,,0,2044,SIGNOFF PASS with --record from 6c913a1; power 122.1 mW
 checks-2,2026-12-25,both,own checks,17.8,0.0,-3.6,,,,all pass but flat hold at FF (-3.6 ps on 4 smp_data1 input endpoints); clock layers pass; insertion 478.1 ps and spread 97.1 ps at SS; SLVT 3.54%; IR sum 1.592%; scan passes
+long-bench-1,2026-12-26,nile_idm,bench counter_wrap,,,,,,,BENCH PASS in 114 s over 51.9 million cycles; FRAME_COUNT TRIG_IGNORED LINES_DROPPED and the out_tag frame field past their wraps; 4928 lines equal to the model

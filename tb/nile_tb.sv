@@ -21,6 +21,7 @@ module nile_tb;
   localparam int APB_TIMEOUT = 2000;
   localparam int GOLDEN_PERIODS = 3;
   localparam longint WATCHDOG_CYCLES = 800000;
+  localparam int COUNTER_WRAP = 65536;
 
   // Drive offsets after the rising edges
   localparam realtime SMP_DRIVE = 0.1;
@@ -144,6 +145,8 @@ module nile_tb;
   real apb_period_ns;
   real apb_phase_ns;
   longint pclk_cycles = 11;
+  longint watchdog_cycles = WATCHDOG_CYCLES;
+  bit frame_notes = 1;
 
   // Sample-domain stimulus
   longint cycle = 0;
@@ -220,6 +223,9 @@ module nile_tb;
   logic [63:0] record_pixels [RECORDS][WIDTH_MAX - WIDTH_MIN + 1][PIXELS];
   int record_of_key [int];
   int compute_queue [$];
+  bit tags_seen = 0;
+  logic [15:0] tag_first_seen;
+  logic [15:0] tag_last_seen;
   int width_locked = 0;
   int width_low = WIDTH_MIN;
   int width_high = WIDTH_MAX;
@@ -520,8 +526,10 @@ module nile_tb;
       mismatch_expected = tables_mismatch(bin_shadow);
     end
     frame_count_total++;
-    note($sformatf("frame %0d %s: trigger at %0d, line 0 strobe at %0d, %0d lines", frame_number[f],
-                   maybe ? "may start" : "accepted", trigger, first, frame_length[f]));
+    if (frame_notes) begin
+      note($sformatf("frame %0d %s: trigger at %0d, line 0 strobe at %0d, %0d lines", frame_number[f],
+                     maybe ? "may start" : "accepted", trigger, first, frame_length[f]));
+    end
   endfunction
 
   // Settle a frame that may or may not have started
@@ -612,7 +620,9 @@ module nile_tb;
       TRIG_COUNTED: begin
         ignored_min++;
         ignored_max++;
-        note($sformatf("trigger at %0d: %s", at, class_name(kind)));
+        if (frame_notes) begin
+          note($sformatf("trigger at %0d: %s", at, class_name(kind)));
+        end
       end
       TRIG_EITHER: begin
         ignored_max++;
@@ -673,7 +683,7 @@ module nile_tb;
     if (!out_ready) begin
       ready_low_last = cycle;
     end
-    if (cycle > WATCHDOG_CYCLES) begin
+    if (cycle > watchdog_cycles) begin
       fail("watchdog: run too long");
       $display("BENCH FAIL");
       $finish;
@@ -751,6 +761,11 @@ module nile_tb;
     record_state[slot] = LINE_RECEIVED;
     record_first_beat[slot] = first_beat;
     lines_received++;
+    if (!tags_seen) begin
+      tag_first_seen = tag;
+    end
+    tag_last_seen = tag;
+    tags_seen = 1;
 
     // Latency, for lines with nothing ahead and out_ready high throughout
     latency = int'(first_beat - (record_t0[slot] + 255));
@@ -1469,12 +1484,13 @@ module nile_tb;
   endfunction
 
   // Settle every line of the epoch once the frame and the ring are done
-  task automatic drain(input bit allow_drops, input string what);
+  task automatic drain(input bit allow_drops, input string what, input int received_from = -1);
     logic [31:0] dropped;
     int outstanding;
+    int growth;
     int received_before;
     longint limit;
-    received_before = lines_received;
+    received_before = (received_from >= 0) ? received_from : lines_received;
     wait_frame_end();
     limit = cycle + 40000;
     out_quiet_cycles = 0;
@@ -1492,32 +1508,42 @@ module nile_tb;
         record_state[i] = LINE_DROPPED;
       end
     end
+
+    // Compare the growth modulo the counter's wrap
     reg_read(LINES_DROPPED, dropped);
-    if (int'(dropped[15:0]) - dropped_base != outstanding) begin
-      fail($sformatf("%s: %0d lines missing, LINES_DROPPED grew by %0d", what, outstanding,
-                     int'(dropped[15:0]) - dropped_base));
+    growth = (int'(dropped[15:0]) - dropped_base + COUNTER_WRAP) % COUNTER_WRAP;
+    if (dropped[31:16] !== '0 || growth != outstanding) begin
+      fail($sformatf("%s: %0d lines missing, LINES_DROPPED went from %0d to %0d", what, outstanding, dropped_base,
+                     dropped));
     end
     if (!allow_drops && outstanding != 0) begin
       fail($sformatf("%s: %0d lines lost with out_ready high", what, outstanding));
     end
     dropped_base = int'(dropped[15:0]);
     last_drain_dropped = outstanding;
-    note($sformatf("%s: %0d lines out and equal to the model, %0d dropped", what, lines_received - received_before,
-                   outstanding));
+    note($sformatf("%s: %0d lines out and equal to the model, %0d dropped, LINES_DROPPED %0d", what,
+                   lines_received - received_before, outstanding, dropped_base));
   endtask
 
   task automatic check_counters(input string what);
-    logic [31:0] value;
-    reg_read(FRAME_COUNT, value);
-    if (value !== 32'(frames_accepted % 65536)) begin
-      fail($sformatf("%s: FRAME_COUNT %0d, expected %0d", what, value, frames_accepted));
+    logic [31:0] frames;
+    logic [31:0] ignored;
+    int offset;
+    reg_read(FRAME_COUNT, frames);
+    if (frames !== 32'(frames_accepted % COUNTER_WRAP)) begin
+      fail($sformatf("%s: FRAME_COUNT %0d, expected %0d", what, frames, frames_accepted % COUNTER_WRAP));
     end
-    reg_read(TRIG_IGNORED, value);
-    if (int'(value) < ignored_min || int'(value) > ignored_max) begin
-      fail($sformatf("%s: TRIG_IGNORED %0d, expected %0d to %0d", what, value, ignored_min, ignored_max));
+
+    // Take the ignored count modulo the wrap, from the last value read
+    reg_read(TRIG_IGNORED, ignored);
+    offset = (int'(ignored[15:0]) - ignored_min % COUNTER_WRAP + COUNTER_WRAP) % COUNTER_WRAP;
+    if (ignored[31:16] !== '0 || offset > ignored_max - ignored_min) begin
+      fail($sformatf("%s: TRIG_IGNORED %0d, expected %0d to %0d", what, ignored, ignored_min % COUNTER_WRAP,
+                     ignored_max % COUNTER_WRAP));
     end
-    ignored_min = int'(value);
-    ignored_max = int'(value);
+    ignored_min = int'(ignored[15:0]);
+    ignored_max = ignored_min;
+    note($sformatf("%s: FRAME_COUNT %0d, TRIG_IGNORED %0d", what, frames, ignored));
   endtask
 
   task automatic check_mismatch(input string what);
@@ -2479,6 +2505,67 @@ module nile_tb;
     check_mismatch("after a sample reset");
   endtask
 
+  // One window of frames: out_ready low so that the ring fills and later lines
+  // drop, high for the last frames, then every line settled and the counters read
+  task automatic wrap_window(input int frames, input int tail, input string what);
+    longint at;
+    int received_before;
+    received_before = lines_received;
+    tags_seen = 0;
+    ready_mode = READY_LOW;
+    for (int i = 0; i < frames; i++) begin
+      if (i == frames - tail) begin
+        ready_mode = READY_HIGH;
+      end
+      at = trigger_for(cycle + 1, -int'(bench_random() % 200));
+      schedule_trigger(at, TRIG_ACCEPT);
+      schedule_trigger(at + 100, TRIG_COUNTED);
+      schedule_trigger(at + 300, TRIG_COUNTED);
+      wait_frame_end();
+    end
+    ready_mode = READY_HIGH;
+    drain(1, what, received_before);
+    if (tags_seen) begin
+      note($sformatf("%s: tags %h to %h", what, tag_first_seen, tag_last_seen));
+    end
+    check_counters(what);
+  endtask
+
+  // FRAME_COUNT, TRIG_IGNORED, LINES_DROPPED and the frame field of out_tag
+  // past their wraps, in one-line frames, the shortest there are
+  task automatic test_counter_wrap();
+    int window;
+    int dropped_total;
+    start_run();
+    load_tables(0);
+    set_frame(1, 0);
+    set_enable(1);
+    frame_notes = 0;
+    watchdog_cycles = 64'd60_000_000;
+
+    // Run 128 windows of 512 frames, the last four of each with out_ready high
+    // The last frames of one window and the first lines of the next come out,
+    // so out_tag shows frames 2047 and 2048, and 65535 and 65536.
+    note("128 windows of 512 one-line frames, two ignored triggers in each frame");
+    dropped_total = 0;
+    for (window = 0; window < COUNTER_WRAP / 512; window++) begin
+      wrap_window(512, 4, $sformatf("window %0d, frames %0d to %0d", window, 512 * window, 512 * window + 511));
+      dropped_total += last_drain_dropped;
+    end
+
+    // Drop lines faster with 32-line frames until LINES_DROPPED wraps
+    note($sformatf("%0d lines dropped, 32-line frames until LINES_DROPPED wraps", dropped_total));
+    set_frame(32, 0);
+    set_enable(1);
+    while (dropped_total <= COUNTER_WRAP) begin
+      wrap_window(16, 0, $sformatf("window %0d, 16 frames of 32 lines", window));
+      dropped_total += last_drain_dropped;
+      window++;
+    end
+    note($sformatf("%0d frames accepted, %0d lines dropped, %0d lines out and equal to the model", frames_accepted,
+                   dropped_total, lines_received));
+  endtask
+
   // Short run for the four-state simulator: everything known after reset
   task automatic test_four_state();
     logic [31:0] value;
@@ -2491,6 +2578,161 @@ module nile_tb;
     load_tables(2);
     run_frame(2, 0, 0, "frame in four states");
   endtask
+
+`ifdef GATE_PROBES
+  // Clock gate probes
+  // This section reaches inside the design, which the sign-off bench must not,
+  // so only the gate run compiles it. Each gated clock is watched at the gate
+  // or at the bank's RAM pins, and the edges of each cycle are judged at the
+  // next falling edge of clk_smp against the signals that the gating rules name.
+  localparam int BANKS = 16;
+  localparam int GATES = 2 * CHANNELS + 2 * BANKS;
+  localparam int TEST_ENABLE_CYCLES = 8;
+
+  logic [GATES-1:0] gated_clocks;
+  logic [GATES-1:0] gated_clocks_before = '0;
+  logic [GATES-1:0] gate_edges = '0;
+  logic [GATES-1:0] gate_active [2];
+  logic [CHANNELS-1:0] chan_reset_n;
+  logic [CHANNELS-1:0] chan_run;
+  logic [CHANNELS-1:0] chan_table_busy;
+  logic [CHANNELS-1:0] chan_reset_seen [4];
+  logic [BANKS-1:0] bank_write_enable;
+  logic [BANKS-1:0] bank_read_enable;
+  logic test_mode_seen = 0;
+  logic scan_en_seen = 0;
+  logic test_enable_seen = 0;
+  longint probe_cycles = 0;
+  longint kind_edges [4];
+  longint kind_idle [4];
+  longint kind_forced [4];
+
+  function automatic string gate_name(input int g);
+    if (g < CHANNELS) begin
+      return $sformatf("u_chan%0d datapath clock", g);
+    end
+    if (g < 2 * CHANNELS) begin
+      return $sformatf("u_chan%0d table clock", g - CHANNELS);
+    end
+    if (g < 2 * CHANNELS + BANKS) begin
+      return $sformatf("bank %0d write clock", g - 2 * CHANNELS);
+    end
+    return $sformatf("bank %0d read clock", g - 2 * CHANNELS - BANKS);
+  endfunction
+
+  function automatic logic [GATES-1:0] kind_mask(input int kind);
+    case (kind)
+      0: return GATES'({CHANNELS{1'b1}});
+      1: return GATES'({CHANNELS{1'b1}}) << CHANNELS;
+      2: return GATES'({BANKS{1'b1}}) << (2 * CHANNELS);
+      default: return GATES'({BANKS{1'b1}}) << (2 * CHANNELS + BANKS);
+    endcase
+  endfunction
+
+  // Partition gates and the ports that open them
+  assign gated_clocks[0] = dut.u_chan0.u_clock.datapath_clk;
+  assign gated_clocks[1] = dut.u_chan1.u_clock.datapath_clk;
+  assign gated_clocks[2] = dut.u_chan2.u_clock.datapath_clk;
+  assign gated_clocks[3] = dut.u_chan3.u_clock.datapath_clk;
+  assign gated_clocks[4] = dut.u_chan0.u_clock.table_clk;
+  assign gated_clocks[5] = dut.u_chan1.u_clock.table_clk;
+  assign gated_clocks[6] = dut.u_chan2.u_clock.table_clk;
+  assign gated_clocks[7] = dut.u_chan3.u_clock.table_clk;
+  assign chan_reset_n = {dut.u_chan3.rst_smp_n, dut.u_chan2.rst_smp_n, dut.u_chan1.rst_smp_n, dut.u_chan0.rst_smp_n};
+  assign chan_run = {dut.u_chan3.ctl_run, dut.u_chan2.ctl_run, dut.u_chan1.ctl_run, dut.u_chan0.ctl_run};
+  assign chan_table_busy = chan_run
+                         | {dut.u_chan3.mem_req, dut.u_chan2.mem_req, dut.u_chan1.mem_req, dut.u_chan0.mem_req}
+                         | {dut.u_chan3.mem_ack, dut.u_chan2.mem_ack, dut.u_chan1.mem_ack, dut.u_chan0.mem_ack};
+
+  // Line buffer banks at their RAM pins
+  for (genvar b = 0; b < BANKS; b++) begin : probe_bank
+    assign gated_clocks[2 * CHANNELS + b] = dut.u_linebuf.bank[b].u_bank.write_clk;
+    assign gated_clocks[2 * CHANNELS + BANKS + b] = dut.u_linebuf.bank[b].u_bank.read_clk;
+    assign bank_write_enable[b] = dut.u_linebuf.bank[b].u_bank.write_enable;
+    assign bank_read_enable[b] = dut.u_linebuf.bank[b].u_bank.read_enable;
+  end
+
+  // Mark the rising edges of every gated clock
+  always @(gated_clocks) begin
+    gate_edges = gate_edges | (gated_clocks & ~gated_clocks_before);
+    gated_clocks_before = gated_clocks;
+  end
+
+  // Judge the edges of the rising edge just passed
+  // A partition gate opens one edge after its ports ask for it, and its reset
+  // may keep it open up to the third edge after the last edge that sees
+  // rst_smp_n low. A bank gate opens at the edges at which its RAM port is
+  // enabled. The first edges are skipped while the gate latches are unknown.
+  always @(negedge clk_smp) begin
+    logic [CHANNELS-1:0] resetting;
+    logic [GATES-1:0] allowed;
+    logic [GATES-1:0] wrong;
+    resetting = ~(chan_reset_seen[0] & chan_reset_seen[1] & chan_reset_seen[2] & chan_reset_seen[3]);
+    allowed = {gate_active[0][GATES-1:2*CHANNELS], gate_active[1][2*CHANNELS-1:0] | {resetting, resetting}}
+            | {GATES{test_enable_seen}};
+    probe_cycles++;
+    if (probe_cycles >= 8) begin
+      wrong = gate_edges & ~allowed;
+      if (test_enable_seen === 1'b1) begin
+        wrong = ~gate_edges;
+      end
+      if ((|wrong) === 1'b1) begin
+        for (int g = 0; g < GATES; g++) begin
+          if (wrong[g] === 1'b1) begin
+            fail($sformatf("%s %s with test_mode %b and scan_en %b", gate_name(g),
+                           test_enable_seen ? "stopped" : "ran while its logic was idle", test_mode_seen,
+                           scan_en_seen));
+          end
+        end
+      end
+      for (int kind = 0; kind < 4; kind++) begin
+        kind_edges[kind] += $countones(gate_edges & kind_mask(kind));
+        kind_idle[kind] += $countones(~allowed & kind_mask(kind));
+        kind_forced[kind] += test_enable_seen ? $countones(kind_mask(kind)) : 0;
+      end
+    end
+    gate_edges = '0;
+
+    // Shift the history by one edge
+    gate_active[1] = gate_active[0];
+    gate_active[0] = {bank_read_enable, bank_write_enable, chan_table_busy, chan_run};
+    for (int k = 3; k > 0; k--) begin
+      chan_reset_seen[k] = chan_reset_seen[k - 1];
+    end
+    chan_reset_seen[0] = chan_reset_n;
+    test_mode_seen = test_mode;
+    scan_en_seen = scan_en;
+    test_enable_seen = test_mode | scan_en;
+  end
+
+  // Open every gate from each test enable in turn, then close them again
+  task automatic pulse_test_enables();
+    note($sformatf("test_mode, then scan_en, high for %0d cycles each", TEST_ENABLE_CYCLES));
+    @(posedge clk_smp);
+    #(SMP_DRIVE);
+    test_mode = 1;
+    repeat (TEST_ENABLE_CYCLES) @(posedge clk_smp);
+    #(SMP_DRIVE);
+    test_mode = 0;
+    repeat (TEST_ENABLE_CYCLES) @(posedge clk_smp);
+    #(SMP_DRIVE);
+    scan_en = 1;
+    repeat (TEST_ENABLE_CYCLES) @(posedge clk_smp);
+    #(SMP_DRIVE);
+    scan_en = 0;
+    repeat (TEST_ENABLE_CYCLES) @(posedge clk_smp);
+  endtask
+
+  // Report each kind of gate
+  task automatic report_gates();
+    string kinds [4];
+    kinds = '{"datapath", "table", "bank write", "bank read"};
+    for (int kind = 0; kind < 4; kind++) begin
+      note($sformatf("%s gates: %0d edges, %0d cycles judged idle, %0d forced open, over %0d cycles", kinds[kind],
+                     kind_edges[kind], kind_idle[kind], kind_forced[kind], probe_cycles));
+    end
+  endtask
+`endif
 
   initial begin
     rst_smp_n = 0;
@@ -2553,8 +2795,13 @@ module nile_tb;
       "unmap": test_unmap();
       "table_idle": test_table_idle();
       "four_state": test_four_state();
+      "counter_wrap": test_counter_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+`ifdef GATE_PROBES
+    pulse_test_enables();
+    report_gates();
+`endif
 
     if (latency_lines > 0) begin
       $display("FIGURE line_latency_cycles %0d", latency_worst);
