@@ -14,7 +14,7 @@ from pathlib import Path
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_")
 PASS_CELL = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_")
 INVERT_CELL = re.compile(r"^INV\w*_ASAP7_75t_")
-CLOCK_GATE = re.compile(r"^ICGx\d+_ASAP7_75t_R$")
+CLOCK_GATE = re.compile(r"^ICGx\d+(DC)?_ASAP7_75t_(R|L|SL)$")
 EXTRA_CYCLES = 64
 
 
@@ -232,9 +232,9 @@ def main():
     script.write_text("\n".join(commands) + "\n")
     subprocess.run(args.synthesizer.split() + ["-q", "-s", str(script)], check=True)
 
-    # Give each clock gate drive the model of the one-times drive
-    # Every drive of the kit's clock gate has the same function, and the
-    # Liberty functions leave it out.
+    # Give each clock gate drive and flavor the model of the one-times drive
+    # Every drive and flavor of the kit's clock gate, the DC ones included,
+    # has the same state table, and the Liberty functions leave it out.
     gate_model = next((path for path in args.model if path.stem == "ICGx1_ASAP7_75t_R"), None)
     models = [path for path in args.model if path != gate_model]
 
