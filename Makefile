@@ -34,7 +34,7 @@ TOP_SYNTH := build/nile_idm/synth
 CHAN_PLACED_DEF := $(CHAN_PNR)/7_global_place.def
 BENCH_DIR := build/signoff/bench
 
-.PHONY: handoff four-state unit-fft ci signoff synth-chan synth-top synth-widths synth-chan-width equiv-chan bench early early-chan early-top \
+.PHONY: release handoff four-state unit-fft ci signoff synth-chan synth-top synth-widths synth-chan-width equiv-chan bench early early-chan early-top \
 	ci-checks-chan ci-checks-top macro-models signoff-chan signoff-top FORCE
 
 # Synthesis
@@ -123,32 +123,29 @@ ci: ci-checks-chan ci-checks-top four-state unit-fft synth-chan place-chan equiv
 	@echo "ci: passed"
 
 # Sign-off from committed files, partition first
+# Each whole run renews its figures in the run record.
+SIGNOFF_FLAGS ?= --record
+
 signoff-chan: synth-chan layout-chan
-	$(SIGNOFF) run signoff/nile_chan.toml --out build/signoff/nile_chan
+	$(SIGNOFF) run signoff/nile_chan.toml $(SIGNOFF_FLAGS) --out build/signoff/nile_chan
 
 signoff-top: signoff-chan synth-top layout-top
-	$(SIGNOFF) run signoff/nile_idm.toml --out build/signoff/nile_idm
+	$(SIGNOFF) run signoff/nile_idm.toml $(SIGNOFF_FLAGS) --out build/signoff/nile_idm
+
+# Release bars on both levels, on the layouts of the last sign-off
+release:
+	$(SIGNOFF) run signoff/nile_chan.toml --release --out build/signoff/nile_chan.release
+	$(SIGNOFF) run signoff/nile_idm.toml --release --out build/signoff/nile_idm.release
 
 # Small picture of the routed top for the README
 doc/images/nile_idm_small.png: doc/images/nile_idm_final.png
 	convert $< -resize 540x $@
 
-# Hand-off views for chip integration, from the final layouts and the
-# sign-off runs' netlists and parasitics
-HANDOFF := build/handoff
-
+# Hand-off set for chip integration, from the final layouts and the sign-off
+# runs' netlists and parasitics
 handoff: layout-chan layout-top
-	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/nile_chan $(HANDOFF)/nile_idm
-	cp $(CHAN_FINAL)/nile_chan.gds $(CHAN_VIEWS)/nile_chan.lef $(CHAN_VIEWS)/nile_chan_ss.lib \
-	  $(CHAN_VIEWS)/nile_chan_tt.lib $(CHAN_VIEWS)/nile_chan_ff.lib $(HANDOFF)/nile_chan/
-	cp build/signoff/nile_chan/layout/final.v $(HANDOFF)/nile_chan/nile_chan.v
-	for corner in SS FF; do cp build/signoff/nile_chan/parasitics/$$corner.spef $(HANDOFF)/nile_chan/nile_chan_$$corner.spef; done
-	cp constraints/nile_chan.sdc constraints/nile_chan.func.sdc constraints/nile_chan.shift.sdc $(HANDOFF)/nile_chan/
-	cp $(TOP_FINAL)/nile_idm.gds $(HANDOFF)/nile_idm/
-	cp build/signoff/nile_idm/layout/final.v $(HANDOFF)/nile_idm/nile_idm.v
-	for corner in SS FF; do cp build/signoff/nile_idm/parasitics/$$corner.spef $(HANDOFF)/nile_idm/nile_idm_$$corner.spef; done
-	cp constraints/nile_idm.sdc constraints/nile_idm.func.sdc constraints/nile_idm.shift.sdc $(HANDOFF)/nile_idm/
-	@echo "handoff: views in $(HANDOFF)"
+
+include scripts/handoff.mk
 
 # Own checks run after both sign-off runs; -k lets every check report
 signoff: signoff-top

@@ -1,0 +1,165 @@
+# Hand-off set for chip integration
+
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_THREADS := 4
+HANDOFF_LEVELS := nile_chan nile_idm
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS FF
+HANDOFF_VIEW_CORNERS := SS TT FF
+HANDOFF_RUN_nile_chan ?= build/signoff/nile_chan
+HANDOFF_RUN_nile_idm ?= build/signoff/nile_idm
+HANDOFF_MACROS_nile_chan := $(CHAN_MACROS)
+HANDOFF_MACROS_nile_idm := $(TOP_MACROS)
+HANDOFF_PYTHON ?= python3
+HANDOFF_TIMEOUT ?= timeout 1800
+
+# Timers of the constraints
+# The constraints are written and read back in OpenSTA, the sign-off timer.
+# The layout tool's own timer took another reference register for the port
+# budgets, and on the same SDC and SPEF gave the partition's worst setup
+# 0.66 ps away from sign-off's.
+HANDOFF_WRITER ?= $(HANDOFF_TIMEOUT) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_READER ?= $(HANDOFF_TIMEOUT) sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+
+handoff_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+
+# Timing libraries
+# The kit's sequential libraries are read from copies in which the clock
+# gates pass the clock with the test enable held.
+# $(1) group, $(2) flavor, $(3) corner
+handoff_kit_library = $(firstword $(sort $(wildcard $(FLOW_KIT)/lib/NLDM/asap7sc7p5t_$(1)_$(2)_$(3)_nldm_*)))
+# $(1) corner
+handoff_seq_libraries = $(foreach flavor,RVT LVT SLVT,$(call handoff_kit_library,SEQ,$(flavor),$(1)))
+# $(1) level, $(2) corner
+handoff_liberty = $(foreach group,AO INVBUF OA SIMPLE,$(foreach flavor,RVT LVT SLVT,$(call handoff_kit_library,$(group),$(flavor),$(2)))) \
+  $(addprefix $(HANDOFF_WORK)/liberty/,$(notdir $(call handoff_seq_libraries,$(2)))) \
+  $(foreach macro,$(HANDOFF_MACROS_$(1)),$(FLOW_KIT)/lib/NLDM/$(macro).lib) \
+  $(if $(filter nile_idm,$(1)),$(CHAN_VIEWS)/nile_chan_$(call handoff_lower,$(2)).lib)
+
+# Files of the set, as NAME=SOURCE
+# The rule report is the one that the own checks wrote on these layouts.
+HANDOFF_RULE_FILES := flow/common/rules.tcl flow/4_rules.tcl flow/nile_chan/settings.tcl flow/nile_idm/settings.tcl \
+  $(sort $(wildcard scripts/rule_*.py))
+
+# $(1) level
+define handoff_level_files
+$(1)/$(1).v=$(HANDOFF_RUN_$(1))/layout/final.v \
+$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(call handoff_lower,$(corner)).spef=$(HANDOFF_RUN_$(1))/parasitics/$(corner).spef) \
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(call handoff_lower,$(HANDOFF_CORNERS)),\
+  $(1)/$(1).$(mode).$(corner).sdc=$(HANDOFF_WORK)/sdc/$(1).$(mode).$(corner).sdc))
+endef
+
+HANDOFF_FILES := nile_chan/nile_chan.gds=$(CHAN_FINAL)/nile_chan.gds \
+  nile_chan/nile_chan.lef=$(CHAN_VIEWS)/nile_chan.lef \
+  $(foreach corner,$(call handoff_lower,$(HANDOFF_VIEW_CORNERS)),nile_chan/nile_chan_$(corner).lib=$(CHAN_VIEWS)/nile_chan_$(corner).lib) \
+  $(call handoff_level_files,nile_chan) \
+  nile_idm/nile_idm.gds=$(TOP_FINAL)/nile_idm.gds \
+  nile_idm/nile_idm.lef=$(HANDOFF_WORK)/views/nile_idm.lef \
+  $(foreach corner,$(call handoff_lower,$(HANDOFF_VIEW_CORNERS)),nile_idm/nile_idm_$(corner).lib=$(HANDOFF_WORK)/views/nile_idm_$(corner).lib) \
+  $(call handoff_level_files,nile_idm) \
+  $(foreach file,$(HANDOFF_RULE_FILES),rules/$(file)=$(file)) \
+  rules/rules_report.rst=$(CHECKS_DIR)/rules/report.rst
+
+.PHONY: handoff-set handoff-liberty handoff-sdc handoff-views handoff-collect handoff-check
+
+# Build the set once the layouts stand
+handoff:
+	@$(MAKE) --no-print-directory handoff-set
+
+# List every file of the set with its run and commit
+# Each step waits for the one before, so that one session at a time holds
+# the threads.
+handoff-set: handoff-check
+	@$(HANDOFF_PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) \
+	  $(foreach level,$(HANDOFF_LEVELS),--run $(level)=$(HANDOFF_RUN_$(level))) \
+	  $(addprefix --file ,$(HANDOFF_FILES)) --written sdc_comparison.rst=scripts/handoff_compare.py \
+	  --maker $(HANDOFF_WORK)/sdc=scripts/handoff_sdc.tcl --maker $(HANDOFF_WORK)/views=flow/views.tcl \
+	  --maker $(CHECKS_DIR)/rules=scripts/rules_report.py \
+	  --out $(HANDOFF)/manifest.tsv
+	@echo "handoff: set in $(HANDOFF)"
+
+# Copy the kit's sequential libraries with the clock gate arcs released
+handoff-liberty:
+	@$(STAMP) $(HANDOFF_WORK)/liberty/liberty.stamp \
+	  --in scripts/handoff_liberty.py $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_seq_libraries,$(corner))) -- \
+	  $(HANDOFF_PYTHON) scripts/handoff_liberty.py --out $(HANDOFF_WORK)/liberty \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_seq_libraries,$(corner)))
+
+# Write the constraints of each level, mode and corner, from the final layout
+# and the sign-off run's parasitics, with the reference pins as numbers
+# $(1) level, $(2) mode, $(3) corner
+define handoff_sdc_session
+echo "handoff: constraints of $(1), $(2), $(3)"; \
+$(STAMP) $(HANDOFF_WORK)/sdc/$(1).$(2).$(3).stamp \
+  --in scripts/handoff_sdc.tcl scripts/handoff_figures.tcl constraints/$(1).$(2).sdc constraints/$(1).sdc /opt/signoff/sdc.tcl \
+    $(call handoff_liberty,$(1),$(3)) $(FLOW_KIT_LEF) $(FLOW_MACRO_LEF_$(1)) build/$(1)/final/$(1).def \
+    $(HANDOFF_RUN_$(1))/parasitics/$(3).spef \
+  --out $(HANDOFF_WORK)/sdc/$(1).$(2).$(call handoff_lower,$(3)).sdc -- \
+  bash -c 'env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+    HANDOFF_SOURCE_SDC=constraints/$(1).$(2).sdc HANDOFF_SPEF=$(HANDOFF_RUN_$(1))/parasitics/$(3).spef \
+    HANDOFF_LIBERTY="$(strip $(call handoff_liberty,$(1),$(3)))" HANDOFF_LEF="$(FLOW_KIT_LEF) $(FLOW_MACRO_LEF_$(1))" \
+    HANDOFF_DEF=build/$(1)/final/$(1).def HANDOFF_SDC=$(HANDOFF_WORK)/sdc/$(1).$(2).$(call handoff_lower,$(3)).sdc \
+    HANDOFF_FIGURES=$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).tsv HANDOFF_PORTS=$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).ports.tsv \
+    $(HANDOFF_WRITER) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$(1).$(2).$(3).log 2>&1 \
+    || { tail -20 $(HANDOFF_WORK)/sdc/$(1).$(2).$(3).log; exit 1; }; \
+    grep "^handoff" $(HANDOFF_WORK)/sdc/$(1).$(2).$(3).log';
+endef
+
+handoff-sdc: handoff-liberty
+	@mkdir -p $(HANDOFF_WORK)/sdc; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_sdc_session,$(level),$(mode),$(corner)))))
+
+# Write the top's abstract and a timing view of each corner
+# Each corner has a session of its own, reads the partition's view of that
+# corner, and takes constraints without driving cells.
+# $(1) corner
+define handoff_view_session
+echo "handoff: views of nile_idm, $(1)"; \
+$(STAMP) $(HANDOFF_WORK)/views/nile_idm_$(call handoff_lower,$(1)).stamp \
+  --in $(TOP_PNR)/$(FLOW_LAST_nile_idm).odb flow/views.tcl constraints/nile_idm.views.sdc constraints/nile_idm.sdc \
+    /opt/signoff/sdc.tcl $(FLOW_COMMON) flow/nile_idm/settings.tcl \
+    $(CHAN_VIEWS)/nile_chan.lef $(CHAN_VIEWS)/nile_chan_$(call handoff_lower,$(1)).lib \
+  --out $(HANDOFF_WORK)/views/nile_idm_$(call handoff_lower,$(1)).lib -- \
+  env FLOW_LEVEL=nile_idm FLOW_RESULTS=$(TOP_PNR) FLOW_THREADS=$(HANDOFF_THREADS) \
+    FLOW_SDC=constraints/nile_idm.views.sdc FLOW_VIEWS=$(HANDOFF_WORK)/views FLOW_VIEWS_STAGE=$(FLOW_LAST_nile_idm) \
+    FLOW_CORNERS=$(1) FLOW_VIEWS_LEF=$(filter SS,$(1)) FLOW_BLOCK_VIEWS="$(FLOW_BLOCK_VIEWS_nile_idm)" \
+    $(HANDOFF_TIMEOUT) $(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/views/views_$(call handoff_lower,$(1)).log \
+    flow/views.tcl > /dev/null;
+endef
+
+handoff-views: handoff-sdc
+	@mkdir -p $(HANDOFF_WORK)/views; \
+	$(foreach corner,$(HANDOFF_VIEW_CORNERS),$(call handoff_view_session,$(corner))) \
+	test -f $(HANDOFF_WORK)/views/nile_idm.lef
+
+# Copy the set afresh
+handoff-collect: handoff-views
+	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)
+	@for pair in $(HANDOFF_FILES); do \
+	  mkdir -p $(HANDOFF)/$$(dirname $${pair%%=*}); cp $${pair#*=} $(HANDOFF)/$${pair%%=*}; \
+	done
+	@echo "handoff: $(words $(HANDOFF_FILES)) files copied"
+
+# Read each hand-off SDC back in a fresh session with the hand-off netlist and
+# SPEF, then compare the figures with the sign-off run's
+# $(1) level, $(2) mode, $(3) corner
+define handoff_check_session
+echo "handoff: reading $(1).$(2).$(call handoff_lower,$(3)).sdc"; \
+env HANDOFF_LEVEL=$(1) HANDOFF_SDC=$(HANDOFF)/$(1)/$(1).$(2).$(call handoff_lower,$(3)).sdc \
+  HANDOFF_LIBERTY="$(strip $(subst $(CHAN_VIEWS)/,$(HANDOFF)/nile_chan/,$(call handoff_liberty,$(1),$(3))))" \
+  HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(call handoff_lower,$(3)).spef \
+  HANDOFF_FIGURES=$(HANDOFF_WORK)/check/$(1).$(2).$(3).tsv HANDOFF_PORTS=$(HANDOFF_WORK)/check/$(1).$(2).$(3).ports.tsv \
+  $(HANDOFF_READER) scripts/handoff_check.tcl > $(HANDOFF_WORK)/check/$(1).$(2).$(3).log 2>&1 \
+  || { failed=1; grep "FAIL" $(HANDOFF_WORK)/check/$(1).$(2).$(3).log || tail -5 $(HANDOFF_WORK)/check/$(1).$(2).$(3).log; };
+endef
+
+handoff-check: handoff-collect
+	@rm -rf $(HANDOFF_WORK)/check; mkdir -p $(HANDOFF_WORK)/check; failed=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_check_session,$(level),$(mode),$(corner))))) \
+	$(HANDOFF_PYTHON) scripts/handoff_compare.py --written $(HANDOFF_WORK)/sdc --read $(HANDOFF_WORK)/check \
+	  $(foreach level,$(HANDOFF_LEVELS),--run $(level)=$(HANDOFF_RUN_$(level))) \
+	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --out $(HANDOFF)/sdc_comparison.rst || failed=1; \
+	[ $$failed -eq 0 ] || { echo "handoff: FAIL, logs in $(HANDOFF_WORK)/check"; exit 1; }
