@@ -8,10 +8,11 @@ samples arrive from the ADC interface block on the west edge, and image lines
 leave for the image classifier from the east edge. The behaviour at the ports
 is specified in Nile-IDM interface and behaviour.
 
-The figures come from the layouts built from commit 6c913a1. Both levels
-passed sign-off in the runs ``chan-clklayers-signoff-record`` and
-``top-clklayers-signoff-record``, and the project's own checks on those
-layouts are run ``checks-2``. Positions are in um from the block's lower left
+The figures are those of release 1.0, whose layouts were built from commit
+108bda4 in one clean run. Both levels passed sign-off in the runs
+``release1-chan-signoff-record`` and ``release1-top-signoff-record``, the
+project's own checks on those layouts are run ``checks-3``, and the hand-off
+set is run ``handoff-1``. Positions are in um from the block's lower left
 corner, with the block unrotated (R0).
 
 Placement and pins
@@ -105,11 +106,9 @@ so their budget in ``func`` mode is 4.0 ns, and every other scan port gets
 is 2.0 ns. Every port but the two clocks is registered or buffered just inside
 its pin.
 
-Flat timing across the hierarchy misses hold at FF by 3.6 ps on four
-``smp_data1`` inputs in run ``checks-2``, while the top's own sign-off run times
-the same paths at +5.0 ps. This is an open item. Until it is repaired, these
-inputs meet hold only if the samples change at least 3.6 ps after the mean
-clock arrival at FF.
+Flat timing across the hierarchy meets these budgets with the partitions'
+registers included. In run ``checks-3`` the least hold slack at FF is +6.7 ps
+(``scan_in[65]``), and the sample inputs have more.
 
 Clock
 -----
@@ -118,10 +117,10 @@ Clock
 trunk runs up the west ring and along the horizontal channel to the crossing of
 the two channels. From there four equal branches feed the partition clock
 pins, a fifth, delay-matched branch feeds the top's own registers, and a sixth,
-also delay-matched, feeds the 32 clock gates of the line-buffer banks. ``apb_pclk`` enters on the north edge and is asynchronous to
-``clk_smp``.
+also delay-matched, feeds the 32 clock gates of the line-buffer banks.
+``apb_pclk`` enters on the north edge and is asynchronous to ``clk_smp``.
 
-Run ``checks-2`` measured the ``clk_smp`` tree over all of its 13,271 sinks
+Run ``checks-3`` measured the ``clk_smp`` tree over all of its 13,271 sinks
 (flops and SRAM clock pins), as late arrivals with the OCV derate.
 
 .. list-table::
@@ -131,38 +130,36 @@ Run ``checks-2`` measured the ``clk_smp`` tree over all of its 13,271 sinks
      - SS
      - FF
    * - to the four partition clock pins
-     - 174.9 to 177.2 ps
-     - 109.3 to 111.0 ps
+     - 177.5 to 179.8 ps
+     - 110.9 to 112.6 ps
    * - inside a partition, largest of each copy
-     - 248.1 to 249.6 ps
-     - 145.6 to 146.4 ps
+     - 248.2 to 249.6 ps
+     - 145.7 to 146.4 ps
    * - to every sink
-     - 381.0 to 478.1 ps
-     - 225.8 to 282.8 ps
+     - 383.7 to 429.4 ps
+     - 227.5 to 259.0 ps
    * - spread over every sink
-     - 97.1 ps
-     - 57.0 ps
+     - 45.7 ps
+     - 31.5 ps
 
 The limits are 600 ps of insertion and 100 ps of spread at SS. The latest sink
-is the read clock of a line-buffer bank. The port budgets count from the mean
-arrival at the top's own registers, midway between early and late, which the
-top's sign-off run ``top-clklayers-signoff-record`` gives as follows.
+is the coefficient SRAM clock of ``u_chan3``. The top's own registers arrive at
+386.9 to 404.2 ps at SS. The port budgets count from the mean arrival at the
+top's own registers, midway between early and late, which the hand-off
+constraints of run ``handoff-1`` give as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - SS
-     - TT
      - FF
    * - ``clk_smp``
-     - 372.7 ps
-     - 279.2 ps
-     - 226.8 ps
+     - 370.2 ps
+     - 225.5 ps
    * - ``apb_pclk``
-     - 77.2 ps
-     - 55.7 ps
-     - 44.3 ps
+     - 77.8 ps
+     - 44.6 ps
 
 Balance the clock of each neighbour that exchanges data with the block to these
 arrivals.
@@ -175,7 +172,7 @@ lie at x = 0.016 + 0.064k um, and track k is reserved where k mod 4 = 3, which
 gives 1,186 reserved tracks from x = 0.208 to 303.568 um. The block has no
 shape or pin within 0.048 um of a reserved centreline (0.088 um for shapes
 wider than 0.032 um), so a chip wire of 0.032 um on a reserved track keeps the
-kit's spacing. Run ``checks-2`` found none of the 34,176 M7 shapes in the
+kit's spacing. Run ``checks-3`` found none of the 34,329 M7 shapes in the
 keep-out, and a chip wire drawn on every reserved track added no DRC marker.
 The kit's DRC deck checks only the 0.032 um spacing, so the wider spacing
 beside a wide shape rests on the keep-out check alone. How the keep-out
@@ -212,24 +209,24 @@ and IR drop.
      - 0.314%
      - 0.344%
      - 0.5%
-     - ``chan-clklayers-signoff-record``
+     - ``release1-chan-signoff-record``
    * - static drop at the top, fed at the bump sites
      - 1.273% (8.91 mV)
      - 1.249% (8.74 mV)
      - 1.5%
-     - ``top-clklayers-signoff-record``
+     - ``release1-top-signoff-record``
    * - sum
      - 1.587%
      - 1.592%
      - 2%
-     - ``checks-2``
+     - ``checks-3``
 
 The drop was analysed with ideal supplies at the bump sites, so the drop in the
-bumps and the package comes on top of these figures. The block draws 122.1 mW
+bumps and the package comes on top of these figures. The block draws 122.3 mW
 at TT on the bench workload in ``func`` mode (run
-``top-clklayers-signoff-record``), which is about 174 mA at 0.7 V. Each
+``release1-top-signoff-record``), which is about 175 mA at 0.7 V. Each
 partition counts in it with the 16.9 mW of its own run
-(``chan-clklayers-signoff-record``).
+(``release1-chan-signoff-record``).
 
 Resets
 ------
@@ -318,7 +315,7 @@ stage of a synchronizer.
      - 88
      - no
 
-The chains hold 13,411 flops. In run ``checks-2`` a random pattern was shifted
+The chains hold 13,411 flops. In run ``checks-3`` a random pattern was shifted
 through every chain of the final netlists in simulation, and all 11,789
 compares passed.
 
@@ -335,11 +332,71 @@ estimates until views at the SS and FF corners exist.
 
 - Setup and hold at SS and FF on every path that starts or ends at an SRAM, at
   both levels and in flat timing.
-- The power of 122.1 mW, of which 100 mW is the assumed SRAM power of 2 mW for
+- The power of 122.3 mW, of which 100 mW is the assumed SRAM power of 2 mW for
   each single-port and 3 mW for each two-port macro.
 - The static IR drop, which spreads that power over the grid.
 
 Hand-off files
 --------------
 
-The list of delivered files is written when the release is built.
+``make handoff`` builds the hand-off set into ``build/handoff`` from the final
+layouts and the sign-off runs of both levels. Each level has a folder of its
+own, and ``manifest.tsv`` lists every file with its SHA-256, its source, its
+sign-off run and the commit. The rule set-up, the rule checkers and the rule
+report of the signed-off layouts are in ``rules/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file, in ``nile_chan/`` and ``nile_idm/``
+     - contents
+   * - ``LEVEL.gds``
+     - layout, for the top with the four partitions merged
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing view of one corner in ``func`` mode, written without input
+       driving cells, each corner in a session of its own
+   * - ``LEVEL.v``
+     - final netlist with the scan chains
+   * - ``LEVEL_ss.spef``, ``LEVEL_ff.spef``
+     - parasitics of the sign-off run
+   * - ``LEVEL.MODE.CORNER.sdc``
+     - constraints of ``func`` or ``shift`` at ``ss`` or ``ff``
+
+To place ``nile_idm`` as a hard block, read ``nile_idm.lef`` and the
+``nile_idm_CORNER.lib`` of each corner. To time a level from its netlist, read
+for one corner the ASAP7 NLDM libraries (the first release of each group), the
+macros' Liberty files and, for ``nile_idm``, the partition's
+``nile_chan_CORNER.lib``. Then link ``LEVEL.v``, read
+``LEVEL.MODE.CORNER.sdc`` and read ``LEVEL_CORNER.spef`` last, because a load
+that is set after the parasitics is timed wrongly until they are read again.
+
+The port delays of each SDC include the clock arrival at the reference
+register at that corner, which the file's header lists, so an SDC holds only
+with the SPEF and libraries of its own corner. No typical-corner SDC or SPEF is
+handed off. Note that OpenSTA leaves the registers behind the ICG clock gates
+untimed in ``shift`` mode unless the ``when`` condition of the ``GCLK`` arc is
+removed from each ICG cell of the kit's sequential libraries, which the
+hand-off build does in copies of them.
+
+In run ``handoff-1`` each SDC read without warnings in a fresh OpenSTA session
+with the hand-off netlist and SPEF, and gave the worst slacks of the sign-off
+runs ``release1-chan-signoff-record`` and ``release1-top-signoff-record``
+(within 0.001 ps).
+
+=========  =====  ======  ==============  ==============  =============  =============
+level      mode   corner  setup sign-off  setup hand-off  hold sign-off  hold hand-off
+=========  =====  ======  ==============  ==============  =============  =============
+nile_chan  func   SS      17.139          17.139          33.794         33.794
+nile_chan  func   FF      271.510         271.510         8.865          8.865
+nile_chan  shift  SS      2749.557        2749.557        33.794         33.794
+nile_chan  shift  FF      2868.303        2868.303        8.865          8.865
+nile_idm   func   SS      44.360          44.360          49.155         49.155
+nile_idm   func   FF      237.396         237.396         13.783         13.783
+nile_idm   shift  SS      581.194         581.194         49.155         49.155
+nile_idm   shift  FF      750.076         750.076         13.783         13.783
+=========  =====  ======  ==============  ==============  =============  =============
+
+The slacks are in ps. The top's timing views cover ``func`` mode only, and
+nothing compares them with flat timing.

@@ -35,3 +35,8 @@ chan-clklayers-signoff-record,2026-12-25,nile_chan,signoff whole,17.1,0.0,8.9,,0
 top-clklayers-signoff-record,2026-12-25,nile_idm,signoff whole,74.9,0.0,5.0,,0,2044,SIGNOFF PASS with --record from 6c913a1; power 122.1 mW
 checks-2,2026-12-25,both,own checks,17.8,0.0,-3.6,,,,all pass but flat hold at FF (-3.6 ps on 4 smp_data1 input endpoints); clock layers pass; insertion 478.1 ps and spread 97.1 ps at SS; SLVT 3.54%; IR sum 1.592%; scan passes
 long-bench-1,2026-12-26,nile_idm,bench counter_wrap,,,,,,,BENCH PASS in 114 s over 51.9 million cycles; FRAME_COUNT TRIG_IGNORED LINES_DROPPED and the out_tag frame field past their wraps; 4928 lines equal to the model
+clock-balance-trial,2026-12-26,nile_idm,signoff whole and own checks,44.4,0.0,13.8,,0,2040,bank gates on a sixth delay-matched branch behind a buffer each; top matched after hanging; hold margins 20 ps; spread 45.7 ps; flat hold at FF +6.7 ps
+release1-chan-signoff-record,2026-12-26,nile_chan,signoff whole,17.1,0.0,8.9,,0,3251,SIGNOFF PASS with --record in a clean clone of 108bda4 (make signoff); layout equal to 6c913a1's
+release1-top-signoff-record,2026-12-26,nile_idm,signoff whole,44.4,0.0,13.8,,0,2040,SIGNOFF PASS with --record in a clean clone of 108bda4 (make signoff); power 122.3 mW; goals on line cycles latency and die area pass
+checks-3,2026-12-26,both,own checks,17.8,0.0,6.7,,,,all pass in the same make signoff; insertion 429.4 ps and spread 45.7 ps at SS (259.0 and 31.5 ps at FF); SLVT 3.55%; IR sum 1.592%; scan 72 chains; rules pass
+handoff-1,2026-12-26,both,hand-off set,,,,,,,33 files with manifest; 8 stand-alone SDC pairs read back equal to sign-off within 0.001 ps
