@@ -68,7 +68,7 @@ A fresh clone of commit 108bda4 was built into an empty build folder with one
 from the floorplan to GDS, a whole ``signoff run --record`` on each level
 (runs ``release1-chan-signoff-record`` and ``release1-top-signoff-record``),
 the own checks (run ``checks-3``) and the hand-off set (run ``handoff-1``).
-The ECO stage was not needed. The run took 44 minutes::
+The ECO stage was not needed. The run took 40 minutes::
 
     SIGNOFF PASS nile_chan: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS nile_idm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

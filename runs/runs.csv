@@ -40,3 +40,5 @@ release1-chan-signoff-record,2026-12-26,nile_chan,signoff whole,17.1,0.0,8.9,,0,
 release1-top-signoff-record,2026-12-26,nile_idm,signoff whole,44.4,0.0,13.8,,0,2040,SIGNOFF PASS with --record in a clean clone of 108bda4 (make signoff); power 122.3 mW; goals on line cycles latency and die area pass
 checks-3,2026-12-26,both,own checks,17.8,0.0,6.7,,,,all pass in the same make signoff; insertion 429.4 ps and spread 45.7 ps at SS (259.0 and 31.5 ps at FF); SLVT 3.55%; IR sum 1.592%; scan 72 chains; rules pass
 handoff-1,2026-12-26,both,hand-off set,,,,,,,33 files with manifest; 8 stand-alone SDC pairs read back equal to sign-off within 0.001 ps
+release1-chan-release,2026-12-26,nile_chan,signoff whole --release,17.1,0.0,8.9,,0,3251,SIGNOFF PASS on the clean build of 108bda4; record check passes
+release1-top-release,2026-12-26,nile_idm,signoff whole --release,44.4,0.0,13.8,,0,2040,SIGNOFF PASS on the clean build of 108bda4; levels record and goals pass
