@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Each row gives the failing case, its severity, the
 fix that was taken into the plan and the specification, and the test or run
 that covers it. Rows R2-1 to R2-5 come from a second pass over the plan and the
-specification. Bench runs are named by their ``+test=`` argument.
+specification, and rows R3-1 to R3-4 from a review of the changed top clock
+plan (six branches, 20 ps hold margin) against the requirements and the plan. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +147,43 @@ specification. Bench runs are named by their ``+test=`` argument.
      - The enable is cleared one ``apb_pclk`` cycle before the frame registers
        return to their defaults, within the 4-cycle minimum reset.
      - bench ``apb_reset`` (APB reset while running); the crossing check
+   * - R3-1
+     - The bank branch leaves the top branch at the crossing, so launch and
+       capture between the steering flops, the banks and the skid register
+       share only the trunk (about 177 ps). At 5% OCV the rest, about 390 ps,
+       costs some 39 ps of hold pessimism on over 1,100 bank pins.
+     - medium
+     - Not taken into the layout of release 1.0. The repair meets it with
+       hold buffers, which found room beside the bank pin edges. Tapping the
+       bank tree from the top branch after its delay cells would share that
+       path and is the next change to the clock plan.
+     - run ``release1-top-signoff-record`` (hold +13.8 ps at FF, setup +44.4
+       ps); 132 hold buffer chains end at SRAM inputs (record Closure)
+   * - R3-2
+     - The 100 ps skew was not shared out between the partition and the top,
+       and the branch delays were matched at SS only, so a partition with 80 ps
+       of skew inside would pass its own run and fail only flat, and the FF
+       skew was never measured.
+     - medium
+     - The plan gives the partition 50 ps of the skew. The own clock check
+       judges insertion and spread over every sink at SS and at FF and reports
+       the partition's own spread, which it does not judge against the share.
+     - run ``checks-3`` (partition 42.0 ps alone; all sinks 45.7 ps at SS and
+       31.5 ps at FF)
+   * - R3-3
+     - The bank gates sit at the leaves, so the bank branch and its delay
+       buffers keep toggling while the line buffer idles, where a partition
+       stops its whole tree at its root gate.
+     - low
+     - Not taken. Only the SRAM clock pins stop, which is what the
+       specification's clock gating asks of the line buffer. A gate at the
+       branch root is left for a power pass.
+     - bench gate run (``make bench-gates``) for the bank pins; power figure
+       of run ``release1-top-signoff-record``
+   * - R3-4
+     - Timing figures at the bank pins rest on the typical-only SRAM view and
+       were not marked as estimates in the plan's targets.
+     - low
+     - The plan's targets say so, as the integration notes and the README
+       already did.
+     - documents only

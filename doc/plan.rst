@@ -452,8 +452,9 @@ Targets and where they are measured
      - measured by
    * - setup and hold at SS with OCV, hold at FF, both modes, both levels
      - sign-off run per level, and flat timing across the hierarchy
-   * - clock insertion at most 600 ps, skew at most 100 ps
-     - own script on flat timing
+   * - clock insertion at most 600 ps, skew at most 100 ps, of which 50 ps
+       inside a partition
+     - own script on flat timing, at SS and at FF
    * - SLVT at most 25% of cells
      - own script
    * - static IR at most 2% per rail (0.5% partition, 1.5% top)
@@ -464,6 +465,10 @@ Targets and where they are measured
      - own scripts
    * - scan chains of at most 400 flops, shifted through
      - own scan simulation
+
+Every slack, power and IR figure that involves an SRAM rests on the SRAMs'
+typical-only views, with a 10% derate at every corner, and is an estimate
+until slow and fast views exist.
 
 RTL freeze
 ----------
