@@ -301,6 +301,15 @@ A pixel is 64 bits, channel c's value in bits 16c+15 to 16c. The top takes
 four. A partition that disagrees with ``u_chan0`` on ``pix_valid``, ``pix_index`` or
 ``pix_last`` in a cycle of a frame line sets the sticky ``STATUS.MISMATCH``.
 
+Channel mask (new in release 1.1)
+   While bit n of the frame's copy of ``CHAN_MASK`` is set, channel n's 16-bit
+   field is written as 0 in every pixel of the frame's lines, so it reads 0 at
+   ``out_data``. The other channels' fields, the pixel index, ``STATUS.MISMATCH``,
+   ``out_tag``, the valid/ready behaviour, throughput and line latency do not
+   change. With ``CHAN_MASK`` at 0 the block behaves exactly as release 1.0,
+   except at address 0x001C, where release 1.0 answered every access with
+   ``apb_pslverr``.
+
 Each line is written into one of 32 slots of the ring. Pixel p of a line in slot
 s is stored in bank p mod 16 at word 4s + p/16. Two valid bins that map to the
 same pixel are written in output order, so the bin that leaves later (the higher
@@ -342,8 +351,10 @@ Frames
 ------
 
 While ``CTRL.ENABLE`` is set, a ``trig_event`` pulse in a cycle outside a frame is
-accepted and starts a frame. ``FRAME_LINES`` and ``FRAME_DELAY`` are copied at
-acceptance, and the frame runs on the copy.
+accepted and starts a frame. ``FRAME_LINES``, ``FRAME_DELAY`` and ``CHAN_MASK`` are
+copied at acceptance, and the frame runs on the copy. A change of these registers,
+including their return to reset values on an APB reset, takes effect from the
+next accepted trigger.
 
 - Line 0 is the period that comes ``FRAME_DELAY`` periods after the first period
   whose strobe is at least eight cycles after the trigger. For a trigger in cycle
@@ -419,6 +430,11 @@ table handshake and take wait states.
      - ro, waits
      - 0
      - bits 15:0, lines dropped for want of a slot, wrapping
+   * - 0x001C
+     - ``CHAN_MASK``
+     - rw
+     - 0
+     - bits 3:0, bit n masks channel n (new in release 1.1)
    * - 0x1000 to 0x1FFF
      - coefficient tables
      - rw, waits
@@ -444,8 +460,8 @@ Errors
    - it is a write to a read-only register;
    - it is a write with ``apb_pstrb`` other than 4'b1111;
    - it is a table access (either table, either half, read or write), or a write
-     to ``FRAME_LINES`` or ``FRAME_DELAY``, while ``CTRL.ENABLE`` or ``STATUS.BUSY`` is
-     set;
+     to ``FRAME_LINES``, ``FRAME_DELAY`` or ``CHAN_MASK``, while ``CTRL.ENABLE`` or
+     ``STATUS.BUSY`` is set;
    - it writes ``FRAME_LINES`` with bits 5:0 outside 1 to 32;
    - it is a table access or counter read while ``STATUS.SMP_RESET`` is set.
 
@@ -484,8 +500,8 @@ synchronized in its own domain. All flops reset synchronously.
      - everything in the sample domain, so a frame in flight finishes
 
 On an APB reset ``CTRL.ENABLE`` is cleared one ``apb_pclk`` cycle before
-``FRAME_LINES`` and ``FRAME_DELAY`` return to their defaults, so the sample domain
-sees the disable before any frame register bit moves.
+``FRAME_LINES``, ``FRAME_DELAY`` and ``CHAN_MASK`` return to their defaults, so the
+sample domain sees the disable before any frame register bit moves.
 
 First cycles after a reset
    While its reset synchronizer holds the APB logic in reset, and for three
