@@ -34,8 +34,10 @@ TOP_SYNTH := build/nile_idm/synth
 CHAN_PLACED_DEF := $(CHAN_PNR)/7_global_place.def
 BENCH_DIR := build/signoff/bench
 
+include flow/eco/eco.mk
+
 .PHONY: release handoff four-state unit-fft ci signoff synth-chan synth-top synth-widths synth-chan-width equiv-chan bench early early-chan early-top \
-	ci-checks-chan ci-checks-top macro-models signoff-chan signoff-top FORCE
+	ci-checks-chan ci-checks-top ci-checks-eco macro-models signoff-chan signoff-top FORCE
 
 # Synthesis
 # The FFT word width is the partition's only parameter. Other widths than the
@@ -113,13 +115,18 @@ early-top: synth-top
 ci-checks-chan:
 	$(SIGNOFF) run signoff/nile_chan.toml --only lock,design,bench,coverage,mutants --out build/signoff/nile_chan.ci
 
+# The release 1.1 bench holds the twelve runs of release 1.0, so the top's
+# bench, coverage and mutants run on the patched sources alone.
 ci-checks-top:
-	$(SIGNOFF) run signoff/nile_idm.toml --only lock,design,bench,coverage,mutants --out build/signoff/nile_idm.ci
+	$(SIGNOFF) run signoff/nile_idm.toml --only lock,design --out build/signoff/nile_idm.ci
+
+ci-checks-eco: eco-source
+	$(SIGNOFF) run signoff/nile_idm_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/nile_idm_eco.ci
 
 macro-models:
 	python3 scripts/check_macro_models.py
 
-ci: ci-checks-chan ci-checks-top four-state unit-fft synth-chan place-chan equiv-chan early macro-models floorplan-check
+ci: ci-checks-chan ci-checks-top ci-checks-eco bench-mask four-state unit-fft synth-chan place-chan equiv-chan early macro-models floorplan-check
 	@echo "ci: passed"
 
 # Sign-off from committed files, partition first

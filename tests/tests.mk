@@ -3,7 +3,7 @@
 GATE_BENCH_DIR ?= build/tests/gates
 LONG_BENCH_DIR ?= build/tests/long
 
-.PHONY: bench-gates bench-long
+.PHONY: bench-gates bench-long bench-mask
 
 # Clock gate run: every bench run with the gate probes compiled in
 # The probes reach inside the design, which the sign-off bench must not, so
@@ -35,4 +35,19 @@ bench-long:
 	echo "bench-long: $$(( $$(date +%s) - start )) s"; \
 	grep -E "window (3|4|63|127|128)," $$log; \
 	tail -7 $$log; \
+	tail -1 $$log | grep -qx "BENCH PASS"
+
+# Release 1.1 channel mask run on the patched sources
+# The sign-off bench holds at most twelve runs, so this run is a second bench
+# there, which counts for coverage and mutants but is not run by the bench
+# check. It is run here instead.
+MASK_BENCH_DIR ?= build/tests/mask
+ECO_BENCH_FILES = $(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))
+
+bench-mask: eco-source
+	@mkdir -p $(MASK_BENCH_DIR)
+	@echo "bench-mask: channel_mask on the release 1.1 sources"
+	@log=$(MASK_BENCH_DIR)/channel_mask.log; \
+	$(call sim_run,nile_tb,$(ECO_RTL) $(MODELS) $(ECO_BENCH_FILES),+test=channel_mask,$$log) || true; \
+	tail -1 $$log; \
 	tail -1 $$log | grep -qx "BENCH PASS"
