@@ -139,10 +139,12 @@ signoff-chan: synth-chan layout-chan
 signoff-top: signoff-chan synth-top layout-top
 	$(SIGNOFF) run signoff/nile_idm.toml $(SIGNOFF_FLAGS) --out build/signoff/nile_idm
 
-# Release bars on both levels, on the layouts of the last sign-off
+# Release bars on both levels and on the ECO'd top, on the layouts of the
+# last sign-off
 release:
 	$(SIGNOFF) run signoff/nile_chan.toml --release --out build/signoff/nile_chan.release
 	$(SIGNOFF) run signoff/nile_idm.toml --release --out build/signoff/nile_idm.release
+	$(SIGNOFF) run signoff/nile_idm_eco.toml --release --out build/signoff/nile_idm_eco.release
 
 # Small picture of the routed top for the README
 doc/images/nile_idm_small.png: doc/images/nile_idm_final.png
@@ -150,13 +152,14 @@ doc/images/nile_idm_small.png: doc/images/nile_idm_final.png
 
 # Hand-off set for chip integration, from the final layouts and the sign-off
 # runs' netlists and parasitics
-handoff: layout-chan layout-top
+handoff: layout-chan layout-top layout-eco
 
 include scripts/handoff.mk
 
-# Own checks run after both sign-off runs; -k lets every check report
-signoff: signoff-top
-	$(MAKE) -k checks
+# Own checks on the ECO'd layout run after the three sign-off runs; -k lets
+# every check report
+signoff: signoff-eco
+	$(MAKE) -k checks-eco
 	$(MAKE) handoff
 
 FORCE:

@@ -24,7 +24,11 @@ CHECK_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach flavor,RVT LV
 CHECK_DECK := $(CHECK_KIT)/drc/asap7.lydrc
 CHECK_PYTHON ?= $(PYTHON_EXE)
 
-.PHONY: checks check-flat check-clock check-vt check-ir check-rules check-scan
+.PHONY: checks checks-eco check-flat check-clock check-vt check-ir check-rules check-scan
+
+# Run every check on the release 1.1 top, the ECO'd layout
+checks-eco:
+	$(MAKE) -k checks CHECKS_DIR=build/checks_eco TOP_SIGNOFF=build/signoff/nile_idm_eco CHECK_TOP_FINAL=$(ECO_FINAL)
 
 # Run every check
 # Call it with make -k, so that a failed check does not stop the others.

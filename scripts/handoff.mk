@@ -1,14 +1,23 @@
 # Hand-off set for chip integration
 
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff_work
+# The set carries release 1.1, whose top is the ECO'd layout. make handoff-1.0
+# builds the release 1.0 set from the 1.0 top.
+HANDOFF_RELEASE ?= 1.1
+HANDOFF ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
 HANDOFF_THREADS := 4
 HANDOFF_LEVELS := nile_chan nile_idm
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS FF
 HANDOFF_VIEW_CORNERS := SS TT FF
+HANDOFF_VIEW_MODES ?= func shift
 HANDOFF_RUN_nile_chan ?= build/signoff/nile_chan
-HANDOFF_RUN_nile_idm ?= build/signoff/nile_idm
+HANDOFF_RUN_nile_idm ?= build/signoff/nile_idm_eco
+HANDOFF_FINAL_nile_chan ?= $(CHAN_FINAL)
+HANDOFF_FINAL_nile_idm ?= $(ECO_FINAL)
+HANDOFF_TOP_RESULTS ?= $(ECO_PNR)
+HANDOFF_TOP_STAGE ?= 16_eco_final
+HANDOFF_CHECKS ?= build/checks_eco
 HANDOFF_MACROS_nile_chan := $(CHAN_MACROS)
 HANDOFF_MACROS_nile_idm := $(TOP_MACROS)
 HANDOFF_PYTHON ?= python3
@@ -42,6 +51,11 @@ handoff_liberty = $(foreach group,AO INVBUF OA SIMPLE,$(foreach flavor,RVT LVT S
 HANDOFF_RULE_FILES := flow/common/rules.tcl flow/4_rules.tcl flow/nile_chan/settings.tcl flow/nile_idm/settings.tcl \
   $(sort $(wildcard scripts/rule_*.py))
 
+# Name the top's timing view of a mode and corner
+# The functional views keep the names of release 1.0.
+# $(1) mode, $(2) corner in lower case
+handoff_view_name = nile_idm_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+
 # $(1) level
 define handoff_level_files
 $(1)/$(1).v=$(HANDOFF_RUN_$(1))/layout/final.v \
@@ -54,18 +68,26 @@ HANDOFF_FILES := nile_chan/nile_chan.gds=$(CHAN_FINAL)/nile_chan.gds \
   nile_chan/nile_chan.lef=$(CHAN_VIEWS)/nile_chan.lef \
   $(foreach corner,$(call handoff_lower,$(HANDOFF_VIEW_CORNERS)),nile_chan/nile_chan_$(corner).lib=$(CHAN_VIEWS)/nile_chan_$(corner).lib) \
   $(call handoff_level_files,nile_chan) \
-  nile_idm/nile_idm.gds=$(TOP_FINAL)/nile_idm.gds \
-  nile_idm/nile_idm.lef=$(HANDOFF_WORK)/views/nile_idm.lef \
-  $(foreach corner,$(call handoff_lower,$(HANDOFF_VIEW_CORNERS)),nile_idm/nile_idm_$(corner).lib=$(HANDOFF_WORK)/views/nile_idm_$(corner).lib) \
+  nile_idm/nile_idm.gds=$(HANDOFF_FINAL_nile_idm)/nile_idm.gds \
+  nile_idm/nile_idm.lef=$(HANDOFF_WORK)/views/func/nile_idm.lef \
+  $(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(call handoff_lower,$(HANDOFF_VIEW_CORNERS)),\
+    nile_idm/$(call handoff_view_name,$(mode),$(corner))=$(HANDOFF_WORK)/views/$(mode)/nile_idm_$(corner).lib)) \
   $(call handoff_level_files,nile_idm) \
   $(foreach file,$(HANDOFF_RULE_FILES),rules/$(file)=$(file)) \
-  rules/rules_report.rst=$(CHECKS_DIR)/rules/report.rst
+  rules/rules_report.rst=$(HANDOFF_CHECKS)/rules/report.rst
 
-.PHONY: handoff-set handoff-liberty handoff-sdc handoff-views handoff-collect handoff-check
+.PHONY: handoff-set handoff-liberty handoff-sdc handoff-views handoff-collect handoff-check handoff-1.0
 
 # Build the set once the layouts stand
 handoff:
 	@$(MAKE) --no-print-directory handoff-set
+
+# Build the release 1.0 set from the 1.0 top, its sign-off run and its checks
+handoff-1.0:
+	@$(MAKE) --no-print-directory handoff-set HANDOFF_RELEASE=1.0 HANDOFF=build/handoff_1.0 \
+	  HANDOFF_WORK=build/handoff_1.0_work HANDOFF_RUN_nile_idm=build/signoff/nile_idm \
+	  HANDOFF_FINAL_nile_idm=$(TOP_FINAL) HANDOFF_TOP_RESULTS=$(TOP_PNR) HANDOFF_TOP_STAGE=$(FLOW_LAST_nile_idm) \
+	  HANDOFF_VIEW_MODES=func HANDOFF_CHECKS=build/checks
 
 # List every file of the set with its run and commit
 # Each step waits for the one before, so that one session at a time holds
@@ -75,7 +97,7 @@ handoff-set: handoff-check
 	  $(foreach level,$(HANDOFF_LEVELS),--run $(level)=$(HANDOFF_RUN_$(level))) \
 	  $(addprefix --file ,$(HANDOFF_FILES)) --written sdc_comparison.rst=scripts/handoff_compare.py \
 	  --maker $(HANDOFF_WORK)/sdc=scripts/handoff_sdc.tcl --maker $(HANDOFF_WORK)/views=flow/views.tcl \
-	  --maker $(CHECKS_DIR)/rules=scripts/rules_report.py \
+	  --maker $(HANDOFF_CHECKS)/rules=scripts/rules_report.py --release $(HANDOFF_RELEASE) \
 	  --out $(HANDOFF)/manifest.tsv
 	@echo "handoff: set in $(HANDOFF)"
 
@@ -93,13 +115,13 @@ define handoff_sdc_session
 echo "handoff: constraints of $(1), $(2), $(3)"; \
 $(STAMP) $(HANDOFF_WORK)/sdc/$(1).$(2).$(3).stamp \
   --in scripts/handoff_sdc.tcl scripts/handoff_figures.tcl constraints/$(1).$(2).sdc constraints/$(1).sdc /opt/signoff/sdc.tcl \
-    $(call handoff_liberty,$(1),$(3)) $(FLOW_KIT_LEF) $(FLOW_MACRO_LEF_$(1)) build/$(1)/final/$(1).def \
+    $(call handoff_liberty,$(1),$(3)) $(FLOW_KIT_LEF) $(FLOW_MACRO_LEF_$(1)) $(HANDOFF_FINAL_$(1))/$(1).def \
     $(HANDOFF_RUN_$(1))/parasitics/$(3).spef \
   --out $(HANDOFF_WORK)/sdc/$(1).$(2).$(call handoff_lower,$(3)).sdc -- \
   bash -c 'env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_THREADS=$(HANDOFF_THREADS) \
     HANDOFF_SOURCE_SDC=constraints/$(1).$(2).sdc HANDOFF_SPEF=$(HANDOFF_RUN_$(1))/parasitics/$(3).spef \
     HANDOFF_LIBERTY="$(strip $(call handoff_liberty,$(1),$(3)))" HANDOFF_LEF="$(FLOW_KIT_LEF) $(FLOW_MACRO_LEF_$(1))" \
-    HANDOFF_DEF=build/$(1)/final/$(1).def HANDOFF_SDC=$(HANDOFF_WORK)/sdc/$(1).$(2).$(call handoff_lower,$(3)).sdc \
+    HANDOFF_DEF=$(HANDOFF_FINAL_$(1))/$(1).def HANDOFF_SDC=$(HANDOFF_WORK)/sdc/$(1).$(2).$(call handoff_lower,$(3)).sdc \
     HANDOFF_FIGURES=$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).tsv HANDOFF_PORTS=$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).ports.tsv \
     $(HANDOFF_WRITER) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$(1).$(2).$(3).log 2>&1 \
     || { tail -20 $(HANDOFF_WORK)/sdc/$(1).$(2).$(3).log; exit 1; }; \
@@ -111,28 +133,32 @@ handoff-sdc: handoff-liberty
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call handoff_sdc_session,$(level),$(mode),$(corner)))))
 
-# Write the top's abstract and a timing view of each corner
-# Each corner has a session of its own, reads the partition's view of that
-# corner, and takes constraints without driving cells.
-# $(1) corner
+# Write the top's abstract and a timing view of each mode and corner
+# Each view has a session of its own, reads the partition's view of that
+# corner, and takes constraints without driving cells. The abstract comes
+# with the functional view at the slow corner.
+handoff_view_sdc = constraints/nile_idm.views$(if $(filter func,$(1)),,.$(1)).sdc
+
+# $(1) mode, $(2) corner
 define handoff_view_session
-echo "handoff: views of nile_idm, $(1)"; \
-$(STAMP) $(HANDOFF_WORK)/views/nile_idm_$(call handoff_lower,$(1)).stamp \
-  --in $(TOP_PNR)/$(FLOW_LAST_nile_idm).odb flow/views.tcl constraints/nile_idm.views.sdc constraints/nile_idm.sdc \
+echo "handoff: views of nile_idm, $(1), $(2)"; \
+mkdir -p $(HANDOFF_WORK)/views/$(1); \
+$(STAMP) $(HANDOFF_WORK)/views/$(1)/nile_idm_$(call handoff_lower,$(2)).stamp \
+  --in $(HANDOFF_TOP_RESULTS)/$(HANDOFF_TOP_STAGE).odb flow/views.tcl $(call handoff_view_sdc,$(1)) constraints/nile_idm.sdc \
     /opt/signoff/sdc.tcl $(FLOW_COMMON) flow/nile_idm/settings.tcl \
-    $(CHAN_VIEWS)/nile_chan.lef $(CHAN_VIEWS)/nile_chan_$(call handoff_lower,$(1)).lib \
-  --out $(HANDOFF_WORK)/views/nile_idm_$(call handoff_lower,$(1)).lib -- \
-  env FLOW_LEVEL=nile_idm FLOW_RESULTS=$(TOP_PNR) FLOW_THREADS=$(HANDOFF_THREADS) \
-    FLOW_SDC=constraints/nile_idm.views.sdc FLOW_VIEWS=$(HANDOFF_WORK)/views FLOW_VIEWS_STAGE=$(FLOW_LAST_nile_idm) \
-    FLOW_CORNERS=$(1) FLOW_VIEWS_LEF=$(filter SS,$(1)) FLOW_BLOCK_VIEWS="$(FLOW_BLOCK_VIEWS_nile_idm)" \
-    $(HANDOFF_TIMEOUT) $(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/views/views_$(call handoff_lower,$(1)).log \
+    $(CHAN_VIEWS)/nile_chan.lef $(CHAN_VIEWS)/nile_chan_$(call handoff_lower,$(2)).lib \
+  --out $(HANDOFF_WORK)/views/$(1)/nile_idm_$(call handoff_lower,$(2)).lib -- \
+  env FLOW_LEVEL=nile_idm FLOW_RESULTS=$(HANDOFF_TOP_RESULTS) FLOW_THREADS=$(HANDOFF_THREADS) \
+    FLOW_SDC=$(call handoff_view_sdc,$(1)) FLOW_VIEWS=$(HANDOFF_WORK)/views/$(1) FLOW_VIEWS_STAGE=$(HANDOFF_TOP_STAGE) \
+    FLOW_CORNERS=$(2) FLOW_VIEWS_LEF=$(filter func:SS,$(1):$(2)) FLOW_BLOCK_VIEWS="$(FLOW_BLOCK_VIEWS_nile_idm)" \
+    $(HANDOFF_TIMEOUT) $(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/views/$(1)/views_$(call handoff_lower,$(2)).log \
     flow/views.tcl > /dev/null;
 endef
 
 handoff-views: handoff-sdc
 	@mkdir -p $(HANDOFF_WORK)/views; \
-	$(foreach corner,$(HANDOFF_VIEW_CORNERS),$(call handoff_view_session,$(corner))) \
-	test -f $(HANDOFF_WORK)/views/nile_idm.lef
+	$(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_VIEW_CORNERS),$(call handoff_view_session,$(mode),$(corner)))) \
+	test -f $(HANDOFF_WORK)/views/func/nile_idm.lef
 
 # Copy the set afresh
 handoff-collect: handoff-views
