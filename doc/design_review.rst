@@ -6,7 +6,10 @@ concrete cases through it. Each row gives the failing case, its severity, the
 fix that was taken into the plan and the specification, and the test or run
 that covers it. Rows R2-1 to R2-5 come from a second pass over the plan and the
 specification, and rows R3-1 to R3-4 from a review of the changed top clock
-plan (six branches, 20 ps hold margin) against the requirements and the plan. Bench runs are named by their ``+test=`` argument.
+plan (six branches, 20 ps hold margin) against the requirements and the plan.
+Rows R4-1 to R4-5 come from a review of the release 1.1 change (the
+``CHAN_MASK`` register, built as an ECO on the routed release 1.0 top) before
+its patch was written. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +190,51 @@ plan (six branches, 20 ps hold margin) against the requirements and the plan. Be
      - The plan's targets say so, as the integration notes and the README
        already did.
      - documents only
+   * - R4-1
+     - A mask taken live from the settings synchronizer changes in mid-frame
+       on an APB reset, since the sample domain keeps running. With
+       ``CHAN_MASK`` = 0x4 and an APB reset at line 4 of a 32-line frame,
+       lines 4 to 31 carry channel 2. With 0xF the four bits cross apart, so one
+       pixel can show channel 0 unmasked and channel 3 masked.
+     - high
+     - The frame copies the mask at trigger acceptance, as it copies
+       ``FRAME_LINES``, and the steering takes the copy. The specification says
+       that a change, reset included, takes effect from the next accepted
+       trigger.
+     - channel mask run (APB reset at line 1 of a masked frame: all lines keep
+       the mask, the next frame is unmasked); it fails on an RTL copy that
+       feeds the steering the live register
+   * - R4-2
+     - Release 1.0 answers 0x001C with PSLVERR and its bench tests that, so the
+       ``tables`` run fails on 1.1, and "at reset value the block behaves as
+       1.0" is false at that address.
+     - medium
+     - The 1.1 bench models ``CHAN_MASK`` and drops 0x001C from the unlisted
+       sweep. The specification names 0x001C as the one difference at reset
+       value.
+     - the twelve 1.0 runs on the 1.1 RTL and on its netlists (sign-off bench
+       and gate-level runs of the ECO configuration)
+   * - R4-3
+     - The crossing entry of the settings synchronizer names only the enable
+       and frame registers, so the four new crossings into
+       ``first_stage[18:15]`` match no entry.
+     - medium
+     - ``u_regs.chan_mask`` joins that entry in the ECO configuration. Its
+       reason holds after R4-1, since the mask only changes while the block is
+       disabled and a frame runs on its copy.
+     - crossings check of the ECO configuration
+   * - R4-4
+     - The read mux decodes word bits 1:0, so 0x001C (word 7) reads back
+       ``FRAME_DELAY``.
+     - low
+     - Word 7 selects ``CHAN_MASK`` by word bit 2 in the read mux.
+     - channel mask run (read-back of 0xF, 0x5 and 0 after writes, with other
+       frame settings); mutants of the read mux
+   * - R4-5
+     - The chain table of the integration notes goes stale, since each chain
+       that takes a new flop changes its length, and an odd number flips its
+       inversion.
+     - low
+     - The table is written again from the ECO'd netlist, and the scan shift
+       check runs on it.
+     - own scan check of the ECO'd layout (``make checks-eco``)

@@ -89,6 +89,42 @@ which is too slow for CI, and it cannot join the sign-off bench, which has its
 limit of twelve runs. Its settings and result are in the run record Long bench
 run.
 
+Release 1.1 channel mask run
+----------------------------
+
+Release 1.1 adds ``CHAN_MASK``. Its bench, model and RTL changes are patches in
+``eco/`` that make applies to a copy of the frozen sources (``make
+eco-source``). The patched bench keeps the twelve runs and adds the
+``channel_mask`` run, which takes about a second. A sign-off bench may have
+twelve runs at most, so the ECO configuration lists the new run as a second
+bench of the same top. That bench counts for coverage and mutants, but the
+bench check does not run it, so ``make bench-mask`` runs it in CI.
+
+The run checks these rules of the interface specification in order:
+
+#. ``CHAN_MASK`` reads 0 after reset, and writes of 0xFFFFFFFF, 0x5 and
+   0xFFFFFFF0 read back as 0xF, 0x5 and 0.
+#. Writes with strobes other than 4'b1111 end with PSLVERR and change nothing.
+#. Frames of three lines run with masks 0x1, 0x2, 0x4, 0x8 and 0xF, each the
+   first after its mask change, and every line is compared with the model,
+   which clears the lanes of the frame's copy of the mask. Each masked frame
+   must change at least one nonzero pixel, so that a frame whose masked lanes
+   were zero anyway cannot pass.
+#. Writes are refused while the block is enabled and, in mid-frame after
+   ``CTRL.ENABLE`` is cleared, while it is busy. The frame runs on its mask and
+   the next frame on the new one.
+#. ``STATUS.MISMATCH`` is still set by a masked channel that disagrees with
+   ``u_chan0``.
+#. An APB reset while idle returns the register to 0, read in the first access
+   after the reset.
+#. An APB reset at line 1 of a four-line frame with mask 0x5 returns the
+   register to 0 at once, the four lines keep mask 0x5, and the next frame is
+   unmasked.
+
+On release 1.0 the twelve runs give the same logs with the 1.1 bench as with
+the 1.0 bench. The model's ``--mask`` option defaults to 0, and the golden
+vectors written with it are byte-identical to those in ``tests/cases``.
+
 Checks seen to fail
 -------------------
 
@@ -144,6 +180,24 @@ gate checks ran on ``workload``.
    * - frame field of ``out_tag`` past its wrap
      - the field stops at 2,047
      - ``line ffe0 came out twice`` in window 4
+   * - channel mask run, release 1.1
+     - the release 1.0 RTL
+     - ``read of 001e: PSLVERR, expected OKAY``
+   * - channel mask run, frame copy of the mask
+     - bit 2 dropped from the frame copy
+     - ``line 0060 differs from the model`` (16 errors)
+   * - channel mask run, write refusal
+     - ``CHAN_MASK`` writes allowed while enabled or busy
+     - ``write to 001e (00000009, strobes 1111): OKAY, expected PSLVERR``
+   * - channel mask run, mask kept through an APB reset
+     - the steering takes the live register in place of the frame copy
+     - ``line 0160 differs from the model``, the frame of the APB reset
+   * - ECO patch, exact comparison of endpoints
+     - one AND2 of the patched netlist made an OR2 (the address decode)
+     - 104 endpoints differ in simulation and 59 more only in the solver
+   * - committed frozen exceptions equal the patch's
+     - one removed cell deleted from the committed list
+     - ``signoff/nile_idm_eco.frozen.toml is not the patch's``
 
 Mutants that survive
 --------------------
