@@ -22,7 +22,8 @@ def main():
             if fields[0] == "remove":
                 removed.append(fields[1])
             elif fields[0] == "flop":
-                flops.append(fields[1])
+                # Name the flop as sign-off prints it, without the layout's escapes
+                flops.append(fields[1].replace("\\", ""))
     if not removed and not flops:
         sys.exit("eco_frozen: the patch removes no cell and adds no flop")
 

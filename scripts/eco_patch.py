@@ -684,7 +684,8 @@ def main():
     for index, cell in enumerate(sorted(new_cells)):
         master, pins = new_netlist.cells[cell]
         if FLOP_RE.match(master):
-            name = cell
+            # Escape the brackets as the layout's own register names have them
+            name = cell.replace("[", "\\[").replace("]", "\\]")
             kind = "flop"
         else:
             name = f"{args.prefix}_cell_{index}"
