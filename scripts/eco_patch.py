@@ -212,19 +212,10 @@ class Netlist:
                         position += 4
                         continue
                     if tokens[position + 1] == "[":
-                        high = int(tokens[position + 2])
-                        low = int(tokens[position + 4])
-                        step = -1 if high >= low else 1
-                        bits.extend(f"{token}[{i}]" for i in range(high, low + step, step))
+                        bits.extend(bus_bits(token, (int(tokens[position + 2]), int(tokens[position + 4]))))
                         position += 6
                         continue
-                    width = self.widths.get(token)
-                    if width:
-                        high, low = width
-                        step = -1 if high >= low else 1
-                        bits.extend(f"{token}[{i}]" for i in range(high, low + step, step))
-                    else:
-                        bits.append(token)
+                    bits.extend(bus_bits(token, self.widths.get(token)))
                     position += 1
                 position += 1
                 if len(bits) == 1:
@@ -249,14 +240,17 @@ class Netlist:
         for name, kind in self.ports.items():
             if kind != direction:
                 continue
-            width = self.widths.get(name)
-            if width:
-                high, low = width
-                step = -1 if high >= low else 1
-                bits.extend(f"{name}[{i}]" for i in range(high, low + step, step))
-            else:
-                bits.append(name)
+            bits.extend(bus_bits(name, self.widths.get(name)))
         return bits
+
+
+def bus_bits(name, width):
+    # Name each bit of a bus, most significant first
+    if not width:
+        return [name]
+    high, low = width
+    step = -1 if high >= low else 1
+    return [f"{name}[{i}]" for i in range(high, low + step, step)]
 
 
 def register_key(name):
