@@ -477,3 +477,33 @@ The RTL is frozen from this point: the FFT width is 20 bits, both levels have
 reached GDS, and line and branch coverage pass at both levels. From here an RTL
 change needs a reason from a report, a review or a failing test, and is made
 as an ECO with its own configuration when the layout is to be kept.
+
+Release 1.1: channel mask
+-------------------------
+
+Release 1.1 adds the ``CHAN_MASK`` register (interface specification, section
+Registers). While bit n of a frame's copy is set, channel n's 16-bit field is
+written as 0 into the line buffers. Release 1.0 stays as it was: its RTL,
+bench and scripts are unchanged, and ``make`` still builds and signs it off.
+The change is made as an ECO on the routed 1.0 top, and the partitions are not
+touched.
+
+The register sits in ``idm_regs`` beside ``FRAME_LINES`` and follows its write
+rule, so it only changes while the block is disabled and not busy. Its four
+bits cross to ``clk_smp`` in the settings synchronizer, which grows from 15 to
+19 bits with the mask at the top, so the settings flops keep their indices and
+names. The frame copies the mask when it accepts a trigger, as it copies
+``FRAME_LINES``, because an APB reset clears the register while a frame runs.
+The steering output clears each masked channel before the write-data register
+of the line buffer. The partition-to-steering hop keeps its one cycle, and
+latency and throughput do not change.
+
+The change adds 16 flops: four for the register, eight for the synchronizer
+and four for the frame copy. The write data cones of all 64 bits change, as do
+the APB read data, ``pslverr`` and the new flops' own cones. The ECO brings in
+only those cones, reusing every existing net of the same function, and removes
+the gates that they replace. The new cells take free sites near their drivers
+and loads with every existing cell held in place, the new flops hang on the
+nearest clock leaf of their domain and join the nearest scan chain, and only
+the new paths are repaired, at a hold margin of 12 ps. The ECO may add at most
+400 cells with the hold buffers and may move no existing cell.
