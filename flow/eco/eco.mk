@@ -89,7 +89,18 @@ doc/images/nile_idm_eco_final.png: $(ECO_PNR)/16_eco_final.odb flow/picture.tcl
 	  $(PICTURE_TOOL) -no_init -no_splash -exit -log $(ECO_PNR)/logs/picture_final.log flow/picture.tcl > /dev/null
 	cp $(ECO_PNR)/nile_idm.png $@
 
-layout-eco: $(ECO_FINAL)/nile_idm.gds doc/images/nile_idm_eco_final.png
+# Highlight the patch's cells (green) and the repair's (yellow)
+# Highlights are drawn only with the GUI's window, which the offscreen
+# platform gives without a display.
+doc/images/nile_idm_eco_cells.png: $(ECO_PNR)/16_eco_final.odb flow/eco/picture.tcl $(ECO_DIR)/patch.txt
+	@mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen FLOW_LEVEL=nile_idm FLOW_RESULTS=$(ECO_PNR) FLOW_THREADS=$(FLOW_THREADS) \
+	  FLOW_PICTURE_STAGE=16_eco_final FLOW_BLOCK_VIEWS="$(FLOW_BLOCK_VIEWS_nile_idm)" \
+	  FLOW_ECO_START_DEF=$(TOP_FINAL)/nile_idm.def FLOW_ECO_PATCH=$(ECO_DIR)/patch.txt \
+	  $(PICTURE_TOOL) -gui -no_init -no_splash -exit -log $(ECO_PNR)/logs/picture_cells.log flow/eco/picture.tcl > /dev/null
+	cp $(ECO_PNR)/nile_idm_eco_cells.png $@
+
+layout-eco: $(ECO_FINAL)/nile_idm.gds doc/images/nile_idm_eco_final.png doc/images/nile_idm_eco_cells.png
 
 # Sign-off of the ECO'd top
 signoff-eco: signoff-top layout-eco eco-frozen-check
