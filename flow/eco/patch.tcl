@@ -25,7 +25,7 @@ set before [connections]
 
 # Read the patch
 set patch [read_patch $::env(FLOW_ECO_PATCH)]
-puts "Patch: [llength [dict get $patch cells]] cells, [llength [dict get $patch rewires]] rewired pins,\
+puts "Patch: [expr {[llength [dict get $patch cells]] / 3}] cells, [expr {[llength [dict get $patch rewires]] / 3}] rewired pins,\
   [llength [dict get $patch removes]] cells to remove"
 
 set freed [freed_loads $patch]
