@@ -8,12 +8,18 @@ samples arrive from the ADC interface block on the west edge, and image lines
 leave for the image classifier from the east edge. The behaviour at the ports
 is specified in Nile-IDM interface and behaviour.
 
-The figures are those of release 1.0, whose layouts were built from commit
-108bda4 in one clean run. Both levels passed sign-off in the runs
-``release1-chan-signoff-record`` and ``release1-top-signoff-record``, the
-project's own checks on those layouts are run ``checks-3``, and the hand-off
-set is run ``handoff-1``. Positions are in um from the block's lower left
-corner, with the block unrotated (R0).
+The block is delivered as release 1.1, which adds the ``CHAN_MASK`` register
+by an ECO on the routed top of release 1.0. The ECO keeps the outline, the
+pins, their order, the placement of every 1.0 cell and the clock tree, and the
+partitions are unchanged, so the pins, budgets, routing, power and reset
+figures below hold for both releases. They come from the release 1.0 runs
+``release1-chan-signoff-record``, ``release1-top-signoff-record`` and
+``checks-3``. The figures that the ECO changed (flat hold, the clock tree's
+sinks, the scan chains and the hand-off files) are those of release 1.1, whose sign-off runs
+``release11-chan-signoff-record``, ``release11-top-signoff-record`` and
+``release11-eco-signoff-record``, own checks ``release11-checks`` and hand-off
+set ``release11-handoff`` come from one clean run of commit 8c069e2. Positions
+are in um from the block's lower left corner, with the block unrotated (R0).
 
 Placement and pins
 ------------------
@@ -107,8 +113,8 @@ is 2.0 ns. Every port but the two clocks is registered or buffered just inside
 its pin.
 
 Flat timing across the hierarchy meets these budgets with the partitions'
-registers included. In run ``checks-3`` the least hold slack at FF is +6.7 ps
-(``scan_in[65]``), and the sample inputs have more.
+registers included. In run ``release11-checks`` the least hold slack at FF is
++7.0 ps (``scan_in[65]``), and the sample inputs have more.
 
 Clock
 -----
@@ -120,8 +126,10 @@ pins, a fifth, delay-matched branch feeds the top's own registers, and a sixth,
 also delay-matched, feeds the 32 clock gates of the line-buffer banks.
 ``apb_pclk`` enters on the north edge and is asynchronous to ``clk_smp``.
 
-Run ``checks-3`` measured the ``clk_smp`` tree over all of its 13,271 sinks
-(flops and SRAM clock pins), as late arrivals with the OCV derate.
+Run ``release11-checks`` measured the ``clk_smp`` tree over all of its 13,283
+sinks (flops and SRAM clock pins), as late arrivals with the OCV derate. The
+twelve ``clk_smp`` flops of the ECO hang on existing leaves of the top's
+branch.
 
 .. list-table::
    :header-rows: 1
@@ -130,23 +138,23 @@ Run ``checks-3`` measured the ``clk_smp`` tree over all of its 13,271 sinks
      - SS
      - FF
    * - to the four partition clock pins
-     - 177.5 to 179.8 ps
-     - 110.9 to 112.6 ps
+     - 177.5 to 179.9 ps
+     - 110.9 to 112.7 ps
    * - inside a partition, largest of each copy
-     - 248.2 to 249.6 ps
-     - 145.7 to 146.4 ps
+     - 248.2 to 249.7 ps
+     - 145.7 to 146.5 ps
    * - to every sink
-     - 383.7 to 429.4 ps
-     - 227.5 to 259.0 ps
+     - 383.7 to 429.7 ps
+     - 227.5 to 259.2 ps
    * - spread over every sink
-     - 45.7 ps
-     - 31.5 ps
+     - 46.0 ps
+     - 31.7 ps
 
 The limits are 600 ps of insertion and 100 ps of spread at SS. The latest sink
 is the coefficient SRAM clock of ``u_chan3``. The top's own registers arrive at
-386.9 to 404.2 ps at SS. The port budgets count from the mean arrival at the
+388.0 to 404.5 ps at SS. The port budgets count from the mean arrival at the
 top's own registers, midway between early and late, which the hand-off
-constraints of run ``handoff-1`` give as follows.
+constraints of run ``release11-handoff`` give as follows.
 
 .. list-table::
    :header-rows: 1
@@ -155,10 +163,10 @@ constraints of run ``handoff-1`` give as follows.
      - SS
      - FF
    * - ``clk_smp``
-     - 370.2 ps
-     - 225.5 ps
+     - 370.4 ps
+     - 225.8 ps
    * - ``apb_pclk``
-     - 77.8 ps
+     - 77.6 ps
      - 44.6 ps
 
 Balance the clock of each neighbour that exchanges data with the block to these
@@ -302,22 +310,35 @@ stage of a synchronizer.
    * - 64
      - ``clk_smp``
      - top
-     - 285
+     - 293
      - yes
-   * - 69:65
+   * - 65
+     - ``clk_smp``
+     - top
+     - 290
+     - no
+   * - 69:66
      - ``clk_smp``
      - top
      - 286
      - no
-   * - 71:70
+   * - 70
      - ``apb_pclk``
      - top
      - 88
      - no
+   * - 71
+     - ``apb_pclk``
+     - top
+     - 92
+     - no
 
-The chains hold 13,411 flops. In run ``checks-3`` a random pattern was shifted
-through every chain of the final netlists in simulation, and all 11,789
-compares passed.
+The table is that of release 1.1, whose ECO joined its 16 new flops to the
+chains of their nearest scan flops: eight to chain 64, four to chain 65 and
+four to chain 71. The chains hold 13,427 flops. In run ``release11-checks`` a
+random pattern was shifted through every chain of the final netlists in
+simulation, and all 12,277 compares passed. In release 1.0, chain 64 held 285
+flops and also inverted, chain 65 held 286 and chain 71 held 88.
 
 Estimates from the SRAM views
 -----------------------------
@@ -339,11 +360,14 @@ estimates until views at the SS and FF corners exist.
 Hand-off files
 --------------
 
-``make handoff`` builds the hand-off set into ``build/handoff`` from the final
-layouts and the sign-off runs of both levels. Each level has a folder of its
-own, and ``manifest.tsv`` lists every file with its SHA-256, its source, its
-sign-off run and the commit. The rule set-up, the rule checkers and the rule
-report of the signed-off layouts are in ``rules/``.
+``make handoff`` builds the release 1.1 hand-off set into ``build/handoff``
+from the partition's final layout, the ECO'd top and the sign-off runs of
+``nile_chan`` and ``nile_idm_eco``. Each level has a folder of its own, and
+``manifest.tsv`` names the release and lists every file with its SHA-256, its
+source, its sign-off run and the commit. The rule set-up, the rule checkers
+and the rule report of the signed-off layouts are in ``rules/``. ``make
+handoff-1.0`` builds the release 1.0 set into ``build/handoff_1.0`` from the
+1.0 top, with the top's timing views in ``func`` mode only.
 
 .. list-table::
    :header-rows: 1
@@ -357,6 +381,9 @@ report of the signed-off layouts are in ``rules/``.
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - timing view of one corner in ``func`` mode, written without input
        driving cells, each corner in a session of its own
+   * - ``nile_idm_shift_ss.lib``, ``nile_idm_shift_tt.lib``,
+       ``nile_idm_shift_ff.lib``
+     - the top's timing views in ``shift`` mode, written the same way
    * - ``LEVEL.v``
      - final netlist with the scan chains
    * - ``LEVEL_ss.spef``, ``LEVEL_ff.spef``
@@ -380,10 +407,10 @@ untimed in ``shift`` mode unless the ``when`` condition of the ``GCLK`` arc is
 removed from each ICG cell of the kit's sequential libraries, which the
 hand-off build does in copies of them.
 
-In run ``handoff-1`` each SDC read without warnings in a fresh OpenSTA session
-with the hand-off netlist and SPEF, and gave the worst slacks of the sign-off
-runs ``release1-chan-signoff-record`` and ``release1-top-signoff-record``
-(within 0.001 ps).
+In run ``release11-handoff`` each SDC read without warnings in a fresh OpenSTA
+session with the hand-off netlist and SPEF, and gave the worst slacks of the
+sign-off runs ``release11-chan-signoff-record`` and
+``release11-eco-signoff-record`` (within 0.001 ps).
 
 =========  =====  ======  ==============  ==============  =============  =============
 level      mode   corner  setup sign-off  setup hand-off  hold sign-off  hold hand-off
@@ -392,11 +419,11 @@ nile_chan  func   SS      17.139          17.139          33.794         33.794
 nile_chan  func   FF      271.510         271.510         8.865          8.865
 nile_chan  shift  SS      2749.557        2749.557        33.794         33.794
 nile_chan  shift  FF      2868.303        2868.303        8.865          8.865
-nile_idm   func   SS      44.360          44.360          49.155         49.155
-nile_idm   func   FF      237.396         237.396         13.783         13.783
-nile_idm   shift  SS      581.194         581.194         49.155         49.155
-nile_idm   shift  FF      750.076         750.076         13.783         13.783
+nile_idm   func   SS      32.819          32.819          42.710         42.710
+nile_idm   func   FF      237.240         237.240         14.411         14.411
+nile_idm   shift  SS      391.469         391.469         42.710         42.710
+nile_idm   shift  FF      661.179         661.179         14.411         14.411
 =========  =====  ======  ==============  ==============  =============  =============
 
-The slacks are in ps. The top's timing views cover ``func`` mode only, and
-nothing compares them with flat timing.
+The slacks are in ps. Nothing compares the top's timing views, in either mode,
+with flat timing.

@@ -223,10 +223,18 @@ before.
      - ``bench_gate/mut_top``
      - 26 of 30 caught, 2 set aside
      - 18 of 20 caught, 1 proved equivalent, 2 set aside
+   * - ``nile_idm_eco`` (release 1.1)
+     - ``release11-eco-signoff-record``
+     - 26 of 30 caught, 2 set aside
+     - 19 of 20 caught (18 by the twelve runs alone, which bind at a
+       release), 1 proved equivalent, 2 set aside
 
 The mutants below survive the sign-off bench. Each was run on all twelve runs
 from zero, all-ones and random start states without a failure. The numbers are
-those of the two runs above, and the reason is given for each.
+those of the runs above, and the reason is given for each. The release 1.1
+run draws from the patched sources and keeps the top's survivors 3, 4, 8 and
+15, with 105 in place of 104 (the same ``mem_sel`` condition), and the channel
+mask logic holds none of them.
 
 .. list-table::
    :header-rows: 1

@@ -42,3 +42,10 @@ checks-3,2026-12-26,both,own checks,17.8,0.0,6.7,,,,all pass in the same make si
 handoff-1,2026-12-26,both,hand-off set,,,,,,,33 files with manifest; 8 stand-alone SDC pairs read back equal to sign-off within 0.001 ps
 release1-chan-release,2026-12-26,nile_chan,signoff whole --release,17.1,0.0,8.9,,0,3251,SIGNOFF PASS on the clean build of 108bda4; record check passes
 release1-top-release,2026-12-26,nile_idm,signoff whole --release,44.4,0.0,13.8,,0,2040,SIGNOFF PASS on the clean build of 108bda4; levels record and goals pass
+release11-eco-trial,2026-12-26,nile_idm_eco,signoff whole,34.9,0.0,10.3,,0,2053,first whole run of the ECO'd top; parasitics power and IR failed since the new flops lacked the layout's escaped names (56 nets unmatched); levels read a stale partial run; the rest passed
+release11-eco-layout,2026-12-26,nile_idm_eco,16_eco_final,31.3,0.0,16.8,0,0,2308,ECO stages on 12_final in the clean clone of 8c069e2; 180 patch cells and 158 repair cells added; 221 removed; layout tool's timer; hold is the FF figure
+release11-chan-signoff-record,2026-12-26,nile_chan,signoff whole,17.1,0.0,8.9,,0,3251,SIGNOFF PASS with --record in a clean clone of 8c069e2 (make signoff); layout equal to release 1.0's
+release11-top-signoff-record,2026-12-26,nile_idm,signoff whole,44.4,0.0,13.8,,0,2040,SIGNOFF PASS with --record in the same make signoff; layout equal to release 1.0's
+release11-eco-signoff-record,2026-12-26,nile_idm_eco,signoff whole,32.8,0.0,14.4,,0,2053,SIGNOFF PASS with --record in the same make signoff; frozen passes; 338 cells added 221 removed 0 resized 0 moved; 935 nets rerouted; power 122.4 mW
+release11-checks,2026-12-26,both,own checks on the ECO'd top,17.8,0.0,7.0,,,,all pass in the same make signoff; insertion 429.7 ps and spread 46.0 ps at SS (259.2 and 31.7 ps at FF); SLVT 3.54%; IR sum 1.587 and 1.593%; scan 72 chains 13427 flops 12277 compares; rules pass
+release11-handoff,2026-12-26,both,hand-off set,,,,,,,release 1.1 set of 36 files with manifest; top views in func and shift; 8 stand-alone SDC pairs read back equal to sign-off within 0.001 ps
