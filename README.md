@@ -11,7 +11,15 @@ hardened channel partitions (`nile_chan`) under a top (`nile_idm`).
 
 ![Routed top with the four partitions](doc/images/nile_idm_small.png)
 
-The full-size pictures of both levels are in `doc/images/`.
+The full-size pictures of both levels are in `doc/images/`, with
+`nile_idm_eco_cells.png`, which marks the cells of the release 1.1 ECO.
+
+**Release 1.1, signed off.** Release 1.1 adds the `CHAN_MASK` register as a
+functional ECO on the routed release 1.0 top. One `make signoff` in a fresh
+clone of commit 8c069e2 rebuilt both 1.0 levels, the ECO and its sign-off
+configuration `nile_idm_eco`, and gave SIGNOFF PASS on all three with every
+own check passing on the ECO'd layout. Its figures are in the section Release
+1.1 below, and the ECO is recorded in `runs/release11_eco.rst`.
 
 **Release 1.0, signed off.** The figures below come from one `make signoff`
 run in a fresh clone of commit 108bda4: both levels rebuilt from the sources to
@@ -81,6 +89,50 @@ report, listed in `runs/release1.rst`). Still open:
 - The thinnest margins are flat hold at FF (+6.7 ps) and the partition's hold
   (+8.9 ps).
 
+## Release 1.1
+
+A new APB register `CHAN_MASK` at 0x001C clears the 16-bit field of each
+masked channel in the pixels written to the line buffers (Nile-IDM interface
+and behaviour, section Registers). The RTL, bench and model changes are
+patches in `eco/`, which make applies to a copy of the frozen 1.0 sources, so
+`make` still builds and signs off release 1.0 as before. The ECO is a script
+on the routed 1.0 top: it brings in only the logic whose function changed,
+removes what that replaces, places, repairs and routes only the touched cells
+and nets, and stitches the 16 new flops into the top's chains. Its sign-off
+configuration `signoff/nile_idm_eco.toml` takes the same locked limits, both
+modes, a `[frozen]` table whose start is the routed 1.0 top, and goals on the
+cells added, removed and moved.
+
+The figures come from the clean run of commit 8c069e2 (runs
+`release11-chan-signoff-record`, `release11-top-signoff-record`,
+`release11-eco-signoff-record`, own checks `release11-checks`, hand-off
+`release11-handoff`). Both 1.0 levels gave the figures of release 1.0 again.
+
+| target | limit | release 1.0 top | release 1.1 top | run |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | 29 checks | 30 checks, frozen and goals judged | release11-top-signoff-record, release11-eco-signoff-record |
+| setup at SS with OCV | >= 0 ps | +44.4 ps | +32.8 ps | as above |
+| hold at SS and FF | >= 0 ps | +13.8 ps | +14.4 ps | as above |
+| cells added by the ECO, with hold buffers | <= 400 | - | 338 (180 patch, 158 repair) | release11-eco-signoff-record |
+| cells removed | <= the replaced logic (221) | - | 221 | as above |
+| cells moved, resized | 0 moved | - | 0, 0 | as above |
+| ports, pins, pin order, outline, clock tree | unchanged | - | unchanged, 16 listed new flops on the tree | as above |
+| nets rerouted | - | - | 935 | as above |
+| flat setup, flat hold at FF | >= 0 ps | +17.8, +6.7 ps | +17.8, +7.0 ps | checks-3, release11-checks |
+| clock insertion, spread at SS | <= 600, 100 ps | 429.4, 45.7 ps | 429.7, 46.0 ps | checks-3, release11-checks |
+| IR sum per rail | <= 2% | 1.587, 1.592% | 1.587, 1.593% | checks-3, release11-checks |
+| power at TT, workload | - | 122.3 mW | 122.4 mW | release1-top-signoff-record, release11-eco-signoff-record |
+| scan chains | <= 400 flops, shifted | 72, longest 286 | 72, longest 293, all shift | checks-3, release11-checks |
+| mutants, all / control | 26/30, 14/20 | 26/30, 18/20 | 26/30, 19/20 | release1-top-signoff-record, release11-eco-signoff-record |
+| line latency, throughput | <= 300, 256 cycles | 283, 256 | 283, 256 | both top runs |
+
+The 1.1 bench keeps the twelve runs of release 1.0 and adds the channel mask
+run. A sign-off bench may have twelve runs at most, so that run is a second
+bench in the ECO configuration, where it counts for coverage and mutants;
+`make bench-mask` runs it, in CI too. Sign-off's gate-level runs take the
+twelve runs only, and the equivalence of the ECO'd netlist with the patched
+RTL stands for the channel mask run there.
+
 ## Using the repository
 
 You need the ASAP7 kit and the flow scripts of this machine (`$PDK_ROOT`,
@@ -90,11 +142,14 @@ simulation and equivalence tools listed with their versions in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants at both levels, the clock gate run, the FFT unit bench, the four-state reset check, synthesis and placement of the partition, equivalence of its placed netlist with the RTL, early sign-off of both levels, the macro model pin check and the floorplan check |
-| `make signoff` | rebuilds both levels from the sources to GDS, runs `signoff --record` on each, then the project's own checks and the hand-off set |
-| `make release` | the release bars of `signoff` on both levels, on the last build |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, scan netlist, SPEF and stand-alone SDC of both levels, the rule set-up and report, and a manifest, in `build/handoff` |
-| `make checks` | the project's own checks on the sign-off outputs: flat timing, clock insertion and skew, SLVT share, IR sum, the three layout rules, scan shift |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of the partition and of the release 1.1 top (whose bench holds the twelve 1.0 runs, so it stands for the 1.0 top's, of which lock and design run), the channel mask run, the clock gate run, the FFT unit bench, the four-state reset check, synthesis and placement of the partition, equivalence of its placed netlist with the RTL, early sign-off of both levels, the macro model pin check and the floorplan check |
+| `make signoff` | rebuilds both levels from the sources to GDS, then the release 1.1 ECO, runs `signoff --record` on `nile_chan`, `nile_idm` and `nile_idm_eco`, then the project's own checks on the ECO'd layout and the 1.1 hand-off set |
+| `make release` | the release bars of `signoff` on the three configurations, on the last build |
+| `make handoff` | the release 1.1 set: GDS, LEF, Liberty at SS, TT and FF (the top's in both modes), scan netlist, SPEF and stand-alone SDC of both levels, the rule set-up and report, and a manifest, in `build/handoff` |
+| `make handoff-1.0` | the release 1.0 set from the 1.0 top, in `build/handoff_1.0` |
+| `make layout-eco` | the release 1.1 patch and ECO stages on the routed 1.0 top, to GDS |
+| `make checks-eco`, `make checks` | the project's own checks on the ECO'd or the 1.0 layout: flat timing, clock insertion and skew, SLVT share, IR sum, the three layout rules, scan shift |
+| `make bench-mask` | the release 1.1 channel mask run on the patched sources |
 | `make bench` | every bench run on the RTL in the simulator |
 | `make bench-gates` | the bench runs with probes on every gated clock |
 | `make bench-long` | the counter and frame-tag wrap run (about two minutes) |
@@ -106,11 +161,12 @@ CI runs `.ci/run`, which calls `make ci`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL: `chan/` the partition, `top/` the top, `common/` SRAM and clock-gate wrappers |
+| `eco/` | the release 1.1 patches of the RTL, bench and model |
 | `models/` | behavioural models of the five SRAM macros and of the clock-gate cell, for simulation |
 | `model/` | the bit-accurate reference model and golden-vector writer |
 | `tb/`, `tests/` | the top-level testbench, its golden vectors, the FFT unit bench and the four-state check |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout stages from floorplan to GDS, by level |
+| `flow/` | layout stages from floorplan to GDS, by level, and the release 1.1 ECO stages in `flow/eco/` |
 | `scripts/` | the project's own checks and helpers |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `doc/` | plan, interface specification, design review, integration notes, pictures |
