@@ -36,8 +36,12 @@ def main():
         'buffers that drive only changed registers), and the flops added to the clock tree are the new '
         'CHAN_MASK register, its four synchronizer bit pairs and the frame copy of the mask"',
         "except = [",
+        "  # removed: the replaced logic, gates and buffers that drove only changed endpoints",
     ]
-    for name in removed + flops:
+    for name in removed:
+        lines.append(f'  "{name}",')
+    lines.append("  # added to the clock tree: the new flops, each on an existing leaf of its domain")
+    for name in flops:
         lines.append(f'  "{name}",')
     lines.append("]")
     lines.append("")
