@@ -82,8 +82,10 @@ HANDOFF_FILES := nile_chan/nile_chan.gds=$(CHAN_FINAL)/nile_chan.gds \
 handoff:
 	@$(MAKE) --no-print-directory handoff-set
 
-# Build the release 1.0 set from the 1.0 top, its sign-off run and its checks
-handoff-1.0:
+# Build the release 1.0 set from the 1.0 top, its sign-off run and its rule
+# report, which the rule checks of the 1.0 layouts write first
+handoff-1.0: layout-chan layout-top
+	@$(MAKE) --no-print-directory check-rules
 	@$(MAKE) --no-print-directory handoff-set HANDOFF_RELEASE=1.0 HANDOFF=build/handoff_1.0 \
 	  HANDOFF_WORK=build/handoff_1.0_work HANDOFF_RUN_nile_idm=build/signoff/nile_idm \
 	  HANDOFF_FINAL_nile_idm=$(TOP_FINAL) HANDOFF_TOP_RESULTS=$(TOP_PNR) HANDOFF_TOP_STAGE=$(FLOW_LAST_nile_idm) \
