@@ -97,6 +97,30 @@ tree, and no port, pin, outline or other clock tree change. ``equiv`` and
 ``rtl`` proved every output, register, clock, reset and macro input of the
 ECO'd netlist equal to the patched synthesis and to the patched RTL.
 
+Sign-off excerpt
+----------------
+
+From ``make signoff`` of the clean clone, run ``release11-eco-signoff-record``::
+
+    PASS  frozen       7 of 7 items passed, 115 s
+            note: placement: frozen.except allows 221 changes
+            note: clock_tree: frozen.except allows 16 changes
+    PASS  equiv        6 of 6 items passed, 79 s
+    PASS  rtl          6 of 6 items passed, 95 s
+    PASS  slack        36 of 36 items passed, 80 s
+    PASS  ir           2 of 2 items passed, 472 s
+    PASS  drc          3 of 3 items passed, 662 s
+            note: 41702 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 773 s
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS nile_idm_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The other two runs of the same ``make signoff`` gave::
+
+    SIGNOFF PASS nile_chan: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS nile_idm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 Not checked
 -----------
 

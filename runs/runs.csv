@@ -49,3 +49,6 @@ release11-top-signoff-record,2026-12-26,nile_idm,signoff whole,44.4,0.0,13.8,,0,
 release11-eco-signoff-record,2026-12-26,nile_idm_eco,signoff whole,32.8,0.0,14.4,,0,2053,SIGNOFF PASS with --record in the same make signoff; frozen passes; 338 cells added 221 removed 0 resized 0 moved; 935 nets rerouted; power 122.4 mW
 release11-checks,2026-12-26,both,own checks on the ECO'd top,17.8,0.0,7.0,,,,all pass in the same make signoff; insertion 429.7 ps and spread 46.0 ps at SS (259.2 and 31.7 ps at FF); SLVT 3.54%; IR sum 1.587 and 1.593%; scan 72 chains 13427 flops 12277 compares; rules pass
 release11-handoff,2026-12-26,both,hand-off set,,,,,,,release 1.1 set of 36 files with manifest; top views in func and shift; 8 stand-alone SDC pairs read back equal to sign-off within 0.001 ps
+release11-chan-release,2026-12-26,nile_chan,signoff whole --release,17.1,0.0,8.9,,0,3251,SIGNOFF PASS on the clean build of 8c069e2; record check passes
+release11-top-release,2026-12-26,nile_idm,signoff whole --release,44.4,0.0,13.8,,0,2040,SIGNOFF PASS on the clean build of 8c069e2; levels record and goals pass
+release11-eco-release,2026-12-26,nile_idm_eco,signoff whole --release,32.8,0.0,14.4,,0,2053,SIGNOFF PASS on the clean build of 8c069e2; frozen levels record and goals pass; mutants 26/30 and 18/20 by the twelve runs alone

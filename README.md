@@ -126,12 +126,37 @@ The figures come from the clean run of commit 8c069e2 (runs
 | mutants, all / control | 26/30, 14/20 | 26/30, 18/20 | 26/30, 19/20 | release1-top-signoff-record, release11-eco-signoff-record |
 | line latency, throughput | <= 300, 256 cycles | 283, 256 | 283, 256 | both top runs |
 
+On the same build, `make release` ran `signoff run --release` on the three
+configurations, which allows no open item (runs `release11-chan-release`,
+`release11-top-release`, `release11-eco-release`):
+
+```
+SIGNOFF PASS nile_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS nile_idm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+SIGNOFF PASS nile_idm_eco: 31 passed; not applicable: antenna, rebuilt, faults
+```
+
+`signoff/pending` is empty. The 1.1 hand-off set (`make handoff`) holds 36
+files with the top's timing views in `func` and `shift` mode, and its eight
+stand-alone SDC read back equal to sign-off within 0.001 ps.
+
 The 1.1 bench keeps the twelve runs of release 1.0 and adds the channel mask
 run. A sign-off bench may have twelve runs at most, so that run is a second
 bench in the ECO configuration, where it counts for coverage and mutants;
 `make bench-mask` runs it, in CI too. Sign-off's gate-level runs take the
 twelve runs only, and the equivalence of the ECO'd netlist with the patched
 RTL stands for the channel mask run there.
+
+Still open in release 1.1:
+
+- Figures at the SRAMs, the power and the IR drop rest on the SRAMs'
+  typical-only views and are estimates, as in release 1.0.
+- The mutants that survive are those of release 1.0, argued in
+  `doc/verification.rst`.
+- Nothing compares the top's timing views, in either mode, with flat timing,
+  and no typical-corner SDC or SPEF is handed off.
+- The thinnest margins are flat hold at FF (+7.0 ps) and the partition's hold
+  (+8.9 ps).
 
 ## Using the repository
 
