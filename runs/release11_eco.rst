@@ -121,6 +121,18 @@ The other two runs of the same ``make signoff`` gave::
     SIGNOFF PASS nile_chan: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS nile_idm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+Release bars and hand-off
+-------------------------
+
+``make release`` on the same build gave SIGNOFF PASS on ``nile_chan`` (29
+checks), ``nile_idm`` (30) and ``nile_idm_eco`` (31, with frozen, levels,
+record and goals). The 1.1 hand-off set holds 36 files, and its eight
+stand-alone SDC read back equal to sign-off within 0.001 ps. ``make
+handoff-1.0`` on the same build, at commit 56f340c, wrote the 33 files of the
+release 1.0 set again, with the slacks of run ``handoff-1``. CI passed on a
+clean clone of 56f340c with an empty HOME in 15 min 19 s, with the ECO
+configuration's bench, coverage and mutants and the channel mask run in it.
+
 Not checked
 -----------
 
