@@ -34,10 +34,8 @@ TOP_SYNTH := build/nile_idm/synth
 CHAN_PLACED_DEF := $(CHAN_PNR)/7_global_place.def
 BENCH_DIR := build/signoff/bench
 
-include flow/eco/eco.mk
-
 .PHONY: release handoff four-state unit-fft ci signoff synth-chan synth-top synth-widths synth-chan-width equiv-chan bench early early-chan early-top \
-	ci-checks-chan ci-checks-top ci-checks-eco macro-models signoff-chan signoff-top FORCE
+	ci-checks-chan ci-checks-top macro-models signoff-chan signoff-top FORCE
 
 # Synthesis
 # The FFT word width is the partition's only parameter. Other widths than the
@@ -115,18 +113,13 @@ early-top: synth-top
 ci-checks-chan:
 	$(SIGNOFF) run signoff/nile_chan.toml --only lock,design,bench,coverage,mutants --out build/signoff/nile_chan.ci
 
-# The release 1.1 bench holds the twelve runs of release 1.0, so the top's
-# bench, coverage and mutants run on the patched sources alone.
 ci-checks-top:
-	$(SIGNOFF) run signoff/nile_idm.toml --only lock,design --out build/signoff/nile_idm.ci
-
-ci-checks-eco: eco-source
-	$(SIGNOFF) run signoff/nile_idm_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/nile_idm_eco.ci
+	$(SIGNOFF) run signoff/nile_idm.toml --only lock,design,bench,coverage,mutants --out build/signoff/nile_idm.ci
 
 macro-models:
 	python3 scripts/check_macro_models.py
 
-ci: ci-checks-chan ci-checks-top ci-checks-eco bench-mask four-state unit-fft synth-chan place-chan equiv-chan early macro-models floorplan-check
+ci: ci-checks-chan ci-checks-top bench-mask four-state unit-fft synth-chan place-chan equiv-chan early macro-models floorplan-check
 	@echo "ci: passed"
 
 # Sign-off from committed files, partition first
@@ -139,12 +132,10 @@ signoff-chan: synth-chan layout-chan
 signoff-top: signoff-chan synth-top layout-top
 	$(SIGNOFF) run signoff/nile_idm.toml $(SIGNOFF_FLAGS) --out build/signoff/nile_idm
 
-# Release bars on both levels and on the ECO'd top, on the layouts of the
-# last sign-off
+# Release bars on both levels, on the layouts of the last sign-off
 release:
 	$(SIGNOFF) run signoff/nile_chan.toml --release --out build/signoff/nile_chan.release
 	$(SIGNOFF) run signoff/nile_idm.toml --release --out build/signoff/nile_idm.release
-	$(SIGNOFF) run signoff/nile_idm_eco.toml --release --out build/signoff/nile_idm_eco.release
 
 # Small picture of the routed top for the README
 doc/images/nile_idm_small.png: doc/images/nile_idm_final.png
@@ -152,14 +143,13 @@ doc/images/nile_idm_small.png: doc/images/nile_idm_final.png
 
 # Hand-off set for chip integration, from the final layouts and the sign-off
 # runs' netlists and parasitics
-handoff: layout-chan layout-top layout-eco
+handoff: layout-chan layout-top
 
 include scripts/handoff.mk
 
-# Own checks on the ECO'd layout run after the three sign-off runs; -k lets
-# every check report
-signoff: signoff-eco
-	$(MAKE) -k checks-eco
+# Own checks run after both sign-off runs; -k lets every check report
+signoff: signoff-top
+	$(MAKE) -k checks
 	$(MAKE) handoff
 
 FORCE:

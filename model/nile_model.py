@@ -125,12 +125,21 @@ def channel_output(samples, coefs, width):
     return power(re, im)
 
 
-def line(samples, coefs, bins, width):
+def masked_lanes(mask):
+    lanes = 0
+    for c in range(CHANNELS):
+        if (mask >> c) & 1:
+            lanes |= 0xFFFF << (16 * c)
+    return lanes
+
+
+def line(samples, coefs, bins, width, mask=0):
     """The 64 pixels of one line.
 
     samples[c][n], coefs[c][n] and bins[c][k] per channel. Channel 0 gives
     the valid bit and the pixel index; each lane takes its own channel's value,
-    or 0 where that channel's bin is not valid.
+    or 0 where that channel's bin is not valid. Bit c of mask (CHAN_MASK)
+    zeroes lane c in every pixel.
     """
     powers = [channel_output(samples[c], coefs[c], width) for c in range(CHANNELS)]
     pixels = [0] * LINE_PIXELS
@@ -143,7 +152,7 @@ def line(samples, coefs, bins, width):
         for c in range(CHANNELS):
             if bins[c][k] & 1:
                 word |= pixel_value(powers[c][i], bins[c][k]) << (16 * c)
-        pixels[lead["pixel"]] = word
+        pixels[lead["pixel"]] = word & ~masked_lanes(mask)
     return pixels
 
 
@@ -296,13 +305,15 @@ def write_hex(path, words, digits, generator):
             f.write(f"{w & ((1 << (4 * digits)) - 1):0{digits}x}\n")
 
 
-def write_golden(directory, periods=3, seed=7):
+def write_golden(directory, periods=3, seed=7, mask=0):
     rng = np.random.default_rng(seed)
     coefs, bins = golden_tables(rng)
     blocks = golden_samples(rng, periods)
     if mismatch(bins):
         raise ValueError("golden bin tables disagree between channels")
     generator = "model/nile_model.py --golden"
+    if mask:
+        generator += f" --mask {mask:#x}"
     os.makedirs(directory, exist_ok=True)
 
     samples = [s for block in blocks for c in range(CHANNELS) for s in block[c]]
@@ -316,7 +327,7 @@ def write_golden(directory, periods=3, seed=7):
     expected = []
     for width in WIDTHS:
         for block in blocks:
-            pixels = line(block, coefs, bins, width)
+            pixels = line(block, coefs, bins, width, mask)
             expected.extend(pixels)
     write_hex(os.path.join(directory, "golden_lines.hex"), expected, 16, generator)
     return len(blocks)
@@ -326,7 +337,11 @@ def main():
     parser = argparse.ArgumentParser(description="Nile-IDM reference model")
     parser.add_argument("--golden", metavar="DIR", help="write golden vectors into DIR")
     parser.add_argument("--trials", type=int, default=20, help="periods per SQNR figure")
+    parser.add_argument("--mask", type=lambda text: int(text, 0), default=0,
+                        help="CHAN_MASK applied to the golden lines, bit n zeroes channel n (default 0)")
     args = parser.parse_args()
+    if not 0 <= args.mask <= 0xF:
+        parser.error("--mask takes bits 3:0 only")
     rng = np.random.default_rng(1)
 
     margin = twiddle_margin()
@@ -349,8 +364,9 @@ def main():
         print(f"SQNR W={width}: {sqnr_db(width, args.trials, rng):.1f} dB")
 
     if args.golden:
-        n = write_golden(args.golden)
-        print(f"wrote golden vectors for {n} periods to {args.golden}")
+        n = write_golden(args.golden, mask=args.mask)
+        suffix = f", CHAN_MASK {args.mask:#x}" if args.mask else ""
+        print(f"wrote golden vectors for {n} periods to {args.golden}{suffix}")
     print("model PASS")
     return 0
 

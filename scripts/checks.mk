@@ -24,11 +24,7 @@ CHECK_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach flavor,RVT LV
 CHECK_DECK := $(CHECK_KIT)/drc/asap7.lydrc
 CHECK_PYTHON ?= $(PYTHON_EXE)
 
-.PHONY: checks checks-eco check-flat check-clock check-vt check-ir check-rules check-scan
-
-# Run every check on the release 1.1 top, the ECO'd layout
-checks-eco:
-	$(MAKE) -k checks CHECKS_DIR=build/checks_eco TOP_SIGNOFF=build/signoff/nile_idm_eco CHECK_TOP_FINAL=$(ECO_FINAL)
+.PHONY: checks check-flat check-clock check-vt check-ir check-rules check-scan
 
 # Run every check
 # Call it with make -k, so that a failed check does not stop the others.

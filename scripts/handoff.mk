@@ -1,8 +1,8 @@
 # Hand-off set for chip integration
 
-# The set carries release 1.1, whose top is the ECO'd layout. make handoff-1.0
-# builds the release 1.0 set from the 1.0 top.
-HANDOFF_RELEASE ?= 1.1
+# The set carries release 1.2. Earlier releases build their sets from their
+# own commits.
+HANDOFF_RELEASE ?= 1.2
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 HANDOFF_THREADS := 4
@@ -12,12 +12,12 @@ HANDOFF_CORNERS := SS FF
 HANDOFF_VIEW_CORNERS := SS TT FF
 HANDOFF_VIEW_MODES ?= func shift
 HANDOFF_RUN_nile_chan ?= build/signoff/nile_chan
-HANDOFF_RUN_nile_idm ?= build/signoff/nile_idm_eco
+HANDOFF_RUN_nile_idm ?= build/signoff/nile_idm
 HANDOFF_FINAL_nile_chan ?= $(CHAN_FINAL)
-HANDOFF_FINAL_nile_idm ?= $(ECO_FINAL)
-HANDOFF_TOP_RESULTS ?= $(ECO_PNR)
-HANDOFF_TOP_STAGE ?= 16_eco_final
-HANDOFF_CHECKS ?= build/checks_eco
+HANDOFF_FINAL_nile_idm ?= $(TOP_FINAL)
+HANDOFF_TOP_RESULTS ?= $(TOP_PNR)
+HANDOFF_TOP_STAGE ?= $(FLOW_LAST_nile_idm)
+HANDOFF_CHECKS ?= build/checks
 HANDOFF_MACROS_nile_chan := $(CHAN_MACROS)
 HANDOFF_MACROS_nile_idm := $(TOP_MACROS)
 HANDOFF_PYTHON ?= python3
@@ -76,20 +76,11 @@ HANDOFF_FILES := nile_chan/nile_chan.gds=$(CHAN_FINAL)/nile_chan.gds \
   $(foreach file,$(HANDOFF_RULE_FILES),rules/$(file)=$(file)) \
   rules/rules_report.rst=$(HANDOFF_CHECKS)/rules/report.rst
 
-.PHONY: handoff-set handoff-liberty handoff-sdc handoff-views handoff-collect handoff-check handoff-1.0
+.PHONY: handoff-set handoff-liberty handoff-sdc handoff-views handoff-collect handoff-check
 
 # Build the set once the layouts stand
 handoff:
 	@$(MAKE) --no-print-directory handoff-set
-
-# Build the release 1.0 set from the 1.0 top, its sign-off run and its rule
-# report, which the rule checks of the 1.0 layouts write first
-handoff-1.0: layout-chan layout-top
-	@$(MAKE) --no-print-directory check-rules
-	@$(MAKE) --no-print-directory handoff-set HANDOFF_RELEASE=1.0 HANDOFF=build/handoff_1.0 \
-	  HANDOFF_WORK=build/handoff_1.0_work HANDOFF_RUN_nile_idm=build/signoff/nile_idm \
-	  HANDOFF_FINAL_nile_idm=$(TOP_FINAL) HANDOFF_TOP_RESULTS=$(TOP_PNR) HANDOFF_TOP_STAGE=$(FLOW_LAST_nile_idm) \
-	  HANDOFF_VIEW_MODES=func HANDOFF_CHECKS=build/checks
 
 # List every file of the set with its run and commit
 # Each step waits for the one before, so that one session at a time holds

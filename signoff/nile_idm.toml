@@ -55,9 +55,9 @@ reason = "outside pins, each synchronized by two flops in its own domain and act
 # Control and status
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.enable", "u_regs.frame_lines", "u_regs.frame_delay"]
+from = ["u_regs.enable", "u_regs.frame_lines", "u_regs.frame_delay", "u_regs.chan_mask"]
 to = ["u_frame.u_settings_sync.first_stage"]
-reason = "enable and frame registers, which the APB side changes only while the block is disabled"
+reason = "enable, frame and channel mask registers, which the APB side changes only while the block is disabled; a frame runs on copies taken at its trigger"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -99,3 +99,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps flops for scan flops after the floorplan and stitches the chains after global placement"
+
+# Channel mask run
+# The design's bench holds twelve runs, which is the most that a bench may
+# have, so the channel mask run is a second bench of the same top. It counts
+# for coverage and mutants; the bench check does not run it, so the build runs
+# it beside the bench (make bench-mask).
+[[extra_bench]]
+top = "nile_tb"
+files = ["tb/nile_ref_pkg.sv", "tb/nile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=channel_mask"]

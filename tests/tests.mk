@@ -37,17 +37,16 @@ bench-long:
 	tail -7 $$log; \
 	tail -1 $$log | grep -qx "BENCH PASS"
 
-# Release 1.1 channel mask run on the patched sources
+# Channel mask run
 # The sign-off bench holds at most twelve runs, so this run is a second bench
 # there, which counts for coverage and mutants but is not run by the bench
 # check. It is run here instead.
 MASK_BENCH_DIR ?= build/tests/mask
-ECO_BENCH_FILES = $(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))
 
-bench-mask: eco-source
+bench-mask:
 	@mkdir -p $(MASK_BENCH_DIR)
-	@echo "bench-mask: channel_mask on the release 1.1 sources"
+	@echo "bench-mask: channel_mask"
 	@log=$(MASK_BENCH_DIR)/channel_mask.log; \
-	$(call sim_run,nile_tb,$(ECO_RTL) $(MODELS) $(ECO_BENCH_FILES),+test=channel_mask,$$log) || true; \
+	$(call sim_run,nile_tb,$(TOP_RTL) $(MODELS) $(BENCH_FILES),+test=channel_mask,$$log) || true; \
 	tail -1 $$log; \
 	tail -1 $$log | grep -qx "BENCH PASS"

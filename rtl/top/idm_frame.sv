@@ -12,6 +12,7 @@ module idm_frame #(
   input  logic        enable_async,
   input  logic [5:0]  lines_async,
   input  logic [7:0]  delay_async,
+  input  logic [3:0]  mask_async,
 
   input  logic        strobe,
   input  logic        trigger,
@@ -23,6 +24,7 @@ module idm_frame #(
   output logic [3:0]  ctl_run,
   output logic        line_window,
   output logic        frame_start,
+  output logic [3:0]  frame_mask,
 
   output logic        write_pixel,
   output logic        write_zero,
@@ -52,6 +54,7 @@ module idm_frame #(
   logic        enable;
   logic [5:0]  lines_setting;
   logic [7:0]  delay_setting;
+  logic [3:0]  mask_setting;
 
   logic [2:0]  holdoff;
   logic        armed;
@@ -102,14 +105,15 @@ module idm_frame #(
   logic [15:0] tag_store [32];
 
   // Synchronize the frame registers
+  // The mask takes the top bits, so that the other settings keep their flops.
   idm_sync #(
-    .WIDTH       (15),
-    .RESET_VALUE ({1'b0, 6'd1, 8'd0})
+    .WIDTH       (19),
+    .RESET_VALUE ({4'd0, 1'b0, 6'd1, 8'd0})
   ) u_settings_sync (
     .clk      (clk),
     .reset_n  (reset_n),
-    .async_in ({enable_async, lines_async, delay_async}),
-    .sync_out ({enable, lines_setting, delay_setting})
+    .async_in ({mask_async, enable_async, lines_async, delay_async}),
+    .sync_out ({mask_setting, enable, lines_setting, delay_setting})
   );
 
   // Hold off triggers after reset
@@ -169,6 +173,7 @@ module idm_frame #(
     if (!reset_n) begin
       state        <= IDLE;
       lines_copy   <= 6'd1;
+      frame_mask   <= '0;
       delay_left   <= '0;
       frame_number <= '0;
       line_number  <= '0;
@@ -178,6 +183,7 @@ module idm_frame #(
           if (accept) begin
             state        <= DELAY;
             lines_copy   <= lines_setting;
+            frame_mask   <= mask_setting;
             delay_left   <= delay_setting;
             frame_number <= frame_count[10:0];
             line_number  <= '0;

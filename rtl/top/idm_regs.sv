@@ -21,6 +21,7 @@ module idm_regs (
   output logic        enable,
   output logic [5:0]  frame_lines,
   output logic [7:0]  frame_delay,
+  output logic [3:0]  chan_mask,
 
   input  logic        busy_async,
   input  logic        reset_async,
@@ -61,6 +62,7 @@ module idm_regs (
   logic        is_status;
   logic        is_lines;
   logic        is_delay;
+  logic        is_mask;
   logic        is_counter;
   logic        is_coefficient;
   logic        is_bin;
@@ -102,11 +104,12 @@ module idm_regs (
   assign is_status      = register_space & (word == 6'd1);
   assign is_lines       = register_space & (word == 6'd2);
   assign is_delay       = register_space & (word == 6'd3);
+  assign is_mask        = register_space & (word == 6'd7);
   assign is_counter     = register_space & (word >= 6'd4) & (word <= 6'd6);
   assign is_coefficient = paddr[15:12] == 4'h1;
   assign is_bin         = paddr[15:12] == 4'h2;
   assign is_table       = is_coefficient | is_bin;
-  assign listed         = is_ctrl | is_status | is_lines | is_delay | is_counter | is_table;
+  assign listed         = is_ctrl | is_status | is_lines | is_delay | is_mask | is_counter | is_table;
 
   // Check the access
   assign lines_invalid = (pwdata[5:0] == 6'd0) | (pwdata[5:0] > 6'd32);
@@ -114,7 +117,7 @@ module idm_regs (
   assign error = ~listed
                | (pwrite & (is_status | is_counter))
                | (pwrite & (pstrb != 4'hf))
-               | ((is_table | (pwrite & (is_lines | is_delay))) & (enable | busy))
+               | ((is_table | (pwrite & (is_lines | is_delay | is_mask))) & (enable | busy))
                | (pwrite & is_lines & lines_invalid)
                | ((is_table | is_counter) & sample_reset);
 
@@ -126,7 +129,7 @@ module idm_regs (
       2'd0:    local_data = {31'd0, enable};
       2'd1:    local_data = {29'd0, mismatch, sample_reset, busy};
       2'd2:    local_data = {26'd0, frame_lines};
-      default: local_data = {24'd0, frame_delay};
+      default: local_data = word[2] ? {28'd0, chan_mask} : {24'd0, frame_delay};
     endcase
   end
 
@@ -168,6 +171,7 @@ module idm_regs (
     if (!frame_reset_n) begin
       frame_lines <= 6'd1;
       frame_delay <= 8'd0;
+      chan_mask   <= 4'd0;
       lower_half  <= '0;
     end else if (start && !error && pwrite) begin
       if (is_lines) begin
@@ -175,6 +179,9 @@ module idm_regs (
       end
       if (is_delay) begin
         frame_delay <= pwdata[7:0];
+      end
+      if (is_mask) begin
+        chan_mask <= pwdata[3:0];
       end
       if (is_bin && !paddr[2]) begin
         lower_half <= pwdata;

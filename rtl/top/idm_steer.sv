@@ -10,6 +10,7 @@ module idm_steer (
   input  logic [3:0]       running,
   input  logic             line_window,
   input  logic             frame_start,
+  input  logic [3:0]       mask,
   output logic             pixel_valid,
   output logic [5:0]       pixel_index,
   output logic [63:0]      pixel_value,
@@ -43,7 +44,11 @@ module idm_steer (
   assign pixel_valid = valid_hop[0];
   assign pixel_index = index_hop[0];
   assign pixel_last  = last_hop[0];
-  assign pixel_value = value_hop;
+
+  // Clear the masked channels after the hop
+  for (genvar c = 0; c < 4; c++) begin : g_mask
+    assign pixel_value[16 * c +: 16] = value_hop[c] & {16{~mask[c]}};
+  end
 
   // Compare the running partitions with u_chan0
   assign differ[0] = 1'b0;

@@ -93,6 +93,8 @@ module nile_idm (
   logic              enable;
   logic [5:0]        frame_lines;
   logic [7:0]        frame_delay;
+  logic [3:0]        chan_mask;
+  logic [3:0]        frame_mask;
   logic              request_raise;
   logic              request_drop;
   logic              request_write;
@@ -247,6 +249,7 @@ module nile_idm (
     .running     (ctl_run),
     .line_window (line_window),
     .frame_start (frame_start),
+    .mask        (frame_mask),
     .pixel_valid (pixel_valid),
     .pixel_index (pixel_index),
     .pixel_value (pixel_value),
@@ -260,6 +263,7 @@ module nile_idm (
     .enable_async    (enable),
     .lines_async     (frame_lines),
     .delay_async     (frame_delay),
+    .mask_async      (chan_mask),
     .strobe          (frame_period),
     .trigger         (trigger),
     .pixel_valid     (pixel_valid),
@@ -268,6 +272,7 @@ module nile_idm (
     .ctl_run         (ctl_run),
     .line_window     (line_window),
     .frame_start     (frame_start),
+    .frame_mask      (frame_mask),
     .write_pixel     (write_pixel),
     .write_zero      (write_zero),
     .write_word      (write_word),
@@ -334,6 +339,7 @@ module nile_idm (
     .enable          (enable),
     .frame_lines     (frame_lines),
     .frame_delay     (frame_delay),
+    .chan_mask       (chan_mask),
     .busy_async      (busy),
     .reset_async     (reset_status),
     .mismatch_async  (mismatch),
