@@ -549,6 +549,9 @@ no edge in a cycle for which the table below says it is stopped.
    * - bank read clock
      - one line buffer bank's read port
      - the bank is not read in cycle n
+   * - bank branch clock
+     - the clock pins of all 32 bank gates
+     - no bank is written or read in cycle n
 
 The partition clocks follow their ports one cycle late. The datapath therefore
 sees the edge at which ``ctl_run`` is first seen low, which clears ``pix_valid``
@@ -562,6 +565,15 @@ A bank is written in a cycle of a pixel write to that bank, and in every cycle
 of the zero walk and of a slot clear, which write all 16 banks. It is read in
 the cycles in which it gives pixels for a beat (banks 4q to 4q+3 for beats j
 with j mod 4 = q).
+
+From release 1.2 the 32 bank gates hang below one branch gate, so the whole
+bank branch stops while the line buffer idles. The branch gate runs in exactly
+the cycles in which at least one bank gate below it is open, which are the
+cycles of a pixel write, a zero walk or slot clear, and a beat's read. A bank
+clock pin therefore never has an edge in a cycle in which the branch gate is
+stopped, and the branch gate is never stopped in a cycle in which a bank is
+written or read. Between cells and in the delay periods of a frame the branch
+and every gate and buffer below it have no edge.
 
 Two cases open the gates outside these rules:
 

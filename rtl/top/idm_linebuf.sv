@@ -21,18 +21,24 @@ module idm_linebuf (
   logic [6:0]  write_address;
   logic [63:0] write_data;
   logic [6:0]  read_address;
+  logic        bank_clock_enable;
+  logic        bank_clk;
   logic        test_enable;
 
   // Register the write and read ports in front of the banks
+  // The branch enable is high exactly when some bank port is enabled, since
+  // every write names a bank and every read a quad.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      bank_write <= '0;
-      bank_read  <= '0;
+      bank_write        <= '0;
+      bank_read         <= '0;
+      bank_clock_enable <= 1'b0;
     end else begin
       for (int b = 0; b < 16; b++) begin
         bank_write[b] <= write_zero | (write_pixel & (write_bank == 4'(b)));
         bank_read[b]  <= read_request & (read_quad == 2'(b / 4));
       end
+      bank_clock_enable <= write_zero | write_pixel | read_request;
     end
   end
 
@@ -48,20 +54,28 @@ module idm_linebuf (
 
   assign test_enable = scan_en | test_mode;
 
+  // Stop the whole bank branch while no bank is accessed
+  clock_gate u_branch_gate (
+    .clk         (clk),
+    .enable      (bank_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (bank_clk)
+  );
+
   // Gate each bank's clocks with its own enables
   for (genvar b = 0; b < 16; b++) begin : bank
     logic write_clk;
     logic read_clk;
 
     clock_gate u_write_gate (
-      .clk         (clk),
+      .clk         (bank_clk),
       .enable      (bank_write[b]),
       .test_enable (test_enable),
       .gated_clk   (write_clk)
     );
 
     clock_gate u_read_gate (
-      .clk         (clk),
+      .clk         (bank_clk),
       .enable      (bank_read[b]),
       .test_enable (test_enable),
       .gated_clk   (read_clk)
