@@ -174,13 +174,21 @@ proc detach_macro_gates {master_name} {
     if {[$output getNet] eq "NULL" || [$clock getNet] eq "NULL"} {
       continue
     }
+    set macros 0
     set macros_only 1
     foreach iterm [[$output getNet] getITerms] {
-      if {$iterm ne $output && ![[[$iterm getInst] getMaster] isBlock]} {
+      if {$iterm eq $output} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        incr macros
+      } else {
         set macros_only 0
       }
     }
-    if {$macros_only} {
+
+    # Skip a gate above other gates, whose net may already be empty here
+    if {$macros_only && $macros > 0} {
       lappend detached [list $clock [[$clock getNet] getName]]
       $clock disconnect
       move_gate_to_macro $inst $output $master_name

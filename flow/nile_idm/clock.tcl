@@ -47,6 +47,36 @@ foreach iterm [$port_net getITerms] {
   $iterm disconnect
 }
 
+# Find the line buffer's branch gate above the bank gates
+# The bank gates were taken off the branch gate's output before the tree was
+# built. They go back onto it, and the branch gate itself leaves the top's
+# sinks, so that no bank clock can bypass it.
+set branch_nets [lsort -unique [lmap entry $detached_gates {lindex $entry 1}]]
+if {[llength $branch_nets] != 1} {
+  error "bank gates hang from [llength $branch_nets] nets, where one branch gate should drive them all"
+}
+set bank_net [$block findNet [lindex $branch_nets 0]]
+set branch_driver [net_driver $bank_net]
+if {$branch_driver eq "" || ![string match ICG* [[[$branch_driver getInst] getMaster] getName]]} {
+  error "the bank gates' clock net [lindex $branch_nets 0] is not driven by a clock gate"
+}
+set branch_gate [$branch_driver getInst]
+set branch_clock [$branch_gate findITerm CLK]
+set branch_sinks [llength $top_sinks]
+set top_sinks [lsearch -all -inline -not -exact $top_sinks $branch_clock]
+if {[llength $top_sinks] != $branch_sinks - 1} {
+  error "branch gate [$branch_gate getName] was not a sink of the top's clock"
+}
+set bank_gates {}
+foreach entry $detached_gates {
+  lassign $entry iterm net_name
+  $iterm connect $bank_net
+  lappend bank_gates [$iterm getInst]
+}
+set detached_gates {}
+$bank_net setSigType CLOCK
+puts "Branch gate [$branch_gate getName] above [llength $bank_gates] bank clock gates"
+
 # Lay the trunk up the west ring and along the channel to the crossing
 # Buffers stand at most one trunk step apart on the way from the southwest
 # clock pin.
@@ -87,27 +117,57 @@ foreach iterm $top_sinks {
 }
 puts "Clock branches: [dict size $partition_pins] partitions and [llength $top_sinks] top sinks"
 
-# Put the bank clock gates on a sixth branch of their own
-# Among the registers the tree builder clocks a gate at a root level, some
-# 100 ps early, and hung below the register leaves a gate is one stage late.
-# On their own branch the gates get a balanced tree, whose delay is matched
-# to the registers once the tree is built.
-set bank_net [add_clock_buffer clock_branch_banks $trunk_master $crossing_net $crossing_x $crossing_y occupancy]
-set bank_gates {}
-foreach entry $detached_gates {
-  lassign $entry iterm net_name
-  $iterm connect $bank_net
-  lappend bank_gates [$iterm getInst]
-}
-set detached_gates {}
-puts "Clock branch of [llength $bank_gates] bank clock gates"
-
-# Build the top's trees under the fifth and sixth branches and the APB clock
+# Build the top's register tree and the APB clock's tree
 set apb_net [[$block findBTerm apb_pclk] getNet]
-clock_tree_synthesis -clk_nets [list [$top_net getName] [$bank_net getName] [$apb_net getName]] \
+clock_tree_synthesis -clk_nets [list [$top_net getName] [$apb_net getName]] \
   -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+
+# Tap the bank branch at the root of the register tree
+# The banks then share the trunk, the top branch and its matching delay with
+# the registers that launch into them. Below the tree's first stage too
+# little latency is left for the branch gate, the bank tree and the bank
+# gates. The branch gate stands beside the tree's root buffer.
+set root_loads [lmap iterm [$top_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $root_loads] != 1} {
+  error "the register tree's root net [$top_net getName] has [llength $root_loads] loads, not one root buffer"
+}
+lassign [[lindex $root_loads 0] getAvgXY] found root_x root_y
+$branch_gate swapMaster [[ord::get_db] findMaster $clock_branch_gate]
+set occupancy [row_occupancy]
+place_cell_near $branch_gate [microns $root_x] [microns $root_y] occupancy
+$branch_gate setPlacementStatus PLACED
+$branch_clock connect $top_net
+puts [format "Branch gate tapped from %s at %.1f %.1f" [$top_net getName] [microns $root_x] [microns $root_y]]
+
+# Build the bank tree by hand, one buffer to a column of banks
+# The tree builder took three stages and some 130 ps below the branch gate,
+# more than the register tree leaves below the tap. A column's gates stand on
+# one line beside its macros, so one buffer in the middle of the column
+# reaches all of them.
+set columns [dict create]
+foreach gate $bank_gates {
+  lassign [[$gate findITerm CLK] getAvgXY] found x y
+  dict lappend columns [expr {round([microns $x])}] $gate
+}
+set column_master [[ord::get_db] findMaster $bank_column_buffer]
+set index 0
+foreach {column gates} $columns {
+  set sum_y 0.0
+  foreach gate $gates {
+    lassign [[$gate findITerm CLK] getAvgXY] found x y
+    set sum_y [expr {$sum_y + [microns $y]}]
+  }
+  set column_net [add_clock_buffer clock_bank_column_$index $column_master $bank_net $column [expr {$sum_y / [llength $gates]}] occupancy]
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $column_net
+  }
+  puts [format "  clock_bank_column_%d at x = %d um drives %d bank gates" $index $column [llength $gates]]
+  incr index
+}
 
 # Feed each bank gate through a buffer beside it
 # The router keeps a net that reaches a gate's clock pin off the clock layers,

@@ -80,7 +80,12 @@ proc match_clock_branch {label net gap_command} {
   }
 
   # Size the root driver for the smallest gap
+  # A branch whose root is still its clock gate keeps the gate's size.
   set root [[net_driver $net] getInst]
+  if {[string match ICG* [[$root getMaster] getName]]} {
+    puts [format "Clock match %s left at its gate: target %.1f ps, branch %.1f ps, gap %.1f ps" $label $target $latency $gap]
+    return
+  }
   set best_master [[$root getMaster] getName]
   set best_gap [expr {abs($gap)}]
   foreach master_name $clock_trim_buffers {
@@ -116,5 +121,5 @@ foreach gate $bank_gates {
     }
   }
 }
-puts "Bank branch reaches [llength $macro_pins] macro clock pins"
+puts "Bank branch below [$branch_gate getName] reaches [llength $macro_pins] macro clock pins"
 match_clock_branch banks $bank_net [list bank_match_gap $macro_pins $corner]
