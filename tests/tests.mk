@@ -2,29 +2,77 @@
 
 GATE_BENCH_DIR ?= build/tests/gates
 LONG_BENCH_DIR ?= build/tests/long
+GATE_PROBE_FILES := tests/probes/bank_branch_probe.sv
+GATE_TESTS = $(BENCH_TESTS) channel_mask
 
-.PHONY: bench-gates bench-long bench-mask
+.PHONY: bench-gates bench-gates-broken bench-long bench-mask
 
 # Clock gate run: every bench run with the gate probes compiled in
 # The probes reach inside the design, which the sign-off bench must not, so
-# they are switched on by a one-line file of defines ahead of the bench. A log
-# without the gate report fails, since its probes did not run.
+# they are switched on by a one-line file of defines ahead of the bench, and
+# the bank branch probe is bound into the top beside it. A log without the
+# gate reports fails, since its probes did not run. The branch report is
+# printed when the run ends, so it follows the bench verdict.
 bench-gates:
 	@mkdir -p $(GATE_BENCH_DIR)
 	@printf '`define GATE_PROBES\n' > $(GATE_BENCH_DIR)/gate_probes.sv
 	@failed=0; \
-	for test in $(BENCH_TESTS); do \
+	for test in $(GATE_TESTS); do \
 	  log=$(GATE_BENCH_DIR)/$$test.log; \
-	  $(call sim_run,nile_tb,$(TOP_RTL) $(MODELS) $(GATE_BENCH_DIR)/gate_probes.sv $(BENCH_FILES),+test=$$test,$$log) || true; \
-	  if tail -1 $$log | grep -qx "BENCH PASS" && grep -q "datapath gates:" $$log; then \
-	    echo "bench-gates: $$test passed"; \
+	  start=$$(date +%s); \
+	  $(call sim_run,nile_tb,$(TOP_RTL) $(MODELS) $(GATE_BENCH_DIR)/gate_probes.sv $(BENCH_FILES) $(GATE_PROBE_FILES),+test=$$test,$$log) || true; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if tail -2 $$log | head -1 | grep -qx "BENCH PASS" && grep -q "datapath gates:" $$log \
+	     && tail -1 $$log | grep -q "^bank branch gate: .* 0 failures,"; then \
+	    echo "bench-gates: $$test passed in $$seconds s, $$(tail -1 $$log)"; \
 	  else \
 	    echo "bench-gates: $$test FAILED, see $$log"; grep -m 5 "ERROR" $$log || tail -3 $$log; failed=1; \
 	  fi; \
 	done; \
 	exit $$failed
 
-ci: bench-gates
+# Clock gate run on broken copies of the line buffer
+# Each copy breaks the branch gate in one way, and its run must end with the
+# bank branch probe's own failure. A bank gate fed straight from clk_smp is
+# only seen here together with another fault, because on its own its edges
+# still fall in cycles in which the branch runs. The netlist check of the bank
+# branch finds that bypass alone.
+BROKEN_BENCH_DIR ?= build/tests/gates_broken
+BROKEN_TEST := unmap
+BROKEN_BRANCH_OPEN := s/\.enable      (bank_clock_enable),/.enable      (1\\x27b1),/
+BROKEN_BRANCH_WRITES := s/bank_clock_enable <= write_zero | write_pixel | read_request;/bank_clock_enable <= write_zero | write_pixel;/
+BROKEN_BANK_CLOCK := s/\.clk         (bank_clk),/.clk         (clk),/
+BROKEN_BRANCH_TEST := $(BROKEN_BANK_CLOCK); 0,/\.test_enable (test_enable),/s//.test_enable (1\\x27b0),/
+BROKEN_BANK_BYPASS := $(BROKEN_BANK_CLOCK); s/\.enable      (bank_clock_enable),/.enable      (1\\x27b0),/
+
+bench-gates-broken:
+	@mkdir -p $(BROKEN_BENCH_DIR)
+	@printf '`define GATE_PROBES\n' > $(BROKEN_BENCH_DIR)/gate_probes.sv
+	@failed=0; \
+	for case in \
+	  "open#$(BROKEN_BRANCH_OPEN)#ran in a cycle in which no bank was written or read" \
+	  "writes#$(BROKEN_BRANCH_WRITES)#stopped in a cycle in which a bank was written or read" \
+	  "test#$(BROKEN_BRANCH_TEST)#stopped with test_mode or scan_en high" \
+	  "bypass#$(BROKEN_BANK_BYPASS)#pins rose while the branch clock was stopped"; do \
+	  IFS='#' read -r name edit expected <<< "$$case"; \
+	  mkdir -p $(BROKEN_BENCH_DIR)/$$name; \
+	  sed "$$edit" rtl/top/idm_linebuf.sv > $(BROKEN_BENCH_DIR)/$$name/idm_linebuf.sv; \
+	  if cmp -s rtl/top/idm_linebuf.sv $(BROKEN_BENCH_DIR)/$$name/idm_linebuf.sv; then \
+	    echo "bench-gates-broken: $$name FAILED, the edit changed nothing"; failed=1; continue; \
+	  fi; \
+	  log=$(BROKEN_BENCH_DIR)/$$name/$(BROKEN_TEST).log; \
+	  sources="$(filter-out rtl/top/idm_linebuf.sv,$(TOP_RTL)) $(BROKEN_BENCH_DIR)/$$name/idm_linebuf.sv"; \
+	  $(call sim_run,nile_tb,$$sources $(MODELS) $(BROKEN_BENCH_DIR)/gate_probes.sv $(BENCH_FILES) $(GATE_PROBE_FILES),+test=$(BROKEN_TEST),$$log) || true; \
+	  if grep -q "^ERROR .*bank branch: .*$$expected" $$log && grep -q "^bank branch gate: " $$log \
+	     && ! tail -2 $$log | head -1 | grep -qx "BENCH PASS"; then \
+	    echo "bench-gates-broken: $$name caught, $$(grep -m 1 "bank branch: " $$log)"; \
+	  else \
+	    echo "bench-gates-broken: $$name FAILED, the probe missed it, see $$log"; tail -3 $$log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+ci: bench-gates bench-gates-broken
 
 # Counter and tag wraps, about 52 million cycles and two minutes
 bench-long:
