@@ -7,6 +7,7 @@ SHELL := bash
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/branch.mk
 include tests/tests.mk
 
 STAMP := scripts/stamp.sh
