@@ -79,6 +79,58 @@ compiled when a file that defines ``GATE_PROBES`` is read ahead of the bench,
 and the run fails when a log has no gate report. The twelve runs take about
 25 s with the probes, against about 8 s without them.
 
+Bank branch gate
+----------------
+
+From release 1.2 the 32 bank gates are clocked by the branch gate
+``u_linebuf.u_branch_gate``. The gate run binds a probe of its own into the
+top beside the bench (``tests/probes/bank_branch_probe.sv``), and it also runs
+``channel_mask``. In every cycle after the first eight, the probe fails the run
+through the bench's own error count in each of these cases:
+
+- a write or read clock pin of a bank has a rising edge while the branch gate
+  has none,
+- the branch gate has no edge in a cycle in which a bank is written or read,
+  or in which ``test_mode`` or ``scan_en`` is high,
+- the branch gate has an edge in a cycle with no bank access and both test
+  inputs low.
+
+The probe prints its report after the bench verdict, and a log whose last two
+lines are not ``BENCH PASS`` and a report with no failures fails the run.
+``make bench-gates-broken`` runs ``unmap`` on four broken copies of the line
+buffer, and each must end with the probe's own error. Note that a bank gate
+clocked straight from ``clk_smp`` does not show in simulation on its own,
+because its edges still fall in cycles in which the branch runs.
+
+That bypass is found in the netlist. ``make check-bank-branch-synth`` (in CI)
+and ``make check-bank-branch`` (on the routed top, or on the netlist named by
+``BRANCH_NETLIST``) trace the ``wclk`` and ``rclk`` pins of the 16 bank
+macros back to ``clk_smp``. The trace passes buffers and inverters, as the
+Liberty functions of the kit show them, and clock gates from their gated
+output to their clock input. A pin whose path misses the branch gate fails, as
+do a branch gate that drives nothing, an undriven net, a cell that the Liberty
+does not describe and a loop. ``make check-bank-branch-bad`` runs the check on
+five broken copies of the synthesized top, and each must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+     - time
+   * - ``bench-gates``
+     - the twelve bench runs and ``channel_mask``, with every probe
+     - 24 s
+   * - ``bench-gates-broken``
+     - ``unmap`` on four broken line buffers
+     - 6 s
+   * - ``check-bank-branch-synth``
+     - the path check on the synthesized top
+     - 7 s
+   * - ``check-bank-branch-bad``
+     - the path check on five broken netlists
+     - 33 s
+
 Long run
 --------
 

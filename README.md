@@ -167,7 +167,7 @@ simulation and equivalence tools listed with their versions in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of the partition and of the release 1.1 top (whose bench holds the twelve 1.0 runs, so it stands for the 1.0 top's, of which lock and design run), the channel mask run, the clock gate run, the FFT unit bench, the four-state reset check, synthesis and placement of the partition, equivalence of its placed netlist with the RTL, early sign-off of both levels, the macro model pin check and the floorplan check |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of the partition and of the release 1.1 top (whose bench holds the twelve 1.0 runs, so it stands for the 1.0 top's, of which lock and design run), the channel mask run, the clock gate run and its broken line buffers, the bank branch path check on the synthesized top and on broken copies, the FFT unit bench, the four-state reset check, synthesis and placement of the partition, equivalence of its placed netlist with the RTL, early sign-off of both levels, the macro model pin check and the floorplan check |
 | `make signoff` | rebuilds both levels from the sources to GDS, then the release 1.1 ECO, runs `signoff --record` on `nile_chan`, `nile_idm` and `nile_idm_eco`, then the project's own checks on the ECO'd layout and the 1.1 hand-off set |
 | `make release` | the release bars of `signoff` on the three configurations, on the last build |
 | `make handoff` | the release 1.1 set: GDS, LEF, Liberty at SS, TT and FF (the top's in both modes), scan netlist, SPEF and stand-alone SDC of both levels, the rule set-up and report, and a manifest, in `build/handoff` |
@@ -176,7 +176,9 @@ simulation and equivalence tools listed with their versions in
 | `make checks-eco`, `make checks` | the project's own checks on the ECO'd or the 1.0 layout: flat timing, clock insertion and skew, SLVT share, IR sum, the three layout rules, scan shift |
 | `make bench-mask` | the release 1.1 channel mask run on the patched sources |
 | `make bench` | every bench run on the RTL in the simulator |
-| `make bench-gates` | the bench runs with probes on every gated clock |
+| `make bench-gates` | the bench runs and the channel mask run with probes on every gated clock and on the bank branch gate |
+| `make bench-gates-broken` | the gate run on broken copies of the line buffer, which must fail |
+| `make check-bank-branch` | the bank clock pins traced back to the branch gate in the routed top (`BRANCH_NETLIST` names another netlist); `-synth` on the synthesized top, `-bad` on broken copies |
 | `make bench-long` | the counter and frame-tag wrap run (about two minutes) |
 
 CI runs `.ci/run`, which calls `make ci`.
