@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/branch.mk
+include scripts/margins.mk
 include tests/tests.mk
 
 STAMP := scripts/stamp.sh

@@ -1,0 +1,44 @@
+# Hold agreement of the layout timer with sign-off
+
+MARGIN_BUILD ?= build
+MARGIN_DIR ?= build/margins
+MARGIN_THREADS ?= 3
+MARGIN_MODES := func shift
+MARGIN_PARTITIONS := u_chan0 u_chan1 u_chan2 u_chan3
+MARGIN_CHAN_VIEWS := $(MARGIN_BUILD)/nile_chan/views
+MARGIN_TOP_SIGNOFF := $(MARGIN_BUILD)/signoff/nile_idm
+MARGIN_CHAN_SIGNOFF := $(MARGIN_BUILD)/signoff/nile_chan
+
+.PHONY: hold-margins
+
+# $(1) session name, $(2) stage, $(3) parasitics
+define margin_stage
+echo "hold-margins: $(1)"; \
+env HOLD_SOURCE=stage HOLD_STAGE=$(2) HOLD_PARASITICS=$(3) HOLD_OUT=$(MARGIN_DIR)/$(1).tsv \
+  FLOW_LEVEL=nile_idm FLOW_RESULTS=$(MARGIN_BUILD)/nile_idm/pnr FLOW_SDC=constraints/nile_idm.sdc \
+  FLOW_BLOCK_VIEWS="$(MARGIN_CHAN_VIEWS)/nile_chan.lef $(MARGIN_CHAN_VIEWS)/nile_chan_%s.lib" \
+  FLOW_CORNERS=FF FLOW_THREADS=$(MARGIN_THREADS) \
+  $(PNR) $(PNR_FLAGS) scripts/hold_agreement.tcl > $(MARGIN_DIR)/$(1).log 2>&1 || failed=1;
+endef
+
+# $(1) session name, $(2) mode, $(3) netlists, $(4) partition instances
+define margin_signoff
+echo "hold-margins: $(1)"; \
+env HOLD_SOURCE=signoff HOLD_OUT=$(MARGIN_DIR)/$(1).tsv HOLD_BLOCK_VIEW=$(MARGIN_CHAN_VIEWS)/nile_chan_ff.lib \
+  FLAT_TOP=nile_idm FLAT_MODE=$(2) FLAT_CORNER=FF FLAT_NETLISTS="$(3)" \
+  FLAT_SPEF=$(MARGIN_TOP_SIGNOFF)/parasitics/FF.spef FLAT_BLOCK_SPEF=$(MARGIN_CHAN_SIGNOFF)/parasitics/FF.spef \
+  FLAT_INSTANCES="$(4)" FLAT_SDC=constraints/nile_idm.$(2).sdc FLAT_OUT=$(MARGIN_DIR)/$(1) \
+  FLAT_THREADS=$(MARGIN_THREADS) \
+  $(PNR) $(PNR_FLAGS) scripts/hold_agreement.tcl > $(MARGIN_DIR)/$(1).log 2>&1 || failed=1;
+endef
+
+# Time the stages and the routed top, then pair the slacks by endpoint
+hold-margins:
+	@rm -rf $(MARGIN_DIR); mkdir -p $(MARGIN_DIR); failed=0; \
+	$(call margin_stage,clock_tree,9_clock_tree,placement) \
+	$(call margin_stage,global_route,10_global_route,global_routing) \
+	$(foreach mode,$(MARGIN_MODES),$(call margin_signoff,top_$(mode),$(mode),$(MARGIN_TOP_SIGNOFF)/layout/final.v,)) \
+	$(foreach mode,$(MARGIN_MODES),$(call margin_signoff,flat_$(mode),$(mode),$(MARGIN_CHAN_SIGNOFF)/layout/final.v $(MARGIN_TOP_SIGNOFF)/layout/final.v,$(MARGIN_PARTITIONS))) \
+	grep -h "^hold_agreement: \|flat_timing: FAIL" $(MARGIN_DIR)/*.log || true; \
+	[ $$failed -eq 0 ] || { echo "hold-margins: FAIL, logs in $(MARGIN_DIR)"; exit 1; }; \
+	python3 scripts/hold_margins.py --dir $(MARGIN_DIR) --modes $(MARGIN_MODES) --out $(MARGIN_DIR)/summary.rst
