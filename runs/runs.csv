@@ -53,3 +53,5 @@ release11-chan-release,2026-12-26,nile_chan,signoff whole --release,17.1,0.0,8.9
 release11-top-release,2026-12-26,nile_idm,signoff whole --release,44.4,0.0,13.8,,0,2040,SIGNOFF PASS on the clean build of 8c069e2; levels record and goals pass
 release11-eco-release,2026-12-26,nile_idm_eco,signoff whole --release,32.8,0.0,14.4,,0,2053,SIGNOFF PASS on the clean build of 8c069e2; frozen levels record and goals pass; mutants 26/30 and 18/20 by the twelve runs alone
 release10-handoff-rebuild,2026-12-26,both,hand-off set 1.0,,,,,,,make handoff-1.0 in the clean build at 56f340c; 33 files with a release 1.0 manifest; 8 stand-alone SDC pairs equal to the 1.0 sign-off within 0.001 ps as in handoff-1
+release10-hold-agreement,2026-12-26,nile_idm,10_global_route,,,13.7,,,,FF hold of the routed 1.0 top paired with the layout timer by endpoint; worst optimism -28.4 ps at partition inputs and -28.0 at input ports
+release10-flat-partition-hold,2026-12-26,nile_idm,signoff FF,,,6.7,,,,flat hold minus the top with partition views at the partition pins; -8.7 ps into the partitions and -1.5 out
