@@ -9,6 +9,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/branch.mk
 include scripts/margins.mk
+include scripts/recovery.mk
 include tests/tests.mk
 
 STAMP := scripts/stamp.sh
