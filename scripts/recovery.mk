@@ -1,7 +1,9 @@
 # Hold buffer count and idle power of the routed block
 
-.PHONY: check-hold-buffers check-hold-buffers-bad
+.PHONY: check-hold-buffers check-hold-buffers-bad check-idle-power check-idle-power-bad
 
+# Kit views at the typical corner, for power
+CHECK_TT_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach flavor,RVT LVT SLVT,$(firstword $(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_TT_nldm_2*))))
 CHECK_MODELS := $(sort $(wildcard models/*.sv))
 
 # Hold buffers of the top by endpoint kind
@@ -43,3 +45,40 @@ check-hold-buffers-bad:
 	@grep "FAIL" $(HOLD_BAD_DIR)/over_limits.log | head -3
 	@grep -q "over the limit of 100" $(HOLD_BAD_DIR)/over_limits.log
 	@echo "check-hold-buffers-bad: PASS, both bad inputs failed"
+
+# Idle power at the typical corner from a gate-level window of the routed
+# block: the top without its partitions, and the whole block flat
+IDLE_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+IDLE_PARTITION_NETLIST ?= $(CHAN_SIGNOFF)/layout/final.v
+IDLE_TOP_SPEF ?= $(TOP_SIGNOFF)/parasitics/TT.spef
+IDLE_PARTITION_SPEF ?= $(CHAN_SIGNOFF)/parasitics/TT.spef
+IDLE_PARTITION_LIBERTY ?= $(CHAN_VIEWS)/nile_chan_tt.lib
+IDLE_POWER_LIBERTY ?= $(CHECK_TT_LIBERTY) $(CHECK_KIT)/lib/NLDM/fakeregfile_128x64.lib
+IDLE_SIMULATOR ?= $(SCAN_SIMULATOR) --trace --trace-underscore --timescale 1ns/1ps
+IDLE_POWER_TOOL ?= $(CHECK_STA)
+IDLE_SETTLE ?= 1000
+IDLE_WINDOW ?= 2000
+IDLE_COMMAND = python3 scripts/idle_power.py --top nile_idm \
+  --netlist $(IDLE_PARTITION_NETLIST) --netlist $(IDLE_TOP_NETLIST) \
+  $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --liberty ,$(CHECK_LIBERTY)) \
+  $(addprefix --power-liberty ,$(IDLE_POWER_LIBERTY)) --partition-liberty $(IDLE_PARTITION_LIBERTY) \
+  --top-spef $(IDLE_TOP_SPEF) --partition-spef $(IDLE_PARTITION_SPEF) $(addprefix --partition ,$(CHECK_PARTITIONS)) \
+  --bench tests/idle/idle_tb.sv --simulator "$(IDLE_SIMULATOR)" --synthesizer "$(CELL_READER)" \
+  --power-tool "$(IDLE_POWER_TOOL)" --threads $(CHECK_THREADS) --settle $(IDLE_SETTLE) --window $(IDLE_WINDOW)
+
+check-idle-power:
+	$(IDLE_COMMAND) --out $(CHECKS_DIR)/idle_power
+
+# Bad input, which must fail: a VCD that holds none of the design's nets
+IDLE_BAD_DIR := $(CHECKS_DIR)/idle_power_bad
+
+check-idle-power-bad:
+	@mkdir -p $(IDLE_BAD_DIR)
+	@printf '%s\n' '$$timescale 1ps $$end' '$$scope module idle_tb $$end' '$$scope module dut $$end' \
+	  '$$var wire 1 ! other $$end' '$$upscope $$end' '$$upscope $$end' '$$enddefinitions $$end' '#0' '0!' '#1000' '1!' \
+	  > $(IDLE_BAD_DIR)/empty.vcd
+	@if $(IDLE_COMMAND) --vcd $(IDLE_BAD_DIR)/empty.vcd --out $(IDLE_BAD_DIR)/run > $(IDLE_BAD_DIR)/run.log 2>&1; then \
+	  echo "check-idle-power-bad: FAIL the empty VCD passed"; exit 1; fi
+	@grep "FAIL" $(IDLE_BAD_DIR)/run.log | head -3
+	@grep -q "the VCD holds no signal" $(IDLE_BAD_DIR)/run.log
+	@echo "check-idle-power-bad: PASS, the empty VCD failed"
