@@ -174,6 +174,16 @@ A first build without ``--trace-underscore`` left out every net named
 ``_<N>_``, and the flat section then had 254,038 of 420,379 pins at the default
 activity. The option is now part of the simulator command.
 
+Bad inputs
+----------
+
+``check-hold-buffers-bad`` passed because both of its runs failed: a top with
+an unknown cell (``hold_buffers: FAIL unknown cell MYSTERYx1_ASAP7_75t_R``) and
+the 1.1 top under limits of 100 buffers and 10 bank buffers (``FAIL 1377 hold
+buffers, over the limit of 100``). ``check-idle-power-bad`` passed because a VCD
+without the design's nets failed (``FAIL clock toggles: the VCD holds no signal
+for 33 pins``) and no power was reported from it.
+
 What was not checked
 --------------------
 
