@@ -9,6 +9,7 @@ HANDOFF_THREADS := 4
 HANDOFF_LEVELS := nile_chan nile_idm
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS FF
+HANDOFF_SPEF_CORNERS := SS TT FF
 HANDOFF_VIEW_CORNERS := SS TT FF
 HANDOFF_VIEW_MODES ?= func shift
 HANDOFF_RUN_nile_chan ?= build/signoff/nile_chan
@@ -59,7 +60,7 @@ handoff_view_name = nile_idm_$(if $(filter func,$(1)),,$(1)_)$(2).lib
 # $(1) level
 define handoff_level_files
 $(1)/$(1).v=$(HANDOFF_RUN_$(1))/layout/final.v \
-$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(call handoff_lower,$(corner)).spef=$(HANDOFF_RUN_$(1))/parasitics/$(corner).spef) \
+$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(1)/$(1)_$(call handoff_lower,$(corner)).spef=$(HANDOFF_RUN_$(1))/parasitics/$(corner).spef) \
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(call handoff_lower,$(HANDOFF_CORNERS)),\
   $(1)/$(1).$(mode).$(corner).sdc=$(HANDOFF_WORK)/sdc/$(1).$(mode).$(corner).sdc))
 endef
