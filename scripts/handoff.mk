@@ -77,7 +77,7 @@ HANDOFF_FILES := nile_chan/nile_chan.gds=$(CHAN_FINAL)/nile_chan.gds \
   $(foreach file,$(HANDOFF_RULE_FILES),rules/$(file)=$(file)) \
   rules/rules_report.rst=$(HANDOFF_CHECKS)/rules/report.rst
 
-.PHONY: handoff-set handoff-liberty handoff-sdc handoff-views handoff-collect handoff-check
+.PHONY: handoff-set handoff-liberty handoff-sdc handoff-views handoff-collect handoff-check handoff-arcs handoff-arcs-bad
 
 # Build the set once the layouts stand
 handoff:
@@ -86,10 +86,11 @@ handoff:
 # List every file of the set with its run and commit
 # Each step waits for the one before, so that one session at a time holds
 # the threads.
-handoff-set: handoff-check
+handoff-set: handoff-arcs
 	@$(HANDOFF_PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) \
 	  $(foreach level,$(HANDOFF_LEVELS),--run $(level)=$(HANDOFF_RUN_$(level))) \
 	  $(addprefix --file ,$(HANDOFF_FILES)) --written sdc_comparison.rst=scripts/handoff_compare.py \
+	  --written liberty_comparison.rst=scripts/handoff_arcs.py \
 	  --maker $(HANDOFF_WORK)/sdc=scripts/handoff_sdc.tcl --maker $(HANDOFF_WORK)/views=flow/views.tcl \
 	  --maker $(HANDOFF_CHECKS)/rules=scripts/rules_report.py --release $(HANDOFF_RELEASE) \
 	  --out $(HANDOFF)/manifest.tsv
@@ -183,3 +184,74 @@ handoff-check: handoff-collect
 	  $(foreach level,$(HANDOFF_LEVELS),--run $(level)=$(HANDOFF_RUN_$(level))) \
 	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --out $(HANDOFF)/sdc_comparison.rst || failed=1; \
 	[ $$failed -eq 0 ] || { echo "handoff: FAIL, logs in $(HANDOFF_WORK)/check"; exit 1; }
+
+# Compare the top's timing views with the flat layout
+# The flat top is timed in OpenSTA, the sign-off timer, and not in the tool
+# that wrote the views, so that an error of the model writer shows. Each
+# session holds the top's final netlist and parasitics and every partition
+# copy's, and reads the mode's own constraints.
+HANDOFF_CONSTRAINTS ?= constraints
+HANDOFF_PARTITIONS ?= $(CHECK_PARTITIONS)
+HANDOFF_ARC_LIMIT ?= 5
+HANDOFF_FLAT ?= $(HANDOFF_READER)
+
+# $(1) mode, $(2) corner
+define handoff_flat_session
+echo "handoff: flat timing of nile_idm, $(1), $(2)"; \
+start=$$(date +%s); \
+$(STAMP) $(HANDOFF_WORK)/arcs/$(1)_$(2).stamp \
+  --in scripts/handoff_flat.tcl $(HANDOFF_CONSTRAINTS)/nile_idm.$(1).sdc $(HANDOFF_CONSTRAINTS)/nile_idm.sdc /opt/signoff/sdc.tcl \
+    $(call handoff_liberty,nile_chan,$(2)) $(HANDOFF_RUN_nile_chan)/layout/final.v $(HANDOFF_RUN_nile_idm)/layout/final.v \
+    $(HANDOFF_RUN_nile_idm)/parasitics/$(2).spef $(HANDOFF_RUN_nile_chan)/parasitics/$(2).spef \
+  --out $(HANDOFF_WORK)/arcs/$(1)_$(2).tsv -- \
+  bash -c 'env HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+    HANDOFF_LIBERTY="$(strip $(call handoff_liberty,nile_chan,$(2)))" \
+    HANDOFF_NETLISTS="$(HANDOFF_RUN_nile_chan)/layout/final.v $(HANDOFF_RUN_nile_idm)/layout/final.v" \
+    HANDOFF_SPEF=$(HANDOFF_RUN_nile_idm)/parasitics/$(2).spef HANDOFF_BLOCK_SPEF=$(HANDOFF_RUN_nile_chan)/parasitics/$(2).spef \
+    HANDOFF_INSTANCES="$(HANDOFF_PARTITIONS)" HANDOFF_SOURCE_SDC=$(HANDOFF_CONSTRAINTS)/nile_idm.$(1).sdc \
+    HANDOFF_ARCS=$(HANDOFF_WORK)/arcs/$(1)_$(2).tsv \
+    $(HANDOFF_FLAT) scripts/handoff_flat.tcl > $(HANDOFF_WORK)/arcs/$(1)_$(2).log 2>&1 \
+    || { tail -5 $(HANDOFF_WORK)/arcs/$(1)_$(2).log; exit 1; }; \
+    grep "^handoff_flat: \(PASS\|FAIL\)" $(HANDOFF_WORK)/arcs/$(1)_$(2).log' || failed=1; \
+echo "handoff: flat timing of nile_idm, $(1), $(2), $$(( $$(date +%s) - start )) s";
+endef
+
+handoff_arc_views = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  --view $(mode):$(corner)=$(HANDOFF)/nile_idm/$(call handoff_view_name,$(mode),$(call handoff_lower,$(corner)))))
+
+handoff-arcs: handoff-check
+	@mkdir -p $(HANDOFF_WORK)/arcs; failed=0; \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_flat_session,$(mode),$(corner)))) \
+	[ $$failed -eq 0 ] || { echo "handoff: FAIL, flat timing logs in $(HANDOFF_WORK)/arcs"; exit 1; }; \
+	$(HANDOFF_PYTHON) scripts/handoff_arcs.py $(handoff_arc_views) --flat $(HANDOFF_WORK)/arcs \
+	  --limit $(HANDOFF_ARC_LIMIT) --run "$(HANDOFF_RUN_nile_idm) with $(HANDOFF_RUN_nile_chan)" \
+	  --out $(HANDOFF)/liberty_comparison.rst
+
+# Show the comparison failing on an edited view and on a cut one
+# The trigger's setup arcs are lowered by 20 ps, which must fail, while the
+# same port passes in the view as written.
+HANDOFF_BAD_PORT ?= trig_event
+HANDOFF_BAD_VIEW = $(HANDOFF)/nile_idm/$(call handoff_view_name,func,ss)
+
+handoff-arcs-bad:
+	@rm -rf $(HANDOFF_WORK)/arcs_bad; mkdir -p $(HANDOFF_WORK)/arcs_bad; \
+	test -f $(HANDOFF_WORK)/arcs/func_SS.tsv || { echo "handoff-arcs-bad: FAIL no flat timing, run handoff-arcs first"; exit 1; }; \
+	arcs() { $(HANDOFF_PYTHON) scripts/handoff_arcs.py --view func:SS=$$1 --flat $(HANDOFF_WORK)/arcs --limit $(HANDOFF_ARC_LIMIT) \
+	  --run "an edited view" --out $(HANDOFF_WORK)/arcs_bad/$$2.rst > $(HANDOFF_WORK)/arcs_bad/$$2.log 2>&1; }; \
+	echo "handoff-arcs-bad: view as written"; \
+	arcs $(HANDOFF_BAD_VIEW) written || true; \
+	if grep -q "FAIL $(HANDOFF_BAD_PORT) setup" $(HANDOFF_WORK)/arcs_bad/written.log; then \
+	  echo "handoff-arcs-bad: FAIL $(HANDOFF_BAD_PORT) fails before the edit"; exit 1; fi; \
+	echo "handoff-arcs-bad: setup of $(HANDOFF_BAD_PORT) lowered by 20 ps"; \
+	$(HANDOFF_PYTHON) scripts/handoff_arcs_edit.py --port $(HANDOFF_BAD_PORT) --timing-type setup_rising --shift -20 \
+	  $(HANDOFF_BAD_VIEW) $(HANDOFF_WORK)/arcs_bad/edited.lib; \
+	if arcs $(HANDOFF_WORK)/arcs_bad/edited.lib edited; then \
+	  echo "handoff-arcs-bad: FAIL the edited view passed"; exit 1; fi; \
+	grep "FAIL $(HANDOFF_BAD_PORT) setup" $(HANDOFF_WORK)/arcs_bad/edited.log \
+	  || { echo "handoff-arcs-bad: FAIL the edited arc was not named"; exit 1; }; \
+	echo "handoff-arcs-bad: view cut short"; \
+	head -c 300000 $(HANDOFF_BAD_VIEW) > $(HANDOFF_WORK)/arcs_bad/cut.lib; \
+	if arcs $(HANDOFF_WORK)/arcs_bad/cut.lib cut; then echo "handoff-arcs-bad: FAIL the cut view passed"; exit 1; fi; \
+	grep "cannot compare" $(HANDOFF_WORK)/arcs_bad/cut.log \
+	  || { echo "handoff-arcs-bad: FAIL the cut view was not reported"; exit 1; }; \
+	echo "handoff-arcs-bad: PASS, both bad views fail"
