@@ -240,15 +240,17 @@ handoff-arcs-bad:
 	  --run "an edited view" --out $(HANDOFF_WORK)/arcs_bad/$$2.rst > $(HANDOFF_WORK)/arcs_bad/$$2.log 2>&1; }; \
 	echo "handoff-arcs-bad: view as written"; \
 	arcs $(HANDOFF_BAD_VIEW) written || true; \
-	if grep -q "FAIL $(HANDOFF_BAD_PORT) setup" $(HANDOFF_WORK)/arcs_bad/written.log; then \
+	optimistic() { awk -v port=$(HANDOFF_BAD_PORT) '$$3 == port && $$4 == "setup" && $$10 > $(HANDOFF_ARC_LIMIT)' \
+	  $(HANDOFF_WORK)/arcs_bad/$$1.rst; }; \
+	if [ -n "$$(optimistic written)" ]; then \
 	  echo "handoff-arcs-bad: FAIL $(HANDOFF_BAD_PORT) fails before the edit"; exit 1; fi; \
 	echo "handoff-arcs-bad: setup of $(HANDOFF_BAD_PORT) lowered by 20 ps"; \
 	$(HANDOFF_PYTHON) scripts/handoff_arcs_edit.py --port $(HANDOFF_BAD_PORT) --timing-type setup_rising --shift -20 \
 	  $(HANDOFF_BAD_VIEW) $(HANDOFF_WORK)/arcs_bad/edited.lib; \
 	if arcs $(HANDOFF_WORK)/arcs_bad/edited.lib edited; then \
 	  echo "handoff-arcs-bad: FAIL the edited view passed"; exit 1; fi; \
-	grep "FAIL $(HANDOFF_BAD_PORT) setup" $(HANDOFF_WORK)/arcs_bad/edited.log \
-	  || { echo "handoff-arcs-bad: FAIL the edited arc was not named"; exit 1; }; \
+	[ -n "$$(optimistic edited)" ] || { echo "handoff-arcs-bad: FAIL the edited arc was not flagged"; exit 1; }; \
+	optimistic edited; \
 	echo "handoff-arcs-bad: view cut short"; \
 	head -c 300000 $(HANDOFF_BAD_VIEW) > $(HANDOFF_WORK)/arcs_bad/cut.lib; \
 	if arcs $(HANDOFF_WORK)/arcs_bad/cut.lib cut; then echo "handoff-arcs-bad: FAIL the cut view passed"; exit 1; fi; \

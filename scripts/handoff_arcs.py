@@ -92,7 +92,10 @@ def parse_liberty(path):
     kind = stream[index]
     index += 1
     library = Group(kind, arguments())
-    body(library)
+    try:
+        body(library)
+    except IndexError:
+        raise ValueError(f"{path}: the file ends inside a group")
     if index != len(stream):
         raise ValueError(f"{path}: text after the library group")
     return library
@@ -312,8 +315,8 @@ def main():
             worst = max(results, key=lambda result: result[7])
             largest.append((mode, corner, len(results), worst))
 
-    failing = [entry for entry in every if entry[9] > args.limit]
     every.sort(key=lambda entry: -entry[9])
+    failing = [entry for entry in every if entry[9] > args.limit]
 
     # Write the comparison
     title = "Timing views against the layout"
