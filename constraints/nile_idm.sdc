@@ -137,3 +137,37 @@ set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks apb_pclk]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks apb_pclk] -to [get_clocks clk_smp]
 # Drop hold on them, since the qualifier holds the data stable around the capture
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk_smp]
+
+# Hold repair margins by class of path
+# The layout repairs hold with 15 ps of margin, which covers how far its timer
+# after global routing trusted the routed hold of flop and scan inputs. Ports,
+# line-buffer SRAM inputs and partition pins get 5 ps more, because detailed
+# routing took about 5 ps at the ports, the SRAM views are typical only and
+# flat timing reads less hold into a partition than its view. Sign-off never
+# reads these lines.
+if {$sdc_mode eq "flow"} {
+  set hold_extra 5
+  set smp_data_inputs [get_ports {smp_data0 smp_data1 smp_data2 smp_data3 smp_period trig_event out_ready}]
+  set_input_delay {*}$smp_outside -min -$hold_extra $smp_data_inputs
+  set_input_delay {*}$smp_outside -min -$hold_extra $smp_scan_in
+  set_input_delay {*}$apb_outside -min -$hold_extra $apb_inputs
+  set_input_delay {*}$apb_outside -min -$hold_extra $apb_scan_in
+  set_output_delay {*}$smp_outside -min -$hold_extra $out_outputs
+  set_output_delay {*}$smp_outside -min -$hold_extra $smp_scan_out
+  set_output_delay {*}$apb_outside -min -$hold_extra $apb_outputs
+  set_output_delay {*}$apb_outside -min -$hold_extra $apb_scan_out
+
+  # Raise the hold uncertainty at the SRAM and partition clock pins
+  set macro_clock_pins {}
+  foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == fakeregfile_128x64"]] {
+    if {[get_name $pin] in {wclk rclk}} {
+      lappend macro_clock_pins $pin
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == nile_chan"]] {
+    if {[get_name $pin] eq "clk_smp"} {
+      lappend macro_clock_pins $pin
+    }
+  }
+  set_clock_uncertainty -hold [expr {10 + $hold_extra}] $macro_clock_pins
+}

@@ -25,9 +25,10 @@ place-top: $(TOP_PNR)/7_global_place.odb
 
 # Run one stage of one level
 # A stage runs again only when the content of one of its inputs has changed.
+# Every stage reads the level's constraints, so each takes them as an input.
 # $(1) level, $(2) stage, $(3) the files that the stage starts from
 define flow_stage
-build/$(1)/pnr/$(2).odb: flow/$(2).tcl $(3) $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) $$(FLOW_EXTRA_$(1))
+build/$(1)/pnr/$(2).odb: flow/$(2).tcl $(3) constraints/$(1).sdc $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) $$(FLOW_EXTRA_$(1))
 	@$(FLOW_STAMP) build/$(1)/pnr/logs/$(2).stamp --in $$^ --out $$@ -- \
 	  env FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1)/pnr FLOW_FINAL=build/$(1)/final FLOW_THREADS=$(FLOW_THREADS) \
 	  FLOW_NETLIST=build/$(1)/synth/$(1).v FLOW_SDC=constraints/$(1).sdc \

@@ -123,3 +123,6 @@ foreach gate $bank_gates {
 }
 puts "Bank branch below [$branch_gate getName] reaches [llength $macro_pins] macro clock pins"
 match_clock_branch banks $bank_net [list bank_match_gap $macro_pins $corner]
+
+# Restitch the scan chains along the built tree
+source [file join $flow_dir $level scan_order.tcl]

@@ -90,11 +90,11 @@ set clock_max_skew 25
 set clock_cluster_size 24
 set clock_cluster_diameter 20
 set cts_setup_margin 10
-set cts_hold_margin 20
+set cts_hold_margin 15
 
 # Global route
 set route_setup_margin 5
-set route_hold_margin 20
+set route_hold_margin 15
 
 # Detailed route
 set route_passes 4
