@@ -17,6 +17,23 @@ if {[llength $sinks] == 0} {
   exit 1
 }
 
+# Add the SRAM clock pins that drive no output
+# A write clock has only setup and hold checks, so the timer does not count its
+# SRAM as a register of that clock.
+set sink_names [lmap pin $sinks {get_full_name $pin}]
+set macro_pins 0
+foreach cell [get_cells -hierarchical * -filter "ref_name =~ fake*"] {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_name $pin] ni {clk wclk rclk} || [get_full_name $pin] in $sink_names} {
+      continue
+    }
+    lappend sinks $pin
+    lappend sink_names [get_full_name $pin]
+    incr macro_pins
+  }
+}
+puts "clock_tree: $macro_pins SRAM clock pins added to [expr {[llength $sinks] - $macro_pins}] register clock pins"
+
 # Read the late and early arrival at each sink
 set table [open [file join $out_dir sinks.tsv] w]
 puts $table "sink\tlate_ps\tearly_ps"
