@@ -355,13 +355,23 @@ Clocking
 
 The clock enters at the southwest corner. The top trunk runs on M5 to M7 to
 the crossing of the two channels. From there four equal branches of about 60 um
-reach the partition clock pins, a fifth, delay-matched branch feeds a
-balanced tree over the top's registers, and a sixth feeds the clock gates of the
-line-buffer banks. The fifth branch is delayed until the top's registers meet
-the partitions' registers, and the sixth until the bank clock pins meet the
-top's registers. Tapping the partitions one after another
-along a channel would put the east pair about 65 ps behind the west pair, so it
-is not done.
+reach the partition clock pins, and a fifth, delay-matched branch feeds a
+balanced tree over the top's registers. The fifth branch is delayed until the
+top's registers meet the partitions' registers. Tapping the partitions one
+after another along a channel would put the east pair about 65 ps behind the
+west pair, so it is not done.
+
+The line buffer's branch gate hangs on the root net of the top's register
+tree, after the fifth branch's matching delay, and drives four column buffers,
+one for each column of four banks. Each column buffer reaches the eight bank
+gates of its column through a buffer beside each gate, and each bank gate
+clocks one port of its bank. The bank branch is therefore built in the order
+tap, branch gate, bank tree, bank gates, and any delay that matches the bank
+clock pins to the registers goes in directly below the branch gate, so it
+stops with the branch. The top's clock gates are LVT, which makes each about
+25 ps faster than RVT at SS. A tap below the register tree's first stage would
+leave some 134 ps at SS below it, less than the branch gate, the bank tree and
+the bank gates take (about 170 ps), so the banks would come late.
 
 .. list-table::
    :header-rows: 1
@@ -507,3 +517,108 @@ and loads with every existing cell held in place, the new flops hang on the
 nearest clock leaf of their domain and join the nearest scan chain, and only
 the new paths are repaired, at a hold margin of 12 ps. The ECO may add at most
 400 cells with the hold buffers and may move no existing cell.
+
+Release 1.2: clock and hold recovery
+------------------------------------
+
+Release 1.2 keeps the function of release 1.1 and the partitions as they are,
+and takes back at the top what release 1.0 paid for in clock and hold
+buffers. It changes three things: the bank branch is stopped at its root
+while the line buffer idles, the banks share more of their clock path with
+the registers that launch into them, and the hold repair takes its margin by
+class of path.
+
+Bank branch
+~~~~~~~~~~~
+
+The bank branch gate opens in every cycle in which any bank gate below it
+opens (interface specification, section Clock gating). Its enable is a
+register of its own, the OR of pixel write, zero walk and read request, on the
+same edge and reset as the bank enables, so the branch can never be closed in
+a cycle of a bank access. Scan shift and test mode open it like every other
+gate.
+
+In release 1.1 the bank branch left the top branch at the channel crossing, so
+the banks and the registers shared only the trunk. On the placed 1.1 tree the
+timer reads the following at the bank clock pins (``make clock-share`` on the
+1.1 clock tree stage, run ``release11-clock-share``). The pessimism is what
+on-chip variation costs hold at a bank input, the late capture against the
+early launch less the credit of the common path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, 1.1 tree
+     - SS
+     - FF
+   * - common path ends at
+     - last trunk buffer, 149 ps
+     - last trunk buffer, 92 ps
+   * - latency not shared, banks / registers
+     - 243 / 241 ps
+     - 146 / 144 ps
+   * - hold pessimism at the banks, 1.1 structure
+     - 33.7 ps
+     - 19.7 ps
+   * - hold pessimism if the common path ran on through the top branch and
+       its matching delay (210 ps at SS, 125 ps at FF)
+     - 25.7 ps
+     - 15.6 ps
+   * - hold slack that the longer common path should recover
+     - 8.0 ps
+     - 4.1 ps
+
+The second structure is the one that release 1.2 builds: the branch gate hangs
+on the register tree's root net. The recovery assumes that the bank branch
+below the tap is no longer than in 1.1. The release record compares the
+figures measured on the 1.2 tree with these.
+
+Hold margin by class of path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 repaired every hold path with 20 ps of margin after the tree and
+after global routing. The margin now follows the class of path. The layout
+timer after global routing was compared with sign-off's routed hold at FF on
+every endpoint of release 1.0 (runs ``release10-hold-agreement`` and
+``release10-flat-partition-hold``, record Hold margins). The figures below are
+the worst optimism among endpoints within 40 ps of the margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class of path
+     - worst optimism near the margin
+     - margin
+     - reason
+   * - flop D and clock gate enable
+     - 15.0 ps
+     - 15 ps
+     - measured
+   * - scan input
+     - 11.6 ps
+     - 15 ps
+     - measured, and one margin for every flop input
+   * - data input and output ports
+     - 15.0 ps
+     - 20 ps
+     - detailed routing took about 5 ps more at the ports
+   * - bank SRAM inputs
+     - 12.1 ps
+     - 20 ps
+     - the SRAM views are typical only
+   * - partition pins
+     - 9.3 ps, and flat timing 8.7 ps less into a partition
+     - 20 ps
+     - measured, flat timing added
+
+The layout repairs with 15 ps, and flow-only lines of the top's constraints
+add 5 ps at the ports (lower minimum delays) and at the SRAM and partition
+clock pins (more hold uncertainty). Sign-off and flat hold stay at or above 0
+everywhere, and the run record lists the hold slack of each class as signed
+off.
+
+The scan chains are stitched again once the tree is built, by clock leaf and
+placement, so that a chain's neighbours share a leaf wherever they can. Each
+chain stays within 400 flops and keeps its ports, and the chain table of the
+integration notes is written from the final netlist.
+

@@ -24,7 +24,7 @@ CHECK_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach flavor,RVT LV
 CHECK_DECK := $(CHECK_KIT)/drc/asap7.lydrc
 CHECK_PYTHON ?= $(PYTHON_EXE)
 
-.PHONY: checks check-flat check-clock check-vt check-ir check-rules check-scan
+.PHONY: checks check-flat check-clock check-vt check-ir check-rules check-scan clock-share
 
 # Run every check
 # Call it with make -k, so that a failed check does not stop the others.
@@ -118,3 +118,20 @@ check-scan:
 	  --out $(CHECKS_DIR)/scan/nile_idm || failed=1; \
 	[ $$failed -eq 0 ] || { echo "check-scan: FAIL"; exit 1; }; \
 	echo "check-scan: PASS"
+
+# Common clock path of the banks and the top's registers
+# Measures the latency that the bank clock pins and the registers do not
+# share, and the hold pessimism it costs, on a stage of the top at SS and FF.
+SHARE_RESULTS ?= $(TOP_PNR)
+SHARE_STAGE ?= 9_clock_tree
+
+clock-share:
+	@mkdir -p $(CHECKS_DIR)/clock_share; rm -f $(CHECKS_DIR)/clock_share/$(SHARE_STAGE).txt; \
+	for corner in SS FF; do \
+	  env FLOW_LEVEL=nile_idm FLOW_RESULTS=$(SHARE_RESULTS) FLOW_THREADS=$(CHECK_THREADS) \
+	    FLOW_SDC=constraints/nile_idm.func.sdc FLOW_CORNERS=$$corner SHARE_STAGE=$(SHARE_STAGE) \
+	    FLOW_BLOCK_VIEWS="$(FLOW_BLOCK_VIEWS_nile_idm)" \
+	    $(CHECK_STA) scripts/clock_share.tcl > $(CHECKS_DIR)/clock_share/$(SHARE_STAGE)_$$corner.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/clock_share/$(SHARE_STAGE)_$$corner.log; exit 1; }; \
+	  grep "^clock_share:" $(CHECKS_DIR)/clock_share/$(SHARE_STAGE)_$$corner.log | tee -a $(CHECKS_DIR)/clock_share/$(SHARE_STAGE).txt; \
+	done

@@ -110,3 +110,12 @@ top = "nile_tb"
 files = ["tb/nile_ref_pkg.sv", "tb/nile_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=channel_mask"]
+
+# Release 1.2 recovery goals against release 1.1 (Release record 1.1)
+[[goal]]
+figure = "power_mw"
+max = 122.364
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2053.16
