@@ -1,7 +1,7 @@
 # Bank branch clock path checks
 
-BRANCH_NETLIST ?= build/signoff/nile_idm/layout/final.v
-BRANCH_DIR := build/checks/bank_branch
+BRANCH_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+BRANCH_DIR := $(CHECKS_DIR)/bank_branch
 BRANCH_LIBERTY = $(CHECK_LIBERTY) $(CHECK_KIT)/lib/NLDM/fakeregfile_128x64.lib
 BRANCH_CHECK = python3 scripts/check_bank_branch.py --liberty $(BRANCH_LIBERTY) --
 

@@ -28,8 +28,16 @@ CHECK_PYTHON ?= $(PYTHON_EXE)
 
 # Run every check
 # Call it with make -k, so that a failed check does not stop the others.
-checks: check-flat check-clock check-vt check-ir check-rules check-scan
+checks: check-flat check-clock check-vt check-ir check-rules check-scan check-bank-branch check-hold-buffers check-idle-power
 	@echo "checks: PASS"
+
+# Release 1.2 targets against release 1.1 (record Release 1.2 baseline)
+# At most half the 1,377 hold buffers of the 1.1 top, fewer than its 335 on
+# paths to bank pins, and less idle power of the top's own cells and banks
+# than its 6.334 mW.
+HOLD_MAX_TOTAL := 688
+HOLD_MAX_BANK := 334
+IDLE_MAX_TOP_MW := 6.334
 
 # Flat timing of the top with every partition copy
 # Setup and hold at the slow corner and hold at the fast one, in each mode,

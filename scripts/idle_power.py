@@ -359,6 +359,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--vcd", type=Path, help="take this VCD of an earlier run in place of a new simulation")
+    parser.add_argument("--max-top-mw", type=float, help="fail unless the top's own idle power lies below this")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
@@ -420,6 +421,18 @@ def main():
                 result[section] = summary
                 log(f"{section}: {milliwatts(summary['total']['total'])} mW, activity from the VCD on "
                     f"{summary['annotation']['vcd']} of {summary['annotation']['pins']} pins")
+
+    # Hold the top's own idle power below the limit
+    if args.max_top_mw is not None:
+        section = SECTIONS[0]
+        if section not in result:
+            failures.append(f"no {section} power to hold to the limit of {args.max_top_mw} mW")
+        else:
+            top_mw = result[section]["total"]["total"] * 1e3
+            if top_mw >= args.max_top_mw:
+                failures.append(f"{section}: {top_mw:.3f} mW, not below the limit of {args.max_top_mw} mW")
+            else:
+                log(f"{section}: {top_mw:.3f} mW, below the limit of {args.max_top_mw} mW")
 
     write_report(args, result, failures)
     (args.out / "result.json").write_text(json.dumps(result, indent=1) + "\n")

@@ -58,6 +58,7 @@ IDLE_SIMULATOR ?= $(SCAN_SIMULATOR) --trace --trace-underscore --timescale 1ns/1
 IDLE_POWER_TOOL ?= $(CHECK_STA)
 IDLE_SETTLE ?= 1000
 IDLE_WINDOW ?= 2000
+IDLE_MAX_TOP_MW ?=
 IDLE_COMMAND = python3 scripts/idle_power.py --top nile_idm \
   --netlist $(IDLE_PARTITION_NETLIST) --netlist $(IDLE_TOP_NETLIST) \
   $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --liberty ,$(CHECK_LIBERTY)) \
@@ -67,7 +68,7 @@ IDLE_COMMAND = python3 scripts/idle_power.py --top nile_idm \
   --power-tool "$(IDLE_POWER_TOOL)" --threads $(CHECK_THREADS) --settle $(IDLE_SETTLE) --window $(IDLE_WINDOW)
 
 check-idle-power:
-	$(IDLE_COMMAND) --out $(CHECKS_DIR)/idle_power
+	$(IDLE_COMMAND) $(if $(IDLE_MAX_TOP_MW),--max-top-mw $(IDLE_MAX_TOP_MW)) --out $(CHECKS_DIR)/idle_power
 
 # Bad input, which must fail: a VCD that holds none of the design's nets
 IDLE_BAD_DIR := $(CHECKS_DIR)/idle_power_bad
