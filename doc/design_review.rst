@@ -9,7 +9,10 @@ specification, and rows R3-1 to R3-4 from a review of the changed top clock
 plan (six branches, 20 ps hold margin) against the requirements and the plan.
 Rows R4-1 to R4-5 come from a review of the release 1.1 change (the
 ``CHAN_MASK`` register, built as an ECO on the routed release 1.0 top) before
-its patch was written. Bench runs are named by their ``+test=`` argument.
+its patch was written. Rows R5-1 to R5-6 come from a review of the release 1.2
+clock change (bank branch gate, bank tap, scan restitch and hold margins by
+class of path) against the requirements and the plan, with its first layout
+at hand. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -153,15 +156,18 @@ its patch was written. Bench runs are named by their ``+test=`` argument.
    * - R3-1
      - The bank branch leaves the top branch at the crossing, so launch and
        capture between the steering flops, the banks and the skid register
-       share only the trunk (about 177 ps). At 5% OCV the rest, about 390 ps,
-       costs some 39 ps of hold pessimism on over 1,100 bank pins.
+       share only the trunk (149 ps at SS). The rest, about 242 ps at SS and
+       145 ps at FF on each side, costs 33.7 ps of hold pessimism at SS and
+       19.7 ps at FF at the bank pins (run ``release11-clock-share``). An
+       earlier figure of 39 ps took the on-chip variation of both whole
+       latencies, trunk included, which pessimism removal already credits.
      - medium
-     - Not taken into the layout of release 1.0. The repair meets it with
-       hold buffers, which found room beside the bank pin edges. Tapping the
-       bank tree from the top branch after its delay cells would share that
-       path and is the next change to the clock plan.
-     - run ``release1-top-signoff-record`` (hold +13.8 ps at FF, setup +44.4
-       ps); 132 hold buffer chains end at SRAM inputs (record Closure)
+     - Not taken into the layout of release 1.0. The repair met it with hold
+       buffers. Release 1.2 taps the bank branch at the register tree's root,
+       after the top branch and its matching delay (plan, section Release
+       1.2).
+     - runs ``release11-clock-share`` and ``release12-clock-share``; hold
+       buffers on paths to bank pins (``make check-hold-buffers``)
    * - R3-2
      - The 100 ps skew was not shared out between the partition and the top,
        and the branch delays were matched at SS only, so a partition with 80 ps
@@ -178,11 +184,10 @@ its patch was written. Bench runs are named by their ``+test=`` argument.
        buffers keep toggling while the line buffer idles, where a partition
        stops its whole tree at its root gate.
      - low
-     - Not taken. Only the SRAM clock pins stop, which is what the
-       specification's clock gating asks of the line buffer. A gate at the
-       branch root is left for a power pass.
-     - bench gate run (``make bench-gates``) for the bank pins; power figure
-       of run ``release1-top-signoff-record``
+     - Not taken in releases 1.0 and 1.1, where only the SRAM clock pins
+       stopped. Release 1.2 puts a branch gate at the root of the bank branch.
+     - gate run (``make bench-gates``) with the bank branch probe; idle power
+       (``make check-idle-power``)
    * - R3-4
      - Timing figures at the bank pins rest on the typical-only SRAM view and
        were not marked as estimates in the plan's targets.
@@ -238,3 +243,64 @@ its patch was written. Bench runs are named by their ``+test=`` argument.
      - The table is written again from the ECO'd netlist, and the scan shift
        check runs on it.
      - own scan check of the ECO'd layout (``make checks-eco``)
+   * - R5-1
+     - The restitch after the tree changes the lengths of the six
+       ``clk_smp`` chains of the top (276 to 303 flops) and the inversion of
+       three of them, so the chain table of the integration notes, which test
+       patterns are built from, no longer matches the netlist. The scan shift
+       check traces the chains itself and would still pass.
+     - medium
+     - The table is written again from the final netlist of the release 1.2
+       run.
+     - own scan check of the final layout (``make checks``), whose chain
+       lengths and inversions the table is written from
+   * - R5-2
+     - From global routing to the final layout, hold at the ingress flops fell
+       by up to 18.3 ps (``u_ingress.data1[11]``, 30.7 to 12.4 ps in the
+       layout's timer at FF), and 55 endpoints within 40 ps of the margin lost
+       more than 10 ps. The reason given for the ports' extra margin, about
+       5 ps taken by detailed routing, understates that.
+     - medium
+     - The ports keep 20 ps in all, 5 ps over the flop inputs, and the plan
+       gives the measured drift as the reason. Sign-off and flat hold at FF
+       judge the result.
+     - sign-off slack at FF in both modes; flat hold at FF (``make
+       check-flat``)
+   * - R5-3
+     - The clock check collected its sinks as the registers of ``clk_smp``,
+       which leaves out the 16 SRAM write clock pins, since a write clock
+       drives no output. Half the bank clock pins were never judged.
+     - low
+     - The check adds the clock pins of every SRAM by name.
+     - own clock check (``make check-clock``)
+   * - R5-4
+     - Rows R3-1 and R3-3 still describe the 1.0 and 1.1 clock plan as
+       current.
+     - low
+     - Both rows are rewritten for release 1.2.
+     - documents only
+   * - R5-5
+     - The hold pessimism at the banks falls less than the plan derived from
+       the 1.1 tree: 28.1 ps at SS and 18.0 ps at FF on the first 1.2 layout,
+       against 25.7 and 15.6 ps derived. The branch gate, column buffers and
+       bank gates below the tap spread early and late arrivals more than the
+       1.1 bank tree did.
+     - low
+     - Recorded against the derived figure in the release record. The banks
+       arrive about 10 ps ahead of the registers' mean, which gives the bank
+       inputs more hold than the pessimism took.
+     - ``make clock-share`` on the 1.1 and 1.2 layouts; hold buffers on paths
+       to bank pins
+   * - R5-6
+     - The clock scripts take every gate that clocks only SRAMs off its net
+       and hang it on a branch at the crossing. With a branch gate above the
+       bank gates, that would leave the branch gate driving nothing while the
+       bank gates ran every cycle, and RTL simulation would not notice.
+     - high
+     - The top's clock script hangs the bank gates back below the branch
+       gate, stops if they hang from more than one net or from anything but a
+       clock gate, and taps the branch gate itself.
+     - ``make check-bank-branch`` on the final netlist (every bank clock pin
+       behind the branch gate), seen to fail on bypassed copies
+       (``check-bank-branch-bad``); gate run probe
+
