@@ -4,14 +4,16 @@ Release 1.0 sign-off excerpts
 Lines from the whole ``signoff run --record`` of each level in the clean run of
 commit 108bda4 (runs ``release1-chan-signoff-record`` and
 ``release1-top-signoff-record``). Notes are left out but for those that say what a
-check estimated or left out at the top.
+check estimated or left out at the top. The log folder in the first line is
+given from the repository's root, where the run printed the build machine's
+own path.
 
 nile_chan
 ---------
 
 ::
 
-    signoff 1.6d: nile_chan (block, asap7); logs in /var/cache/nile-idm/clean/signoff/nile_chan
+    signoff 1.6d: nile_chan (block, asap7); logs in build/signoff/nile_chan
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
@@ -54,7 +56,7 @@ nile_idm
 
 ::
 
-    signoff 1.6d: nile_idm (block, asap7); logs in /var/cache/nile-idm/clean/signoff/nile_idm
+    signoff 1.6d: nile_idm (block, asap7); logs in build/signoff/nile_idm
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
