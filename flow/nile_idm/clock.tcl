@@ -124,22 +124,89 @@ clock_tree_synthesis -clk_nets [list [$top_net getName] [$apb_net getName]] \
   -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
 
+# Move tree stages out of the bank gaps' reach
+# A stage in a channel between bank columns, at the height of a gap between
+# two stacked banks, is reached by an M4 jog along the gap, below the clock
+# layers. Such stages move up or down to face a bank instead.
+set bank_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $macro_masters} {
+    lappend bank_boxes [inst_box $inst]
+  }
+}
+set gap_bands {}
+foreach lower $bank_boxes {
+  foreach upper $bank_boxes {
+    set gap [expr {[lindex $upper 1] - [lindex $lower 3]}]
+    if {abs([lindex $upper 0] - [lindex $lower 0]) < 0.001 && $gap > 0 && $gap < 2 * $macro_halo + 1.0} {
+      lappend gap_bands [list [lindex $lower 3] [lindex $upper 1]]
+    }
+  }
+}
+set gap_bands [lsort -unique $gap_bands]
+set array_west [tcl::mathfunc::min {*}[lmap box $bank_boxes {lindex $box 0}]]
+set array_east [tcl::mathfunc::max {*}[lmap box $bank_boxes {lindex $box 2}]]
+set occupancy [row_occupancy]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  lassign [inst_box $inst] llx lly urx ury
+  if {$llx < $array_west || $urx > $array_east} {
+    continue
+  }
+  foreach band $gap_bands {
+    lassign $band band_low band_high
+    if {$ury > $band_low - 1.0 && $lly < $band_high + 1.0} {
+      if {($lly + $ury) / 2.0 < ($band_low + $band_high) / 2.0} {
+        set target_y [expr {$band_low - 1.0 - ($ury - $lly)}]
+      } else {
+        set target_y [expr {$band_high + 1.0}]
+      }
+      place_cell_near $inst $llx $target_y occupancy
+      incr moved
+      break
+    }
+  }
+}
+puts "Moved $moved tree stages away from the gaps between stacked banks"
+
 # Tap the bank branch at the root of the register tree
-# The banks then share the trunk, the top branch and its matching delay with
-# the registers that launch into them. Below the tree's first stage too
-# little latency is left for the branch gate, the bank tree and the bank
-# gates. The branch gate stands beside the tree's root buffer.
+# The banks then share the trunk, the top branch, its matching delay and a
+# tap buffer with the registers that launch into them. Below the tree's first
+# stage too little latency is left for the branch gate, the bank tree and the
+# bank gates. The tap buffer abuts the root buffer's input, because a net
+# that reaches a gate's clock pin is routed below the clock layers and must
+# stay within a pin's stub.
 set root_loads [lmap iterm [$top_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 if {[llength $root_loads] != 1} {
   error "the register tree's root net [$top_net getName] has [llength $root_loads] loads, not one root buffer"
 }
-lassign [[lindex $root_loads 0] getAvgXY] found root_x root_y
+set root_input [lindex $root_loads 0]
+set root [$root_input getInst]
+set root_box [$root getBBox]
+$root setPlacementStatus FIRM
+set tap_occupancy [dict create]
+dict lappend tap_occupancy [$root_box yMin] [list [$root_box xMin] [$root_box xMax]]
+set tap_master [[ord::get_db] findMaster $clock_tap_buffer]
+set tap_x [microns [expr {[$root_box xMin] - [$tap_master getWidth]}]]
+set tap_net [add_clock_buffer clock_bank_tap $tap_master $top_net $tap_x [microns [$root_box yMin]] tap_occupancy]
+$root_input disconnect
+$root_input connect $tap_net
+
+# Stack the branch gate on the tap buffer, its clock pin over the buffer's output
+set tap [$block findInst clock_bank_tap]
+lassign [[$tap findITerm Y] getAvgXY] found output_x output_y
 $branch_gate swapMaster [[ord::get_db] findMaster $clock_branch_gate]
-set occupancy [row_occupancy]
-place_cell_near $branch_gate [microns $root_x] [microns $root_y] occupancy
-$branch_gate setPlacementStatus PLACED
-$branch_clock connect $top_net
-puts [format "Branch gate tapped from %s at %.1f %.1f" [$top_net getName] [microns $root_x] [microns $root_y]]
+$branch_gate setLocation 0 0
+lassign [$branch_clock getAvgXY] found clock_x clock_y
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+place_cell_near $branch_gate [microns [expr {$output_x - $clock_x}]] \
+  [microns [expr {[[$tap getBBox] yMin] + $row_height}]] tap_occupancy
+$branch_clock connect $tap_net
+set tap_box [$tap getBBox]
+puts [format "Branch gate tapped below clock_bank_tap at %.1f %.1f" [microns [$tap_box xMin]] [microns [$tap_box yMin]]]
 
 # Build the bank tree by hand, one buffer to a column of banks
 # The tree builder took three stages and some 130 ps below the branch gate,
@@ -172,15 +239,25 @@ foreach {column gates} $columns {
 # Feed each bank gate through a buffer beside it
 # The router keeps a net that reaches a gate's clock pin off the clock layers,
 # so the bank tree's leaf nets end on these buffers and only the short net to
-# the gate is left to the lower layers.
+# the gate is left to the lower layers. Each buffer abuts its gate on the side
+# of the gate's clock pin, so that the net stays within the stub length of the
+# clock layer rule. The gates are put on rows first, and only the gates and
+# these buffers keep their sites, so legalization moves other cells out of the
+# way.
 set gate_buffer_master [[ord::get_db] findMaster $clock_macro_buffer]
+set gate_occupancy [dict create]
+foreach gate $bank_gates {
+  lassign [$gate getLocation] gate_x gate_y
+  place_cell_near $gate [microns $gate_x] [microns $gate_y] gate_occupancy
+}
 set index 0
 foreach gate $bank_gates {
   set clock_pin [$gate findITerm CLK]
   set leaf_net [$clock_pin getNet]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set buffer_x [microns [expr {[[$gate getBBox] xMin] - [$gate_buffer_master getWidth]}]]
+  set buffer_y [microns [[$gate getBBox] yMin]]
   $clock_pin disconnect
-  set gate_net [add_clock_buffer clock_gate_buffer_$index $gate_buffer_master $leaf_net [microns $pin_x] [microns $pin_y] occupancy]
+  set gate_net [add_clock_buffer clock_gate_buffer_$index $gate_buffer_master $leaf_net $buffer_x $buffer_y gate_occupancy]
   $clock_pin connect $gate_net
   incr index
 }
