@@ -10,7 +10,11 @@ source [file join [file dirname [info script]] common setup.tcl]
 set ::clock_tree_built 1
 set stage $::env(FLOW_VIEWS_STAGE)
 load_stage $stage
-if {[regexp {route|final|eco} $stage]} {
+if {[info exists ::env(FLOW_VIEWS_SPEF)] && $::env(FLOW_VIEWS_SPEF) ne ""} {
+  # Read the given parasitics in place of the tool's own extraction, so that
+  # the view is timed on the same wires as sign-off
+  read_spef $::env(FLOW_VIEWS_SPEF)
+} elseif {[regexp {route|final|eco} $stage]} {
   extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
 } else {
   estimate_parasitics -placement
