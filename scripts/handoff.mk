@@ -132,22 +132,33 @@ handoff-sdc: handoff-liberty
 # Each view has a session of its own, reads the partition's view of that
 # corner, and takes constraints without driving cells. The abstract comes
 # with the functional view at the slow corner.
+# The views are timed on sign-off's parasitics of the corner, because the
+# tool's own extraction put up to 12 ps less latency on the clock tree and
+# made hold arcs optimistic. The model writer leaves the on-chip variation
+# derates out of the clock-to-output arcs alone, so these are scaled by the
+# constraints' derates once the view is written.
 handoff_view_sdc = constraints/nile_idm.views$(if $(filter func,$(1)),,.$(1)).sdc
 
 # $(1) mode, $(2) corner
 define handoff_view_session
 echo "handoff: views of nile_idm, $(1), $(2)"; \
 mkdir -p $(HANDOFF_WORK)/views/$(1); \
+start=$$(date +%s); \
 $(STAMP) $(HANDOFF_WORK)/views/$(1)/nile_idm_$(call handoff_lower,$(2)).stamp \
   --in $(HANDOFF_TOP_RESULTS)/$(HANDOFF_TOP_STAGE).odb flow/views.tcl $(call handoff_view_sdc,$(1)) constraints/nile_idm.sdc \
     /opt/signoff/sdc.tcl $(FLOW_COMMON) flow/nile_idm/settings.tcl \
     $(CHAN_VIEWS)/nile_chan.lef $(CHAN_VIEWS)/nile_chan_$(call handoff_lower,$(2)).lib \
+    $(HANDOFF_RUN_nile_idm)/parasitics/$(2).spef scripts/handoff_derate.py \
   --out $(HANDOFF_WORK)/views/$(1)/nile_idm_$(call handoff_lower,$(2)).lib -- \
-  env FLOW_LEVEL=nile_idm FLOW_RESULTS=$(HANDOFF_TOP_RESULTS) FLOW_THREADS=$(HANDOFF_THREADS) \
+  bash -c 'env FLOW_LEVEL=nile_idm FLOW_RESULTS=$(HANDOFF_TOP_RESULTS) FLOW_THREADS=$(HANDOFF_THREADS) \
     FLOW_SDC=$(call handoff_view_sdc,$(1)) FLOW_VIEWS=$(HANDOFF_WORK)/views/$(1) FLOW_VIEWS_STAGE=$(HANDOFF_TOP_STAGE) \
     FLOW_CORNERS=$(2) FLOW_VIEWS_LEF=$(filter func:SS,$(1):$(2)) FLOW_BLOCK_VIEWS="$(FLOW_BLOCK_VIEWS_nile_idm)" \
+    FLOW_VIEWS_SPEF=$(HANDOFF_RUN_nile_idm)/parasitics/$(2).spef \
     $(HANDOFF_TIMEOUT) $(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/views/$(1)/views_$(call handoff_lower,$(2)).log \
-    flow/views.tcl > /dev/null;
+    flow/views.tcl > /dev/null \
+    && $(HANDOFF_PYTHON) scripts/handoff_derate.py --sdc constraints/nile_idm.sdc \
+      $(HANDOFF_WORK)/views/$(1)/nile_idm_$(call handoff_lower,$(2)).lib'; \
+echo "handoff: views of nile_idm, $(1), $(2), $$(( $$(date +%s) - start )) s";
 endef
 
 handoff-views: handoff-sdc
@@ -208,7 +219,7 @@ $(STAMP) $(HANDOFF_WORK)/arcs/$(1)_$(2).stamp \
     HANDOFF_LIBERTY="$(strip $(call handoff_liberty,nile_chan,$(2)))" \
     HANDOFF_NETLISTS="$(HANDOFF_RUN_nile_chan)/layout/final.v $(HANDOFF_RUN_nile_idm)/layout/final.v" \
     HANDOFF_SPEF=$(HANDOFF_RUN_nile_idm)/parasitics/$(2).spef HANDOFF_BLOCK_SPEF=$(HANDOFF_RUN_nile_chan)/parasitics/$(2).spef \
-    HANDOFF_INSTANCES="$(HANDOFF_PARTITIONS)" HANDOFF_SOURCE_SDC=$(HANDOFF_CONSTRAINTS)/nile_idm.$(1).sdc \
+    HANDOFF_INSTANCES="$(HANDOFF_PARTITIONS)" HANDOFF_DERATED_CELLS="$(HANDOFF_MACROS_nile_idm)" HANDOFF_SOURCE_SDC=$(HANDOFF_CONSTRAINTS)/nile_idm.$(1).sdc \
     HANDOFF_ARCS=$(HANDOFF_WORK)/arcs/$(1)_$(2).tsv \
     $(HANDOFF_FLAT) scripts/handoff_flat.tcl > $(HANDOFF_WORK)/arcs/$(1)_$(2).log 2>&1 \
     || { tail -5 $(HANDOFF_WORK)/arcs/$(1)_$(2).log; exit 1; }; \

@@ -153,6 +153,28 @@ foreach port $data_inputs {
   }
 }
 
+# Stop on an output reached through a macro with a derate of its own
+# The views scale every clock-to-output arc by the global derates, which
+# would leave such a path optimistic.
+foreach master $::env(HANDOFF_DERATED_CELLS) {
+  set macros [get_cells -hierarchical -quiet -filter "ref_name == $master" *]
+  set pins [get_pins -quiet -of_objects $macros -filter "direction == output"]
+  set reached {}
+  if {[llength $pins] > 0} {
+    foreach path_end [find_timing_paths -through $pins -to [all_outputs] -path_delay min_max \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      if {![$path_end is_unconstrained]} {
+        lappend reached [get_full_name [$path_end pin]]
+      }
+    }
+  }
+  puts "handoff_flat: [llength $macros] cells of $master, [llength $pins] output pins, [llength [lsort -unique $reached]] outputs reached"
+  if {[llength $reached] > 0} {
+    puts "handoff_flat: FAIL outputs reached through $master: [lsort -unique $reached]"
+    exit 1
+  }
+}
+
 # Find the slowest and fastest clock-to-output of each output port
 # Paths that start at an input port are feedthroughs and are left out.
 set input_names [lmap port [all_inputs] {get_full_name $port}]
