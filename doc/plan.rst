@@ -361,17 +361,25 @@ top's registers meet the partitions' registers. Tapping the partitions one
 after another along a channel would put the east pair about 65 ps behind the
 west pair, so it is not done.
 
-The line buffer's branch gate hangs on the root net of the top's register
-tree, after the fifth branch's matching delay, and drives four column buffers,
-one for each column of four banks. Each column buffer reaches the eight bank
-gates of its column through a buffer beside each gate, and each bank gate
-clocks one port of its bank. The bank branch is therefore built in the order
-tap, branch gate, bank tree, bank gates, and any delay that matches the bank
-clock pins to the registers goes in directly below the branch gate, so it
-stops with the branch. The top's clock gates are LVT, which makes each about
-25 ps faster than RVT at SS. A tap below the register tree's first stage would
-leave some 134 ps at SS below it, less than the branch gate, the bank tree and
-the bank gates take (about 170 ps), so the banks would come late.
+The line buffer's branch gate hangs on the root of the top's register tree,
+after the fifth branch's matching delay. A tap buffer abuts the input of the
+tree's root buffer and drives both, and the branch gate stands on the tap
+buffer with its clock pin over the buffer's output. A net that reaches a
+gate's clock pin is routed below the clock layers, so the net is kept within
+a pin's stub. The branch gate drives four column buffers, one for each column
+of four banks. Each column buffer reaches the eight bank gates of its column
+through a buffer that abuts each gate on its clock pin side, and each bank
+gate clocks one port of its bank. The bank branch is therefore built in the
+order tap, branch gate, bank tree, bank gates, and any delay that matches the
+bank clock pins to the registers goes in directly below the branch gate, so
+it stops with the branch. The top's clock gates are LVT, which makes each
+about 25 ps faster than RVT at SS. A tap below the register tree's first stage
+would leave some 134 ps at SS below it, less than the branch gate, the bank
+tree and the bank gates take (about 170 ps), so the banks would come late.
+
+Tree stages that the tree builder puts in a channel between bank columns, at
+the height of a gap between two stacked banks, are moved to face a bank. The
+router reached such a stage by an M4 jog through the gap.
 
 .. list-table::
    :header-rows: 1
