@@ -23,15 +23,18 @@ foreach netlist $::env(HANDOFF_NETLISTS) {
 link_design nile_idm
 
 # Read the top's parasitics, then each partition copy's under its instance
+# Keep the coupling caps as read. By default the reader drops each one on a
+# partition's port node, which took 1.99 fF off the 5.56 fF that the
+# partition's scan_out[3] buffer drives and made flat timing fast.
 puts "handoff_flat: parasitics [require $::env(HANDOFF_SPEF)]"
-read_spef $::env(HANDOFF_SPEF)
+read_spef -keep_capacitive_coupling $::env(HANDOFF_SPEF)
 foreach instance $::env(HANDOFF_INSTANCES) {
   if {[llength [get_cells -quiet $instance/*]] == 0} {
     puts "handoff_flat: FAIL no cell of $instance was linked"
     exit 1
   }
   puts "handoff_flat: parasitics of $instance [require $::env(HANDOFF_BLOCK_SPEF)]"
-  read_spef -path $instance $::env(HANDOFF_BLOCK_SPEF)
+  read_spef -keep_capacitive_coupling -path $instance $::env(HANDOFF_BLOCK_SPEF)
 }
 
 # Read the mode's constraints on the built tree
