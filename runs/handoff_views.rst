@@ -7,6 +7,18 @@ Run ``release11-handoff-views`` wrote the top's hand-off views of release 1.1
 Every figure is in ps, and optimism is the amount by which a view promises
 more than the flat layout delivers. The limit is 5 ps.
 
+How the views are written
+-------------------------
+
+The abstract of the top is written from its final database, as before. Each
+timing view (``func`` and ``shift`` mode, SS, TT and FF corner) is written in
+a session of its own from the flat layout. The session links the top's final
+netlist with the partition's, reads sign-off's SPEF of the corner for the top
+and, with ``read_spef -path``, for each of ``u_chan0`` to ``u_chan3``, and
+takes the views constraints. The clock-to-output arcs are then scaled by the
+constraints' derates, since the model writer leaves them out of these arcs
+alone. The partition's own views are not read, and they are written as before.
+
 Causes and fixes
 ----------------
 
@@ -27,33 +39,70 @@ in the same tool and at 394.9 in flat timing, and the hold requirement was
 215.7, 226.9 and 227.1. The top's view sessions now read sign-off's SPEF of
 their corner.
 
+The min clock-to-output arcs of ``scan_out[3]``, ``[19]``, ``[35]`` and
+``[51]`` were reported optimistic by up to 12.3 at SS and 5.0 at FF, but the
+error lay mostly in the flat timing. Their paths leave each partition through
+the buffer ``_319_``, whose net carries 1.98 fF of coupling on the partition's
+port node in the partition's SPEF. When OpenSTA reads that SPEF with
+``-path``, it drops every coupling cap on a port node, so the flat session saw
+3.57 fF on ``_319_`` where the layout has 5.56 fF:
+
+=======================================  ====  ==========  ========
+Session on the same netlists and SPEF    Load  Slew _319_  Arrival
+=======================================  ====  ==========  ========
+OpenSTA, ``read_spef -path``             3.57  32.8        520.3
+OpenSTA, ``-keep_capacitive_coupling``   5.56  48.0        531.8
+Layout tool, ``read_spef -path``         5.56  48.0        531.7
+=======================================  ====  ==========  ========
+
+Arrival is at ``scan_out[3]``, rising, with the early derate and a clock slew
+of 20. The flat timing now reads every SPEF with
+``-keep_capacitive_coupling``, and no coupling cap is lost at a boundary.
+Against that timing the views written from the partitions' views still left
+the min clock-to-output of ``scan_out[0]`` and ``scan_out[16]`` 4.9
+optimistic at SS and the hold of ``scan_in[32]`` into ``u_chan2`` 3.7
+optimistic. Writing the
+views from the flat layout takes the partition's view out of these paths.
+
 Results
 -------
+
+Largest optimism over both modes, before (partitions' views, flat timing that
+drops boundary coupling) and after (flat-written views, flat timing that keeps
+it):
 
 ================  =====  =================  =================
 Arc               Delay  Before (SS / FF)   After (SS / FF)
 ================  =====  =================  =================
-setup             max    1.1 / 0.2          0.7 / 0.2
-hold              min    18.8 / 10.1        3.7 / 1.8
-clock-to-output   max    42.1 / 25.8        0.9 / 0.4
-clock-to-output   min    40.9 / 20.8        12.3 / 5.0
+setup             max    0.7 / 0.2          0.5 / 0.2
+hold              min    3.7 / 1.8          0.8 / 0.3
+clock-to-output   max    0.9 / 0.4          0.9 / 0.4
+clock-to-output   min    12.3 / 5.0         -0.3 / -0.1
 ================  =====  =================  =================
 
-The largest optimism is the same in ``func`` and ``shift`` mode. Writing the
-six views took 4 to 5 s each.
+The comparison passes 2224 arcs in each mode and corner, and the largest
+optimism is the same in ``func`` and ``shift`` mode. Its verdict reads::
 
-What is left
-------------
+  PASS: 8896 arcs are compared and none is optimistic by more than 5 ps.
 
-Eight arcs still fail at SS, the min clock-to-output of ``scan_out[3]``,
-``scan_out[19]``, ``scan_out[35]`` and ``scan_out[51]`` (10.5 to 12.3). Their
-paths start at ``u_fft.u_delay_1.write_address[3]`` inside each partition, and
-the error lies in the partition's own view. With sign-off's SPEF the top
-reaches ``u_chan0/scan_out[3]`` 303.5 after ``u_chan0/clk_smp`` with a slew of
-50.2, while flat timing reaches the partition's output buffer ``_319_`` after
-298.4 with a slew of 32.8, which also slows the next top buffer ``hold13646``
-from 30.5 to 33.7. The max arcs of these ports are pessimistic by about 12.6.
-The partition's views must stay as they are, so this class is not fixed here.
+The flat-written views hold the same 567 pins and 1120 timing arcs as those
+written from the partitions' views, with no pin attribute changed. Their clock tree path arcs
+of ``clk_smp`` are within 1 of the old ones (SS min 332.2 to 390.9, max
+398.1 to 463.3 over the table), and those of ``apb_pclk`` are unchanged.
+``make handoff-arcs-bad`` still fails both bad views (``trig_event`` setup
+20.4 optimistic, and the cut view cannot be compared). OpenSTA and the layout
+tool read all six views, the latter with the abstract. The partition's views
+and abstract, written again at every corner, are byte for byte the same as
+before.
 
-The clock tree path arcs of the views were not compared, nor were the TT
-views, since flat timing runs at SS and FF only.
+A flat view session took 12 to 18 s, against 4 to 5 s from the partitions'
+views, and the abstract session took 3 s.
+
+What is not checked
+-------------------
+
+The TT views were not compared, since flat timing runs at SS and FF only. The
+clock tree path arcs were compared with the old views and not with flat
+timing. The checks' flat timing and idle power also read the partition's SPEF
+with ``-path``, but in the layout tool, which keeps these caps as the table
+shows.

@@ -70,7 +70,7 @@ HANDOFF_FILES := nile_chan/nile_chan.gds=$(CHAN_FINAL)/nile_chan.gds \
   $(foreach corner,$(call handoff_lower,$(HANDOFF_VIEW_CORNERS)),nile_chan/nile_chan_$(corner).lib=$(CHAN_VIEWS)/nile_chan_$(corner).lib) \
   $(call handoff_level_files,nile_chan) \
   nile_idm/nile_idm.gds=$(HANDOFF_FINAL_nile_idm)/nile_idm.gds \
-  nile_idm/nile_idm.lef=$(HANDOFF_WORK)/views/func/nile_idm.lef \
+  nile_idm/nile_idm.lef=$(HANDOFF_WORK)/abstract/nile_idm.lef \
   $(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(call handoff_lower,$(HANDOFF_VIEW_CORNERS)),\
     nile_idm/$(call handoff_view_name,$(mode),$(corner))=$(HANDOFF_WORK)/views/$(mode)/nile_idm_$(corner).lib)) \
   $(call handoff_level_files,nile_idm) \
@@ -91,7 +91,7 @@ handoff-set: handoff-arcs
 	  $(foreach level,$(HANDOFF_LEVELS),--run $(level)=$(HANDOFF_RUN_$(level))) \
 	  $(addprefix --file ,$(HANDOFF_FILES)) --written sdc_comparison.rst=scripts/handoff_compare.py \
 	  --written liberty_comparison.rst=scripts/handoff_arcs.py \
-	  --maker $(HANDOFF_WORK)/sdc=scripts/handoff_sdc.tcl --maker $(HANDOFF_WORK)/views=flow/views.tcl \
+	  --maker $(HANDOFF_WORK)/sdc=scripts/handoff_sdc.tcl --maker $(HANDOFF_WORK)/abstract=flow/views.tcl --maker $(HANDOFF_WORK)/views=scripts/handoff_views.tcl \
 	  --maker $(HANDOFF_CHECKS)/rules=scripts/rules_report.py --release $(HANDOFF_RELEASE) \
 	  --out $(HANDOFF)/manifest.tsv
 	@echo "handoff: set in $(HANDOFF)"
@@ -128,16 +128,39 @@ handoff-sdc: handoff-liberty
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call handoff_sdc_session,$(level),$(mode),$(corner)))))
 
-# Write the top's abstract and a timing view of each mode and corner
-# Each view has a session of its own, reads the partition's view of that
-# corner, and takes constraints without driving cells. The abstract comes
-# with the functional view at the slow corner.
-# The views are timed on sign-off's parasitics of the corner, because the
-# tool's own extraction put up to 12 ps less latency on the clock tree and
-# made hold arcs optimistic. The model writer leaves the on-chip variation
-# derates out of the clock-to-output arcs alone, so these are scaled by the
-# constraints' derates once the view is written.
+# Write the top's abstract from its final database
+# The session also writes a timing view from the partitions' own views,
+# which the set leaves out.
+define handoff_abstract_session
+echo "handoff: abstract of nile_idm"; \
+mkdir -p $(HANDOFF_WORK)/abstract; \
+start=$$(date +%s); \
+$(STAMP) $(HANDOFF_WORK)/abstract/nile_idm.stamp \
+  --in $(HANDOFF_TOP_RESULTS)/$(HANDOFF_TOP_STAGE).odb flow/views.tcl constraints/nile_idm.views.sdc constraints/nile_idm.sdc \
+    /opt/signoff/sdc.tcl $(FLOW_COMMON) flow/nile_idm/settings.tcl $(CHAN_VIEWS)/nile_chan.lef $(CHAN_VIEWS)/nile_chan_ss.lib \
+    $(HANDOFF_RUN_nile_idm)/parasitics/SS.spef \
+  --out $(HANDOFF_WORK)/abstract/nile_idm.lef -- \
+  env FLOW_LEVEL=nile_idm FLOW_RESULTS=$(HANDOFF_TOP_RESULTS) FLOW_THREADS=$(HANDOFF_THREADS) \
+    FLOW_SDC=constraints/nile_idm.views.sdc FLOW_VIEWS=$(HANDOFF_WORK)/abstract FLOW_VIEWS_STAGE=$(HANDOFF_TOP_STAGE) \
+    FLOW_CORNERS=SS FLOW_VIEWS_LEF=SS FLOW_BLOCK_VIEWS="$(FLOW_BLOCK_VIEWS_nile_idm)" \
+    FLOW_VIEWS_SPEF=$(HANDOFF_RUN_nile_idm)/parasitics/SS.spef \
+    $(HANDOFF_TIMEOUT) $(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/abstract/views_ss.log flow/views.tcl > /dev/null \
+  || { failed=1; tail -5 $(HANDOFF_WORK)/abstract/views_ss.log; }; \
+echo "handoff: abstract of nile_idm, $$(( $$(date +%s) - start )) s";
+endef
+
+# Write a timing view of the top for each mode and corner
+# Each view is written in a session of its own from the flat layout: the
+# top's final netlist with each partition's linked in, sign-off's parasitics
+# of the corner for the top and for each partition copy, and constraints
+# without driving cells. Paths through a partition are then timed on its
+# own cells and wires, where a lookup in the partition's view left min
+# clock-to-output arcs up to 4.9 ps and hold arcs up to 3.7 ps optimistic.
+# The model writer leaves the on-chip variation derates out of the
+# clock-to-output arcs alone, so these are scaled by the constraints'
+# derates once the view is written.
 handoff_view_sdc = constraints/nile_idm.views$(if $(filter func,$(1)),,.$(1)).sdc
+HANDOFF_VIEW_NETLISTS = $(HANDOFF_RUN_nile_chan)/layout/final.v $(HANDOFF_RUN_nile_idm)/layout/final.v
 
 # $(1) mode, $(2) corner
 define handoff_view_session
@@ -145,26 +168,29 @@ echo "handoff: views of nile_idm, $(1), $(2)"; \
 mkdir -p $(HANDOFF_WORK)/views/$(1); \
 start=$$(date +%s); \
 $(STAMP) $(HANDOFF_WORK)/views/$(1)/nile_idm_$(call handoff_lower,$(2)).stamp \
-  --in $(HANDOFF_TOP_RESULTS)/$(HANDOFF_TOP_STAGE).odb flow/views.tcl $(call handoff_view_sdc,$(1)) constraints/nile_idm.sdc \
-    /opt/signoff/sdc.tcl $(FLOW_COMMON) flow/nile_idm/settings.tcl \
-    $(CHAN_VIEWS)/nile_chan.lef $(CHAN_VIEWS)/nile_chan_$(call handoff_lower,$(2)).lib \
-    $(HANDOFF_RUN_nile_idm)/parasitics/$(2).spef scripts/handoff_derate.py \
+  --in scripts/handoff_views.tcl $(call handoff_view_sdc,$(1)) constraints/nile_idm.sdc /opt/signoff/sdc.tcl \
+    $(FLOW_COMMON) flow/nile_idm/settings.tcl $(HANDOFF_VIEW_NETLISTS) \
+    $(HANDOFF_RUN_nile_idm)/parasitics/$(2).spef $(HANDOFF_RUN_nile_chan)/parasitics/$(2).spef scripts/handoff_derate.py \
   --out $(HANDOFF_WORK)/views/$(1)/nile_idm_$(call handoff_lower,$(2)).lib -- \
-  bash -c 'env FLOW_LEVEL=nile_idm FLOW_RESULTS=$(HANDOFF_TOP_RESULTS) FLOW_THREADS=$(HANDOFF_THREADS) \
-    FLOW_SDC=$(call handoff_view_sdc,$(1)) FLOW_VIEWS=$(HANDOFF_WORK)/views/$(1) FLOW_VIEWS_STAGE=$(HANDOFF_TOP_STAGE) \
-    FLOW_CORNERS=$(2) FLOW_VIEWS_LEF=$(filter func:SS,$(1):$(2)) FLOW_BLOCK_VIEWS="$(FLOW_BLOCK_VIEWS_nile_idm)" \
-    FLOW_VIEWS_SPEF=$(HANDOFF_RUN_nile_idm)/parasitics/$(2).spef \
+  bash -c 'env FLOW_LEVEL=nile_idm FLOW_RESULTS=$(HANDOFF_WORK)/views/$(1) FLOW_THREADS=$(HANDOFF_THREADS) \
+    FLOW_SDC=$(call handoff_view_sdc,$(1)) FLOW_VIEWS=$(HANDOFF_WORK)/views/$(1) FLOW_CORNERS=$(2) \
+    HANDOFF_MACROS="$(HANDOFF_MACROS_nile_chan)" HANDOFF_NETLISTS="$(HANDOFF_VIEW_NETLISTS)" \
+    HANDOFF_SPEF=$(HANDOFF_RUN_nile_idm)/parasitics/$(2).spef HANDOFF_BLOCK_SPEF=$(HANDOFF_RUN_nile_chan)/parasitics/$(2).spef \
+    HANDOFF_INSTANCES="$(HANDOFF_PARTITIONS)" \
     $(HANDOFF_TIMEOUT) $(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/views/$(1)/views_$(call handoff_lower,$(2)).log \
-    flow/views.tcl > /dev/null \
+    scripts/handoff_views.tcl > /dev/null \
     && $(HANDOFF_PYTHON) scripts/handoff_derate.py --sdc constraints/nile_idm.sdc \
-      $(HANDOFF_WORK)/views/$(1)/nile_idm_$(call handoff_lower,$(2)).lib'; \
+      $(HANDOFF_WORK)/views/$(1)/nile_idm_$(call handoff_lower,$(2)).lib' \
+  || { failed=1; tail -5 $(HANDOFF_WORK)/views/$(1)/views_$(call handoff_lower,$(2)).log; }; \
 echo "handoff: views of nile_idm, $(1), $(2), $$(( $$(date +%s) - start )) s";
 endef
 
 handoff-views: handoff-sdc
-	@mkdir -p $(HANDOFF_WORK)/views; \
+	@mkdir -p $(HANDOFF_WORK)/views; failed=0; \
+	$(handoff_abstract_session) \
 	$(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_VIEW_CORNERS),$(call handoff_view_session,$(mode),$(corner)))) \
-	test -f $(HANDOFF_WORK)/views/func/nile_idm.lef
+	[ $$failed -eq 0 ] || { echo "handoff: FAIL, view logs in $(HANDOFF_WORK)/views and $(HANDOFF_WORK)/abstract"; exit 1; }; \
+	test -f $(HANDOFF_WORK)/abstract/nile_idm.lef
 
 # Copy the set afresh
 handoff-collect: handoff-views
