@@ -30,19 +30,3 @@ nile_idm,setup_slack_ns,0.04436
 nile_idm,synth_cells,7328
 nile_idm,timed_endpoints,11796
 nile_idm,wire_length_um,201579
-nile_idm_eco,bench_cycles,130927
-nile_idm_eco,bench_line_cycles,256
-nile_idm_eco,bench_line_latency_cycles,283
-nile_idm_eco,cell_area_um2,2053.16
-nile_idm_eco,core_area_um2,56339.6
-nile_idm_eco,die_area_um2,57644.5
-nile_idm_eco,excepted_endpoints,540
-nile_idm_eco,exceptions,10
-nile_idm_eco,hold_slack_ns,0.014411
-nile_idm_eco,max_delays_ns,15.909
-nile_idm_eco,period_ns,0.909
-nile_idm_eco,power_mw,122.364
-nile_idm_eco,setup_slack_ns,0.032819
-nile_idm_eco,synth_cells,7363
-nile_idm_eco,timed_endpoints,11860
-nile_idm_eco,wire_length_um,209271
