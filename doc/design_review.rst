@@ -280,15 +280,16 @@ at hand. Bench runs are named by their ``+test=`` argument.
      - Both rows are rewritten for release 1.2.
      - documents only
    * - R5-5
-     - The hold pessimism at the banks falls less than the plan derived from
-       the 1.1 tree: 28.1 ps at SS and 18.0 ps at FF on the first 1.2 layout,
+     - On the first 1.2 layout the hold pessimism at the banks fell less than
+       the plan derived from the 1.1 tree: 28.1 ps at SS and 18.0 ps at FF,
        against 25.7 and 15.6 ps derived. The branch gate, column buffers and
        bank gates below the tap spread early and late arrivals more than the
        1.1 bank tree did.
      - low
-     - Recorded against the derived figure in the release record. The banks
-       arrive about 10 ps ahead of the registers' mean, which gives the bank
-       inputs more hold than the pessimism took.
+     - The tap buffer that keeps the root net on the clock layers also
+       extends the common path by one stage. The final layout reads 22.7 ps
+       at SS and 13.1 ps at FF, and the release record compares both with the
+       derived figure.
      - ``make clock-share`` on the 1.1 and 1.2 layouts; hold buffers on paths
        to bank pins
    * - R5-6

@@ -8,18 +8,16 @@ samples arrive from the ADC interface block on the west edge, and image lines
 leave for the image classifier from the east edge. The behaviour at the ports
 is specified in Nile-IDM interface and behaviour.
 
-The block is delivered as release 1.1, which adds the ``CHAN_MASK`` register
-by an ECO on the routed top of release 1.0. The ECO keeps the outline, the
-pins, their order, the placement of every 1.0 cell and the clock tree, and the
-partitions are unchanged, so the pins, budgets, routing, power and reset
-figures below hold for both releases. They come from the release 1.0 runs
-``release1-chan-signoff-record``, ``release1-top-signoff-record`` and
-``checks-3``. The figures that the ECO changed (flat hold, the clock tree's
-sinks, the scan chains and the hand-off files) are those of release 1.1, whose sign-off runs
-``release11-chan-signoff-record``, ``release11-top-signoff-record`` and
-``release11-eco-signoff-record``, own checks ``release11-checks`` and hand-off
-set ``release11-handoff`` come from one clean run of commit 8c069e2. Positions
-are in um from the block's lower left corner, with the block unrotated (R0).
+The block is delivered as release 1.2. It has the function of release 1.1,
+which added the ``CHAN_MASK`` register, and a top whose clock tree, bank
+clock gating, scan chains and hold repair were built again for less power,
+area and buffering. The outline, the pins, their order, the budgets and the
+partitions are those of releases 1.0 and 1.1. The figures below come from one
+clean run of commit 866fb95: the sign-off runs
+``release12-chan-signoff-record`` and ``release12-top-signoff-record``, the
+own checks ``release12-checks`` and the hand-off set ``release12-handoff``.
+Positions are in um from the block's lower left corner, with the block
+unrotated (R0).
 
 Placement and pins
 ------------------
@@ -113,8 +111,9 @@ is 2.0 ns. Every port but the two clocks is registered or buffered just inside
 its pin.
 
 Flat timing across the hierarchy meets these budgets with the partitions'
-registers included. In run ``release11-checks`` the least hold slack at FF is
-+7.0 ps (``scan_in[65]``), and the sample inputs have more.
+registers included. In run ``release12-checks`` the least hold slack at FF is
++8.8 ps, inside a partition. The least at a port is +10.2 ps, from
+``smp_data3`` (run ``release12-hold-by-class``).
 
 Clock
 -----
@@ -122,14 +121,15 @@ Clock
 ``clk_smp`` enters at the south edge beside the southwest corner. A buffered
 trunk runs up the west ring and along the horizontal channel to the crossing of
 the two channels. From there four equal branches feed the partition clock
-pins, a fifth, delay-matched branch feeds the top's own registers, and a sixth,
-also delay-matched, feeds the 32 clock gates of the line-buffer banks.
-``apb_pclk`` enters on the north edge and is asynchronous to ``clk_smp``.
+pins, and a fifth, delay-matched branch feeds the top's own registers. The
+line buffer's branch gate is tapped at the root of the top's register tree
+and clocks the 32 bank gates, so the whole bank branch stops while no bank is
+accessed. ``apb_pclk`` enters on the north edge and is asynchronous to
+``clk_smp``.
 
-Run ``release11-checks`` measured the ``clk_smp`` tree over all of its 13,283
-sinks (flops and SRAM clock pins), as late arrivals with the OCV derate. The
-twelve ``clk_smp`` flops of the ECO hang on existing leaves of the top's
-branch.
+Run ``release12-checks`` measured the ``clk_smp`` tree over all of its 13,312
+sinks (flops and SRAM clock pins, write clocks included), as late arrivals
+with the OCV derate.
 
 .. list-table::
    :header-rows: 1
@@ -138,23 +138,23 @@ branch.
      - SS
      - FF
    * - to the four partition clock pins
-     - 177.5 to 179.9 ps
-     - 110.9 to 112.7 ps
+     - 176.9 to 178.6 ps
+     - 110.6 to 112.0 ps
    * - inside a partition, largest of each copy
-     - 248.2 to 249.7 ps
-     - 145.7 to 146.5 ps
+     - 248.8 to 249.9 ps
+     - 146.0 to 146.5 ps
    * - to every sink
-     - 383.7 to 429.7 ps
-     - 227.5 to 259.2 ps
+     - 383.7 to 428.5 ps
+     - 227.5 to 258.5 ps
    * - spread over every sink
-     - 46.0 ps
-     - 31.7 ps
+     - 44.8 ps
+     - 31.0 ps
 
 The limits are 600 ps of insertion and 100 ps of spread at SS. The latest sink
-is the coefficient SRAM clock of ``u_chan3``. The top's own registers arrive at
-388.0 to 404.5 ps at SS. The port budgets count from the mean arrival at the
-top's own registers, midway between early and late, which the hand-off
-constraints of run ``release11-handoff`` give as follows.
+is the coefficient SRAM clock of ``u_chan3``. The top's own registers and bank
+clock pins arrive at 387.0 to 402.8 ps at SS. The port budgets count from the
+mean arrival at the top's own registers, midway between early and late, which
+the hand-off constraints of run ``release12-handoff`` give as follows.
 
 .. list-table::
    :header-rows: 1
@@ -163,11 +163,11 @@ constraints of run ``release11-handoff`` give as follows.
      - SS
      - FF
    * - ``clk_smp``
-     - 370.4 ps
-     - 225.8 ps
+     - 365.9 ps
+     - 224.6 ps
    * - ``apb_pclk``
-     - 77.6 ps
-     - 44.6 ps
+     - 76.3 ps
+     - 44.5 ps
 
 Balance the clock of each neighbour that exchanges data with the block to these
 arrivals.
@@ -180,8 +180,9 @@ lie at x = 0.016 + 0.064k um, and track k is reserved where k mod 4 = 3, which
 gives 1,186 reserved tracks from x = 0.208 to 303.568 um. The block has no
 shape or pin within 0.048 um of a reserved centreline (0.088 um for shapes
 wider than 0.032 um), so a chip wire of 0.032 um on a reserved track keeps the
-kit's spacing. Run ``checks-3`` found none of the 34,329 M7 shapes in the
-keep-out, and a chip wire drawn on every reserved track added no DRC marker.
+kit's spacing. Run ``release12-checks`` found none of the 34,394 M7 shapes in
+the keep-out, and a chip wire drawn on every reserved track added no DRC
+marker.
 The kit's DRC deck checks only the 0.032 um spacing, so the wider spacing
 beside a wide shape rests on the keep-out check alone. How the keep-out
 follows from the M7 rules is derived in Nile-IDM implementation plan, section
@@ -217,24 +218,25 @@ and IR drop.
      - 0.314%
      - 0.344%
      - 0.5%
-     - ``release1-chan-signoff-record``
+     - ``release12-chan-signoff-record``
    * - static drop at the top, fed at the bump sites
      - 1.273% (8.91 mV)
      - 1.249% (8.74 mV)
      - 1.5%
-     - ``release1-top-signoff-record``
+     - ``release12-top-signoff-record``
    * - sum
      - 1.587%
      - 1.592%
      - 2%
-     - ``checks-3``
+     - ``release12-checks``
 
 The drop was analysed with ideal supplies at the bump sites, so the drop in the
-bumps and the package comes on top of these figures. The block draws 122.3 mW
+bumps and the package comes on top of these figures. The block draws 121.9 mW
 at TT on the bench workload in ``func`` mode (run
-``release1-top-signoff-record``), which is about 175 mA at 0.7 V. Each
+``release12-top-signoff-record``), which is about 174 mA at 0.7 V. Each
 partition counts in it with the 16.9 mW of its own run
-(``release1-chan-signoff-record``).
+(``release12-chan-signoff-record``). With the block enabled and no trigger
+the whole block draws 6.7 mW at TT (run ``release12-checks``, idle power).
 
 Resets
 ------
@@ -310,18 +312,33 @@ stage of a synchronizer.
    * - 64
      - ``clk_smp``
      - top
-     - 293
-     - yes
+     - 294
+     - no
    * - 65
      - ``clk_smp``
      - top
-     - 290
+     - 280
      - no
-   * - 69:66
+   * - 66
      - ``clk_smp``
      - top
-     - 286
+     - 282
      - no
+   * - 67
+     - ``clk_smp``
+     - top
+     - 303
+     - yes
+   * - 68
+     - ``clk_smp``
+     - top
+     - 276
+     - no
+   * - 69
+     - ``clk_smp``
+     - top
+     - 293
+     - yes
    * - 70
      - ``apb_pclk``
      - top
@@ -333,12 +350,13 @@ stage of a synchronizer.
      - 92
      - no
 
-The table is that of release 1.1, whose ECO joined its 16 new flops to the
-chains of their nearest scan flops: eight to chain 64, four to chain 65 and
-four to chain 71. The chains hold 13,427 flops. In run ``release11-checks`` a
-random pattern was shifted through every chain of the final netlists in
-simulation, and all 12,277 compares passed. In release 1.0, chain 64 held 285
-flops and also inverted, chain 65 held 286 and chain 71 held 88.
+The table is written from the scan shift check of the release 1.2 run
+``release12-checks`` on the final netlists. Release 1.2 stitches the top's
+chains again once the clock tree is built, by clock leaf and placement, so
+their lengths and inversions differ from release 1.1's. The chains hold
+13,428 flops, one more than in release 1.1 (the bank branch gate's enable).
+A random pattern was shifted through every chain in simulation, and all
+12,996 compares passed.
 
 Estimates from the SRAM views
 -----------------------------
@@ -360,14 +378,13 @@ estimates until views at the SS and FF corners exist.
 Hand-off files
 --------------
 
-``make handoff`` builds the release 1.1 hand-off set into ``build/handoff``
-from the partition's final layout, the ECO'd top and the sign-off runs of
-``nile_chan`` and ``nile_idm_eco``. Each level has a folder of its own, and
-``manifest.tsv`` names the release and lists every file with its SHA-256, its
-source, its sign-off run and the commit. The rule set-up, the rule checkers
-and the rule report of the signed-off layouts are in ``rules/``. ``make
-handoff-1.0`` builds the release 1.0 set into ``build/handoff_1.0`` from the
-1.0 top, with the top's timing views in ``func`` mode only.
+``make handoff`` builds the release 1.2 hand-off set into ``build/handoff``
+from the final layouts and the sign-off runs of ``nile_chan`` and
+``nile_idm``. Each level has a folder of its own, and ``manifest.tsv`` names
+the release and lists every file with its SHA-256, its source, its sign-off
+run and the commit. The rule set-up, the rule checkers and the rule report of
+the signed-off layouts are in ``rules/``. Releases 1.0 and 1.1 build their own
+sets from their own commits.
 
 .. list-table::
    :header-rows: 1
@@ -380,14 +397,15 @@ handoff-1.0`` builds the release 1.0 set into ``build/handoff_1.0`` from the
      - abstract
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - timing view of one corner in ``func`` mode, written without input
-       driving cells, each corner in a session of its own
+       driving cells, each corner in a session of its own; the top's from the
+       flat layout with the partitions' netlists and sign-off's parasitics
    * - ``nile_idm_shift_ss.lib``, ``nile_idm_shift_tt.lib``,
        ``nile_idm_shift_ff.lib``
      - the top's timing views in ``shift`` mode, written the same way
    * - ``LEVEL.v``
      - final netlist with the scan chains
-   * - ``LEVEL_ss.spef``, ``LEVEL_ff.spef``
-     - parasitics of the sign-off run
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - parasitics of the sign-off run at SS, TT and FF
    * - ``LEVEL.MODE.CORNER.sdc``
      - constraints of ``func`` or ``shift`` at ``ss`` or ``ff``
 
@@ -401,16 +419,17 @@ that is set after the parasitics is timed wrongly until they are read again.
 
 The port delays of each SDC include the clock arrival at the reference
 register at that corner, which the file's header lists, so an SDC holds only
-with the SPEF and libraries of its own corner. No typical-corner SDC or SPEF is
-handed off. Note that OpenSTA leaves the registers behind the ICG clock gates
+with the SPEF and libraries of its own corner. SPEF is handed off at TT for
+power analysis, but no typical-corner SDC. Sign-off extracts once, so the SS,
+TT and FF parasitics of a level are the same. Note that OpenSTA leaves the registers behind the ICG clock gates
 untimed in ``shift`` mode unless the ``when`` condition of the ``GCLK`` arc is
 removed from each ICG cell of the kit's sequential libraries, which the
 hand-off build does in copies of them.
 
-In run ``release11-handoff`` each SDC read without warnings in a fresh OpenSTA
+In run ``release12-handoff`` each SDC read without warnings in a fresh OpenSTA
 session with the hand-off netlist and SPEF, and gave the worst slacks of the
-sign-off runs ``release11-chan-signoff-record`` and
-``release11-eco-signoff-record`` (within 0.001 ps).
+sign-off runs ``release12-chan-signoff-record`` and
+``release12-top-signoff-record`` (within 0.001 ps).
 
 =========  =====  ======  ==============  ==============  =============  =============
 level      mode   corner  setup sign-off  setup hand-off  hold sign-off  hold hand-off
@@ -419,11 +438,47 @@ nile_chan  func   SS      17.139          17.139          33.794         33.794
 nile_chan  func   FF      271.510         271.510         8.865          8.865
 nile_chan  shift  SS      2749.557        2749.557        33.794         33.794
 nile_chan  shift  FF      2868.303        2868.303        8.865          8.865
-nile_idm   func   SS      32.819          32.819          42.710         42.710
-nile_idm   func   FF      237.240         237.240         14.411         14.411
-nile_idm   shift  SS      391.469         391.469         42.710         42.710
-nile_idm   shift  FF      661.179         661.179         14.411         14.411
+nile_idm   func   SS      64.591          64.591          37.040         37.040
+nile_idm   func   FF      228.365         228.365         12.948         12.948
+nile_idm   shift  SS      610.849         610.849         37.040         37.040
+nile_idm   shift  FF      767.864         767.864         12.948         12.948
 =========  =====  ======  ==============  ==============  =============  =============
 
-The slacks are in ps. Nothing compares the top's timing views, in either mode,
-with flat timing.
+The slacks are in ps.
+
+Timing views against the layout
+-------------------------------
+
+The top's views are compared arc by arc with flat timing of the routed top,
+with every partition copy taken from its own netlist and parasitics (``make
+handoff``, table ``liberty_comparison.rst`` of the set). Setup and hold
+requirements count from the clock port's edge to the port's data, and
+clock-to-output from the clock port's edge to the output, at the constraints'
+slews and loads. An arc must not be optimistic by more than 5 ps. In run
+``release12-handoff`` none of the 8,896 arcs was, and the two modes gave the
+same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - largest optimism, SS
+     - largest optimism, FF
+   * - input setup
+     - 0.7 ps (``scan_in[68]``)
+     - 0.3 ps (``trig_event``)
+   * - input hold
+     - 0.8 ps (``apb_paddr[14]``)
+     - 0.3 ps (``scan_in[70]``)
+   * - clock-to-output, max
+     - 0.9 ps (``apb_prdata[4]``)
+     - 0.4 ps (``apb_prdata[4]``)
+   * - clock-to-output, min
+     - none (views 0.2 ps pessimistic at worst)
+     - 0.0 ps (``out_data[183]``)
+
+The views of releases 1.0 and 1.1 left the on-chip variation derates out of
+their clock-to-output arcs and took the tool's own extraction, so they were up
+to 42 ps optimistic. How that was found and mended is recorded in the run
+record Top timing views against the layout. The TT views and the views' clock
+tree path arcs are not compared.

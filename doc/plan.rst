@@ -501,10 +501,11 @@ Release 1.1: channel mask
 
 Release 1.1 adds the ``CHAN_MASK`` register (interface specification, section
 Registers). While bit n of a frame's copy is set, channel n's 16-bit field is
-written as 0 into the line buffers. Release 1.0 stays as it was: its RTL,
-bench and scripts are unchanged, and ``make`` still builds and signs it off.
-The change is made as an ECO on the routed 1.0 top, and the partitions are not
-touched.
+written as 0 into the line buffers. Release 1.1 made the change as an ECO on
+the routed 1.0 top and left the partitions untouched. From release 1.2 the
+sources hold the function, and releases 1.0 and 1.1 build from their own
+commits. The rest of this section describes the change as release 1.1 made
+it.
 
 The register sits in ``idm_regs`` beside ``FRAME_LINES`` and follows its write
 rule, so it only changes while the block is disabled and not busy. Its four

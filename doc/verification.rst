@@ -141,16 +141,15 @@ which is too slow for CI, and it cannot join the sign-off bench, which has its
 limit of twelve runs. Its settings and result are in the run record Long bench
 run.
 
-Release 1.1 channel mask run
-----------------------------
+Channel mask run
+----------------
 
-Release 1.1 adds ``CHAN_MASK``. Its bench, model and RTL changes are patches in
-``eco/`` that make applies to a copy of the frozen sources (``make
-eco-source``). The patched bench keeps the twelve runs and adds the
-``channel_mask`` run, which takes about a second. A sign-off bench may have
-twelve runs at most, so the ECO configuration lists the new run as a second
-bench of the same top. That bench counts for coverage and mutants, but the
-bench check does not run it, so ``make bench-mask`` runs it in CI.
+``CHAN_MASK`` came with release 1.1, whose bench added the ``channel_mask`` run
+to the twelve runs of release 1.0. The run takes about a second. A sign-off
+bench may have twelve runs at most, so the top's configuration lists the new
+run as a second bench of the same top. That bench counts for coverage and
+mutants, but the bench check does not run it, so ``make bench-mask`` runs it
+in CI, and the clock gate run includes it.
 
 The run checks these rules of the interface specification in order:
 
@@ -173,7 +172,7 @@ The run checks these rules of the interface specification in order:
    register to 0 at once, the four lines keep mask 0x5, and the next frame is
    unmasked.
 
-On release 1.0 the twelve runs give the same logs with the 1.1 bench as with
+On release 1.0 the twelve runs gave the same logs with the 1.1 bench as with
 the 1.0 bench. The model's ``--mask`` option defaults to 0, and the golden
 vectors written with it are byte-identical to those in ``tests/cases``.
 
@@ -244,21 +243,42 @@ gate checks ran on ``workload``.
    * - channel mask run, mask kept through an APB reset
      - the steering takes the live register in place of the frame copy
      - ``line 0160 differs from the model``, the frame of the APB reset
-   * - ECO patch, exact comparison of endpoints
-     - one AND2 of the patched netlist made an OR2 (the address decode)
-     - 104 endpoints differ in simulation and 59 more only in the solver
-   * - committed frozen exceptions equal the patch's
-     - one removed cell deleted from the committed list
-     - ``signoff/nile_idm_eco.frozen.toml is not the patch's``
+
+The release 1.1 ECO's own checks (patch comparison and frozen list) left the
+sources with that release and are described in its commit.
+
+The own checks of release 1.2 were each seen to fail on a bad input, by make
+targets that expect the failure. The bank branch checks are described in the
+section Bank branch gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - failure
+   * - hold buffer count (``make check-hold-buffers-bad``)
+     - a top with a cell that no Liberty file has, and the release 1.1 top
+       held to limits of 100 and 10
+     - ``FAIL unknown cell MYSTERYx1_ASAP7_75t_R`` and ``FAIL 1377 hold
+       buffers, over the limit of 100``
+   * - idle power (``make check-idle-power-bad``)
+     - a VCD that holds none of the design's nets
+     - ``FAIL clock toggles: the VCD holds no signal for 33 pins``
+   * - hand-off views against flat timing (``make handoff-arcs-bad``)
+     - a view with the setup arcs of ``trig_event`` lowered by 20 ps, and a
+       view cut short
+     - ``trig_event`` setup flagged 20.4 ps optimistic, and the cut view
+       reported as one that cannot be compared
 
 Mutants that survive
 --------------------
 
-The sign-off mutant check passes at both levels. The figures are from the
-mutant runs ``bench_gate/mut_chan`` and ``bench_gate/mut_top``
-(``signoff run ... --only mutants``), and they equal those of the last whole
-sign-off runs of both levels, since the twelve runs drive the block exactly as
-before.
+The sign-off mutant check passes at both levels. The partition's figures are
+from the mutant run ``bench_gate/mut_chan`` (``signoff run ... --only
+mutants``), which equals the partition's whole sign-off runs since, and the
+top's from the release 1.2 sign-off run ``release12-top-signoff-record``,
+whose mutants are drawn from the sources with the channel mask.
 
 .. list-table::
    :header-rows: 1
@@ -272,21 +292,17 @@ before.
      - 27 of 30 caught
      - 15 of 20 caught, 2 proved equivalent, 2 set aside
    * - ``nile_idm``
-     - ``bench_gate/mut_top``
-     - 26 of 30 caught, 2 set aside
-     - 18 of 20 caught, 1 proved equivalent, 2 set aside
-   * - ``nile_idm_eco`` (release 1.1)
-     - ``release11-eco-signoff-record``
+     - ``release12-top-signoff-record``
      - 26 of 30 caught, 2 set aside
      - 19 of 20 caught (18 by the twelve runs alone, which bind at a
        release), 1 proved equivalent, 2 set aside
 
-The mutants below survive the sign-off bench. Each was run on all twelve runs
-from zero, all-ones and random start states without a failure. The numbers are
-those of the runs above, and the reason is given for each. The release 1.1
-run draws from the patched sources and keeps the top's survivors 3, 4, 8 and
-15, with 105 in place of 104 (the same ``mem_sel`` condition), and the channel
-mask logic holds none of them.
+The mutants below survive the sign-off bench, and the reason is given for
+each. In release 1.0 each was run on all twelve runs from zero, all-ones and
+random start states without a failure; that was not repeated for release 1.2.
+The top's survivors are now 3, 4, 8, 15 and 105, where 105 is the same change
+of the ``mem_sel`` condition as release 1.0's 104, and neither the channel
+mask logic nor the bank branch gate holds one.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +339,7 @@ mask logic holds none of them.
      - the bank is read two beats early at the same word, which cannot change
        before the slot's 16 beats are accepted
    * - handshake fields captured outside IDLE (``idm_handshake``; ``nile_idm``
-       15 and 104)
+       15 and 105)
      - the held fields change only with a new request, which waits for the
        acknowledge to fall; the ``mem_sel`` case is an unqualified crossing in
        silicon, which simulation cannot show
