@@ -55,3 +55,16 @@ release11-eco-release,2026-12-26,nile_idm_eco,signoff whole --release,32.8,0.0,1
 release10-handoff-rebuild,2026-12-26,both,hand-off set 1.0,,,,,,,make handoff-1.0 in the clean build at 56f340c; 33 files with a release 1.0 manifest; 8 stand-alone SDC pairs equal to the 1.0 sign-off within 0.001 ps as in handoff-1
 release10-hold-agreement,2026-12-26,nile_idm,10_global_route,,,13.7,,,,FF hold of the routed 1.0 top paired with the layout timer by endpoint; worst optimism -28.4 ps at partition inputs and -28.0 at input ports
 release10-flat-partition-hold,2026-12-26,nile_idm,signoff FF,,,6.7,,,,flat hold minus the top with partition views at the partition pins; -8.7 ps into the partitions and -1.5 out
+release11-hold-buffers,2026-12-26,nile_idm,signoff netlist of 664f3e9,,,,,,,1377 hold buffers at the 1.1 top (1332 at 1.0): bank 335; partition 15; SI 581; flop D and gate enable 378; output port 68
+release11-idle-power,2026-12-26,nile_idm,signoff netlist of 664f3e9,,,,,,,idle at TT: top cells and banks 6.334 mW (clock 1.853); whole block 7.134 mW; every pin annotated from the window
+release11-clock-share,2026-12-26,nile_idm,9_clock_tree of 664f3e9,,,,,,,common path to the last trunk buffer; bank hold pessimism 33.7 ps at SS and 19.7 at FF; 25.7 and 15.6 derived with the path through the top branch's matching delay
+release11-handoff-views,2026-12-26,nile_idm,hand-off views of 664f3e9,,,,,,,views against flat timing: up to 42.1 ps optimistic at SS (clock-to-output without derates) and 18.8 ps on hold (own extraction); 0.9 ps after both fixes and flat-written views
+release12-trial-root-net,2026-12-26,nile_idm,12_final,,,,,0,,first 1.2 layout: 653 hold buffers; clock layer rule failed in 21 places (root net to the gate's clock pin routed as a leaf; gate buffers up to six rows from their gates; 9.3 um M4 jog through a bank gap)
+release12-trial-feed-buffer,2026-12-26,nile_idm,12_final,,,,,0,,feed buffer in front of the branch gate alone: banks 24 ps late at SS and 910 hold buffers; replaced by a tap buffer that the registers share
+release12-chan-signoff-record,2026-12-26,nile_chan,signoff whole --record,17.1,0.0,8.9,,0,3251,SIGNOFF PASS (28 checks) on the clean build of 866fb95; same figures as releases 1.0 and 1.1
+release12-top-signoff-record,2026-12-26,nile_idm,signoff whole --record,64.6,0.0,12.9,,0,1998,SIGNOFF PASS (29 checks) on the clean build of 866fb95; goals power 121.93 mW and cell area 1997.7 um2 within release 1.1's; mutants 26/30 and 19/20
+release12-checks,2026-12-26,both,own checks,17.8,0.0,8.8,,,,all pass; insertion 428.5 and spread 44.8 ps at SS (258.5 and 31.0 at FF); SLVT 3.56%; IR sum 1.587 and 1.592%; scan 72 chains longest 303 13428 flops 12996 compares; rules pass (clock stub 0.306 um); bank branch path; 646 hold buffers (142 to bank pins); idle 5.895 mW top and 6.695 mW block
+release12-clock-share,2026-12-26,nile_idm,9_clock_tree and 12_final,,,,,,,common path to clock_bank_tap; bank hold pessimism 22.7 ps at SS and 13.1 at FF on the final stage
+release12-hold-by-class,2026-12-26,nile_idm,signoff FF,,,10.2,,,,worst FF hold by class: ports +15.4 (flat +10.2); SRAM +14.1; partition inputs +30.6; SI +13.0; gate enables +71.0; outputs +44.4
+release12-handoff,2026-12-26,both,hand-off set,,,,,,,39 files with TT SPEF; 8 stand-alone SDC equal to sign-off within 0.001 ps; top views against flat timing on 8896 arcs: largest optimism 0.9 ps
+release12-ci,2026-12-26,both,make ci,,,,,,,fresh clone of 1b19f54 with an empty home: passed in 10 min 0 s

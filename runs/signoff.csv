@@ -17,16 +17,16 @@ nile_chan,wire_length_um,103918
 nile_idm,bench_cycles,130927
 nile_idm,bench_line_cycles,256
 nile_idm,bench_line_latency_cycles,283
-nile_idm,cell_area_um2,2039.6
+nile_idm,cell_area_um2,1997.71
 nile_idm,core_area_um2,56339.6
 nile_idm,die_area_um2,57644.5
-nile_idm,excepted_endpoints,524
+nile_idm,excepted_endpoints,540
 nile_idm,exceptions,10
-nile_idm,hold_slack_ns,0.013783
+nile_idm,hold_slack_ns,0.012948
 nile_idm,max_delays_ns,15.909
 nile_idm,period_ns,0.909
-nile_idm,power_mw,122.339
-nile_idm,setup_slack_ns,0.04436
-nile_idm,synth_cells,7328
-nile_idm,timed_endpoints,11796
-nile_idm,wire_length_um,201579
+nile_idm,power_mw,121.934
+nile_idm,setup_slack_ns,0.064591
+nile_idm,synth_cells,7340
+nile_idm,timed_endpoints,11866
+nile_idm,wire_length_um,205083
