@@ -9,6 +9,15 @@ release`` on the same build. The release 1.1 figures are those of the clean run
 of 8c069e2 and of the baseline runs on the build of 664f3e9 (record Release 1.2
 baseline).
 
+On the same build, ``make release`` ran ``signoff run --release`` on both
+levels, which allows no open item (runs ``release12-chan-release`` and
+``release12-top-release``, 16 minutes)::
+
+    SIGNOFF PASS nile_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nile_idm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make signoff`` took 54 minutes. ``signoff/pending`` is empty.
+
 Changes
 -------
 
