@@ -18,8 +18,15 @@ and recovers clock power, area and hold buffers at the top. One `make signoff`
 in a fresh clone of commit 866fb95 with an empty home folder rebuilt both
 levels from the sources and gave SIGNOFF PASS on both, every own check
 passing, and the 1.2 hand-off set. `make release` on the same build passed
-on both (29 and 30 checks), and `signoff/pending` is empty. The partitions are those of releases 1.0 and 1.1: same RTL, scripts,
-layout, views and sign-off figures.
+on both (29 and 30 checks), and `signoff/pending` is empty.
+
+The partition is that of releases 1.0 and 1.1. Its RTL and its own scripts
+did not change, and its rebuilt DEF, LEF and Liberty views equal those of the
+release 1.1 build byte for byte, as does its GDS apart from the dates in its
+header. Three shared layout files changed in ways that its run does not reach:
+the clock helper now skips a gate whose net holds no macro, the view writer
+can read given parasitics (only the top's hand-off sets it), and every stage
+takes its level's constraints as an input.
 
 ## Releases
 
