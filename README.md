@@ -37,9 +37,9 @@ release bars of `signoff run --release`.
 
 | release | contents | commit | signed off by | rebuild |
 |---|---|---|---|---|
-| 1.0 | the block as specified | 108bda4 | clean `make signoff` and `make release` of 108bda4 (runs `release1-*`, record `runs/release1.rst`) | `git checkout 108bda4 && make signoff && make release` |
-| 1.1 | adds the `CHAN_MASK` register by an ECO on the routed 1.0 top | 664f3e9 | clean `make signoff` and `make release` of 8c069e2 (runs `release11-*`, record `runs/release11_eco.rst`); a fresh clone of 664f3e9, whose later commits touch only documents and records, gave the same verdicts and figures | `git checkout 664f3e9 && make signoff && make release` |
-| 1.2 | the 1.1 function in the sources; clock and hold recovery of the top | 866fb95 | clean `make signoff` and `make release` of 866fb95 (runs `release12-*`, record `runs/release12.rst`) | `git checkout 866fb95 && make signoff && make release` |
+| 1.0 | the block as specified | 108bda4 | clean `make signoff` and `make release` of 108bda4 (runs `release1-*`, run record Release 1.0) | `git checkout 108bda4 && make signoff && make release` |
+| 1.1 | adds the `CHAN_MASK` register by an ECO on the routed 1.0 top | 664f3e9 | clean `make signoff` and `make release` of 8c069e2 (runs `release11-*`, run record Release 1.1: channel mask ECO); a fresh clone of 664f3e9, whose later commits touch only documents and records, gave the same verdicts and figures | `git checkout 664f3e9 && make signoff && make release` |
+| 1.2 | the 1.1 function in the sources; clock and hold recovery of the top | 866fb95 | clean `make signoff` and `make release` of 866fb95 (runs `release12-*`, run record Release 1.2: clock and hold recovery of the top) | `git checkout 866fb95 && make signoff && make release` |
 
 Releases 1.0 and 1.1 are not built from this commit. Their hand-off sets, run
 records and figures stay in their own commits and in `runs/`.
@@ -103,16 +103,17 @@ Release 1.2):
   and `make handoff` compares every arc with flat timing. SPEF at TT joins the
   set.
 
-The record `runs/release12.rst` has the before-and-after table, the hold
-buffers by endpoint kind and the hold slack of each class.
+The run record Release 1.2: clock and hold recovery of the top has the
+before-and-after table, the hold buffers by endpoint kind and the hold slack
+of each class.
 
 ### Still open
 
 - Figures at the SRAMs, the power and the IR drop rest on the SRAMs'
   typical-only views and are estimates, as in releases 1.0 and 1.1.
-- The mutants that survive are those of release 1.0, argued in
-  `doc/verification.rst`; the survivors were not run again from other start
-  states in release 1.2.
+- The mutants that survive are those of release 1.0, argued in the
+  verification guide (Nile-IDM verification, section Mutants that survive).
+  The survivors were not run again from other start states in release 1.2.
 - The thinnest margins are flat hold at FF (+8.8 ps, inside a partition) and
   the partition's hold (+8.9 ps).
 - The layout's hold buffer count moves with small changes of placement:
@@ -123,9 +124,9 @@ buffers by endpoint kind and the hold slack of each class.
 
 ## Earlier releases
 
-Release 1.0 is the clean build of commit 108bda4 (record `runs/release1.rst`,
-sign-off excerpts `runs/release1_signoff.rst`). Release 1.1 added `CHAN_MASK`
-as an ECO on the routed 1.0 top (record `runs/release11_eco.rst`). Both
+Release 1.0 is the clean build of commit 108bda4 (run records Release 1.0 and
+Release 1.0 sign-off excerpts). Release 1.1 added `CHAN_MASK`
+as an ECO on the routed 1.0 top (run record Release 1.1: channel mask ECO). Both
 rebuild from their own commits as the table of releases says.
 
 ## Using the repository
@@ -133,7 +134,7 @@ rebuild from their own commits as the table of releases says.
 You need the ASAP7 kit and the flow scripts of this machine (`$PDK_ROOT`,
 `$FLOW_HOME`), the sign-off command `signoff`, and the synthesis, layout,
 simulation and equivalence tools listed with their versions in
-[tools/README.rst](tools/README.rst).
+the guide in [tools/](tools/).
 
 | command | what it does |
 |---|---|
