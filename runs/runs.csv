@@ -67,6 +67,6 @@ release12-checks,2026-12-26,both,own checks,17.8,0.0,8.8,,,,all pass; insertion 
 release12-clock-share,2026-12-26,nile_idm,9_clock_tree and 12_final,,,,,,,common path to clock_bank_tap; bank hold pessimism 22.7 ps at SS and 13.1 at FF on the final stage
 release12-hold-by-class,2026-12-26,nile_idm,signoff FF,,,10.2,,,,worst FF hold by class: ports +15.4 (flat +10.2); SRAM +14.1; partition inputs +30.6; SI +13.0; gate enables +71.0; outputs +44.4
 release12-handoff,2026-12-26,both,hand-off set,,,,,,,39 files with TT SPEF; 8 stand-alone SDC equal to sign-off within 0.001 ps; top views against flat timing on 8896 arcs: largest optimism 0.9 ps
-release12-ci,2026-12-26,both,make ci,,,,,,,fresh clone of 1b19f54 with an empty home: passed in 10 min 0 s
+release12-ci,2026-12-26,both,make ci,,,,,,,fresh clone with an empty home: passed in 10 min 0 s on 1b19f54 and in 9 min 45 s on e2fee5c
 release12-chan-release,2026-12-26,nile_chan,signoff whole --release,17.1,0.0,8.9,,0,3251,SIGNOFF PASS (29 checks) on the clean build of 866fb95
 release12-top-release,2026-12-26,nile_idm,signoff whole --release,64.6,0.0,12.9,,0,1998,SIGNOFF PASS (30 checks) on the clean build of 866fb95; levels record and goals pass
