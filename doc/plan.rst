@@ -631,3 +631,340 @@ placement, so that a chain's neighbours share a leaf wherever they can. Each
 chain stays within 400 flops and keeps its ports, and the chain table of the
 integration notes is written from the final netlist.
 
+
+Spare cells
+-----------
+
+Release 1.3 puts spare cells into the base layers of both levels, so that a
+late fix can be made in metal alone. The function, the RTL and the testbench
+do not change. The layout flow adds the spares, because logic in the RTL that
+nothing observes would leave mutants that no test can kill. The release after
+1.3 is planned as a metal-only change on its routed layout, judged by
+sign-off's ``frozen`` check with the base layers kept.
+
+Mix
+~~~
+
+The mix follows from the fixes that this block can expect once it is taped
+out. Each group holds the cells below, all RVT. The flop is the design's own
+scan flop, and the hold cells are the buffer that the flow's hold repair
+inserts, because the flow's dont-use list bars the kit's delay cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per group
+     - serves
+   * - ``flop``
+     - SDFHx1_ASAP7_75t_R
+     - 2
+     - a new register bit, a state bit, a synchronizer stage
+   * - ``inv``
+     - INVx1_ASAP7_75t_R
+     - 2
+     - a polarity, a constant 1 from the tie, a mux select
+   * - ``nand2``, ``nor2``
+     - NAND2x1_ASAP7_75t_R, NOR2x1_ASAP7_75t_R
+     - 1 each
+     - a gate on a datapath or enable bit
+   * - ``aoi21``, ``oai21``
+     - AOI21x1_ASAP7_75t_R, OAI21x1_ASAP7_75t_R
+     - 1 each
+     - a term of a next-state or decode equation
+   * - ``ao21``, ``oa21``
+     - AO21x1_ASAP7_75t_R, OA21x2_ASAP7_75t_R
+     - 1 each
+     - a reset value, a set or clear term, a read-data term
+   * - ``ao22``
+     - AO22x1_ASAP7_75t_R
+     - 1
+     - a 2:1 mux with one ``inv`` (a load enable)
+   * - ``xor2``
+     - XOR2x1_ASAP7_75t_R
+     - 1
+     - a conditional inversion, a compare bit
+   * - ``buf``
+     - BUFx2_ASAP7_75t_R
+     - 2
+     - a fanout split, a short repeater
+   * - ``bufl``
+     - BUFx6f_ASAP7_75t_R
+     - 1
+     - a long net or a large fanout
+   * - ``hold``
+     - BUFx2_ASAP7_75t_R
+     - 2
+     - hold repair of the fix's own paths
+   * - tie (not a spare)
+     - TIELOx1_ASAP7_75t_R
+     - 4
+     - the spares' inputs and the flops' clocks
+
+A group holds 17 spares, two of them flops (12%), and covers 2.16 um² with
+another 0.17 um² of tie cells. A metal-only change can add no cell, so its own
+timing and hold repair must also come from spares within reach. The table
+below works the expected kinds of fix through one group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - spares taken
+     - repair
+     - fits
+   * - one new bit in an APB register word, read back
+     - ``flop`` clocked from an ``apb_pclk`` leaf, ``ao22`` and ``inv`` as the load mux on the
+       word's existing write strobe, ``ao21`` into the read-data bit
+     - ``hold`` cells if the write path is short
+     - one group
+   * - the same bit used in the sample clock domain
+     - two more flops as the synchronizer
+     - as above
+     - two groups within reach, which every point of the register area has
+   * - a term of a state machine in frame control or in the FFT control
+     - ``aoi21`` or ``oai21`` and ``inv`` on the next-state input, ``flop``
+       for a new state bit
+     - ``buf`` or ``bufl`` if the detour is long
+     - one group
+   * - a gate on one datapath bit
+     - ``nand2`` or ``nor2`` with ``inv``, or ``xor2``
+     - ``hold`` if the path is short
+     - one group
+   * - a reset value
+     - ``ao21`` or ``oa21`` in place of the reset term of the flop's input
+     - none expected
+     - one group
+   * - a polarity
+     - ``inv`` or ``xor2``
+     - none expected
+     - one group
+
+The largest change that one group serves has two flops, ten gates, three
+buffers and two hold cells. A larger change takes the neighbouring groups
+within reach of its logic. Every row assumes that the path has slack for the
+spare gate and its detour, which is up to about 121 ps at SS for a gate at the
+full reach (see Placement). At release 1.2, 871 of the partition's 6,011 setup
+endpoints had less, 766 of them in the FFT's twiddle products and delay taps,
+against 74 of 5,686 at the top (``scripts/spare_slack.py`` on runs
+``release12-chan-signoff-record`` and ``release12-top-signoff-record``). A fix on
+such a path needs a spare close by, and one on the 18 partition endpoints under
+30 ps is a base-layer change. The channel mask of release 1.1 (338 cells with
+its repair, 158 of them buffers, and 16 flops) needs more than any region has
+within reach, so a change of that size is a base-layer change.
+
+Count
+~~~~~
+
+Each level holds at least 1.5% of its own placed standard cells as spares. The
+base leaves out the spares, every tie cell, taps, fill and decap. Release 1.2
+placed 15,031 such cells at the top and 22,096 in the partition, so 1.5% is
+226 and 332. Hold buffers move by a few hundred cells from one layout to the
+next, so the floors are 255 spares at the top and 345 in each partition, that
+is 15 and 21 groups. At least one spare in ten is a flop, and the group's two
+in 17 meet that everywhere. Tie cells are never counted as spares.
+
+Placement
+~~~~~~~~~
+
+A spare is useful only if its logic can reach it within the clock. A fix puts
+the spare into a path, so the wire runs from the path's driver out to the
+spare and back to the old load. ``scripts/spare_reach.py`` times that detour at
+SS on the flow's wire model (32 ohm/um, 0.173 fF/um), driven by an x1
+inverter, for each kind of spare gate and with one ``bufl`` on the way back.
+The detour is what the wires and the buffer add to the spare gate's own
+delay, and it may take 10% of the period, 91 ps. The x1 inverter is the worst
+spare up to 40 um.
+
+.. list-table:: Detour at SS against distance, run ``release13-spare-reach``
+   :header-rows: 1
+
+   * - distance each way
+     - detour, worst spare gate
+     - with one ``bufl``
+   * - 5 um
+     - 17.7 ps
+     - 40.1 ps
+   * - 10 um
+     - 34.3 ps
+     - 52.5 ps
+   * - 15 um
+     - 50.7 ps
+     - 64.0 ps
+   * - 20 um
+     - 67.0 ps
+     - 75.8 ps
+   * - 25 um
+     - 84.2 ps
+     - 87.9 ps
+   * - 30 um
+     - 100.9 ps
+     - 99.0 ps
+   * - 40 um
+     - 133.7 ps
+     - 120.7 ps
+
+A spare may therefore stand 25 um (Manhattan) from the logic that it joins.
+The groups sit on a staggered grid over each level's standard-cell area. A
+grid point is kept only where the group fits wholly in free standard-cell
+area, and the pitch is made small enough that every point of the core outside
+the macros, the SRAM pin bands included, lies within 20 um of a group. That
+leaves 5 um for the spread of a group's cells. The pitch shrinks further
+where the count needs more groups, and the stage stops if a point is left out
+of reach. A group is laid out at most 3 um wide, so that one fits in the top's
+steering strip and between the bank columns, where 4.6 and 3.9 um are left
+beside the pin bands. At the top the
+grid covers the steering, readout, frame control and register areas, the ring
+strips and both channels between the partitions. In the partition it covers
+the capture, FFT, power and bin areas.
+
+A grid point keeps clear of the following:
+
+- every SRAM's pin band, the 5 um of hold buffer space along its pin edge;
+- at the top, the register tree's root, with the tap buffer and the branch
+  gate that abut it, by a box from 30 um west to 12 um east of the centre of
+  the top's ``clk_smp`` registers and 4 um up and down (in release 1.2 the root
+  stood 14 um west of that centre);
+- at the top, the channel crossing where the clock branch buffers stand, by
+  8 um, and every bank clock gate with the buffer that abuts it, by 4 um;
+- in the partition, the two clock gates under the clock pin, by 5 um.
+
+The tree stage also moves the root, with its tap buffer and branch gate, to
+the nearest place where all three fit clear of fixed cells, since a tap cell
+can stand there too.
+
+The groups are inserted in the global placement stage, after the timing-driven
+global placement, and legalized with the design's padding rule. Every spare
+and tie is then set FIXED, because the later stages legalize, improve and
+mirror every PLACED cell, and ``dont_touch`` binds only the resizer. The gates,
+buffers, ties and tie nets are also ``dont_touch``. The flops are not, because a
+``dont_touch`` flop stops the tree builder, so they are held by their FIXED
+status and by the spare check on the final layout.
+
+Spare flops
+~~~~~~~~~~~
+
+Each spare flop has its clock tied low with its other inputs, and is left off
+the scan chains. QN is open.
+
+A flop on the 1.1 GHz tree costs about 1.25 uW at TT (2.385 mW for the top's
+1,908 flops in the idle figure of run ``release12-checks``), and the top's idle
+target leaves 55 uW for every spare. The partition's workload target leaves
+83 uW. Clocked from the nearest leaf, the 42 flops of a partition and the 94
+of the top would take most of both. On the slower ``apb_pclk`` tree, the top's
+spare flops grew that tree in a trial from 9 to 102 buffers across the die, and
+its joint build with the register tree moved the root 23 um and cost 33 ps of
+setup (run ``release13-trial-apb-spares``). A tied flop costs only its
+leakage, is no sink of any tree, and leaves insertion, spread and clock power
+as they are. The timer's ``check_setup`` lists such a flop as an unclocked
+register, and sign-off's ``constrained`` and ``structure`` checks passed a
+partition with one (run ``release13-tied-flop``).
+
+Left off the chains, the spares change no chain length and no scan port. They
+are not tested by scan until a change takes them. Every script that collects
+flops by cell type recognises the ``spare_`` prefix, leaves the spares off the
+chains, prints how many it left off, and fails if it finds one on a chain or
+on a clock net. In the partition the chains are stitched before the spares
+exist, and the top restitches its chains by clock leaf with the spares present.
+The chain table of the integration notes is unchanged.
+
+A metal-only change takes a spare flop into use as follows:
+
+- D is moved from the tie to the new logic;
+- CLK is moved from the tie to the nearest leaf net of the register's domain,
+  which adds one sink to that leaf;
+- the nearest chain is cut between two neighbouring flops, and the spare's SI
+  and QN close it again, with SE on the nearest scan enable buffer;
+- the chain grows by one flop and its inversion count by one, and the scan
+  shift check and the chain table are run again.
+
+Ties
+~~~~
+
+Every spare input, the flops' clocks included, goes to a tie cell of its own
+group, never to a rail and never left floating, and no spare output is
+connected. A group has 37 tied inputs on four tie cells, with at most 10 on
+each, so each tie net stays within its group. The tie nets are ``dont_touch``,
+so the repair steps, which would give each load a tie of its own, leave them
+as they are and warn.
+
+Names
+~~~~~
+
+Every spare is named ``spare_g<NN>_<kind>_<i>``, for example
+``spare_g07_nand2_0``, and its group's tie cells and nets are
+``spare_g<NN>_tie_<i>`` and ``spare_g<NN>_lo_<i>``. The groups are numbered
+from the southwest. The integration notes list every group with its region,
+place and contents, written from the final layout by
+``scripts/spare_groups.py``.
+
+Use
+~~~
+
+A metal-only change starts from the routed and filled layout of the release
+and adds, removes and moves no cell. The flow's timing ECO stage removes fill,
+repairs timing and legalizes, so a metal-only change needs a stage of its own,
+which the next release will add. It takes the following steps:
+
+- reconnect the chosen spares' pins in the database, from their ties to the
+  logic, and the logic's pins to the spares;
+- take the wires off every touched net;
+- route the touched nets incrementally, with no placement and no repair
+  command;
+- repair any timing or hold miss by hand with the ``buf``, ``bufl`` and
+  ``hold`` spares of the groups within reach, in the same way.
+
+The router also moves wires of nets that the change does not touch, the clock
+trunks among them, and neither a FIXED wire type nor ``dont_touch`` stops it.
+Hold slack is 8.9 ps in the partition and 12.9 ps at the top at release 1.2,
+so the stage holds every clock net and every net that it does not change as a
+special net while it routes, and splices the new wiring into the layout.
+
+Its configuration will keep ``base_layers``, ``clock_tree``, ``ports``, ``pins``,
+``pin_order`` and ``outline`` in its ``[frozen]`` table, with the release's final
+layout as the start, so that every cell and its place, fill included, must be
+unchanged. A spare flop taken into use becomes a new sink of a leaf, and each
+one is listed under ``except`` with the reason.
+
+Cost
+~~~~
+
+A group adds 2.33 um² of cell area with its ties. With every input tied and
+no clock, it draws only leakage, about 2.5 nW at TT by the per-instance power
+of the release 1.2 sign-off runs, so even 60 groups stay under 0.2 uW. The
+spares move other cells aside when they are legalized, which can cost a few
+hold buffers and some wire. Release 1.3 is held to the targets below, which
+replace the 1.2 goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3 target
+     - measured by
+   * - workload power at TT, partition / top
+     - 16.877 / 121.93 mW
+     - at most 16.96 / 122.54 mW
+     - sign-off goals, with the spares' share from the per-instance power
+   * - top cell area
+     - 1,997.71 um²
+     - at most 2,053.16 um² plus the top's spare and tie area
+     - sign-off goal
+   * - idle power, top cells and banks
+     - 5.895 mW
+     - at most 5.95 mW
+     - own idle power check, with the spares' share
+   * - hold buffers at the top
+     - 646
+     - at most 688
+     - own hold buffer count
+   * - spares, partition / top
+     - 0 / 0
+     - at least 345 / 255, 1.5% of the base, 10% flops
+     - own spare check on the final layout
+   * - reach to the nearest spare flop and each gate kind
+     - -
+     - at most 25 um at each level
+     - own spare check

@@ -70,3 +70,6 @@ release12-handoff,2026-12-26,both,hand-off set,,,,,,,39 files with TT SPEF; 8 st
 release12-ci,2026-12-26,both,make ci,,,,,,,fresh clone with an empty home: passed in 10 min 0 s on 1b19f54 and in 9 min 45 s on e2fee5c
 release12-chan-release,2026-12-26,nile_chan,signoff whole --release,17.1,0.0,8.9,,0,3251,SIGNOFF PASS (29 checks) on the clean build of 866fb95
 release12-top-release,2026-12-26,nile_idm,signoff whole --release,64.6,0.0,12.9,,0,1998,SIGNOFF PASS (30 checks) on the clean build of 866fb95; levels record and goals pass
+release13-spare-reach,2026-12-26,both,scripts/spare_reach.py,,,,,,,25 um each way within 10% of the period at SS with one long-net buffer; 871 of 6011 partition setup endpoints and 74 of 5686 top endpoints below 120.9 ps (1.2 sign-off)
+release13-trial-apb-spares,2026-12-26,both,10_global_route,-32.9,,15.0,0,,,trial: partition spares on the nearest register's clock and top spares on apb_pclk; partition +18.8 ps; top apb tree 9 to 102 buffers and root 23 um west; steering and bank gaps held no group
+release13-tied-flop,2026-12-26,nile_chan,signoff --only constrained structure,,,,,,,1.2 partition layout with one tied-clock spare flop and a tied NAND2: both checks pass
