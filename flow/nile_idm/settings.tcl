@@ -68,6 +68,30 @@ set port_buffer BUFx4_ASAP7_75t_R
 set place_density 0.60
 set vt_dont_use {*_ASAP7_75t_SL}
 
+# Spare cells
+set spare_mix {
+  flop  SDFHx1_ASAP7_75t_R   2
+  inv   INVx1_ASAP7_75t_R    2
+  nand2 NAND2x1_ASAP7_75t_R  1
+  nor2  NOR2x1_ASAP7_75t_R   1
+  aoi21 AOI21x1_ASAP7_75t_R  1
+  oai21 OAI21x1_ASAP7_75t_R  1
+  ao21  AO21x1_ASAP7_75t_R   1
+  oa21  OA21x2_ASAP7_75t_R   1
+  ao22  AO22x1_ASAP7_75t_R   1
+  xor2  XOR2x1_ASAP7_75t_R   1
+  buf   BUFx2_ASAP7_75t_R    2
+  bufl  BUFx6f_ASAP7_75t_R   1
+  hold  BUFx2_ASAP7_75t_R    2
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 12
+set spare_reach 25.0
+set spare_min_count 255
+# The spare flops run on the APB clock, because each one on the sample clock
+# would add about 1.3 uW to the idle power, whose budget is 55 uW.
+set spare_flop_clock apb_pclk
+
 # Detailed placement
 set repair_slew_margin 10
 set repair_cap_margin 10
