@@ -22,6 +22,7 @@ foreach {domain first_bit count} $scan_chains {
 if {[dict size $by_domain] > 0} {
   error "scan flops on clocks without chains: [dict keys $by_domain]"
 }
+check_spare_flops "after the stitch"
 
 # Buffer the scan enable as a tree over the flops
 set enable_net [input_net scan_en]

@@ -15,6 +15,19 @@ proc is_scan_flop {inst} {
   return [regexp {^SDF[HL]x\d_} [[$inst getMaster] getName]]
 }
 
+# Tell a spare cell by its name, at any depth of the hierarchy
+proc is_spare_name {name} {
+  return [regexp {(^|/)spare_[^/]*$} $name]
+}
+
+proc is_spare {inst} {
+  return [is_spare_name [$inst getName]]
+}
+
+proc is_spare_flop {inst} {
+  return [expr {[is_spare $inst] && [[$inst getMaster] isSequential]}]
+}
+
 proc net_of {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -33,8 +46,13 @@ proc swap_scan_flops {enable_port} {
   set enable_net [input_net $enable_port]
   set swapped 0
   set kept {}
+  set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[is_spare_flop $inst]} {
+      incr spares
+      continue
+    }
     set twin [scan_twin [$master getName]]
     if {$twin eq ""} {
       if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
@@ -64,7 +82,7 @@ proc swap_scan_flops {enable_port} {
     [$scan findITerm SE] connect $enable_net
     incr swapped
   }
-  puts "Swapped $swapped flops for scan flops"
+  puts "Swapped $swapped flops for scan flops, left $spares spare flops as they are, since spares stay off the chains"
   if {[llength $kept] > 0} {
     puts "Left [llength $kept] sequential cells without scan, such as [lindex $kept 0]"
   }
@@ -378,17 +396,95 @@ proc stitch_domain {domain first_bit count limit flops {buffer_master ""}} {
 # Group scan flops by the clock port that reaches them
 proc scan_flops_by_domain {} {
   set domains [dict create]
+  set spares [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![is_scan_flop $inst]} {
       continue
     }
     set root [clock_root [$inst findITerm CLK]]
+    if {[is_spare $inst]} {
+      dict incr spares [expr {$root eq "" ? "no clock port" : $root}]
+      continue
+    }
     if {$root eq ""} {
       error "no clock port reaches [$inst getName]"
     }
     dict lappend domains $root $inst
   }
+  set count [tcl::mathop::+ 0 {*}[dict values $spares]]
+  set by_root [join [lmap {root number} $spares {list $root $number}] ", "]
+  puts "Left $count spare flops out of the clock domains[expr {$count ? " ($by_root)" : ""}], since spares stay off the chains"
   return $domains
+}
+
+# Find the spare flops that a chain or the scan enable reaches
+# Every spare flop must have SI and SE on a tie cell and an open QN.
+proc spare_flop_faults {} {
+  set count 0
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_spare_flop $inst]} {
+      continue
+    }
+    incr count
+    set name [$inst getName]
+    foreach pin {SI SE} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set net [net_of $iterm]
+      if {$net eq ""} {
+        lappend faults "$name $pin is open"
+      } elseif {![is_tie_net $net]} {
+        lappend faults "$name $pin is on [$net getName], not on a tie"
+      }
+    }
+    set iterm [$inst findITerm QN]
+    set net {}
+    if {$iterm ne "NULL"} {
+      set net [net_of $iterm]
+    }
+    if {$net ne ""} {
+      set loads [llength [$net getBTerms]]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0} {
+        lappend faults "$name QN drives $loads pins on [$net getName]"
+      }
+    }
+  }
+  return [list $count $faults]
+}
+
+# Tell whether one tie cell alone drives a net
+proc is_tie_net {net} {
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        return 0
+      }
+      incr drivers
+    }
+  }
+  return [expr {$drivers == 1 && [llength [$net getBTerms]] == 0}]
+}
+
+# Stop if a spare flop is on a chain, else report how many were left off
+proc check_spare_flops {stage} {
+  lassign [spare_flop_faults] count faults
+  if {[llength $faults] > 0} {
+    foreach fault [lrange $faults 0 9] {
+      puts "  $fault"
+    }
+    error "spare flop on a chain or the scan enable $stage: [lindex $faults 0], [llength $faults] faults in all"
+  }
+  puts "Spare flops $stage: $count, each with SI and SE on a tie and QN open"
+  return $count
 }
 
 # Buffer a high-fanout net as a tree by location

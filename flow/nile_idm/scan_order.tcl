@@ -275,6 +275,7 @@ proc cut_chains {order count limit} {
 
 set scan_order_start [clock milliseconds]
 set scan_block [ord::get_db_block]
+check_spare_flops "before the restitch"
 set scan_domains [scan_flops_by_domain]
 
 # Check the domains against the settings
@@ -382,4 +383,5 @@ foreach {domain first_bit count} $scan_chains {
     error "$domain chains hold $traced of [llength $domain_flops] flops after the restitch"
   }
 }
+check_spare_flops "after the restitch"
 puts [format "Restitched the top scan chains in %.2f s" [expr {([clock milliseconds] - $scan_order_start) / 1000.0}]]
