@@ -5,6 +5,7 @@ source [file join $flow_dir common rules.tcl]
 source [file join $flow_dir common report.tcl]
 source [file join $flow_dir common floorplan.tcl]
 source [file join $flow_dir common clock.tcl]
+source [file join $flow_dir common scan.tcl]
 load_stage 8_detail_place
 apply_rules
 estimate_parasitics -placement
@@ -29,24 +30,38 @@ if {[file exists $match_script]} {
 gather_close_clock_stages 3.0
 
 # Give every clock trunk net the clock rule
+# A spare flop's clock pin counts as a register pin, so a net that clocks
+# spare flops alone stays a leaf.
 set trunks 0
+set spare_pins 0
+set spare_leaves 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set register_pins 0
+  set net_spares 0
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
     if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock]) && ![string match ICG* [$master getName]]} {
       incr register_pins
+      if {[is_spare $inst]} {
+        incr net_spares
+      }
     }
   }
   if {$register_pins == 0} {
     assign_ndr -ndr clock_tree -net [$net getName]
     incr trunks
   }
+  incr spare_pins $net_spares
+  if {$net_spares > 0 && $net_spares == $register_pins} {
+    incr spare_leaves
+  }
 }
 puts "Clock rule on $trunks trunk nets"
+puts "  $spare_pins spare flop clock pins counted as register pins, $spare_leaves leaves clock spare flops alone"
 
 detailed_placement
 connect_supplies
