@@ -248,16 +248,30 @@ foreach {bit domain} $chain_bits {
 }
 set scan_flops 0
 set plain_flops {}
+set chained_spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[is_scan_flop $inst]} {
+  if {[is_spare_flop $inst]} {
+    if {[dict exists $chained [$inst getName]]} {
+      lappend chained_spares [$inst getName]
+    }
+  } elseif {[is_scan_flop $inst]} {
     incr scan_flops
   } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
     lappend plain_flops [$inst getName]
   }
 }
-check "every flop on a chain" [expr {[dict size $chained] == $scan_flops && [llength $plain_flops] == 0}] \
-  "[dict size $chained] of $scan_flops scan flops chained, [llength $plain_flops] flops without scan"
+set chained_flops [expr {[dict size $chained] - [llength $chained_spares]}]
+check "every flop on a chain" [expr {$chained_flops == $scan_flops && [llength $plain_flops] == 0}] \
+  "$chained_flops of $scan_flops scan flops chained, [llength $plain_flops] flops without scan"
+
+# Check that the spare flops stay off the chains
+lassign [spare_flop_faults] spare_flops spare_faults
+foreach name $chained_spares {
+  lappend spare_faults "$name is traced on chain [dict get $chained $name]"
+}
+check "spare flops off the chains" [expr {[llength $spare_faults] == 0}] \
+  "$spare_flops spare flops left out of the chains, [llength $spare_faults] on a chain[expr {[llength $spare_faults] ? ", such as [lindex $spare_faults 0]" : ""}]"
 
 # Check the routing layer settings against the specification
 puts "Rules"
