@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow common setup.tcl]
 source [file join $flow_dir common floorplan.tcl]
+source [file join $flow_dir common scan.tcl]
 load_stage $::env(SHARE_STAGE)
 set ::clock_tree_built 1
 read_constraints
@@ -60,9 +61,12 @@ proc clock_path {iterm} {
 # Collect the bank clock pins and the top's sample clock registers
 set bank_pins {}
 set register_pins {}
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getName] eq "fakeregfile_128x64"} {
+  if {[is_spare_flop $inst]} {
+    incr spares
+  } elseif {[$master getName] eq "fakeregfile_128x64"} {
     foreach name {wclk rclk} {
       lappend bank_pins [$inst findITerm $name]
     }
@@ -73,6 +77,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "clock_share: left out $spares spare flops, which clock no path until an ECO uses them"
 if {[llength $bank_pins] != 32} {
   error "found [llength $bank_pins] bank clock pins, not 32"
 }

@@ -2,6 +2,7 @@
 
 set flat_load_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
+source [file join [file dirname [info script]] .. flow common scan.tcl]
 
 set clock_name clk_smp
 set max_insertion 600.0
@@ -11,7 +12,31 @@ set top_share 230.0
 puts "clock_tree: $clock_name sinks of $top at $corner"
 
 # Collect the rising-edge sinks, flops and SRAM clock pins alike
-set sinks [all_registers -rise_clock $clock_name -edge_triggered -clock_pins]
+set sinks {}
+set spare_sinks {}
+foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
+  if {[is_spare_name [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend spare_sinks $pin
+  } else {
+    lappend sinks $pin
+  }
+}
+
+# Report the spare flops apart, since they clock no path until an ECO uses them
+set spare_late {}
+foreach pin $spare_sinks {
+  set late [get_property $pin arrival_max_rise]
+  if {[string is double -strict $late] && $late < 1e6} {
+    lappend spare_late $late
+  }
+}
+if {[llength $spare_late] > 0} {
+  puts [format "clock_tree: left out %d spare flop clock pins, late %.1f to %.1f ps, %d without an arrival" \
+    [llength $spare_sinks] [tcl::mathfunc::min {*}$spare_late] [tcl::mathfunc::max {*}$spare_late] \
+    [expr {[llength $spare_sinks] - [llength $spare_late]}]]
+} else {
+  puts "clock_tree: left out [llength $spare_sinks] spare flop clock pins, none with an arrival"
+}
 if {[llength $sinks] == 0} {
   puts "clock_tree: FAIL no $clock_name sink was found"
   exit 1

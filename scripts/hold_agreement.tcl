@@ -3,6 +3,7 @@
 set source $::env(HOLD_SOURCE)
 set out_file $::env(HOLD_OUT)
 puts "hold_agreement: $source session, writing $out_file"
+source [file join [file dirname [info script]] .. flow common scan.tcl]
 
 # Load a layout stage as the stage itself timed it
 # The stages after the clock tree take the port budgets from the built tree.
@@ -35,10 +36,17 @@ puts "hold_agreement: partitions $partition_names"
 set records {}
 
 # Collect the endpoint slacks of registers, clock gates and macros
+set spares 0
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
   switch -glob -- $master {
-    SDF* - DFF* {set kind register}
+    SDF* - DFF* {
+      if {[is_spare_name [get_full_name $cell]]} {
+        incr spares
+        continue
+      }
+      set kind register
+    }
     ICG* {set kind gate}
     fakeregfile_* {set kind sram}
     nile_chan {set kind partition}
@@ -62,6 +70,8 @@ foreach cell [get_cells *] {
     lappend records [list $class [get_full_name $pin] $slack]
   }
 }
+
+puts "hold_agreement: left out $spares spare flops, whose inputs hang on tie cells"
 
 # Collect the output ports
 foreach port [all_outputs] {
