@@ -8,6 +8,9 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from spare_cells import spare_kind  # noqa: E402
+
 PARTITION = "nile_chan"
 TOP = "nile_idm"
 
@@ -39,7 +42,12 @@ class InputError(Exception):
     pass
 
 
-def classify(master, path, where):
+def classify(master, name, path, where):
+    kind = spare_kind(name, master)
+    if kind is not None:
+        if not STANDARD.match(master):
+            raise InputError(f"{path}:{where}: spare {name} is a {master}, not a standard cell")
+        return f"spare {kind}"
     if MACRO.match(master):
         return "macro"
     if master == PARTITION:
@@ -102,7 +110,7 @@ def read_netlist(path):
                 continue
             match = INSTANCE.match(line)
             if match:
-                kinds[classify(match.group(1), path, number)] += 1
+                kinds[classify(match.group(1), match.group(2), path, number)] += 1
                 in_instance = True
                 continue
             raise InputError(f"{path}:{number}: cannot parse: {line.strip()[:60]}")
@@ -156,7 +164,7 @@ def read_def(path):
             status = STATUS.search(match.group(3) or "")
             if not status or status.group(1) not in ("PLACED", "FIXED"):
                 raise InputError(f"{path}:{number}: {match.group(1)} is not placed")
-            kinds[classify(match.group(2), path, number)] += 1
+            kinds[classify(match.group(2), match.group(1), path, number)] += 1
             seen += 1
 
     if not finished:
@@ -212,6 +220,11 @@ def main():
         module, synthesized = read_netlist(netlist)
         print(f"count_cells: reading {layout}", file=sys.stderr)
         design, placed = read_def(layout)
+        spares = placed["spare cell"] + placed["spare flop"]
+        in_netlist = synthesized["spare cell"] + synthesized["spare flop"] + synthesized["spare tie"]
+        print(f"count_cells: {level}: left {spares} spare cells ({placed['spare flop']} flops) and "
+              f"{placed['spare tie']} spare ties out of the placed cells, {in_netlist} spares in the netlist",
+              file=sys.stderr)
         if module != level or design != level:
             raise InputError(f"{netlist} holds {module} and {layout} holds {design}, "
                              f"expected {level}")
@@ -238,6 +251,7 @@ def main():
         total["estimate"] = ESTIMATE[level]
         total["synthesized"] = synthesized["standard"]
         total["synthesized tie"] = synthesized["tie"]
+        total["spare"] = placed["spare cell"] + placed["spare flop"]
         totals[level] = total
     partitions = Counter({key: value * copies for key, value in totals[PARTITION].items()})
     rows = [
@@ -253,6 +267,8 @@ def main():
         ("placed", "standard"),
         ("tie, synthesized", "synthesized tie"),
         ("tie, placed", "tie"),
+        ("spare", "spare"),
+        ("spare tie", "spare tie"),
         ("tap", "tap"),
         ("fill", "fill"),
         ("SRAM macros", "macro"),

@@ -8,6 +8,9 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from spare_cells import is_spare  # noqa: E402
+
 SUPPLY_USES = {"POWER", "GROUND"}
 SINK_MASTERS = re.compile(r"^(DFF|SDF|DHL|DLL|fakeram|fakeregfile)")
 GATE_MASTERS = re.compile(r"^ICG")
@@ -183,11 +186,13 @@ def main():
 
     # Trace every clock from its port through buffers, inverters and clock gates
     # A net is a trunk when a load passes the clock on; a block's clock pin counts
-    # as such a load, since the block's own tree lies behind it.
+    # as such a load, since the block's own tree lies behind it. A spare flop is
+    # a sink like any register.
     roots = [name for name, (connections, clock, _) in nets.items()
              if clock and any(instance == "PIN" for instance, _ in connections)]
     trunks = {}
     leaves = set()
+    spare_sinks = {}
     pending = list(roots)
     while pending:
         name = pending.pop()
@@ -204,6 +209,8 @@ def main():
             if master is None or master[2].get(pin, ("INPUT",))[0] != "INPUT":
                 continue
             if SINK_MASTERS.match(master_name):
+                if is_spare(instance):
+                    spare_sinks[instance] = name
                 continue
             passes_on = True
             if master[3] == "BLOCK" or (GATE_MASTERS.match(master_name) and pin != "CLK"):
@@ -217,6 +224,8 @@ def main():
         else:
             leaves.add(name)
     print(f"rule_clock_layers: {len(roots)} clock roots, {len(trunks)} trunk nets, {len(leaves)} leaf nets")
+    spare_on_trunks = sum(1 for net in spare_sinks.values() if net in trunks)
+    print(f"rule_clock_layers: {len(spare_sinks)} spare flops taken as sinks, {spare_on_trunks} of them on trunk nets")
 
     # Hold every wire and via below M5 on a trunk to the stub length beside a pin
     violations = []
