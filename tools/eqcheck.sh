@@ -95,4 +95,19 @@ if [ $status -ne 0 ]; then
   echo "eqcheck: $level FAILED (exit $status), see $work/run.log" >&2
   exit 1
 fi
+
+# Count the spare flops
+# The checker keeps them as registers of the netlist alone and passes, since
+# their open QN reaches no compared point.
+python3 - "$netlist" "$work/report.json" <<'EOF_PY'
+import json
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+spares = len(re.findall(r"^\s*(?:SDF|DFF)\w*\s+\\?spare_\S*\s*\(", text, re.M))
+golden, netlist = json.load(open(sys.argv[2]))["counted"]["stores"]
+print(f"eqcheck: {netlist} registers in the netlist and {golden} in the reference, "
+      f"{spares} spare flops left unpaired since they reach no compared point")
+EOF_PY
 echo "eqcheck: $level equivalent"
