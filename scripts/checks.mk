@@ -11,10 +11,6 @@ CHECK_PARTITIONS := u_chan0 u_chan1 u_chan2 u_chan3
 # Static timing, in the layout tool's timer
 CHECK_STA ?= $(PNR) $(PNR_FLAGS)
 
-# Gate-level simulation of the scan chains
-SCAN_SIMULATOR ?= verilator --binary -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
-CELL_READER ?= yosys
-
 # Kit views
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 CHECK_CELL_LEF := $(foreach flavor,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
@@ -23,6 +19,10 @@ CHECK_TOP_LEF := $(CHECK_CELL_LEF) $(CHECK_KIT)/lef/fakeregfile_128x64.lef build
 CHECK_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach flavor,RVT LVT SLVT,$(firstword $(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_2*))))
 CHECK_DECK := $(CHECK_KIT)/drc/asap7.lydrc
 CHECK_PYTHON ?= $(PYTHON_EXE)
+
+# Kit cell models for gate-level runs
+# The folder's dff.v repeats flops of the SEQ file, so it is left out.
+CHECK_CELL_MODELS := $(wildcard $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_*.v) $(CHECK_KIT)/verilog/stdcell/empty.v
 
 .PHONY: checks check-flat check-clock check-vt check-ir check-rules check-scan clock-share
 
@@ -117,13 +117,12 @@ check-rules:
 check-scan:
 	@failed=0; \
 	python3 scripts/scan_shift.py --top nile_chan --netlist $(CHAN_SIGNOFF)/layout/final.v \
-	  $(addprefix --model ,$(wildcard models/*.sv)) $(addprefix --liberty ,$(CHECK_LIBERTY)) --clock clk_smp \
-	  --simulator "$(SCAN_SIMULATOR)" --synthesizer "$(CELL_READER)" --out $(CHECKS_DIR)/scan/nile_chan || failed=1; \
+	  $(addprefix --model ,$(wildcard models/*.sv)) $(addprefix --cell-model ,$(CHECK_CELL_MODELS)) --clock clk_smp \
+	  --simulator "$(SCAN_SIMULATOR)" --out $(CHECKS_DIR)/scan/nile_chan || failed=1; \
 	python3 scripts/scan_shift.py --top nile_idm --netlist $(CHAN_SIGNOFF)/layout/final.v \
 	  --netlist $(TOP_SIGNOFF)/layout/final.v \
-	  $(addprefix --model ,$(wildcard models/*.sv)) $(addprefix --liberty ,$(CHECK_LIBERTY)) --clock clk_smp \
-	  --clock apb_pclk --simulator "$(SCAN_SIMULATOR)" --synthesizer "$(CELL_READER)" \
-	  --out $(CHECKS_DIR)/scan/nile_idm || failed=1; \
+	  $(addprefix --model ,$(wildcard models/*.sv)) $(addprefix --cell-model ,$(CHECK_CELL_MODELS)) --clock clk_smp \
+	  --clock apb_pclk --simulator "$(SCAN_SIMULATOR)" --out $(CHECKS_DIR)/scan/nile_idm || failed=1; \
 	[ $$failed -eq 0 ] || { echo "check-scan: FAIL"; exit 1; }; \
 	echo "check-scan: PASS"
 

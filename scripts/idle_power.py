@@ -12,7 +12,7 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_shift import CLOCK_GATE, cell_outputs, read_netlist  # noqa: E402
+from scan_shift import gather_models, read_netlist  # noqa: E402
 
 BANK = "fakeregfile_128x64"
 BANK_CLOCKS = ("wclk", "rclk")
@@ -24,47 +24,8 @@ def log(message):
     print(f"idle_power: {message}", flush=True)
 
 
-def write_cell_models(out, liberty_files, synthesizer):
-    """Write Verilog models of the kit's cells from their Liberty functions."""
-    cells = out / "cells.v"
-    commands = []
-    for liberty in liberty_files:
-        copy = out / liberty.name.removesuffix(".gz")
-        if liberty.suffix == ".gz":
-            subprocess.run(f"gzip -dc {shlex.quote(str(liberty))} > {shlex.quote(str(copy))}", shell=True, check=True)
-        else:
-            copy.write_bytes(liberty.read_bytes())
-        commands.append(f"read_liberty -ignore_miss_func -ignore_miss_dir {copy}")
-    commands.append(f"write_verilog -noattr {cells}")
-    script = out / "cells.ys"
-    script.write_text("\n".join(commands) + "\n")
-    subprocess.run(synthesizer.split() + ["-q", "-s", str(script)], check=True)
-    return cells
-
-
-def write_extra_models(out, modules, cells, models, failures):
-    """Model every clock gate flavor with the one-times gate, and the physical cells as empty modules."""
-    gate_model = next((path for path in models if path.stem == "ICGx1_ASAP7_75t_R"), None)
-    others = [path for path in models if path != gate_model]
-    masters = {master for module in modules.values() for master, _, _ in module["cells"]}
-    defined = set(cell_outputs([cells] + others)) | set(modules)
-    lines = ["// Clock gates and physical cells, written by scripts/idle_power.py"]
-    for master in sorted(masters - defined):
-        if CLOCK_GATE.match(master) and gate_model:
-            lines.append(gate_model.read_text().replace("ICGx1_ASAP7_75t_R", master))
-        elif re.match(r"^(FILLER|TAPCELL|DECAP)", master):
-            lines.append(f"module {master};\nendmodule")
-        else:
-            failures.append(f"no model for {master}")
-    extra = out / "extra_cells.v"
-    extra.write_text("\n".join(lines) + "\n")
-    return extra, others
-
-
 def simulate(args, failures):
-    """Build and run the idle testbench on the netlists, and return the VCD."""
-    log(f"writing cell models from {len(args.liberty)} Liberty files")
-    cells = write_cell_models(args.out, args.liberty, args.synthesizer)
+    """Run the idle testbench on the netlists, and return the VCD."""
     log(f"reading {len(args.netlist)} netlists")
     modules = {}
     for netlist in args.netlist:
@@ -72,37 +33,34 @@ def simulate(args, failures):
     if args.top not in modules:
         failures.append(f"no module {args.top} in the netlists")
         return None, modules
-    extra, models = write_extra_models(args.out, modules, cells, args.model, failures)
+
+    # Take the kit's cell models, with a copy for each other flavor
+    files, _, flavors, aside, missing = gather_models(args.out, args.cell_model, args.model, modules)
+    log(f"{len(args.cell_model)} kit model files, copied for flavors {' '.join(flavors) or 'none'}")
+    for path in aside:
+        log(f"the kit models the cell of {path}, which is left out")
+    failures += [f"no model for {master}" for master in missing]
     if failures:
         return None, modules
 
+    # Run the window
     file_list = args.out / "files.f"
-    file_list.write_text("\n".join(str(path.resolve()) for path in [cells, extra] + models + args.netlist + [args.bench]) + "\n")
-    log("building the simulation")
-    started = time.time()
-    with open(args.out / "build.log", "w") as stream:
-        built = subprocess.run(shlex.split(args.simulator) + ["-f", str(file_list), "--top-module", "idle_tb",
-                               "--Mdir", str(args.out / "obj"), "-o", "idle_tb"], stdout=stream, stderr=subprocess.STDOUT)
-    log(f"build took {time.time() - started:.0f} s")
-    if built.returncode != 0:
-        failures.append(f"the simulation did not build, see {args.out / 'build.log'}")
-        return None, modules
-
+    file_list.write_text("\n".join(str(path.resolve()) for path in files + args.netlist + [args.bench]) + "\n")
     vcd = args.out / "idle.vcd"
     vcd.unlink(missing_ok=True)
     log(f"running {args.settle} settle and {args.window} window cycles")
     started = time.time()
     run_log = args.out / "run.log"
     with open(run_log, "w") as stream:
-        subprocess.run([str(args.out / "obj" / "idle_tb"), "+verilator+rand+reset+2", "+verilator+seed+1",
-                        f"+settle={args.settle}", f"+window={args.window}", f"+vcd={vcd}"],
-                       stdout=stream, stderr=subprocess.STDOUT, timeout=args.timeout)
+        ran = subprocess.run(shlex.split(args.simulator) + ["--top", "idle_tb", "-f", str(file_list),
+                             f"+settle={args.settle}", f"+window={args.window}", f"+vcd={vcd.resolve()}"],
+                             stdout=stream, stderr=subprocess.STDOUT, timeout=args.timeout)
     log(f"run took {time.time() - started:.0f} s")
     text = run_log.read_text()
     for line in text.splitlines():
         if line.startswith("IDLE"):
             log(line)
-    if "IDLE DONE" not in text or "IDLE FAIL" in text:
+    if ran.returncode != 0 or "IDLE DONE" not in text or "IDLE FAIL" in text:
         failures.append(f"the idle run did not finish, see {run_log}")
         return None, modules
     if not vcd.exists() or vcd.stat().st_size == 0:
@@ -341,15 +299,14 @@ def main():
     parser.add_argument("--top", default="nile_idm")
     parser.add_argument("--netlist", type=Path, action="append", required=True, help="partition netlist first, then the top's")
     parser.add_argument("--model", type=Path, action="append", default=[])
-    parser.add_argument("--liberty", type=Path, action="append", required=True, help="kit Liberty for the cell models")
+    parser.add_argument("--cell-model", type=Path, action="append", required=True, help="kit cell models, RVT")
     parser.add_argument("--power-liberty", type=Path, action="append", required=True, help="typical Liberty for power")
     parser.add_argument("--partition-liberty", type=Path, required=True)
     parser.add_argument("--top-spef", type=Path, required=True)
     parser.add_argument("--partition-spef", type=Path, required=True)
     parser.add_argument("--partition", action="append", required=True, help="instance of a partition copy")
     parser.add_argument("--bench", type=Path, required=True)
-    parser.add_argument("--simulator", required=True)
-    parser.add_argument("--synthesizer", default="yosys")
+    parser.add_argument("--simulator", required=True, help="command that compiles and runs, given --top and -f")
     parser.add_argument("--power-tool", required=True)
     parser.add_argument("--vcd-scope", default="idle_tb.dut")
     parser.add_argument("--clock", default="clk_smp")
@@ -367,7 +324,7 @@ def main():
     result = {}
 
     # Check the inputs first
-    for path in args.netlist + args.model + args.liberty + args.power_liberty + \
+    for path in args.netlist + args.model + args.cell_model + args.power_liberty + \
             [args.partition_liberty, args.top_spef, args.partition_spef, args.bench]:
         if not path.exists():
             failures.append(f"missing {path}")

@@ -54,17 +54,16 @@ IDLE_TOP_SPEF ?= $(TOP_SIGNOFF)/parasitics/TT.spef
 IDLE_PARTITION_SPEF ?= $(CHAN_SIGNOFF)/parasitics/TT.spef
 IDLE_PARTITION_LIBERTY ?= $(CHAN_VIEWS)/nile_chan_tt.lib
 IDLE_POWER_LIBERTY ?= $(CHECK_TT_LIBERTY) $(CHECK_KIT)/lib/NLDM/fakeregfile_128x64.lib
-IDLE_SIMULATOR ?= $(SCAN_SIMULATOR) --trace --trace-underscore --timescale 1ns/1ps
 IDLE_POWER_TOOL ?= $(CHECK_STA)
 IDLE_SETTLE ?= 1000
 IDLE_WINDOW ?= 2000
 IDLE_MAX_TOP_MW ?=
 IDLE_COMMAND = python3 scripts/idle_power.py --top nile_idm \
   --netlist $(IDLE_PARTITION_NETLIST) --netlist $(IDLE_TOP_NETLIST) \
-  $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --liberty ,$(CHECK_LIBERTY)) \
+  $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --cell-model ,$(CHECK_CELL_MODELS)) \
   $(addprefix --power-liberty ,$(IDLE_POWER_LIBERTY)) --partition-liberty $(IDLE_PARTITION_LIBERTY) \
   --top-spef $(IDLE_TOP_SPEF) --partition-spef $(IDLE_PARTITION_SPEF) $(addprefix --partition ,$(CHECK_PARTITIONS)) \
-  --bench tests/idle/idle_tb.sv --simulator "$(IDLE_SIMULATOR)" --synthesizer "$(CELL_READER)" \
+  --bench tests/idle/idle_tb.sv --simulator "$(IDLE_SIMULATOR)" \
   --power-tool "$(IDLE_POWER_TOOL)" --threads $(CHECK_THREADS) --settle $(IDLE_SETTLE) --window $(IDLE_WINDOW)
 
 check-idle-power:

@@ -14,7 +14,7 @@ from pathlib import Path
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_")
 PASS_CELL = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_")
 INVERT_CELL = re.compile(r"^INV\w*_ASAP7_75t_")
-CLOCK_GATE = re.compile(r"^ICGx\d+(DC)?_ASAP7_75t_(R|L|SL)$")
+KIT_FLAVOR = re.compile(r"_ASAP7_75t_(\w+)$")
 EXTRA_CYCLES = 64
 
 
@@ -75,6 +75,38 @@ def cell_outputs(models):
             found = set(re.findall(r"\boutput\s+(?:logic\s+|wire\s+|reg\s+)?(?:\[[^\]]*\]\s*)?(\w+)", header + ";" + body))
             outputs[name] = found
     return outputs
+
+
+def flavor_models(out, kit_models, masters):
+    """Copy the kit's models under the name of every other flavor that the netlists use."""
+    flavors = sorted({match.group(1) for match in map(KIT_FLAVOR.search, masters) if match} - {"R"})
+    copies = []
+    for flavor in flavors:
+        for path in kit_models:
+            copy = out / f"{path.stem}_{flavor}{path.suffix}"
+            copy.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavor}", path.read_text()))
+            copies.append(copy)
+    return flavors, copies
+
+
+def gather_models(out, kit_models, project_models, modules):
+    """Return the model files for the netlists, their output pins, the models set aside and the missing cells."""
+    masters = {master for module in modules.values() for master, _, _ in module["cells"]}
+
+    # Copy the RVT models for the other flavors
+    # The kit ships RVT models alone. Every flavor of a cell has the same
+    # function, so the copies differ in their names only.
+    flavors, copies = flavor_models(out, kit_models, masters)
+    kit_cells = set(cell_outputs(kit_models + copies))
+
+    # Prefer the kit's model where the project has one of the same cell
+    models = [path for path in project_models if not set(cell_outputs([path])) & kit_cells]
+    aside = [path for path in project_models if path not in models]
+
+    files = kit_models + copies + models
+    outputs = cell_outputs(files)
+    missing = sorted(masters - set(outputs) - set(modules))
+    return files, outputs, flavors, aside, missing
 
 
 class Level:
@@ -204,39 +236,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", type=Path, action="append", required=True, help="final netlist, once a level")
-    parser.add_argument("--model", type=Path, action="append", default=[], help="macro and clock gate models")
-    parser.add_argument("--liberty", type=Path, action="append", required=True, help="kit Liberty, for cell models")
+    parser.add_argument("--model", type=Path, action="append", default=[], help="project models of macros and cells")
+    parser.add_argument("--cell-model", type=Path, action="append", required=True, help="kit cell models, RVT")
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--max-flops", type=int, default=400)
-    parser.add_argument("--simulator", required=True, help="simulator command that builds a binary")
-    parser.add_argument("--synthesizer", default="yosys", help="reads Liberty and writes the cell models")
+    parser.add_argument("--simulator", required=True, help="command that compiles and runs, given --top and -f")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
     failures = []
-
-    # Write cell models from the kit's Liberty functions
-    cells = args.out / "cells.v"
-    print(f"scan_shift: writing cell models from {len(args.liberty)} Liberty files")
-    script = args.out / "cells.ys"
-    commands = []
-    for liberty in args.liberty:
-        copy = args.out / liberty.name.removesuffix(".gz")
-        if liberty.suffix == ".gz":
-            subprocess.run(f"gzip -dc {shlex.quote(str(liberty))} > {shlex.quote(str(copy))}", shell=True, check=True)
-        else:
-            copy.write_bytes(liberty.read_bytes())
-        commands.append(f"read_liberty -ignore_miss_func -ignore_miss_dir {copy}")
-    commands.append(f"write_verilog -noattr {cells}")
-    script.write_text("\n".join(commands) + "\n")
-    subprocess.run(args.synthesizer.split() + ["-q", "-s", str(script)], check=True)
-
-    # Give each clock gate drive and flavor the model of the one-times drive
-    # Every drive and flavor of the kit's clock gate, the DC ones included,
-    # has the same state table, and the Liberty functions leave it out.
-    gate_model = next((path for path in args.model if path.stem == "ICGx1_ASAP7_75t_R"), None)
-    models = [path for path in args.model if path != gate_model]
 
     print(f"scan_shift: reading {len(args.netlist)} netlists")
     modules = {}
@@ -245,19 +254,13 @@ def main():
     if args.top not in modules:
         print(f"scan_shift: FAIL no module {args.top}")
         return 1
-    masters = {master for module in modules.values() for master, _, _ in module["cells"]}
-    defined = set(cell_outputs([cells] + models)) | set(modules)
-    extra = args.out / "extra_cells.v"
-    extra_lines = ["// Clock gates and physical cells, written by scripts/scan_shift.py"]
-    for master in sorted(masters - defined):
-        if CLOCK_GATE.match(master) and gate_model:
-            extra_lines.append(gate_model.read_text().replace("ICGx1_ASAP7_75t_R", master))
-        elif re.match(r"^(FILLER|TAPCELL|DECAP)", master):
-            extra_lines.append(f"module {master};\nendmodule")
-        else:
-            failures.append(f"no model for {master}")
-    extra.write_text("\n".join(extra_lines) + "\n")
-    outputs = cell_outputs([cells, extra] + models)
+
+    # Take the kit's cell models, with a copy for each other flavor
+    files, outputs, flavors, aside, missing = gather_models(args.out, args.cell_model, args.model, modules)
+    print(f"scan_shift: {len(args.cell_model)} kit model files, copied for flavors {' '.join(flavors) or 'none'}")
+    for path in aside:
+        print(f"scan_shift: the kit models the cell of {path}, which is left out")
+    failures += [f"no model for {master}" for master in missing]
     for name, module in modules.items():
         outputs[name] = {port for direction, width, port in module["ports"] if direction == "output"}
 
@@ -296,26 +299,23 @@ def main():
     if in_chains != flop_count:
         failures.append(f"the chains hold {in_chains} of {flop_count} scan flops")
 
-    # Build and run the simulation
+    # Run the shift simulation
     result = "not run"
     if chains and not failures:
         bench = args.out / "scan_tb.sv"
         cycles = write_bench(bench, args.top, modules[args.top]["ports"], chains, args.clock, args.seed)
         file_list = args.out / "files.f"
-        file_list.write_text("\n".join(str(path.resolve()) for path in [cells, extra] + models + args.netlist + [bench]) + "\n")
-        print(f"scan_shift: building the simulation, {cycles} shift cycles")
+        file_list.write_text("\n".join(str(path.resolve()) for path in files + args.netlist + [bench]) + "\n")
+        print(f"scan_shift: simulating {cycles} shift cycles")
         started = time.time()
-        build_log = args.out / "build.log"
-        with open(build_log, "w") as stream:
-            built = subprocess.run(shlex.split(args.simulator) + ["-f", str(file_list), "--top-module", "scan_tb",
-                                   "--Mdir", str(args.out / "obj"), "-o", "scan_tb"], stdout=stream, stderr=subprocess.STDOUT)
-        print(f"scan_shift: build took {time.time() - started:.0f} s")
-        if built.returncode != 0:
-            failures.append(f"the simulation did not build, see {build_log}")
+        run_log = args.out / "run.log"
+        with open(run_log, "w") as stream:
+            ran = subprocess.run(shlex.split(args.simulator) + ["--top", "scan_tb", "-f", str(file_list)],
+                                 stdout=stream, stderr=subprocess.STDOUT, timeout=3600)
+        print(f"scan_shift: simulation took {time.time() - started:.0f} s")
+        if ran.returncode != 0:
+            failures.append(f"the simulator exited with {ran.returncode}, see {run_log}")
         else:
-            run_log = args.out / "run.log"
-            with open(run_log, "w") as stream:
-                subprocess.run([str(args.out / "obj" / "scan_tb")], stdout=stream, stderr=subprocess.STDOUT, timeout=3600)
             text = run_log.read_text()
             for line in text.splitlines():
                 if line.startswith("SCAN"):
