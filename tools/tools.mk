@@ -36,3 +36,11 @@ FOUR_STATE_SIM := poppy sim --threads $(SIM_THREADS) --seed 1
 # Unit bench with a parameter set
 # $(1) top, $(2) parameter=value, $(3) source files, $(4) plusargs, $(5) log
 unit_sim_run = poppy sim --threads $(SIM_THREADS) --top $(1) --seed 1 -G$(2) $(3) $(4) > $(5) 2>&1
+
+# Gate-level runs of the final netlists on the kit's cell models, from X
+# Each command compiles and runs at once, given --top, -f and plusargs.
+SCAN_SIMULATOR := poppy sim --threads $(SIM_THREADS) --seed 1 -nospecify --timescale 1ns/1ps
+
+# Start the idle window from a random state, as the block powers up. From X,
+# the flops' internal power came out 0.31 mW lower.
+IDLE_SIMULATOR := $(SCAN_SIMULATOR) --two-state=random:1 --two-state-module nile_idm
