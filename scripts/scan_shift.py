@@ -15,6 +15,8 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_")
 PASS_CELL = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_")
 INVERT_CELL = re.compile(r"^INV\w*_ASAP7_75t_")
 KIT_FLAVOR = re.compile(r"_ASAP7_75t_(\w+)$")
+TIE_CELL = re.compile(r"^TIE(LO|HI)x\d+_ASAP7_75t_")
+SPARE = re.compile(r"^spare_")
 EXTRA_CYCLES = 64
 
 
@@ -124,6 +126,28 @@ class Level:
                     else:
                         self.loads.setdefault(net, []).append((master, cell, pin))
         self.by_name = {cell: (master, pins) for master, cell, pins in module["cells"]}
+        self.port_bits = {bit for _, _, name in module["ports"] for bit in bit_names(module["ports"], name)}
+
+    def spare_flops(self):
+        """Return the spare flops, and a fault for each one that a chain reaches."""
+        spares = []
+        faults = []
+        for master, cell, pins in self.module["cells"]:
+            if not (SCAN_FLOP.match(master) and SPARE.match(cell)):
+                continue
+            spares.append(cell)
+            scan_input = pins.get("SI", ["nothing"])[0]
+            driver = self.drivers.get(scan_input)
+            if not driver or not TIE_CELL.match(driver[0]):
+                source = f"{driver[1]}/{driver[2]} ({driver[0]})" if driver else scan_input
+                faults.append(f"spare flop {cell} is on a chain: its SI comes from {source}, not a tie cell")
+            output = pins.get("QN", [None])[0]
+            loads = [f"{load}/{pin}" for _, load, pin in self.loads.get(output, [])]
+            if output in self.port_bits:
+                loads.append(f"port {output}")
+            if loads:
+                faults.append(f"spare flop {cell} is on a chain: its QN drives {', '.join(loads[:4])}")
+        return spares, faults
 
     def next_stop(self, net, blocks):
         """Follow buffers and inverters from a net to the next scan input or scan output."""
@@ -138,7 +162,7 @@ class Level:
             if re.fullmatch(r"scan_out\[\d+\]|scan_out", net):
                 stops.append(("out", net, inverted))
             for master, cell, pin in self.loads.get(net, []):
-                if SCAN_FLOP.match(master) and pin == "SI":
+                if SCAN_FLOP.match(master) and pin == "SI" and not SPARE.match(cell):
                     stops.append(("flop", cell, inverted))
                 elif master in blocks and pin.startswith("scan_in"):
                     stops.append(("block", (cell, master, pin, net), inverted))
@@ -268,8 +292,17 @@ def main():
     blocks = {name for name in modules if name != args.top}
     block_chains = {}
     chains = {}
+    spares = {}
     for name in sorted(blocks) + [args.top]:
         level = Level(modules[name], outputs)
+
+        # Keep the spare flops off the chains
+        spare_cells, faults = level.spare_flops()
+        spares[name] = len(spare_cells)
+        failures += [f"{name}: {fault}" for fault in faults]
+        if spare_cells:
+            print(f"scan_shift: {name} has {len(spare_cells)} spare flops")
+
         found = {}
         for index, port in enumerate(bit_names(modules[name]["ports"], "scan_in")):
             try:
@@ -290,10 +323,19 @@ def main():
             chains = found
         else:
             print(f"scan_shift: {name} has {len(found)} chains")
-    flop_count = sum(1 for master, _, _ in modules[args.top]["cells"] if SCAN_FLOP.match(master))
+
+    # Count the scan flops of every partition copy, spares apart
+    def scan_flops(name):
+        return sum(1 for master, cell, _ in modules[name]["cells"] if SCAN_FLOP.match(master) and not SPARE.match(cell))
+
+    flop_count = scan_flops(args.top)
+    spare_count = spares[args.top]
     for name in blocks:
         copies = sum(1 for master, _, _ in modules[args.top]["cells"] if master == name)
-        flop_count += copies * sum(1 for master, _, _ in modules[name]["cells"] if SCAN_FLOP.match(master))
+        flop_count += copies * scan_flops(name)
+        spare_count += copies * spares[name]
+    print(f"scan_shift: {spare_count} spare flops left out of the chains and the count, since spares keep SI on a tie "
+          "and QN open")
     in_chains = sum(flops for flops, _, _, _ in chains.values())
     print(f"scan_shift: {len(chains)} chains hold {in_chains} of {flop_count} scan flops")
     if in_chains != flop_count:
@@ -332,6 +374,7 @@ def main():
              f"Every chain was traced from its scan input to its scan output, and a random pattern was",
              f"shifted through with scan_en and test_mode high. {len(chains)} chains hold {in_chains} of {flop_count}",
              f"scan flops, {min(lengths, default=0)} to {max(lengths, default=0)} a chain (limit {args.max_flops}).",
+             f"{spare_count} spare flops were left out, as spares keep SI on a tie and QN open.",
              f"Simulation: {result}.", "", f"Result: {verdict}", ""]
     lines += [f"- {failure}" for failure in failures]
     lines += ["", "=============  =====  ========", "chain          flops  inverts", "=============  =====  ========"]
