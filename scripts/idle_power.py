@@ -18,6 +18,7 @@ BANK = "fakeregfile_128x64"
 BANK_CLOCKS = ("wclk", "rclk")
 BRANCH_GATE = "u_linebuf.u_branch_gate.u_icg"
 SECTIONS = ("top", "flat")
+KINDS = ("internal", "switching", "leakage", "total")
 
 
 def log(message):
@@ -205,16 +206,16 @@ def run_power(args, section, vcd, failures):
 def summarize(section, out, partitions):
     """Read the groups, the partition copies and the activity sources of one section."""
     report = json.loads((out / "groups.json").read_text())
-    groups = {name.lower(): {key: float(report[name][key]) for key in ("internal", "switching", "leakage", "total")}
+    groups = {name.lower(): {key: float(report[name][key]) for key in KINDS}
               for name in ("Sequential", "Combinational", "Clock", "Macro", "Pad")}
-    total = {key: float(report["Total"][key]) for key in ("internal", "switching", "leakage", "total")}
+    total = {key: float(report["Total"][key]) for key in KINDS}
     note = "Every leaf cell of the flat netlist, the four partition copies included."
     if section == "top":
         copies = json.loads((out / "partitions.json").read_text())
         found = sorted(entry["name"] for entry in copies)
         if found != sorted(partitions):
             raise ValueError(f"the partition report names {found}")
-        removed = {key: sum(float(entry[key]) for entry in copies) for key in ("internal", "switching", "leakage", "total")}
+        removed = {key: sum(float(entry[key]) for entry in copies) for key in KINDS}
         for key in removed:
             groups["macro"][key] -= removed[key]
             total[key] -= removed[key]
@@ -233,7 +234,20 @@ def summarize(section, out, partitions):
     others = ", ".join(f"{value} {name}" for name, value in sources.items() if "vcd" not in name.lower())
     annotation = {"pins": pins, "vcd": from_vcd, "default": pins - from_vcd, "sources": sources,
                   "default_note": others or "none"}
-    return {"groups": groups, "total": total, "annotation": annotation, "note": note}
+
+    # Add up the spare cells and their ties
+    spare_cells = json.loads((out / "spares.json").read_text())
+    spares = {key: sum(float(entry[key]) for entry in spare_cells) for key in KINDS}
+    spares["cells"] = len(spare_cells)
+    return {"groups": groups, "total": total, "spares": spares, "annotation": annotation, "note": note}
+
+
+def spare_share(summary):
+    """Describe the spares' share of a section's total."""
+    spares = summary["spares"]
+    total = summary["total"]["total"]
+    percent = 100 * spares["total"] / total if total else 0
+    return f"{spares['total'] * 1e6:.3f} uW of {milliwatts(total)} mW ({percent:.3f}%) in {spares['cells']} cells"
 
 
 def milliwatts(value):
@@ -259,6 +273,9 @@ def write_report(args, result, failures):
             lines.append(f"{group:<13}  {milliwatts(values['internal']):>8}  {milliwatts(values['switching']):>9}"
                          f"  {milliwatts(values['leakage']):>7}  {milliwatts(values['total']):>8}")
         lines += ["=============  ========  =========  =======  ========", ""]
+        owner = "the top's own spares" if section == "top" else "every spare"
+        lines += [f"Spares and their ties ({owner}): {spare_share(summary)}. The clock nets that spare flops"
+                  " load are switched by the clock buffers, so their switching power is booked there.", ""]
         annotation = summary["annotation"]
         lines += [f"Activity: {annotation['vcd']} of {annotation['pins']} pins from the VCD, "
                   f"{annotation['default']} left at the default activity"
@@ -283,8 +300,8 @@ def write_report(args, result, failures):
     for section in SECTIONS:
         summary = result.get(section)
         if summary:
-            for group, values in list(summary["groups"].items()) + [("total", summary["total"])]:
-                rows.append("\t".join([section, group] + [f"{values[key]:.6e}" for key in ("internal", "switching", "leakage", "total")]))
+            for group, values in list(summary["groups"].items()) + [("total", summary["total"]), ("spares", summary["spares"])]:
+                rows.append("\t".join([section, group] + [f"{values[key]:.6e}" for key in KINDS]))
     (args.out / "power.tsv").write_text("# written by scripts/idle_power.py\n" + "\n".join(rows) + "\n")
     if toggles:
         rows = ["pin\ttoggles\trising"]
@@ -378,6 +395,7 @@ def main():
                 result[section] = summary
                 log(f"{section}: {milliwatts(summary['total']['total'])} mW, activity from the VCD on "
                     f"{summary['annotation']['vcd']} of {summary['annotation']['pins']} pins")
+                log(f"{section}: spares and their ties take {spare_share(summary)}")
 
     # Hold the top's own idle power below the limit
     if args.max_top_mw is not None:

@@ -60,4 +60,15 @@ report_power -digits 6 -format json > [file join $out_dir groups.json]
 report_power -digits 4 > [file join $out_dir power.rpt]
 report_power -instances [get_cells $partitions] -digits 6 -format json > [file join $out_dir partitions.json]
 report_power -instances [get_cells *] -highest_power_instances 40 -digits 4 > [file join $out_dir highest.rpt]
+
+# Report the spare cells and their ties one by one
+set spares [get_cells -quiet -hierarchical spare_*]
+puts "idle_power: [llength $spares] spare cells"
+if {[llength $spares] > 0} {
+  report_power -instances $spares -digits 6 -format json > [file join $out_dir spares.json]
+} else {
+  set stream [open [file join $out_dir spares.json] w]
+  puts $stream {[]}
+  close $stream
+}
 puts "idle_power: section done"
