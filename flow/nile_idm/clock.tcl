@@ -205,6 +205,89 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 place_cell_near $branch_gate [microns [expr {$output_x - $clock_x}]] \
   [microns [expr {[[$tap getBBox] yMin] + $row_height}]] tap_occupancy
 $branch_clock connect $tap_net
+
+# Move the root, the tap buffer and the branch gate together clear of fixed cells
+# The tap and the gate are placed against the root alone, and a tap cell or a
+# spare group can be fixed where either lands. The three keep their relative
+# places, which the stub rule of the clock layers needs.
+set stack [list $root $tap $branch_gate]
+set rows_by_y [dict create]
+foreach row [$block getRows] {
+  dict lappend rows_by_y [[$row getBBox] yMin] $row
+}
+lassign [$root getLocation] root_x root_y
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {$inst in $stack || [$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {abs([$box xMin] - $root_x) < [dbu 60.0] && abs([$box yMin] - $root_y) < [dbu 12.0]} {
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set relative {}
+foreach inst $stack {
+  lassign [$inst getLocation] x y
+  lappend relative [list $inst [expr {$x - $root_x}] [expr {$y - $root_y}]]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set candidates {}
+for {set row_step -4} {$row_step <= 4} {incr row_step} {
+  for {set site_step -80} {$site_step <= 80} {incr site_step} {
+    lappend candidates [list [expr {abs($site_step) * $site_width + abs($row_step) * $row_height}] $site_step $row_step]
+  }
+}
+set moved_to {}
+foreach candidate [lsort -integer -index 0 $candidates] {
+  lassign $candidate cost site_step row_step
+  set clear 1
+  set places {}
+  foreach entry $relative {
+    lassign $entry inst dx dy
+    set x [expr {$root_x + $site_step * $site_width + $dx}]
+    set y [expr {$root_y + $row_step * $row_height + $dy}]
+    set right [expr {$x + [[$inst getMaster] getWidth]}]
+    set on_row ""
+    if {[dict exists $rows_by_y $y]} {
+      foreach row [dict get $rows_by_y $y] {
+        set row_box [$row getBBox]
+        if {$x >= [$row_box xMin] && $right <= [$row_box xMax]} {
+          set on_row $row
+        }
+      }
+    }
+    if {$on_row eq ""} {
+      set clear 0
+      break
+    }
+    foreach box $fixed_boxes {
+      if {$x < [lindex $box 2] && $right > [lindex $box 0] && $y < [lindex $box 3] && $y + $row_height > [lindex $box 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {!$clear} {
+      break
+    }
+    lappend places [list $inst $x $y [$on_row getOrient]]
+  }
+  if {$clear} {
+    set moved_to [list $site_step $row_step]
+    foreach place $places {
+      lassign $place inst x y orient
+      $inst setPlacementStatus PLACED
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+    }
+    break
+  }
+}
+if {$moved_to eq ""} {
+  error "no place near the register tree's root where it, clock_bank_tap and the branch gate clear the fixed cells"
+}
+puts "Register tree root moved by [lindex $moved_to 0] sites and [lindex $moved_to 1] rows to clear fixed cells"
 set tap_box [$tap getBBox]
 puts [format "Branch gate tapped below clock_bank_tap at %.1f %.1f" [microns [$tap_box xMin]] [microns [$tap_box yMin]]]
 
