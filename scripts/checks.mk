@@ -31,13 +31,13 @@ CHECK_CELL_MODELS := $(wildcard $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_*.v) $(
 checks: check-flat check-clock check-vt check-ir check-rules check-scan check-bank-branch check-hold-buffers check-idle-power
 	@echo "checks: PASS"
 
-# Release 1.2 targets against release 1.1 (record Release 1.2 baseline)
-# At most half the 1,377 hold buffers of the 1.1 top, fewer than its 335 on
-# paths to bank pins, and less idle power of the top's own cells and banks
-# than its 6.334 mW.
+# Targets of release 1.3 (plan, section Spare cells)
+# The hold buffer limits are release 1.2's: at most half the 1,377 hold
+# buffers of the 1.1 top, and fewer than its 335 on paths to bank pins. Idle
+# power of the top's own cells and banks stays within 1% of 1.2's 5.895 mW.
 HOLD_MAX_TOTAL := 688
 HOLD_MAX_BANK := 334
-IDLE_MAX_TOP_MW := 6.334
+IDLE_MAX_TOP_MW := 5.95
 
 # Flat timing of the top with every partition copy
 # Setup and hold at the slow corner and hold at the fast one, in each mode,
