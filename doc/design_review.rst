@@ -12,7 +12,10 @@ Rows R4-1 to R4-5 come from a review of the release 1.1 change (the
 its patch was written. Rows R5-1 to R5-6 come from a review of the release 1.2
 clock change (bank branch gate, bank tap, scan restitch and hold margins by
 class of path) against the requirements and the plan, with its first layout
-at hand. Bench runs are named by their ``+test=`` argument.
+at hand. Rows R6-1 to R6-5 come from a first reading of the release 1.3 work
+item (spare cells in the base layers), before it was settled, and rows R6-6
+to R6-13 from a review of the plan's section Spare cells, with the first
+trial layouts at hand. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -304,4 +307,126 @@ at hand. Bench runs are named by their ``+test=`` argument.
      - ``make check-bank-branch`` on the final netlist (every bank clock pin
        behind the branch gate), seen to fail on bypassed copies
        (``check-bank-branch-bad``); gate run probe
-
+   * - R6-1
+     - Whatever clock and scan the spare flops get, the flow breaks on them.
+       The top's restitch finds more flops in a domain than it traced, the
+       scan shift and floorplan checks count every scan flop, and the
+       partition stitches its chains before the spares exist. A rule of
+       inputs on ties also contradicts any scanned spare.
+     - high
+     - The plan ties every spare flop's clock and inputs and leaves it off
+       the chains. Every script that collects flops by cell type recognises
+       the ``spare_`` prefix, prints how many it left off, and fails if a
+       spare is on a chain or a clock net.
+     - top clock stage (restitch), ``make floorplan-check``, ``make
+       check-scan`` and ``make check-spares``, each seen to fail on a spare
+       put on a chain or a clock net
+   * - R6-2
+     - ``dont_touch`` binds only the resizer, so the detailed placement,
+       improvement and mirroring of stage 8 and the legalizations of later
+       stages move every PLACED spare, and a FIXED spare under the top's
+       abutted clock cells would push them off their pins.
+     - high
+     - Every spare and tie is set FIXED after its legalization. The grid keeps
+       clear of the pin bands and of the places of the top's abutted clock
+       cells.
+     - ``make check-spares`` (place and orientation against the insertion
+       record); clock layer rule
+   * - R6-3
+     - The 1.2 goals (122.364 mW, 2,053.16 um²) stayed beside the new ones,
+       leaving 0.43 mW for the partitions' and the spares' power together, and
+       bounds of 1.2 plus the spares would fail on any extra hold buffer.
+     - medium
+     - The 1.3 goals replace the 1.2 ones: power within 0.5% of 1.2 at each
+       level, top cell area at most 2,053.16 um² plus the spares' area, idle
+       power within 1% of 1.2.
+     - sign-off goals at both levels; ``make check-idle-power``
+   * - R6-4
+     - 1.5% of the 1.2 counts is 241 and 336, and a count on the final layout
+       takes the spares and the moving hold buffers into its own base.
+     - low
+     - The base leaves out spares, every tie, taps, fill and decap (15,031
+       and 22,096 at 1.2, so 226 and 332), and the floors are 255 and 345.
+     - ``make check-spares``
+   * - R6-5
+     - The 1.1 change (338 cells, 158 of them repair buffers) exceeds every
+       spare of the top, and a metal-only change can add no cell, so one
+       buffer a group leaves nothing for its repair.
+     - medium
+     - Groups carry three buffers and two hold cells. The plan states the
+       largest change that the spares serve, and that a 1.1-sized change is a
+       base-layer change.
+     - the plan's fit table; the next release's metal-only change
+   * - R6-6
+     - The tap buffer and the branch gate were placed against the root alone.
+       In a trial the root landed 14 um west of the centre of the top's
+       registers, outside the first keep-out box, and the branch gate landed
+       on a fixed tap cell, so the clock stage stopped in legalization.
+     - high
+     - The keep-out box reaches 30 um west of that centre, and the clock stage
+       moves the root, the tap and the gate together to the nearest place
+       clear of fixed and firm cells.
+     - the top's clock stage on the failing trial's placement (moved one row,
+       passed); clock layer rule and ``make check-bank-branch`` on the final
+       layout
+   * - R6-7
+     - With the pin bands kept 3 um wider than the hold buffer space, the
+       top's steering strip and the gaps between bank columns held no group,
+       and cells there were up to 74.9 um from a spare. In the partition 15
+       sample points were out of reach.
+     - high
+     - Groups keep clear of the pin bands only, are laid out at most 3 um
+       wide, and the insertion stops if any point of the core outside the
+       macros is more than 20 um from a group.
+     - the insertion's reach report; reach in ``make check-spares``
+   * - R6-8
+     - The reach assumes that a path has slack for the spare gate and its
+       detour. At 1.2, 871 of the partition's 6,011 setup endpoints had less
+       than 121 ps, 766 of them in the FFT.
+     - high
+     - The plan's fit table states the slack that each fix needs, and a fix on
+       a path with less needs a spare close by or is a base-layer change.
+     - ``scripts/spare_slack.py`` on each level's sign-off run
+   * - R6-9
+     - Clocked spare flops would take most of the partition's 83 uW of
+       workload budget and the top's 55 uW of idle budget. On the APB tree the
+       top's spare flops grew that tree from 9 to 102 buffers and moved the
+       register tree's root 23 um, for 33 ps of setup.
+     - high
+     - Spare flops have their clock tied and cost only leakage.
+     - run ``release13-trial-apb-spares``; sign-off power goals;
+       ``make check-idle-power`` with the spares' share
+   * - R6-10
+     - The scan shift check counted every SDF cell, so spares would fail it,
+       and the new spare checks of the scan stages ran before any spare
+       existed.
+     - medium
+     - The scan shift check leaves spare flops out and fails on one that a
+       chain reaches, and the spare checks also run after the top's restitch,
+       on the placed partition and on the final netlists.
+     - ``make check-scan`` on the 1.3 build, and on copies with a spare on a
+       chain
+   * - R6-11
+     - A metal-only change routed by the stock steps would also move wires of
+       untouched nets, the clock trunks among them, while hold slack is 8.9
+       and 12.9 ps, and the plan's frozen table left out ``clock_tree``.
+     - medium
+     - The plan's metal-only stage holds every untouched net as a special net
+       while it routes and splices the new wiring in, and keeps
+       ``clock_tree`` with each newly clocked spare under ``except``.
+     - the next release's metal-only change (not run in release 1.3)
+   * - R6-12
+     - Spare tie nets that are not ``dont_touch`` are rebuilt by the repair
+       steps, which give each load a tie of its own under another name and
+       merged one group's tie net into another's.
+     - medium
+     - Ties and tie nets are ``dont_touch``, and the check requires each
+       spare input on a tie of its own group.
+     - ``make check-spares``
+   * - R6-13
+     - Sign-off's netlist and timing checks had not run on a netlist with
+       spares, and the timer lists a tied-clock flop as unclocked.
+     - medium
+     - A copy of the 1.2 partition with a tied spare flop passed sign-off's
+       ``constrained`` and ``structure`` checks before the flops were tied.
+     - run ``release13-tied-flop``; both levels' full sign-off runs
