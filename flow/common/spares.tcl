@@ -12,13 +12,12 @@ proc spare_members {} {
   return $members
 }
 
-# Count the spare inputs that a group ties low
-# Flop clock pins are left out, since they go on a clock net.
+# Count the spare inputs that a group ties low, flop clocks included
 proc spare_tied_inputs {} {
   set count 0
   foreach member [spare_members] {
     foreach mterm [[[ord::get_db] findMaster [lindex $member 1]] getMTerms] {
-      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
         incr count
       }
     }
@@ -31,17 +30,40 @@ proc spare_tie_count {} {
   return [expr {([spare_tied_inputs] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
 }
 
-# Size the square that one group fills at half density
-proc spare_footprint {} {
-  global spare_tie
-  set area 0.0
+# Lay out one group in rows no wider than spare_group_width
+# The widest cells go first, each into the lowest row with room, and every
+# cell keeps a gap of its own width on its right, so that the rows are about
+# half full. The offsets follow the members, with the ties last.
+proc spare_layout {} {
+  global spare_tie spare_group_width
   set masters [lmap member [spare_members] {lindex $member 1}]
   lappend masters {*}[lrepeat [spare_tie_count] $spare_tie]
+  set order {}
   foreach name $masters {
-    lassign [master_size $name] width height
-    set area [expr {$area + $width * $height}]
+    lappend order [list [llength $order] [lindex [master_size $name] 0]]
   }
-  return [expr {sqrt(2.0 * $area)}]
+  set row_height [lindex [master_size $spare_tie] 1]
+  set cursors {}
+  set offsets [lrepeat [llength $masters] {}]
+  set width 0.0
+  foreach entry [lsort -real -decreasing -index 1 $order] {
+    lassign $entry index cell_width
+    if {$cell_width > $spare_group_width} {
+      error "[lindex $masters $index] is wider than a spare group may be ($spare_group_width um)"
+    }
+    set row 0
+    while {$row < [llength $cursors] && [lindex $cursors $row] + $cell_width > $spare_group_width + 1e-6} {
+      incr row
+    }
+    if {$row == [llength $cursors]} {
+      lappend cursors 0.0
+    }
+    set x [lindex $cursors $row]
+    lset offsets $index [list $x $row]
+    set width [expr {max($width, $x + $cell_width)}]
+    lset cursors $row [expr {$x + 2 * $cell_width}]
+  }
+  return [list $width [llength $cursors] $offsets]
 }
 
 # Index the row segments by row, from the core's lower edge
@@ -57,12 +79,15 @@ proc spare_rows {} {
   return [list $height $rows]
 }
 
-# List the boxes of the macros and partitions with their halos
-proc spare_macro_boxes {} {
+# List the boxes of the macros and partitions, with or without their halos
+proc spare_macro_boxes {{with_halo 1}} {
   global macro_masters macro_halo block_halo
   set boxes {}
   foreach inst [placed_macros] {
     set halo [expr {[[$inst getMaster] getName] in $macro_masters ? $macro_halo : $block_halo}]
+    if {!$with_halo} {
+      set halo 0.0
+    }
     lassign [inst_box $inst] llx lly urx ury
     lappend boxes [list [expr {$llx - $halo}] [expr {$lly - $halo}] [expr {$urx + $halo}] [expr {$ury + $halo}]]
   }
@@ -70,45 +95,30 @@ proc spare_macro_boxes {} {
 }
 
 # List the boxes that no group may touch
-# An SRAM's pin edge keeps a band 3 um wider than its pin keep-out clear, since
-# the hold buffers of its inputs go there.
 proc spare_blocked_boxes {} {
   global macro_masters macro_pin_keepout
   set boxes [spare_macro_boxes]
-  set band [expr {$macro_pin_keepout + 3.0}]
+
+  # Add the pin band of every SRAM
   foreach inst [placed_macros] {
     if {[[$inst getMaster] getName] ni $macro_masters} {
       continue
     }
     lassign [inst_box $inst] llx lly urx ury
     if {[macro_pin_side $inst] eq "left"} {
-      lappend boxes [list [expr {$llx - $band}] $lly $llx $ury]
+      lappend boxes [list [expr {$llx - $macro_pin_keepout}] $lly $llx $ury]
     } else {
-      lappend boxes [list $urx $lly [expr {$urx + $band}] $ury]
+      lappend boxes [list $urx $lly [expr {$urx + $macro_pin_keepout}] $ury]
     }
   }
+
+  # Add the places that the clock stage fills
   foreach keepout [spare_keepouts] {
     lassign $keepout name llx lly urx ury
     puts [format "  keep-out %-36s %7.2f %7.2f %7.2f %7.2f" $name $llx $lly $urx $ury]
     lappend boxes [list $llx $lly $urx $ury]
   }
   return $boxes
-}
-
-# Tell whether a point lies in a row segment
-proc spare_in_rows {rows x y} {
-  lassign [core_box] core_llx core_lly
-  lassign $rows height segments
-  set index [expr {int(floor(($y - $core_lly) / $height))}]
-  if {![dict exists $segments $index]} {
-    return 0
-  }
-  foreach segment [dict get $segments $index] {
-    if {$x >= [lindex $segment 0] && $x <= [lindex $segment 1]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 proc spare_in_boxes {boxes x y} {
@@ -121,26 +131,34 @@ proc spare_in_boxes {boxes x y} {
   return 0
 }
 
-# Tell whether a group's square around x y lies wholly in free rows
-proc spare_square_free {rows blocked side x y} {
+# Give the legal box of a group centred near x y
+# The box starts on a site across and on a row edge upward.
+proc spare_group_box {rows layout x y} {
   lassign [core_box] core_llx core_lly
+  lassign $rows height
+  lassign $layout width count
+  set site 0.054
+  set llx [expr {$core_llx + round(($x - $width / 2.0 - $core_llx) / $site) * $site}]
+  set first [expr {round(($y - $count * $height / 2.0 - $core_lly) / $height)}]
+  set lly [expr {$core_lly + $first * $height}]
+  return [list $llx $lly [expr {$llx + $width}] [expr {$lly + $count * $height}] $first]
+}
+
+# Tell whether a group box lies wholly in free rows
+proc spare_box_free {rows blocked box} {
   lassign $rows height segments
-  set llx [expr {$x - $side / 2.0}]
-  set lly [expr {$y - $side / 2.0}]
-  set urx [expr {$x + $side / 2.0}]
-  set ury [expr {$y + $side / 2.0}]
-  foreach box $blocked {
-    if {$llx < [lindex $box 2] && $urx > [lindex $box 0] && $lly < [lindex $box 3] && $ury > [lindex $box 1]} {
+  lassign $box llx lly urx ury first
+  foreach other $blocked {
+    if {$llx < [lindex $other 2] && $urx > [lindex $other 0] && $lly < [lindex $other 3] && $ury > [lindex $other 1]} {
       return 0
     }
   }
-  set first [expr {int(floor(($lly - $core_lly) / $height))}]
-  set last [expr {int(ceil(($ury - $core_lly) / $height)) - 1}]
+  set last [expr {$first + round(($ury - $lly) / $height) - 1}]
   for {set index $first} {$index <= $last} {incr index} {
     set covered 0
     if {[dict exists $segments $index]} {
       foreach segment [dict get $segments $index] {
-        if {$llx >= [lindex $segment 0] && $urx <= [lindex $segment 1]} {
+        if {$llx >= [lindex $segment 0] - 1e-6 && $urx <= [lindex $segment 1] + 1e-6} {
           set covered 1
           break
         }
@@ -151,18 +169,6 @@ proc spare_square_free {rows blocked side x y} {
     }
   }
   return 1
-}
-
-# Give the Manhattan distance from a point to the nearest of some points
-proc spare_distance {points x y} {
-  set nearest Inf
-  foreach point $points {
-    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-    if {$distance < $nearest} {
-      set nearest $distance
-    }
-  }
-  return $nearest
 }
 
 # Intersect two lists of spans
@@ -199,22 +205,24 @@ proc spare_spans_cut {spans low high} {
   return $result
 }
 
-# List the centers at which a group square fits
-# A square starts on a row edge, and centers step 0.5 um across, so that the
-# narrow strips of the floorplan are found. One center is kept in each square
-# micron.
-proc spare_centers {rows blocked side} {
+# List the centres at which a group fits, bucketed by 5 um square
+# A group starts on every row edge and every tenth site across, and once more
+# against the east end of each free stretch, so that strips only a little
+# wider than a group are found. One centre is kept in each square micron.
+proc spare_centers {rows blocked layout} {
   lassign [core_box] core_llx core_lly
   lassign $rows height segments
-  set span_rows [expr {int(ceil($side / $height - 1e-6))}]
+  lassign $layout width count
+  set site 0.054
   set last [tcl::mathfunc::max {*}[dict keys $segments]]
-  set centers {}
+  set buckets [dict create]
   set taken [dict create]
-  for {set first 0} {$first + $span_rows - 1 <= $last} {incr first} {
+  set total 0
+  for {set first 0} {$first + $count - 1 <= $last} {incr first} {
     set lly [expr {$core_lly + $first * $height}]
-    set ury [expr {$lly + $side}]
+    set ury [expr {$lly + $count * $height}]
     set spans {{-1e9 1e9}}
-    for {set index $first} {$index < $first + $span_rows} {incr index} {
+    for {set index $first} {$index < $first + $count} {incr index} {
       if {![dict exists $segments $index]} {
         set spans {}
         break
@@ -226,128 +234,196 @@ proc spare_centers {rows blocked side} {
         set spans [spare_spans_cut $spans [lindex $box 0] [lindex $box 2]]
       }
     }
-    set y [expr {$lly + $side / 2.0}]
+    set y [expr {($lly + $ury) / 2.0}]
     foreach span $spans {
-      for {set x [expr {[lindex $span 0] + $side / 2.0}]} {$x <= [lindex $span 1] - $side / 2.0} {set x [expr {$x + 0.5}]} {
-        set key [list [expr {int($x)}] [expr {int($y)}]]
-        if {![dict exists $taken $key]} {
-          dict set taken $key 1
-          lappend centers [list $x $y]
+      lassign $span low high
+      set left [expr {$core_llx + ceil(($low - $core_llx) / $site - 1e-6) * $site}]
+      set right [expr {$core_llx + floor(($high - $width - $core_llx) / $site + 1e-6) * $site}]
+      if {$right < $left - 1e-6} {
+        continue
+      }
+      set starts {}
+      for {set llx $left} {$llx < $right - 1e-6} {set llx [expr {$llx + 10 * $site}]} {
+        lappend starts $llx
+      }
+      lappend starts $right
+      foreach llx $starts {
+        set x [expr {$llx + $width / 2.0}]
+        set key [list [expr {int(floor($x))}] [expr {int(floor($y))}]]
+        if {[dict exists $taken $key]} {
+          continue
+        }
+        dict set taken $key 1
+        dict lappend buckets [list [expr {int(floor($x / 5.0))}] [expr {int(floor($y / 5.0))}]] [list $x $y]
+        incr total
+      }
+    }
+  }
+  return [list $total $buckets]
+}
+
+# Find the centre nearest to x y (Manhattan) within a reach
+proc spare_nearest_center {centers x y reach} {
+  lassign $centers total buckets
+  set column [expr {int(floor($x / 5.0))}]
+  set row [expr {int(floor($y / 5.0))}]
+  set rings [expr {int(ceil($reach / 5.0)) + 1}]
+  set best {}
+  set best_distance Inf
+  for {set ring 0} {$ring <= $rings} {incr ring} {
+    if {($ring - 1) * 5.0 > $best_distance} {
+      break
+    }
+    for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+      for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j} {
+        if {max(abs($i - $column), abs($j - $row)) != $ring || ![dict exists $buckets [list $i $j]]} {
+          continue
+        }
+        foreach center [dict get $buckets [list $i $j]] {
+          set distance [expr {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)}]
+          if {$distance < $best_distance} {
+            set best $center
+            set best_distance $distance
+          }
         }
       }
     }
   }
-  return $centers
+  if {$best_distance > $reach} {
+    return {}
+  }
+  return $best
 }
 
-# Choose the group points
-# A staggered lattice whose rows stand one pitch apart, with points two
-# pitches apart in a row, reaches every spot within one pitch (Manhattan). The
-# pitch starts at the reach less a margin for the spread of a group and
-# shrinks until there are enough groups. Points are added where the lattice
-# leaves free rows out of reach.
-proc plan_spare_points {} {
-  global spare_reach spare_min_count
-  lassign [core_box] core_llx core_lly core_urx core_ury
-  set rows [spare_rows]
-  set blocked [spare_blocked_boxes]
-  set macros [spare_macro_boxes]
-  set side [spare_footprint]
-  set reach [expr {$spare_reach - 5.0}]
-  set needed [expr {int(ceil(double($spare_min_count) / [llength [spare_members]]))}]
+# Give the Manhattan distance from a point to the nearest of some points
+proc spare_distance {points x y} {
+  set nearest Inf
+  foreach point $points {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
 
-  # Sample the rows every 2 um
-  # The pin bands and keep-outs are not free, and their samples are only
-  # reported.
+# Sample the core every 2 um outside the macro and partition boxes
+# Halos, pin bands and keep-outs are sampled too, since a fix can need a
+# spare there.
+proc spare_samples {} {
+  lassign [core_box] core_llx core_lly core_urx core_ury
+  set macros [spare_macro_boxes 0]
   set samples {}
-  set reserved {}
   for {set y [expr {$core_lly + 1.0}]} {$y < $core_ury} {set y [expr {$y + 2.0}]} {
     for {set x [expr {$core_llx + 1.0}]} {$x < $core_urx} {set x [expr {$x + 2.0}]} {
-      if {![spare_in_rows $rows $x $y] || [spare_in_boxes $macros $x $y]} {
-        continue
-      }
-      if {[spare_in_boxes $blocked $x $y]} {
-        lappend reserved [list $x $y]
-      } else {
+      if {![spare_in_boxes $macros $x $y]} {
         lappend samples [list $x $y]
       }
     }
   }
-  set centers [spare_centers $rows $blocked $side]
-  puts [format "Spare plan: %d free samples, %d reserved, %d possible group centers, group square %.2f um" \
-    [llength $samples] [llength $reserved] [llength $centers] $side]
+  return $samples
+}
+
+# Choose the group points
+# A staggered lattice whose rows stand one pitch apart, with points two
+# pitches apart in a row, reaches every spot within one pitch (Manhattan).
+# Where the lattice leaves a sample out of reach, the free centre nearest to
+# the farthest such sample is added, until none is left. Points that others
+# make redundant are dropped, the last added first, and the pitch shrinks
+# until there are enough groups.
+proc plan_spare_points {} {
+  global spare_reach spare_spread spare_min_count spare_farthest
+  lassign [core_box] core_llx core_lly core_urx core_ury
+  set rows [spare_rows]
+  set blocked [spare_blocked_boxes]
+  set layout [spare_layout]
+  lassign $layout width count
+  set reach [expr {$spare_reach - $spare_spread}]
+  set needed [expr {int(ceil(double($spare_min_count) / [llength [spare_members]]))}]
+  set samples [spare_samples]
+  set centers [spare_centers $rows $blocked $layout]
+  puts [format "Spare plan: %d samples, %d possible group centres, group %.2f x %.2f um in %d rows" \
+    [llength $samples] [lindex $centers 0] $width [expr {$count * [lindex $rows 0]}] $count]
 
   set pitch $reach
   while {1} {
-    # Keep the lattice points whose square is free
+    # Keep the lattice points whose group box is free
     set points {}
     set row 0
     for {set y [expr {$core_lly + $pitch / 2.0}]} {$y < $core_ury} {set y [expr {$y + $pitch}]} {
       set x [expr {$core_llx + $pitch / 2.0 + ($row % 2) * $pitch}]
       for {} {$x < $core_urx} {set x [expr {$x + 2.0 * $pitch}]} {
-        if {[spare_square_free $rows $blocked $side $x $y]} {
-          lappend points [list $x $y]
+        set box [spare_group_box $rows $layout $x $y]
+        if {[spare_box_free $rows $blocked $box]} {
+          lassign $box llx lly urx ury
+          lappend points [list [expr {($llx + $urx) / 2.0}] [expr {($lly + $ury) / 2.0}]]
         }
       }
       incr row
     }
     set lattice [llength $points]
 
-    # Add the center that reaches most of the uncovered samples
-    set uncovered [lmap sample $samples {
-      expr {[spare_distance $points {*}$sample] > $reach ? $sample : [continue]}
-    }]
-    set unreachable {}
-    while {[llength $uncovered] > 0} {
-      lassign [lindex $uncovered 0] sample_x sample_y
-      set nearby [lmap sample $uncovered {
-        expr {abs([lindex $sample 0] - $sample_x) + abs([lindex $sample 1] - $sample_y) <= 2 * $reach ? $sample : [continue]}
-      }]
-      set best {}
-      set best_count 0
-      foreach center $centers {
-        lassign $center x y
-        if {abs($x - $sample_x) + abs($y - $sample_y) > $reach} {
-          continue
+    # Add the free centre nearest to the farthest sample out of reach
+    set distances [lmap sample $samples {spare_distance $points {*}$sample}]
+    set given_up [dict create]
+    while {1} {
+      set worst -1
+      set worst_distance $reach
+      set index 0
+      foreach distance $distances {
+        if {$distance > $worst_distance && ![dict exists $given_up $index]} {
+          set worst $index
+          set worst_distance $distance
         }
-        set count 0
-        foreach sample $nearby {
-          if {abs([lindex $sample 0] - $x) + abs([lindex $sample 1] - $y) <= $reach} {
-            incr count
-          }
-        }
-        if {$count > $best_count} {
-          set best $center
-          set best_count $count
-        }
+        incr index
       }
-      if {$best eq ""} {
-        lappend unreachable [lindex $uncovered 0]
-        set uncovered [lrange $uncovered 1 end]
+      if {$worst < 0} {
+        break
+      }
+      lassign [lindex $samples $worst] sample_x sample_y
+      set center [spare_nearest_center $centers $sample_x $sample_y $reach]
+      if {$center eq ""} {
+        dict set given_up $worst 1
         continue
       }
-      lappend points $best
-      set uncovered [lmap sample $uncovered {
-        expr {[spare_distance [list $best] {*}$sample] > $reach ? $sample : [continue]}
+      lappend points $center
+      lassign $center x y
+      set distances [lmap distance $distances sample $samples {
+        expr {min($distance, abs([lindex $sample 0] - $x) + abs([lindex $sample 1] - $y))}
       }]
     }
     set added [expr {[llength $points] - $lattice}]
 
     # Drop the points whose samples other points reach too, the last added first
-    set reached [lmap sample $samples {expr {$sample in $unreachable ? [continue] : $sample}}]
-    for {set index [expr {[llength $points] - 1}]} {$index >= 0} {incr index -1} {
-      set others [lreplace $points $index $index]
-      lassign [lindex $points $index] x y
-      set needed_here 0
-      foreach sample $reached {
-        if {abs([lindex $sample 0] - $x) + abs([lindex $sample 1] - $y) <= $reach
-            && [spare_distance $others {*}$sample] > $reach} {
-          set needed_here 1
-          break
+    set covers [lmap sample $samples {
+      set number 0
+      foreach point $points {
+        if {abs([lindex $point 0] - [lindex $sample 0]) + abs([lindex $point 1] - [lindex $sample 1]) <= $reach} {
+          incr number
         }
       }
+      set number
+    }]
+    for {set index [expr {[llength $points] - 1}]} {$index >= 0} {incr index -1} {
+      lassign [lindex $points $index] x y
+      set near {}
+      set needed_here 0
+      set position 0
+      foreach sample $samples number $covers {
+        if {abs([lindex $sample 0] - $x) + abs([lindex $sample 1] - $y) <= $reach} {
+          if {$number == 1} {
+            set needed_here 1
+            break
+          }
+          lappend near $position
+        }
+        incr position
+      }
       if {!$needed_here} {
-        set points $others
+        set points [lreplace $points $index $index]
+        foreach position $near {
+          lset covers $position [expr {[lindex $covers $position] - 1}]
+        }
       }
     }
     puts [format "  pitch %.1f um: %d lattice points, %d added for reach, %d dropped, %d needed" \
@@ -356,39 +432,41 @@ proc plan_spare_points {} {
       break
     }
     set pitch [expr {$pitch - 0.5}]
-    if {$pitch < $side} {
-      error "no pitch above the group size gives $needed spare groups"
+    if {$pitch < $width} {
+      error "no pitch above the group width gives $needed spare groups"
     }
   }
 
-  # Report the reach of the plan
-  set farthest 0.0
+  # Stop if a sample is still out of reach
+  set far {}
+  set spare_farthest {0.0 {}}
   foreach sample $samples {
-    if {$sample ni $unreachable} {
-      set farthest [expr {max($farthest, [spare_distance $points {*}$sample])}]
+    set distance [spare_distance $points {*}$sample]
+    if {$distance > [lindex $spare_farthest 0]} {
+      set spare_farthest [list $distance $sample]
+    }
+    if {$distance > $reach} {
+      lappend far $sample
     }
   }
-  puts [format "  reach: every free sample within %.1f um of a group point (limit %.1f um)" $farthest $reach]
-  report_spare_reach "free samples out of any group's reach" $unreachable $points
-  report_spare_reach "reserved samples farther than the limit" \
-    [lmap sample $reserved {expr {[spare_distance $points {*}$sample] > $reach ? $sample : [continue]}}] $points
+  lassign $spare_farthest farthest sample
+  puts [format "  reach: largest sample distance %.1f um at %.1f %.1f (limit %.1f um)" $farthest {*}$sample $reach]
+  if {[llength $far] > 0} {
+    report_spare_reach "samples out of reach" $far $points
+    error [format "spare sample at %.1f %.1f is %.1f um from the nearest group, over the reach of %.1f um (%d samples)" \
+      {*}$sample $farthest $reach [llength $far]]
+  }
   return [lsort -real -index 1 [lsort -real -index 0 $points]]
 }
 
-# Report samples by 10 um column, with the farthest distance to a group point
+# Report samples by 10 um column
 proc report_spare_reach {title samples points} {
-  if {[llength $samples] == 0} {
-    return
-  }
-  set worst 0.0
   set columns [dict create]
   foreach sample $samples {
     lassign $sample x y
-    set worst [expr {max($worst, [spare_distance $points $x $y])}]
     dict lappend columns [expr {int($x / 10) * 10}] $y
   }
-  puts [format "  reach: %d %s (%.0f um2), the farthest %.1f um off" \
-    [llength $samples] $title [expr {4.0 * [llength $samples]}] $worst]
+  puts "  reach: [llength $samples] $title"
   foreach x [lsort -integer [dict keys $columns]] {
     set ys [dict get $columns $x]
     puts [format "    x %3d to %3d um, y %5.1f to %5.1f um: %3d samples" $x [expr {$x + 10}] \
@@ -396,84 +474,43 @@ proc report_spare_reach {title samples points} {
   }
 }
 
-# Collect the clock net and location of every register
-proc spare_register_clocks {} {
-  set registers {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
-        lassign [$iterm getAvgXY] found x y
-        lappend registers [list [microns $x] [microns $y] [$iterm getNet]]
+# Lay the cells of a group into its box on the rows
+# The detailed placement then makes them legal among the placed cells.
+proc spread_spare_cells {cells rows layout x y} {
+  lassign $rows height segments
+  lassign [spare_group_box $rows $layout $x $y] llx lly urx ury first
+  set offsets [lindex $layout 2]
+  set laid {}
+  foreach cell $cells offset $offsets {
+    lassign $offset dx row
+    set index [expr {$first + $row}]
+    set cell_x [expr {$llx + $dx}]
+    set orient R0
+    foreach segment [dict get $segments $index] {
+      if {$cell_x >= [lindex $segment 0] - 1e-6 && $cell_x <= [lindex $segment 1]} {
+        set orient [lindex $segment 2]
       }
     }
-  }
-  return $registers
-}
-
-# Find the clock net of the register nearest to x y
-proc spare_nearest_clock {registers x y} {
-  set best {}
-  foreach register $registers {
-    lassign $register register_x register_y net
-    set distance [expr {hypot($register_x - $x, $register_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-# Lay the cells of a group into its square on the rows
-# The cells go to the square's rows in turn and stand a cell width apart,
-# which fills the square at about half density. The detailed placement then
-# makes them legal.
-proc spread_spare_cells {cells rows side x y} {
-  lassign [core_box] core_llx core_lly
-  lassign $rows height segments
-  set site 0.054
-  set left [expr {$core_llx + ceil(($x - $side / 2.0 - $core_llx) / $site) * $site}]
-  set first [expr {int(ceil(($y - $side / 2.0 - $core_lly) / $height - 1e-6))}]
-  set count [expr {max(1, int(floor($side / $height)))}]
-  set cursors [lrepeat $count $left]
-  set turn 0
-  foreach cell $cells {
     set inst [lindex $cell 0]
-    set row [expr {$turn % $count}]
-    set index [expr {$first + $row}]
-    set cursor [lindex $cursors $row]
-    $inst setOrient [lindex [dict get $segments $index] 0 2]
-    $inst setLocation [dbu $cursor] [dbu [expr {$core_lly + $index * $height}]]
+    $inst setOrient $orient
+    $inst setLocation [dbu $cell_x] [dbu [expr {$lly + $row * $height}]]
     $inst setPlacementStatus PLACED
-    lset cursors $row [expr {$cursor + 2 * [microns [[$inst getMaster] getWidth]]}]
-    incr turn
+    lappend laid [list {*}$cell $cell_x [expr {$lly + $row * $height}]]
   }
+  return $laid
 }
 
 # Insert the spare groups at the planned points
 proc insert_spare_groups {} {
-  global spare_tie spare_tie_fanout spare_flop_clock
+  global spare_tie spare_tie_fanout
   set block [ord::get_db_block]
   set db [ord::get_db]
   puts "Spare groups"
   set points [plan_spare_points]
   set regions [spare_region_names $points]
   set rows [spare_rows]
-  set side [spare_footprint]
+  set layout [spare_layout]
   set tie_count [spare_tie_count]
-  if {$spare_flop_clock eq "nearest"} {
-    set registers [spare_register_clocks]
-  } else {
-    set port [$block findBTerm $spare_flop_clock]
-    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-      error "no clock port $spare_flop_clock for the spare flops"
-    }
-    set flop_clock [$port getNet]
-  }
 
   set groups {}
   foreach point $points region $regions {
@@ -482,24 +519,10 @@ proc insert_spare_groups {} {
     set cells {}
     set untouched {}
 
-    # Add the tie cells
+    # Add the spares, every input on the group's ties in turn
     set tie_nets {}
     for {set index 0} {$index < $tie_count} {incr index} {
-      set tie [odb::dbInst_create $block [$db findMaster $spare_tie] spare_${group}_tie_$index]
-      set net [odb::dbNet_create $block spare_${group}_lo_$index]
-      foreach iterm [$tie getITerms] {
-        if {[$iterm isOutputSignal]} {
-          $iterm connect $net
-        }
-      }
-      lappend tie_nets $net
-      lappend cells [list $tie tie $spare_tie [$net getName]]
-      lappend untouched [$tie getName] [$net getName]
-    }
-
-    # Add the spares, inputs on the ties in turn and clocks on a clock net
-    if {$spare_flop_clock eq "nearest"} {
-      set flop_clock [spare_nearest_clock $registers $x $y]
+      lappend tie_nets [odb::dbNet_create $block spare_${group}_lo_$index]
     }
     set load 0
     foreach member [spare_members] {
@@ -508,29 +531,37 @@ proc insert_spare_groups {} {
       set used {}
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getIoType] ne "INPUT"} {
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
           continue
         }
-        if {[$mterm getSigType] eq "CLOCK"} {
-          $iterm connect $flop_clock
-        } elseif {[$mterm getSigType] eq "SIGNAL"} {
-          set net [lindex $tie_nets [expr {$load / $spare_tie_fanout}]]
-          $iterm connect $net
-          lappend used [$net getName]
-          incr load
-        }
+        set net [lindex $tie_nets [expr {$load / $spare_tie_fanout}]]
+        $iterm connect $net
+        lappend used [$net getName]
+        incr load
       }
       if {![[$inst getMaster] isSequential]} {
         lappend untouched [$inst getName]
       }
       lappend cells [list $inst $kind $master [join [lsort -unique $used] ,]]
     }
-    puts [format "  %s %-28s at %7.2f %7.2f, flops on %s" $group $region $x $y [$flop_clock getName]]
+
+    # Add the ties
+    foreach net $tie_nets index [lsearch -all $tie_nets *] {
+      set tie [odb::dbInst_create $block [$db findMaster $spare_tie] spare_${group}_tie_$index]
+      foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $net
+        }
+      }
+      lappend cells [list $tie tie $spare_tie [$net getName]]
+      lappend untouched [$tie getName] [$net getName]
+    }
+    puts [format "  %s %-28s at %7.2f %7.2f, %d inputs on %d ties" $group $region $x $y $load $tie_count]
 
     # Keep the resizer off every spare but the flops
     # A flop under dont_touch stops the tree builder, so the flops stay free.
     set_dont_touch $untouched
-    spread_spare_cells $cells $rows $side $x $y
+    set cells [spread_spare_cells $cells $rows $layout $x $y]
     lappend groups [list $group $region $x $y $cells]
   }
   return $groups
@@ -546,8 +577,10 @@ proc fix_spare_groups {groups} {
 }
 
 # Write the spare record and report the groups
+# The stage stops if legalization moved a cell farther from its group's point
+# than the spread that the reach leaves.
 proc report_spare_groups {groups path} {
-  global spare_regions spare_mix spare_min_count
+  global spare_regions spare_mix spare_min_count spare_spread spare_farthest
   set file [open $path w]
   puts $file [join {group region grid_x grid_y instance kind master x y orient ties} \t]
   set by_region [dict create]
@@ -558,11 +591,12 @@ proc report_spare_groups {groups path} {
   set tie_area 0.0
   set largest 0.0
   set largest_name {}
+  set shift 0.0
   foreach group $groups {
     lassign $group name region grid_x grid_y cells
     dict incr by_region $region
     foreach cell $cells {
-      lassign $cell inst kind master ties
+      lassign $cell inst kind master ties laid_x laid_y
       lassign [$inst getLocation] x y
       set box [$inst getBBox]
       puts $file [join [list $name $region [format %.3f $grid_x] [format %.3f $grid_y] [$inst getName] \
@@ -584,6 +618,7 @@ proc report_spare_groups {groups path} {
         set largest $move
         set largest_name [$inst getName]
       }
+      set shift [expr {max($shift, abs([microns $x] - $laid_x) + abs([microns $y] - $laid_y))}]
     }
   }
   close $file
@@ -597,8 +632,14 @@ proc report_spare_groups {groups path} {
   foreach {kind master count} $spare_mix {
     puts [format "  %-6s %-22s %4d" $kind $master [dict get $by_kind $kind]]
   }
-  puts [format "  flops %d of %d spares (%.1f%%)" $flops $spares [expr {100.0 * $flops / $spares}]]
+  puts [format "  flops %d of %d spares (%.1f%%), every input tied" $flops $spares [expr {100.0 * $flops / $spares}]]
   puts [format "  area of spares %.2f um2, of ties %.2f um2" $spare_area $tie_area]
-  puts [format "  largest move from the grid point %.2f um (%s)" $largest $largest_name]
+  puts [format "  largest move from the grid point %.2f um (%s), largest legalization shift %.2f um" \
+    $largest $largest_name $shift]
+  puts [format "  largest sample distance %.1f um" [lindex $spare_farthest 0]]
   puts "Wrote $path"
+  if {$largest > $spare_spread} {
+    error [format "legalization put %s %.2f um from its group's point, over the spread of %.1f um" \
+      $largest_name $largest $spare_spread]
+  }
 }

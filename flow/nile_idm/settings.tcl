@@ -85,12 +85,11 @@ set spare_mix {
   hold  BUFx2_ASAP7_75t_R    2
 }
 set spare_tie TIELOx1_ASAP7_75t_R
-set spare_tie_fanout 12
+set spare_tie_fanout 10
 set spare_reach 25.0
+set spare_spread 5.0
+set spare_group_width 1.89
 set spare_min_count 255
-# The spare flops run on the APB clock, because each one on the sample clock
-# would add about 1.3 uW to the idle power, whose budget is 55 uW.
-set spare_flop_clock apb_pclk
 
 # Detailed placement
 set repair_slew_margin 10
