@@ -10,6 +10,9 @@ load_stage 8_detail_place
 apply_rules
 estimate_parasitics -placement
 
+# Check that every spare flop is tied
+check_spare_flops "before the tree"
+
 # Take the SRAM clock pins and their own gates off the clock nets
 set detached [detach_macro_clocks $clock_hung_masters]
 set detached_gates [detach_macro_gates $clock_macro_gate]
@@ -30,38 +33,24 @@ if {[file exists $match_script]} {
 gather_close_clock_stages 3.0
 
 # Give every clock trunk net the clock rule
-# A spare flop's clock pin counts as a register pin, so a net that clocks
-# spare flops alone stays a leaf.
 set trunks 0
-set spare_pins 0
-set spare_leaves 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set register_pins 0
-  set net_spares 0
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
+    set master [[$iterm getInst] getMaster]
     if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock]) && ![string match ICG* [$master getName]]} {
       incr register_pins
-      if {[is_spare $inst]} {
-        incr net_spares
-      }
     }
   }
   if {$register_pins == 0} {
     assign_ndr -ndr clock_tree -net [$net getName]
     incr trunks
   }
-  incr spare_pins $net_spares
-  if {$net_spares > 0 && $net_spares == $register_pins} {
-    incr spare_leaves
-  }
 }
 puts "Clock rule on $trunks trunk nets"
-puts "  $spare_pins spare flop clock pins counted as register pins, $spare_leaves leaves clock spare flops alone"
 
 detailed_placement
 connect_supplies
@@ -83,6 +72,9 @@ repair_timing -hold -hold_margin $cts_hold_margin -setup_margin 0
 detailed_placement
 connect_supplies
 check_placement -verbose
+
+# Check the spare flops again after repair
+check_spare_flops "after the tree"
 
 run_hook clock_tree
 estimate_parasitics -placement

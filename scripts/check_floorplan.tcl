@@ -265,13 +265,13 @@ set chained_flops [expr {[dict size $chained] - [llength $chained_spares]}]
 check "every flop on a chain" [expr {$chained_flops == $scan_flops && [llength $plain_flops] == 0}] \
   "$chained_flops of $scan_flops scan flops chained, [llength $plain_flops] flops without scan"
 
-# Check that the spare flops stay off the chains
+# Check that every spare flop is tied and off the chains
 lassign [spare_flop_faults] spare_flops spare_faults
 foreach name $chained_spares {
   lappend spare_faults "$name is traced on chain [dict get $chained $name]"
 }
-check "spare flops off the chains" [expr {[llength $spare_faults] == 0}] \
-  "$spare_flops spare flops left out of the chains, [llength $spare_faults] on a chain[expr {[llength $spare_faults] ? ", such as [lindex $spare_faults 0]" : ""}]"
+check "spare flops tied" [expr {[llength $spare_faults] == 0}] \
+  "$spare_flops spare flops, [llength $spare_faults] clocked, off their group's ties or on a chain[expr {[llength $spare_faults] ? ", such as [lindex $spare_faults 0]" : ""}]"
 
 # Check the routing layer settings against the specification
 puts "Rules"

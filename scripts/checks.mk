@@ -142,3 +142,39 @@ clock-share:
 	    || { tail -5 $(CHECKS_DIR)/clock_share/$(SHARE_STAGE)_$$corner.log; exit 1; }; \
 	  grep "^clock_share:" $(CHECKS_DIR)/clock_share/$(SHARE_STAGE)_$$corner.log | tee -a $(CHECKS_DIR)/clock_share/$(SHARE_STAGE).txt; \
 	done
+
+# Spare flop clock checks on a bad copy, each of which must fail
+# The copies of the built partition have the first spare flop's CLK moved
+# from its tie onto the nearest register's clock net.
+SPARE_BAD_DIR := $(CHECKS_DIR)/spare_clock_bad
+SPARE_BAD_FLOP := spare_g00_flop_0
+
+# $(1) check, $(2) log, $(3) command
+define spare_bad_run
+	@if $(3) > $(SPARE_BAD_DIR)/$(2).log 2>&1; then \
+	  echo "check-spare-clock-bad: FAIL $(1) passed the clocked spare flop"; exit 1; fi; \
+	grep -m 2 "$(SPARE_BAD_FLOP)" $(SPARE_BAD_DIR)/$(2).log | sed "s/^/check-spare-clock-bad: $(1): /"; \
+	grep -q "$(SPARE_BAD_FLOP)" $(SPARE_BAD_DIR)/$(2).log
+endef
+
+.PHONY: check-spare-clock-bad
+check-spare-clock-bad: $(CHAN_PNR)/12_final.odb
+	@rm -rf $(SPARE_BAD_DIR); mkdir -p $(SPARE_BAD_DIR)
+	@for stage in 7_global_place 8_detail_place 12_final; do \
+	  env FLOW_LEVEL=nile_chan FLOW_RESULTS=$(CHAN_PNR) FLOW_THREADS=$(CHECK_THREADS) FLOW_SDC=constraints/nile_chan.sdc \
+	    BAD_STAGE=$$stage BAD_OUT=$(SPARE_BAD_DIR) $(CHECK_STA) scripts/spare_bad_copy.tcl \
+	    > $(SPARE_BAD_DIR)/copy_$$stage.log 2>&1 || { tail -5 $(SPARE_BAD_DIR)/copy_$$stage.log; exit 1; }; \
+	  grep "^spare_bad_copy:" $(SPARE_BAD_DIR)/copy_$$stage.log; \
+	done
+	$(call spare_bad_run,clock stage,clock_stage,env FLOW_LEVEL=nile_chan FLOW_RESULTS=$(SPARE_BAD_DIR) \
+	  FLOW_FINAL=$(SPARE_BAD_DIR)/final FLOW_THREADS=$(CHECK_THREADS) FLOW_SDC=constraints/nile_chan.sdc \
+	  FLOW_BLOCK_VIEWS= FLOW_CORNERS="SS FF" FLOW_TOOL="$(PNR) $(PNR_FLAGS)" flow/stage.sh nile_chan 9_clock_tree)
+	$(call spare_bad_run,floorplan check,floorplan_check,env FLOW_LEVEL=nile_chan FLOW_RESULTS=$(SPARE_BAD_DIR) \
+	  FLOW_THREADS=$(CHECK_THREADS) FLOW_BLOCK_VIEWS= $(CHECK_TOOL) -no_init -no_splash -exit scripts/check_floorplan.tcl)
+	$(call spare_bad_run,clock layer rule,clock_layers,python3 scripts/rule_clock_layers.py --level nile_chan \
+	  --def $(SPARE_BAD_DIR)/12_final.def $(addprefix --lef ,$(CHECK_CHAN_LEF)) --out $(SPARE_BAD_DIR)/clock_layers)
+	$(call spare_bad_run,clock tree check,clock_tree,env FLAT_TOP=nile_chan FLAT_MODE=func FLAT_CORNER=SS \
+	  FLAT_NETLISTS=$(SPARE_BAD_DIR)/12_final.v FLAT_SPEF=$(SPARE_BAD_DIR)/12_final.spef FLAT_INSTANCES= \
+	  FLAT_SDC=constraints/nile_chan.func.sdc FLAT_OUT=$(SPARE_BAD_DIR)/clock_tree FLAT_THREADS=$(CHECK_THREADS) \
+	  $(CHECK_STA) scripts/clock_tree.tcl)
+	@echo "check-spare-clock-bad: PASS, the four checks failed on $(SPARE_BAD_FLOP)"

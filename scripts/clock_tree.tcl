@@ -13,30 +13,45 @@ puts "clock_tree: $clock_name sinks of $top at $corner"
 
 # Collect the rising-edge sinks, flops and SRAM clock pins alike
 set sinks {}
-set spare_sinks {}
+set clocked_spares {}
 foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
   if {[is_spare_name [get_full_name [get_cells -of_objects $pin]]]} {
-    lappend spare_sinks $pin
+    lappend clocked_spares [get_full_name $pin]
   } else {
     lappend sinks $pin
   }
 }
 
-# Report the spare flops apart, since they clock no path until an ECO uses them
-set spare_late {}
-foreach pin $spare_sinks {
-  set late [get_property $pin arrival_max_rise]
-  if {[string is double -strict $late] && $late < 1e6} {
-    lappend spare_late $late
+# Check that every spare flop has its clock on a tie of its own group
+set tied 0
+set spare_faults [lmap name $clocked_spares {string cat "$name is a sink of $clock_name"}]
+foreach cell [get_cells -hierarchical -quiet spare_*] {
+  set name [get_full_name $cell]
+  if {![is_spare_name $name] || ![string match SDF* [get_property $cell ref_name]]} {
+    continue
+  }
+  set pin [get_pins $name/CLK]
+  set drivers {}
+  foreach net [get_nets -quiet -of_objects $pin] {
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {![get_property $driver is_hierarchical]} {
+        lappend drivers [get_cells -of_objects $driver]
+      }
+    }
+  }
+  set tie [lindex $drivers 0]
+  if {[llength $drivers] == 1 && [string match TIE* [get_property $tie ref_name]]
+      && [spare_group [get_full_name $tie]] eq [spare_group $name]} {
+    incr tied
+  } elseif {"$name/CLK" ni $clocked_spares} {
+    lappend spare_faults "$name/CLK is not on a tie of its group"
   }
 }
-if {[llength $spare_late] > 0} {
-  puts [format "clock_tree: left out %d spare flop clock pins, late %.1f to %.1f ps, %d without an arrival" \
-    [llength $spare_sinks] [tcl::mathfunc::min {*}$spare_late] [tcl::mathfunc::max {*}$spare_late] \
-    [expr {[llength $spare_sinks] - [llength $spare_late]}]]
-} else {
-  puts "clock_tree: left out [llength $spare_sinks] spare flop clock pins, none with an arrival"
+foreach fault $spare_faults {
+  puts "clock_tree: FAIL spare flop $fault"
 }
+puts "clock_tree: $tied spare flops with CLK on a tie of their group, left out of the sinks"
+
 if {[llength $sinks] == 0} {
   puts "clock_tree: FAIL no $clock_name sink was found"
   exit 1
@@ -143,7 +158,10 @@ dict for {group entries} $groups {
 }
 
 # Judge the limits
-set failures $missing
+set failures [expr {$missing + [llength $spare_faults]}]
+if {[llength $spare_faults] > 0} {
+  lappend lines "FAIL [llength $spare_faults] spare flops clocked, such as [lindex $spare_faults 0]"
+}
 if {$insertion > $max_insertion} {
   lappend lines "FAIL insertion over $max_insertion ps"
   incr failures

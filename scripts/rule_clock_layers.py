@@ -9,7 +9,7 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from spare_cells import is_spare  # noqa: E402
+from spare_cells import FLOP, TIE, is_spare, spare_group  # noqa: E402
 
 SUPPLY_USES = {"POWER", "GROUND"}
 SINK_MASTERS = re.compile(r"^(DFF|SDF|DHL|DLL|fakeram|fakeregfile)")
@@ -186,13 +186,12 @@ def main():
 
     # Trace every clock from its port through buffers, inverters and clock gates
     # A net is a trunk when a load passes the clock on; a block's clock pin counts
-    # as such a load, since the block's own tree lies behind it. A spare flop is
-    # a sink like any register.
+    # as such a load, since the block's own tree lies behind it.
     roots = [name for name, (connections, clock, _) in nets.items()
              if clock and any(instance == "PIN" for instance, _ in connections)]
     trunks = {}
     leaves = set()
-    spare_sinks = {}
+    spare_faults = []
     pending = list(roots)
     while pending:
         name = pending.pop()
@@ -210,7 +209,7 @@ def main():
                 continue
             if SINK_MASTERS.match(master_name):
                 if is_spare(instance):
-                    spare_sinks[instance] = name
+                    spare_faults.append(f"{instance} {pin} is on clock net {name}")
                 continue
             passes_on = True
             if master[3] == "BLOCK" or (GATE_MASTERS.match(master_name) and pin != "CLK"):
@@ -224,8 +223,26 @@ def main():
         else:
             leaves.add(name)
     print(f"rule_clock_layers: {len(roots)} clock roots, {len(trunks)} trunk nets, {len(leaves)} leaf nets")
-    spare_on_trunks = sum(1 for net in spare_sinks.values() if net in trunks)
-    print(f"rule_clock_layers: {len(spare_sinks)} spare flops taken as sinks, {spare_on_trunks} of them on trunk nets")
+
+    # Check that every spare flop has its clock on a tie of its own group
+    tied = 0
+    for instance, (master_name, _, _) in sorted(components.items()):
+        if not is_spare(instance) or not FLOP.match(master_name):
+            continue
+        net = net_of.get((instance, "CLK"))
+        drivers = []
+        for other, pin in nets[net][0] if net else []:
+            master = masters.get(components.get(other, ("",))[0])
+            if master and master[2].get(pin, ("INPUT",))[0] == "OUTPUT":
+                drivers.append(other)
+        if (len(drivers) == 1 and TIE.match(components[drivers[0]][0])
+                and spare_group(drivers[0]) == spare_group(instance)):
+            tied += 1
+        elif not any(fault.startswith(f"{instance} ") for fault in spare_faults):
+            spare_faults.append(f"{instance} CLK is on {net or 'no net'}, not on a tie of its group")
+    print(f"rule_clock_layers: {tied} spare flops with CLK on a tie of their group, {len(spare_faults)} clocked or off their ties")
+    for fault in spare_faults[:10]:
+        print(f"rule_clock_layers: FAIL spare flop {fault}")
 
     # Hold every wire and via below M5 on a trunk to the stub length beside a pin
     violations = []
@@ -254,7 +271,7 @@ def main():
 
     # Write the report and the result
     args.out.mkdir(parents=True, exist_ok=True)
-    verdict = "PASS" if trunks and not violations else "FAIL"
+    verdict = "PASS" if trunks and not violations and not spare_faults else "FAIL"
     lines = [f"Clock layer rule, {args.level}", "=" * (len(args.level) + 19), "",
              f"Layout: {args.def_path}", "",
              f"Every clock is traced from its port through buffers, inverters and clock gates. The",
@@ -265,6 +282,8 @@ def main():
              "access point, which can lie several M4 tracks aside where an M5 supply strap or another",
              f"clock pin blocks the track above the pin. {args.stub} um is about ten M4 pitches, and its",
              "resistance is small beside that of the M5 and M6 trunk.", "",
+             f"Every spare flop must have CLK on a tie cell of its own group: {tied} do, "
+             f"{len(spare_faults)} are clocked or off their ties.", "",
              f"Result: {verdict}, {len(violations)} shapes below M5 outside the stub length", "",
              "Longest stubs:", ""]
     lines += [f"- {name}: {length:.3f} um" for length, name in stub_lengths[:5]]
@@ -273,10 +292,12 @@ def main():
         lines.append(f"- {name}: {kind} ({x1:.3f}, {y1:.3f}) to ({x2:.3f}, {y2:.3f}), {distance:.3f} um from a pin")
     if len(violations) > 50:
         lines.append(f"- and {len(violations) - 50} more")
+    lines += [f"- spare flop {fault}" for fault in spare_faults[:50]]
     (args.out / "report.rst").write_text("\n".join(lines) + "\n")
     (args.out / "result.json").write_text(json.dumps({
         "rule": "clock_layers", "level": args.level, "verdict": verdict, "checked": len(trunks),
-        "violations": len(violations), "longest_stub_um": stub_lengths[0][0] if stub_lengths else None,
+        "violations": len(violations), "spare_flops_tied": tied, "spare_faults": len(spare_faults),
+        "longest_stub_um": stub_lengths[0][0] if stub_lengths else None,
         "stub_limit_um": args.stub, "layout": str(args.def_path)}, indent=2) + "\n")
 
     for name, (kind, x1, y1, x2, y2), distance in violations[:10]:

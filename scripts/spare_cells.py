@@ -7,10 +7,17 @@ import re
 SPARE = re.compile(r"(?:^|/)\\?spare_[^/]*$")
 FLOP = re.compile(r"^(SDF|DFF)")
 TIE = re.compile(r"^TIE(HI|LO)x\d+_")
+GROUP = re.compile(r"(?:^|/)\\?spare_(g\d+)_[^/]*$")
 
 
 def is_spare(name):
     return bool(SPARE.search(name))
+
+
+def spare_group(name):
+    """Return the group of a spare instance, such as g07, or None."""
+    match = GROUP.search(name)
+    return match.group(1) if match else None
 
 
 def spare_kind(name, master):

@@ -26,12 +26,7 @@ proc detach_macro_clocks {masters} {
 }
 
 # List the nets of a clock network that drive register clock pins
-# Spare flops are sinks of the tree like registers. With a variable named,
-# their count is added to it.
-proc leaf_clock_nets {root_name {spares_name ""}} {
-  if {$spares_name ne ""} {
-    upvar 1 $spares_name spares
-  }
+proc leaf_clock_nets {root_name} {
   set block [ord::get_db_block]
   set leaves {}
   set queue [list [$block findNet $root_name]]
@@ -55,9 +50,6 @@ proc leaf_clock_nets {root_name {spares_name ""}} {
       }
       if {[$master isSequential] && ![string match ICG* [$master getName]]} {
         incr registers
-        if {$spares_name ne "" && [is_spare $inst]} {
-          incr spares
-        }
         continue
       }
       foreach output [$inst getITerms] {
@@ -92,14 +84,9 @@ proc hang_macro_clocks {detached master_name reach} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set count 0
-  set spares 0
-  set leaves_of [dict create]
   foreach entry $detached {
     lassign $entry iterm net_name
-    if {![dict exists $leaves_of $net_name]} {
-      dict set leaves_of $net_name [leaf_clock_nets $net_name spares]
-    }
-    set leaves [dict get $leaves_of $net_name]
+    set leaves [leaf_clock_nets $net_name]
     if {[llength $leaves] == 0} {
       error "no register behind $net_name for [[$iterm getInst] getName]"
     }
@@ -147,8 +134,6 @@ proc hang_macro_clocks {detached master_name reach} {
       [[$iterm getMTerm] getName] [$feed getName] [microns $best_distance]]
     incr count
   }
-  puts "Hung $count macro clock pins on buffers of their own beside the register leaves"
-  puts "  the leaves searched clock $spares spare flops, taken as registers since they are sinks of the tree"
 }
 
 # Report the clock arrival at each macro clock pin
@@ -247,12 +232,11 @@ proc hang_macro_gates {detached {master_name {}}} {
   set block [ord::get_db_block]
   set occupancy [row_occupancy]
   set count 0
-  set spares 0
   set leaves_of [dict create]
   foreach entry $detached {
     lassign $entry iterm net_name
     if {![dict exists $leaves_of $net_name]} {
-      dict set leaves_of $net_name [leaf_clock_nets $net_name spares]
+      dict set leaves_of $net_name [leaf_clock_nets $net_name]
     }
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best {}
@@ -297,7 +281,6 @@ proc hang_macro_gates {detached {master_name {}}} {
     incr count
   }
   puts "Hung [llength $detached] clock gates of macros one level above the register leaves, $count through a buffer of their own"
-  puts "  the leaves searched clock $spares spare flops, taken as registers since they are sinks of the tree"
 }
 
 # Report each clock's latency and skew, macros' own latency included

@@ -396,29 +396,57 @@ proc stitch_domain {domain first_bit count limit flops {buffer_master ""}} {
 # Group scan flops by the clock port that reaches them
 proc scan_flops_by_domain {} {
   set domains [dict create]
-  set spares [dict create]
+  set spares 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![is_scan_flop $inst]} {
       continue
     }
-    set root [clock_root [$inst findITerm CLK]]
     if {[is_spare $inst]} {
-      dict incr spares [expr {$root eq "" ? "no clock port" : $root}]
+      incr spares
       continue
     }
+    set root [clock_root [$inst findITerm CLK]]
     if {$root eq ""} {
       error "no clock port reaches [$inst getName]"
     }
     dict lappend domains $root $inst
   }
-  set count [tcl::mathop::+ 0 {*}[dict values $spares]]
-  set by_root [join [lmap {root number} $spares {list $root $number}] ", "]
-  puts "Left $count spare flops out of the clock domains[expr {$count ? " ($by_root)" : ""}], since spares stay off the chains"
+  puts "Left $spares spare flops out of the clock domains, since spares stay off the chains"
   return $domains
 }
 
-# Find the spare flops that a chain or the scan enable reaches
-# Every spare flop must have SI and SE on a tie cell and an open QN.
+# Name the group of a spare from its name, at any depth of the hierarchy
+proc spare_group {name} {
+  if {![regexp {(?:^|/)spare_(g\d+)_[^/]*$} $name -> group]} {
+    return {}
+  }
+  return $group
+}
+
+# Find the tie cell that alone drives a net, or nothing
+proc tie_driver {net} {
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        return {}
+      }
+      lappend ties [$iterm getInst]
+    }
+  }
+  if {[llength $ties] != 1 || [llength [$net getBTerms]] > 0} {
+    return {}
+  }
+  return [lindex $ties 0]
+}
+
+proc is_tie_net {net} {
+  return [expr {[tie_driver $net] ne ""}]
+}
+
+# Find the spare flops that are clocked or reached by a chain
+# Every spare flop must have CLK, D, SI and SE on a tie of its own group and
+# an open QN.
 proc spare_flop_faults {} {
   set count 0
   set faults {}
@@ -428,7 +456,8 @@ proc spare_flop_faults {} {
     }
     incr count
     set name [$inst getName]
-    foreach pin {SI SE} {
+    set group [spare_group $name]
+    foreach pin {CLK D SI SE} {
       set iterm [$inst findITerm $pin]
       if {$iterm eq "NULL"} {
         continue
@@ -436,8 +465,15 @@ proc spare_flop_faults {} {
       set net [net_of $iterm]
       if {$net eq ""} {
         lappend faults "$name $pin is open"
-      } elseif {![is_tie_net $net]} {
+        continue
+      }
+      set tie [tie_driver $net]
+      if {$tie eq "" && ([$net getSigType] eq "CLOCK" || [clock_root $iterm] ne "")} {
+        lappend faults "$name $pin is on clock net [$net getName], not on a tie"
+      } elseif {$tie eq ""} {
         lappend faults "$name $pin is on [$net getName], not on a tie"
+      } elseif {[spare_group [$tie getName]] ne $group} {
+        lappend faults "$name $pin is on [$tie getName], not on a tie of $group"
       }
     }
     set iterm [$inst findITerm QN]
@@ -460,30 +496,16 @@ proc spare_flop_faults {} {
   return [list $count $faults]
 }
 
-# Tell whether one tie cell alone drives a net
-proc is_tie_net {net} {
-  set drivers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        return 0
-      }
-      incr drivers
-    }
-  }
-  return [expr {$drivers == 1 && [llength [$net getBTerms]] == 0}]
-}
-
-# Stop if a spare flop is on a chain, else report how many were left off
+# Stop on a spare flop that is clocked or on a chain, else count the tied ones
 proc check_spare_flops {stage} {
   lassign [spare_flop_faults] count faults
   if {[llength $faults] > 0} {
     foreach fault [lrange $faults 0 9] {
       puts "  $fault"
     }
-    error "spare flop on a chain or the scan enable $stage: [lindex $faults 0], [llength $faults] faults in all"
+    error "spare flop not tied $stage: [lindex $faults 0], [llength $faults] faults in all"
   }
-  puts "Spare flops $stage: $count, each with SI and SE on a tie and QN open"
+  puts "Spare flops $stage: $count tied, each with CLK, D, SI and SE on a tie of its group and QN open"
   return $count
 }
 
