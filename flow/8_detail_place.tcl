@@ -11,6 +11,16 @@ apply_rules
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
+# Repair setup before the clock tree where the level asks for it
+# The top's scan enable crosses the die from one corner, and the tree that the
+# timing-driven placement leaves on it changes by hundreds of ps with the
+# partition's views. Left to the clock stage, whose repair cannot move cells,
+# it drew the clock gates' test enable into a detour. Here the rows that
+# follow still make room for the repair.
+if {[info exists place_setup_margin]} {
+  repair_timing -setup -setup_margin $place_setup_margin
+}
+
 # Legalize the new buffers and improve the rows
 detailed_placement
 improve_placement

@@ -94,6 +94,7 @@ set spare_min_count 255
 # Detailed placement
 set repair_slew_margin 10
 set repair_cap_margin 10
+set place_setup_margin 10
 
 # Clock tree
 set clock_hung_masters {}
