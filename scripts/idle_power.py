@@ -274,8 +274,8 @@ def write_report(args, result, failures):
                          f"  {milliwatts(values['leakage']):>7}  {milliwatts(values['total']):>8}")
         lines += ["=============  ========  =========  =======  ========", ""]
         owner = "the top's own spares" if section == "top" else "every spare"
-        lines += [f"Spares and their ties ({owner}): {spare_share(summary)}. The clock nets that spare flops"
-                  " load are switched by the clock buffers, so their switching power is booked there.", ""]
+        lines += [f"Spares and their ties ({owner}): {spare_share(summary)}. Every spare input, the flops'"
+                  " clocks included, is tied, so the share is leakage alone.", ""]
         annotation = summary["annotation"]
         lines += [f"Activity: {annotation['vcd']} of {annotation['pins']} pins from the VCD, "
                   f"{annotation['default']} left at the default activity"
