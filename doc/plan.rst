@@ -812,12 +812,13 @@ area, and the pitch is made small enough that every point of the core outside
 the macros, the SRAM pin bands included, lies within 20 um of a group. That
 leaves 5 um for the spread of a group's cells. The pitch shrinks further
 where the count needs more groups, and the stage stops if a point is left out
-of reach. A group is laid out at most 3 um wide, so that one fits in the top's
-steering strip and between the bank columns, where 4.6 and 3.9 um are left
-beside the pin bands. At the top the
-grid covers the steering, readout, frame control and register areas, the ring
-strips and both channels between the partitions. In the partition it covers
-the capture, FFT, power and bin areas.
+of reach. A group is laid out in rows at most 1.89 um (35 sites) wide, so
+that one fits in the top's steering strip and between the bank columns. The
+pin bands leave 4.6 and 3.9 um there, but the rows stop 2 um short of every
+macro, which leaves 2.56 and 1.91 um of row. The 21 cells of a group then take
+eight rows, 2.16 um. At the top the grid covers the steering, readout, frame
+control and register areas, the ring strips and both channels between the
+partitions. In the partition it covers the capture, FFT, power and bin areas.
 
 A grid point keeps clear of the following:
 
