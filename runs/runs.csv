@@ -73,3 +73,6 @@ release12-top-release,2026-12-26,nile_idm,signoff whole --release,64.6,0.0,12.9,
 release13-spare-reach,2026-12-26,both,scripts/spare_reach.py,,,,,,,25 um each way within 10% of the period at SS with one long-net buffer; 871 of 6011 partition setup endpoints and 74 of 5686 top endpoints below 120.9 ps (1.2 sign-off)
 release13-trial-apb-spares,2026-12-26,both,10_global_route,-32.9,,15.0,0,,,trial: partition spares on the nearest register's clock and top spares on apb_pclk; partition +18.8 ps; top apb tree 9 to 102 buffers and root 23 um west; steering and bank gaps held no group
 release13-tied-flop,2026-12-26,nile_chan,signoff --only constrained structure,,,,,,,1.2 partition layout with one tied-clock spare flop and a tied NAND2: both checks pass
+release13-spares-chan,2026-12-26,nile_chan,12_final,19.6,0.0,10.9,0,0,,21 groups and 357 spares tied; global route +16.7 ps with hold +36.4 / +12.3 ps; clock layer stub of 1.125 um
+release13-spares-top-first,2026-12-26,nile_idm,10_global_route,-64.5,,15.0,0,,,branch gate test enable fed through the bank column gap; clock stage started at -332.9 ps
+release13-spares-top,2026-12-26,nile_idm,12_final,57.6,,9.1,0,0,,84 groups and 1428 spares tied; global route +26.4 ps after setup repair in detailed placement; 790 hold buffers; clock layer stub of 14.3 um
