@@ -440,10 +440,6 @@ proc tie_driver {net} {
   return [lindex $ties 0]
 }
 
-proc is_tie_net {net} {
-  return [expr {[tie_driver $net] ne ""}]
-}
-
 # Find the spare flops that are clocked or reached by a chain
 # Every spare flop must have CLK, D, SI and SE on a tie of its own group and
 # an open QN.
