@@ -262,35 +262,68 @@ proc spare_centers {rows blocked layout} {
   return [list $total $buckets]
 }
 
-# Find the centre nearest to x y (Manhattan) within a reach
-proc spare_nearest_center {centers x y reach} {
+# Bucket sample indices by 5 um square
+proc spare_sample_buckets {samples} {
+  set buckets [dict create]
+  set index 0
+  foreach sample $samples {
+    dict lappend buckets [list [expr {int(floor([lindex $sample 0] / 5.0))}] [expr {int(floor([lindex $sample 1] / 5.0))}]] $index
+    incr index
+  }
+  return $buckets
+}
+
+# Find the centre within reach of x y that reaches the most samples still out of reach
+# One centre of each 5 um square is tried, the one nearest x y.
+proc spare_best_center {centers x y reach samples sample_buckets distances} {
   lassign $centers total buckets
   set column [expr {int(floor($x / 5.0))}]
   set row [expr {int(floor($y / 5.0))}]
   set rings [expr {int(ceil($reach / 5.0)) + 1}]
   set best {}
+  set best_count -1
   set best_distance Inf
-  for {set ring 0} {$ring <= $rings} {incr ring} {
-    if {($ring - 1) * 5.0 > $best_distance} {
-      break
-    }
-    for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
-      for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j} {
-        if {max(abs($i - $column), abs($j - $row)) != $ring || ![dict exists $buckets [list $i $j]]} {
-          continue
+  for {set i [expr {$column - $rings}]} {$i <= $column + $rings} {incr i} {
+    for {set j [expr {$row - $rings}]} {$j <= $row + $rings} {incr j} {
+      if {![dict exists $buckets [list $i $j]]} {
+        continue
+      }
+      set candidate {}
+      set candidate_distance Inf
+      foreach center [dict get $buckets [list $i $j]] {
+        set distance [expr {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)}]
+        if {$distance <= $reach && $distance < $candidate_distance} {
+          set candidate $center
+          set candidate_distance $distance
         }
-        foreach center [dict get $buckets [list $i $j]] {
-          set distance [expr {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)}]
-          if {$distance < $best_distance} {
-            set best $center
-            set best_distance $distance
+      }
+      if {$candidate eq ""} {
+        continue
+      }
+      lassign $candidate center_x center_y
+      set count 0
+      for {set a [expr {$i - $rings}]} {$a <= $i + $rings} {incr a} {
+        for {set b [expr {$j - $rings}]} {$b <= $j + $rings} {incr b} {
+          if {![dict exists $sample_buckets [list $a $b]]} {
+            continue
+          }
+          foreach index [dict get $sample_buckets [list $a $b]] {
+            if {[lindex $distances $index] <= $reach} {
+              continue
+            }
+            set sample [lindex $samples $index]
+            if {abs([lindex $sample 0] - $center_x) + abs([lindex $sample 1] - $center_y) <= $reach} {
+              incr count
+            }
           }
         }
       }
+      if {$count > $best_count || ($count == $best_count && $candidate_distance < $best_distance)} {
+        set best $candidate
+        set best_count $count
+        set best_distance $candidate_distance
+      }
     }
-  }
-  if {$best_distance > $reach} {
-    return {}
   }
   return $best
 }
@@ -327,8 +360,9 @@ proc spare_samples {} {
 # Choose the group points
 # A staggered lattice whose rows stand one pitch apart, with points two
 # pitches apart in a row, reaches every spot within one pitch (Manhattan).
-# Where the lattice leaves a sample out of reach, the free centre nearest to
-# the farthest such sample is added, until none is left. Points that others
+# Where the lattice leaves a sample out of reach, the free centre within reach
+# of the farthest such sample that reaches the most samples still out of reach
+# is added, until none is left. Points that others
 # make redundant are dropped, the last added first, and the pitch shrinks
 # until there are enough groups.
 proc plan_spare_points {} {
@@ -341,6 +375,7 @@ proc plan_spare_points {} {
   set reach [expr {$spare_reach - $spare_spread}]
   set needed [expr {int(ceil(double($spare_min_count) / [llength [spare_members]]))}]
   set samples [spare_samples]
+  set sample_buckets [spare_sample_buckets $samples]
   set centers [spare_centers $rows $blocked $layout]
   puts [format "Spare plan: %d samples, %d possible group centres, group %.2f x %.2f um in %d rows" \
     [llength $samples] [lindex $centers 0] $width [expr {$count * [lindex $rows 0]}] $count]
@@ -381,7 +416,7 @@ proc plan_spare_points {} {
         break
       }
       lassign [lindex $samples $worst] sample_x sample_y
-      set center [spare_nearest_center $centers $sample_x $sample_y $reach]
+      set center [spare_best_center $centers $sample_x $sample_y $reach $samples $sample_buckets $distances]
       if {$center eq ""} {
         dict set given_up $worst 1
         continue
