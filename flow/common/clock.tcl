@@ -342,3 +342,121 @@ proc clock_pin_arrival {pin corner} {
   }
   return [expr {($early + $late) / 2.0}]
 }
+
+# Move tree stages whose clock pins lie under an M5 supply strap
+# The router then reaches such a pin from the next free M5 track along M4,
+# which can exceed the stub that the clock layer rule allows. A stage moves by
+# the fewest sites that clear its input and output pins of every strap, and is
+# kept there. Only fixed and firm cells stand in its way, since the detailed
+# placement that follows moves the others aside.
+proc clear_clock_pins_of_straps {clearance {reach 1.0}} {
+  set block [ord::get_db_block]
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDX] >= [$box getDY]} {
+          continue
+        }
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+
+  # Index the fixed cells by row
+  set fixed [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+
+  set limit [dbu $clearance]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set moved 0
+  set stuck {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        lappend pins [list $pin_x $pin_y]
+      }
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+
+    # Measure how close the pins come to a strap at a given shift
+    set box [$inst getBBox]
+    set nearest_at {}
+    for {set step 0} {$step * $site <= [dbu $reach]} {incr step} {
+      foreach shift [lsort -unique [list [expr {-$step * $site}] [expr {$step * $site}]]] {
+        set nearest Inf
+        foreach pin $pins {
+          lassign $pin pin_x pin_y
+          foreach strap $straps {
+            if {$pin_y >= [lindex $strap 1] && $pin_y <= [lindex $strap 2]} {
+              set nearest [expr {min($nearest, abs([lindex $strap 0] - $pin_x - $shift))}]
+            }
+          }
+        }
+        lappend nearest_at [list $shift $nearest]
+      }
+    }
+    if {[lindex $nearest_at 0 1] >= $limit} {
+      continue
+    }
+
+    # Take the smallest shift that clears every pin and meets no fixed cell
+    set row_y [$box yMin]
+    set spans {}
+    if {[dict exists $fixed $row_y]} {
+      set spans [dict get $fixed $row_y]
+    }
+    set rows [lmap row [$block getRows] {expr {[[$row getBBox] yMin] == $row_y ? [$row getBBox] : [continue]}}]
+    set placed 0
+    foreach entry $nearest_at {
+      lassign $entry shift nearest
+      if {$nearest < $limit} {
+        continue
+      }
+      set left [expr {[$box xMin] + $shift}]
+      set right [expr {$left + [$box getDX]}]
+      if {![llength [lmap row $rows {expr {$left >= [$row xMin] && $right <= [$row xMax] ? 1 : [continue]}}]]} {
+        continue
+      }
+      set clear 1
+      foreach span $spans {
+        if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $shift}] $y
+      $inst setPlacementStatus FIRM
+      dict lappend fixed $row_y [list $left $right]
+      incr moved
+      set placed 1
+      break
+    }
+    if {!$placed} {
+      lappend stuck [$inst getName]
+    }
+  }
+  puts "Moved $moved clock tree stages clear of the M5 straps, [llength $stuck] without room: $stuck"
+}
