@@ -10,6 +10,7 @@ include scripts/checks.mk
 include scripts/branch.mk
 include scripts/margins.mk
 include scripts/recovery.mk
+include scripts/spares.mk
 include tests/tests.mk
 
 STAMP := scripts/stamp.sh

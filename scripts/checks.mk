@@ -28,7 +28,7 @@ CHECK_CELL_MODELS := $(wildcard $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_*.v) $(
 
 # Run every check
 # Call it with make -k, so that a failed check does not stop the others.
-checks: check-flat check-clock check-vt check-ir check-rules check-scan check-bank-branch check-hold-buffers check-idle-power
+checks: check-flat check-clock check-vt check-ir check-rules check-scan check-bank-branch check-hold-buffers check-idle-power check-spares
 	@echo "checks: PASS"
 
 # Targets of release 1.3 (plan, section Spare cells)

@@ -1,0 +1,69 @@
+# Spare cell checks
+
+SPARES_DIR := $(CHECKS_DIR)/spares
+SPARES_DEF_nile_chan ?= $(CHECK_CHAN_FINAL)/nile_chan.def
+SPARES_DEF_nile_idm ?= $(CHECK_TOP_FINAL)/nile_idm.def
+SPARES_RECORD_nile_chan ?= $(CHAN_PNR)/spares.tsv
+SPARES_RECORD_nile_idm ?= $(TOP_PNR)/spares.tsv
+SPARES_CLOCK_nile_chan := clk_smp
+SPARES_CLOCK_nile_idm := apb_pclk
+SPARES_FLAGS ?=
+
+.PHONY: check-spares check-spares-bad
+
+# $(1) level, $(2) DEF, $(3) output folder
+spares_check = python3 scripts/check_spares.py --level $(1) --settings flow/$(1)/settings.tcl \
+  --def $(2) --record $(SPARES_RECORD_$(1)) $(addprefix --lef ,$(CHECK_CELL_LEF)) \
+  --clock-port $(SPARES_CLOCK_$(1)) $(SPARES_FLAGS) --out $(3)
+
+# Count, reach and intactness on each final layout
+# $(1) level
+define spares_level
+echo "check-spares: $(1)"; \
+$(call spares_check,$(1),$(SPARES_DEF_$(1)),$(SPARES_DIR)/$(1)) --rst $(SPARES_DIR)/$(1)/groups.rst \
+  2>&1 | tee $(SPARES_DIR)/$(1).log || failed=1;
+endef
+
+check-spares:
+	@rm -rf $(SPARES_DIR); mkdir -p $(SPARES_DIR); failed=0; \
+	$(foreach level,nile_chan nile_idm,$(call spares_level,$(level))) \
+	[ $$failed -eq 0 ] || { echo "check-spares: FAIL, logs in $(SPARES_DIR)"; exit 1; }; \
+	echo "check-spares: PASS"
+
+# Broken copies of both layouts, which must fail
+# The top loses one whole group with its pins, so every cell of the group must
+# be reported missing. The partition has one spare moved by one site, which
+# must be reported as moved.
+SPARES_BAD_DIR := $(CHECKS_DIR)/spares_bad
+SPARES_BAD_GROUP ?= g00
+SPARES_BAD_MOVE ?= g00:nand2
+
+check-spares-bad:
+	@rm -rf $(SPARES_BAD_DIR); mkdir -p $(SPARES_BAD_DIR); failed=0; \
+	python3 scripts/break_spares.py $(SPARES_DEF_nile_idm) $(SPARES_BAD_DIR)/nile_idm.def \
+	  --record $(SPARES_RECORD_nile_idm) --delete-group $(SPARES_BAD_GROUP); \
+	expected=$$(awk -F'\t' '$$1 == "$(SPARES_BAD_GROUP)"' $(SPARES_RECORD_nile_idm) | wc -l); \
+	if $(call spares_check,nile_idm,$(SPARES_BAD_DIR)/nile_idm.def,$(SPARES_BAD_DIR)/nile_idm) \
+	    > $(SPARES_BAD_DIR)/nile_idm.log 2>&1; then \
+	  echo "check-spares-bad: the top without $(SPARES_BAD_GROUP) passed the check, which must fail it"; failed=1; \
+	else \
+	  missing=$$(grep -c "FAIL intact: spare_$(SPARES_BAD_GROUP)_.* is recorded but not in the layout" $(SPARES_BAD_DIR)/nile_idm.log || true); \
+	  if [ "$$missing" -eq "$$expected" ] && [ "$$expected" -gt 0 ]; then \
+	    echo "check-spares-bad: the top without $(SPARES_BAD_GROUP) failed as it must, $$missing of $$expected cells missing, $$(tail -1 $(SPARES_BAD_DIR)/nile_idm.log)"; \
+	  else \
+	    echo "check-spares-bad: the top without $(SPARES_BAD_GROUP) failed for another reason, $$missing of $$expected cells reported missing, see $(SPARES_BAD_DIR)/nile_idm.log"; failed=1; \
+	  fi; \
+	fi; \
+	python3 scripts/break_spares.py $(SPARES_DEF_nile_chan) $(SPARES_BAD_DIR)/nile_chan.def \
+	  --record $(SPARES_RECORD_nile_chan) --move $(SPARES_BAD_MOVE) | tee $(SPARES_BAD_DIR)/break.log; \
+	moved=$$(sed -n 's/^break_spares: moved \(\S*\) .*/\1/p' $(SPARES_BAD_DIR)/break.log); \
+	if $(call spares_check,nile_chan,$(SPARES_BAD_DIR)/nile_chan.def,$(SPARES_BAD_DIR)/nile_chan) \
+	    > $(SPARES_BAD_DIR)/nile_chan.log 2>&1; then \
+	  echo "check-spares-bad: the partition with $$moved moved passed the check, which must fail it"; failed=1; \
+	elif [ -n "$$moved" ] && grep -q "FAIL intact: $$moved moved" $(SPARES_BAD_DIR)/nile_chan.log; then \
+	  echo "check-spares-bad: the partition with $$moved moved failed as it must, $$(grep -m 1 "FAIL intact: $$moved moved" $(SPARES_BAD_DIR)/nile_chan.log)"; \
+	else \
+	  echo "check-spares-bad: the partition with $$moved moved failed for another reason, see $(SPARES_BAD_DIR)/nile_chan.log"; failed=1; \
+	fi; \
+	[ $$failed -eq 0 ] || { echo "check-spares-bad: FAIL"; exit 1; }; \
+	echo "check-spares-bad: PASS"
