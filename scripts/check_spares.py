@@ -127,9 +127,6 @@ def resolve_limits(args, settings, misses):
 
     pick("mix", args.mix, "spare_mix", parse_mix, DEFAULT_MIX)
     pick("tie", args.tie, "spare_tie", parse_tie, DEFAULT_TIE)
-    if limits["tie"][1] is None:
-        misses.append(("settings", f"the tie cells ({sources['tie']}) have no count"))
-        limits["tie"] = (limits["tie"][0], DEFAULT_TIE[1])
     pick("tie_fanout", args.tie_fanout, "spare_tie_fanout", int, DEFAULT_TIE_FANOUT)
     pick("reach", args.reach, "spare_reach", float, DEFAULT_REACH)
     pick("min_count", args.min_count, "spare_min_count", int, DEFAULT_MIN_COUNT.get(args.level))
@@ -463,8 +460,6 @@ def main():
     masters_of["tie"] = tie_master
     planned = Counter({kind: count for kind, _, count in mix})
     planned["tie"] = tie_count
-    say("mix " + ", ".join(f"{count} {kind} ({master})" for kind, master, count in mix)
-        + f", {tie_count} tie ({tie_master}), from {sources['mix']}")
     say(f"limits: at least {limits['min_count']} spares ({sources['min_count']}), {limits['min_share']}% of the base "
         f"and {limits['min_flop_share']}% flops; reach {limits['reach']} um ({sources['reach']}); "
         f"tie fanout {limits['tie_fanout']} ({sources['tie_fanout']})")
@@ -477,6 +472,19 @@ def main():
             misses.append(("settings", f"the {kind} master {master} is in no LEF given"))
     flop_kinds = {kind for kind in kinds if masters_of[kind] in lef
                   and any(use == "CLOCK" for _, use in lef[masters_of[kind]][2].values())}
+
+    # Size the ties to the tied inputs where no count is given, as the flow does
+    if tie_count is None:
+        tied = 0
+        for _, master, count in mix:
+            pins = lef[master][2].values() if master in lef else []
+            tied += count * sum(1 for direction, use in pins if direction == "INPUT" and use == "SIGNAL")
+        tie_count = -(-tied // limits["tie_fanout"])
+        planned["tie"] = tie_count
+        say(f"{tie_count} ties a group for its {tied} tied inputs at {limits['tie_fanout']} a tie")
+
+    say("mix " + ", ".join(f"{count} {kind} ({master})" for kind, master, count in mix)
+        + f", {tie_count} tie ({tie_master}), from {sources['mix']} and {sources['tie']}")
 
     # Read the record and the layout
     say(f"reading {args.record}")
