@@ -31,9 +31,6 @@ SUPPLY_USES = {"POWER", "GROUND"}
 SWAPPED = {"E", "W", "FE", "FW"}
 ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 
-# Cells that a clock passes, and the input it comes in on
-CLOCK_CELLS = [(re.compile(r"^(BUF|INV|HB|CKINV)"), "A"), (re.compile(r"^ICG"), "CLK")]
-
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)")
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -363,53 +360,6 @@ def nearest(cells, spares):
     return distance, index
 
 
-def trace_clock(net, layout, lef, cache):
-    """Follow a clock net back through buffers, inverters and clock gates to its port."""
-    path = []
-    seen = set()
-    while True:
-        if net in cache:
-            port, reason = cache[net]
-            break
-        if net in seen:
-            port, reason = None, f"loop at net {net}"
-            break
-        seen.add(net)
-        path.append(net)
-        if net in layout.supplies:
-            port, reason = None, f"net {net} is a supply"
-            break
-        drivers = []
-        for instance, pin in layout.nets.get(net, []):
-            if instance == "PIN":
-                if layout.ports.get(pin) in ("INPUT", "INOUT"):
-                    drivers.append((instance, pin))
-            elif instance in layout.cells and layout.cells[instance][0] in lef:
-                if lef[layout.cells[instance][0]][2].get(pin, (None,))[0] == "OUTPUT":
-                    drivers.append((instance, pin))
-        if len(drivers) != 1:
-            port, reason = None, f"net {net} has {len(drivers)} drivers of known cells or ports"
-            break
-        instance, pin = drivers[0]
-        if instance == "PIN":
-            port, reason = pin, None
-            break
-        master = layout.cells[instance][0]
-        passing = [pin for pattern, pin in CLOCK_CELLS if pattern.match(master)]
-        if not passing:
-            port, reason = None, f"net {net} is driven by {instance} ({master}), not a buffer, inverter or clock gate"
-            break
-        net = layout.pin_net.get((instance, passing[0]))
-        if net is None:
-            port, reason = None, f"{instance} pin {passing[0]} is unconnected"
-            break
-    for name in path:
-        cache[name] = (port, reason)
-    return port, reason
-
-
-# Report tables
-
 def rst_table(header, rows):
     widths = [max(len(str(value)) for value in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -429,7 +379,6 @@ def main():
     parser.add_argument("--record", type=Path, required=True, help="spare record written at insertion")
     parser.add_argument("--lef", type=Path, action="append", required=True, help="kit cell LEF, once a file")
     parser.add_argument("--settings", type=Path, help="settings of the level, read for its spare cell block")
-    parser.add_argument("--clock-port", action="append", default=[], help="port that may clock a spare flop")
     parser.add_argument("--mix", type=parse_mix, help="kind master [count] ..., when the settings give none")
     parser.add_argument("--tie", type=parse_tie, help="tie master and count, when the settings give none")
     parser.add_argument("--tie-fanout", type=int)
@@ -602,7 +551,6 @@ def main():
             else:
                 tie_nets[row["group"]][net] = name
 
-    clock_cache = {}
     for name, row in recorded.items():
         group, kind = row["group"], row["kind"]
         if not GROUP_NAME.match(group):
@@ -646,26 +594,15 @@ def main():
                         misses.append(("intact", f"{net} of {name} also reaches {instance} pin {pin}"))
             continue
 
-        # Spare inputs on own ties, flop clocks on a clock
+        # Spare inputs on own ties, flop clocks included
         input_nets = set()
         earlier = len(misses)
         for pin in signal_pins(lef, master, "INPUT"):
             net = layout.pin_net.get((name, pin))
-            clock = lef[master][2][pin][1] == "CLOCK"
             if net is None:
                 misses.append(("intact", f"{name} pin {pin} is unconnected"))
             elif net in layout.supplies:
                 misses.append(("intact", f"{name} pin {pin} is on the supply {net}"))
-            elif clock:
-                tie = any(net in nets for nets in tie_nets.values()) or re.match(r"spare_g\d+_lo_", net)
-                port, reason = trace_clock(net, layout, lef, clock_cache)
-                if tie:
-                    misses.append(("intact", f"{name} pin {pin} is on the tie net {net}"))
-                elif port is None:
-                    misses.append(("intact", f"{name} pin {pin} is on {net}, which reaches no clock port: {reason}"))
-                elif args.clock_port and port not in args.clock_port:
-                    misses.append(("intact", f"{name} pin {pin} is on {net}, clocked from {port}, "
-                                             f"not {' or '.join(args.clock_port)}"))
             else:
                 input_nets.add(net)
                 if net not in tie_nets[group]:

@@ -5,16 +5,13 @@ SPARES_DEF_nile_chan ?= $(CHECK_CHAN_FINAL)/nile_chan.def
 SPARES_DEF_nile_idm ?= $(CHECK_TOP_FINAL)/nile_idm.def
 SPARES_RECORD_nile_chan ?= $(CHAN_PNR)/spares.tsv
 SPARES_RECORD_nile_idm ?= $(TOP_PNR)/spares.tsv
-SPARES_CLOCK_nile_chan := clk_smp
-SPARES_CLOCK_nile_idm := apb_pclk
 SPARES_FLAGS ?=
 
 .PHONY: check-spares check-spares-bad
 
 # $(1) level, $(2) DEF, $(3) output folder
 spares_check = python3 scripts/check_spares.py --level $(1) --settings flow/$(1)/settings.tcl \
-  --def $(2) --record $(SPARES_RECORD_$(1)) $(addprefix --lef ,$(CHECK_CELL_LEF)) \
-  --clock-port $(SPARES_CLOCK_$(1)) $(SPARES_FLAGS) --out $(3)
+  --def $(2) --record $(SPARES_RECORD_$(1)) $(addprefix --lef ,$(CHECK_CELL_LEF)) $(SPARES_FLAGS) --out $(3)
 
 # Count, reach and intactness on each final layout
 # $(1) level
