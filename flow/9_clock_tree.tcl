@@ -67,9 +67,11 @@ report_clock_tree
 report_macro_clock_arrivals $macro_masters
 report_corners 9_clock_tree.unrepaired
 
-# Repair setup, then hold at every corner
+# Repair setup, then hold at every corner where the level asks for it
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin -setup_margin 0
+if {[info exists cts_hold_margin]} {
+  repair_timing -hold -hold_margin $cts_hold_margin -setup_margin 0
+}
 detailed_placement
 connect_supplies
 check_placement -verbose

@@ -115,7 +115,9 @@ set clock_max_skew 25
 set clock_cluster_size 24
 set clock_cluster_diameter 20
 set cts_setup_margin 10
-set cts_hold_margin 15
+# Hold is repaired once, on the wires of global routing. Repaired on the
+# placement's estimate first as well, the top carried 22 more hold buffers
+# for the same hold slack after routing.
 
 # Global route
 set route_setup_margin 5
