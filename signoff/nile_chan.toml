@@ -62,3 +62,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps flops for scan flops after the floorplan and stitches the chains after global placement"
+
+# Release 1.3 goal (plan, section Spare cells)
+# Power stays within 0.5% of release 1.2's 16.877 mW with the spares.
+[[goal]]
+figure = "power_mw"
+max = 16.96

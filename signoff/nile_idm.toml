@@ -111,11 +111,14 @@ files = ["tb/nile_ref_pkg.sv", "tb/nile_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=channel_mask"]
 
-# Release 1.2 recovery goals against release 1.1 (Release record 1.1)
+# Release 1.3 goals (plan, section Spare cells)
+# Power stays within 0.5% of release 1.2's 121.93 mW. The cell area may grow
+# by the spares' own area over release 1.2's goal: 86 groups of 2.3334 um2
+# with their ties, 200.67 um2, on 2,053.16 um2.
 [[goal]]
 figure = "power_mw"
-max = 122.364
+max = 122.54
 
 [[goal]]
 figure = "cell_area_um2"
-max = 2053.16
+max = 2253.83
