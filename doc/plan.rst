@@ -432,7 +432,9 @@ layout.
      - check
    * - clock layers
      - every clock net from the root to the input of the last buffer stage is
-       routed on M5 to M7 at the top and M5 to M6 in a partition
+       routed on M5 to M7 at the top and M5 to M6 in a partition, and
+       every tree stage with a clock pin within 0.45 um of an M5 strap is
+       moved clear of it, since the router reaches such a pin along M4
      - no such wire below M5 except the via stack and stub at a pin
    * - padding
      - every cell master with five or more signal pins, counted in the kit's
@@ -622,7 +624,9 @@ the worst optimism among endpoints within 40 ps of the margin.
 
 The layout repairs with 15 ps, and flow-only lines of the top's constraints
 add 5 ps at the ports (lower minimum delays) and at the SRAM and partition
-clock pins (more hold uncertainty). Sign-off and flat hold stay at or above 0
+clock pins (more hold uncertainty). From release 1.3 the top repairs hold once,
+after global routing. Repaired on the placement's estimate after the tree as
+well, it carried 22 more hold buffers for the same routed hold slack. Sign-off and flat hold stay at or above 0
 everywhere, and the run record lists the hold slack of each class as signed
 off.
 
@@ -765,6 +769,12 @@ next, so the floors are 255 spares at the top and 345 in each partition, that
 is 15 and 21 groups. At least one spare in ten is a flop, and the group's two
 in 17 meet that everywhere. Tie cells are never counted as spares.
 
+The reach, not the count, sets the number of groups. On the release 1.3
+floorplan the insertion places 22 groups (374 spares) in the partition and
+86 groups (1,462 spares) at the top, where the rings, the channels and the
+gaps between bank columns are narrow strips that each need a group every
+40 um or so. The top's spares and ties cover 200.67 um² (2.3334 um² a group).
+
 Placement
 ~~~~~~~~~
 
@@ -810,7 +820,9 @@ The groups sit on a staggered grid over each level's standard-cell area. A
 grid point is kept only where the group fits wholly in free standard-cell
 area, and the pitch is made small enough that every point of the core outside
 the macros, the SRAM pin bands included, lies within 20 um of a group. That
-leaves 5 um for the spread of a group's cells. The pitch shrinks further
+leaves 5 um for the spread of a group's cells. Where the lattice leaves a point out of
+reach, a group is added within reach of the farthest such point, at the free
+place that reaches the most points still uncovered. The pitch shrinks further
 where the count needs more groups, and the stage stops if a point is left out
 of reach. A group is laid out in rows at most 1.89 um (35 sites) wide, so
 that one fits in the top's steering strip and between the bank columns. The
@@ -831,9 +843,11 @@ A grid point keeps clear of the following:
   8 um, and every bank clock gate with the buffer that abuts it, by 4 um;
 - in the partition, the two clock gates under the clock pin, by 5 um.
 
-The tree stage also moves the root, with its tap buffer and branch gate, to
+The box is an estimate, since the tree builder places the root. The tree
+stage therefore also moves the root, with its tap buffer and branch gate, to
 the nearest place where all three fit clear of fixed cells, since a tap cell
-can stand there too.
+can stand there too. In release 1.3 the root stands about 35 um west of the
+centre, clear of every group.
 
 The groups are inserted in the global placement stage, after the timing-driven
 global placement, and legalized with the design's padding rule. Every spare
