@@ -205,3 +205,67 @@ moved onto a clock net (``make check-spare-clock-bad``). The clock tree check
 passed on both levels, on the flow's own extraction in place of sign-off's
 parasitics. The scan shift, idle power, equivalence and sign-off checks were
 not run on these layouts.
+
+Second build: reach, clock layers and hold
+------------------------------------------
+
+Three changes followed, each judged on both levels built to the final stage
+with eight threads (runs ``release13-second-*``).
+
+- A group added for reach now stands at the free place within reach of the
+  farthest uncovered sample that reaches the most samples still uncovered.
+  The top keeps 86 groups, since its strips need a group about every 40 um
+  whatever the choice, and the partition has 22.
+- The clock layer rule read 0.588 um in the partition at a leaf buffer whose
+  input pin lay under an M5 strap, and 0.546 um where a trunk arrived on the
+  far side of a strap and ran beneath it on M4 to a pin 0.33 um from the
+  strap's centre::
+
+      NEW M5 TAPER ( 80364 63824 ) ( * 67308 )
+      NEW M4 ( 80364 67308 ) ( 80901 * )
+
+  The clock stage now moves each tree stage with a clock pin within 0.45 um
+  of an M5 strap by the fewest sites that clear it (81 stages in the
+  partition, 76 at the top). A clearance of 0.25 um fixed the first case but
+  not the second. The rule then passes at both levels, with longest stubs of
+  0.457 um in the partition and 0.196 um at the top.
+- The top carried 689 hold buffers, one over the limit. Copies of the top's
+  stages gave the following, all on the same partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top run
+     - hold buffers
+     - setup at SS, final
+     - hold at FF, final
+   * - spares, hold repaired after the tree and after global routing
+     - 689
+     - +51.3 ps
+     - +14.9 ps
+   * - no spares at either level, same flow
+     - 764
+     - +36.7 ps
+     - +15.0 ps
+   * - spares, no setup repair before the tree
+     - 689
+     - +51.3 ps
+     - +14.9 ps
+   * - spares, the kit's delay cells freed for hold repair
+     - 689
+     - +51.3 ps
+     - +14.9 ps
+   * - spares, hold repaired after global routing only
+     - 667
+     - +64.1 ps
+     - +14.7 ps
+
+The spares cost no hold buffers: the same flow without them gave more. The
+repair never chose a delay cell when the kit's were freed, and the setup
+repair before the tree had nothing left to do on this placement. Hold
+repaired once, on the routed wires, left 22 fewer buffers at the same hold
+slack, and the top now repairs hold only after global routing.
+
+Of the 667 buffers, 58 sit on paths to ``scan_out`` ports, against 22 at 1.2.
+The new partition's chain ends reach ``scan_out`` 1 to 8 ps sooner at FF,
+after its clock stages moved off the straps.

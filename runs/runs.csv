@@ -76,3 +76,5 @@ release13-tied-flop,2026-12-26,nile_chan,signoff --only constrained structure,,,
 release13-spares-chan,2026-12-26,nile_chan,12_final,19.6,0.0,10.9,0,0,,21 groups and 357 spares tied; global route +16.7 ps with hold +36.4 / +12.3 ps; clock layer stub of 1.125 um
 release13-spares-top-first,2026-12-26,nile_idm,10_global_route,-64.5,,15.0,0,,,branch gate test enable fed through the bank column gap; clock stage started at -332.9 ps
 release13-spares-top,2026-12-26,nile_idm,12_final,57.6,,9.1,0,0,,84 groups and 1428 spares tied; global route +26.4 ps after setup repair in detailed placement; 790 hold buffers; clock layer stub of 14.3 um
+release13-second-chan,2026-12-26,nile_chan,12_final,20.7,0.0,10.6,0,0,,22 groups and 374 spares; clock stages moved clear of M5 straps; clock layer rule pass (0.457 um); 1056 hold buffers
+release13-second-top,2026-12-26,nile_idm,12_final,64.1,,14.7,0,0,,86 groups and 1462 spares; hold repaired after global routing only: 667 hold buffers (689 with the repair after the tree too; 764 without spares); clock layer rule pass (0.196 um)
