@@ -358,6 +358,69 @@ their lengths and inversions differ from release 1.1's. The chains hold
 A random pattern was shifted through every chain in simulation, and all
 12,996 compares passed.
 
+Spare cells
+-----------
+
+From release 1.3 both levels hold spare cells in their base layers, so that
+a later fix can be made in metal alone. The spares are grouped, and every
+group holds the same 17 spares and 4 tie cells, all RVT. Spare flops are not
+on a scan chain, and their clocks are tied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per group
+   * - ``flop``
+     - SDFHx1_ASAP7_75t_R
+     - 2
+   * - ``inv``
+     - INVx1_ASAP7_75t_R
+     - 2
+   * - ``nand2``, ``nor2``
+     - NAND2x1_ASAP7_75t_R, NOR2x1_ASAP7_75t_R
+     - 1 each
+   * - ``aoi21``, ``oai21``
+     - AOI21x1_ASAP7_75t_R, OAI21x1_ASAP7_75t_R
+     - 1 each
+   * - ``ao21``, ``oa21``
+     - AO21x1_ASAP7_75t_R, OA21x2_ASAP7_75t_R
+     - 1 each
+   * - ``ao22``
+     - AO22x1_ASAP7_75t_R
+     - 1
+   * - ``xor2``
+     - XOR2x1_ASAP7_75t_R
+     - 1
+   * - ``buf``, ``hold``
+     - BUFx2_ASAP7_75t_R
+     - 2 each
+   * - ``bufl``
+     - BUFx6f_ASAP7_75t_R
+     - 1
+   * - tie
+     - TIELOx1_ASAP7_75t_R
+     - 4
+
+A spare is named ``spare_g<NN>_<kind>_<i>``, its group's tie cells
+``spare_g<NN>_tie_<i>`` and their nets ``spare_g<NN>_lo_<i>``. Every spare input,
+a flop's clock included, is on a tie of its own group, with at most 10 inputs
+on a tie, and every spare output is open. Spares and ties are FIXED, and every
+standard cell of a level lies within 25 um (Manhattan) of a spare flop and of
+a spare of each gate kind. A metal-only change takes a spare by moving its
+pins from the tie to the logic, and a flop's clock to the nearest leaf of its
+register's clock. It adds, moves and removes no cell, so its own repair must
+use the ``buf``, ``bufl`` and ``hold`` spares within reach.
+
+The tables below are written from the final layouts by ``make check-spares``.
+The partition's groups are placed in the partition's own frame, and each copy
+holds them all. The top's groups are placed in the block's frame.
+
+.. include:: spare_groups_nile_chan.rst
+
+.. include:: spare_groups_nile_idm.rst
+
 Estimates from the SRAM views
 -----------------------------
 

@@ -271,6 +271,37 @@ section Bank branch gate.
      - ``trig_event`` setup flagged 20.4 ps optimistic, and the cut view
        reported as one that cannot be compared
 
+The spare cell checks of release 1.3 were each seen to fail on a bad copy of
+the built layout, by make targets that expect the failure. The scan shift
+check's spare rule was seen to fail on a hand-made copy of the release 1.2
+netlists with one spare group added and its flop's SI put on a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - failure
+   * - spare check (``make check-spares-bad``)
+     - the top with group ``g00`` deleted, and the partition with
+       ``spare_g00_nand2_0`` moved by one site
+     - ``21 of 21 cells missing`` and ``spare_g00_nand2_0 moved: at (73.332,
+       2.970) N, recorded at (73.278, 2.970) N``
+   * - spare flops tied, in the clock stage, the floorplan check, the clock
+       layer rule and the clock tree check (``make check-spare-clock-bad``)
+     - the partition with ``spare_g00_flop_0`` clocked from a leaf
+     - ``spare flop not tied before the tree``, ``FAIL spare flops tied``,
+       ``FAIL spare flop spare_g00_flop_0 CLK is on clock net`` and ``FAIL
+       spare flop spare_g00_flop_0/CLK is a sink of clk_smp``
+   * - scan shift check, spare flops off the chains
+     - a spare flop's SI put on a chain net
+     - ``spare flop spare_g01_dff_0 is on a chain: its SI comes from
+       hold2969/Y``
+
+From release 1.3 the scan shift and idle power checks run the final netlists
+in the simulator with the kit's cell models (tools guide). On the release 1.2
+netlists both gave the figures of the earlier runs.
+
 Mutants that survive
 --------------------
 
