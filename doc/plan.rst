@@ -626,7 +626,11 @@ The layout repairs with 15 ps, and flow-only lines of the top's constraints
 add 5 ps at the ports (lower minimum delays) and at the SRAM and partition
 clock pins (more hold uncertainty). From release 1.3 the top repairs hold once,
 after global routing. Repaired on the placement's estimate after the tree as
-well, it carried 22 more hold buffers for the same routed hold slack. Sign-off and flat hold stay at or above 0
+well, it carried 22 more hold buffers for the same routed hold slack. Repaired
+once, the sample inputs then read -0.8 ps in flat timing at FF, and the sample
+clock's scan outputs, buffered on 51 paths, read +72 ps or more at sign-off.
+The sample inputs therefore get 10 ps in the flow-only lines and those scan
+outputs none (record Release 1.3: spare cells built at both levels). Sign-off and flat hold stay at or above 0
 everywhere, and the run record lists the hold slack of each class as signed
 off.
 

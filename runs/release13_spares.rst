@@ -269,3 +269,41 @@ slack, and the top now repairs hold only after global routing.
 Of the 667 buffers, 58 sit on paths to ``scan_out`` ports, against 22 at 1.2.
 The new partition's chain ends reach ``scan_out`` 1 to 8 ps sooner at FF,
 after its clock stages moved off the straps.
+
+Sign-off trial and port margins
+-------------------------------
+
+Sign-off on the second build (partition and top, no record) passed every
+check but the top's run record, whose cell area had grown by the spares
+(2,136.9 um² against 1,997.7). The partition read +23.1 ps of setup and
++11.5 ps of hold, 16.878 mW and 3,302.2 um², the top +67.4 ps, +7.3 ps,
+121.94 mW and 2,136.9 um². The own checks then failed only in flat timing::
+
+    flat_timing: FAIL hold FF slack -0.8 ps, 2 failing endpoints, smp_data2[9] to u_ingress.data2[9]$_DFF_P_/D
+
+With hold repaired once after global routing, the flow's timer read the
+ingress registers' clock 11.5 ps earlier than sign-off did, and no buffer was
+left on these inputs. The repair had also buffered 51 paths to the sample
+clock's ``scan_out`` ports, which sign-off read at +72 ps or more. The
+flow-only hold lines now give the sample inputs 10 ps and those scan outputs
+none (run ``release13-port-margins``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - top run
+     - hold buffers
+     - sign-off setup / hold
+     - flat hold at FF
+   * - hold repaired once, 5 ps at every port
+     - 667
+     - +67.4 / +7.3 ps
+     - -0.8 ps
+   * - the same, sample inputs 10 ps, sample scan outputs 0
+     - 675
+     - +71.0 / +12.9 ps
+     - +5.1 ps
+   * - the same, hold also repaired after the tree
+     - 690
+     - -
+     - -

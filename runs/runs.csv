@@ -78,3 +78,5 @@ release13-spares-top-first,2026-12-26,nile_idm,10_global_route,-64.5,,15.0,0,,,b
 release13-spares-top,2026-12-26,nile_idm,12_final,57.6,,9.1,0,0,,84 groups and 1428 spares tied; global route +26.4 ps after setup repair in detailed placement; 790 hold buffers; clock layer stub of 14.3 um
 release13-second-chan,2026-12-26,nile_chan,12_final,20.7,0.0,10.6,0,0,,22 groups and 374 spares; clock stages moved clear of M5 straps; clock layer rule pass (0.457 um); 1056 hold buffers
 release13-second-top,2026-12-26,nile_idm,12_final,64.1,,14.7,0,0,,86 groups and 1462 spares; hold repaired after global routing only: 667 hold buffers (689 with the repair after the tree too; 764 without spares); clock layer rule pass (0.196 um)
+release13-second-signoff,2026-12-26,both,signoff whole,23.1,0.0,11.5,,0,3302,trial sign-off of the second build: all checks pass but the top's run record (cell area 2136.9 against 1997.7); top +67.4 ps setup and +7.3 ps hold; flat hold at FF -0.8 ps at smp_data2[9]
+release13-port-margins,2026-12-26,nile_idm,signoff --only slack parasitics clocks,71.0,0.0,12.9,,,,sample inputs 10 ps and sample scan outputs 0 in the flow-only hold lines: 675 hold buffers; flat hold at FF +5.1 ps; 690 buffers with the repair after the tree too
