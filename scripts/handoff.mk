@@ -1,8 +1,8 @@
 # Hand-off set for chip integration
 
-# The set carries release 1.2. Earlier releases build their sets from their
+# The set carries release 1.3. Earlier releases build their sets from their
 # own commits.
-HANDOFF_RELEASE ?= 1.2
+HANDOFF_RELEASE ?= 1.3
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 HANDOFF_THREADS := 4
