@@ -8,16 +8,19 @@ samples arrive from the ADC interface block on the west edge, and image lines
 leave for the image classifier from the east edge. The behaviour at the ports
 is specified in Nile-IDM interface and behaviour.
 
-The block is delivered as release 1.2. It has the function of release 1.1,
-which added the ``CHAN_MASK`` register, and a top whose clock tree, bank
-clock gating, scan chains and hold repair were built again for less power,
-area and buffering. The outline, the pins, their order, the budgets and the
-partitions are those of releases 1.0 and 1.1. The figures below come from one
-clean run of commit 866fb95: the sign-off runs
-``release12-chan-signoff-record`` and ``release12-top-signoff-record``, the
-own checks ``release12-checks`` and the hand-off set ``release12-handoff``.
-Positions are in um from the block's lower left corner, with the block
-unrotated (R0).
+The block is delivered as release 1.3, which adds spare cells to the base
+layers of both levels so that a later fix can be made in metal alone. Both
+levels were built again with the spares, and the top's scan chains were
+stitched again on the new clock tree. The function is that of releases 1.1
+and 1.2, with the ``CHAN_MASK`` register that release 1.1 added. Release 1.2
+rebuilt the top's clock tree, bank clock gating, scan chains and hold repair
+for less power, area and buffering. The outline, the pins and their order,
+the budgets and the partitions' outline, pins and placement are those of
+release 1.2. The figures below come from one clean run of commit 22f9ade:
+the sign-off runs ``release13-chan-signoff-record`` and
+``release13-top-signoff-record``, the own checks ``release13-checks`` and the
+hand-off set ``release13-handoff``. Positions are in um from the block's lower
+left corner, with the block unrotated (R0).
 
 Placement and pins
 ------------------
@@ -111,9 +114,9 @@ is 2.0 ns. Every port but the two clocks is registered or buffered just inside
 its pin.
 
 Flat timing across the hierarchy meets these budgets with the partitions'
-registers included. In run ``release12-checks`` the least hold slack at FF is
-+8.8 ps, inside a partition. The least at a port is +10.2 ps, from
-``smp_data3`` (run ``release12-hold-by-class``).
+registers included. In run ``release13-checks`` the least hold slack at FF is
++5.1 ps, on the input path from ``smp_data2[10]`` into
+``u_ingress.data2[10]``.
 
 Clock
 -----
@@ -127,9 +130,10 @@ and clocks the 32 bank gates, so the whole bank branch stops while no bank is
 accessed. ``apb_pclk`` enters on the north edge and is asynchronous to
 ``clk_smp``.
 
-Run ``release12-checks`` measured the ``clk_smp`` tree over all of its 13,312
+Run ``release13-checks`` measured the ``clk_smp`` tree over all of its 13,312
 sinks (flops and SRAM clock pins, write clocks included), as late arrivals
-with the OCV derate.
+with the OCV derate. The 348 spare flops are not counted, since their clocks
+are tied.
 
 .. list-table::
    :header-rows: 1
@@ -138,23 +142,23 @@ with the OCV derate.
      - SS
      - FF
    * - to the four partition clock pins
-     - 176.9 to 178.6 ps
-     - 110.6 to 112.0 ps
+     - 175.8 to 176.5 ps
+     - 110.2 to 110.6 ps
    * - inside a partition, largest of each copy
-     - 248.8 to 249.9 ps
-     - 146.0 to 146.5 ps
+     - 246.5 to 246.8 ps
+     - 146.5 to 146.7 ps
    * - to every sink
-     - 383.7 to 428.5 ps
-     - 227.5 to 258.5 ps
+     - 383.1 to 423.2 ps
+     - 229.1 to 257.2 ps
    * - spread over every sink
-     - 44.8 ps
-     - 31.0 ps
+     - 40.1 ps
+     - 28.1 ps
 
 The limits are 600 ps of insertion and 100 ps of spread at SS. The latest sink
-is the coefficient SRAM clock of ``u_chan3``. The top's own registers and bank
-clock pins arrive at 387.0 to 402.8 ps at SS. The port budgets count from the
+is the coefficient SRAM clock of ``u_chan2``. The top's own registers and bank
+clock pins arrive at 383.1 to 403.3 ps at SS. The port budgets count from the
 mean arrival at the top's own registers, midway between early and late, which
-the hand-off constraints of run ``release12-handoff`` give as follows.
+the hand-off constraints of run ``release13-handoff`` give as follows.
 
 .. list-table::
    :header-rows: 1
@@ -163,11 +167,11 @@ the hand-off constraints of run ``release12-handoff`` give as follows.
      - SS
      - FF
    * - ``clk_smp``
-     - 365.9 ps
-     - 224.6 ps
+     - 368.3 ps
+     - 228.4 ps
    * - ``apb_pclk``
-     - 76.3 ps
-     - 44.5 ps
+     - 75.9 ps
+     - 44.1 ps
 
 Balance the clock of each neighbour that exchanges data with the block to these
 arrivals.
@@ -180,7 +184,7 @@ lie at x = 0.016 + 0.064k um, and track k is reserved where k mod 4 = 3, which
 gives 1,186 reserved tracks from x = 0.208 to 303.568 um. The block has no
 shape or pin within 0.048 um of a reserved centreline (0.088 um for shapes
 wider than 0.032 um), so a chip wire of 0.032 um on a reserved track keeps the
-kit's spacing. Run ``release12-checks`` found none of the 34,394 M7 shapes in
+kit's spacing. Run ``release13-checks`` found none of the 34,255 M7 shapes in
 the keep-out, and a chip wire drawn on every reserved track added no DRC
 marker.
 The kit's DRC deck checks only the 0.032 um spacing, so the wider spacing
@@ -218,25 +222,27 @@ and IR drop.
      - 0.314%
      - 0.344%
      - 0.5%
-     - ``release12-chan-signoff-record``
+     - ``release13-chan-signoff-record``
    * - static drop at the top, fed at the bump sites
      - 1.273% (8.91 mV)
      - 1.249% (8.74 mV)
      - 1.5%
-     - ``release12-top-signoff-record``
+     - ``release13-top-signoff-record``
    * - sum
      - 1.587%
      - 1.592%
      - 2%
-     - ``release12-checks``
+     - ``release13-checks``
 
-The drop was analysed with ideal supplies at the bump sites, so the drop in the
-bumps and the package comes on top of these figures. The block draws 121.9 mW
-at TT on the bench workload in ``func`` mode (run
-``release12-top-signoff-record``), which is about 174 mA at 0.7 V. Each
-partition counts in it with the 16.9 mW of its own run
-(``release12-chan-signoff-record``). With the block enabled and no trigger
-the whole block draws 6.7 mW at TT (run ``release12-checks``, idle power).
+The drop is that of release 1.2 to the digits shown. It was analysed with
+ideal supplies at the bump sites, so the drop in the bumps and the package
+comes on top of these figures. The block draws 121.95 mW at TT on the bench
+workload in ``func`` mode (run ``release13-top-signoff-record``), which is
+about 174 mA at 0.7 V. Each partition counts in it with the 16.878 mW of its
+own run (``release13-chan-signoff-record``). With the block enabled and no
+trigger the whole block draws 6.714 mW at TT (run ``release13-checks``, idle
+power). The spare cells and their ties draw 0.443 uW of it, all leakage,
+because every spare input is tied.
 
 Resets
 ------
@@ -312,51 +318,51 @@ stage of a synchronizer.
    * - 64
      - ``clk_smp``
      - top
-     - 294
-     - no
+     - 285
+     - yes
    * - 65
      - ``clk_smp``
      - top
-     - 280
+     - 288
      - no
    * - 66
      - ``clk_smp``
      - top
-     - 282
-     - no
-   * - 67
-     - ``clk_smp``
-     - top
-     - 303
+     - 291
      - yes
-   * - 68
-     - ``clk_smp``
-     - top
-     - 276
-     - no
-   * - 69
+   * - 67
      - ``clk_smp``
      - top
      - 293
      - yes
+   * - 68
+     - ``clk_smp``
+     - top
+     - 277
+     - yes
+   * - 69
+     - ``clk_smp``
+     - top
+     - 294
+     - no
    * - 70
      - ``apb_pclk``
      - top
-     - 88
+     - 90
      - no
    * - 71
      - ``apb_pclk``
      - top
-     - 92
+     - 90
      - no
 
-The table is written from the scan shift check of the release 1.2 run
-``release12-checks`` on the final netlists. Release 1.2 stitches the top's
-chains again once the clock tree is built, by clock leaf and placement, so
-their lengths and inversions differ from release 1.1's. The chains hold
-13,428 flops, one more than in release 1.1 (the bank branch gate's enable).
-A random pattern was shifted through every chain in simulation, and all
-12,996 compares passed.
+The table is written from the scan shift check of run ``release13-checks`` on
+the final netlists. Release 1.3 stitches the top's chains again on its new
+clock tree, by clock leaf and placement, so their lengths and inversions
+differ from release 1.2's. The chains hold 13,428 flops, as in release 1.2.
+The spare flops are left off the chains, 44 in each partition copy and 348 in
+the whole block. A random pattern was shifted through every chain in
+simulation, and all 12,348 compares passed.
 
 Spare cells
 -----------
@@ -434,20 +440,20 @@ estimates until views at the SS and FF corners exist.
 
 - Setup and hold at SS and FF on every path that starts or ends at an SRAM, at
   both levels and in flat timing.
-- The power of 122.3 mW, of which 100 mW is the assumed SRAM power of 2 mW for
+- The power of 121.95 mW, of which 100 mW is the assumed SRAM power of 2 mW for
   each single-port and 3 mW for each two-port macro.
 - The static IR drop, which spreads that power over the grid.
 
 Hand-off files
 --------------
 
-``make handoff`` builds the release 1.2 hand-off set into ``build/handoff``
+``make handoff`` builds the release 1.3 hand-off set into ``build/handoff``
 from the final layouts and the sign-off runs of ``nile_chan`` and
 ``nile_idm``. Each level has a folder of its own, and ``manifest.tsv`` names
-the release and lists every file with its SHA-256, its source, its sign-off
-run and the commit. The rule set-up, the rule checkers and the rule report of
-the signed-off layouts are in ``rules/``. Releases 1.0 and 1.1 build their own
-sets from their own commits.
+the release and lists each of its 39 files with its SHA-256, its source, its
+sign-off run and the commit. The rule set-up, the rule checkers and the rule
+report of the signed-off layouts are in ``rules/``. Releases 1.0 to 1.2 build
+their own sets from their own commits.
 
 .. list-table::
    :header-rows: 1
@@ -489,22 +495,22 @@ untimed in ``shift`` mode unless the ``when`` condition of the ``GCLK`` arc is
 removed from each ICG cell of the kit's sequential libraries, which the
 hand-off build does in copies of them.
 
-In run ``release12-handoff`` each SDC read without warnings in a fresh OpenSTA
+In run ``release13-handoff`` each SDC read without warnings in a fresh OpenSTA
 session with the hand-off netlist and SPEF, and gave the worst slacks of the
-sign-off runs ``release12-chan-signoff-record`` and
-``release12-top-signoff-record`` (within 0.001 ps).
+sign-off runs ``release13-chan-signoff-record`` and
+``release13-top-signoff-record`` (within 0.001 ps).
 
 =========  =====  ======  ==============  ==============  =============  =============
 level      mode   corner  setup sign-off  setup hand-off  hold sign-off  hold hand-off
 =========  =====  ======  ==============  ==============  =============  =============
-nile_chan  func   SS      17.139          17.139          33.794         33.794
-nile_chan  func   FF      271.510         271.510         8.865          8.865
-nile_chan  shift  SS      2749.557        2749.557        33.794         33.794
-nile_chan  shift  FF      2868.303        2868.303        8.865          8.865
-nile_idm   func   SS      64.591          64.591          37.040         37.040
-nile_idm   func   FF      228.365         228.365         12.948         12.948
-nile_idm   shift  SS      610.849         610.849         37.040         37.040
-nile_idm   shift  FF      767.864         767.864         12.948         12.948
+nile_chan  func   SS      23.090          23.090          40.021         40.021
+nile_chan  func   FF      275.999         275.999         11.528         11.528
+nile_chan  shift  SS      2755.145        2755.145        40.021         40.021
+nile_chan  shift  FF      2865.641        2865.641        11.528         11.528
+nile_idm   func   SS      70.999          70.999          37.816         37.816
+nile_idm   func   FF      233.196         233.196         12.900         12.900
+nile_idm   shift  SS      618.298         618.298         37.816         37.816
+nile_idm   shift  FF      770.257         770.257         12.900         12.900
 =========  =====  ======  ==============  ==============  =============  =============
 
 The slacks are in ps.
@@ -518,8 +524,8 @@ handoff``, table ``liberty_comparison.rst`` of the set). Setup and hold
 requirements count from the clock port's edge to the port's data, and
 clock-to-output from the clock port's edge to the output, at the constraints'
 slews and loads. An arc must not be optimistic by more than 5 ps. In run
-``release12-handoff`` none of the 8,896 arcs was, and the two modes gave the
-same figures.
+``release13-handoff`` none of the 8,896 arcs was, and the two modes gave the
+same largest figures.
 
 .. list-table::
    :header-rows: 1
@@ -528,17 +534,17 @@ same figures.
      - largest optimism, SS
      - largest optimism, FF
    * - input setup
-     - 0.7 ps (``scan_in[68]``)
-     - 0.3 ps (``trig_event``)
+     - 0.5 ps (``smp_data3[7]``)
+     - 0.2 ps (``smp_data1[11]``)
    * - input hold
-     - 0.8 ps (``apb_paddr[14]``)
-     - 0.3 ps (``scan_in[70]``)
+     - 0.9 ps (``apb_pwdata[12]``)
+     - 0.4 ps (``scan_in[70]``)
    * - clock-to-output, max
-     - 0.9 ps (``apb_prdata[4]``)
-     - 0.4 ps (``apb_prdata[4]``)
+     - 1.3 ps (``scan_out[70]``)
+     - 0.6 ps (``scan_out[70]``)
    * - clock-to-output, min
      - none (views 0.2 ps pessimistic at worst)
-     - 0.0 ps (``out_data[183]``)
+     - none (views 0.1 ps pessimistic at worst)
 
 The views of releases 1.0 and 1.1 left the on-chip variation derates out of
 their clock-to-output arcs and took the tool's own extraction, so they were up
