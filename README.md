@@ -13,20 +13,16 @@ hardened channel partitions (`nile_chan`) under a top (`nile_idm`).
 
 The full-size pictures of both levels are in `doc/images/`.
 
-**Release 1.2, signed off.** Release 1.2 keeps the function of release 1.1
-and recovers clock power, area and hold buffers at the top. One `make signoff`
-in a fresh clone of commit 866fb95 with an empty home folder rebuilt both
-levels from the sources and gave SIGNOFF PASS on both, every own check
-passing, and the 1.2 hand-off set. `make release` on the same build passed
-on both (29 and 30 checks), and `signoff/pending` is empty.
+**Release 1.3, signed off.** Release 1.3 keeps the function of releases 1.1
+and 1.2 and adds spare cells to the base layers of both levels, so that the
+next change can be made in metal alone. One `make signoff` in a fresh clone of
+commit 22f9ade with an empty home folder rebuilt both levels from the sources
+and gave SIGNOFF PASS on both, every own check passing, and the 1.3 hand-off
+set. `make release` on the same build passed on both (29 and 30 checks), and
+`signoff/pending` is empty.
 
-The partition is that of releases 1.0 and 1.1. Its RTL and its own scripts
-did not change, and its rebuilt DEF, LEF and Liberty views equal those of the
-release 1.1 build byte for byte, as does its GDS apart from the dates in its
-header. Three shared layout files changed in ways that its run does not reach:
-the clock helper now skips a gate whose net holds no macro, the view writer
-can read given parasitics (only the top's hand-off sets it), and every stage
-takes its level's constraints as an input.
+Both levels were built again: the partition's outline, pins and abstract pins
+are those of release 1.2, so the top's floorplan did not move.
 
 ## Releases
 
@@ -40,85 +36,92 @@ release bars of `signoff run --release`.
 | 1.0 | the block as specified | 108bda4 | clean `make signoff` and `make release` of 108bda4 (runs `release1-*`, run record Release 1.0) | `git checkout 108bda4 && make signoff && make release` |
 | 1.1 | adds the `CHAN_MASK` register by an ECO on the routed 1.0 top | 664f3e9 | clean `make signoff` and `make release` of 8c069e2 (runs `release11-*`, run record Release 1.1: channel mask ECO); a fresh clone of 664f3e9, whose later commits touch only documents and records, gave the same verdicts and figures | `git checkout 664f3e9 && make signoff && make release` |
 | 1.2 | the 1.1 function in the sources; clock and hold recovery of the top | 866fb95 | clean `make signoff` and `make release` of 866fb95 (runs `release12-*`, run record Release 1.2: clock and hold recovery of the top) | `git checkout 866fb95 && make signoff && make release` |
+| 1.3 | spare cells in the base layers of both levels | 22f9ade | clean `make signoff` and `make release` of 22f9ade (runs `release13-*`, run record Release 1.3: spare cells in the base layers) | `git checkout 22f9ade && make signoff && make release` |
 
-Releases 1.0 and 1.1 are not built from this commit. Their hand-off sets, run
+Releases 1.0, 1.1 and 1.2 are not built from this commit. Their hand-off sets, run
 records and figures stay in their own commits and in `runs/`.
 
 ## Targets against results
 
 Each figure names the run that made it (rows of `runs/runs.csv`, records in
-`runs/`). `release12-chan-signoff-record` and `release12-top-signoff-record`
-are the two sign-off runs of the clean build of 866fb95, and
-`release12-checks` the own checks on their outputs. Figures that rest on the
+`runs/`). `release13-chan-signoff-record` and `release13-top-signoff-record`
+are the two sign-off runs of the clean build of 22f9ade, and
+`release13-checks` the own checks on their outputs. Figures that rest on the
 SRAMs' typical-only timing and power views are estimates.
 
-| target | limit | release 1.1 | release 1.2 | run |
+| target | limit | release 1.2 | release 1.3 | run |
 |---|---|---|---|---|
-| sign-off verdict, partition / top | SIGNOFF PASS | PASS / PASS | PASS (28 checks) / PASS (29 checks, goals judged) | release12-chan-signoff-record, release12-top-signoff-record |
-| setup at SS with OCV, partition / top | >= 0 ps | +17.1 / +32.8 ps | +17.1 / +64.6 ps | as above |
-| hold at SS and FF, partition / top | >= 0 ps | +8.9 / +14.4 ps | +8.9 / +12.9 ps | as above |
-| flat setup at SS, flat hold at FF, both modes | >= 0 ps | +17.8 / +7.0 ps | +17.8 / +8.8 ps | release12-checks |
-| clock insertion over every `clk_smp` sink, SS / FF | <= 600 ps | 429.7 / 259.2 ps | 428.5 / 258.5 ps | release12-checks |
-| clock spread over every `clk_smp` sink, SS / FF | <= 100 ps | 46.0 / 31.7 ps | 44.8 / 31.0 ps | release12-checks |
-| hold buffers at the top, each counted once | <= 688, half of 1.1 | 1,377 | 646 | release12-checks (`make check-hold-buffers`) |
-| hold buffers on paths to bank SRAM pins | < 335 | 335 | 142 | as above |
-| power at TT, workload | <= 122.364 mW | 122.36 mW | 121.93 mW | release12-top-signoff-record (goal) |
-| top cell area | <= 2,053.16 um2 | 2,053.16 um2 | 1,997.71 um2 | as above (goal) |
-| idle power of the top's own cells and banks at TT | < 6.334 mW | 6.334 mW | 5.895 mW | release12-checks (`make check-idle-power`) |
-| whole block idle power at TT | - | 7.134 mW | 6.695 mW | as above |
-| bank clock toggles while the branch gate is off | 0 | no branch gate | 0 in the idle window, 0 probe failures in the gate run | release12-checks, `make bench-gates` |
-| SLVT share of cells | <= 25% | 3.54% | 3.56% | release12-checks |
-| static IR per rail: partition, top, sum | 0.5%, 1.5%, 2% | VDD 0.314, 1.273, 1.587%; VSS 0.344, 1.249, 1.593% | VDD 0.314, 1.273, 1.587%; VSS 0.344, 1.249, 1.592% | both sign-off runs, release12-checks |
+| sign-off verdict, partition / top | SIGNOFF PASS | PASS / PASS | PASS (28 checks) / PASS (29 checks, goals judged) | release13-chan-signoff-record, release13-top-signoff-record |
+| setup at SS with OCV, partition / top | >= 0 ps | +17.1 / +64.6 ps | +23.1 / +71.0 ps | as above |
+| hold at SS and FF, partition / top | >= 0 ps | +8.9 / +12.9 ps | +11.5 / +12.9 ps | as above |
+| flat setup at SS, flat hold at FF, both modes | >= 0 ps | +17.8 / +8.8 ps | +24.3 / +5.1 ps | release13-checks |
+| clock insertion over every `clk_smp` sink, SS / FF | <= 600 ps | 428.5 / 258.5 ps | 423.2 / 257.2 ps | release13-checks |
+| clock spread over every `clk_smp` sink, SS / FF | <= 100 ps | 44.8 / 31.0 ps | 40.1 / 28.1 ps | release13-checks |
+| spares, partition / top | >= 345 / 255, 1.5% of the base, 10% flops | 0 / 0 | 374 / 1,462 (1.70% / 10.35%, 11.8% flops) | release13-checks (`make check-spares`) |
+| reach to a spare flop and to a spare of each gate kind | <= 25 um | - | 21.3 / 20.5 um at the worst kind | as above |
+| spares intact (fixed in place, of their cell, inputs tied, outputs open) | all | - | all | as above |
+| power at TT, workload, partition / top | <= 16.96 / 122.54 mW | 16.877 / 121.93 mW | 16.878 / 121.95 mW, spares 0.06 / 0.22 uW | both sign-off runs (goals) |
+| top cell area | <= 2,253.83 um2 (1.2 goal plus the spares) | 1,997.71 um2 | 2,132.50 um2 | release13-top-signoff-record (goal) |
+| hold buffers at the top, each counted once | <= 688 | 646 | 675 | release13-checks (`make check-hold-buffers`) |
+| idle power of the top's own cells and banks at TT | <= 5.95 mW | 5.895 mW | 5.908 mW, spares 0.22 uW | release13-checks (`make check-idle-power`) |
+| whole block idle power at TT | - | 6.695 mW | 6.714 mW | as above |
+| bank clock toggles while the branch gate is off | 0 | 0 | 0 in the idle window | release13-checks |
+| SLVT share of cells | <= 25% | 3.56% | 3.72% | release13-checks |
+| static IR per rail: partition, top, sum | 0.5%, 1.5%, 2% | VDD 0.314, 1.273, 1.587%; VSS 0.344, 1.249, 1.592% | the same | both sign-off runs, release13-checks |
 | line latency, throughput | <= 300, 256 cycles | 283, 256 | 283, 256 | bench `workload` |
 | die area, partition / top | <= 8,500 / 57,650 um2 | 8,494.7 / 57,645 | 8,494.7 / 57,645 | both sign-off runs |
-| scan chains | <= 400 flops, shifted | 72, longest 293 | 72, longest 303, all shift (12,996 compares) | release12-checks |
-| padding, reserved M7 tracks, clock trunks on M5 and above | no violation | 0, 0, 0 | 0, 0, 0 (longest stub 0.306 um) | release12-checks |
-| top's hand-off views against flat timing | optimistic by <= 5 ps | not compared (up to 42 ps optimistic) | 8,896 arcs, largest optimism 0.9 ps | release12-handoff |
+| scan chains | <= 400 flops, shifted | 72, longest 303 | 72, longest 294, all shift (12,348 compares) | release13-checks |
+| padding, reserved M7 tracks, clock trunks on M5 and above | no violation | 0, 0, 0 | 0, 0, 0 | release13-checks |
+| top's hand-off views against flat timing | optimistic by <= 5 ps | 8,896 arcs, largest optimism 0.9 ps | 8,896 arcs, largest optimism 1.3 ps | release13-handoff |
 
-The partition's own figures are unchanged from release 1.0. The block has
-105,463 placed standard cells, 22,352 in each partition and 16,055 at the top,
-with fill, taps and decap left out (run `release12-checks`, SLVT share).
+The block has 107,636 placed standard cells, 22,669 in each partition and
+16,960 at the top, spares and ties included, with fill, taps and decap left
+out (run `release13-checks`, SLVT share).
 
-## Release 1.2
+## Release 1.3
 
-The release keeps the channel mask function of release 1.1, now built from
-main's own sources, and changes the top's clock and hold repair (plan, section
-Release 1.2):
+The release keeps the function of release 1.2 and adds spare cells to both
+levels (plan, section Spare cells):
 
-- The 32 bank gates of the line buffer hang below one branch gate, which opens
-  in every cycle with a bank access, so the whole bank branch stops while the
-  line buffer idles (interface specification, section Clock gating). Its
-  enable is a register of its own, and scan shift and test mode open it.
-- The bank branch is tapped at the root of the register tree, behind a tap
-  buffer that the registers share. The hold pessimism at the bank inputs falls
-  from 33.7 to 22.7 ps at SS and from 19.7 to 13.1 ps at FF, against 8.0 and
-  4.1 ps of recovery derived from the 1.1 tree.
-- The top's scan chains are stitched again by clock leaf once the tree is
-  built.
-- Hold repair takes 15 ps of margin, and 20 ps at the ports, the SRAM inputs
-  and the partition pins, from how far the layout's timer trusted routed hold
-  in release 1.0 (record Hold margins).
-- The top's hand-off views are written from the flat layout with sign-off's
-  parasitics, their clock-to-output arcs take the on-chip variation derates,
-  and `make handoff` compares every arc with flat timing. SPEF at TT joins the
-  set.
+- Each group holds two scan flops of the design's type, ten gates (inverters,
+  NAND, NOR, AOI, OAI, AND-OR, OR-AND, a 2:1 mux cell and XOR), three buffers,
+  one of them for a long net, and two hold buffers, with four tie cells of
+  its own. The partition holds 22 groups and the top 86, because every cell of
+  the top's narrow rings, channels and bank gaps must lie within 25 um of a
+  spare, the distance at which a spare's detour still fits 10% of the clock
+  period at SS.
+- Every spare input, the flops' clocks included, is tied low, and every
+  output is open, so the spares draw only leakage and are no sinks of any
+  clock tree. Spare flops stay off the scan chains. The spares are fixed, and
+  the gates are also kept from the repair steps.
+- The integration notes list every group and say how a metal-only change
+  takes a spare. The release after 1.3 is planned as such a change.
+- The top repairs hold once, after global routing, and the clock stage keeps
+  the register tree's root stack and every tree stage's clock pins clear of
+  fixed cells and M5 straps.
+- The scan shift and idle power checks run the final netlists in the
+  simulator with the kit's cell models (tools guide).
 
-The run record Release 1.2: clock and hold recovery of the top has the
-before-and-after table, the hold buffers by endpoint kind and the hold slack
-of each class.
+The run record Release 1.3: spare cells in the base layers has the
+before-and-after table of both levels. The records Release 1.3: trials for
+the spare cells and Release 1.3: spare cells built at both levels give the
+runs that set the design.
 
 ### Still open
 
+- No metal-only change has been made on this layout yet, so the plan's table
+  of fixes that fit rests on the timed detour, not on a routed fix. A fix on
+  a path with less slack than the spare gate and its detour (871 of the
+  partition's 6,011 setup endpoints at release 1.2, most in the FFT) needs a
+  spare close by or is a base-layer change.
+- The spare flops are not tested by scan until a change takes them.
 - Figures at the SRAMs, the power and the IR drop rest on the SRAMs'
-  typical-only views and are estimates, as in releases 1.0 and 1.1.
+  typical-only views and are estimates.
 - The mutants that survive are those of release 1.0, argued in the
-  verification guide (Nile-IDM verification, section Mutants that survive).
-  The survivors were not run again from other start states in release 1.2.
-- The thinnest margins are flat hold at FF (+8.8 ps, inside a partition) and
-  the partition's hold (+8.9 ps).
-- The layout's hold buffer count moves with small changes of placement:
-  trial layouts of the bank branch with the same margins gave 591 to 1,043.
-  The 646 of this release are 42 below the target.
+  verification guide (Nile-IDM verification, section Mutants that survive),
+  and were not run again from other start states.
+- The thinnest margin is flat hold at FF into the top's ingress registers
+  (+5.1 ps); the top's hold buffer count (675 of 688) moves with placement.
 - The TT timing views and the clock tree path arcs of the top's views are not
   compared with flat timing.
 
@@ -126,8 +129,11 @@ of each class.
 
 Release 1.0 is the clean build of commit 108bda4 (run records Release 1.0 and
 Release 1.0 sign-off excerpts). Release 1.1 added `CHAN_MASK`
-as an ECO on the routed 1.0 top (run record Release 1.1: channel mask ECO). Both
-rebuild from their own commits as the table of releases says.
+as an ECO on the routed 1.0 top (run record Release 1.1: channel mask ECO).
+Release 1.2 built that function from the sources and recovered clock power,
+area and hold buffers at the top (run record Release 1.2: clock and hold
+recovery of the top). Each rebuilds from its own commit as the table of
+releases says.
 
 ## Using the repository
 
