@@ -84,6 +84,6 @@ release13-chan-signoff-record,2026-12-26,nile_chan,signoff whole --record,23.1,0
 release13-top-signoff-record,2026-12-26,nile_idm,signoff whole --record,71.0,0.0,12.9,,0,2132,SIGNOFF PASS (29 checks) on the clean build of 22f9ade; goals power 121.95 mW and cell area 2132.5 um2; mutants and coverage pass; 86 spare groups
 release13-checks,2026-12-26,both,own checks,24.3,0.0,5.1,,,,all pass; insertion 423.2 and spread 40.1 ps at SS (257.2 and 28.1 at FF); spares 374 and 1462 with reach 21.3 and 20.5 um; 675 hold buffers; idle 5.908 mW; SLVT 3.72%; IR sum 1.587 and 1.592%; scan 72 chains longest 294 12348 compares; rules pass
 release13-handoff,2026-12-26,both,hand-off set,,,,,,,39 files; 8 SDC pairs equal to sign-off within 1 ps; top views against flat timing on 8896 arcs: largest optimism 1.3 ps
-release13-ci,2026-12-26,both,make ci,,,,,,,fresh clone of 22f9ade with an empty home: passed in 11 min 7 s beside the clean sign-off run
+release13-ci,2026-12-26,both,make ci,,,,,,,fresh clone with an empty home: passed in 11 min 7 s on 22f9ade beside the clean sign-off run and in 9 min 29 s on 77e0e35
 release13-chan-release,2026-12-26,nile_chan,signoff whole --release,23.1,0.0,11.5,,0,3302,SIGNOFF PASS (29 checks) on the clean build of 22f9ade
 release13-top-release,2026-12-26,nile_idm,signoff whole --release,71.0,0.0,12.9,,0,2132,SIGNOFF PASS (30 checks) on the clean build of 22f9ade; levels record and goals pass
