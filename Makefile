@@ -150,6 +150,7 @@ doc/images/nile_idm_small.png: doc/images/nile_idm_final.png
 handoff: layout-chan layout-top
 
 include scripts/handoff.mk
+include flow/eco/eco.mk
 
 # Own checks run after both sign-off runs; -k lets every check report
 signoff: signoff-top

@@ -364,14 +364,35 @@ next accepted trigger.
 - A frame lasts from the accepted trigger, through its delay and its lines,
   until ``ctl_run`` has fallen after the last line has left the partitions. Every
   trigger in that time is ignored and counted in ``TRIG_IGNORED``. A trigger while
-  ``CTRL.ENABLE`` is clear (as seen in the sample domain) is ignored and not counted.
+  ``CTRL.ENABLE`` is clear (as seen in the sample domain) is ignored and counted
+  in ``TRIG_IGNORED`` too (changed in release 1.4).
 - Clearing ``CTRL.ENABLE`` lets a frame in flight finish. Triggers after the
-  sample domain has seen the clear are neither accepted nor counted.
+  sample domain has seen the clear are not accepted and are counted in
+  ``TRIG_IGNORED``, including those while the frame in flight finishes.
 - ``ctl_run`` rises at least four cycles before the strobe of line 0 and falls
   in the cycle after the last line's ``pix_last`` from ``u_chan0`` reaches the
   steering flops. The frame ends with that edge. A trigger before the first
   strobe after a sample reset can give a short run pulse before the one that
   carries line 0, so a partition must restart cleanly after any run length.
+
+Trigger count (changed in release 1.4)
+   Every ``trig_event`` pulse that the sample domain sees after its hold-off
+   (section Clock domains and resets, First cycles after a reset) is either accepted,
+   and counted in ``FRAME_COUNT``, or refused, and counted in ``TRIG_IGNORED``.
+   A trigger is refused when a frame is in progress or when the sample domain
+   sees ``CTRL.ENABLE`` clear. ``FRAME_COUNT`` plus ``TRIG_IGNORED`` therefore
+   equals the number of trigger pulses since the hold-off, modulo 2^16, and you
+   can hold it against the sorter's own event count. A trigger during the
+   hold-off is neither accepted nor counted. Releases 1.0 to 1.3 counted only
+   the triggers refused during a frame, and left out those while the block was
+   disabled.
+
+   ``CTRL.ENABLE`` reaches the sample domain through a two-flop synchronizer.
+   Call E the first ``clk_smp`` rising edge after the ``apb_pclk`` edge at which a
+   write changes ``ENABLE``. A ``trig_event`` pulse sampled at edge E or earlier is
+   decided with the old value, one sampled at E + 2 or later with the new value,
+   and one sampled at E + 1 with either, so it can land in either counter. It is
+   counted in exactly one of them.
 
 ``STATUS.BUSY`` is set while the sample domain sees ``CTRL.ENABLE`` set, or a frame
 is in progress. It crosses to the APB side through a synchronizer that resets to
@@ -424,7 +445,8 @@ table handshake and take wait states.
      - ``TRIG_IGNORED``
      - ro, waits
      - 0
-     - bits 15:0, triggers ignored during frames, wrapping
+     - bits 15:0, triggers refused after the hold-off, during a frame or while
+       disabled, wrapping (changed in release 1.4)
    * - 0x0018
      - ``LINES_DROPPED``
      - ro, waits
@@ -519,8 +541,8 @@ Resets alone and together
    lost, complete lines not yet read are lost, and the next accepted trigger
    starts frame 0. An APB access in progress to the sample domain ends with
    PSLVERR. An APB reset alone leaves the sample domain running: the frame in
-   flight finishes, and further triggers are ignored because the block is now
-   disabled. Both resets together return the block to its power-up state,
+   flight finishes, and further triggers are refused and counted in
+   ``TRIG_IGNORED``, because the block is now disabled. Both resets together return the block to its power-up state,
    tables excepted.
 
 Clock gating
