@@ -987,3 +987,168 @@ replace the 1.2 goals.
      - -
      - at most 25 um at each level
      - own spare check
+
+Release 1.4: every refused trigger counted
+------------------------------------------
+
+Release 1.4 changes what ``TRIG_IGNORED`` counts (interface specification,
+section Frames, Trigger count). A trigger that the sample domain sees after its
+hold-off and does not accept is counted, whether it was refused because a frame
+was in progress, as before, or because ``CTRL.ENABLE`` was seen clear. The
+change is made in metal alone on the routed release 1.3 top, with the spare
+cells of release 1.3. The partitions, the release 1.3 sources and the layout
+flow up to the routed top do not change, so ``make`` still rebuilds the 1.3
+databases, and the 1.3 configurations keep their figures.
+
+RTL
+~~~
+
+The patch in ``eco/`` changes one line of ``idm_frame``, the condition of a
+refused trigger:
+
+.. code-block:: systemverilog
+
+   assign ignore = armed & enable & trigger & (state != IDLE);    // 1.3
+   assign ignore = armed & trigger & ~(enable & (state == IDLE)); // 1.4
+
+``accept`` does not change. ``make eco-source`` applies the patch to a copy
+of the sources, and ``make synth-eco`` synthesizes it. That netlist is the
+reference of the equivalence checks.
+
+Netlist of the 1.3 top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis folded the counter's enable into the D logic of the 16
+``u_frame.trigger_ignored`` flops (there is no clock gate): each flop's AO32
+holds its value while one net, the output of ``_09647_`` (AO21), is high.
+With ``rstn`` the synchronized sample reset, ``idle`` the state decode and
+``na`` the complement of ``armed & enable & trigger``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - function
+     - inputs
+   * - ``_09556_`` (OR5)
+     - ``na``
+     - ``holdoff[2:0]`` (three pins), ``u_ingress.trigger`` and, on pin C,
+       ``~enable`` (net ``net901``)
+   * - ``_09646_`` (AND3)
+     - ``idle & rstn`` (net ``_04255_``)
+     - both state flops and ``rstn``
+   * - ``_09647_`` (AO21)
+     - hold = ``rstn & na | idle & rstn``
+     - A1 ``rstn``, A2 ``na`` (net ``net7618``), B ``_04255_``
+   * - ``_09558_`` (OR3)
+     - ``~accept`` = ``na | state[0] | state[1]``
+     - A ``net7618``, B and C the state flops
+
+The 1.4 hold condition is ``rstn & (~(armed & trigger) | enable & idle)``.
+Three spares and four pin moves make it:
+
+1. ``_09556_`` pin C moves from ``net901`` to the net of its own pin B
+   (``holdoff[0]``), so the OR5 gives ``~(armed & trigger)``.
+2. The ``ao21`` spare takes ``net7618`` on A1 and A2 and ``net901`` on B, and
+   drives ``_09558_`` pin A. It gives back ``na`` to the accept logic, which
+   keeps its function.
+3. The ``inv`` spare turns ``net901`` into ``enable``.
+4. The ``oa21`` spare takes ``_04255_`` on A1 and A2 and ``enable`` on B, and
+   drives ``_09647_`` pin B in place of ``_04255_``.
+
+No gate is left without a load, so the change frees no cell. The accept path,
+the frame counter, the state machine and every other register keep their
+logic.
+
+Spares taken
+~~~~~~~~~~~~
+
+All three come from group ``g43`` in the horizontal channel at (194.3,
+95.0) um, which lies 3 um below the logic. Taking a kind from a group opens a
+hole in that kind's reach, so each was checked against the reach of release
+1.3 with the group's spare left out (run ``release14-spare-choice``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - connects to
+     - distance to the farthest pin
+     - reach of the kind, 1.3 / without it
+   * - ``spare_g43_ao21_0``
+     - ``net7618`` at ``_09647_``, ``net901`` at ``rebuffer902``, ``_09558_``
+     - about 15 um (``rebuffer902``), 3 um otherwise
+     - 20.38 / 23.76 um
+   * - ``spare_g43_inv_0``
+     - ``net901`` at ``rebuffer902``, the ``oa21`` spare
+     - about 15 um
+     - unchanged, the group keeps a second inverter
+   * - ``spare_g43_oa21_0``
+     - ``_04255_`` at ``_09646_``, ``_09647_``
+     - about 3.5 um
+     - 20.30 / 23.71 um
+
+Every kind therefore stays within 25 um of every base cell. The ECO stage
+writes the taken spares to a list, and the spare check holds the rest to the
+1.3 rules and measures the reach without the taken ones.
+
+Timing
+~~~~~~
+
+On the 1.3 sign-off parasitics, the worst setup path through ``_09558_`` pin
+A has 152.8 ps of slack at SS, through ``_09647_`` pin A2 320.2 ps and through
+pin B 208.6 ps. Hold through those pins at FF is 104.1, 115.5 and 88.1 ps. The
+``ao21`` spare and at most 15 um of new wire add about 30 ps to the first
+path, and the ``inv`` and ``oa21`` spares lengthen only paths from the
+settings synchronizer, which is quasi-static. The hold cells of the group are
+kept for a hold miss on the new paths, and none is expected.
+
+Routing
+~~~~~~~
+
+Nine nets change their pins: ``net901``, ``holdoff[0]``'s net ``_01865_``,
+``net7618``, ``_04255_``, the tie nets ``spare_g43_lo_0`` and
+``spare_g43_lo_2``, which lose the taken spares' inputs, and the three new
+nets of the spares' outputs. Only they lose their wires and are routed again.
+The router moves wires of untouched nets and clock trunks when it is given a
+routed database, so the ECO routes in a scratch session from the DEF in which
+every other net is special, with its wires as special wiring, and then splices
+the nine nets' new wiring into the layout. The routing layers of that session
+are M1 to M4. Every layer from V4 up therefore keeps its shapes, with the clock
+trunks on M5 and above, the reserved M7 tracks and the power grid. If the
+router cannot route a net within M4, the run record shows where and why, and
+this section then names the layers that the change needs.
+
+Sign-off
+~~~~~~~~
+
+The ECO has its own configuration, ``signoff/nile_idm_eco.toml``, on a design
+file that points at the patched copy. It includes the locked limits of the top,
+so its limits are the same, and times both modes. Its ``[frozen]`` table
+starts from the routed 1.3 top and keeps ``base_layers``, ``ports``, ``pins``,
+``pin_order``, ``outline`` and ``clock_tree``, and the layers V4 to M9. Its
+goals are the ECO's targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0 each
+   * - ``nets_rerouted``
+     - at most 9
+   * - power at TT, workload
+     - at most 122.54 mW
+   * - top cell area
+     - at most 2,253.83 um²
+
+The bench follows the 1.4 rule in every run, and its run ``trigger_count``
+takes the place of ``trigger_phase`` and runs its cases first, so the bench
+keeps twelve runs. Two faults of the configuration plant the 1.3 line and the
+line without its hold-off term in a copy, and each must fail the bench. The
+equivalence tool proves the ECO netlist equal to the patched RTL, and the same
+proof against the 1.3 RTL must fail at the ``trigger_ignored`` registers and
+nowhere else. Every own check runs on the 1.4 layout, and the hand-off set of
+the top is written from it, with the layers whose shapes differ from the 1.3
+GDS in its manifest.
