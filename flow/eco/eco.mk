@@ -29,3 +29,64 @@ synth-eco: $(ECO_SYNTH)/nile_idm.v
 
 $(ECO_SYNTH)/nile_idm.v: $(ECO_SOURCE)/source.stamp
 	$(call synth_step,nile_idm,$(ECO_SYNTH),nile_idm,$(ECO_RTL),$(TOP_MACROS),none,nile_chan,none)
+
+# Layout stages on the routed 1.3 top
+ECO_SCRIPTS := flow/eco/settings.tcl $(FLOW_COMMON) $(wildcard flow/nile_idm/*.tcl)
+ECO_SPARES := $(TOP_PNR)/spares.tsv
+
+# Run one stage of the change
+# $(1) stage, $(2) script, $(3) the files that the stage starts from
+define eco_stage
+$(ECO_PNR)/$(1).odb: flow/eco/$(2).tcl $(3) $(ECO_SCRIPTS) $(FLOW_EXTRA_nile_idm)
+	@mkdir -p $(ECO_PNR)/logs
+	@$(FLOW_STAMP) $(ECO_PNR)/logs/$(1).stamp --in $$^ --out $$@ -- bash -c \
+	  'echo "flow: nile_idm_eco $(1)"; start=$$$$(date +%s); \
+	   env FLOW_LEVEL=nile_idm FLOW_RESULTS=$(ECO_PNR) FLOW_FINAL=$(ECO_FINAL) FLOW_THREADS=$(FLOW_THREADS) \
+	     FLOW_SDC=constraints/nile_idm.sdc FLOW_BLOCK_VIEWS="$(FLOW_BLOCK_VIEWS_nile_idm)" FLOW_CORNERS="SS FF" \
+	     FLOW_ECO_START=$(ECO_START) FLOW_ECO_SPARES=$(ECO_SPARES) FLOW_ECO_PARASITICS=$(TOP_SIGNOFF)/parasitics \
+	     $(PNR) $(PNR_FLAGS) -log $(ECO_PNR)/logs/$(1).log flow/eco/$(2).tcl > /dev/null \
+	     || { tail -20 $(ECO_PNR)/logs/$(1).log; exit 1; }; \
+	   echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee $(ECO_PNR)/logs/$(1).time'
+endef
+
+$(eval $(call eco_stage,14_eco_connect,connect,$(ECO_START) $(ECO_SPARES)))
+
+# Drop the wiring of pins that left their nets
+ECO_LAYERS := $(shell sed -n 's/^set eco_layers //p' flow/eco/settings.tcl)
+ECO_TECH_LEF := $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef
+
+$(ECO_PNR)/15_eco_prune.def: $(ECO_PNR)/14_eco_connect.odb scripts/eco_wires.py
+	@$(FLOW_STAMP) $(ECO_PNR)/logs/15_eco_prune.stamp --in $^ --out $@ -- \
+	  python3 scripts/eco_wires.py prune --def $(ECO_PNR)/14_eco_connect.def --tech $(ECO_TECH_LEF) \
+	    --pins $(ECO_PNR)/eco_pins.tsv --layers $(ECO_LAYERS) --out $@ --anchors $(ECO_PNR)/eco_anchors.tsv \
+	    --routed $(ECO_PNR)/eco_routed.txt
+
+# Route the edited nets in a session of their own, then splice their wiring in
+$(ECO_PNR)/15_eco_route.scratch.def: flow/eco/route.tcl $(ECO_PNR)/15_eco_prune.def $(ECO_SCRIPTS)
+	@$(FLOW_STAMP) $(ECO_PNR)/logs/15_eco_route.stamp --in $^ --out $@ -- bash -c \
+	  'echo "flow: nile_idm_eco 15_eco_route"; start=$$(date +%s); \
+	   env FLOW_LEVEL=nile_idm FLOW_RESULTS=$(ECO_PNR) FLOW_THREADS=$(FLOW_THREADS) \
+	     FLOW_BLOCK_VIEWS="$(FLOW_BLOCK_VIEWS_nile_idm)" \
+	     $(PNR) $(PNR_FLAGS) -log $(ECO_PNR)/logs/15_eco_route.log flow/eco/route.tcl > /dev/null \
+	     || { tail -20 $(ECO_PNR)/logs/15_eco_route.log; exit 1; }; \
+	   echo "15_eco_route $$(( $$(date +%s) - start )) s" | tee $(ECO_PNR)/logs/15_eco_route.time'
+
+$(ECO_PNR)/15_eco_route.def: $(ECO_PNR)/15_eco_route.scratch.def $(ECO_PNR)/15_eco_prune.def scripts/eco_wires.py
+	@$(FLOW_STAMP) $(ECO_PNR)/logs/15_eco_splice.stamp --in $^ --out $@ -- \
+	  python3 scripts/eco_wires.py splice --def $(ECO_PNR)/15_eco_prune.def --routed $< \
+	    --nets $(ECO_PNR)/eco_nets.txt --tech $(ECO_TECH_LEF) --anchors $(ECO_PNR)/eco_anchors.tsv --out $@
+
+$(eval $(call eco_stage,16_eco_final,final,$(ECO_PNR)/15_eco_route.def))
+
+$(ECO_FINAL)/nile_idm.def $(ECO_FINAL)/nile_idm.v: $(ECO_PNR)/16_eco_final.odb
+	@test -f $@
+
+$(ECO_FINAL)/nile_idm.gds: $(ECO_FINAL)/nile_idm.def flow/gds.py $(FLOW_BLOCK_GDS_nile_idm)
+	@$(FLOW_STAMP) $(ECO_FINAL)/gds.stamp --in $^ --out $@ -- \
+	  $(PYTHON_EXE) flow/gds.py --def $(ECO_FINAL)/nile_idm.def --out $@ \
+	    --tech $(FLOW_KIT)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(FLOW_KIT_LEF) $(FLOW_MACRO_LEF_nile_idm)) \
+	    $(addprefix --gds ,$(FLOW_KIT_GDS) $(FLOW_BLOCK_GDS_nile_idm)) \
+	    --allow-empty '$(FLOW_GDS_EMPTY)'
+
+layout-eco: $(ECO_FINAL)/nile_idm.gds
