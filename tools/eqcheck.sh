@@ -5,6 +5,7 @@ set -euo pipefail
 
 if [ $# -lt 7 ]; then
   echo "usage: tools/eqcheck.sh LEVEL TOP NETLIST STAGES 'CLOCKS' 'MACROS' RTL.." >&2
+  echo "a macro is a kit macro's name or the path of its Liberty file" >&2
   exit 2
 fi
 level=$1
@@ -41,7 +42,10 @@ for vt in LVT RVT SLVT; do
   done
 done
 for macro in "${macros[@]}"; do
-  libraries+=("$lib_dir/$macro.lib")
+  case $macro in
+    */*) libraries+=("$macro") ;;
+    *) libraries+=("$lib_dir/$macro.lib") ;;
+  esac
 done
 
 # Write the reference without the scan outputs, which only the layout drives
