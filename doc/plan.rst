@@ -1045,20 +1045,28 @@ With ``rstn`` the synchronized sample reset, ``idle`` the state decode and
      - A ``net7618``, B and C the state flops
 
 The 1.4 hold condition is ``rstn & (~(armed & trigger) | enable & idle)``.
-Three spares and four pin moves make it:
+Three spares and three moved pins of the 1.3 logic make it:
 
 1. ``_09556_`` pin C moves from ``net901`` to the net of its own pin B
-   (``holdoff[0]``), so the OR5 gives ``~(armed & trigger)``.
-2. The ``ao21`` spare takes ``net7618`` on A1 and A2 and ``net901`` on B, and
-   drives ``_09558_`` pin A. It gives back ``na`` to the accept logic, which
-   keeps its function.
-3. The ``inv`` spare turns ``net901`` into ``enable``.
-4. The ``oa21`` spare takes ``_04255_`` on A1 and A2 and ``enable`` on B, and
+   (``holdoff[0]``), so the OR5 gives ``~(armed & trigger)`` on ``net7618``.
+2. The ``inv`` spare turns ``net901`` into ``enable``.
+3. The ``oa21`` spare takes ``_04255_`` on A1 and A2 and ``enable`` on B, and
    drives ``_09647_`` pin B in place of ``_04255_``.
+4. The ``nand2`` spare takes the ``state[0]`` flop's QN on A and ``enable`` on
+   B, and drives ``_09558_`` pin B in place of ``state[0]``, so the OR3 gives
+   ``~(armed & trigger) | ~enable | state[0] | state[1]``, which is
+   ``~accept`` as before.
 
-No gate is left without a load, so the change frees no cell. The accept path,
-the frame counter, the state machine and every other register keep their
-logic.
+No gate is left without a load, so the change frees no cell. ``net7618``
+keeps its pins and wiring. The accept path, the frame counter, the state
+machine and every other register keep their logic.
+
+A first mapping put the enable back into the accept logic with the group's
+``ao21`` on ``_09558_`` pin A. Its pins A2 and B lie 54 nm apart under three
+M2 wires of other nets that cross the group, so only one M2 track reaches
+both, and two different nets on them break the end-of-line spacing rule
+whatever the router does (run ``release14-route-ao21``). The ``nand2`` on the
+OR3's other input needs no such pair.
 
 Spares taken
 ~~~~~~~~~~~~
@@ -1066,27 +1074,27 @@ Spares taken
 All three come from group ``g43`` in the horizontal channel at (194.3,
 95.0) um, which lies 3 um below the logic. Taking a kind from a group opens a
 hole in that kind's reach, so each was checked against the reach of release
-1.3 with the group's spare left out (run ``release14-spare-choice``):
+1.3 with the group's spare left out:
 
 .. list-table::
    :header-rows: 1
 
    * - spare
      - connects to
-     - distance to the farthest pin
+     - farthest pin
      - reach of the kind, 1.3 / without it
-   * - ``spare_g43_ao21_0``
-     - ``net7618`` at ``_09647_``, ``net901`` at ``rebuffer902``, ``_09558_``
-     - about 15 um (``rebuffer902``), 3 um otherwise
-     - 20.38 / 23.76 um
    * - ``spare_g43_inv_0``
-     - ``net901`` at ``rebuffer902``, the ``oa21`` spare
-     - about 15 um
-     - unchanged, the group keeps a second inverter
+     - ``net901``, the ``oa21`` and ``nand2`` spares
+     - ``rebuffer902``, 15 um, where ``net901`` is joined
+     - 19.79 / 19.79 um, since the group keeps a second inverter
    * - ``spare_g43_oa21_0``
      - ``_04255_`` at ``_09646_``, ``_09647_``
-     - about 3.5 um
+     - 3.5 um
      - 20.30 / 23.71 um
+   * - ``spare_g43_nand2_0``
+     - ``state[0]`` QN, ``_09558_``
+     - 3 um
+     - 20.33 / 23.89 um
 
 Every kind therefore stays within 25 um of every base cell. The ECO stage
 writes the taken spares to a list, and the spare check holds the rest to the
@@ -1098,26 +1106,32 @@ Timing
 On the 1.3 sign-off parasitics, the worst setup path through ``_09558_`` pin
 A has 152.8 ps of slack at SS, through ``_09647_`` pin A2 320.2 ps and through
 pin B 208.6 ps. Hold through those pins at FF is 104.1, 115.5 and 88.1 ps. The
-``ao21`` spare and at most 15 um of new wire add about 30 ps to the first
-path, and the ``inv`` and ``oa21`` spares lengthen only paths from the
-settings synchronizer, which is quasi-static. The hold cells of the group are
-kept for a hold miss on the new paths, and none is expected.
+accept path keeps its gates, and the ``nand2``, ``inv`` and ``oa21`` spares
+lengthen only paths from the state flops and the settings synchronizer, whose
+enable is quasi-static. The hold cells of the group are kept for a hold miss
+on the new paths, and none is expected.
 
 Routing
 ~~~~~~~
 
-Nine nets change their pins: ``net901``, ``holdoff[0]``'s net ``_01865_``,
-``net7618``, ``_04255_``, the tie nets ``spare_g43_lo_0`` and
-``spare_g43_lo_2``, which lose the taken spares' inputs, and the three new
-nets of the spares' outputs. Only they lose their wires and are routed again.
-The router moves wires of untouched nets and clock trunks when it is given a
-routed database, so the ECO routes in a scratch session from the DEF in which
-every other net is special, with its wires as special wiring, and then splices
-the nine nets' new wiring into the layout. The routing layers of that session
-are M1 to M4. Every layer from V4 up therefore keeps its shapes, with the clock
-trunks on M5 and above, the reserved M7 tracks and the power grid. If the
-router cannot route a net within M4, the run record shows where and why, and
-this section then names the layers that the change needs.
+Eleven nets change their pins: ``net901``, ``holdoff[0]``'s net ``_01865_``,
+``state[0]``'s QN net ``_01846_``, ``_04166_`` and ``_04255_``, the tie nets
+``spare_g43_lo_0``, ``spare_g43_lo_1`` and ``spare_g43_lo_2``, which lose the
+taken spares' inputs, and the three new nets of the spares' outputs. Only they
+change their wiring. The router moves wires of untouched nets and clock trunks
+when it is given a routed database, so the ECO routes in a scratch session
+from the DEF in which every other net is held as special wiring, and then
+splices the new wiring into the layout. The routing layers of that session
+are M2 to M4, with M1 only under the vias to the pins.
+
+Ten of the eleven nets lie on M1 to M4 alone and are routed again whole.
+``net901`` runs on M5 to M7 from its driver to ``rebuffer902``, so only its
+branch to the old OR5 pin is taken off, and its new pins are joined to its
+M3 wire at ``rebuffer902`` by a route of their own. Every layer from V4 up
+therefore keeps its shapes, with the clock trunks on M5 and above, the
+reserved M7 tracks and the power grid. If the router cannot route a net
+within M4, the run record shows where and why, and this section then names
+the layers that the change needs.
 
 Sign-off
 ~~~~~~~~
@@ -1137,7 +1151,7 @@ goals are the ECO's targets:
    * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
      - 0 each
    * - ``nets_rerouted``
-     - at most 9
+     - at most 11
    * - power at TT, workload
      - at most 122.54 mW
    * - top cell area

@@ -90,3 +90,11 @@ $(ECO_FINAL)/nile_idm.gds: $(ECO_FINAL)/nile_idm.def flow/gds.py $(FLOW_BLOCK_GD
 	    --allow-empty '$(FLOW_GDS_EMPTY)'
 
 layout-eco: $(ECO_FINAL)/nile_idm.gds
+
+# Equivalence of the changed top's netlist with the patched RTL, and the same
+# proof against the release 1.3 RTL, which must fail at the changed registers
+ECO_EQUIV_MACROS := $(TOP_MACROS) $(CHAN_VIEWS)/nile_chan_ss.lib
+
+.PHONY: equiv-eco equiv-eco-old
+equiv-eco: $(ECO_FINAL)/nile_idm.v $(ECO_SYNTH)/nile_idm.v
+	$(call equiv_run,nile_idm_eco,nile_idm,$(ECO_FINAL)/nile_idm.v,$(ECO_SYNTH)/stages,clk_smp apb_pclk,$(ECO_EQUIV_MACROS),$(ECO_RTL))
