@@ -43,7 +43,7 @@ for vt in LVT RVT SLVT; do
 done
 for macro in "${macros[@]}"; do
   case $macro in
-    */*) libraries+=("$macro") ;;
+    */*) libraries+=("$(realpath "$macro")") ;;
     *) libraries+=("$lib_dir/$macro.lib") ;;
   esac
 done
