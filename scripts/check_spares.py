@@ -24,7 +24,9 @@ DEFAULT_MIN_COUNT = {"nile_chan": 345, "nile_idm": 255}
 SETTING_NAMES = ("spare_mix", "spare_tie", "spare_tie_fanout", "spare_reach", "spare_min_count")
 
 RECORD_COLUMNS = ["group", "region", "grid_x", "grid_y", "instance", "kind", "master", "x", "y", "orient", "nets"]
+TAKEN_COLUMNS = ["instance", "group", "kind", "master", "use"]
 GROUP_NAME = re.compile(r"^g\d{2,}$")
+TIE_NET = re.compile(r"^spare_g\d{2,}_lo_\d+$")
 NOT_BASE = re.compile(r"^(TIEHI|TIELO|TAPCELL|FILLER|DECAP)")
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 SUPPLY_USES = {"POWER", "GROUND"}
@@ -165,6 +167,13 @@ def read_lef(paths):
     return masters
 
 
+def drives(layout, lef, instance, pin):
+    if instance == "*":
+        return layout.ports.get(pin) == "INPUT"
+    master = layout.cells.get(instance, (None,))[0]
+    return master in lef and lef[master][2].get(pin, (None,))[0] == "OUTPUT"
+
+
 def signal_pins(lef, master, direction):
     return sorted(pin for pin, (pin_direction, use) in lef[master][2].items()
                   if pin_direction == direction and use not in SUPPLY_USES)
@@ -205,6 +214,47 @@ def read_record(path, misses):
         row["line"] = number
         rows.append(row)
     return rows
+
+
+def read_taken(path, recorded, misses):
+    """Return {instance: row} of the spares that a change took, each held to its record."""
+    taken = {}
+    header = False
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip():
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if not header:
+            if fields != TAKEN_COLUMNS:
+                misses.append(("list", f"{path} line {number} is not the header {' '.join(TAKEN_COLUMNS)}: "
+                                       f"{line.strip()[:80]}"))
+                return taken
+            header = True
+            continue
+        if len(fields) != len(TAKEN_COLUMNS):
+            misses.append(("list", f"line {number} has {len(fields)} fields, not {len(TAKEN_COLUMNS)}: "
+                                   f"{line.strip()[:80]}"))
+            continue
+        row = dict(zip(TAKEN_COLUMNS, fields))
+        name = row["instance"]
+        spare = recorded.get(name)
+        if name in taken:
+            misses.append(("list", f"{name} is listed twice (lines {taken[name]['line']} and {number})"))
+            continue
+        if spare is None:
+            misses.append(("list", f"line {number} lists {name}, which the record does not hold"))
+            continue
+        if spare["kind"] == "tie":
+            misses.append(("list", f"line {number} lists {name}, which is a tie, not a spare"))
+            continue
+        for key in ("group", "kind", "master"):
+            if row[key] != spare[key]:
+                misses.append(("list", f"line {number} gives {name} the {key} {row[key]}, recorded {spare[key]}"))
+        row["line"] = number
+        taken[name] = row
+    if not header:
+        misses.append(("list", f"{path} holds no header"))
+    return taken
 
 
 # Layout
@@ -360,6 +410,16 @@ def nearest(cells, spares):
     return distance, index
 
 
+def farthest(layout, lef, cells, cell_points, names, limit):
+    """Return the largest distance from the cells to the nearest of names, the cells beyond the limit,
+    the farthest cell and its nearest spare."""
+    distance, index = nearest(cell_points, centres(layout, lef, names))
+    far = int(distance.argmax())
+    x, y = cell_points[far]
+    where = f"{cells[far]} ({layout.cells[cells[far]][0]}) at ({x:.2f}, {y:.2f})"
+    return float(distance[far]), int((distance > limit).sum()), where, names[index[far]]
+
+
 def rst_table(header, rows):
     widths = [max(len(str(value)) for value in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -386,6 +446,9 @@ def main():
     parser.add_argument("--min-count", type=int)
     parser.add_argument("--min-share", type=float, default=1.5, help="least spares in percent of the base")
     parser.add_argument("--min-flop-share", type=float, default=10.0, help="least flops in percent of the spares")
+    parser.add_argument("--taken", type=Path, help="spares that a metal-only change took, from its ECO stage")
+    parser.add_argument("--figure-only", action="append", default=[], metavar="KIND",
+                        help="report the reach of this taken kind without holding it to the limit")
     parser.add_argument("--rst", type=Path, help="write the table of groups for the integration notes here")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
@@ -463,7 +526,25 @@ def main():
             misses.append(("record", f"{row['instance']} is recorded twice (line {row['line']})"))
         recorded[row["instance"]] = row
     present = {name: row for name, row in recorded.items() if name in layout.cells}
-    spare_names = [name for name, row in present.items() if row["kind"] != "tie"]
+
+    # Read the spares that the change took
+    taken = {}
+    if args.taken:
+        say(f"reading {args.taken}")
+        if args.taken.exists():
+            taken = read_taken(args.taken, recorded, misses)
+        else:
+            misses.append(("list", f"{args.taken} does not exist"))
+        say(f"{len(taken)} taken spares: " + (", ".join(sorted(taken)) or "none"))
+    elif args.figure_only:
+        misses.append(("settings", "--figure-only is given without --taken"))
+    for kind in args.figure_only:
+        if kind not in kinds:
+            misses.append(("settings", f"--figure-only {kind} is no kind of the mix"))
+        elif args.taken and kind not in {row["kind"] for row in taken.values()}:
+            misses.append(("settings", f"--figure-only {kind} names a kind that no taken spare has"))
+    every_spare = [name for name, row in present.items() if row["kind"] != "tie"]
+    spare_names = [name for name in every_spare if name not in taken]
 
     # Sort the other cells into the base and what it leaves out
     base = []
@@ -483,6 +564,9 @@ def main():
         else:
             base.append(name)
     left_out["FILLER"] += layout.fill
+    base_before = list(base)
+    base += [name for name in sorted(taken) if name in layout.cells and layout.cells[name][0] in lef
+             and layout.cells[name][1] != "UNPLACED"]
     if unplaced:
         misses.append(("count", f"{len(unplaced)} standard cells are not placed, the first {unplaced[0]}"))
 
@@ -490,7 +574,11 @@ def main():
     by_kind = Counter(present[name]["kind"] for name in spare_names)
     by_group = defaultdict(Counter)
     by_region = defaultdict(Counter)
+    taken_by_group = defaultdict(Counter)
     for name, row in present.items():
+        if name in taken:
+            taken_by_group[row["group"]][row["kind"]] += 1
+            continue
         by_group[row["group"]][row["kind"]] += 1
         if row["kind"] != "tie":
             by_region[row["region"]][row["kind"]] += 1
@@ -502,6 +590,9 @@ def main():
         ", ".join(f"{number} {kind}" for kind, number in sorted(left_out.items())))
     say(f"count: {count} spares in {len(by_group)} groups, {share:.2f}% of the base, "
         f"{flops} flops ({flop_share:.1f}% of the spares)")
+    if taken:
+        say(f"taken: {len(taken)} spares counted with the base, "
+            + contents(Counter(row["kind"] for row in taken.values()), kinds))
     say("by kind: " + contents(by_kind, kinds))
     for region in sorted(by_region):
         say(f"region {region}: {sum(by_region[region].values())} spares")
@@ -516,24 +607,40 @@ def main():
 
     # Measure the reach of each kind
     reach_rows = []
+    taken_reach_rows = []
+    taken_kinds = Counter(row["kind"] for row in taken.values())
     if base:
         cell_points = centres(layout, lef, base)
         for kind in kinds:
             names = [name for name in spare_names if present[name]["kind"] == kind
                      and layout.cells[name][1] != "UNPLACED" and layout.cells[name][0] in lef]
-            if not names:
+            largest = None
+            if names:
+                largest, beyond, where, spare = farthest(layout, lef, base, cell_points, names, limits["reach"])
+                say(f"reach {kind}: {largest:.3f} um from {where} to {spare}")
+                reach_rows.append((kind, len(names), f"{largest:.3f}", beyond, where))
+            else:
                 misses.append(("reach", f"no {kind} spare is placed in the layout"))
                 reach_rows.append((kind, 0, "-", "-", "-"))
+
+            # Compare a taken kind with its reach before the change
+            if kind in taken_kinds:
+                names_before = [name for name in every_spare if present[name]["kind"] == kind
+                                and layout.cells[name][1] != "UNPLACED" and layout.cells[name][0] in lef]
+                before = "-"
+                if names_before and base_before:
+                    before_points = centres(layout, lef, base_before)
+                    before = f"{farthest(layout, lef, base_before, before_points, names_before, limits['reach'])[0]:.3f}"
+                after = f"{largest:.3f}" if largest is not None else "none left"
+                held = "figure only" if kind in args.figure_only else f"{limits['reach']}"
+                say(f"reach {kind}: {before} um with the {taken_kinds[kind]} taken, {after} um without")
+                taken_reach_rows.append((kind, taken_kinds[kind], before, after, held))
+
+            if largest is None or largest <= limits["reach"]:
                 continue
-            distance, index = nearest(cell_points, centres(layout, lef, names))
-            far = int(distance.argmax())
-            largest = float(distance[far])
-            beyond = int((distance > limits["reach"]).sum())
-            x, y = cell_points[far]
-            where = f"{base[far]} ({layout.cells[base[far]][0]}) at ({x:.2f}, {y:.2f})"
-            say(f"reach {kind}: {largest:.3f} um from {where} to {names[index[far]]}")
-            reach_rows.append((kind, len(names), f"{largest:.3f}", beyond, where))
-            if largest > limits["reach"]:
+            if kind in taken_kinds and kind in args.figure_only:
+                say(f"reach {kind}: over {limits['reach']} um, reported as a figure only")
+            else:
                 misses.append(("reach", f"{kind}: {largest:.3f} um from {where}, over {limits['reach']} um "
                                         f"({beyond} cells beyond the limit)"))
 
@@ -546,10 +653,16 @@ def main():
             continue
         for pin in signal_pins(lef, master, "OUTPUT"):
             net = layout.pin_net.get((name, pin))
-            if net is None:
-                misses.append(("intact", f"{name} pin {pin} drives no net"))
-            else:
+            if net is not None:
                 tie_nets[row["group"]][net] = name
+                continue
+
+            # Let a tie lose its net when the change took every spare on it
+            served = [other for other, spare in recorded.items() if spare["kind"] != "tie"
+                      and spare["group"] == row["group"] and spare["nets"] & row["nets"]]
+            if not taken or not served or any(other not in taken for other in served):
+                misses.append(("intact", f"{name} pin {pin} drives no net"))
+    every_tie_net = {net for nets in tie_nets.values() for net in nets}
 
     for name, row in recorded.items():
         group, kind = row["group"], row["kind"]
@@ -592,6 +705,37 @@ def main():
                     other = recorded.get(instance)
                     if other is None or other["group"] != group or other["kind"] == "tie":
                         misses.append(("intact", f"{net} of {name} also reaches {instance} pin {pin}"))
+                    elif instance in taken:
+                        misses.append(("taken", f"{net} of {name} still reaches {instance} pin {pin}, "
+                                                f"which is listed as taken"))
+            continue
+
+        # Taken spares on logic, each output with a load
+        if name in taken:
+            inputs = []
+            for pin in signal_pins(lef, master, "INPUT"):
+                net = layout.pin_net.get((name, pin))
+                inputs.append(f"{pin} {net or 'open'}")
+                if net is None:
+                    misses.append(("taken", f"{name} pin {pin} is unconnected"))
+                elif net in layout.supplies:
+                    misses.append(("taken", f"{name} pin {pin} is on the supply {net}"))
+                elif net in every_tie_net or TIE_NET.match(net):
+                    misses.append(("taken", f"{name} pin {pin} is still on the tie net {net}"))
+            outputs = []
+            for pin in signal_pins(lef, master, "OUTPUT"):
+                net = layout.pin_net.get((name, pin))
+                loads = [(instance, other) for instance, other in layout.nets.get(net, [])
+                         if (instance, other) != (name, pin) and not drives(layout, lef, instance, other)]
+                outputs.append(f"{pin} {net or 'open'} ({len(loads)} load{'' if len(loads) == 1 else 's'})")
+                if net is None:
+                    misses.append(("taken", f"{name} output {pin} is unconnected"))
+                elif net in layout.supplies or net in every_tie_net or TIE_NET.match(net):
+                    misses.append(("taken", f"{name} output {pin} is on {net}"))
+                elif not loads:
+                    misses.append(("taken", f"{name} output {pin} drives {net}, which has no load"))
+            taken[name]["inputs"] = ", ".join(inputs)
+            taken[name]["outputs"] = ", ".join(outputs)
             continue
 
         # Spare inputs on own ties, flop clocks included
@@ -617,6 +761,10 @@ def main():
             others = [(instance, other) for instance, other in layout.nets.get(net, []) if (instance, other) != (name, pin)]
             if net in layout.supplies or others:
                 misses.append(("intact", f"{name} output {pin} drives {net}, which holds {len(others)} other pins"))
+
+    for name, row in sorted(taken.items()):
+        say(f"taken {name} ({row['group']} {row['kind']}): inputs {row.get('inputs', '-')}, "
+            f"output {row.get('outputs', '-')}, use: {row['use'] or '-'}")
 
     # Whole groups and stray spares
     groups = defaultdict(list)
@@ -645,7 +793,10 @@ def main():
             place = (f"{x:.2f}", f"{y:.2f}")
         else:
             place = ("-", "-")
-        group_rows.append((group, rows[0]["region"], *place, contents(by_group[group], kinds + ["tie"]) or "none"))
+        summary = contents(by_group[group], kinds + ["tie"]) or "none"
+        if taken_by_group[group]:
+            summary += f" ({contents(taken_by_group[group], kinds)} taken)"
+        group_rows.append((group, rows[0]["region"], *place, summary))
         say(f"group {group} in {rows[0]['region']} at ({place[0]}, {place[1]}): {group_rows[-1][4]}")
 
     # Write the reports
@@ -663,15 +814,27 @@ def main():
     verdict = "PASS" if not misses else f"FAIL ({len(misses)} misses)"
     title = f"Spare cells, {args.level}"
     lines = [title, "=" * len(title), "", f"Layout: {args.def_path}", "", f"Record: {args.record}", ""]
-    lines += rst_table(["figure", "value", "limit"], [
+    if args.taken:
+        lines += [f"Taken spares: {args.taken}", ""]
+    figures = [
         ("base cells", len(base), "-"),
         ("spares", count, f">= {limits['min_count']}"),
         ("spares in % of the base", f"{share:.2f}", f">= {limits['min_share']}"),
         ("flops in % of the spares", f"{flop_share:.1f}", f">= {limits['min_flop_share']}"),
         ("groups", len(groups), "-"),
-    ])
+    ]
+    if args.taken:
+        figures.insert(1, ("taken spares, in the base", len(taken), "-"))
+    lines += rst_table(["figure", "value", "limit"], figures)
     lines += rst_table(["kind", "spares", "largest distance (um)", "cells beyond", "farthest cell"],
                        reach_rows or [("-", 0, "-", "-", "-")])
+    if args.taken:
+        lines += rst_table(["kind", "taken", "reach with them (um)", "reach without them (um)", "limit (um)"],
+                           taken_reach_rows or [("-", 0, "-", "-", "-")])
+        lines += rst_table(["spare", "group", "kind", "inputs", "output", "use"],
+                           [(name, row["group"], row["kind"], row.get("inputs", "-"), row.get("outputs", "-"),
+                             row["use"] or "-") for name, row in sorted(taken.items())]
+                           or [("-", "-", "-", "-", "-", "-")])
     lines += rst_table(["region", "spares", "contents"],
                        [(region, sum(kinds_in.values()), contents(kinds_in, kinds))
                         for region, kinds_in in sorted(by_region.items())] or [("-", 0, "-")])
