@@ -302,6 +302,46 @@ From release 1.3 the scan shift and idle power checks run the final netlists
 in the simulator with the kit's cell models (tools guide). On the release 1.2
 netlists both gave the figures of the earlier runs.
 
+Spares taken by a metal-only change
+-----------------------------------
+
+A layout changed in metal alone is checked against the list of spares that the
+change took, which its ECO stage writes as ``spares_taken.tsv`` with the
+columns ``instance``, ``group``, ``kind``, ``master`` and ``use``. You pass it to
+``make check-spares`` in ``SPARES_TAKEN_nile_idm``, with the changed layout in
+``SPARES_DEF_nile_idm``. Every listed spare must match its record and keep its
+master, place, orientation and FIXED status. None of its inputs may still be on
+a tie net, and its output must drive at least one load. Every spare that the
+list does not hold must be intact as before, so a taken spare missing from the
+list fails. The ties of a group may lose loads, but must drive only their own
+group's untaken spares.
+
+The taken spares are counted with the base, and the count, share and flop
+share are held to their limits over the spares left. The reach of every kind
+is measured over the spares left and held to 25 um. The report gives the reach
+of each taken kind with and without the taken spares, and a table of the taken
+spares with their connections and use. Where no suitable group reaches the
+changed logic, a kind named in ``SPARES_FIGURE_ONLY_nile_idm`` has its reach
+reported as a figure only, and the implementation plan (section Spare cells) must say why.
+
+``make check-spares-taken-bad`` first checks the given layout with its list,
+which must pass. It then checks two broken copies of the list, which must fail.
+It was run on a stand-in for the release 1.4 top, made from the release 1.3 top
+by moving the pins of ``spare_g43_ao21_0``, ``spare_g43_inv_0`` and
+``spare_g43_oa21_0`` from their ties to logic nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - failure
+   * - the list without ``spare_g43_ao21_0``
+     - ``FAIL intact: spare_g43_ao21_0 pin A1 is on net7618, which no tie of
+       g43 drives``
+   * - the list with ``spare_g43_flop_0`` added, which is still on its ties
+     - ``FAIL taken: spare_g43_flop_0 pin CLK is still on the tie net
+       spare_g43_lo_0``
+
 Mutants that survive
 --------------------
 
