@@ -117,13 +117,15 @@ early-top: synth-top
 ci-checks-chan:
 	$(SIGNOFF) run signoff/nile_chan.toml --only lock,design,bench,coverage,mutants --out build/signoff/nile_chan.ci
 
+# The release 1.4 configuration runs the top's bench, coverage and mutants on
+# the patched copy, in the place of release 1.3's
 ci-checks-top:
-	$(SIGNOFF) run signoff/nile_idm.toml --only lock,design,bench,coverage,mutants --out build/signoff/nile_idm.ci
+	$(SIGNOFF) run signoff/nile_idm.toml --only lock,design --out build/signoff/nile_idm.ci
 
 macro-models:
 	python3 scripts/check_macro_models.py
 
-ci: ci-checks-chan ci-checks-top bench-mask four-state unit-fft synth-chan place-chan equiv-chan early macro-models floorplan-check
+ci: ci-checks-chan ci-checks-top ci-checks-eco bench-mask bench-mask-eco four-state unit-fft synth-chan place-chan equiv-chan early macro-models floorplan-check
 	@echo "ci: passed"
 
 # Sign-off from committed files, partition first
@@ -140,6 +142,7 @@ signoff-top: signoff-chan synth-top layout-top
 release:
 	$(SIGNOFF) run signoff/nile_chan.toml --release --out build/signoff/nile_chan.release
 	$(SIGNOFF) run signoff/nile_idm.toml --release --out build/signoff/nile_idm.release
+	$(SIGNOFF) run signoff/nile_idm_eco.toml --release --out build/signoff/nile_idm_eco.release
 
 # Small picture of the routed top for the README
 doc/images/nile_idm_small.png: doc/images/nile_idm_final.png

@@ -388,8 +388,10 @@ Trigger count (changed in release 1.4)
    disabled.
 
    ``CTRL.ENABLE`` reaches the sample domain through a two-flop synchronizer.
-   Call E the first ``clk_smp`` rising edge after the ``apb_pclk`` edge at which a
-   write changes ``ENABLE``. A ``trig_event`` pulse sampled at edge E or earlier is
+   A write to ``CTRL`` takes effect at the ``apb_pclk`` edge that ends its setup
+   phase, or at a later edge while ``apb_pready`` is held low in the first
+   cycles after an APB reset. Call E the first ``clk_smp`` rising edge after the
+   ``apb_pclk`` edge at which a write changes ``ENABLE``. A ``trig_event`` pulse sampled at edge E or earlier is
    decided with the old value, one sampled at E + 2 or later with the new value,
    and one sampled at E + 1 with either, so it can land in either counter. It is
    counted in exactly one of them.

@@ -1103,13 +1103,17 @@ writes the taken spares to a list, and the spare check holds the rest to the
 Timing
 ~~~~~~
 
-On the 1.3 sign-off parasitics, the worst setup path through ``_09558_`` pin
-A has 152.8 ps of slack at SS, through ``_09647_`` pin A2 320.2 ps and through
-pin B 208.6 ps. Hold through those pins at FF is 104.1, 115.5 and 88.1 ps. The
-accept path keeps its gates, and the ``nand2``, ``inv`` and ``oa21`` spares
-lengthen only paths from the state flops and the settings synchronizer, whose
-enable is quasi-static. The hold cells of the group are kept for a hold miss
-on the new paths, and none is expected.
+On the sign-off parasitics of the routed 1.3 top, timed in the layout tool
+(run ``release14-timing-before``), the worst setup path through ``_09558_``
+pin A has 143.1 ps of slack at SS, through its pin B 253.5 ps, through
+``_09647_`` pin A2 305.2 ps and through its pin B 206.9 ps. Hold through those
+pins at FF is 122.8, 88.2, 123.4 and 88.5 ps. The ``nand2`` spare sits on the
+paths from the state flop and the enable to the accept logic, and the ``oa21``
+on those from the state flops and the sample reset through ``_09646_`` to the
+16 counter flops. Each adds a gate and a few um of wire, about 40 ps, so every
+path keeps over 100 ps of setup slack. No new path is shorter than the one it
+replaces, so hold is not at risk. The hold cells of the group are kept for a
+hold miss on the new paths, and none is expected.
 
 Routing
 ~~~~~~~

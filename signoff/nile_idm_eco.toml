@@ -1,7 +1,13 @@
 # Release 1.4 top: metal-only change on the routed release 1.3 top
 
 include = ["signoff/nile_idm.limits.toml", "signoff/nile_idm.power.toml"]
-design = "designs/nile_idm_eco.json"
+design = "designs/$design.json"
+
+# The change is judged on the patched copy. With -D design=nile_idm the rtl
+# check compares the changed layout with the release 1.3 RTL instead, where it
+# must fail at the TRIG_IGNORED register alone.
+[vars]
+design = "nile_idm_eco"
 
 [files]
 synth = "build/eco/synth/nile_idm.v"

@@ -43,7 +43,7 @@ $(ECO_PNR)/$(1).odb: flow/eco/$(2).tcl $(3) $(ECO_SCRIPTS) $(FLOW_EXTRA_nile_idm
 	  'echo "flow: nile_idm_eco $(1)"; start=$$$$(date +%s); \
 	   env FLOW_LEVEL=nile_idm FLOW_RESULTS=$(ECO_PNR) FLOW_FINAL=$(ECO_FINAL) FLOW_THREADS=$(FLOW_THREADS) \
 	     FLOW_SDC=constraints/nile_idm.sdc FLOW_BLOCK_VIEWS="$(FLOW_BLOCK_VIEWS_nile_idm)" FLOW_CORNERS="SS FF" \
-	     FLOW_ECO_START=$(ECO_START) FLOW_ECO_SPARES=$(ECO_SPARES) FLOW_ECO_PARASITICS=$(TOP_SIGNOFF)/parasitics \
+	     FLOW_ECO_START=$(ECO_START) FLOW_ECO_SPARES=$(ECO_SPARES) \
 	     $(PNR) $(PNR_FLAGS) -log $(ECO_PNR)/logs/$(1).log flow/eco/$(2).tcl > /dev/null \
 	     || { tail -20 $(ECO_PNR)/logs/$(1).log; exit 1; }; \
 	   echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee $(ECO_PNR)/logs/$(1).time'
@@ -98,3 +98,25 @@ ECO_EQUIV_MACROS := $(TOP_MACROS) $(CHAN_VIEWS)/nile_chan_ss.lib
 .PHONY: equiv-eco equiv-eco-old
 equiv-eco: $(ECO_FINAL)/nile_idm.v $(ECO_SYNTH)/nile_idm.v
 	$(call equiv_run,nile_idm_eco,nile_idm,$(ECO_FINAL)/nile_idm.v,$(ECO_SYNTH)/stages,clk_smp apb_pclk,$(ECO_EQUIV_MACROS),$(ECO_RTL))
+
+# Channel mask run of the release 1.1 function on the patched copy, which the
+# sign-off bench check leaves out as a second bench
+ECO_BENCH_FILES := $(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))
+ECO_MASK_DIR := build/tb/mask_eco
+
+.PHONY: bench-mask-eco
+bench-mask-eco: eco-source
+	@mkdir -p $(ECO_MASK_DIR)
+	@echo "bench-mask-eco: channel_mask"
+	@log=$(ECO_MASK_DIR)/channel_mask.log; \
+	$(call sim_run,nile_tb,$(ECO_RTL) $(MODELS) $(ECO_BENCH_FILES),+test=channel_mask,$$log) || true; \
+	tail -1 $$log; \
+	tail -1 $$log | grep -qx "BENCH PASS"
+
+# Sign-off of the changed top, after both release 1.3 levels
+.PHONY: signoff-eco ci-checks-eco
+signoff-eco: signoff-top synth-eco layout-eco
+	$(SIGNOFF) run signoff/nile_idm_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/nile_idm_eco
+
+ci-checks-eco: eco-source
+	$(SIGNOFF) run signoff/nile_idm_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/nile_idm_eco.ci
