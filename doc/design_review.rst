@@ -15,7 +15,16 @@ class of path) against the requirements and the plan, with its first layout
 at hand. Rows R6-1 to R6-5 come from a first reading of the release 1.3 work
 item (spare cells in the base layers), before it was settled, and rows R6-6
 to R6-13 from a review of the plan's section Spare cells, with the first
-trial layouts at hand. Bench runs are named by their ``+test=`` argument.
+trial layouts at hand. Rows R14-1 to R14-4 come from a first reading of the
+release 1.4 work item (every refused trigger counted, as a metal-only change
+on the routed 1.3 top), and rows R7-1 to R7-4 from a review of the plan's
+section on release 1.4 with the requirements and the routed 1.3 top's
+netlist at hand. That review also worked through the counting rule at a
+sample reset, an APB reset, both together, the frame's last cycle and the
+wrap, the synchronizer window, the mapping onto the netlist over every state
+of its 24 inputs, the other loads of every moved net, scan, the antenna rules
+and the reach, and found no other fault. Bench runs are named by their
+``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -430,3 +439,82 @@ trial layouts at hand. Bench runs are named by their ``+test=`` argument.
      - A copy of the 1.2 partition with a tied spare flop passed sign-off's
        ``constrained`` and ``structure`` checks before the flops were tied.
      - run ``release13-tied-flop``; both levels' full sign-off runs
+   * - R14-1
+     - Each group holds one spare of each two-input kind, and groups stand
+       about 40 um apart, so taking a kind from a lone group leaves the cells
+       around it more than 25 um from that kind, and the next change finds no
+       spare within the detour.
+     - medium
+     - The change takes its spares from a group whose loss keeps every kind
+       within 25 um (``g43``: ``nand2`` 23.89 um, ``oa21`` 23.71 um, ``inv``
+       unchanged). The spare check reads the ECO stage's list of taken
+       spares, holds the rest to the 1.3 rules and measures the reach without
+       the taken ones.
+     - ``make check-spares`` on the 1.4 layout with the list, and
+       ``check-spares-taken-bad`` (a taken spare left off the list, a listed
+       spare left tied)
+   * - R14-2
+     - A bench may hold twelve runs, and it already does, so a thirteenth
+       ``trigger_count`` run would not be taken, and an extra bench runs on
+       RTL alone, never on the netlists.
+     - medium
+     - The 1.4 run ``trigger_count`` takes the place of ``trigger_phase`` in
+       the design file and runs its cases first, so the bench keeps twelve
+       runs and sign-off runs it on the RTL, the synthesized netlist and the
+       changed netlist.
+     - release 1.4 configuration, ``bench`` and ``gatesim``
+   * - R14-3
+     - Random mutants need not touch the one changed line, so the mutant
+       score says nothing about whether the bench sees the change.
+     - medium
+     - The release 1.4 configuration plants two faults in the patched copy:
+       the 1.3 form of the line, and the line without its hold-off term.
+     - release 1.4 configuration, ``faults`` (each must fail ``bench``)
+   * - R14-4
+     - A list of changed layers written by hand can disagree with the layout,
+       and a layer outside the plan's can change without anyone seeing it.
+     - medium
+     - The hand-off manifest lists the layers whose shapes differ from the
+       1.3 GDS, from a layer-by-layer comparison of the two files, and fails
+       on a layer outside M1 to M4 and V1 to V3. Sign-off's ``frozen`` check
+       holds V4 to M9 on the database.
+     - ``make handoff`` (layer comparison, seen to fail on a copy with a
+       rectangle added on M5); release 1.4 configuration, ``frozen``
+   * - R7-1
+     - ``net7618`` and ``net901`` run on M5 to M7. Stripping all nine nets
+       and routing them again on M1 to M4 deletes those shapes, so the frozen
+       layers V4 to M9 change even when the router succeeds.
+     - high
+     - A net that runs above M4 keeps its wiring: only its branch to a pin
+       that left it is taken off, and its new pins are joined to its kept
+       wire by a route of their own. The final mapping leaves ``net7618``
+       untouched, and ``net901`` keeps its M5 to M7 trunk.
+     - release 1.4 configuration, ``frozen`` (layers V4 to M9); layer
+       comparison of the hand-off
+   * - R7-2
+     - With ``armed`` dropped from the line, a trigger in cycles 4 to 7 after
+       a sample reset is counted, but the bench's only hold-off triggers are
+       at cycles 3 and 7 with the block enabled, where the fault changes
+       nothing. The planted fault would survive.
+     - medium
+     - ``trigger_count`` triggers in cycles 0 to 9 after a sample reset,
+       enabled and disabled, on even and odd cycles.
+     - ``trigger_count``; fault ``ignore_without_holdoff``
+   * - R7-3
+     - The plan said the ``oa21`` lengthens only paths from the settings
+       synchronizer, but it lies on the paths from the state flops and the
+       sample reset to all 16 counter flops. Its slack figures came from a
+       sign-off run of an earlier layout than the routed 1.3 top.
+     - low
+     - The plan names the paths, and its figures come from the clean 1.3
+       build's parasitics.
+     - run ``release14-timing-before``; release 1.4 configuration, ``slack``
+   * - R7-4
+     - Each gate input that the change ties to the same net as another input
+       of that gate (``_09556_`` B and C, the ``oa21`` A1 and A2) has a
+       stuck-at fault that no test can detect.
+     - low
+     - None. The gates' outputs stay testable through the chains, and no
+       fault coverage target is set. The integration notes list the faults.
+     - not covered by a test
+

@@ -89,7 +89,17 @@ $(ECO_FINAL)/nile_idm.gds: $(ECO_FINAL)/nile_idm.def flow/gds.py $(FLOW_BLOCK_GD
 	    $(addprefix --gds ,$(FLOW_KIT_GDS) $(FLOW_BLOCK_GDS_nile_idm)) \
 	    --allow-empty '$(FLOW_GDS_EMPTY)'
 
-layout-eco: $(ECO_FINAL)/nile_idm.gds
+# Draw the change: its nets (green) and the taken spares
+# Highlights are drawn only with the GUI's window, which the offscreen
+# platform gives without a display.
+doc/images/nile_idm_eco_change.png: $(ECO_PNR)/16_eco_final.odb flow/eco/picture.tcl
+	@mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen FLOW_LEVEL=nile_idm FLOW_RESULTS=$(ECO_PNR) FLOW_THREADS=$(FLOW_THREADS) \
+	  FLOW_PICTURE_STAGE=16_eco_final FLOW_BLOCK_VIEWS="$(FLOW_BLOCK_VIEWS_nile_idm)" \
+	  $(PICTURE_TOOL) -gui -no_init -no_splash -exit -log $(ECO_PNR)/logs/picture_change.log flow/eco/picture.tcl > /dev/null
+	cp $(ECO_PNR)/nile_idm_eco_change.png $@
+
+layout-eco: $(ECO_FINAL)/nile_idm.gds doc/images/nile_idm_eco_change.png
 
 # Equivalence of the changed top's netlist with the patched RTL, and the same
 # proof against the release 1.3 RTL, which must fail at the changed registers
@@ -120,3 +130,15 @@ signoff-eco: signoff-top synth-eco layout-eco
 
 ci-checks-eco: eco-source
 	$(SIGNOFF) run signoff/nile_idm_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/nile_idm_eco.ci
+
+# The same proof against the release 1.3 RTL must find a difference
+equiv-eco-old: $(ECO_FINAL)/nile_idm.v
+	@log=build/eq/nile_idm_eco_old.log; mkdir -p build/eq; \
+	$(call equiv_run,nile_idm_eco_old,nile_idm,$(ECO_FINAL)/nile_idm.v,$(TOP_SYNTH)/stages,clk_smp apb_pclk,$(ECO_EQUIV_MACROS),$(TOP_RTL)) \
+	  > $$log 2>&1 || true; \
+	cat $$log; \
+	if grep -q "Verdict: NOT-EQUIVALENT" $$log; then \
+	  echo "equiv-eco-old: the changed top differs from the release 1.3 RTL, as it must"; \
+	else \
+	  echo "equiv-eco-old: FAIL, the proof against the release 1.3 RTL found no difference or did not finish"; exit 1; \
+	fi
