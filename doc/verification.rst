@@ -322,25 +322,94 @@ is measured over the spares left and held to 25 um. The report gives the reach
 of each taken kind with and without the taken spares, and a table of the taken
 spares with their connections and use. Where no suitable group reaches the
 changed logic, a kind named in ``SPARES_FIGURE_ONLY_nile_idm`` has its reach
-reported as a figure only, and the implementation plan (section Spare cells) must say why.
+reported as a figure only, and the implementation plan must say why in its
+section on the change.
 
 ``make check-spares-taken-bad`` first checks the given layout with its list,
 which must pass. It then checks two broken copies of the list, which must fail.
-It was run on a stand-in for the release 1.4 top, made from the release 1.3 top
-by moving the pins of ``spare_g43_ao21_0``, ``spare_g43_inv_0`` and
-``spare_g43_oa21_0`` from their ties to logic nets.
+On the release 1.4 top, whose change takes ``spare_g43_inv_0``,
+``spare_g43_nand2_0`` and ``spare_g43_oa21_0``, it gave:
 
 .. list-table::
    :header-rows: 1
 
    * - bad input
      - failure
-   * - the list without ``spare_g43_ao21_0``
-     - ``FAIL intact: spare_g43_ao21_0 pin A1 is on net7618, which no tie of
-       g43 drives``
+   * - the list without ``spare_g43_inv_0``
+     - ``FAIL intact: spare_g43_inv_0 pin A is on net901, which no tie of g43
+       drives``
    * - the list with ``spare_g43_flop_0`` added, which is still on its ties
      - ``FAIL taken: spare_g43_flop_0 pin CLK is still on the tie net
        spare_g43_lo_0``
+
+Trigger count run
+-----------------
+
+Release 1.4 counts every refused trigger in ``TRIG_IGNORED``. Its bench is the
+release 1.3 bench with the patch ``eco/trigger_count_bench.patch``, which
+``make eco-source`` applies to a copy beside the patched RTL. The bench
+expects every trigger after the hold-off in exactly one of ``FRAME_COUNT``
+and ``TRIG_IGNORED``, checks ``TRIG_IGNORED`` exactly, and checks the sum of
+both counters against the pulses sent after the hold-off, modulo 2^16, at
+every counter read. Only a trigger sampled at edge E + 1 of a ``CTRL.ENABLE``
+change may land in either counter. Trigger pulses are never scheduled in
+adjacent cycles, so that each is a pulse of one cycle.
+
+A bench holds twelve runs at most, so the release 1.4 design file lists
+``trigger_count`` in the place of ``trigger_phase``. The run takes the
+``trigger_phase`` cases first and then these:
+
+- triggers while disabled before any frame;
+- triggers in cycles 0 to 9 after a sample reset, enabled and disabled, on
+  even and odd cycles;
+- triggers after ``CTRL.ENABLE`` is cleared while a frame finishes, and a clear
+  and set inside a frame;
+- one trigger on each edge from E - 2 to E + 3 of a set and of a clear;
+- an APB reset and a sample reset in mid-traffic;
+- 65,540 triggers while disabled, past the wrap of ``TRIG_IGNORED``, and a
+  frame after them.
+
+It runs 358,335 cycles against the 201,732 of ``trigger_phase``, about 2.5 s
+on the RTL. Sign-off runs it, like the other eleven, on the RTL, the
+synthesized netlist and the changed layout's netlist.
+
+Three runs expect other counts than in release 1.3, and fail on the 1.3 RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.3
+     - release 1.4
+   * - ``tables``
+     - ``TRIG_IGNORED`` 0 after the enable clear sweep
+     - 23
+   * - ``apb_reset``
+     - 0 after an APB reset in mid-frame, at both checks
+     - 2
+   * - ``trigger_count``
+     - (new)
+     - 40 while disabled before any frame, and the rest of its cases
+
+``smp_reset`` moves its hold-off trigger from cycle 7 to cycle 6, because
+cycles 7 and 8 next to each other are no pulse of one cycle. Cycle 7 is
+tested in ``trigger_count``. The reference model gets the counting rule and a
+self-check, which prints ``FAIL: trigger count`` on copies with the 1.3 rule
+and without the hold-off.
+
+The release 1.4 configuration plants two faults in the patched copy, and
+sign-off's ``faults`` check requires each to fail the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - fails
+   * - ``ignore_line_of_1_3``, the 1.3 form of the ignore line
+     - ``tables``, ``apb_reset`` and ``trigger_count``
+   * - ``ignore_without_holdoff``, the line without ``armed``
+     - ``trigger_count`` (hold-off disabled, triggers from cycle 0:
+       ``TRIG_IGNORED`` 3, expected 1)
 
 Mutants that survive
 --------------------
