@@ -90,11 +90,12 @@ bench-long:
 # there, which counts for coverage and mutants but is not run by the bench
 # check. It is run here instead.
 MASK_BENCH_DIR ?= build/tests/mask
+MASK_SOURCES ?= $(TOP_RTL) $(BENCH_FILES)
 
 bench-mask:
 	@mkdir -p $(MASK_BENCH_DIR)
 	@echo "bench-mask: channel_mask"
 	@log=$(MASK_BENCH_DIR)/channel_mask.log; \
-	$(call sim_run,nile_tb,$(TOP_RTL) $(MODELS) $(BENCH_FILES),+test=channel_mask,$$log) || true; \
+	$(call sim_run,nile_tb,$(MODELS) $(MASK_SOURCES),+test=channel_mask,$$log) || true; \
 	tail -1 $$log; \
 	tail -1 $$log | grep -qx "BENCH PASS"

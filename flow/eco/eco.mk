@@ -112,16 +112,10 @@ equiv-eco: $(ECO_FINAL)/nile_idm.v $(ECO_SYNTH)/nile_idm.v
 # Channel mask run of the release 1.1 function on the patched copy, which the
 # sign-off bench check leaves out as a second bench
 ECO_BENCH_FILES := $(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))
-ECO_MASK_DIR := build/tb/mask_eco
 
 .PHONY: bench-mask-eco
 bench-mask-eco: eco-source
-	@mkdir -p $(ECO_MASK_DIR)
-	@echo "bench-mask-eco: channel_mask"
-	@log=$(ECO_MASK_DIR)/channel_mask.log; \
-	$(call sim_run,nile_tb,$(ECO_RTL) $(MODELS) $(ECO_BENCH_FILES),+test=channel_mask,$$log) || true; \
-	tail -1 $$log; \
-	tail -1 $$log | grep -qx "BENCH PASS"
+	@$(MAKE) -s bench-mask MASK_SOURCES="$(ECO_RTL) $(ECO_BENCH_FILES)" MASK_BENCH_DIR=build/tests/mask_eco
 
 # Sign-off of the changed top, after both release 1.3 levels
 .PHONY: signoff-eco ci-checks-eco
