@@ -154,10 +154,13 @@ handoff: layout-chan layout-top
 
 include scripts/handoff.mk
 include flow/eco/eco.mk
+include scripts/eco_checks.mk
 
-# Own checks run after both sign-off runs; -k lets every check report
-signoff: signoff-top
+# Own checks run after the three sign-off runs, on the 1.3 top and on the
+# ECO'd top; -k lets every check report
+signoff: signoff-eco
 	$(MAKE) -k checks
+	$(MAKE) -k checks-eco
 	$(MAKE) handoff
 
 FORCE:
