@@ -150,7 +150,7 @@ doc/images/nile_idm_small.png: doc/images/nile_idm_final.png
 
 # Hand-off set for chip integration, from the final layouts and the sign-off
 # runs' netlists and parasitics
-handoff: layout-chan layout-top
+handoff: layout-chan layout-top layout-eco
 
 include scripts/handoff.mk
 include flow/eco/eco.mk
