@@ -447,13 +447,20 @@ estimates until views at the SS and FF corners exist.
 Hand-off files
 --------------
 
-``make handoff`` builds the release 1.3 hand-off set into ``build/handoff``
-from the final layouts and the sign-off runs of ``nile_chan`` and
-``nile_idm``. Each level has a folder of its own, and ``manifest.tsv`` names
-the release and lists each of its 39 files with its SHA-256, its source, its
-sign-off run and the commit. The rule set-up, the rule checkers and the rule
-report of the signed-off layouts are in ``rules/``. Releases 1.0 to 1.2 build
-their own sets from their own commits.
+``make handoff`` builds the release 1.4 hand-off set into ``build/handoff``.
+The partition's files come from its release 1.3 layout and sign-off run, and
+the top's from the ECO'd layout of release 1.4 and its own sign-off run. Each
+level has a folder of its own, and ``manifest.tsv`` names the release and
+lists each file with its SHA-256, its source, its sign-off run and the commit.
+The rule set-up, the rule checkers and the rule report of the signed-off
+layouts are in ``rules/``. Releases 1.0 to 1.3 build their own sets from their
+own commits.
+
+The top's GDS is compared with the release 1.3 top's layer by layer, with the
+partition copies compared as cells, and the table is ``layer_comparison.tsv``
+of the set. The manifest's header names the layers whose shapes differ. Only
+M1 to M4 and V1 to V3 may differ. When another layer or the partition differs,
+``make handoff`` fails and writes no manifest.
 
 .. list-table::
    :header-rows: 1

@@ -302,6 +302,26 @@ From release 1.3 the scan shift and idle power checks run the final netlists
 in the simulator with the kit's cell models (tools guide). On the release 1.2
 netlists both gave the figures of the earlier runs.
 
+Release 1.4 runs every own check on the ECO'd top (``make checks-eco``) and
+adds a comparison of its GDS with the 1.3 top's, layer by layer, in which only
+M1 to M4 and V1 to V3 may differ. The comparison was seen to fail on bad
+copies of the 1.3 GDS, and the 1.3 GDS against itself gave no layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - failure
+   * - layer comparison (``make check-layers-bad``)
+     - the 1.3 GDS with a 1 by 0.5 um rectangle added on M5, and a GDS that
+       does not exist
+     - ``FAIL M5 (50/0) differs and is not among the allowed layers`` and
+       ``FAIL build/checks_eco/layers_bad/none.gds does not exist``
+
+The same rectangle on M2 is listed with one shape and 0.5 um² added, and
+passes.
+
 Spares taken by a metal-only change
 -----------------------------------
 

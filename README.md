@@ -145,10 +145,11 @@ the guide in [tools/](tools/).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants of the partition and of the top, the channel mask run, the clock gate run with the bank branch probe and its broken line buffers, the bank branch path check on the synthesized top and on broken copies, the FFT unit bench, the four-state reset check, synthesis and placement of the partition, equivalence of its placed netlist with the RTL, early sign-off of both levels, the macro model pin check and the floorplan check |
-| `make signoff` | rebuilds both levels from the sources to GDS, runs `signoff --record` on `nile_chan` and `nile_idm`, then the project's own checks and the hand-off set |
+| `make signoff` | rebuilds both levels from the sources to GDS, runs `signoff --record` on `nile_chan` and `nile_idm`, then the project's own checks on the 1.3 top and on the ECO'd top, and the hand-off set |
 | `make release` | the release bars of `signoff` on both levels, on the last build |
 | `make checks` | the project's own checks: flat timing, clock insertion and spread, SLVT share, IR sum, the three layout rules, scan shift, the bank branch path, the hold buffer count and idle power |
-| `make handoff` | the hand-off set: GDS, LEF, Liberty at SS, TT and FF (the top's in both modes), scan netlist, SPEF at SS, TT and FF and stand-alone SDC of both levels, the rule set-up and report, the comparison of the top's views with flat timing, and a manifest, in `build/handoff` |
+| `make checks-eco` | the same checks on the release 1.4 top, the ECO'd layout with the 1.3 partition, into `build/checks_eco`, then the comparison of its GDS with the 1.3 top's, layer by layer (`make check-layers`); `make check-layers-bad` runs the comparison on bad inputs, which must fail |
+| `make handoff` | the release 1.4 hand-off set: GDS, LEF, Liberty at SS, TT and FF (the top's in both modes), scan netlist, SPEF at SS, TT and FF and stand-alone SDC of both levels, the top's from the ECO'd layout, the rule set-up and report, the comparison of the top's views with flat timing, the layers whose shapes differ from the 1.3 top, and a manifest, in `build/handoff` |
 | `make clock-share` | the common clock path of the banks and the registers, and its hold pessimism (`SHARE_STAGE` names the stage) |
 | `make hold-margins` | the layout timer's hold against the routed top's, by endpoint class |
 | `make bench` | every bench run on the RTL in the simulator |
