@@ -156,11 +156,12 @@ include scripts/handoff.mk
 include flow/eco/eco.mk
 include scripts/eco_checks.mk
 
-# Own checks run after the three sign-off runs, on the 1.3 top and on the
-# ECO'd top; -k lets every check report
+# Own checks of the release 1.4 top run after the three sign-off runs, then
+# its equivalence proofs, the channel mask run and the hand-off set; -k lets
+# every check report
 signoff: signoff-eco
-	$(MAKE) -k checks
 	$(MAKE) -k checks-eco
+	$(MAKE) equiv-eco equiv-eco-old bench-mask-eco
 	$(MAKE) handoff
 
 FORCE:

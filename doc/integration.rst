@@ -8,19 +8,21 @@ samples arrive from the ADC interface block on the west edge, and image lines
 leave for the image classifier from the east edge. The behaviour at the ports
 is specified in Nile-IDM interface and behaviour.
 
-The block is delivered as release 1.3, which adds spare cells to the base
-layers of both levels so that a later fix can be made in metal alone. Both
-levels were built again with the spares, and the top's scan chains were
-stitched again on the new clock tree. The function is that of releases 1.1
-and 1.2, with the ``CHAN_MASK`` register that release 1.1 added. Release 1.2
-rebuilt the top's clock tree, bank clock gating, scan chains and hold repair
-for less power, area and buffering. The outline, the pins and their order,
-the budgets and the partitions' outline, pins and placement are those of
-release 1.2. The figures below come from one clean run of commit 22f9ade:
-the sign-off runs ``release13-chan-signoff-record`` and
-``release13-top-signoff-record``, the own checks ``release13-checks`` and the
-hand-off set ``release13-handoff``. Positions are in um from the block's lower
-left corner, with the block unrotated (R0).
+The block is delivered as release 1.4. It changes one rule of
+``TRIG_IGNORED``, which now counts every trigger after the hold-off that is
+not accepted, so that ``FRAME_COUNT`` plus ``TRIG_IGNORED`` equals the trigger
+pulses seen (interface specification, section Frames, Trigger count). The
+change was made in metal alone on the routed release 1.3 top, with three of
+its spare cells. Every cell, pin, port, the outline, the clock tree, the power
+grid and every layer from V4 up are those of release 1.3, and the partition is
+release 1.3's. Release 1.3 added the spare cells to the base layers of both
+levels, release 1.2 rebuilt the top's clock tree, bank clock gating, scan
+chains and hold repair, and release 1.1 added the ``CHAN_MASK`` register. The
+figures below come from one clean run of commit RELEASE14_COMMIT: the sign-off
+runs ``release14-chan-signoff-record``, ``release14-top-signoff-record`` and
+``release14-eco-signoff-record``, the own checks ``release14-checks`` on the
+1.4 top and the hand-off set ``release14-handoff``. Positions are in um from
+the block's lower left corner, with the block unrotated (R0).
 
 Placement and pins
 ------------------
@@ -419,6 +421,13 @@ pins from the tie to the logic, and a flop's clock to the nearest leaf of its
 register's clock. It adds, moves and removes no cell, so its own repair must
 use the ``buf``, ``bufl`` and ``hold`` spares within reach.
 
+Release 1.4 took ``spare_g43_inv_0``, ``spare_g43_nand2_0`` and
+``spare_g43_oa21_0`` at the top, whose table marks them as taken. Without them
+every standard cell still lies within 25 um of a spare of each kind: the
+``nand2`` reach grows from 20.33 to 23.90 um and the ``oa21`` reach from 20.30
+to 23.71 um, and a change near (205, 92) um should take those kinds from
+``g42``. The partition's spares are all untaken.
+
 The tables below are written from the final layouts by ``make check-spares``.
 The partition's groups are placed in the partition's own frame, and each copy
 holds them all. The top's groups are placed in the block's frame.
@@ -426,6 +435,47 @@ holds them all. The top's groups are placed in the block's frame.
 .. include:: spare_groups_nile_chan.rst
 
 .. include:: spare_groups_nile_idm.rst
+
+Release 1.4 change
+------------------
+
+The change moves three pins of the 1.3 logic and takes three spares of group
+``g43`` in the horizontal channel at (194.3, 95.0) um (implementation plan,
+section Release 1.4). No cell was added, removed, moved or resized, fill and
+taps included, so the base layers of the 1.3 top are unchanged. Eleven nets
+changed their wiring, on M2 to M4 and vias V1 to V3, with M1 only under the
+vias to the pins. Every other net kept its wires, the clock nets included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell and pin
+     - 1.3 net
+     - 1.4 net
+   * - ``_09556_`` (OR5) C
+     - ``net901`` (the synchronized ``~enable``)
+     - ``_01865_``, the net of its own pin B
+   * - ``_09647_`` (AO21) B
+     - ``_04255_``
+     - ``eco_idle_enabled``, from ``spare_g43_oa21_0``
+   * - ``_09558_`` (OR3) B
+     - ``_04166_``
+     - ``eco_busy_or_disabled``, from ``spare_g43_nand2_0``
+   * - ``spare_g43_inv_0``
+     - ties
+     - A on ``net901``, Y on ``eco_enable``
+   * - ``spare_g43_oa21_0``
+     - ties
+     - A1 and A2 on ``_04255_``, B on ``eco_enable``
+   * - ``spare_g43_nand2_0``
+     - ties
+     - A on ``state[0]``'s QN (``_01846_``), B on ``eco_enable``
+
+Two gate inputs now share a net with another input of the same gate
+(``_09556_`` B and C, and the ``oa21`` spare's A1 and A2). A stuck-at fault on
+one of such a pair cannot be detected by any test, so the four stuck-at-0
+faults of those inputs are untestable. The gates' outputs stay testable through
+the chains, and no chain changed.
 
 Estimates from the SRAM views
 -----------------------------
