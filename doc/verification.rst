@@ -318,6 +318,11 @@ copies of the 1.3 GDS, and the 1.3 GDS against itself gave no layer.
        does not exist
      - ``FAIL M5 (50/0) differs and is not among the allowed layers`` and
        ``FAIL build/checks_eco/layers_bad/none.gds does not exist``
+   * - proof of the changed top against the 1.3 RTL (``make
+       equiv-eco-old``), which must find a difference
+     - the 1.3 top's own netlist in its place (``ECO_FINAL=build/nile_idm/final``)
+     - ``equiv-eco-old: FAIL, the proof against the release 1.3 RTL found no
+       difference or did not finish``
 
 The same rectangle on M2 is listed with one shape and 0.5 um² added, and
 passes.
