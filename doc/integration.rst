@@ -18,7 +18,7 @@ grid and every layer from V4 up are those of release 1.3, and the partition is
 release 1.3's. Release 1.3 added the spare cells to the base layers of both
 levels, release 1.2 rebuilt the top's clock tree, bank clock gating, scan
 chains and hold repair, and release 1.1 added the ``CHAN_MASK`` register. The
-figures below come from one clean run of commit RELEASE14_COMMIT: the sign-off
+figures below come from one clean run of commit 0af8949: the sign-off
 runs ``release14-chan-signoff-record``, ``release14-top-signoff-record`` and
 ``release14-eco-signoff-record``, the own checks ``release14-checks`` on the
 1.4 top and the hand-off set ``release14-handoff``. Positions are in um from
@@ -501,7 +501,8 @@ Hand-off files
 The partition's files come from its release 1.3 layout and sign-off run, and
 the top's from the ECO'd layout of release 1.4 and its own sign-off run. Each
 level has a folder of its own, and ``manifest.tsv`` names the release and
-lists each file with its SHA-256, its source, its sign-off run and the commit.
+lists each of its 40 files with its SHA-256, its source, its sign-off run and
+the commit.
 The rule set-up, the rule checkers and the rule report of the signed-off
 layouts are in ``rules/``. Releases 1.0 to 1.3 build their own sets from their
 own commits.

@@ -924,7 +924,7 @@ Use
 A metal-only change starts from the routed and filled layout of the release
 and adds, removes and moves no cell. The flow's timing ECO stage removes fill,
 repairs timing and legalizes, so a metal-only change needs a stage of its own,
-which the next release will add. It takes the following steps:
+which release 1.4 added (section Release 1.4). It takes the following steps:
 
 - reconnect the chosen spares' pins in the database, from their ties to the
   logic, and the logic's pins to the spares;

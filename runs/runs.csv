@@ -87,3 +87,15 @@ release13-handoff,2026-12-26,both,hand-off set,,,,,,,39 files; 8 SDC pairs equal
 release13-ci,2026-12-26,both,make ci,,,,,,,fresh clone with an empty home: passed in 11 min 7 s on 22f9ade beside the clean sign-off run and in 9 min 29 s on 77e0e35
 release13-chan-release,2026-12-26,nile_chan,signoff whole --release,23.1,0.0,11.5,,0,3302,SIGNOFF PASS (29 checks) on the clean build of 22f9ade
 release13-top-release,2026-12-26,nile_idm,signoff whole --release,71.0,0.0,12.9,,0,2132,SIGNOFF PASS (30 checks) on the clean build of 22f9ade; levels record and goals pass
+release14-timing-before,2026-12-26,nile_idm,layout tool timer on 1.3 sign-off parasitics,143.1,,88.2,,,,paths through the pins that the change moves: _09558_ A 143.1 / 122.8 ps, _09558_ B 253.5 / 88.2 ps, _09647_ A2 305.2 / 123.4 ps, _09647_ B 206.9 / 88.5 ps (setup SS / hold FF)
+release14-route-ao21,2026-12-26,nile_idm,15_eco_route,,,,,3,,first mapping with the g43 ao21 on the accept OR3: DRT-0073 at the oa21 pins under a kept tie wire; then 3 end-of-line violations between net7618 and net901 at the ao21's A2 and B pins under three crossing M2 wires, the same with the join wire freed and with the nets swapped
+release14-route-nand2,2026-12-26,nile_idm,15_eco_route,,,,,0,,nand2 on the OR3's busy input: 11 nets routed on M2-M4 with no violation on them; 2 Overlap markers of net901 in the final check, gone once router segments on the join wire are left out
+release14-eco-trial,2026-12-26,nile_idm_eco,signoff --only,71.0,0.0,12.9,,0,2132,logic layout timing decks: 22 pass (frozen 0 cells changed and 11 nets); function goals faults: bench gatesim mutants and both faults pass
+release14-eco-full,2026-12-26,nile_idm_eco,signoff whole,71.0,0.0,12.9,,0,2132,31 pass; record not yet written
+release14-chan-signoff-record,2026-12-26,nile_chan,signoff whole --record,23.1,0.0,11.5,,0,3302,SIGNOFF PASS (28 checks) on the clean build of 0af8949; the release 1.3 partition
+release14-top-signoff-record,2026-12-26,nile_idm,signoff whole --record,71.0,0.0,12.9,,0,2132,SIGNOFF PASS (29 checks) on the clean build of 0af8949; the routed release 1.3 top that the change starts from
+release14-eco-signoff-record,2026-12-26,nile_idm_eco,signoff whole --record,71.0,0.0,12.9,,0,2132,SIGNOFF PASS (31 checks) on the clean build of 0af8949; frozen pass; goals 0 cells added removed moved resized and 11 nets rerouted; both faults fail the bench
+release14-rtl-13,2026-12-26,nile_idm_eco,signoff --only rtl -D design=nile_idm,,,,,,,the 1.4 layout against the 1.3 RTL: registers fail at the 16 u_frame.trigger_ignored registers and nowhere else; ports outputs clocks resets macros pass
+release14-equiv,2026-12-26,nile_idm_eco,equivalence,,,,,,,clean build of 0af8949: the 1.4 netlist equal to the patched RTL; against the 1.3 RTL NOT-EQUIVALENT at apb_prdata[1]; seen to fail on the 1.3 netlist
+release14-checks,2026-12-26,nile_idm_eco,own checks on the 1.4 top,24.3,0.0,5.2,,,,all pass; insertion 423.2 and spread 40.1 ps at SS (257.2 and 28.1 at FF); spares 374 and 1459 untaken with reach 21.3 and 23.9 um; 675 hold buffers; idle 5.908 mW; SLVT 3.72%; IR sum 1.587 and 1.592%; scan 12348 compares; rules pass; layers M1 M2 V1 V2 M3 V3 M4
+release14-handoff,2026-12-26,both,hand-off set,,,,,,,40 files; layers that differ from 1.3: M1 M2 V1 V2 M3 V3 M4; top views against flat timing on 8896 arcs: largest optimism 1.3 ps

@@ -30,3 +30,19 @@ nile_idm,setup_slack_ns,0.070999
 nile_idm,synth_cells,7340
 nile_idm,timed_endpoints,11866
 nile_idm,wire_length_um,206967
+nile_idm_eco,bench_cycles,130927
+nile_idm_eco,bench_line_cycles,256
+nile_idm_eco,bench_line_latency_cycles,283
+nile_idm_eco,cell_area_um2,2132.5
+nile_idm_eco,core_area_um2,56339.6
+nile_idm_eco,die_area_um2,57644.5
+nile_idm_eco,excepted_endpoints,540
+nile_idm_eco,exceptions,10
+nile_idm_eco,hold_slack_ns,0.0129
+nile_idm_eco,max_delays_ns,15.909
+nile_idm_eco,period_ns,0.909
+nile_idm_eco,power_mw,121.948
+nile_idm_eco,setup_slack_ns,0.070984
+nile_idm_eco,synth_cells,7381
+nile_idm_eco,timed_endpoints,11866
+nile_idm_eco,wire_length_um,206997
