@@ -161,6 +161,21 @@ Both faults of the configuration failed the bench: the 1.3 form of the line
 fails ``tables``, ``apb_reset`` and ``trigger_count``, and the line without
 its hold-off term fails ``trigger_count``.
 
+Bench
+-----
+
+The patched bench passed all twelve runs on the patched RTL, the synthesized
+netlist and the 1.4 netlist (``bench`` 16 of 16 items, ``gatesim`` 24 of 24),
+and the channel mask run on the patched copy. Three runs expect other counts
+than in release 1.3 and fail on the 1.3 RTL: ``tables`` (``TRIG_IGNORED`` 23
+after the enable clear sweep, 0 in 1.3), ``apb_reset`` (2 after an APB reset
+in mid-frame, 0 in 1.3) and the new ``trigger_count``, which takes the place
+of ``trigger_phase``. ``smp_reset`` moves its hold-off trigger from cycle 7 to
+cycle 6, so that no two trigger pulses are adjacent. Coverage and mutants on
+the patched RTL gave the 1.3 figures: lines 99.4% and branches 99.2% by the
+design's own bench, mutants 86.7% and 90.0% of control mutants, with the
+survivors 3, 4, 8, 15 and 105 of release 1.0.
+
 Spares taken
 ------------
 
