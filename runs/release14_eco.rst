@@ -195,6 +195,22 @@ flops), every kind within 25 um, every untaken spare intact and every taken
 one on logic. ``make check-spares-taken-bad`` failed both broken lists as it
 must.
 
+Release bars and CI
+-------------------
+
+``make release`` on the same build gave SIGNOFF PASS on ``nile_chan`` (29
+checks), ``nile_idm`` (30) and ``nile_idm_eco`` (32, with frozen, levels,
+record, goals and faults) in 32 min 37 s::
+
+    SIGNOFF PASS nile_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nile_idm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS nile_idm_eco: 32 passed; not applicable: antenna, rebuilt
+
+CI (``.ci/run``) passed on a fresh clone of 2956ae7 with an empty home folder
+in 14 min 39 s, with the release 1.4 configuration's lock, design, bench,
+coverage and mutants in the place of the top's bench, coverage and mutants
+(run ``release14-ci``).
+
 Not checked
 -----------
 

@@ -99,3 +99,7 @@ release14-rtl-13,2026-12-26,nile_idm_eco,signoff --only rtl -D design=nile_idm,,
 release14-equiv,2026-12-26,nile_idm_eco,equivalence,,,,,,,clean build of 0af8949: the 1.4 netlist equal to the patched RTL; against the 1.3 RTL NOT-EQUIVALENT at apb_prdata[1]; seen to fail on the 1.3 netlist
 release14-checks,2026-12-26,nile_idm_eco,own checks on the 1.4 top,24.3,0.0,5.2,,,,all pass; insertion 423.2 and spread 40.1 ps at SS (257.2 and 28.1 at FF); spares 374 and 1459 untaken with reach 21.3 and 23.9 um; 675 hold buffers; idle 5.908 mW; SLVT 3.72%; IR sum 1.587 and 1.592%; scan 12348 compares; rules pass; layers M1 M2 V1 V2 M3 V3 M4
 release14-handoff,2026-12-26,both,hand-off set,,,,,,,40 files; layers that differ from 1.3: M1 M2 V1 V2 M3 V3 M4; top views against flat timing on 8896 arcs: largest optimism 1.3 ps
+release14-chan-release,2026-12-26,nile_chan,signoff whole --release,23.1,0.0,11.5,,0,3302,SIGNOFF PASS (29 checks) on the clean build of 0af8949
+release14-top-release,2026-12-26,nile_idm,signoff whole --release,71.0,0.0,12.9,,0,2132,SIGNOFF PASS (30 checks) on the clean build of 0af8949
+release14-eco-release,2026-12-26,nile_idm_eco,signoff whole --release,71.0,0.0,12.9,,0,2132,SIGNOFF PASS (32 checks) on the clean build of 0af8949; frozen levels record goals and faults pass; make release took 32 min 37 s
+release14-ci,2026-12-26,both,make ci,,,,,,,fresh clone with an empty home: passed in 14 min 39 s on 2956ae7 beside the clean release run; the release 1.4 configuration's bench coverage and mutants in the place of the top's
