@@ -45,7 +45,8 @@ of the registers and error rules.
        its acknowledge, over seven access kinds
    * - ``trigger_phase``
      - every trigger phase around the eight-cycle rule for line 0, with
-       ``FRAME_DELAY`` 0 and 1
+       ``FRAME_DELAY`` 0 and 1; from release 1.4 the run ``trigger_count``
+       takes its place and runs these cases first (section Trigger count run)
    * - ``clear_walk``
      - the zero walk after a reset during readout, unmapped pixels read zero
    * - ``table_idle``
