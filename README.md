@@ -27,7 +27,8 @@ set. `make release` on the same build passed on all three (29, 30 and 32
 checks), and `signoff/pending` is empty. CI passed on a fresh clone with an
 empty home folder in 14 min 39 s.
 
-![The change: its eleven nets (green) and the three spares it takes](doc/images/nile_idm_eco_change.png)
+The picture `doc/images/nile_idm_eco_change.png` shows the change: its
+eleven nets in green and the three spares that it takes.
 
 ## Releases
 
@@ -217,7 +218,7 @@ the guide in [tools/](tools/).
 | `make clock-share` | the common clock path of the banks and the registers, and its hold pessimism (`SHARE_STAGE` names the stage) |
 | `make hold-margins` | the layout timer's hold against the routed top's, by endpoint class |
 | `make bench` | every bench run on the RTL in the simulator |
-| `make bench-mask` | the channel mask run |
+| `make bench-mask`, `make bench-mask-eco` | the channel mask run, on the sources and on the patched copy |
 | `make bench-gates` | the bench runs and the channel mask run with probes on every gated clock and on the bank branch gate |
 | `make bench-gates-broken` | the gate run on broken copies of the line buffer, which must fail |
 | `make check-bank-branch` | the bank clock pins traced back to the branch gate in the routed top (`BRANCH_NETLIST` names another netlist); `-synth` on the synthesized top, `-bad` on broken copies |
