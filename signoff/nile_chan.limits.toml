@@ -13,19 +13,19 @@ ir_drop_pct = 0.5
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# Macro power for IR analysis: 3 mW two-port, 2 mW single-port
+# Macro power for IR analysis: 3 mW two-port and 2 mW single-port at 1.1 GHz, scaled to 1.2 GHz
 [power]
-macro_mw.fakeram7_256x32 = 2.0
-macro_mw.fakeram7_128x64 = 2.0
-macro_mw.fakeregfile_128x64 = 3.0
-macro_mw.fakeregfile_64x64 = 3.0
-macro_mw.fakeregfile_32x46 = 3.0
+macro_mw.fakeram7_256x32 = 2.18
+macro_mw.fakeram7_128x64 = 2.18
+macro_mw.fakeregfile_128x64 = 3.27
+macro_mw.fakeregfile_64x64 = 3.27
+macro_mw.fakeregfile_32x46 = 3.27
 
-# Sample clock, 1.1 GHz
+# Sample clock, 1.2 GHz grade
 [[timing.clock]]
 name = ["clk_smp"]
 modes = ["func"]
-period_ns = 0.909
+period_ns = 0.833
 uncertainty_ns = [0.010, 0.030]
 
 # Scan shift, 200 MHz

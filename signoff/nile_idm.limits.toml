@@ -13,15 +13,15 @@ ir_drop_pct = 1.5
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Macro power for IR analysis
+# Macro power for IR analysis: 3 mW per two-port macro at 1.1 GHz, scaled to 1.2 GHz
 [power]
-macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeregfile_128x64 = 3.27
 
-# Sample clock, 1.1 GHz
+# Sample clock, 1.2 GHz grade
 [[timing.clock]]
 name = ["clk_smp"]
 modes = ["func"]
-period_ns = 0.909
+period_ns = 0.833
 uncertainty_ns = [0.010, 0.030]
 
 # APB clock, 100 MHz, asynchronous to the sample clock
