@@ -117,15 +117,13 @@ early-top: synth-top
 ci-checks-chan:
 	$(SIGNOFF) run signoff/nile_chan.toml --only lock,design,bench,coverage,mutants --out build/signoff/nile_chan.ci
 
-# The release 1.4 configuration runs the top's bench, coverage and mutants on
-# the patched copy, in the place of release 1.3's
 ci-checks-top:
-	$(SIGNOFF) run signoff/nile_idm.toml --only lock,design --out build/signoff/nile_idm.ci
+	$(SIGNOFF) run signoff/nile_idm.toml --only lock,design,bench,coverage,mutants --out build/signoff/nile_idm.ci
 
 macro-models:
 	python3 scripts/check_macro_models.py
 
-ci: ci-checks-chan ci-checks-top ci-checks-eco bench-mask bench-mask-eco four-state unit-fft synth-chan place-chan equiv-chan early macro-models floorplan-check
+ci: ci-checks-chan ci-checks-top bench-mask four-state unit-fft synth-chan place-chan equiv-chan early macro-models floorplan-check
 	@echo "ci: passed"
 
 # Sign-off from committed files, partition first
@@ -142,7 +140,6 @@ signoff-top: signoff-chan synth-top layout-top
 release:
 	$(SIGNOFF) run signoff/nile_chan.toml --release --out build/signoff/nile_chan.release
 	$(SIGNOFF) run signoff/nile_idm.toml --release --out build/signoff/nile_idm.release
-	$(SIGNOFF) run signoff/nile_idm_eco.toml --release --out build/signoff/nile_idm_eco.release
 
 # Small picture of the routed top for the README
 doc/images/nile_idm_small.png: doc/images/nile_idm_final.png
@@ -150,18 +147,14 @@ doc/images/nile_idm_small.png: doc/images/nile_idm_final.png
 
 # Hand-off set for chip integration, from the final layouts and the sign-off
 # runs' netlists and parasitics
-handoff: layout-chan layout-top layout-eco
+handoff: layout-chan layout-top
 
 include scripts/handoff.mk
-include flow/eco/eco.mk
-include scripts/eco_checks.mk
 
-# Own checks of the release 1.4 top run after the three sign-off runs, then
-# its equivalence proofs, the channel mask run and the hand-off set; -k lets
-# every check report
-signoff: signoff-eco
-	$(MAKE) -k checks-eco
-	$(MAKE) equiv-eco equiv-eco-old bench-mask-eco
+# Own checks run after both sign-off runs; -k lets every check report
+signoff: signoff-top
+	$(MAKE) -k checks
+	$(MAKE) bench-mask
 	$(MAKE) handoff
 
 FORCE:

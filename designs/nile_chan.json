@@ -2,7 +2,7 @@
   "top": "nile_chan",
   "files": ["rtl/common/*.sv", "rtl/chan/*.sv"],
   "inc": [],
-  "clocks": [{"port": "clk_smp", "period_ns": 0.909, "target_ns": 0.909}],
+  "clocks": [{"port": "clk_smp", "period_ns": 0.833, "target_ns": 0.833}],
   "reset": {"port": "rst_smp_n", "active": "low", "sync": true},
   "bench": {
     "top": "nile_tb",
@@ -12,7 +12,7 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_chan0",
     "plusargs": ["+test=workload", "+test=backpressure", "+test=tables", "+test=smp_reset",
-                 "+test=apb_reset", "+test=resets_both", "+test=reset_sweep", "+test=trigger_phase",
+                 "+test=apb_reset", "+test=resets_both", "+test=reset_sweep", "+test=trigger_count",
                  "+test=clear_walk", "+test=table_idle", "+test=unmap", "+test=golden"]
   },
   "spec": "doc/interface.rst",

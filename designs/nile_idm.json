@@ -3,7 +3,7 @@
   "files": ["rtl/common/*.sv", "rtl/chan/*.sv", "rtl/top/*.sv"],
   "inc": [],
   "clocks": [
-    {"port": "clk_smp", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "clk_smp", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_smp_n", "active": "low", "sync": false},
@@ -15,7 +15,7 @@
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=backpressure", "+test=tables", "+test=smp_reset",
-                 "+test=apb_reset", "+test=resets_both", "+test=reset_sweep", "+test=trigger_phase",
+                 "+test=apb_reset", "+test=resets_both", "+test=reset_sweep", "+test=trigger_count",
                  "+test=clear_walk", "+test=table_idle", "+test=unmap", "+test=golden"]
   },
   "spec": "doc/interface.rst",

@@ -179,6 +179,44 @@ def line_tag(frame, line_number):
     return ((frame & 0x7FF) << 5) | (line_number & 0x1F)
 
 
+# Trigger count
+
+HOLDOFF_CYCLES = 8
+COUNTER_WRAP = 1 << 16
+
+
+def trigger_enable(sample_edge, change_edge, old, new):
+    """ENABLE that decides a trigger sampled at sample_edge, after a write whose
+    edge E is change_edge, or None where either value may decide it."""
+    if sample_edge <= change_edge:
+        return old
+    if sample_edge == change_edge + 1:
+        return None
+    return new
+
+
+def count_triggers(triggers, enabled, frame_cycles):
+    """FRAME_COUNT and TRIG_IGNORED after trigger pulses in the given cycles.
+
+    Cycles count from the first that samples rst_smp_n high. enabled(cycle) is
+    ENABLE as the sample domain sees it, and an accepted trigger keeps its frame
+    in progress for frame_cycles cycles. Every trigger after the hold-off is
+    either accepted or refused and counted (release 1.4).
+    """
+    frames = 0
+    ignored = 0
+    busy_until = -1
+    for cycle in sorted(triggers):
+        if cycle < HOLDOFF_CYCLES:
+            continue
+        if enabled(cycle) and cycle > busy_until:
+            frames += 1
+            busy_until = cycle + frame_cycles
+        else:
+            ignored += 1
+    return frames % COUNTER_WRAP, ignored % COUNTER_WRAP
+
+
 # Stimulus
 
 def hann(n_points=FFT_POINTS, scale=(1 << 18) - 1):
@@ -219,6 +257,29 @@ def check_frame_rule():
     ok &= line0_strobe(trigger, (trigger + 7) % FFT_POINTS, 0) == trigger + 7 + FFT_POINTS
     ok &= line0_strobe(trigger, (trigger + 8) % FFT_POINTS, 3) == trigger + 8 + 3 * FFT_POINTS
     ok &= line_tag(2049, 31) == (1 << 5) | 31
+    return ok
+
+
+def check_trigger_count():
+    """The hold-off, refusals while disabled and in a frame, edge E, and the sum past the wrap."""
+    always = lambda cycle: True
+    never = lambda cycle: False
+    ok = count_triggers([0, 2, 4, 6], never, 600) == (0, 0)
+    ok &= count_triggers([1, 3, 5, 7], always, 600) == (0, 0)
+    ok &= count_triggers([8], always, 600) == (1, 0)
+    ok &= count_triggers([8], never, 600) == (0, 1)
+    ok &= count_triggers([20, 22, 620, 622], always, 600) == (2, 2)
+    ok &= count_triggers([20, 300, 900], lambda cycle: cycle < 100, 600) == (1, 2)
+    ok &= [trigger_enable(e, 50, 0, 1) for e in (49, 50, 51, 52)] == [0, 0, None, 1]
+    ok &= count_triggers(range(8, 8 + 2 * (COUNTER_WRAP + 5), 2), never, 600) == (0, 5)
+
+    # The sum against the pulses after the hold-off, on random pulses one low cycle apart at least
+    rng = np.random.default_rng(14)
+    for _ in range(20):
+        triggers = np.cumsum(rng.integers(2, 700, 400))
+        windows = rng.integers(0, 2, triggers[-1] // 1000 + 1)
+        frames, ignored = count_triggers(triggers, lambda cycle: windows[cycle // 1000] == 1, 540)
+        ok &= frames + ignored == sum(1 for cycle in triggers if cycle >= HOLDOFF_CYCLES)
     return ok
 
 
@@ -352,6 +413,10 @@ def main():
 
     if not check_frame_rule():
         print("FAIL: frame rule")
+        return 1
+
+    if not check_trigger_count():
+        print("FAIL: trigger count")
         return 1
 
     err_bitrev, err_natural = check_order(rng)

@@ -1,9 +1,8 @@
 # Hand-off set for chip integration
 
-# The set carries release 1.4, whose top is the ECO'd layout of the 1.3 top.
-# The partition's files stay those of 1.3. Earlier releases build their sets
-# from their own commits.
-HANDOFF_RELEASE ?= 1.4
+# The set carries release 2.0. Earlier releases build their sets from their
+# own commits.
+HANDOFF_RELEASE ?= 2.0
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 HANDOFF_THREADS := 4
@@ -14,12 +13,12 @@ HANDOFF_SPEF_CORNERS := SS TT FF
 HANDOFF_VIEW_CORNERS := SS TT FF
 HANDOFF_VIEW_MODES ?= func shift
 HANDOFF_RUN_nile_chan ?= build/signoff/nile_chan
-HANDOFF_RUN_nile_idm ?= build/signoff/nile_idm_eco
+HANDOFF_RUN_nile_idm ?= build/signoff/nile_idm
 HANDOFF_FINAL_nile_chan ?= $(CHAN_FINAL)
-HANDOFF_FINAL_nile_idm ?= $(ECO_FINAL)
-HANDOFF_TOP_RESULTS ?= $(ECO_PNR)
-HANDOFF_TOP_STAGE ?= 16_eco_final
-HANDOFF_CHECKS ?= build/checks_eco
+HANDOFF_FINAL_nile_idm ?= $(TOP_FINAL)
+HANDOFF_TOP_RESULTS ?= $(TOP_PNR)
+HANDOFF_TOP_STAGE ?= $(FLOW_LAST_nile_idm)
+HANDOFF_CHECKS ?= build/checks
 HANDOFF_MACROS_nile_chan := $(CHAN_MACROS)
 HANDOFF_MACROS_nile_idm := $(TOP_MACROS)
 HANDOFF_PYTHON ?= python3
@@ -49,9 +48,7 @@ handoff_liberty = $(foreach group,AO INVBUF OA SIMPLE,$(foreach flavor,RVT LVT S
   $(if $(filter nile_idm,$(1)),$(CHAN_VIEWS)/nile_chan_$(call handoff_lower,$(2)).lib)
 
 # Files of the set, as NAME=SOURCE
-# The rule report is the one that the own checks wrote on these layouts. The
-# list is expanded where it is used, since the ECO's folders are set in a file
-# read after this one.
+# The rule report is the one that the own checks wrote on these layouts.
 HANDOFF_RULE_FILES := flow/common/rules.tcl flow/4_rules.tcl flow/nile_chan/settings.tcl flow/nile_idm/settings.tcl \
   $(sort $(wildcard scripts/rule_*.py))
 
@@ -68,7 +65,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(call handoff_lower,$(HANDOFF_
   $(1)/$(1).$(mode).$(corner).sdc=$(HANDOFF_WORK)/sdc/$(1).$(mode).$(corner).sdc))
 endef
 
-HANDOFF_FILES = nile_chan/nile_chan.gds=$(CHAN_FINAL)/nile_chan.gds \
+HANDOFF_FILES := nile_chan/nile_chan.gds=$(CHAN_FINAL)/nile_chan.gds \
   nile_chan/nile_chan.lef=$(CHAN_VIEWS)/nile_chan.lef \
   $(foreach corner,$(call handoff_lower,$(HANDOFF_VIEW_CORNERS)),nile_chan/nile_chan_$(corner).lib=$(CHAN_VIEWS)/nile_chan_$(corner).lib) \
   $(call handoff_level_files,nile_chan) \
@@ -80,8 +77,7 @@ HANDOFF_FILES = nile_chan/nile_chan.gds=$(CHAN_FINAL)/nile_chan.gds \
   $(foreach file,$(HANDOFF_RULE_FILES),rules/$(file)=$(file)) \
   rules/rules_report.rst=$(HANDOFF_CHECKS)/rules/report.rst
 
-.PHONY: handoff-set handoff-liberty handoff-sdc handoff-views handoff-collect handoff-check handoff-arcs handoff-arcs-bad \
-	handoff-layers
+.PHONY: handoff-set handoff-liberty handoff-sdc handoff-views handoff-collect handoff-check handoff-arcs handoff-arcs-bad
 
 # Build the set once the layouts stand
 handoff:
@@ -90,12 +86,11 @@ handoff:
 # List every file of the set with its run and commit
 # Each step waits for the one before, so that one session at a time holds
 # the threads.
-handoff-set: handoff-layers
+handoff-set: handoff-arcs
 	@$(HANDOFF_PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) \
 	  $(foreach level,$(HANDOFF_LEVELS),--run $(level)=$(HANDOFF_RUN_$(level))) \
 	  $(addprefix --file ,$(HANDOFF_FILES)) --written sdc_comparison.rst=scripts/handoff_compare.py \
-	  --written liberty_comparison.rst=scripts/handoff_arcs.py --written layer_comparison.tsv=scripts/gds_layers.py \
-	  --layers $(HANDOFF)/layer_comparison.tsv \
+	  --written liberty_comparison.rst=scripts/handoff_arcs.py \
 	  --maker $(HANDOFF_WORK)/sdc=scripts/handoff_sdc.tcl --maker $(HANDOFF_WORK)/abstract=flow/views.tcl --maker $(HANDOFF_WORK)/views=scripts/handoff_views.tcl \
 	  --maker $(HANDOFF_CHECKS)/rules=scripts/rules_report.py --release $(HANDOFF_RELEASE) \
 	  --out $(HANDOFF)/manifest.tsv
@@ -299,17 +294,3 @@ handoff-arcs-bad:
 	grep "cannot compare" $(HANDOFF_WORK)/arcs_bad/cut.log \
 	  || { echo "handoff-arcs-bad: FAIL the cut view was not reported"; exit 1; }; \
 	echo "handoff-arcs-bad: PASS, both bad views fail"
-
-# Compare the top's GDS with the last release's, layer by layer
-# The partition is compared as it is and must not differ. A layer outside the
-# allowed ones that differs fails the set.
-HANDOFF_BASE_GDS ?= $(TOP_FINAL)/nile_idm.gds
-HANDOFF_ALLOWED_LAYERS ?= $(ECO_ALLOWED_LAYERS)
-
-handoff-layers: handoff-arcs
-	@echo "handoff: layers of nile_idm.gds against $(HANDOFF_BASE_GDS)"; \
-	$(CHECK_PYTHON) scripts/gds_layers.py $(HANDOFF_BASE_GDS) $(HANDOFF)/nile_idm/nile_idm.gds \
-	  --tech $(FLOW_KIT)/KLayout/asap7.lyt --block nile_chan $(addprefix --allow ,$(HANDOFF_ALLOWED_LAYERS)) \
-	  --out $(HANDOFF)/layer_comparison.tsv > $(HANDOFF_WORK)/layers.log 2>&1 \
-	  || { grep "FAIL" $(HANDOFF_WORK)/layers.log || tail -5 $(HANDOFF_WORK)/layers.log; exit 1; }; \
-	grep "differs\|PASS" $(HANDOFF_WORK)/layers.log

@@ -45,21 +45,6 @@ def find_run(source, digest, runs, inputs):
     return None, None
 
 
-# Summarize the layer comparison in one line
-def layer_summary(path):
-    text = Path(path).read_text().splitlines()
-    comments = [line for line in text if line.startswith("#")]
-    rows = [line.split("\t") for line in text if line and not line.startswith("#")]
-    if not comments or not rows or rows[0][:3] != ["scope", "layer", "gds"]:
-        raise ValueError(f"{path} is not a table of scripts/gds_layers.py")
-    source = comments[0].split(": ", 1)[-1].split(", top")[0]
-    layers = [row[1] for row in rows[1:]]
-    if any(len(row) != len(rows[0]) for row in rows[1:]):
-        raise ValueError(f"{path} has a short row")
-    changed = " ".join(layers) if layers else "none"
-    return f"# Layers whose shapes differ, {source}: {changed}"
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", type=Path, required=True, help="folder of the set")
@@ -68,7 +53,6 @@ def main():
     parser.add_argument("--written", action="append", default=[], help="NAME=SCRIPT of a file written in the set")
     parser.add_argument("--maker", action="append", default=[], help="FOLDER=SCRIPT that made the files of a folder")
     parser.add_argument("--release", required=True, help="release that the set carries")
-    parser.add_argument("--layers", type=Path, help="layer comparison of the top's GDS, from scripts/gds_layers.py")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
@@ -121,19 +105,9 @@ def main():
         rows.append([name, str((args.handoff / name).stat().st_size), digest, source, run or "-",
                      f"{commit} {tree}", note])
 
-    # Name the layers whose shapes differ from the last release
-    layers_line = None
-    if args.layers:
-        try:
-            layers_line = layer_summary(args.layers)
-        except (OSError, ValueError) as error:
-            failures.append(f"the layer comparison cannot be read: {error}")
-
     # Write the manifest
     runs_text = ", ".join(f"{run} ({verdicts[level]})" for level, run in runs.items())
     lines = [f"# Release {args.release} hand-off set, written by scripts/handoff_manifest.py, for the sign-off runs {runs_text}"]
-    if layers_line:
-        lines.append(layers_line)
     if changed:
         lines.append(f"# Paths that differ from commit {commit}: {' '.join(changed)}")
     lines.append("\t".join(["file", "bytes", "sha256", "source", "run", "commit", "note"]))

@@ -63,8 +63,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps flops for scan flops after the floorplan and stitches the chains after global placement"
 
-# Release 1.3 goal (plan, section Spare cells)
-# Power stays within 0.5% of release 1.2's 16.877 mW with the spares.
+# Release 2.0 goal (plan, section Release 2.0: the 1.2 GHz grade)
+# Power at 833 ps stays within release 1.4's 16.878 mW scaled by 909/833, plus 5%.
 [[goal]]
 figure = "power_mw"
-max = 16.96
+max = 19.34

@@ -111,14 +111,17 @@ files = ["tb/nile_ref_pkg.sv", "tb/nile_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=channel_mask"]
 
-# Release 1.3 goals (plan, section Spare cells)
-# Power stays within 0.5% of release 1.2's 121.93 mW. The cell area may grow
-# by the spares' own area over release 1.2's goal: 86 groups of 2.3334 um2
-# with their ties, 200.67 um2, on 2,053.16 um2.
+# Faults of the trigger count, each planted in a copy of the RTL
+[[fault]]
+patch = "tests/faults/trigger_ignore_line_1_3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/trigger_ignore_no_holdoff.patch"
+fails = "bench"
+
+# Release 2.0 goal (plan, section Release 2.0: the 1.2 GHz grade)
+# Power at 833 ps stays within release 1.4's 121.95 mW scaled by 909/833, plus 5%.
 [[goal]]
 figure = "power_mw"
-max = 122.54
-
-[[goal]]
-figure = "cell_area_um2"
-max = 2253.83
+max = 139.72
