@@ -9,7 +9,7 @@ if {![info exists sdc_mode]} {
 set shift_mode [expr {$sdc_mode eq "shift"}]
 
 # Sample clock
-set smp_period [expr {$shift_mode ? 5000.0 : 909.0}]
+set smp_period [expr {$shift_mode ? 5000.0 : 833.0}]
 create_clock -name clk_smp -period $smp_period [get_ports clk_smp]
 set_clock_uncertainty -setup 30 [get_clocks clk_smp]
 set_clock_uncertainty -hold 10 [get_clocks clk_smp]

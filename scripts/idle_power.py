@@ -327,7 +327,7 @@ def main():
     parser.add_argument("--power-tool", required=True)
     parser.add_argument("--vcd-scope", default="idle_tb.dut")
     parser.add_argument("--clock", default="clk_smp")
-    parser.add_argument("--period", type=float, default=0.909)
+    parser.add_argument("--period", type=float, default=0.833)
     parser.add_argument("--settle", type=int, default=1000)
     parser.add_argument("--window", type=int, default=2000)
     parser.add_argument("--threads", type=int, default=4)

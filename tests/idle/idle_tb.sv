@@ -36,10 +36,10 @@ module idle_tb;
 
   nile_idm dut (.*);
 
-  // Sample clock at 909 ps and APB clock at 10 ns
+  // Sample clock at 833 ps and APB clock at 10 ns
   always begin
-    #0.454 clk_smp = 1;
-    #0.455 clk_smp = 0;
+    #0.416 clk_smp = 1;
+    #0.417 clk_smp = 0;
   end
 
   always #5 apb_pclk = ~apb_pclk;
