@@ -23,7 +23,12 @@ netlist at hand. That review also worked through the counting rule at a
 sample reset, an APB reset, both together, the frame's last cycle and the
 wrap, the synchronizer window, the mapping onto the netlist over every state
 of its 24 inputs, the other loads of every moved net, scan, the antenna rules
-and the reach, and found no other fault. Bench runs are named by their
+and the reach, and found no other fault. Rows R20-1 to R20-7 come from
+a reading of the release 2.0 work items (a 1.2 GHz speed grade), first
+written for 1.25 GHz, with the release 1.4 RTL, records and worst partition
+paths at hand, before they were settled. Rows R8-1 onward come from a review
+of the plan's section Release 2.0: the 1.2 GHz grade, with the requirements
+and the release 2.0 baseline at hand, before the RTL was changed. Bench runs are named by their
 ``+test=`` argument.
 
 .. list-table::
@@ -517,4 +522,76 @@ and the reach, and found no other fault. Bench runs are named by their
      - None. The gates' outputs stay testable through the chains, and no
        fault coverage target is set. The integration notes list the faults.
      - not covered by a test
-
+   * - R20-1
+     - The bench holds twelve runs, the most it may, and is locked, while an
+       extra bench counts for coverage and mutants but not at a release. The
+       top catches 26 of 30 drawn mutants against a bar of 26, and pipelining
+       redraws every edited expression, so one new survivor fails ``make
+       release`` with no test that can be added.
+     - high
+     - Mutants run on both levels at every RTL step. Each new stage is seen
+       by the twelve locked runs: its valid bit clears with the existing
+       flush, with no new reset term, and its positions come from the FFT
+       counter. A survivor that only a bench change catches is committed as a
+       bench patch under ``tests/`` and listed as open.
+     - ``mutants`` on both levels at each RTL step and at release
+   * - R20-2
+     - At 800 ps one stage per failing class makes 19 cycles against the 17
+       left under 300, and the frame end of about 534 cycles after the last
+       line's strobe leaves about 6 stages ahead of the steering flops before
+       the bench's accept point at 540. The delay-1 loop, at -11 ps, can take
+       no register.
+     - high
+     - The grade is 1.2 GHz (833 ps). Each class gets 0 or 1 stage, counted
+       against the 17 cycles and the frame-end count, and the rest is closed
+       by restructuring and threshold voltage.
+     - bench latency figure and trigger runs; placed timing (plan, section
+       Release 2.0: the 1.2 GHz grade)
+   * - R20-3
+     - CI's floorplan check holds the partition to 54 +/- 4% at global
+       placement and release 1.4 reads 56.5%, which leaves about 120 um2
+       (some 330 SDFHx1 flops). A register across each of the twelve
+       twiddle multipliers alone takes about 670 flops (245 um2, 59.6%).
+     - medium
+     - The plan counts added flops against the window before the RTL. If the
+       frozen count does not fit, both outlines are derived again at 54% and
+       the die-area goals are listed as open with the new figures.
+     - floorplan check in CI
+   * - R20-4
+     - ``out_ready`` reaches ``u_frame.read_pointer`` with +72.4 ps and
+       ``u_readout.outstanding`` with +94.8 ps at 909 ps, so -3.6 and +18.8 ps
+       at 833 ps. A ready flop at the pin would hold ``out_valid`` high in the
+       cycle after an accepted beat, which the interface forbids.
+     - medium
+     - ``out_ready`` drives only the output handshake directly. A flop beside
+       the pin holds the accept, and the pointers advance from it a cycle
+       later, with the beat order and the cycle after an accepted beat
+       unchanged.
+     - ``backpressure``; port paths in sign-off ``slack``
+   * - R20-5
+     - The plan allows a spare's detour 10% of the period, and its table
+       gives 84.2 ps for 25 um (87.9 ps with the long-net buffer), where 10%
+       of 833 ps is 83.3 ps.
+     - low
+     - The reach is derived again from the detour budget at 833 ps, and the
+       spare groups are placed for it.
+     - spare check on the 2.0 layouts
+   * - R20-6
+     - The README named the equivalence tool twice and the release 1.4 run
+       record quoted its log lines, where everything that names the team's
+       tools stands in ``tools/``.
+     - low
+     - Files outside ``tools/`` speak of the equivalence checker, and its log
+       excerpts are kept in ``tools/``.
+     - a search of the repository outside ``tools/``
+   * - R20-7
+     - In the flow's own constraint mode ``scan_en`` is timed into the
+       APB-domain flops under the 909 ps crossing bound with a 364 ps input
+       delay, which left -156.9 ps (``scan_en`` to ``u_regs.frame_lines[5]``)
+       and eight BUFx12f on ``scan_en`` in the 1.4 top. Sign-off never sees
+       it, since ``func`` holds ``scan_en`` at 0 and ``shift`` runs at 5 ns.
+     - medium
+     - The flow times these paths as the shift mode does, with a written
+       reason, and the placed run records the area that this frees.
+     - placed top at 833 ps (run record Release 2.0: the release 1.4 RTL
+       placed at 833 ps)

@@ -129,18 +129,12 @@ above, and every goal of the change passed::
     PASS  faults       2 of 2 items passed, 75 s
     SIGNOFF PASS nile_idm_eco: 31 passed; not applicable: antenna, rebuilt, record
 
-The equivalence tool proved the 1.4 netlist equal to the patched RTL, and
+The equivalence checker proved the 1.4 netlist equal to the patched RTL, and
 found the same netlist different from the 1.3 RTL (``make equiv-eco`` and
-``make equiv-eco-old``, run ``release14-equiv``)::
+``make equiv-eco-old``, run ``release14-equiv``). Its log lines are kept with
+the tools' other log excerpts.
 
-    Verdict: EQUIVALENT (exit 0): ... with registers free (not paired one to one),
-      assuming inputs held at constants: scan_en=0
-    eqcheck: 2113 registers in the netlist and 1941 in the reference, 172 spare flops
-      left unpaired since they reach no compared point
-    Verdict: NOT-EQUIVALENT (exit 1)
-    equiv-eco-old: the changed top differs from the release 1.3 RTL, as it must
-
-eqcheck reports the first difference at an output, ``apb_prdata[1]``, the read
+The equivalence checker reports the first difference at an output, ``apb_prdata[1]``, the read
 of the counter, after 11,094 cycles. It pairs registers only to point at
 suspects, and pairing the kit's QN-only flops with the reference's Q gave a
 list of 3,330 points, so it does not name the register. Sign-off's ``rtl``
@@ -219,8 +213,8 @@ Not checked
   pins (``16_eco_final.change.rpt``) is not held to a limit.
 - The four stuck-at-0 faults of the duplicated inputs (``_09556_`` B and C,
   the ``oa21`` spare's A1 and A2) are untestable. No ATPG was run.
-- eqcheck names the first difference against the 1.3 RTL at an output; the
+- The equivalence checker names the first difference against the 1.3 RTL at an output; the
   register that differs is named by sign-off's ``rtl`` check against the 1.3
-  RTL, not by eqcheck.
+  RTL, not by the equivalence checker.
 - The SRAM views are typical only, so figures at the banks, the power and the
   IR drop are estimates, as in release 1.3.

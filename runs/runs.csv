@@ -103,3 +103,5 @@ release14-chan-release,2026-12-26,nile_chan,signoff whole --release,23.1,0.0,11.
 release14-top-release,2026-12-26,nile_idm,signoff whole --release,71.0,0.0,12.9,,0,2132,SIGNOFF PASS (30 checks) on the clean build of 0af8949
 release14-eco-release,2026-12-26,nile_idm_eco,signoff whole --release,71.0,0.0,12.9,,0,2132,SIGNOFF PASS (32 checks) on the clean build of 0af8949; frozen levels record goals and faults pass; make release took 32 min 37 s
 release14-ci,2026-12-26,both,make ci,,,,,,,fresh clone with an empty home: passed in 14 min 39 s on 2956ae7 beside the clean release run; the release 1.4 configuration's bench coverage and mutants in the place of the top's
+release20-fold,2026-12-26,nile_idm,equivalence,,,,,,,folded 2.0 RTL proved equal to the routed 1.4 top netlist; scan_en held at 0; 172 spare flops unpaired
+release20-fold-bench,2026-12-26,nile_idm,signoff lock design bench,,,,,,,SIGNOFF PARTIAL; 12 runs pass at 833 ps; line 256 cycles; latency 283 cycles; frame end 534 cycles after the last line's strobe (probe)
