@@ -12,6 +12,7 @@ include scripts/margins.mk
 include scripts/recovery.mk
 include scripts/spares.mk
 include tests/tests.mk
+include scripts/baseline.mk
 
 STAMP := scripts/stamp.sh
 SIGNOFF := signoff

@@ -105,3 +105,6 @@ release14-eco-release,2026-12-26,nile_idm_eco,signoff whole --release,71.0,0.0,1
 release14-ci,2026-12-26,both,make ci,,,,,,,fresh clone with an empty home: passed in 14 min 39 s on 2956ae7 beside the clean release run; the release 1.4 configuration's bench coverage and mutants in the place of the top's
 release20-fold,2026-12-26,nile_idm,equivalence,,,,,,,folded 2.0 RTL proved equal to the routed 1.4 top netlist; scan_en held at 0; 172 spare flops unpaired
 release20-fold-bench,2026-12-26,nile_idm,signoff lock design bench,,,,,,,SIGNOFF PARTIAL; 12 runs pass at 833 ps; line 256 cycles; latency 283 cycles; frame end 534 cycles after the last line's strobe (probe)
+release20-baseline-chan,2026-12-26,nile_chan,make baseline-833,-53.4,-9683.7,11.5,,,,1.4 partition of the clean build of 0af8949 at 833 ps SS func with OCV; 453 failing endpoints; worst u_coef_ram read into u_capture.fft_data_q[19]; twiddle multiply -51.7 (226); hold +40.0 SS
+release20-baseline-top,2026-12-26,nile_idm_eco,make baseline-833,-5.3,-11.9,12.9,,,,1.4 top with the partition's SS view at 833 ps; 3 failing endpoints: u_handshake.response[11] -5.3; out_ready to u_frame.read_pointer[2] -4.7; u_chan0/mem_wdata[3] -1.9; hold +37.8 SS
+release20-baseline-flat,2026-12-26,both,make baseline-833,-51.7,-38068.0,5.2,,,,1.4 top with four partition copies at 833 ps; 1811 failing endpoints (4 x 452 partition and 3 of the top); partition SRAMs read at 5% derate by the top's constraints (coefficient read -42.5 against -53.4 alone); hold +37.8 SS
