@@ -9,13 +9,15 @@ if {![info exists sdc_mode]} {
 set shift_mode [expr {$sdc_mode eq "shift"}]
 
 # Sample clock
-set smp_period [expr {$shift_mode ? 5000.0 : 833.0}]
+set smp_func_period 833.0
+set shift_period 5000.0
+set smp_period [expr {$shift_mode ? $shift_period : $smp_func_period}]
 create_clock -name clk_smp -period $smp_period [get_ports clk_smp]
 set_clock_uncertainty -setup 30 [get_clocks clk_smp]
 set_clock_uncertainty -hold 10 [get_clocks clk_smp]
 
 # APB clock
-set apb_period [expr {$shift_mode ? 5000.0 : 10000.0}]
+set apb_period [expr {$shift_mode ? $shift_period : 10000.0}]
 create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]
 set_clock_uncertainty -setup 30 [get_clocks apb_pclk]
 set_clock_uncertainty -hold 10 [get_clocks apb_pclk]
@@ -126,9 +128,9 @@ set_false_path -hold -from [get_ports apb_presetn]
 # Clock crossings
 # Paths between clk_smp and apb_pclk end at synchronizers, or at registers that
 # a synchronized request or acknowledge enables at least two cycles later. They
-# are bounded to one sample period, so that held data settles before its
-# qualifier is seen.
-set crossing_bound 909.0
+# are bounded to one functional sample period in every mode, so that held data
+# settles before its qualifier is seen.
+set crossing_bound $smp_func_period
 # Bound the sample-to-APB crossings
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_smp] -to [get_clocks apb_pclk]
 # Drop hold on them, since the qualifier holds the data stable around the capture
@@ -137,6 +139,21 @@ set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks apb_pclk]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks apb_pclk] -to [get_clocks clk_smp]
 # Drop hold on them, since the qualifier holds the data stable around the capture
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk_smp]
+
+# Scan enable into the APB flops
+# In the flow's own mode scan_en is free, and its way into the APB flops would
+# fall under the crossing bound above with a sample-clock input delay. It only
+# moves in test, with both clocks at the shift period, and sign-off never times
+# it (func holds it at 0, shift at 1). Bound it as shift mode budgets a port,
+# with 40% of the shift period outside, so the layout stops stacking buffers on
+# the enable for a path that never runs at speed. Hold is left as it is, and
+# scan_in and the chains keep the functional period and their hold repair.
+if {$sdc_mode eq "flow"} {
+  set scan_en_bound [expr {0.6 * $shift_period + $smp_scan_budget}]
+  # Bound scan_en into the APB flops to the 60% of a shift period that shift
+  # mode leaves a port, plus the sample-clock input delay that its arrival holds
+  set_max_delay -ignore_clock_latency $scan_en_bound -from [get_ports scan_en] -to [get_clocks apb_pclk]
+}
 
 # Hold repair margins by class of path
 # The layout repairs hold with 15 ps of margin, which covers how far its timer
