@@ -13,6 +13,7 @@ include scripts/recovery.mk
 include scripts/spares.mk
 include tests/tests.mk
 include scripts/baseline.mk
+include scripts/placed.mk
 
 STAMP := scripts/stamp.sh
 SIGNOFF := signoff

@@ -108,3 +108,6 @@ release20-fold-bench,2026-12-26,nile_idm,signoff lock design bench,,,,,,,SIGNOFF
 release20-baseline-chan,2026-12-26,nile_chan,make baseline-833,-53.4,-9683.7,11.5,,,,1.4 partition of the clean build of 0af8949 at 833 ps SS func with OCV; 453 failing endpoints; worst u_coef_ram read into u_capture.fft_data_q[19]; twiddle multiply -51.7 (226); hold +40.0 SS
 release20-baseline-top,2026-12-26,nile_idm_eco,make baseline-833,-5.3,-11.9,12.9,,,,1.4 top with the partition's SS view at 833 ps; 3 failing endpoints: u_handshake.response[11] -5.3; out_ready to u_frame.read_pointer[2] -4.7; u_chan0/mem_wdata[3] -1.9; hold +37.8 SS
 release20-baseline-flat,2026-12-26,both,make baseline-833,-51.7,-38068.0,5.2,,,,1.4 top with four partition copies at 833 ps; 1811 failing endpoints (4 x 452 partition and 3 of the top); partition SRAMs read at 5% derate by the top's constraints (coefficient read -42.5 against -53.4 alone); hold +37.8 SS
+release20-placed14-chan,2026-12-26,nile_chan,make place-chan,-15.7,-150.6,,,,3292.1,1.4 RTL at 833 ps; 7_global_place SS func with OCV; 34 failing endpoints; 19 of the 20 worst in the u_fft twiddle products; 22032 cells; 57.4% utilization
+release20-placed14-top,2026-12-26,nile_idm,make place-top CHAN_VIEWS=build/views14,-27.7,-27.7,,,,2182.6,1.4 RTL at 833 ps on the routed 1.4 partition views; 1 failing endpoint (out_ready to u_frame.read_pointer[2]); scan_en to APB flops bounded at shift period: +2464.0 (old bound -36.2)
+release20-placed14-flat,2026-12-26,both,make check-placed-flat,-27.7,,,,,,placed top with four placed partition copies at SS func; ideal clocks; 185 failing endpoints; worst out_ready to u_frame.read_pointer[2]

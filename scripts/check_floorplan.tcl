@@ -168,8 +168,9 @@ proc check_padding {pin_count sites} {
 }
 
 # Trace one chain from its scan input to its scan output
-# Buffers and inverters that repair put between flops are passed. A chain
-# that enters a partition is followed no further.
+# Buffers and inverters that synthesis or repair put between flops, clock
+# inverters such as CKINVDCx20 among them, are passed. A chain that enters a
+# partition is followed no further.
 proc next_in_chain {net index} {
   set queue [list $net]
   set seen {}
@@ -197,7 +198,7 @@ proc next_in_chain {net index} {
       if {[is_scan_flop $inst] && $pin eq "SI"} {
         return [list flop $inst]
       }
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend queue [net_of $output]

@@ -54,6 +54,16 @@ set ::clock_tree_built 1
 puts "flat_timing: constraints [require $::env(FLAT_SDC)]"
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+
+# Derate the partition's SRAMs as its own constraints do
+# The top's constraints name only the line-buffer macros, since the partition
+# is a timing view there, so a flat session would read the partition's SRAMs
+# at the 5% of plain cells.
+set partition_srams [get_lib_cells -quiet {*/fakeram7_256x32 */fakeram7_128x64 */fakeregfile_64x64 */fakeregfile_32x46}]
+if {[llength $partition_srams] > 0} {
+  set_timing_derate -early 0.90 -cell_delay $partition_srams
+  set_timing_derate -late 1.10 -cell_delay $partition_srams
+}
 report_parasitic_annotation
 
 # Stop where the flat session holds no flop of a partition copy
