@@ -1170,3 +1170,268 @@ proof against the 1.3 RTL must fail at the ``trigger_ignored`` registers and
 nowhere else. Every own check runs on the 1.4 layout, and the hand-off set of
 the top is written from it, with the layers whose shapes differ from the 1.3
 GDS in its manifest.
+
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is a faster speed grade of the release 1.4 block, for a
+1.2 GS/s ADC. ``clk_smp`` runs at 833 ps in ``func``. The function, the
+register map, every pixel value, the line rate of one line per channel every
+256 cycles (4.69 million lines/s), ``FFT_WIDTH`` of 20, the outline of both
+levels, the partition footprint and its four placements, the clock gating of
+the partitions and banks and the spare rules of release 1.3 stay as they are.
+So do every port budget in ps, the uncertainty, the 5% OCV, the scan shift at
+200 MHz, the APB at 100 MHz, the clock and IR limits and the three layout
+rules. The macro power for IR analysis scales with the clock, to 3.27 mW per
+two-port and 2.18 mW per single-port macro. Release 1.4 was folded into the
+sources first and proved equal to the routed 1.4 top's netlist (run record
+Release 2.0: release 1.4 folded into the sources). The ECO stages of 1.4 stay
+at commit 0af8949, from which 1.4 is rebuilt.
+
+Stage budget
+~~~~~~~~~~~~
+
+At SS with OCV a stage from one flop to the next has this much for its logic
+and wires. The clock-to-output and setup are those of the SDFHx1 LVT scan
+flop at a typical load, and the unshared clock path is about 100 ps on each
+side in the partition, which the 5% OCV turns into about 10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - flop to flop (ps)
+     - SRAM read to flop (ps)
+     - flop to SRAM write (ps)
+   * - period
+     - 833
+     - 833
+     - 833
+   * - setup uncertainty
+     - -30
+     - -30
+     - -30
+   * - launch: clock to output, late derate included
+     - -75
+     - -240
+     - -75
+   * - setup at the capture pin
+     - -30
+     - -30
+     - -55
+   * - OCV on the unshared clock path, and the SRAM's clock arrival
+     - -10
+     - -64
+     - -5
+   * - logic and wires, late derate included
+     - 688
+     - 469
+     - 668
+
+An SRAM read starts from the macro's 218 ps clock-to-output under its 10%
+derate (239.8 ps). In the 1.4 partition the coefficient SRAM is clocked 31 ps
+after the flop that captures its product, so that path loses 63.5 ps to skew
+and OCV (run record Release 2.0 baseline: the 1.4 layouts at 833 ps). A
+stage that starts at an SRAM read therefore has about 470 ps of logic, two
+thirds of a flop stage, and reads are registered before any arithmetic. The
+write side of a delay SRAM gains from the late macro clock and has a flop
+stage's budget less its 55 ps setup.
+
+Baseline and fixes
+~~~~~~~~~~~~~~~~~~
+
+The routed 1.4 layouts, timed at 833 ps on their sign-off parasitics (runs
+``release20-baseline-chan``, ``-top`` and ``-flat``), fail setup in these
+classes. The 1.4 RTL synthesized and placed again at 833 ps (runs
+``release20-placed14-chan`` and ``-top``, ideal clocks) already closes most of
+them, because synthesis then builds faster adders where 909 ps left it room.
+The last column gives the fix and the stages that it adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - routed 1.4 at 833 ps: endpoints, worst
+     - 1.4 RTL placed at 833 ps
+     - fix, stages added
+   * - coefficient SRAM read into the window multiply
+     - 16, -53.4 ps
+     - -4.0 ps with ideal clocks
+     - register the coefficient and the sample, so that the multiply starts
+       from flops: 1 stage
+   * - twiddle multiply
+     - 226, -51.7 ps
+     - 33 endpoints, -15.7 ps
+     - restructure, SLVT on the product cones: 0
+   * - twiddle combine (add, round, saturate)
+     - 30, -17.1 ps
+     - passes
+     - synthesis at 833 ps: 0
+   * - butterfly loops through the delay SRAMs (128, 64, 32)
+     - 52, -46.9 ps
+     - passes
+     - synthesis at 833 ps, rounding folded into the adder: 0
+   * - butterfly loops through delay flops (16, 8, 2)
+     - 51, -23.4 ps
+     - passes
+     - as above: 0
+   * - butterfly outputs, stages 1 to 8
+     - 28, -11.7 to -41.9 ps
+     - passes
+     - as above: 0
+   * - power, squares and sum
+     - 28, -44.3 and -30.4 ps
+     - passes
+     - synthesis at 833 ps: 0
+   * - bin gain and background
+     - 22, -35.1 ps
+     - passes
+     - synthesis at 833 ps: 0
+   * - ``out_ready`` into ``u_frame.read_pointer``
+     - 1, -4.7 ps
+     - -27.7 ps
+     - accept flop beside the pin: 0
+   * - table handshake response and write data (``clk_smp`` side)
+     - 2, -5.3 ps
+     - passes
+     - placement: 0
+   * - pixel hop, bank write, read mux, input and output ports, APB
+     - none
+     - none
+     - none
+
+The delay-1 loop of the last butterfly and the delay-2 loop of the seventh
+cannot take a register. Where a register is later added inside a feedback
+loop, its delay line is shortened by one word and keeps the read-one-ahead
+addressing, so the loop keeps its delay and the output its latency.
+
+The coefficient is registered as it leaves the SRAM, and the sample waits one
+more cycle beside it. The coefficient address still leads its sample by one
+cycle at the SRAM, and the window product is registered a cycle later than in
+1.4. The capture unit's valid and first bits take one more register each,
+cleared by the existing flush, so the new stage needs no reset term and every
+locked run sees it.
+
+The FFT's twiddle multiplies are the partition's worst paths after synthesis
+at 833 ps, from the coefficient register through a 20 by 16 product to the
+product register. They are closed without a stage: synthesis builds them
+mostly in SLVT, and the restructuring below removes work from the stage.
+A register across each of the twelve products would take about 670 flops,
+which the utilization window cannot hold.
+
+``out_ready`` keeps its direct paths to ``out_valid``, which falls in the
+cycle after an accepted beat as the interface requires, and to the
+outstanding-beat count of ``u_readout``, which sits beside the pin and kept
++18.8 ps in the baseline. Its far load, the line-accept pulse that advances
+``u_frame.read_pointer`` across the top, is taken from a flop beside the pin
+that holds the accept of a line's last beat for one cycle. The read pointer
+then releases a line's slot one cycle later. This is not visible at the
+ports, since a released slot is only written again after its clear, and the
+ring of 32 slots only fills when the classifier holds ``out_ready`` low for
+many lines, where one cycle moves the point at which a line is dropped by one
+cycle.
+
+Latency and frame end
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles, 1.4
+     - cycles, 2.0
+   * - FFT feedback delays, last sample to output position 254
+     - 254
+     - 254
+   * - capture and windowing
+     - 3
+     - 4
+   * - eight butterflies and three twiddle multipliers
+     - 14
+     - 14
+   * - power
+     - 2
+     - 2
+   * - bin lookup, gain and background, output flop
+     - 4
+     - 4
+   * - pixel hop to the steering flops
+     - 1
+     - 1
+   * - bank write, line complete to first beat at ``out_valid``
+     - 5
+     - 5
+   * - line latency as the bench measures it
+     - 283
+     - 284
+
+The limit is 300 cycles, so 16 cycles stay in hand. The frame ends when the
+last line's ``pix_last`` reaches the steering flops and the frame state returns
+to idle. In release 1.4 that is 534 cycles after the last line's strobe
+(measured in the bench's ``workload`` run). The locked bench refuses a trigger
+up to 510 cycles after that strobe and accepts one from 540 cycles, so at most
+six cycles may be added ahead of the steering flops. Release 2.0 adds one, and
+ends its frame at 535 cycles.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The CI floorplan check holds the partition to 54 +/- 4% at global placement.
+The 1.4 RTL synthesized at 833 ps reads 57.4% (run ``release20-placed14-chan``),
+against 56.5% at 909 ps, since faster adders take 56 um² more. That leaves 0.6
+points, about 45 um², or some 120 SDFHx1 flops. The coefficient stage adds 32
+flops (18 coefficient bits, 12 sample bits, valid and first), and the top's
+accept flop one. The count fits the window, so the outline stays. Any further
+register goes against the same 120 flops.
+
+Ports, pixel hop and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets stay in ps, so each port path loses the 76 ps that the period
+loses. Inputs are registered at the pins and keep 833 - 320 = 513 ps (samples
+and strobe), 433 ps (trigger) and 383 ps (``out_ready``) before uncertainty,
+and the outputs leave from flops with 383 ps. The pixel hop of about 210 um
+from each partition's output flop to the steering flops is one cycle with
+repeaters, about 120 ps of wire, and passes in every baseline view. The clock
+trees are built as in 1.4: insertion (423.2 ps at SS) and spread (40.1 ps)
+do not depend on the period, and stay within 600 ps and 100 ps.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock. The 1.4 workload power of 16.878 mW per
+partition and 121.95 mW for the block becomes about 18.42 and 133.08 mW at
+833 ps, and the release 2.0 goals allow 5% more: 19.34 and 139.72 mW. The idle
+power of the top's own cells and banks scales from its 5.95 mW bound to
+6.49 mW. The static drop scales with the same power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - partition, 1.4 / 2.0 estimate
+     - top, 1.4 / 2.0 estimate
+     - sum, 2.0 estimate
+     - limits
+   * - VDD
+     - 0.314 / 0.343%
+     - 1.273 / 1.389%
+     - 1.732%
+     - 0.5%, 1.5%, 2%
+   * - VSS
+     - 0.344 / 0.375%
+     - 1.249 / 1.363%
+     - 1.738%
+     - 0.5%, 1.5%, 2%
+
+These are scaled estimates, before any added cell, until the IR runs of the
+2.0 layouts.
+
+Spare reach
+~~~~~~~~~~~
+
+A spare's detour may take 10% of the period, 83.3 ps at 833 ps.
+``scripts/spare_reach.py --period-ps 833`` gives 80.8 ps at 24 um and 84.2 ps
+at 25 um for the worst spare gate (85.5 and 87.9 ps with one ``bufl``), so the
+reach becomes 24 um. The release 1.3 groups reach every kind within 21.3 um in
+the partition and 20.5 um at the top, so their placement rule holds.
