@@ -58,11 +58,13 @@ if {$macros ne "none"} {
 }
 flow_source $platform/setRC.tcl
 
-# Price SLVT leakage up
+# Price SLVT leakage up, and time with the sign-off derate
 # At the default price SLVT took a fifth of the partition's cells, near the
 # specification's quarter. At 0.15 it takes about a tenth, which leaves the
-# rest for repair after placement.
-set_layout_estimate -figures {leak_price 0.15}
+# rest for repair after placement. Without the derate figure the estimate
+# leaves out the 5% OCV of the constraints, and at 833 ps every FFT class
+# stopped 13 to 43 ps short of the derated clock.
+set_layout_estimate -figures {leak_price 0.15 derate 0.05}
 
 # Bar cells that layout can't take
 # DFFHQx4 has no scan twin, and the x1p and xp cells are barred by the platform.
