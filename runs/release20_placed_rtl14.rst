@@ -172,3 +172,42 @@ Not checked
 Hold was not judged at placement, since it is repaired after global routing.
 The top was placed on the 1.4 partition's views, so its port timing into the
 partition will change once the 2.0 partition is routed.
+
+Synthesis at the derated clock, in the released outline
+-------------------------------------------------------
+
+Two changes followed, judged on the same 1.4 RTL (run
+``release20-placed14-derate-chan``):
+
+- The partition floorplan had sized its core from the synthesized cell area
+  at 54%, so the faster 833 ps netlist widened the die from 102.816 to
+  103.248 um and the top's four placements would have moved. The outline is
+  now fixed at the released 102.816 by 82.620 um, and the utilization is
+  judged inside it.
+- Synthesis timed its estimate without the 5% OCV of the constraints, so it
+  stopped each FFT class 13 to 43 ps short of the derated clock (unit runs at
+  833 ps with and without the figure). With the derate in its estimate the
+  partition grows by 60 um² (4,115.1 to 4,175.5 um², 20,861 cells, SLVT 15.7%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition, 1.4 RTL at 833 ps
+     - die (um)
+     - utilization at global placement
+     - WNS (ps)
+     - failing endpoints
+   * - synthesis without the derate, core from the netlist
+     - 103.248 x 82.620
+     - 57.4%
+     - -15.7
+     - 34
+   * - synthesis with the derate, released outline
+     - 102.816 x 82.620
+     - 57.6%
+     - +19.7
+     - 0
+
+The worst placed path is now the coefficient SRAM read into
+``u_capture.fft_data_q[19]`` at +19.7 ps with ideal clocks, where the routed
+baseline lost 63.5 ps to the SRAM's late clock.

@@ -20,19 +20,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Size the core at the target utilization and aspect ratio
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [snap_near [expr {sqrt($core_area / $aspect_ratio)}] 0.432]
-set core_height [snap_near [expr {$core_area / $core_width}] 2.16]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
+# Take the core inside the released outline
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+set core_area [expr {$core_width * $core_height}]
 puts "Partition size"
 puts [format "  cells (flops as scan flops)  %9.1f um2" $cell_area]
 puts [format "  macros                       %9.1f um2" $macro_area]
-puts [format "  core = (%.1f + %.1f) / %.2f = %.1f um2" $cell_area $macro_area $target_utilization $core_area]
-puts [format "  core %.3f x %.3f um (height/width %.2f, utilization %.1f%%)" \
-  $core_width $core_height [expr {$core_height / $core_width}] \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "  core %.3f x %.3f um, %.1f um2, utilization %.1f%% against %.0f%% planned" \
+  $core_width $core_height $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
+  [expr {100.0 * $target_utilization}]]
 puts [format "  die  %.3f x %.3f um" $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \

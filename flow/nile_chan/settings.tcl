@@ -3,8 +3,12 @@
 set macro_masters {fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram7_128x64}
 
 # Floorplan
+# The core was sized at 54% utilization from the release 1.0 netlist, and the
+# top places the partition at that outline. From release 2.0 the outline is
+# fixed at the released size, so the netlist no longer moves it.
 set target_utilization 0.54
-set aspect_ratio 0.8
+set die_width 102.816
+set die_height 82.620
 set core_margin_x 1.296
 set core_margin_y 1.350
 set macro_halo 1.0
