@@ -595,3 +595,71 @@ and the release 2.0 baseline at hand, before the RTL was changed. Bench runs are
        reason, and the placed run records the area that this frees.
      - placed top at 833 ps (run record Release 2.0: the release 1.4 RTL
        placed at 833 ps)
+   * - R8-1
+     - The coefficient stage as planned (valid and first bits each take one
+       more register, cleared by ``flush``, no reset) was built in a copy
+       with the accept flop at the top. The twelve locked runs pass at
+       833 ps (latency 284). Three mutants of the new bits pass all twelve
+       as well: the new valid bit stuck at 1, the new valid bit without
+       ``~flush``, and the new first bit without ``~flush``. A stuck-at-0 valid
+       bit fails. The FFT ignores ``in_valid`` before ``in_first`` and
+       ``start`` clears ``period_ok`` on the second flush edge, which is why
+       ``fft_valid_q`` stuck at 1 already survives (``nile_chan`` 90,
+       ``nile_idm`` 3). One such mutant drawn gives 25 of 30 at the top.
+     - high
+     - Add no valid or first register. Delay the registered strobe by one
+       flop without reset, run the sample index, active and first bits from
+       it, and address the coefficient two cycles ahead (0 on ``strobe_q``, 1
+       on the delayed strobe, else the index plus 2), selected while
+       ``~flush``. The coefficient and sample registers stay as planned. This
+       adds 31 flops, keeps latency 284 and frame end 535, and passes the
+       twelve runs. The delayed strobe stuck at 0 or 1 fails ``workload``,
+       ``golden`` and ``backpressure``.
+     - ``mutants`` on both levels right after the capture change, before any
+       other RTL step; the twelve runs
+   * - R8-2
+     - The interface specification (section Channel partition ports) gives
+       LAT_CHAN as at most 278 cycles. In 1.4, ``pix_last`` leaves ``u_chan0``
+       532 cycles after the partition's strobe (the frame goes idle at 534,
+       one cycle for the hop and one to idle), so LAT_CHAN is 278, exactly
+       at the bound. The added stage makes it 279 (frame end 535 measured on
+       the planned stage). The plan's section neither gives LAT_CHAN nor
+       changes the bound.
+     - medium
+     - The plan gives LAT_CHAN of 279 for release 2.0 and the interface
+       specification raises the bound to 279, with the line latency of 284
+       cycles at the ports.
+     - ``workload`` latency figure (284) and a frame-end probe in the same
+       run (535)
+   * - R8-3
+     - The plan states that the accept flop is not visible at the ports
+       because a released slot is written again only after its clear. Take
+       a full ring with the last beat of the oldest line accepted in cycle
+       A. In 1.4 the slot is cleared in A+1 to A+4 and free in A+5. With the
+       accept flop alone it is cleared in A+2 to A+5 and free in A+6, so a
+       line whose first pixel write reaches the steering flops in A+5 is
+       dropped and counted in ``LINES_DROPPED``. Such a drop passes the
+       locked bench, whose drain only matches ``LINES_DROPPED`` to the
+       missing lines. At the ports the boundary is unchanged only because
+       the coefficient stage also delays every line start by one cycle.
+     - low
+     - The plan gives this as the reason and ties the accept flop to the
+       added pixel stage. If the stage ever leaves the pixel path, ``u_frame``
+       compares ``clean_pointer`` with ``read_pointer`` plus the held accept,
+       so that clearing starts in A+1 again.
+     - equivalence of the frame logic against 1.4 with the line start and
+       the accept each delayed one cycle; ``backpressure``
+   * - R8-4
+     - Shortening an SRAM delay line by passing a smaller ``DELAY`` to
+       ``chan_fft_delay_sram`` selects the wrong macro, since the macro and
+       the word width are keyed to ``DELAY`` alone. ``DELAY`` of 63 gives 62
+       words on the 32x46 macro with a 6-bit address into a 5-bit port, so
+       words 32 to 61 alias 0 to 29. ``DELAY`` of 127 does the same with a
+       7-bit address.
+     - low
+     - Keep ``DELAY`` as the loop delay and give the module the number of
+       registers added in its loop. The SRAM then holds ``DELAY`` - 1 words
+       less that number, with the read address still one word ahead, and an
+       elaboration check holds the words within the macro.
+     - ``unit-fft`` at each width and ``workload``, if a loop register is
+       ever added

@@ -1245,7 +1245,11 @@ The routed 1.4 layouts, timed at 833 ps on their sign-off parasitics (runs
 classes. The 1.4 RTL synthesized and placed again at 833 ps (runs
 ``release20-placed14-chan`` and ``-top``, ideal clocks) already closes most of
 them, because synthesis then builds faster adders where 909 ps left it room.
-The last column gives the fix and the stages that it adds.
+Synthesis also timed its estimate without the 5% OCV of the constraints, and so
+stopped each FFT class 13 to 43 ps short of the derated clock. With the derate
+in its estimate the placed 1.4 partition meets 833 ps with +19.7 ps (run
+``release20-placed14-derate-chan``). The last column gives the fix and the
+stages that it adds.
 
 .. list-table::
    :header-rows: 1
@@ -1262,15 +1266,15 @@ The last column gives the fix and the stages that it adds.
    * - twiddle multiply
      - 226, -51.7 ps
      - 33 endpoints, -15.7 ps
-     - restructure, SLVT on the product cones: 0
+     - synthesis at the derated clock, mostly SLVT: 0
    * - twiddle combine (add, round, saturate)
      - 30, -17.1 ps
      - passes
-     - synthesis at 833 ps: 0
+     - rounding half inside the leading products: 0
    * - butterfly loops through the delay SRAMs (128, 64, 32)
      - 52, -46.9 ps
      - passes
-     - synthesis at 833 ps, rounding folded into the adder: 0
+     - rounding folded into the adder's carry, one clamp: 0
    * - butterfly loops through delay flops (16, 8, 2)
      - 51, -23.4 ps
      - passes
@@ -1301,23 +1305,37 @@ The last column gives the fix and the stages that it adds.
      - none
 
 The delay-1 loop of the last butterfly and the delay-2 loop of the seventh
-cannot take a register. Where a register is later added inside a feedback
-loop, its delay line is shortened by one word and keeps the read-one-ahead
-addressing, so the loop keeps its delay and the output its latency.
+cannot take a register, and release 2.0 adds none inside a feedback loop. A
+register added there later shortens its delay line by one word and keeps the
+read-one-ahead addressing, so the loop keeps its delay and the output its
+latency. ``chan_fft_delay_sram`` picks its macro from ``DELAY`` alone, so such a
+change gives the module the count of loop registers as a parameter of its own
+and checks that the words fit the macro, rather than passing a smaller
+``DELAY``.
 
 The coefficient is registered as it leaves the SRAM, and the sample waits one
-more cycle beside it. The coefficient address still leads its sample by one
-cycle at the SRAM, and the window product is registered a cycle later than in
-1.4. The capture unit's valid and first bits take one more register each,
-cleared by the existing flush, so the new stage needs no reset term and every
-locked run sees it.
+more cycle beside it. The registered strobe is delayed by one more flop
+without reset, and the sample index, the active bit and the first bit run from
+that delayed strobe, so the window product is registered a cycle later than in
+1.4 and no new valid or first register is added. The coefficient address
+leads its sample by two cycles: 0 on the registered strobe, 1 on the delayed
+strobe, else the index plus two, with the SRAM selected whenever the flush is
+low. A valid or first register of its own would be invisible to the locked
+runs, because the FFT ignores its valid input before the first bit and the
+start clears its period state, so its stuck-at mutants would survive. A stuck
+delayed strobe fails the ``workload``, ``golden`` and ``backpressure`` runs.
 
-The FFT's twiddle multiplies are the partition's worst paths after synthesis
-at 833 ps, from the coefficient register through a 20 by 16 product to the
-product register. They are closed without a stage: synthesis builds them
-mostly in SLVT, and the restructuring below removes work from the stage.
-A register across each of the twelve products would take about 670 flops,
-which the utilization window cannot hold.
+The FFT's twiddle multiplies were the partition's worst paths after synthesis
+at 833 ps without the derate, from the coefficient register through a 20 by 16
+product to the product register. They are closed without a stage, by synthesis
+at the derated clock, mostly in SLVT. A register across each of the twelve
+products would take about 670 flops, which the utilization window cannot hold.
+The rounding half of each twiddle sum moves into the product that leads it,
+which leaves the combine stage a two-operand sum and saturation and saves about
+100 cells a multiplier. Each butterfly folds its rounding one into the carry of
+its single adder and clamps from the sum's top two bits, one carry chain
+instead of two and about 35 cells fewer. Both were proved or simulated equal to
+the 1.4 arithmetic in unit runs.
 
 ``out_ready`` keeps its direct paths to ``out_valid``, which falls in the
 cycle after an accepted beat as the interface requires, and to the
@@ -1325,11 +1343,14 @@ outstanding-beat count of ``u_readout``, which sits beside the pin and kept
 +18.8 ps in the baseline. Its far load, the line-accept pulse that advances
 ``u_frame.read_pointer`` across the top, is taken from a flop beside the pin
 that holds the accept of a line's last beat for one cycle. The read pointer
-then releases a line's slot one cycle later. This is not visible at the
-ports, since a released slot is only written again after its clear, and the
-ring of 32 slots only fills when the classifier holds ``out_ready`` low for
-many lines, where one cycle moves the point at which a line is dropped by one
-cycle.
+then releases a line's slot one cycle later. With a full ring whose oldest
+line's last beat is accepted in cycle A, the slot is cleared in A + 2 to A + 5
+and free in A + 6, one cycle later than in 1.4, so a line whose first pixel
+write lands in A + 5 would be dropped and counted in ``LINES_DROPPED``. The
+coefficient stage delays every line's first write by one cycle too, so the drop
+point at the ports does not move. The two changes therefore go together. If
+the pixel path loses its added stage, ``u_frame`` must start the clear from the
+read pointer plus the held accept, so that clearing starts in A + 1 again.
 
 Latency and frame end
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1364,6 +1385,9 @@ Latency and frame end
    * - line latency as the bench measures it
      - 283
      - 284
+   * - partition latency ``LAT_CHAN``, strobe to position 0 on ``pix_*``
+     - 278
+     - 279
 
 The limit is 300 cycles, so 16 cycles stay in hand. The frame ends when the
 last line's ``pix_last`` reaches the steering flops and the frame state returns
@@ -1371,18 +1395,22 @@ to idle. In release 1.4 that is 534 cycles after the last line's strobe
 (measured in the bench's ``workload`` run). The locked bench refuses a trigger
 up to 510 cycles after that strobe and accepts one from 540 cycles, so at most
 six cycles may be added ahead of the steering flops. Release 2.0 adds one, and
-ends its frame at 535 cycles.
+ends its frame at 535 cycles. The interface specification bounds ``LAT_CHAN``,
+which release 1.4 met exactly at 278 cycles, so its bound moves to 279.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
-The CI floorplan check holds the partition to 54 +/- 4% at global placement.
-The 1.4 RTL synthesized at 833 ps reads 57.4% (run ``release20-placed14-chan``),
-against 56.5% at 909 ps, since faster adders take 56 um² more. That leaves 0.6
-points, about 45 um², or some 120 SDFHx1 flops. The coefficient stage adds 32
-flops (18 coefficient bits, 12 sample bits, valid and first), and the top's
-accept flop one. The count fits the window, so the outline stays. Any further
-register goes against the same 120 flops.
+The CI floorplan check holds the partition to 54 +/- 4% at global placement,
+inside the released outline of 102.816 by 82.620 um (core 8,009.9 um², so one
+point is about 80 um²). The 1.4 RTL read 56.5% at 909 ps. Synthesized at the
+derated 833 ps clock it reads 57.6% (run ``release20-placed14-derate-chan``),
+since faster adders take 60 um² more. That leaves 0.4 points, about 32 um², or
+some 85 SDFHx1 flops with their padding. The coefficient stage adds 31 flops
+(18 coefficient bits, 12 sample bits and the delayed strobe), about 12 um² with
+padding, and the top's accept flop one. The butterfly and twiddle changes take
+about 550 cells out of the partition, so the count fits the window and the
+outline stays. Any further register goes against the same 85 flops.
 
 Ports, pixel hop and clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
