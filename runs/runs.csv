@@ -112,3 +112,4 @@ release20-placed14-chan,2026-12-26,nile_chan,make place-chan,-15.7,-150.6,,,,329
 release20-placed14-top,2026-12-26,nile_idm,make place-top CHAN_VIEWS=build/views14,-27.7,-27.7,,,,2182.6,1.4 RTL at 833 ps on the routed 1.4 partition views; 1 failing endpoint (out_ready to u_frame.read_pointer[2]); scan_en to APB flops bounded at shift period: +2464.0 (old bound -36.2)
 release20-placed14-flat,2026-12-26,both,make check-placed-flat,-27.7,,,,,,placed top with four placed partition copies at SS func; ideal clocks; 185 failing endpoints; worst out_ready to u_frame.read_pointer[2]
 release20-placed14-derate-chan,2026-12-26,nile_chan,7_global_place,19.7,0.0,,,,,1.4 RTL at 833 ps; synthesis with the 5% derate in its estimate (4175.5 um2); released outline 102.816 x 82.620 um; utilization 57.6%; worst u_coef_ram read into u_capture.fft_data_q[19]
+release20-routed14-chan,2026-12-26,nile_chan,signoff slack clocks electrical,16.8,0.0,10.8,0,0,3515,1.4 RTL at 833 ps synthesized at the derated clock and routed in the released outline; sign-off setup +16.8 SS and hold +10.8 FF; insertion 212.0 ps and skew 17.9 ps; utilization 60.5% final
