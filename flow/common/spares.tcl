@@ -612,10 +612,10 @@ proc fix_spare_groups {groups} {
 }
 
 # Write the spare record and report the groups
-# The stage stops if legalization moved a cell farther from its group's point
-# than the spread that the reach leaves.
+# The stage stops if a sample of the core lies beyond the reach of every
+# placed spare of some kind.
 proc report_spare_groups {groups path} {
-  global spare_regions spare_mix spare_min_count spare_spread spare_farthest
+  global spare_regions spare_mix spare_min_count spare_spread spare_farthest spare_reach
   set file [open $path w]
   puts $file [join {group region grid_x grid_y instance kind master x y orient ties} \t]
   set by_region [dict create]
@@ -672,9 +672,43 @@ proc report_spare_groups {groups path} {
   puts [format "  largest move from the grid point %.2f um (%s), largest legalization shift %.2f um" \
     $largest $largest_name $shift]
   puts [format "  largest sample distance %.1f um" [lindex $spare_farthest 0]]
+
+  # Measure the reach of every kind from the legalized spares
+  # The legalizer can push a spare of a crowded group farther than the spread
+  # that the grid leaves, so the stage judges the reach itself: every sample of
+  # the core must lie within the reach of a spare of each kind.
+  set positions [dict create]
+  foreach group $groups {
+    foreach cell [lindex $group 4] {
+      lassign $cell inst kind
+      if {$kind eq "tie"} {
+        continue
+      }
+      set box [$inst getBBox]
+      dict lappend positions $kind [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  set worst 0.0
+  set worst_kind {}
+  set worst_sample {0 0}
+  set samples [spare_samples]
+  foreach kind [dict keys $positions] {
+    set points [dict get $positions $kind]
+    foreach sample $samples {
+      set distance [spare_distance $points {*}$sample]
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_kind $kind
+        set worst_sample $sample
+      }
+    }
+  }
+  puts [format "  reach of the placed spares %.2f um (%s, sample at %.1f %.1f), limit %.1f um" \
+    $worst $worst_kind {*}$worst_sample $spare_reach]
   puts "Wrote $path"
-  if {$largest > $spare_spread} {
-    error [format "legalization put %s %.2f um from its group's point, over the spread of %.1f um" \
-      $largest_name $largest $spare_spread]
+  if {$worst > $spare_reach} {
+    error [format "the nearest %s spare is %.2f um from the sample at %.1f %.1f, over the reach of %.1f um" \
+      $worst_kind $worst {*}$worst_sample $spare_reach]
   }
 }

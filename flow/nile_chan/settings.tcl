@@ -70,8 +70,10 @@ set spare_mix {
 }
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_tie_fanout 10
-set spare_reach 25.0
-set spare_spread 5.0
+# A spare's detour may take 10% of the period, which at 833 ps is 24 um. The
+# grid keeps 20 um as before and leaves 4 um for the spread of a group.
+set spare_reach 24.0
+set spare_spread 4.0
 set spare_group_width 1.89
 set spare_min_count 345
 
