@@ -140,19 +140,20 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks apb_pclk] 
 # Drop hold on them, since the qualifier holds the data stable around the capture
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk_smp]
 
-# Scan enable into the APB flops
-# In the flow's own mode scan_en is free, and its way into the APB flops would
-# fall under the crossing bound above with a sample-clock input delay. It only
-# moves in test, with both clocks at the shift period, and sign-off never times
-# it (func holds it at 0, shift at 1). Bound it as shift mode budgets a port,
-# with 40% of the shift period outside, so the layout stops stacking buffers on
-# the enable for a path that never runs at speed. Hold is left as it is, and
-# scan_in and the chains keep the functional period and their hold repair.
+# Scan enable
+# In the flow's own mode scan_en is free, and it would be timed at the
+# functional periods, into the APB flops even under the crossing bound above
+# with a sample-clock input delay. It only moves in test, with both clocks at
+# the shift period, and sign-off never times it (func holds it at 0, shift at
+# 1). Bound it as shift mode budgets a port, with 40% of the shift period
+# outside, so the layout stops stacking buffers on the enable for paths that
+# never run at speed. Hold is left as it is, and scan_in and the chains keep
+# the functional period and their hold repair.
 if {$sdc_mode eq "flow"} {
   set scan_en_bound [expr {0.6 * $shift_period + $smp_scan_budget}]
-  # Bound scan_en into the APB flops to the 60% of a shift period that shift
-  # mode leaves a port, plus the sample-clock input delay that its arrival holds
-  set_max_delay -ignore_clock_latency $scan_en_bound -from [get_ports scan_en] -to [get_clocks apb_pclk]
+  # Bound scan_en into every flop to the 60% of a shift period that shift mode
+  # leaves a port, plus the sample-clock input delay that its arrival holds
+  set_max_delay -ignore_clock_latency $scan_en_bound -from [get_ports scan_en]
 }
 
 # Hold repair margins by class of path
