@@ -1,7 +1,7 @@
 Nile-IDM interface and behaviour
 ================================
 
-Nile-IDM takes four channels of 12-bit photodetector samples at 1.1 GS/s and
+Nile-IDM takes four channels of 12-bit photodetector samples at 1.2 GS/s and
 produces image lines. Each 256-sample pixel period of each channel is windowed,
 transformed by a 256-point FFT, and the power of each tagged bin is turned into
 a 16-bit pixel value. The four channels of one pixel are stored together in a
@@ -27,7 +27,7 @@ Top-level ports (``nile_idm``)
      - in
      - 1
      -
-     - sample clock, 1.1 GHz (909 ps)
+     - sample clock, 1.2 GHz (833 ps), 1.1 GHz (909 ps) up to release 1.4
    * - ``rst_smp_n``
      - in
      - 1
@@ -273,9 +273,10 @@ Run and pixel output
    waits for the next strobe. Each period that starts at a strobe seen with
    ``ctl_run`` high is transformed. For the period with strobe at t0, output
    position i appears on ``pix_*`` in cycle t0 + LAT_CHAN + i. LAT_CHAN is a fixed
-   number of at most 278 cycles, given in the plan. At an even position i with a
-   valid bin, ``pix_valid`` is high with that bin's pixel index and value. At
-   position 254 (bin 127), ``pix_last`` is high, whether or not the bin is valid.
+   number of at most 279 cycles (changed in release 2.0), given in the plan. At
+   an even position i with a valid bin, ``pix_valid`` is high with that bin's
+   pixel index and value. At position 254 (bin 127), ``pix_last`` is high,
+   whether or not the bin is valid.
    In all other cycles ``pix_valid`` and ``pix_last`` are low, and ``pix_index`` and
    ``pix_value`` are 0 whenever ``pix_valid`` is low. Both flags clear on the edge
    at which ``ctl_run`` is first seen low, so they stay low while the partition

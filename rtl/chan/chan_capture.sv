@@ -24,6 +24,7 @@ module chan_capture #(
 
   logic [11:0]             sample_q;
   logic                    strobe_q;
+  logic                    strobe_delayed_q;
   logic                    run_q;
   logic                    start_q;
   logic [7:0]              index_q;
@@ -31,7 +32,9 @@ module chan_capture #(
   logic                    active_q;
   logic                    active_next;
   logic                    first_q;
+  logic signed [11:0]      sample_delayed_q;
   logic signed [11:0]      window_sample_q;
+  logic [17:0]             coef_q;
   logic signed [18:0]      window_coef;
   logic signed [29:0]      product;
   logic signed [29:0]      rounded;
@@ -63,9 +66,15 @@ module chan_capture #(
   assign running = run_q;
   assign start = start_q;
 
-  // Count samples from the registered strobe
-  assign index_next = strobe_q ? 8'd0 : index_q + 8'd1;
-  assign active_next = ~flush & (strobe_q | (active_q & (index_q != 8'd255)));
+  // Count samples from the delayed strobe
+  // The delay flop needs no reset, because flush masks it on the first two
+  // edges of every run and after reset.
+  always_ff @(posedge clk) begin
+    strobe_delayed_q <= strobe_q;
+  end
+
+  assign index_next = strobe_delayed_q ? 8'd0 : index_q + 8'd1;
+  assign active_next = ~flush & (strobe_delayed_q | (active_q & (index_q != 8'd255)));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -75,20 +84,23 @@ module chan_capture #(
     end else begin
       index_q <= index_next;
       active_q <= active_next;
-      first_q <= ~flush & strobe_q;
+      first_q <= ~flush & strobe_delayed_q;
     end
   end
 
-  // Address the coefficient one cycle ahead of its sample
-  assign coef_select = active_next;
-  assign coef_address = index_next;
+  // Address the coefficient two cycles ahead of its sample
+  assign coef_select = ~flush;
+  assign coef_address = strobe_q ? 8'd0 : strobe_delayed_q ? 8'd1 : index_q + 8'd2;
 
+  // Register the coefficient and delay the sample beside it
   always_ff @(posedge clk) begin
-    window_sample_q <= sample_q;
+    sample_delayed_q <= sample_q;
+    window_sample_q <= sample_delayed_q;
+    coef_q <= coef_data;
   end
 
   // Window and round to the FFT width
-  assign window_coef = {1'b0, coef_data};
+  assign window_coef = {1'b0, coef_q};
   assign product = window_sample_q * window_coef;
   assign rounded = product + ROUND_BIAS;
 

@@ -15,7 +15,7 @@ module chan_fft_twiddle #(
   localparam int PRODUCT_BITS = WIDTH + 16;
   localparam int SUM_BITS = PRODUCT_BITS + 1;
   localparam int SHIFTED_BITS = SUM_BITS - 14;
-  localparam logic signed [SUM_BITS-1:0] HALF = SUM_BITS'(8192);
+  localparam logic signed [PRODUCT_BITS-1:0] HALF = PRODUCT_BITS'(8192);
   localparam logic signed [SHIFTED_BITS-1:0] LARGEST = SHIFTED_BITS'((1 << (WIDTH - 1)) - 1);
   localparam logic signed [SHIFTED_BITS-1:0] SMALLEST = -SHIFTED_BITS'(1 << (WIDTH - 1));
 
@@ -58,16 +58,19 @@ module chan_fft_twiddle #(
   end
 
   // Multiply
+  // Add the rounding half to the leading product of each sum, so that the
+  // combine is a two-operand add. The largest product, 2^(WIDTH+14), leaves
+  // room for it.
   always_ff @(posedge clk) begin
-    re_cosine <= in_re * cosine;
+    re_cosine <= in_re * cosine + HALF;
     im_sine   <= in_im * sine;
-    re_sine   <= in_re * sine;
+    re_sine   <= in_re * sine + HALF;
     im_cosine <= in_im * cosine;
   end
 
-  // Combine, round and saturate
-  assign sum_re = re_cosine - im_sine + HALF;
-  assign sum_im = re_sine + im_cosine + HALF;
+  // Combine and saturate
+  assign sum_re = re_cosine - im_sine;
+  assign sum_im = re_sine + im_cosine;
   assign shifted_re = SHIFTED_BITS'(sum_re >>> 14);
   assign shifted_im = SHIFTED_BITS'(sum_im >>> 14);
 

@@ -47,8 +47,15 @@ module idm_readout (
   assign read_word    = {line_slot, beat[3:2]};
   assign line_issued  = issue & (beat == 4'd15);
 
-  assign accept        = out_valid & out_ready;
-  assign line_accepted = accept & out_last;
+  assign accept = out_valid & out_ready;
+
+  // Hold the accept of a line's last beat for one cycle
+  // The pulse crosses the top to the read pointer, so it leaves from a flop
+  // beside the pin. The flop needs no reset, because out_valid is low from
+  // the first edge of a reset.
+  always_ff @(posedge clk) begin
+    line_accepted <= accept & out_last;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
