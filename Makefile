@@ -31,6 +31,10 @@ BENCH_FILES := $(call design_files,nile_idm,bench.files)
 BENCH_TESTS := $(patsubst +test=%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/nile_idm.json"))["bench"]["plusargs"]))'))
 MODELS := $(sort $(wildcard models/*.sv))
 
+# The bench takes the sample period as sign-off gives it, from the design file
+SMP_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("designs/nile_idm.json"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD := +period_ns=$(SMP_PERIOD_NS)
+
 CHAN_MACROS := fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
 TOP_MACROS := fakeregfile_128x64
 CHAN_UNITS := chan_capture chan_fft chan_power chan_bins chan_table chan_clock
@@ -86,12 +90,12 @@ $(BENCH_DIR)/%.log: FORCE
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: $*"
 	@$(STAMP) $(BENCH_DIR)/$*.stamp --in $(TOP_RTL) $(MODELS) $(BENCH_FILES) -- bash -c \
-	  '$(call sim_run,nile_tb,$(TOP_RTL) $(MODELS) $(BENCH_FILES),+test=$*,$@) || true; \
+	  '$(call sim_run,nile_tb,$(TOP_RTL) $(MODELS) $(BENCH_FILES),+test=$* $(BENCH_PERIOD),$@) || true; \
 	   tail -1 $@; tail -1 $@ | grep -qx "BENCH PASS"'
 
 # Four-state reset check of the top from an unknown start
 four-state:
-	SIM="$(FOUR_STATE_SIM)" FOUR_STATE_LOG=build/tb/four_state.log tests/four_state.sh
+	SIM="$(FOUR_STATE_SIM)" FOUR_STATE_LOG=build/tb/four_state.log FOUR_STATE_PLUSARGS="$(BENCH_PERIOD)" tests/four_state.sh
 
 # FFT unit bench against the arithmetic of the specification, at each width
 FFT_UNIT_DIR := build/unit/fft

@@ -23,7 +23,7 @@ fi
 # Run the bench's four-state case, which applies both resets at minimum
 # length with the block disabled, then loads the tables and runs a short frame
 echo "four_state: simulating ${#sources[@]} files from an unknown start"
-$sim --top nile_tb "${sources[@]}" +test=four_state > "$log" 2>&1
+$sim --top nile_tb "${sources[@]}" +test=four_state ${FOUR_STATE_PLUSARGS:-} > "$log" 2>&1
 status=$?
 grep -E "^\[|^ERROR|^BENCH" "$log" | tail -n 12
 

@@ -20,7 +20,7 @@ bench-gates:
 	for test in $(GATE_TESTS); do \
 	  log=$(GATE_BENCH_DIR)/$$test.log; \
 	  start=$$(date +%s); \
-	  $(call sim_run,nile_tb,$(TOP_RTL) $(MODELS) $(GATE_BENCH_DIR)/gate_probes.sv $(BENCH_FILES) $(GATE_PROBE_FILES),+test=$$test,$$log) || true; \
+	  $(call sim_run,nile_tb,$(TOP_RTL) $(MODELS) $(GATE_BENCH_DIR)/gate_probes.sv $(BENCH_FILES) $(GATE_PROBE_FILES),+test=$$test $(BENCH_PERIOD),$$log) || true; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  if tail -2 $$log | head -1 | grep -qx "BENCH PASS" && grep -q "datapath gates:" $$log \
 	     && tail -1 $$log | grep -q "^bank branch gate: .* 0 failures,"; then \
@@ -62,7 +62,7 @@ bench-gates-broken:
 	  fi; \
 	  log=$(BROKEN_BENCH_DIR)/$$name/$(BROKEN_TEST).log; \
 	  sources="$(filter-out rtl/top/idm_linebuf.sv,$(TOP_RTL)) $(BROKEN_BENCH_DIR)/$$name/idm_linebuf.sv"; \
-	  $(call sim_run,nile_tb,$$sources $(MODELS) $(BROKEN_BENCH_DIR)/gate_probes.sv $(BENCH_FILES) $(GATE_PROBE_FILES),+test=$(BROKEN_TEST),$$log) || true; \
+	  $(call sim_run,nile_tb,$$sources $(MODELS) $(BROKEN_BENCH_DIR)/gate_probes.sv $(BENCH_FILES) $(GATE_PROBE_FILES),+test=$(BROKEN_TEST) $(BENCH_PERIOD),$$log) || true; \
 	  if grep -q "^ERROR .*bank branch: .*$$expected" $$log && grep -q "^bank branch gate: " $$log \
 	     && ! tail -2 $$log | head -1 | grep -qx "BENCH PASS"; then \
 	    echo "bench-gates-broken: $$name caught, $$(grep -m 1 "bank branch: " $$log)"; \
@@ -79,7 +79,7 @@ bench-long:
 	@mkdir -p $(LONG_BENCH_DIR)
 	@echo "bench-long: counter_wrap, 65,536 one-line frames, then 32-line frames until LINES_DROPPED wraps"
 	@start=$$(date +%s); log=$(LONG_BENCH_DIR)/counter_wrap.log; \
-	$(call sim_run,nile_tb,$(TOP_RTL) $(MODELS) $(BENCH_FILES),+test=counter_wrap,$$log) || true; \
+	$(call sim_run,nile_tb,$(TOP_RTL) $(MODELS) $(BENCH_FILES),+test=counter_wrap $(BENCH_PERIOD),$$log) || true; \
 	echo "bench-long: $$(( $$(date +%s) - start )) s"; \
 	grep -E "window (3|4|63|127|128)," $$log; \
 	tail -7 $$log; \
@@ -96,6 +96,6 @@ bench-mask:
 	@mkdir -p $(MASK_BENCH_DIR)
 	@echo "bench-mask: channel_mask"
 	@log=$(MASK_BENCH_DIR)/channel_mask.log; \
-	$(call sim_run,nile_tb,$(MODELS) $(MASK_SOURCES),+test=channel_mask,$$log) || true; \
+	$(call sim_run,nile_tb,$(MODELS) $(MASK_SOURCES),+test=channel_mask $(BENCH_PERIOD),$$log) || true; \
 	tail -1 $$log; \
 	tail -1 $$log | grep -qx "BENCH PASS"
