@@ -366,18 +366,20 @@ proc clear_clock_pins_of_straps {clearance {reach 1.0}} {
     }
   }
 
-  # Index the fixed cells by row
+  # Index the fixed cells by row, each with a site on either side
+  # A fixed neighbour may carry padding, such as a spare flop, and the
+  # legalizer can move neither cell to make room for it.
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set fixed [dict create]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
       continue
     }
     set box [$inst getBBox]
-    dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+    dict lappend fixed [$box yMin] [list [expr {[$box xMin] - $site}] [expr {[$box xMax] + $site}]]
   }
 
   set limit [dbu $clearance]
-  set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set moved 0
   set stuck {}
   foreach inst [$block getInsts] {
