@@ -48,7 +48,9 @@ proc spare_keepouts {} {
   # clock. The box reaches 30 um west, toward the root's driver in the channel,
   # because the root stood 14 um west of that middle in release 1.2, and spare
   # groups close by pushed it further west, where the branch gate stacked on it
-  # overlapped a tap cell.
+  # overlapped a tap cell. It reaches 2.5 um north and south, since the root,
+  # its tap buffer and the branch gate take three rows, and a taller box can
+  # close both strips of the horizontal channel to the groups that serve it.
   set sum_x 0.0
   set sum_y 0.0
   set count 0
@@ -65,8 +67,8 @@ proc spare_keepouts {} {
   set root_x [expr {$sum_x / $count}]
   set root_y [expr {$sum_y / $count}]
   puts [format "  %d registers on clk_smp, centroid at %.1f %.1f" $count $root_x $root_y]
-  lappend boxes [list "register tree root" [expr {$root_x - 30.0}] [expr {$root_y - 4.0}] \
-    [expr {$root_x + 12.0}] [expr {$root_y + 4.0}]]
+  lappend boxes [list "register tree root" [expr {$root_x - 30.0}] [expr {$root_y - 2.5}] \
+    [expr {$root_x + 12.0}] [expr {$root_y + 2.5}]]
 
   # Box the channel crossing
   set edges [spare_floorplan_edges]
