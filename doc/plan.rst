@@ -1334,8 +1334,17 @@ The rounding half of each twiddle sum moves into the product that leads it,
 which leaves the combine stage a two-operand sum and saturation and saves about
 100 cells a multiplier. Each butterfly folds its rounding one into the carry of
 its single adder and clamps from the sum's top two bits, one carry chain
-instead of two and about 35 cells fewer. Both were proved or simulated equal to
-the 1.4 arithmetic in unit runs.
+instead of two and about 35 cells fewer. The butterfly was proved
+equal to the 1.4 arithmetic at 16, 18 and 20 bits, and both pass the FFT unit
+bench at every width.
+
+With the coefficient read two cycles ahead, the SRAM is selected whenever the
+flush is low. A strobe that reaches the partition in the cycle after
+``ctl_run`` rises there is now taken as the start of a period, with a stale
+coefficient for its first sample, where release 1.4 ignored it. This lies
+outside the rule that ``ctl_run`` rises at least four cycles before the first
+strobe, and that period's pixels never leave the partition, because the frame
+controller raises ``ctl_run`` early only to drop it again.
 
 ``out_ready`` keeps its direct paths to ``out_valid``, which falls in the
 cycle after an accepted beat as the interface requires, and to the
@@ -1408,9 +1417,12 @@ derated 833 ps clock it reads 57.6% (run ``release20-placed14-derate-chan``),
 since faster adders take 60 um² more. That leaves 0.4 points, about 32 um², or
 some 85 SDFHx1 flops with their padding. The coefficient stage adds 31 flops
 (18 coefficient bits, 12 sample bits and the delayed strobe), about 12 um² with
-padding, and the top's accept flop one. The butterfly and twiddle changes take
-about 550 cells out of the partition, so the count fits the window and the
-outline stays. Any further register goes against the same 85 flops.
+padding, and the top's accept flop one. The butterfly and twiddle changes
+saved less than their unit runs promised, since synthesis had already folded
+most of the constants into the carry chains, so the 2.0 partition synthesizes
+to 20,935 cells and 4,178.5 um², 3 um² over the 1.4 RTL at the same settings.
+It reads 58.0% at global placement (run ``release20-placed20-chan``), at the
+edge of the window, and the outline stays. No further register fits.
 
 Ports, pixel hop and clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1461,5 +1473,20 @@ Spare reach
 A spare's detour may take 10% of the period, 83.3 ps at 833 ps.
 ``scripts/spare_reach.py --period-ps 833`` gives 80.8 ps at 24 um and 84.2 ps
 at 25 um for the worst spare gate (85.5 and 87.9 ps with one ``bufl``), so the
-reach becomes 24 um. The release 1.3 groups reach every kind within 21.3 um in
-the partition and 20.5 um at the top, so their placement rule holds.
+reach becomes 24 um. The grid keeps its 20 um and leaves 4 um for the spread
+of a group's cells. The legalizer can still push a spare of a crowded group
+further, as it did at the bottom of the 2.0 top's bank columns (9.2 um), so the
+placement stage measures the reach of every kind from the legalized spares to
+every sample of the core and stops above 24 um. The register tree's root box
+reaches 2.5 um north and south of the registers' centre instead of 4 um, since
+the taller box closed both strips of the horizontal channel's east end to the
+groups that serve it.
+
+RTL freeze
+~~~~~~~~~~
+
+The release 2.0 RTL is frozen at commit 3cd6369. Placed at 833 ps, the
+partition reads +4.8 ps, the top -20.5 ps and the flat view -20.5 ps (runs
+``release20-placed20-chan``, ``-top`` and ``-flat``), within 42 ps of the
+period at every level. From here an RTL change needs a reason from a report,
+a review or a failing test, named in its commit and its run record.

@@ -113,3 +113,6 @@ release20-placed14-top,2026-12-26,nile_idm,make place-top CHAN_VIEWS=build/views
 release20-placed14-flat,2026-12-26,both,make check-placed-flat,-27.7,,,,,,placed top with four placed partition copies at SS func; ideal clocks; 185 failing endpoints; worst out_ready to u_frame.read_pointer[2]
 release20-placed14-derate-chan,2026-12-26,nile_chan,7_global_place,19.7,0.0,,,,,1.4 RTL at 833 ps; synthesis with the 5% derate in its estimate (4175.5 um2); released outline 102.816 x 82.620 um; utilization 57.6%; worst u_coef_ram read into u_capture.fft_data_q[19]
 release20-routed14-chan,2026-12-26,nile_chan,signoff slack clocks electrical,16.8,0.0,10.8,0,0,3515,1.4 RTL at 833 ps synthesized at the derated clock and routed in the released outline; sign-off setup +16.8 SS and hold +10.8 FF; insertion 212.0 ps and skew 17.9 ps; utilization 60.5% final
+release20-placed20-chan,2026-12-26,nile_chan,7_global_place,4.8,0.0,,,,3314,2.0 RTL of 3cd6369 at 833 ps; 20935 synthesized cells; utilization 58.0%; worst u_twiddle_0 product
+release20-placed20-top,2026-12-26,nile_idm,7_global_place,-20.5,-48.0,,,,2194,2.0 RTL on the 2.0 partition's views; worst u_smp_reset stage to u_frame.state; trigger_ignored counter -9.6
+release20-placed20-flat,2026-12-26,both,check-placed-flat,-20.5,,,,,,placement parasitics of both levels with ideal clocks; 5 failing endpoints all in u_frame
