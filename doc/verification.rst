@@ -62,6 +62,46 @@ Separate checks are the FFT unit bench (``make unit-fft``, 5,416 outputs at 16,
 (``make four-state``), the macro model pin check and, after layout, the scan
 shift through every chain.
 
+From release 2.0 every run is made at the sample period of 833 ps
+(``+period_ns=0.833``). Sign-off and the project's own targets take the period
+from the design file, and the bench's own default of 909 ps is used by neither.
+The ``apb_pclk`` period stays 10 ns, so an APB access takes 13 sample cycles in
+place of 11. Release 2.0 adds one cycle to the partition, in the coefficient
+read, and the figures move as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 2.0
+     - bench limit
+     - run
+   * - ``line_latency_cycles``
+     - 283
+     - 284
+     - 300
+     - sign-off bench, ``nile_chan.rtl20`` and ``nile_idm.rtl20``
+   * - ``LAT_CHAN``, strobe to position 0 on ``pix_*``
+     - 278
+     - 279
+     - 279, the bound of the interface specification
+     - not measured by the bench, derived in the implementation plan
+       (section Latency and frame end)
+   * - frame end, cycles after the last line's strobe
+     - 534
+     - 535
+     - a trigger is refused up to 510 and accepted from 540
+     - ``workload`` with a probe on the frame state, both frames of the run
+   * - ``line_cycles``
+     - 256
+     - 256
+     - 256
+     - sign-off bench
+
+The frame end leaves five cycles before the bench accepts a trigger, so any
+further cycle ahead of the steering flops must be weighed against that window.
+
 Clock gate run
 --------------
 
@@ -140,7 +180,7 @@ The counters and the frame field of ``out_tag`` wrap only after 2,048 and
 (``make bench-long``) takes the block past every wrap in about two minutes,
 which is too slow for CI, and it cannot join the sign-off bench, which has its
 limit of twelve runs. Its settings and result are in the run record Long bench
-run.
+run. On release 2.0 at 833 ps it passed in 128 s, over 51,900,887 cycles.
 
 Channel mask run
 ----------------
@@ -328,6 +368,23 @@ copies of the 1.3 GDS, and the 1.3 GDS against itself gave no layer.
 The same rectangle on M2 is listed with one shape and 0.5 um² added, and
 passes.
 
+The bench patch of release 2.0 was seen to fail on a copy of the RTL with
+partition mutant 24, by ``make bench-patches-bad``, which expects the failure.
+The locked ``unmap`` run passes on the same copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - failure
+   * - ``unit_gain_powers`` in ``unmap``
+     - butterfly 2 of every partition with its carry of 2 also when it does
+       not rotate
+     - ``line 0060 differs from the model``, ``pixel 0: got 7645000500050005,
+       model 7644000400040004``, and the same at pixel 0 of the other three
+       lines
+
 Spares taken by a metal-only change
 -----------------------------------
 
@@ -371,11 +428,11 @@ On the release 1.4 top, whose change takes ``spare_g43_inv_0``,
 Trigger count run
 -----------------
 
-Release 1.4 counts every refused trigger in ``TRIG_IGNORED``. Its bench is the
-release 1.3 bench with the patch ``eco/trigger_count_bench.patch``, which
-``make eco-source`` applies to a copy beside the patched RTL. The bench
-expects every trigger after the hold-off in exactly one of ``FRAME_COUNT``
-and ``TRIG_IGNORED``, checks ``TRIG_IGNORED`` exactly, and checks the sum of
+Release 1.4 counts every refused trigger in ``TRIG_IGNORED``. Its bench was
+the release 1.3 bench with a patch, applied to a copy beside the patched RTL.
+Release 2.0 folded both into the sources, so the run is part of the bench
+itself. The bench expects every trigger after the hold-off in exactly one of
+``FRAME_COUNT`` and ``TRIG_IGNORED``, checks ``TRIG_IGNORED`` exactly, and checks the sum of
 both counters against the pulses sent after the hold-off, modulo 2^16, at
 every counter read. Only a trigger sampled at edge E + 1 of a ``CTRL.ENABLE``
 change may land in either counter. Trigger pulses are never scheduled in
@@ -396,8 +453,8 @@ A bench holds twelve runs at most, so the release 1.4 design file lists
   frame after them.
 
 It runs 358,335 cycles against the 201,732 of ``trigger_phase``, about 2.5 s
-on the RTL. Sign-off runs it, like the other eleven, on the RTL, the
-synthesized netlist and the changed layout's netlist.
+on the RTL (release 1.4 at 909 ps). Sign-off runs it, like the other eleven,
+on the RTL and on the netlists.
 
 Three runs expect other counts than in release 1.3, and fail on the 1.3 RTL:
 
@@ -423,28 +480,72 @@ tested in ``trigger_count``. The reference model gets the counting rule and a
 self-check, which prints ``FAIL: trigger count`` on copies with the 1.3 rule
 and without the hold-off.
 
-The release 1.4 configuration plants two faults in the patched copy, and
-sign-off's ``faults`` check requires each to fail the bench:
+From release 2.0 the two faults of the trigger count are patches of the RTL
+(``tests/faults``), which the top's sign-off configuration plants in a copy of
+the sources. Sign-off's ``faults`` check requires each to fail the bench, and
+in run ``nile_idm.rtl20`` both did. Made on every bench run at 833 ps, each
+fault fails these runs:
 
 .. list-table::
    :header-rows: 1
 
    * - fault
      - fails
-   * - ``ignore_line_of_1_3``, the 1.3 form of the ignore line
-     - ``tables``, ``apb_reset`` and ``trigger_count``
-   * - ``ignore_without_holdoff``, the line without ``armed``
+   * - ``trigger_ignore_line_1_3``, the 1.3 form of the ignore line
+     - ``tables`` (enable clear sweep: ``TRIG_IGNORED`` 0, expected 23),
+       ``apb_reset`` (0, expected 2) and ``trigger_count`` (0, expected 40)
+   * - ``trigger_ignore_no_holdoff``, the line without ``armed``
      - ``trigger_count`` (hold-off disabled, triggers from cycle 0:
        ``TRIG_IGNORED`` 3, expected 1)
+
+Coverage
+--------
+
+Sign-off measures line and branch coverage of the RTL over the twelve runs and
+the channel mask run. The release 2.0 figures are from the runs
+``nile_chan.rtl20`` and ``nile_idm.rtl20`` (``signoff run ... --only
+lock,design,bench,coverage,mutants``), and the limit is 90% at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - ``nile_chan``
+     - 100%, 573 of 573
+     - 100%, 425 of 425
+   * - ``nile_idm``
+     - 99.6%, 963 of 967 (99.4% by the twelve runs alone, which bind at a
+       release)
+     - 99.4%, 619 of 623 (99.2% by the twelve runs alone)
+
+The points that the top leaves uncovered are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - what it needs
+   * - ``idm_regs``, a sample reset in ``WAIT_FREE`` (four lines and a
+       branch)
+     - a sample reset in the cycles in which a finished counter or table
+       access waits for the acknowledge to fall
+   * - ``idm_regs``, the ``else`` of the acknowledge test in ``WAIT_FREE``
+     - the acknowledge of the previous access still high in a second cycle of
+       ``WAIT_FREE``
+   * - ``idm_frame``, the period phase held at all ones
+     - 511 cycles without a strobe, which a periodic strobe never gives
+   * - ``idm_handshake``, the request still seen high in ``WAIT_LOW``
+     - an APB request still seen high by the sample side in the first cycle
+       after its reset
 
 Mutants that survive
 --------------------
 
-The sign-off mutant check passes at both levels. The partition's figures are
-from the mutant run ``bench_gate/mut_chan`` (``signoff run ... --only
-mutants``), which equals the partition's whole sign-off runs since, and the
-top's from the release 1.2 sign-off run ``release12-top-signoff-record``,
-whose mutants are drawn from the sources with the channel mask.
+The sign-off mutant check passes at both levels. The release 2.0 figures are
+from the same two runs as the coverage. The partition is exactly at its bar of
+26 of 30, so one more survivor among all modules fails sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -454,21 +555,22 @@ whose mutants are drawn from the sources with the channel mask.
      - all modules
      - control logic
    * - ``nile_chan``
-     - ``bench_gate/mut_chan``
-     - 27 of 30 caught
+     - ``nile_chan.rtl20``
+     - 26 of 30 caught
      - 15 of 20 caught, 2 proved equivalent, 2 set aside
    * - ``nile_idm``
-     - ``release12-top-signoff-record``
-     - 26 of 30 caught, 2 set aside
-     - 19 of 20 caught (18 by the twelve runs alone, which bind at a
-       release), 1 proved equivalent, 2 set aside
+     - ``nile_idm.rtl20``
+     - 26 of 30 caught (also by the twelve runs alone), 2 set aside
+     - 18 of 20 caught (17 by the twelve runs alone), 1 set aside
 
 The mutants below survive the sign-off bench, and the reason is given for
-each. In release 1.0 each was run on all twelve runs from zero, all-ones and
-random start states without a failure; that was not repeated for release 1.2.
-The top's survivors are now 3, 4, 8, 15 and 105, where 105 is the same change
-of the ``mem_sel`` condition as release 1.0's 104, and neither the channel
-mask logic nor the bank branch gate holds one.
+each. Mutant numbers are those of the 2.0 runs. Partition mutants 1, 2, 14,
+90, 95, 98, 105 and 113 and top mutants 2, 3, 7 and 15 survived in release 1.4
+too, and top mutant 106 is the ``mem_sel`` case that release 1.2 numbered 105.
+Partition mutant 24 and top mutant 90 are new with release 2.0. In release 1.0
+each survivor then known was run on all twelve runs from zero, all-ones and
+random start states without a failure; that was not repeated for releases
+1.2 to 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -476,8 +578,7 @@ mask logic nor the bank branch gate holds one.
    * - mutant
      - why the sign-off bench cannot catch it
    * - datapath or table clock gate enable stuck open (``chan_clock``,
-       ``clock_gate``; ``nile_chan`` 2, 14 and 98), or ``test_mode`` inverted
-       at a gate's test enable (``nile_idm`` 112)
+       ``clock_gate``; ``nile_chan`` 1, 14 and 98)
      - the clock gate run fails on copies of the RTL with each of these
        changes, but it reaches inside the design and so cannot be part of the
        sign-off bench. At the ports an open gate only clocks stopped
@@ -485,13 +586,35 @@ mask logic nor the bank branch gate holds one.
        pulse, and the table port answers one cycle earlier, a latency that the
        specification leaves free
    * - ``armed_q`` loads ``mem_req`` instead of its inverse in reset
-       (``chan_table``; ``nile_chan`` 3)
+       (``chan_table``; ``nile_chan`` 2)
      - the top holds ``mem_req`` low during the partition's reset and for two
        cycles after it, so both forms arm the port
    * - ``fft_valid_q`` stuck at 1, or ``active_q`` stuck at 1 in its logic
-       (``chan_capture``; ``nile_chan`` 90, ``nile_idm`` 3)
+       (``chan_capture``; ``nile_chan`` 90, ``nile_idm`` 2)
      - with a periodic strobe the valid is continuous from the first strobe of
        a run, and the FFT ignores it before that strobe
+   * - sample index reset to 1 in place of 0 (``chan_capture``; ``nile_idm``
+       90, in ``u_chan3``)
+     - the first delayed strobe of a run reloads the index, in the same edge
+       at which the active bit first rises, so no valid or first flag sees the
+       reset value. Before that strobe the index only sets the address of
+       coefficient reads, whose words multiply samples that leave the capture
+       with ``fft_valid`` low, and the table port never uses the SRAM while
+       ``ctl_run`` is high. A copy of the RTL with the change in all four
+       partitions read other coefficient addresses in 928 cycles of
+       ``smp_reset`` and 472 of ``resets_both``, each time before the first
+       strobe after a reset. In all twelve runs and ``channel_mask`` it gave
+       the same FFT input words, bin 0 outputs and ``pix_*`` as the RTL in
+       every cycle
+   * - butterfly 2 rounds its imaginary sum up when it does not rotate
+       (``chan_fft_butterfly``; ``nile_chan`` 24)
+     - the bench can catch it, but its maps hide it. The imaginary input of
+       butterfly 2 is 0, so the change makes the imaginary part of bin 0
+       exactly 1 where it is 0, and adds 1 to the power of bin 0. In the
+       twelve runs and ``channel_mask`` that happened in all 3,344 bin 0
+       outputs, and no pixel changed, because the standard maps shift the
+       power of bin 0 by 14 bits or more or scale it by less than 1/16. The
+       bench patch ``unit_gain_powers`` catches it (section Bench patches)
    * - ``last_out`` not qualified by ``ctl_run`` (``chan_bins``; ``nile_chan``
        95)
      - ``ctl_run`` falls only after ``pix_last``, and the next last flag is 256
@@ -501,18 +624,86 @@ mask logic nor the bank branch gate holds one.
    * - ``pix_last_q`` without reset (``chan_bins``; ``nile_chan`` 113)
      - the datapath clock runs in reset with ``ctl_run`` low, which clears it
    * - bank read select bit inverted for one bank of 8 to 15 (``idm_linebuf``;
-       ``nile_idm`` 8)
+       ``nile_idm`` 7)
      - the bank is read two beats early at the same word, which cannot change
        before the slot's 16 beats are accepted
    * - handshake fields captured outside IDLE (``idm_handshake``; ``nile_idm``
-       15 and 105)
+       15 and 106)
      - the held fields change only with a new request, which waits for the
        acknowledge to fall; the ``mem_sel`` case is an unqualified crossing in
        silicon, which simulation cannot show
-   * - ``read_remote`` set on a write (``idm_regs``; ``nile_idm`` 4)
+   * - ``read_remote`` set on a write (``idm_regs``; ``nile_idm`` 3)
      - a write to a table then ends with the last response on ``apb_prdata``
        instead of 0. The specification defines ``apb_prdata`` only for reads,
        so the bench does not judge it on a write
 
 These are listed as weaknesses of the bench: a survivor may still hide a fault
 that the arguments above do not foresee.
+
+Bench patches
+-------------
+
+The sign-off bench is locked, so a case that it lacks is kept as a patch of
+the bench in ``tests/bench``. A patch begins with a few lines that say what it
+adds and why, and adds its case to one of the twelve runs, so that the bench
+could take it without a thirteenth run. ``make bench-patches`` applies every
+patch to a copy of the bench in ``build/bench_patches`` and makes the run on
+the RTL at 833 ps. It fails when a patch does not apply or its run fails.
+``make bench-patches-bad`` makes each run on a copy of the RTL with the fault
+that the patch is written for, in ``build/mutants20``, and must see the run
+fail with the expected error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - run
+     - case
+   * - ``unit_gain_powers``
+     - ``unmap``
+     - a four-line frame on the standard windows at 1/256 of their size, with
+       even bins mapped to pixels 0 to 63 at unit gain and no shift or
+       background, so that each pixel carries a whole bin power
+
+In the frame of whole powers 1,023 of the 1,024 pixels are below saturation,
+and the power of bin 0 is between 4 and 30,276 in every channel and line. The
+patched run passes on the RTL in about 2 s, and the other eleven runs and
+``channel_mask`` still pass with the patched bench.
+
+Release 2.0 runs
+----------------
+
+Release 2.0 was checked on the RTL at 833 ps by these runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - sign-off bench, coverage and mutants (``nile_chan.rtl20``,
+       ``nile_idm.rtl20``)
+     - pass, with the figures of the sections above
+   * - sign-off faults (``nile_idm.rtl20``)
+     - both trigger count faults fail the bench
+   * - ``make bench-gates`` and ``make bench-gates-broken``
+     - 13 runs with 0 probe failures, and the four broken line buffers caught
+   * - ``make bench-mask`` and the four-state reset check
+     - pass
+   * - ``make unit-fft``
+     - 5,416 outputs at each of 16, 18 and 20 bits, pass
+   * - ``make bench-long``
+     - pass, 128 s
+   * - ``make bench-patches`` and ``make bench-patches-bad``
+     - pass, and partition mutant 24 caught
+
+These were not run for release 2.0, and their results from earlier releases
+do not carry over:
+
+- the sign-off bench on the synthesized and routed netlists, and the scan
+  shift and idle power runs on the final netlists, which wait for the 2.0
+  layouts;
+- the netlist checks of the bank branch, on the 2.0 netlists;
+- the survivors from zero, all-ones and random start states;
+- the bench patch on any netlist, and in sign-off, whose bench stays the
+  locked one, so the coverage and mutant figures above do not include its case.
+

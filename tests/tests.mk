@@ -72,7 +72,7 @@ bench-gates-broken:
 	done; \
 	exit $$failed
 
-ci: bench-gates bench-gates-broken
+ci: bench-gates bench-gates-broken bench-patches bench-patches-bad
 
 # Counter and tag wraps, about 52 million cycles and two minutes
 bench-long:
@@ -99,3 +99,76 @@ bench-mask:
 	$(call sim_run,nile_tb,$(MODELS) $(MASK_SOURCES),+test=channel_mask $(BENCH_PERIOD),$$log) || true; \
 	tail -1 $$log; \
 	tail -1 $$log | grep -qx "BENCH PASS"
+
+# Bench patches
+# Each patch in tests/bench adds a case to a run of the locked bench. It is
+# applied to a copy of the bench and its run is made on the RTL. An entry is
+# the patch name and the run that holds its case.
+PATCH_BENCH_DIR ?= build/bench_patches
+BENCH_PATCHES := unit_gain_powers:unmap
+
+# Apply a patch to a fresh copy of the bench
+# $(1) patch name
+define bench_patch_apply
+rm -rf $(PATCH_BENCH_DIR)/$(1); mkdir -p $(PATCH_BENCH_DIR)/$(1)/tb; \
+cp $(BENCH_FILES) $(PATCH_BENCH_DIR)/$(1)/tb/; \
+patch --batch --silent --fuzz=0 -p1 -d $(PATCH_BENCH_DIR)/$(1) < tests/bench/$(1).patch
+endef
+
+.PHONY: bench-patches bench-patches-bad
+
+bench-patches:
+	@failed=0; \
+	for entry in $(BENCH_PATCHES); do \
+	  name=$${entry%%:*}; test=$${entry##*:}; \
+	  echo "bench-patches: $$name on $$test"; \
+	  if ! { $(call bench_patch_apply,$$name); }; then \
+	    echo "bench-patches: $$name FAILED, the patch does not apply to the bench"; failed=1; continue; \
+	  fi; \
+	  log=$(PATCH_BENCH_DIR)/$$name/$$test.log; \
+	  $(call sim_run,nile_tb,$(TOP_RTL) $(MODELS) $(addprefix $(PATCH_BENCH_DIR)/$$name/tb/,$(notdir $(BENCH_FILES))),+test=$$test $(BENCH_PERIOD),$$log) || true; \
+	  if tail -1 $$log | grep -qx "BENCH PASS"; then \
+	    echo "bench-patches: $$name, run $$test passed"; \
+	  else \
+	    echo "bench-patches: $$name, run $$test FAILED, see $$log"; grep -m 5 "ERROR" $$log || tail -3 $$log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Bench patches on mutated copies of the RTL
+# Each case names a patch, its run, a mutant, the failure that the run must
+# end with and the mutant's sources. The mutant of butterfly 2 takes a
+# parameter, because the other butterflies share its module and keep their
+# carry.
+MUTANT_DIR ?= build/mutants20
+BUTTERFLY_CARRY_DIR := $(MUTANT_DIR)/butterfly_2_carry
+BUTTERFLY_CARRY_PARAMETER := s/^module chan_fft_butterfly \#($$/&\n  parameter bit CARRY_STUCK = 0,/
+BUTTERFLY_CARRY_STUCK := s/assign plus_carry  = rotate ?/assign plus_carry  = rotate | CARRY_STUCK ?/
+BUTTERFLY_CARRY_INSTANCE := s/^  ) u_butterfly_2 (/  , .CARRY_STUCK (1\x27b1)) u_butterfly_2 (/
+BUTTERFLY_CARRY_SOURCES = $(filter-out rtl/chan/chan_fft.sv rtl/chan/chan_fft_butterfly.sv,$(TOP_RTL)) \
+  $(BUTTERFLY_CARRY_DIR)/chan_fft.sv $(BUTTERFLY_CARRY_DIR)/chan_fft_butterfly.sv
+
+bench-patches-bad:
+	@mkdir -p $(BUTTERFLY_CARRY_DIR)
+	@sed -e '$(BUTTERFLY_CARRY_PARAMETER)' -e '$(BUTTERFLY_CARRY_STUCK)' rtl/chan/chan_fft_butterfly.sv > $(BUTTERFLY_CARRY_DIR)/chan_fft_butterfly.sv
+	@sed -e '$(BUTTERFLY_CARRY_INSTANCE)' rtl/chan/chan_fft.sv > $(BUTTERFLY_CARRY_DIR)/chan_fft.sv
+	@test $$(diff rtl/chan/chan_fft_butterfly.sv $(BUTTERFLY_CARRY_DIR)/chan_fft_butterfly.sv | grep -c '^>') = 2 \
+	  && test $$(diff rtl/chan/chan_fft.sv $(BUTTERFLY_CARRY_DIR)/chan_fft.sv | grep -c '^>') = 1 \
+	  || { echo "bench-patches-bad: the edits of butterfly_2_carry did not apply"; exit 1; }
+	@failed=0; \
+	for case in \
+	  "unit_gain_powers#unmap#butterfly_2_carry#line [0-9a-f]* differs from the model#$(BUTTERFLY_CARRY_SOURCES)"; do \
+	  IFS='#' read -r name test mutant expected sources <<< "$$case"; \
+	  echo "bench-patches-bad: $$name on $$test with $$mutant"; \
+	  if ! { $(call bench_patch_apply,$$name); }; then \
+	    echo "bench-patches-bad: $$name FAILED, the patch does not apply to the bench"; failed=1; continue; \
+	  fi; \
+	  log=$(MUTANT_DIR)/$$mutant/$$name.$$test.log; \
+	  $(call sim_run,nile_tb,$$sources $(MODELS) $(addprefix $(PATCH_BENCH_DIR)/$$name/tb/,$(notdir $(BENCH_FILES))),+test=$$test $(BENCH_PERIOD),$$log) || true; \
+	  if grep -q "^ERROR .*$$expected" $$log && ! tail -1 $$log | grep -qx "BENCH PASS"; then \
+	    echo "bench-patches-bad: $$name caught $$mutant in run $$test with $$(grep -c "^ERROR" $$log) errors, first $$(grep -m 1 "^ERROR" $$log)"; \
+	  else \
+	    echo "bench-patches-bad: $$name FAILED, run $$test did not end with the expected error on $$mutant, see $$log"; tail -3 $$log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
