@@ -163,14 +163,15 @@ if {$sdc_mode eq "flow"} {
 # routing took about 5 ps at the ports, the SRAM views are typical only and
 # flat timing reads less hold into a partition than its view. Sign-off never
 # reads these lines.
-# The sample inputs get 10 ps, since with hold repaired once after global
-# routing flat timing read -0.8 ps at FF into the ingress registers with 5. The
+# The sample inputs get 15 ps, since with hold repaired once after global
+# routing flat timing read -0.8 ps at FF into the ingress registers with 5, and
+# -1.5 ps with 10 at 833 ps. The
 # sample clock's scan outputs get none, since with 5 the repair buffered 51 of
 # them that sign-off then read at +72 ps or more.
 if {$sdc_mode eq "flow"} {
   set hold_extra 5
   set smp_data_inputs [get_ports {smp_data0 smp_data1 smp_data2 smp_data3 smp_period trig_event out_ready}]
-  set_input_delay {*}$smp_outside -min -[expr {2 * $hold_extra}] $smp_data_inputs
+  set_input_delay {*}$smp_outside -min -[expr {3 * $hold_extra}] $smp_data_inputs
   set_input_delay {*}$smp_outside -min -$hold_extra $smp_scan_in
   set_input_delay {*}$apb_outside -min -$hold_extra $apb_inputs
   set_input_delay {*}$apb_outside -min -$hold_extra $apb_scan_in

@@ -31,13 +31,14 @@ CHECK_CELL_MODELS := $(wildcard $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_*.v) $(
 checks: check-flat check-clock check-vt check-ir check-rules check-scan check-bank-branch check-hold-buffers check-idle-power check-spares
 	@echo "checks: PASS"
 
-# Targets of release 1.3 (plan, section Spare cells)
-# The hold buffer limits are release 1.2's: at most half the 1,377 hold
+# Targets of release 2.0 (plan, section Release 2.0: the 1.2 GHz grade)
+# The hold buffer limits stay release 1.2's: at most half the 1,377 hold
 # buffers of the 1.1 top, and fewer than its 335 on paths to bank pins. Idle
-# power of the top's own cells and banks stays within 1% of 1.2's 5.895 mW.
+# power of the top's own cells and banks stays within release 1.4's bound of
+# 5.95 mW scaled to the clock, 5.95 x 909 / 833.
 HOLD_MAX_TOTAL := 688
 HOLD_MAX_BANK := 334
-IDLE_MAX_TOP_MW := 5.95
+IDLE_MAX_TOP_MW := 6.49
 
 # Flat timing of the top with every partition copy
 # Setup and hold at the slow corner and hold at the fast one, in each mode,

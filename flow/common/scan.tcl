@@ -134,42 +134,49 @@ proc clock_root {iterm} {
 }
 
 # Tell whether a flop may end a chain
-# A flop whose D comes straight from a port or from another clock's flop can be
-# the first stage of a synchronizer. The scan out port would then time that
-# stage as a path, so such a flop never ends a chain.
+# A flop whose D comes from a port or from another clock's flop, through any
+# small cone of gates, can be the first stage of a synchronizer, such as one
+# with a synchronous reset gate in front of it. The scan out port would then
+# time that stage as a path, so such a flop never ends a chain. A cone larger
+# than a synchronizer's is taken as datapath logic.
 proc may_end_chain {inst domain} {
-  set net [net_of [$inst findITerm D]]
-  for {set depth 0} {$net ne "" && $depth < 8} {incr depth} {
+  set pending [list [list [net_of [$inst findITerm D]] 0]]
+  set seen {}
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    if {$net eq "" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {[dict size $seen] > 64 || $depth >= 8} {
+      return 1
+    }
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return 0
       }
     }
-    set driver {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+      if {![$iterm isOutputSignal]} {
+        continue
       }
-    }
-    if {$driver eq ""} {
-      return 1
-    }
-    if {[[$driver getMaster] isSequential]} {
-      set clock_pin [clock_pin_of $driver]
-      return [expr {$clock_pin eq "" || [clock_root $clock_pin] eq $domain}]
-    }
+      set driver [$iterm getInst]
+      if {[[$driver getMaster] isSequential]} {
+        set clock_pin [clock_pin_of $driver]
+        if {$clock_pin ne "" && [clock_root $clock_pin] ne $domain} {
+          return 0
+        }
+        continue
+      }
 
-    # Look through buffers and inverters
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
+      # Look through the gate to each of its inputs
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending [list [net_of $input] [expr {$depth + 1}]]
+        }
       }
     }
-    if {[llength $inputs] != 1} {
-      return 1
-    }
-    set net [net_of [lindex $inputs 0]]
   }
   return 1
 }
