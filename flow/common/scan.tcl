@@ -134,16 +134,16 @@ proc clock_root {iterm} {
 }
 
 # Tell whether a flop may end a chain
-# A flop whose D comes from a port or from another clock's flop, through any
-# small cone of gates, can be the first stage of a synchronizer, such as one
-# with a synchronous reset gate in front of it. The scan out port would then
-# time that stage as a path, so such a flop never ends a chain. A cone larger
-# than a synchronizer's is taken as datapath logic.
+# A flop whose D comes straight from a port, or from another clock's flop
+# through any small cone of gates, can be the first stage of a synchronizer,
+# such as one with a synchronous reset gate in front of it. The scan out port
+# would then time that stage as a path, so such a flop never ends a chain. A
+# cone larger than a synchronizer's is taken as datapath logic.
 proc may_end_chain {inst domain} {
-  set pending [list [list [net_of [$inst findITerm D]] 0]]
+  set pending [list [list [net_of [$inst findITerm D]] 0 1]]
   set seen {}
   while {[llength $pending] > 0} {
-    lassign [lindex $pending 0] net depth
+    lassign [lindex $pending 0] net depth plain
     set pending [lrange $pending 1 end]
     if {$net eq "" || [dict exists $seen $net]} {
       continue
@@ -153,7 +153,7 @@ proc may_end_chain {inst domain} {
       return 1
     }
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
+      if {$plain && [$bterm getIoType] eq "INPUT"} {
         return 0
       }
     }
@@ -171,10 +171,15 @@ proc may_end_chain {inst domain} {
       }
 
       # Look through the gate to each of its inputs
+      set inputs {}
       foreach input [$driver getITerms] {
         if {[$input isInputSignal]} {
-          lappend pending [list [net_of $input] [expr {$depth + 1}]]
+          lappend inputs $input
         }
+      }
+      set through [expr {$plain && [llength $inputs] == 1}]
+      foreach input $inputs {
+        lappend pending [list [net_of $input] [expr {$depth + 1}] $through]
       }
     }
   }
