@@ -116,3 +116,6 @@ release20-routed14-chan,2026-12-26,nile_chan,signoff slack clocks electrical,16.
 release20-placed20-chan,2026-12-26,nile_chan,7_global_place,4.8,0.0,,,,3314,2.0 RTL of 3cd6369 at 833 ps; 20935 synthesized cells; utilization 58.0%; worst u_twiddle_0 product
 release20-placed20-top,2026-12-26,nile_idm,7_global_place,-20.5,-48.0,,,,2194,2.0 RTL on the 2.0 partition's views; worst u_smp_reset stage to u_frame.state; trigger_ignored counter -9.6
 release20-placed20-flat,2026-12-26,both,check-placed-flat,-20.5,,,,,,placement parasitics of both levels with ideal clocks; 5 failing endpoints all in u_frame
+release20-pass1-chan,2026-12-26,nile_chan,signoff whole --record,13.8,0.0,10.9,0,0,3455,SIGNOFF PASS (28 checks) at 833 ps; power 18.123 mW; IR 0.338/0.370%
+release20-pass1-top,2026-12-26,nile_idm,signoff whole --record,44.7,0.0,12.7,0,0,2098,SIGNOFF FAIL on crossings: a chain ended at u_frame.u_settings_sync.first_stage[15]; power 131.53 mW; IR 1.458/1.341%
+release20-pass1-checks,2026-12-26,both,make -k checks,,,-1.5,,,,flat hold FF -1.5 ps at u_ingress.data0[0]; clock layer rule 2 and 14 shapes below M5; insertion 433.6 ps and spread 53.8 ps SS; SLVT 3.56%; IR sums 1.796/1.711%

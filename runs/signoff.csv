@@ -1,35 +1,35 @@
 name,figure,value
-nile_chan,bench_cycles,130927
+nile_chan,bench_cycles,140676
 nile_chan,bench_line_cycles,256
-nile_chan,bench_line_latency_cycles,283
-nile_chan,cell_area_um2,3302.21
+nile_chan,bench_line_latency_cycles,284
+nile_chan,cell_area_um2,3455.49
 nile_chan,core_area_um2,8009.9
 nile_chan,die_area_um2,8494.66
 nile_chan,excepted_endpoints,0
 nile_chan,exceptions,2
-nile_chan,hold_slack_ns,0.011528
-nile_chan,period_ns,0.909
-nile_chan,power_mw,16.8781
-nile_chan,setup_slack_ns,0.02309
-nile_chan,synth_cells,19812
-nile_chan,timed_endpoints,12232
-nile_chan,wire_length_um,104284
-nile_idm,bench_cycles,130927
+nile_chan,hold_slack_ns,0.010895
+nile_chan,period_ns,0.833
+nile_chan,power_mw,18.1228
+nile_chan,setup_slack_ns,0.013793
+nile_chan,synth_cells,20935
+nile_chan,timed_endpoints,12356
+nile_chan,wire_length_um,112118
+nile_idm,bench_cycles,140676
 nile_idm,bench_line_cycles,256
-nile_idm,bench_line_latency_cycles,283
-nile_idm,cell_area_um2,2132.5
+nile_idm,bench_line_latency_cycles,284
+nile_idm,cell_area_um2,2099.69
 nile_idm,core_area_um2,56339.6
 nile_idm,die_area_um2,57644.5
 nile_idm,excepted_endpoints,540
 nile_idm,exceptions,10
-nile_idm,hold_slack_ns,0.0129
-nile_idm,max_delays_ns,15.909
-nile_idm,period_ns,0.909
-nile_idm,power_mw,121.948
-nile_idm,setup_slack_ns,0.070999
-nile_idm,synth_cells,7340
-nile_idm,timed_endpoints,11866
-nile_idm,wire_length_um,206967
+nile_idm,hold_slack_ns,0.013869
+nile_idm,max_delays_ns,15.833
+nile_idm,period_ns,0.833
+nile_idm,power_mw,131.533
+nile_idm,setup_slack_ns,0.04627
+nile_idm,synth_cells,7355
+nile_idm,timed_endpoints,11870
+nile_idm,wire_length_um,212478
 nile_idm_eco,bench_cycles,130927
 nile_idm_eco,bench_line_cycles,256
 nile_idm_eco,bench_line_latency_cycles,283
