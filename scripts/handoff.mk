@@ -3,12 +3,13 @@
 # The set carries release 2.0. Earlier releases build their sets from their
 # own commits.
 HANDOFF_RELEASE ?= 2.0
+HANDOFF_CLOCK ?= clk_smp=$(SMP_PERIOD_NS)
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 HANDOFF_THREADS := 4
 HANDOFF_LEVELS := nile_chan nile_idm
 HANDOFF_MODES := func shift
-HANDOFF_CORNERS := SS FF
+HANDOFF_CORNERS := SS TT FF
 HANDOFF_SPEF_CORNERS := SS TT FF
 HANDOFF_VIEW_CORNERS := SS TT FF
 HANDOFF_VIEW_MODES ?= func shift
@@ -92,7 +93,7 @@ handoff-set: handoff-arcs
 	  $(addprefix --file ,$(HANDOFF_FILES)) --written sdc_comparison.rst=scripts/handoff_compare.py \
 	  --written liberty_comparison.rst=scripts/handoff_arcs.py \
 	  --maker $(HANDOFF_WORK)/sdc=scripts/handoff_sdc.tcl --maker $(HANDOFF_WORK)/abstract=flow/views.tcl --maker $(HANDOFF_WORK)/views=scripts/handoff_views.tcl \
-	  --maker $(HANDOFF_CHECKS)/rules=scripts/rules_report.py --release $(HANDOFF_RELEASE) \
+	  --maker $(HANDOFF_CHECKS)/rules=scripts/rules_report.py --release $(HANDOFF_RELEASE) --clock $(HANDOFF_CLOCK) \
 	  --out $(HANDOFF)/manifest.tsv
 	@echo "handoff: set in $(HANDOFF)"
 
@@ -226,7 +227,8 @@ handoff-check: handoff-collect
 # The flat top is timed in OpenSTA, the sign-off timer, and not in the tool
 # that wrote the views, so that an error of the model writer shows. Each
 # session holds the top's final netlist and parasitics and every partition
-# copy's, and reads the mode's own constraints.
+# copy's, and reads the mode's own constraints. Data arcs and clock path
+# arcs (clock tree path and minimum period) are held to the same limit.
 HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_PARTITIONS ?= $(CHECK_PARTITIONS)
 HANDOFF_ARC_LIMIT ?= 5
@@ -264,10 +266,12 @@ handoff-arcs: handoff-check
 	  --limit $(HANDOFF_ARC_LIMIT) --run "$(HANDOFF_RUN_nile_idm) with $(HANDOFF_RUN_nile_chan)" \
 	  --out $(HANDOFF)/liberty_comparison.rst
 
-# Show the comparison failing on an edited view and on a cut one
-# The trigger's setup arcs are lowered by 20 ps, which must fail, while the
-# same port passes in the view as written.
+# Show the comparison failing on edited views and on a cut one
+# The trigger's setup arcs and the sample clock's max clock tree path arc are
+# each lowered by 20 ps, which must fail, while the same arcs pass in the
+# view as written.
 HANDOFF_BAD_PORT ?= trig_event
+HANDOFF_BAD_CLOCK ?= clk_smp
 HANDOFF_BAD_VIEW = $(HANDOFF)/nile_idm/$(call handoff_view_name,func,ss)
 
 handoff-arcs-bad:
@@ -277,20 +281,33 @@ handoff-arcs-bad:
 	  --run "an edited view" --out $(HANDOFF_WORK)/arcs_bad/$$2.rst > $(HANDOFF_WORK)/arcs_bad/$$2.log 2>&1; }; \
 	echo "handoff-arcs-bad: view as written"; \
 	arcs $(HANDOFF_BAD_VIEW) written || true; \
-	optimistic() { awk -v port=$(HANDOFF_BAD_PORT) '$$3 == port && $$4 == "setup" && $$10 > $(HANDOFF_ARC_LIMIT)' \
-	  $(HANDOFF_WORK)/arcs_bad/$$1.rst; }; \
-	if [ -n "$$(optimistic written)" ]; then \
+	optimistic() { awk -v port=$$2 -v arc=$$3 -v delay=$$4 \
+	  '$$3 == port && $$4 == arc && $$7 == delay && $$10 > $(HANDOFF_ARC_LIMIT)' $(HANDOFF_WORK)/arcs_bad/$$1.rst; }; \
+	compared() { awk -v port=$$2 -v arc=$$3 -v delay=$$4 '$$3 == port && $$4 == arc && $$7 == delay' $(HANDOFF_WORK)/arcs_bad/$$1.rst; }; \
+	if [ -n "$$(optimistic written $(HANDOFF_BAD_PORT) setup max)" ]; then \
 	  echo "handoff-arcs-bad: FAIL $(HANDOFF_BAD_PORT) fails before the edit"; exit 1; fi; \
+	if [ -z "$$(compared written $(HANDOFF_BAD_CLOCK) clock_tree_path max)" ]; then \
+	  echo "handoff-arcs-bad: FAIL the clock tree path of $(HANDOFF_BAD_CLOCK) is not compared"; exit 1; fi; \
+	if [ -n "$$(optimistic written $(HANDOFF_BAD_CLOCK) clock_tree_path max)" ]; then \
+	  echo "handoff-arcs-bad: FAIL the clock tree path of $(HANDOFF_BAD_CLOCK) fails before the edit"; exit 1; fi; \
 	echo "handoff-arcs-bad: setup of $(HANDOFF_BAD_PORT) lowered by 20 ps"; \
 	$(HANDOFF_PYTHON) scripts/handoff_arcs_edit.py --port $(HANDOFF_BAD_PORT) --timing-type setup_rising --shift -20 \
 	  $(HANDOFF_BAD_VIEW) $(HANDOFF_WORK)/arcs_bad/edited.lib; \
 	if arcs $(HANDOFF_WORK)/arcs_bad/edited.lib edited; then \
 	  echo "handoff-arcs-bad: FAIL the edited view passed"; exit 1; fi; \
-	[ -n "$$(optimistic edited)" ] || { echo "handoff-arcs-bad: FAIL the edited arc was not flagged"; exit 1; }; \
-	optimistic edited; \
+	[ -n "$$(optimistic edited $(HANDOFF_BAD_PORT) setup max)" ] || { echo "handoff-arcs-bad: FAIL the edited arc was not flagged"; exit 1; }; \
+	optimistic edited $(HANDOFF_BAD_PORT) setup max; \
+	echo "handoff-arcs-bad: max clock tree path of $(HANDOFF_BAD_CLOCK) lowered by 20 ps"; \
+	$(HANDOFF_PYTHON) scripts/handoff_arcs_edit.py --port $(HANDOFF_BAD_CLOCK) --timing-type max_clock_tree_path --shift -20 \
+	  $(HANDOFF_BAD_VIEW) $(HANDOFF_WORK)/arcs_bad/clock.lib; \
+	if arcs $(HANDOFF_WORK)/arcs_bad/clock.lib clock; then \
+	  echo "handoff-arcs-bad: FAIL the view with the edited clock arc passed"; exit 1; fi; \
+	[ -n "$$(optimistic clock $(HANDOFF_BAD_CLOCK) clock_tree_path max)" ] \
+	  || { echo "handoff-arcs-bad: FAIL the edited clock arc was not flagged"; exit 1; }; \
+	optimistic clock $(HANDOFF_BAD_CLOCK) clock_tree_path max; \
 	echo "handoff-arcs-bad: view cut short"; \
 	head -c 300000 $(HANDOFF_BAD_VIEW) > $(HANDOFF_WORK)/arcs_bad/cut.lib; \
 	if arcs $(HANDOFF_WORK)/arcs_bad/cut.lib cut; then echo "handoff-arcs-bad: FAIL the cut view passed"; exit 1; fi; \
 	grep "cannot compare" $(HANDOFF_WORK)/arcs_bad/cut.log \
 	  || { echo "handoff-arcs-bad: FAIL the cut view was not reported"; exit 1; }; \
-	echo "handoff-arcs-bad: PASS, both bad views fail"
+	echo "handoff-arcs-bad: PASS, the three bad views fail"

@@ -122,6 +122,10 @@ def lookup(table, templates, conditions):
     axes = [numbers(table.attributes.get(f"index_{number}", template.get(f"index_{number}", []))) for number in (1, 2)]
     values = numbers(table.attributes["values"])
     used = [(variable, axis) for variable, axis in zip(variables, axes) if variable]
+    if not used:
+        if len(values) != 1:
+            raise ValueError(f"scalar table of {len(values)} values")
+        return values[0]
     if len(used) == 1:
         variable, axis = used[0]
         lower, upper, weight = interpolate(axis, conditions[variable])
@@ -174,6 +178,14 @@ def read_flat(path):
 
 DIRECTION = {"setup": "max", "hold": "max", "clock_to_output:max": "max", "clock_to_output:min": "min"}
 
+# Kinds of arc, by what they time
+CLOCK_KINDS = ("clock_tree_path", "minimum_period")
+COMPARED_TYPES = ("setup_rising", "hold_rising", "rising_edge", "min_clock_tree_path", "max_clock_tree_path", "minimum_period")
+
+
+def kind_of(arc):
+    return "clock path" if arc in CLOCK_KINDS else "data"
+
 
 # Compare one mode and corner
 def compare(mode, corner, view, flat):
@@ -197,6 +209,7 @@ def compare(mode, corner, view, flat):
 
     results = []
     problems = []
+    skipped = []
     seen = set()
 
     # Match each arc of the view with its flat figure
@@ -244,6 +257,44 @@ def compare(mode, corner, view, flat):
                     layout = float(row["value_ps"])
                     optimism = layout - promised if delay == "max" else promised - layout
                     results.append((port, "clock_to_output", clock, edge, delay, promised, layout, optimism, row))
+            elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                clock = clock or port
+                delay = kind.split("_")[0]
+                for edge in ("rise", "fall"):
+                    table = timing.find(f"cell_{edge}")
+                    if not table:
+                        problems.append(f"{port}: {kind} arc without a {edge} table")
+                        continue
+                    key = (port, "clock_tree_path", clock, edge, delay)
+                    if key in seen:
+                        problems.append(f"{port}: two {kind} arcs ({edge})")
+                        continue
+                    seen.add(key)
+                    if key not in measured:
+                        problems.append(f"{port}: {kind} arc ({edge}) has no clock arrival in the layout")
+                        continue
+                    row = measured[key]
+                    promised = lookup(table[0], templates, {"input_net_transition": float(row["clock_slew_ps"])})
+                    layout = float(row["value_ps"])
+                    optimism = layout - promised if delay == "max" else promised - layout
+                    results.append((port, "clock_tree_path", clock, edge, delay, promised, layout, optimism, row))
+            elif kind == "minimum_period":
+                clock = clock or port
+                table = timing.find("rise_constraint")
+                key = (port, "minimum_period", clock, "rise", "max")
+                if not table or key in seen:
+                    problems.append(f"{port}: minimum_period arc without a single rise table")
+                    continue
+                seen.add(key)
+                if key not in measured:
+                    problems.append(f"{port}: minimum_period arc has no period in the layout")
+                    continue
+                row = measured[key]
+                promised = lookup(table[0], templates, {})
+                layout = float(row["value_ps"])
+                results.append((port, "minimum_period", clock, "rise", "max", promised, layout, layout - promised, row))
+            if kind not in COMPARED_TYPES or (kind == "rising_edge" and direction != "output"):
+                skipped.append((port, kind, clock or "-"))
 
     # Flag every layout figure that the view has no arc for
     for key, row in measured.items():
@@ -267,7 +318,7 @@ def compare(mode, corner, view, flat):
         quiet.append(port)
     for port in sorted(flat_ports - set(pins)):
         problems.append(f"{port}: in the layout but not in the view")
-    return results, problems, quiet
+    return results, problems, quiet, skipped
 
 
 def cell(value):
@@ -295,6 +346,7 @@ def main():
     every = []
     problems = []
     quiet = {}
+    skipped = {}
     largest = []
     for entry in args.view:
         case, view = entry.split("=", 1)
@@ -302,7 +354,7 @@ def main():
         flat = args.flat / f"{mode}_{corner}.tsv"
         print(f"handoff_arcs: {mode} {corner}, {view} against {flat}")
         try:
-            results, found, silent = compare(mode, corner, view, read_flat(flat))
+            results, found, silent, left = compare(mode, corner, view, read_flat(flat))
         except (OSError, ValueError, KeyError, IndexError) as error:
             problems.append(f"{mode} {corner}: cannot compare ({error})")
             continue
@@ -310,10 +362,16 @@ def main():
             problems.append(f"{mode} {corner}: no arc was compared")
         problems += [f"{mode} {corner}: {problem}" for problem in found]
         quiet[(mode, corner)] = silent
+        for port, kind, clock in left:
+            skipped.setdefault((port, kind, clock), []).append(f"{mode} {corner}")
         every += [(mode, corner, *result) for result in results]
-        if results:
-            worst = max(results, key=lambda result: result[7])
-            largest.append((mode, corner, len(results), worst))
+        for group in ("data", "clock path"):
+            chosen = [result for result in results if kind_of(result[1]) == group]
+            if not chosen:
+                problems.append(f"{mode} {corner}: no {group} arc was compared")
+                continue
+            worst = max(chosen, key=lambda result: result[7])
+            largest.append((mode, corner, group, len(chosen), worst))
 
     every.sort(key=lambda entry: -entry[9])
     failing = [entry for entry in every if entry[9] > args.limit]
@@ -327,6 +385,11 @@ def main():
         "Each figure is in ps. A setup or hold requirement is taken from the clock port edge to the port's data, "
         "and a clock-to-output delay from the clock port edge to the output. Clock uncertainty is in neither side.",
         "",
+        "The clock path arcs of each clock port are compared with the clock arrival at the registers that the "
+        "clock reaches, macros and the partitions' registers included, from the port edge. The max clock tree "
+        "path arc must not fall short of the latest arrival, and the min arc must not exceed the earliest. "
+        "The minimum period is compared with the shortest period that the paths between registers allow.",
+        "",
         "Each view is looked up at the flat session's own conditions. The clock transition and the data transition "
         "are the slews that the constraints' driving cell gives at the ports, and the output load is the load that "
         "the constraints set. The driving cell's delay is left out of the flat timing, as it is out of the view. "
@@ -336,11 +399,11 @@ def main():
         f"It must not exceed {args.limit:g} ps for any arc.",
         "",
     ]
-    heading = "Largest difference per mode and corner"
+    heading = "Largest difference per mode, corner and kind"
     lines += [heading, "-" * len(heading), ""]
-    lines += table(["Mode", "Corner", "Arcs", "Port", "Arc", "View", "Layout", "Optimism"],
-                   [[mode, corner, count, worst[0], f"{worst[1]} {worst[2]} {worst[3]} {worst[4]}",
-                     cell(worst[5]), cell(worst[6]), cell(worst[7])] for mode, corner, count, worst in largest])
+    lines += table(["Mode", "Corner", "Kind", "Arcs", "Port", "Arc", "View", "Layout", "Optimism"],
+                   [[mode, corner, group, count, worst[0], f"{worst[1]} {worst[2]} {worst[3]} {worst[4]}",
+                     cell(worst[5]), cell(worst[6]), cell(worst[7])] for mode, corner, group, count, worst in largest])
     lines.append("")
     heading = "Verdict"
     lines += [heading, "-" * len(heading), ""]
@@ -363,6 +426,14 @@ def main():
         lines += table(["Mode", "Corner", "Ports"],
                        [[mode, corner, " ".join(ports)] for (mode, corner), ports in quiet.items() if ports])
         lines.append("")
+    if skipped:
+        heading = "Arcs not compared"
+        lines += [heading, "-" * len(heading), ""]
+        lines.append("The flat timing gives no figure for these arcs of the views, so they are listed and not compared.")
+        lines.append("")
+        lines += table(["Port", "Timing type", "Related pin", "Views"],
+                       [[port, kind, clock, ", ".join(cases)] for (port, kind, clock), cases in sorted(skipped.items())])
+        lines.append("")
     heading = "Every arc, worst first"
     lines += [heading, "-" * len(heading), ""]
     lines += table(["Mode", "Corner", "Port", "Arc", "Clock", "Edge", "Delay", "View", "Layout", "Optimism", "Path end"],
@@ -374,9 +445,11 @@ def main():
     args.out.write_text("\n".join(lines))
 
     # Report the verdict
-    for mode, corner, count, worst in largest:
-        print(f"handoff_arcs: {mode} {corner}, {count} arcs, largest optimism {worst[7]:.1f} ps "
+    for mode, corner, group, count, worst in largest:
+        print(f"handoff_arcs: {mode} {corner}, {count} {group} arcs, largest optimism {worst[7]:.1f} ps "
               f"at {worst[0]} {worst[1]} {worst[3]} {worst[4]}")
+    for (port, kind, clock), cases in sorted(skipped.items()):
+        print(f"handoff_arcs: not compared, {kind} of {port} in {len(cases)} views")
     for problem in problems[:20]:
         print(f"handoff_arcs: FAIL {problem}")
     if len(problems) > 20:

@@ -10,7 +10,7 @@ from pathlib import Path
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--port", required=True)
-    parser.add_argument("--timing-type", required=True, help="such as setup_rising")
+    parser.add_argument("--timing-type", required=True, help="such as setup_rising or max_clock_tree_path")
     parser.add_argument("--shift", type=float, required=True, help="ps added to every value")
     parser.add_argument("view", type=Path)
     parser.add_argument("out", type=Path)

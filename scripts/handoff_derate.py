@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Derate the clock-to-output arcs of a timing view"""
+"""Derate the clock-to-output and clock tree path arcs of a timing view"""
 
 import argparse
 import re
@@ -10,6 +10,9 @@ MARK = "Clock-to-output delays carry the on-chip variation derates"
 EARLY_NOTE = "Early times stand in the groups with an sdf_cond."
 DERATE = re.compile(r"^\s*set_timing_derate\s+(.*?)\s*$")
 TIMING_TYPE = re.compile(r"\btiming_type\s*:\s*\"?(\w+)\"?\s*;")
+
+# The clock tree path arcs of a clock input take the derate of their side
+CLOCK_TREE = {"max_clock_tree_path": "late", "min_clock_tree_path": "early"}
 DIRECTION = re.compile(r"\bdirection\s*:\s*\"?(\w+)\"?\s*;")
 SDF_COND = re.compile(r"\bsdf_cond\s*:")
 VALUES = re.compile(r"values\s*\((.*?)\)\s*;", re.S)
@@ -135,13 +138,23 @@ def main():
 
     # Collect the tables of every clock-to-output arc
     edits = []
-    counts = {"late": 0, "early": 0}
+    counts = {"late": 0, "early": 0, "tree": 0}
 
     def visit(group, pin_direction):
         kind = group[0]
         if kind in ("pin", "bus"):
             match = DIRECTION.search(own_text(text, group))
             pin_direction = match.group(1) if match else pin_direction
+        if kind == "timing" and pin_direction == "input":
+            match = TIMING_TYPE.search(own_text(text, group))
+            if match and match.group(1) in CLOCK_TREE:
+                side = CLOCK_TREE[match.group(1)]
+                tables = [child for child in group[3] if child[0] in ("cell_rise", "cell_fall")]
+                if not tables:
+                    raise ValueError(f"clock tree path arc at offset {group[1]} without delay tables")
+                edits.extend((child[1], child[2], derates[side]) for child in tables)
+                counts["tree"] += 1
+            return
         if kind == "timing" and pin_direction == "output":
             own = own_text(text, group)
             match = TIMING_TYPE.search(own)
@@ -175,12 +188,12 @@ def main():
     pieces.append(text[position:])
     scaled = "".join(pieces)
     note = (f"  /* {MARK} (late {derates['late']:g}, early {derates['early']:g}) of {args.sdc}, "
-            f"applied by scripts/handoff_derate.py. */\n")
+            f"as do the clock tree path arcs, applied by scripts/handoff_derate.py. */\n")
     opening = libraries[0][1] + 1
     scaled = scaled[:opening] + "\n" + note.rstrip("\n") + scaled[opening:]
     args.view.write_text(scaled)
     print(f"handoff_derate: {args.view}, {counts['late']} late arcs by {derates['late']:g}, "
-          f"{counts['early']} early arcs by {derates['early']:g}")
+          f"{counts['early']} early arcs by {derates['early']:g}, {counts['tree']} clock tree path arcs")
     return 0
 
 

@@ -213,5 +213,58 @@ foreach port [all_outputs] {
       [format %.3f $value] $startpoint [format %.3f $clock_slew] - [format %.3f $load]] \t]
   }
 }
+# Find the earliest and latest clock arrival at the registers of each port
+# The latency report gives them per port edge and register edge, with the
+# macros and every partition copy's registers among the sinks. The view's
+# clock tree path arc of a port edge stands for the earliest or latest over
+# both register edges.
+foreach clock [all_clocks] {
+  set port [get_full_name [lindex [get_property $clock sources] 0]]
+  sta::redirect_string_begin
+  report_clock_latency -clocks $clock -include_internal_latency -digits 3
+  set text [sta::redirect_string_end]
+  set latest [dict create]
+  set edge ""
+  set sinks {}
+  foreach line [split $text \n] {
+    if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> edge]} {
+      set sinks {}
+    } elseif {[regexp {network latency (\S+)$} $line -> pin]} {
+      lappend sinks $pin
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> early late]} {
+      if {$edge eq "" || [llength $sinks] != 2} {
+        puts "handoff_flat: FAIL unread clock latency of [get_name $clock]"
+        puts $text
+        exit 1
+      }
+      foreach min_max {min max} value [list $early $late] sink $sinks {
+        set key [list $edge $min_max]
+        if {![dict exists $latest $key] || ($min_max eq "max" ? $value > [lindex [dict get $latest $key] 0] \
+            : $value < [lindex [dict get $latest $key] 0])} {
+          dict set latest $key [list $value $sink]
+        }
+      }
+    }
+  }
+  if {[dict size $latest] != 4} {
+    puts "handoff_flat: FAIL clock latency of [get_name $clock] found for [dict keys $latest] only"
+    exit 1
+  }
+  dict for {key found} $latest {
+    lassign $key edge min_max
+    lassign $found value sink
+    set slew [dict get $slews $port $min_max $edge]
+    puts $arcs [join [list $mode $corner $port clock_tree_path [get_name $clock] $edge $min_max \
+      [format %.3f $value] $sink [format %.3f $slew] - -] \t]
+  }
+  puts "handoff_flat: [get_name $clock] at $port, latency [lindex [dict get $latest {rise min}] 0] to\
+    [lindex [dict get $latest {rise max}] 0] ps"
+
+  # Find the shortest period that the paths between registers allow
+  set period [ps [sta::find_clk_min_period $clock 0]]
+  puts $arcs [join [list $mode $corner $port minimum_period [get_name $clock] rise max \
+    [format %.3f $period] - - - -] \t]
+  puts "handoff_flat: [get_name $clock] minimum period [format %.1f $period] ps"
+}
 close $arcs
 puts "handoff_flat: PASS arcs in $::env(HANDOFF_ARCS)"

@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--written", action="append", default=[], help="NAME=SCRIPT of a file written in the set")
     parser.add_argument("--maker", action="append", default=[], help="FOLDER=SCRIPT that made the files of a folder")
     parser.add_argument("--release", required=True, help="release that the set carries")
+    parser.add_argument("--clock", required=True, help="NAME=PERIOD in ns of the clock that the release runs at")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
@@ -107,7 +108,9 @@ def main():
 
     # Write the manifest
     runs_text = ", ".join(f"{run} ({verdicts[level]})" for level, run in runs.items())
-    lines = [f"# Release {args.release} hand-off set, written by scripts/handoff_manifest.py, for the sign-off runs {runs_text}"]
+    clock, period = args.clock.split("=", 1)
+    lines = [f"# Release {args.release} hand-off set, written by scripts/handoff_manifest.py, for the sign-off runs {runs_text}",
+             f"# Release {args.release} runs {clock} at {float(period) * 1e3:g} ps"]
     if changed:
         lines.append(f"# Paths that differ from commit {commit}: {' '.join(changed)}")
     lines.append("\t".join(["file", "bytes", "sha256", "source", "run", "commit", "note"]))
