@@ -477,6 +477,63 @@ one of such a pair cannot be detected by any test, so the four stuck-at-0
 faults of those inputs are untestable. The gates' outputs stay testable through
 the chains, and no chain changed.
 
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is a faster speed grade of the same block for a 1.2 GS/s ADC. It
+keeps the outline, the pins, the partition footprint and its four placements,
+the register map and every pixel value of release 1.4, and it is not signed
+off yet (plan, section Release 2.0: the 1.2 GHz grade). Until it is, the
+block is delivered as release 1.4, rebuilt from commit 0af8949. The figures
+below are those of the first full pass of the 2.0 sources (run record
+Release 2.0: first full pass at 833 ps) and change with the closing runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 2.0
+   * - ``clk_smp`` period in ``func``
+     - 909 ps (1.1 GHz)
+     - 833 ps (1.2 GHz)
+   * - line rate, one line per channel every 256 cycles
+     - 4.3 million lines/s
+     - 4.69 million lines/s
+   * - line latency, last sample to first beat at ``out_valid``
+     - 283 cycles
+     - 284 cycles
+   * - partition latency ``LAT_CHAN``
+     - 278 cycles
+     - 279 cycles
+   * - frame end after the last line's strobe
+     - 534 cycles
+     - 535 cycles
+   * - power at TT on the workload
+     - 121.95 mW
+     - 131.53 mW
+   * - static IR drop, top / sum, VDD
+     - 1.273 / 1.587%
+     - 1.458 / 1.796%
+   * - clock insertion / spread at SS over every ``clk_smp`` sink
+     - 423.2 / 40.1 ps
+     - 433.6 / 53.8 ps
+
+The port budgets in ps are unchanged, so every port keeps 76 ps less of its
+cycle. If you integrate release 1.4 today, you change:
+
+- the ADC interface clock to 833 ps and the classifier's ready and stream
+  timing to the same period, with the same 320, 400 and 450 ps budgets;
+- the sort decision's wait by one cycle of latency, and by the shorter cycle;
+- the bump currents for the macro power of 3.27 mW per two-port and 2.18 mW
+  per single-port macro, which the IR runs assume.
+
+Inside the block, the partition registers the coefficient SRAM's read before
+the window multiply (one more cycle), the FFT's butterflies and twiddle sums
+round inside their adders, and the top takes the line-accept pulse that frees
+a slot from a flop beside ``out_ready``, one cycle later. Nothing of this is
+visible at the ports other than the cycle of latency.
+
 Estimates from the SRAM views
 -----------------------------
 
