@@ -119,3 +119,7 @@ release20-placed20-flat,2026-12-26,both,check-placed-flat,-20.5,,,,,,placement p
 release20-pass1-chan,2026-12-26,nile_chan,signoff whole --record,13.8,0.0,10.9,0,0,3455,SIGNOFF PASS (28 checks) at 833 ps; power 18.123 mW; IR 0.338/0.370%
 release20-pass1-top,2026-12-26,nile_idm,signoff whole --record,44.7,0.0,12.7,0,0,2098,SIGNOFF FAIL on crossings: a chain ended at u_frame.u_settings_sync.first_stage[15]; power 131.53 mW; IR 1.458/1.341%
 release20-pass1-checks,2026-12-26,both,make -k checks,,,-1.5,,,,flat hold FF -1.5 ps at u_ingress.data0[0]; clock layer rule 2 and 14 shapes below M5; insertion 433.6 ps and spread 53.8 ps SS; SLVT 3.56%; IR sums 1.796/1.711%
+release20-pass2-chan,2026-12-26,nile_chan,signoff whole --record,13.8,0.0,10.9,0,0,3455,SIGNOFF PASS (28 checks) on the flow with the chain-end and port hold changes
+release20-pass2-top,2026-12-26,nile_idm,signoff whole --record,46.3,0.0,13.9,0,0,2100,SIGNOFF PASS (30 checks); power 131.53 mW; IR 1.447/1.340%
+release20-pass2-checks,2026-12-26,both,make -k checks,,,10.4,,,,every check passes but the clock layer rule (2 shapes in the partition and 28 at the top beyond the 0.5 um stub); flat setup SS +10.2 and hold FF +10.4
+release20-sibling-trial,2026-12-26,both,9_clock_tree to 11_detail_route,,,,,,,close loads of a trunk moved together on the pass-2 placements: partition clean (longest stub 0.451 um); top 14 shapes (longest 1.422 um); a variant one row apart moved the fault to the root net (6.996 um) and was dropped

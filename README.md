@@ -1,161 +1,142 @@
 # Nile-IDM
 
 Nile-IDM is the RF-tagged fluorescence image demodulator of an image-enabled
-cell sorter ASIC. Four photodetector channels arrive as 12-bit samples at
-1.1 GS/s. Every 256-sample pixel period of each channel is windowed and
+cell sorter ASIC. Four photodetector channels arrive as 12-bit samples, one
+per clock. Every 256-sample pixel period of each channel is windowed and
 transformed by a 256-point FFT, the power of each tagged bin becomes a 16-bit
 pixel value, and the four channels of a pixel are written into a ring of 32
 line slots. Complete lines leave in raster order on a 256-bit valid/ready
-stream to the image classifier. The block is built in ASAP7 at 1.1 GHz as four
-hardened channel partitions (`nile_chan`) under a top (`nile_idm`).
+stream to the image classifier. The block is built in ASAP7 as four hardened
+channel partitions (`nile_chan`) under a top (`nile_idm`).
 
-![Routed top with the four partitions](doc/images/nile_idm_small.png)
+![Routed release 2.0 top with the four partitions](doc/images/nile_idm_small.png)
 
 The full-size pictures of both levels are in `doc/images/`.
 
-**Release 1.4, signed off.** Release 1.4 makes `TRIG_IGNORED` count every
-trigger after the hold-off that is not accepted, so that `FRAME_COUNT` plus
-`TRIG_IGNORED` equals the trigger pulses seen. The change was made in metal
-alone on the routed release 1.3 top, with three of its spare cells: no cell
-was added, removed, moved or resized, 11 nets changed their wiring on M1 to
-M4 and V1 to V3, and every other net and layer kept its shapes. One `make
-signoff` in a fresh clone of commit 0af8949 with an empty home folder rebuilt
-both 1.3 levels from the sources, made the change on the routed top, and gave
-SIGNOFF PASS on `nile_chan`, `nile_idm` and the change's own configuration
-`nile_idm_eco`, every own check on the 1.4 top passing, and the 1.4 hand-off
-set. `make release` on the same build passed on all three (29, 30 and 32
-checks), and `signoff/pending` is empty. CI passed on a fresh clone with an
-empty home folder in 14 min 39 s.
-
-The picture `doc/images/nile_idm_eco_change.png` shows the change: its
-eleven nets in green and the three spares that it takes.
+**Main builds release 2.0, the 1.2 GHz grade, which is not signed off yet.**
+Release 2.0 runs `clk_smp` at 833 ps for a 1.2 GS/s ADC, with the function,
+outline and pins of release 1.4. Both levels give SIGNOFF PASS at 833 ps
+(runs `release20-pass2-chan` and `release20-pass2-top`), but the project's
+clock layer rule still finds clock trunk wires below M5 at both levels, so the
+release bars are not run and 2.0 is not released. **The current signed-off
+release is 1.4 at 1.1 GHz (909 ps), commit 0af8949.**
 
 ## Releases
 
-Each release rebuilds from its own commit with `make signoff`, which builds
-both levels from the sources to GDS, runs `signoff run --record` on them (and,
-from release 1.4, makes the change on the routed top and signs it off too),
-the project's own checks and the hand-off set, followed by `make release`, the
-release bars of `signoff run --release`.
+Each release rebuilds from its own commit in a fresh clone with `make
+signoff`, which builds both levels from the sources to GDS, runs `signoff run
+--record` on them (and, for release 1.4, makes the change on the routed top and
+signs it off too), the project's own checks and the hand-off set, followed by
+`make release`, the release bars of `signoff run --release`.
 
 | release | contents | commit | signed off by | rebuild |
 |---|---|---|---|---|
-| 1.0 | the block as specified | 108bda4 | clean `make signoff` and `make release` of 108bda4 (runs `release1-*`, run record Release 1.0) | `git checkout 108bda4 && make signoff && make release` |
+| 1.0 | the block as specified, 1.1 GHz | 108bda4 | clean `make signoff` and `make release` of 108bda4 (runs `release1-*`, run record Release 1.0) | `git checkout 108bda4 && make signoff && make release` |
 | 1.1 | adds the `CHAN_MASK` register by an ECO on the routed 1.0 top | 664f3e9 | clean `make signoff` and `make release` of 8c069e2 (runs `release11-*`, run record Release 1.1: channel mask ECO); a fresh clone of 664f3e9, whose later commits touch only documents and records, gave the same verdicts and figures | `git checkout 664f3e9 && make signoff && make release` |
 | 1.2 | the 1.1 function in the sources; clock and hold recovery of the top | 866fb95 | clean `make signoff` and `make release` of 866fb95 (runs `release12-*`, run record Release 1.2: clock and hold recovery of the top) | `git checkout 866fb95 && make signoff && make release` |
 | 1.3 | spare cells in the base layers of both levels | 22f9ade | clean `make signoff` and `make release` of 22f9ade (runs `release13-*`, run record Release 1.3: spare cells in the base layers) | `git checkout 22f9ade && make signoff && make release` |
 | 1.4 | every refused trigger counted in `TRIG_IGNORED`, as a metal-only change on the routed 1.3 top | 0af8949 | clean `make signoff` and `make release` of 0af8949 (runs `release14-*`, run record Release 1.4: every refused trigger counted, in metal alone) | `git checkout 0af8949 && make signoff && make release` |
+| 2.0 | the 1.2 GHz grade: `clk_smp` at 833 ps, one more pipeline stage | this branch | not signed off: the clock layer rule fails (run record Release 2.0: first full pass at 833 ps) | `make signoff` |
 
-This commit builds release 1.4, and with it the release 1.3 levels, whose
-sign-off runs keep their recorded figures. Releases 1.0, 1.1 and 1.2 are not
-built from this commit. Their hand-off sets, run records and figures stay in
-their own commits and in `runs/`.
+This commit builds release 2.0 only. Releases 1.0 to 1.4 are built from their
+own commits, and their hand-off sets, run records and figures stay there and
+in `runs/`.
 
 ## Targets against results
 
 Each figure names the run that made it (rows of `runs/runs.csv`, records in
-`runs/`). `release14-chan-signoff-record`, `release14-top-signoff-record` and
-`release14-eco-signoff-record` are the three sign-off runs of the clean build
-of 0af8949, `release14-checks` the own checks on the 1.4 top, and
-`release14-handoff` its hand-off set. The 1.3 figures are those of the clean
-build of 22f9ade (runs `release13-*`). Figures that rest on the SRAMs'
-typical-only timing and power views are estimates.
+`runs/`). The 1.4 figures are those of the clean build of 0af8949 (runs
+`release14-*`). The 2.0 figures are those of the second full pass of this
+branch's sources (runs `release20-pass2-*`), which is not a clean build from a
+fresh clone. Figures that rest on the SRAMs' typical-only timing and power
+views are estimates.
 
-| target | limit | release 1.3 | release 1.4 | run |
+| target | limit | release 1.4 (909 ps) | release 2.0 (833 ps) | 2.0 run |
 |---|---|---|---|---|
-| sign-off verdict, partition / top / change | SIGNOFF PASS | PASS (28 checks) / PASS (29 checks) / - | PASS (28) / PASS (29) / PASS (31, frozen, faults and goals judged) | release14-chan-signoff-record, release14-top-signoff-record, release14-eco-signoff-record |
-| cells added, removed, moved, resized by the change | 0 each | - | 0, 0, 0, 0 | release14-eco-signoff-record (goals) |
-| nets rerouted by the change | <= 11 (plan) | - | 11 | as above |
-| layers whose shapes differ from the 1.3 top | M1 to M4, V1 to V3 | - | M1, M2, M3, M4, V1, V2, V3; V4 to M9 unchanged (frozen) | release14-checks (`make check-layers`), release14-eco-signoff-record (frozen) |
-| base layers, ports, pins, pin order, outline, clock tree of the 1.3 top | unchanged | - | unchanged | release14-eco-signoff-record (frozen) |
-| changed netlist against the patched RTL / the 1.3 RTL | equal / differs at `TRIG_IGNORED` alone | - | equal (eqcheck, sign-off equiv and rtl) / differs at the 16 `u_frame.trigger_ignored` registers and nowhere else | release14-equiv, release14-rtl-13 |
-| faults of the changed line (1.3 form, no hold-off) | each fails the bench | - | both fail the bench | release14-eco-signoff-record (faults) |
-| setup at SS with OCV, partition / top | >= 0 ps | +23.1 / +71.0 ps | +23.1 / +71.0 ps | sign-off runs |
-| hold at SS and FF, partition / top | >= 0 ps | +11.5 / +12.9 ps | +11.5 / +12.9 ps | as above |
-| flat setup at SS, flat hold at FF, both modes | >= 0 ps | +24.3 / +5.1 ps | +24.3 / +5.2 ps | release14-checks |
-| clock insertion over every `clk_smp` sink, SS / FF | <= 600 ps | 423.2 / 257.2 ps | 423.2 / 257.2 ps | release14-checks |
-| clock spread over every `clk_smp` sink, SS / FF | <= 100 ps | 40.1 / 28.1 ps | 40.1 / 28.1 ps | release14-checks |
-| spares, partition / top | >= 345 / 255, 1.5% of the base, 10% flops | 374 / 1,462 (1.70% / 10.35%, 11.8% flops) | 374 / 1,459 untaken (1.70% / 10.32%, 11.8% flops), 3 taken | release14-checks (`make check-spares`) |
-| reach to a spare flop and to a spare of each gate kind | <= 25 um | 21.3 / 20.5 um at the worst kind | 21.3 / 23.9 um (`nand2`, after the change took one) | as above |
-| spares intact (fixed in place, of their cell, inputs tied, outputs open), taken spares on logic | all | all | all | as above |
-| power at TT, workload, partition / top | <= 16.96 / 122.54 mW | 16.878 / 121.95 mW | 16.878 / 121.95 mW | sign-off runs (goals) |
-| top cell area | <= 2,253.83 um2 | 2,132.50 um2 | 2,132.50 um2 | release14-eco-signoff-record (goal) |
-| hold buffers at the top, each counted once | <= 688 | 675 | 675 | release14-checks (`make check-hold-buffers`) |
-| idle power of the top's own cells and banks at TT | <= 5.95 mW | 5.908 mW | 5.908 mW | release14-checks (`make check-idle-power`) |
-| whole block idle power at TT | - | 6.714 mW | 6.714 mW | as above |
-| bank clock toggles while the branch gate is off | 0 | 0 | 0 in the idle window | release14-checks |
-| SLVT share of cells | <= 25% | 3.72% | 3.72% | release14-checks |
-| static IR per rail: partition, top, sum | 0.5%, 1.5%, 2% | VDD 0.314, 1.273, 1.587%; VSS 0.344, 1.249, 1.592% | the same | sign-off runs, release14-checks |
-| DRC of the top | no violation beyond a stock block's rules | 0 (42,435 markers in stock rules) | 0 (42,437 markers in stock rules) | sign-off runs |
-| line latency, throughput | <= 300, 256 cycles | 283, 256 | 283, 256 | bench `workload` |
+| sign-off verdict, partition / top | SIGNOFF PASS | PASS (28) / PASS (29) | PASS (28) / PASS (30) | release20-pass2-chan, release20-pass2-top |
+| setup at SS with OCV, partition / top | >= 0 ps | +23.1 / +71.0 ps | +13.8 / +46.3 ps | as above |
+| hold at SS and FF, partition / top | >= 0 ps | +11.5 / +12.9 ps | +10.9 / +13.9 ps | as above |
+| flat setup at SS, flat hold at FF, both modes | >= 0 ps | +24.3 / +5.2 ps | +10.2 / +10.4 ps | release20-pass2-checks |
+| clock insertion over every `clk_smp` sink, SS / FF | <= 600 ps | 423.2 / 257.2 ps | 433.8 / 265.4 ps | as above |
+| clock spread over every `clk_smp` sink, SS / FF | <= 100 ps | 40.1 / 28.1 ps | 53.5 / 39.2 ps | as above |
+| clock trunks on M5 and above, padding, reserved M7 tracks | no violation | 0, 0, 0 | 2 (partition) and 28 (top) shapes below M5 beyond the 0.5 um stub; 0; 0 | as above |
+| SLVT share of cells | <= 25% | 3.72% | 3.56% | as above |
+| static IR per rail: partition, top, sum | 0.5%, 1.5%, 2% | VDD 0.314, 1.273, 1.587%; VSS 0.344, 1.249, 1.592% | VDD 0.338, 1.447, 1.785%; VSS 0.370, 1.340, 1.711% | sign-off runs, release20-pass2-checks |
+| power at TT, workload, partition / top | <= 19.34 / 139.72 mW (2.0) | 16.878 / 121.95 mW | 18.123 / 131.53 mW | sign-off runs (goals) |
+| idle power of the top's own cells and banks at TT | <= 6.49 mW (2.0) | 5.908 mW | 6.161 mW | release20-pass2-checks |
+| hold buffers at the top, each counted once | <= 688 | 675 | 581 | as above |
+| spares, partition / top, reach | 1.5% of the base, 10% flops; <= 25 um (1.4), <= 24 um (2.0) | 374 / 1,459 untaken; 21.3 / 23.9 um | 374 / 1,462; within 24 um at both levels | as above |
+| scan chains | <= 400 flops, shifted | 72, longest 294, 12,348 compares | 72, longest 289, 1,025 and 12,295 compares | as above |
+| DRC | no violation beyond a stock block's rules | 0 (42,437 stock markers at the top) | 0 (13,837 and 44,352 stock markers) | sign-off runs |
+| line latency, throughput | <= 300, 256 cycles | 283, 256 | 284, 256 | bench `workload` |
+| frame end after the last line's strobe | 510 to 540 cycles (bench) | 534 | 535 | run record Release 2.0: release 1.4 folded into the sources; verification guide |
 | die area, partition / top | <= 8,500 / 57,650 um2 | 8,494.7 / 57,645 | 8,494.7 / 57,645 | sign-off runs |
-| scan chains | <= 400 flops, shifted | 72, longest 294, all shift (12,348 compares) | the same | release14-checks |
-| padding, reserved M7 tracks, clock trunks on M5 and above | no violation | 0, 0, 0 | 0, 0, 0 | release14-checks |
-| top's hand-off views against flat timing | optimistic by <= 5 ps | 8,896 arcs, largest optimism 1.3 ps | 8,896 arcs, largest optimism 1.3 ps | release14-handoff |
+| partition utilization at global placement | 54 +/- 4% | 56.5% | 58.0% | release20-placed20-chan |
+| placed setup at SS, partition / top / flat (RTL freeze) | >= -42 ps | - | +4.8 / -20.5 / -20.5 ps | release20-placed20-* |
+| top's hand-off views against flat timing | optimistic by <= 5 ps | 8,896 arcs at SS and FF, 1.3 ps | HANDOFF_FIGURE | release20-pass2-handoff |
 
-The block has 107,636 placed standard cells, 22,669 in each partition and
-16,960 at the top, spares and ties included, with fill, taps and decap left
-out (run `release14-checks`, SLVT share).
+The 2.0 partition holds 24,222 placed standard cells and the top 16,894,
+113,782 in all with four partitions, spares and ties included and fill, taps
+and decap left out (run `release20-pass2-checks`, SLVT share).
 
-## Release 1.4
+## Release 2.0
 
-The change (implementation plan, section Release 1.4) is made by four stages
-on the routed 1.3 top:
+Release 2.0 is the 1.2 GHz grade of release 1.4 (implementation plan,
+section Release 2.0: the 1.2 GHz grade). Release 1.4's change was folded into
+the sources and proved equal to the routed 1.4 top's netlist, and the routed
+1.4 layouts were timed at 833 ps as the baseline (run records Release 2.0:
+release 1.4 folded into the sources, and Release 2.0 baseline: the 1.4 layouts
+at 833 ps). The changes:
 
-- `14_eco_connect` checks that the cells it relies on trace back to the
-  registers they stand for, moves three pins of the 1.3 logic and takes an
-  inverter, a NAND2 and an OA21 spare of group `g43`, 3 um from the logic.
-  The taken spares are listed for the spare check.
-- `eco_wires.py` drops the wiring that reaches only pins that left a net.
-  Ten of the eleven edited nets lie on M1 to M4 and are routed again whole.
-  `net901` keeps its M5 to M7 trunk, and its new pins are joined to it.
-- `15_eco_route` routes the edited nets on M2 to M4 in a session from the
-  DEF in which every other net is held as special wiring, because the router
-  moves wires of untouched nets and clock trunks in a routed database. Their
-  wiring is then spliced into the 1.3 DEF, so every other net keeps its text.
-- `16_eco_final` checks the whole layout for router violations, extracts it
-  and writes the final files and the GDS.
+- The partition registers the coefficient SRAM's read before the window
+  multiply, from a delayed strobe with the address two cycles ahead. This
+  adds one cycle: line latency 284, `LAT_CHAN` 279, frame end 535 cycles.
+- The FFT's butterflies round inside their adders and clamp from the sum's top
+  bits, and the twiddle sums take their rounding half inside the leading
+  product.
+- The top takes the line-accept pulse that frees a slot from a flop beside
+  `out_ready`.
+- Synthesis times its estimate with the 5% OCV of the constraints, the
+  partition keeps its released outline instead of sizing it from the netlist,
+  and the flow's own mode times `scan_en` at the shift budget.
+- Spare groups are placed for the 24 um reach of 833 ps, and the placement
+  stage measures the reach of the legalized spares itself.
+- Chains end on no synchronizer stage, also one behind a reset gate, and the
+  sample inputs get 15 ps of hold margin in the flow.
+- The hand-off comparison covers SS, TT and FF and the clock tree path arcs,
+  which now carry the OCV derates.
 
-The RTL, the bench and the model of release 1.4 are patches in `eco/`, which
-`make eco-source` applies to a copy of the frozen sources. The bench's run
-`trigger_count` takes the place of `trigger_phase`, whose cases it runs first,
-so the bench keeps its twelve runs, and sign-off runs it on the RTL and both
-netlists. The configuration `signoff/nile_idm_eco.toml` signs the change off
-with the top's locked limits, a frozen table from the routed 1.3 top, two
-faults of the changed line and the change's goals. The hand-off set's manifest
-names the layers whose shapes differ from the 1.3 GDS.
-
-The first mapping took the group's AO21 for the accept logic, but its pins
-could not carry two nets under the M2 wires that cross the group, so the
-change takes the NAND2 on another input (run record Release 1.4). The run
-record has the before-and-after table, the routing attempts and what went
-unchecked, and Release 1.4 sign-off excerpts has the check lists.
-
-CI runs the release 1.4 configuration's lock, design, bench, coverage and
-mutants on the patched copy, in the place of the top's bench, coverage and
-mutants, which run on the 1.3 sources that the change keeps.
+The RTL is frozen at commit 3cd6369, placed within 5% of 833 ps at both levels
+and flat (run record Release 2.0: the 2.0 RTL placed at 833 ps). The design
+review rows R20-1 to R20-7 and R8-1 to R8-4 (Nile-IDM design review) hold the
+findings on the plan.
 
 ### Still open
 
-- The four stuck-at-0 faults of the two pairs of gate inputs that the change
-  put on one net (`_09556_` B and C, the `oa21` spare's A1 and A2) are
-  untestable. No ATPG was run.
-- eqcheck's proof against the 1.3 RTL names its first difference at an output
-  (`apb_prdata[1]`, the counter read). The register that differs is named by
-  sign-off's `rtl` check run against the 1.3 RTL.
-- The change took a `nand2` and an `oa21` of `g43`, so those kinds now reach
-  23.9 and 23.7 um. The next change near (205, 92) um should take them from
-  `g42`.
-- The spare flops are not tested by scan until a change takes them.
+- The clock layer rule fails at both levels: the router joins leaf-buffer
+  pins of clock trunk nets on M2 to M4, up to 2.4 um from a pin, in the top's
+  horizontal channel and at one partition trunk (0.55 um). The 2.0 tree puts
+  158 leaf buffers at the top where 1.4 had 116, 39 of them in the channel.
+  The release bars were therefore not run, and no clean `make signoff` of 2.0
+  from a fresh clone was made.
+- The partition reads 58.0% at global placement, at the edge of the CI
+  floorplan check's 54 +/- 4%, and holds no further register.
+- The partition's mutants stand at 26 of 30 caught, the bar. Survivor 24 (the
+  rounding carry of butterfly 2) is caught by the bench patch
+  `tests/bench/unit_gain_powers.patch`, which the locked bench does not hold
+  yet. The top's new control survivor changes no output (verification guide,
+  section Mutants that survive).
 - Figures at the SRAMs, the power and the IR drop rest on the SRAMs'
   typical-only views and are estimates.
-- The mutants that survive are those of release 1.0, argued in the
-  verification guide (Nile-IDM verification, section Mutants that survive),
-  and were not run again from other start states.
-- The thinnest margin is flat hold at FF into the top's ingress registers
-  (+5.2 ps); the top's hold buffer count (675 of 688) moves with placement.
-- The TT timing views and the clock tree path arcs of the top's views are not
-  compared with flat timing.
+
+## Release 1.4
+
+Release 1.4 makes `TRIG_IGNORED` count every trigger after the hold-off that
+is not accepted. It was made in metal alone on the routed release 1.3 top
+with three spare cells of group `g43` (run record Release 1.4: every refused
+trigger counted, in metal alone). Its ECO stages, patches and configuration
+stay at commit 0af8949, from which it is rebuilt. From release 2.0 the
+sources hold its function.
 
 ## Release 1.3
 
@@ -196,6 +177,16 @@ area and hold buffers at the top (run record Release 1.2: clock and hold
 recovery of the top). Each rebuilds from its own commit as the table of
 releases says.
 
+## Earlier releases
+
+Release 1.0 is the clean build of commit 108bda4 (run records Release 1.0 and
+Release 1.0 sign-off excerpts). Release 1.1 added `CHAN_MASK`
+as an ECO on the routed 1.0 top (run record Release 1.1: channel mask ECO).
+Release 1.2 built that function from the sources and recovered clock power,
+area and hold buffers at the top (run record Release 1.2: clock and hold
+recovery of the top). Each rebuilds from its own commit as the table of
+releases says.
+
 ## Using the repository
 
 You need the ASAP7 kit and the flow scripts of this machine (`$PDK_ROOT`,
@@ -205,24 +196,22 @@ the guide in [tools/](tools/).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of the partition, and of the release 1.4 top on the patched copy, the lock and design of the 1.3 top, the channel mask run on both copies, the clock gate run with the bank branch probe and its broken line buffers, the bank branch path check on the synthesized top and on broken copies, the FFT unit bench, the four-state reset check, synthesis and placement of the partition, equivalence of its placed netlist with the RTL, early sign-off of both levels, the macro model pin check and the floorplan check |
-| `make signoff` | rebuilds both levels from the sources to GDS, runs `signoff --record` on `nile_chan` and `nile_idm`, makes the release 1.4 change on the routed top and runs `signoff --record` on `nile_idm_eco`, then the own checks on the 1.4 top, both equivalence proofs of the change, the channel mask run on the patched copy and the hand-off set |
-| `make release` | the release bars of `signoff` on `nile_chan`, `nile_idm` and `nile_idm_eco`, on the last build |
-| `make checks` | the project's own checks: flat timing, clock insertion and spread, SLVT share, IR sum, the three layout rules, scan shift, the bank branch path, the hold buffer count and idle power |
-| `make checks-eco` | the same checks on the release 1.4 top, the ECO'd layout with the 1.3 partition, into `build/checks_eco`, then the comparison of its GDS with the 1.3 top's, layer by layer (`make check-layers`); `make check-layers-bad` runs the comparison on bad inputs, which must fail |
-| `make handoff` | the release 1.4 hand-off set: GDS, LEF, Liberty at SS, TT and FF (the top's in both modes), scan netlist, SPEF at SS, TT and FF and stand-alone SDC of both levels, the top's from the ECO'd layout, the rule set-up and report, the comparison of the top's views with flat timing, the layers whose shapes differ from the 1.3 top, and a manifest, in `build/handoff` |
-| `make eco-source`, `make synth-eco` | the patched copy of the sources in `build/eco/src`, and its synthesis |
-| `make layout-eco` | the four stages of the release 1.4 change on the routed 1.3 top, its GDS and the picture of the change |
-| `make equiv-eco`, `make equiv-eco-old` | the changed top's netlist proved equal to the patched RTL, and the same proof against the 1.3 RTL, which must find a difference |
-| `make check-spares-taken-bad` | the spare check with the taken spares on two broken lists, which must fail |
-| `make clock-share` | the common clock path of the banks and the registers, and its hold pessimism (`SHARE_STAGE` names the stage) |
-| `make hold-margins` | the layout timer's hold against the routed top's, by endpoint class |
-| `make bench` | every bench run on the RTL in the simulator |
-| `make bench-mask`, `make bench-mask-eco` | the channel mask run, on the sources and on the patched copy |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, the channel mask run, the clock gate run with the bank branch probe and its broken line buffers, the bench patches on the RTL and on a mutated copy, the bank branch path check on the synthesized top and on broken copies, the FFT unit bench, the four-state reset check, synthesis and placement of the partition at 833 ps, equivalence of its placed netlist with the RTL, early sign-off of both levels, the macro model pin check and the floorplan check |
+| `make signoff` | rebuilds both levels from the sources to GDS, runs `signoff --record` on `nile_chan` and `nile_idm`, then the own checks, the channel mask run and the hand-off set |
+| `make release` | the release bars of `signoff` on `nile_chan` and `nile_idm`, on the last build |
+| `make checks` | the project's own checks: flat timing, clock insertion and spread, SLVT share, IR sum, the three layout rules, scan shift, the bank branch path, the hold buffer count, idle power and spares |
+| `make handoff` | the hand-off set: GDS, LEF, Liberty at SS, TT and FF (the top's in both modes), scan netlist, SPEF at SS, TT and FF and stand-alone SDC of both levels, the rule set-up and report, the comparison of the top's views with flat timing at SS, TT and FF, and a manifest, in `build/handoff` |
+| `make baseline-833` | the routed release 1.4 layouts timed at 833 ps, by class of path (`BASELINE_RUN` names the 1.4 build) |
+| `make check-placed-flat` | flat timing of both placed levels at SS with placement parasitics |
+| `make bench` | every bench run on the RTL in the simulator, at the design's period |
+| `make bench-mask` | the channel mask run |
+| `make bench-patches`, `make bench-patches-bad` | each bench patch of `tests/bench/` on the RTL, and on the mutated copy that it must catch |
 | `make bench-gates` | the bench runs and the channel mask run with probes on every gated clock and on the bank branch gate |
 | `make bench-gates-broken` | the gate run on broken copies of the line buffer, which must fail |
 | `make check-bank-branch` | the bank clock pins traced back to the branch gate in the routed top (`BRANCH_NETLIST` names another netlist); `-synth` on the synthesized top, `-bad` on broken copies |
 | `make check-hold-buffers`, `make check-idle-power` | the hold buffer count and the idle power; `-bad` runs them on bad inputs, which must fail |
+| `make clock-share` | the common clock path of the banks and the registers, and its hold pessimism (`SHARE_STAGE` names the stage) |
+| `make hold-margins` | the layout timer's hold against the routed top's, by endpoint class |
 | `make eco-chan`, `make eco-top` | a timing ECO on the routed level from the parasitics of its last sign-off run |
 | `make bench-long` | the counter and frame-tag wrap run (about two minutes) |
 
@@ -233,7 +222,6 @@ CI runs `.ci/run`, which calls `make ci`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL: `chan/` the partition, `top/` the top, `common/` SRAM and clock-gate wrappers |
-| `eco/` | the release 1.4 patches of the RTL, the bench and the model, applied to a copy by `make eco-source` |
 | `models/` | behavioural models of the five SRAM macros and of the clock-gate cell, for simulation |
 | `model/` | the bit-accurate reference model and golden-vector writer |
 | `tb/`, `tests/` | the top-level testbench, its golden vectors, the probes, the idle bench, the FFT unit bench and the four-state check |
