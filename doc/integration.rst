@@ -485,8 +485,10 @@ keeps the outline, the pins, the partition footprint and its four placements,
 the register map and every pixel value of release 1.4, and it is not signed
 off yet (plan, section Release 2.0: the 1.2 GHz grade). Until it is, the
 block is delivered as release 1.4, rebuilt from commit 0af8949. The figures
-below are those of the first full pass of the 2.0 sources (run record
-Release 2.0: first full pass at 833 ps) and change with the closing runs.
+below are those of the clean build of the 2.0 sources, which signs off at
+both levels (runs ``release20-clean-chan``, ``release20-clean-top`` and
+``release20-clean-checks``, run record Release 2.0: closing passes at 833 ps),
+and may change with the runs that close it.
 
 .. list-table::
    :header-rows: 1
@@ -514,10 +516,10 @@ Release 2.0: first full pass at 833 ps) and change with the closing runs.
      - 131.53 mW
    * - static IR drop, top / sum, VDD
      - 1.273 / 1.587%
-     - 1.458 / 1.796%
+     - 1.447 / 1.785%
    * - clock insertion / spread at SS over every ``clk_smp`` sink
      - 423.2 / 40.1 ps
-     - 433.6 / 53.8 ps
+     - 433.8 / 53.5 ps
 
 The port budgets in ps are unchanged, so every port keeps 76 ps less of its
 cycle. If you integrate release 1.4 today, you change:

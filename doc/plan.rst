@@ -1490,3 +1490,28 @@ partition reads +4.8 ps, the top -20.5 ps and the flat view -20.5 ps (runs
 ``release20-placed20-chan``, ``-top`` and ``-flat``), within 42 ps of the
 period at every level. From here an RTL change needs a reason from a report,
 a review or a failing test, named in its commit and its run record.
+
+Closure
+~~~~~~~
+
+The first full pass at 833 ps signed off the partition, and the top failed
+one crossing check, where a scan chain ended on the settings synchronizer's
+first stage behind its synchronous reset gate. The chain-end rule now follows
+a flop's D through any small cone of gates to another clock's flop, and
+through one-input cells to a port. Flat hold at FF read -1.5 ps into the
+ingress registers, which the top's own repair does not see, so the flow gives
+the sample inputs 15 ps of hold margin instead of 10. The hand-off views'
+clock tree path arcs now carry the OCV derates, and their comparison with
+flat timing covers SS, TT and FF.
+
+The clock layer rule stays open. The router joins leaf-buffer pins of trunk
+nets on M2 to M4 beyond the rule's 0.5 um stub: 2 shapes in the partition and
+28 at the top in the second pass, mostly in the horizontal channel, where the
+2.0 tree puts 39 of its 158 top leaf buffers (release 1.4: 28 of 116). Moving
+each last-stage buffer of a trunk up against a close sibling met the rule at
+both levels in a clean build, but the top's tree then put a level-3 BUFx16f
+into the channel between bank columns 2 and 3, where the static drop on VSS
+reached 1.73% against the top's 1.5%, so that change was taken back (run
+record Release 2.0: closing passes at 833 ps). A fix must keep the tree's
+upper stages out of the bank column channels, or feed those rows from more
+of the grid, together with the gathering of the leaves.

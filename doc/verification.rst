@@ -696,13 +696,16 @@ Release 2.0 was checked on the RTL at 833 ps by these runs:
    * - ``make bench-patches`` and ``make bench-patches-bad``
      - pass, and partition mutant 24 caught
 
+The clean 2.0 build (runs ``release20-clean-chan``, ``release20-clean-top``
+and ``release20-clean-checks``) then ran the sign-off bench on the
+synthesized and final netlists of both levels (``gatesim``, 24 items each),
+the scan shift through every chain (1,025 compares in the partition, 12,295
+at the top), the idle power window on the final netlists, the bank branch
+path check on the final top and the channel mask run, and all passed.
+
 These were not run for release 2.0, and their results from earlier releases
 do not carry over:
 
-- the sign-off bench on the synthesized and routed netlists, and the scan
-  shift and idle power runs on the final netlists, which wait for the 2.0
-  layouts;
-- the netlist checks of the bank branch, on the 2.0 netlists;
 - the survivors from zero, all-ones and random start states;
 - the bench patch on any netlist, and in sign-off, whose bench stays the
   locked one, so the coverage and mutant figures above do not include its case.

@@ -25,7 +25,7 @@ nile_idm,exceptions,10
 nile_idm,hold_slack_ns,0.013869
 nile_idm,max_delays_ns,15.833
 nile_idm,period_ns,0.833
-nile_idm,power_mw,131.533
+nile_idm,power_mw,131.534
 nile_idm,setup_slack_ns,0.04627
 nile_idm,synth_cells,7355
 nile_idm,timed_endpoints,11870
