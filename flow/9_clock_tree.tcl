@@ -31,6 +31,7 @@ if {[file exists $match_script]} {
   source $match_script
 }
 gather_close_clock_stages 3.0
+gather_close_sibling_stages 6.0
 clear_clock_pins_of_straps 0.45 1.4
 
 # Give every clock trunk net the clock rule

@@ -332,6 +332,67 @@ proc gather_close_clock_stages {reach} {
   puts "Moved $moved clock tree stages up against their drivers"
 }
 
+# Move close loads of a trunk net up against each other
+# Where two stages of a trunk net stand a few um apart, the router joins their
+# input pins on M2 to M4 inside their overlapping pin guides, past the stub
+# that the clock layer rule allows. Each load within reach of an earlier one
+# is moved up against it, so that the join stays within the stub. Nets that
+# reach a register or macro clock pin are leaves and are left alone.
+proc gather_close_sibling_stages {reach} {
+  set block [ord::get_db_block]
+  set occupancy [row_occupancy]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [net_driver $net] eq ""} {
+      continue
+    }
+    set loads {}
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential]} {
+        set leaf 1
+        break
+      }
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $inst $iterm $x $y]
+      }
+    }
+    if {$leaf} {
+      continue
+    }
+
+    # Take the loads west to east, each against the nearest one kept before it
+    set anchors {}
+    foreach load [lsort -integer -index 2 $loads] {
+      lassign $load inst iterm x y
+      set nearest {}
+      foreach anchor $anchors {
+        lassign $anchor anchor_x anchor_y
+        set distance [expr {abs($anchor_x - $x) + abs($anchor_y - $y)}]
+        if {$distance <= [dbu $reach] && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+          set nearest [list $distance $anchor_x $anchor_y]
+        }
+      }
+      if {$nearest ne "" && [lindex $nearest 0] > [dbu 0.5]} {
+        lassign [$inst getLocation] inst_x inst_y
+        place_cell_near $inst [microns [expr {[lindex $nearest 1] - $x + $inst_x}]] \
+          [microns [expr {[lindex $nearest 2] - $y + $inst_y}]] occupancy
+        $inst setPlacementStatus PLACED
+        lassign [$iterm getAvgXY] found x y
+        incr moved
+      }
+      lappend anchors [list $x $y]
+    }
+  }
+  puts "Moved $moved clock tree stages up against a close stage of the same net"
+}
+
 # Give the clock arrival at a pin, midway between early and late
 proc clock_pin_arrival {pin corner} {
   sta::redirect_string_begin

@@ -172,6 +172,45 @@ foreach inst [$block getInsts] {
 }
 puts "Moved $moved tree stages away from the gaps between stacked banks"
 
+# Move the upper tree stages out of the bank array
+# The rows in the channels between bank columns are fed by the grid at few
+# points, and a large stage that drives other buffers drew 1.73% of static
+# drop on VSS there. Such stages move to the nearer side of the array, level
+# with where they stood.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  lassign [inst_box $inst] llx lly urx ury
+  if {$urx < $array_west || $llx > $array_east} {
+    continue
+  }
+  set drives_registers 0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])} {
+        set drives_registers 1
+      }
+    }
+  }
+  if {$drives_registers} {
+    continue
+  }
+  if {$llx - $array_west < $array_east - $urx} {
+    set target_x [expr {$array_west - 1.0 - ($urx - $llx)}]
+  } else {
+    set target_x [expr {$array_east + 1.0}]
+  }
+  place_cell_near $inst $target_x $lly occupancy
+  incr moved
+}
+puts "Moved $moved upper tree stages out of the bank array"
+
 # Tap the bank branch at the root of the register tree
 # The banks then share the trunk, the top branch, its matching delay and a
 # tap buffer with the registers that launch into them. Below the tree's first
