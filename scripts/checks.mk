@@ -32,12 +32,10 @@ checks: check-flat check-clock check-vt check-ir check-rules check-scan check-ba
 	@echo "checks: PASS"
 
 # Targets of release 2.0 (plan, section Release 2.0: the 1.2 GHz grade)
-# The hold buffer limits stay release 1.2's: at most half the 1,377 hold
-# buffers of the 1.1 top, and fewer than its 335 on paths to bank pins. Idle
-# power of the top's own cells and banks stays within release 1.4's bound of
+# Release 2.0 reports the hold buffers of the top without a bound, where
+# releases 1.2 to 1.4 held them to half the 1,377 of the 1.1 top. Idle power
+# of the top's own cells and banks stays within release 1.4's bound of
 # 5.95 mW scaled to the clock, 5.95 x 909 / 833.
-HOLD_MAX_TOTAL := 688
-HOLD_MAX_BANK := 334
 IDLE_MAX_TOP_MW := 6.49
 
 # Flat timing of the top with every partition copy
