@@ -1504,14 +1504,18 @@ the sample inputs 15 ps of hold margin instead of 10. The hand-off views'
 clock tree path arcs now carry the OCV derates, and their comparison with
 flat timing covers SS, TT and FF.
 
-The clock layer rule stays open. The router joins leaf-buffer pins of trunk
-nets on M2 to M4 beyond the rule's 0.5 um stub: 2 shapes in the partition and
-28 at the top in the second pass, mostly in the horizontal channel, where the
-2.0 tree puts 39 of its 158 top leaf buffers (release 1.4: 28 of 116). Moving
-each last-stage buffer of a trunk up against a close sibling met the rule at
-both levels in a clean build, but the top's tree then put a level-3 BUFx16f
-into the channel between bank columns 2 and 3, where the static drop on VSS
-reached 1.73% against the top's 1.5%, so that change was taken back (run
-record Release 2.0: closing passes at 833 ps). A fix must keep the tree's
-upper stages out of the bank column channels, or feed those rows from more
-of the grid, together with the gathering of the leaves.
+The clock layer rule failed in the second pass: the router joined leaf-buffer
+pins of trunk nets on M2 to M4 beyond the rule's 0.5 um stub, 2 shapes in the
+partition and 28 at the top, mostly in the horizontal channel, where the 2.0
+tree puts 39 of its 158 top leaf buffers (release 1.4: 28 of 116). The clock
+stage now moves each last-stage buffer of a trunk net within 6 um of an
+earlier one up against it, so that the join stays within the stub. That alone
+let the top's tree put a level-3 BUFx16f into the channel between bank
+columns 2 and 3, whose rows the grid feeds at few points, and the top's drop
+on VSS reached 1.73%. The top's clock stage therefore also moves every stage
+that drives other buffers out of the bank array to its nearer side. With both,
+the rule passes at both levels and the top's drop is 1.367% (run record
+Release 2.0: closing passes at 833 ps). The moved stages lengthen the top's
+clock paths to the banks, which the hold repair pays for: the top holds 817
+hold buffers, which release 2.0 reports without the bound of releases 1.2 to
+1.4.

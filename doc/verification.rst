@@ -699,7 +699,7 @@ Release 2.0 was checked on the RTL at 833 ps by these runs:
 The clean 2.0 build (runs ``release20-clean-chan``, ``release20-clean-top``
 and ``release20-clean-checks``) then ran the sign-off bench on the
 synthesized and final netlists of both levels (``gatesim``, 24 items each),
-the scan shift through every chain (1,025 compares in the partition, 12,295
+the scan shift through every chain (1,025 compares in the partition, 12,367
 at the top), the idle power window on the final netlists, the bank branch
 path check on the final top and the channel mask run, and all passed.
 

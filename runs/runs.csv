@@ -125,6 +125,10 @@ release20-pass2-checks,2026-12-26,both,make -k checks,,,10.4,,,,every check pass
 release20-sibling-trial,2026-12-26,both,9_clock_tree to 11_detail_route,,,,,,,close loads of a trunk moved together on the pass-2 placements: partition clean (longest stub 0.451 um); top 14 shapes (longest 1.422 um); a variant one row apart moved the fault to the root net (6.996 um) and was dropped
 release20-clean-a-chan,2026-12-27,nile_chan,signoff whole --record,12.3,0.0,9.9,0,0,3466,fresh clone of 5e5adfe with trunk loads moved together; SIGNOFF PASS (28 checks); clock layer rule clean (longest stub 0.451 um)
 release20-clean-a-top,2026-12-27,nile_idm,signoff whole --record,54.9,0.0,13.0,0,0,2112,fresh clone of 5e5adfe; SIGNOFF FAIL on ir: VSS 1.7317% at clkbuf_3_5__f_clock_branch_top_net (279.45 34.29) against 1.5%; clock layer rule clean (longest stub 0.274 um); change taken back
-release20-clean-chan,2026-12-27,nile_chan,signoff whole --record,13.8,0.0,10.9,0,0,3455,fresh clone of f8fe0e3 with an empty home; SIGNOFF PASS (28 checks); power 18.123 mW; IR 0.338/0.370%
-release20-clean-top,2026-12-27,nile_idm,signoff whole --record,46.3,0.0,13.9,0,0,2100,fresh clone of f8fe0e3; SIGNOFF PASS (30 checks); power 131.53 mW; IR 1.447/1.340%
-release20-clean-checks,2026-12-27,both,make -k checks,10.2,,10.4,,,,every own check passes but the clock layer rule (2 and 28 shapes, longest 0.550 and 3.227 um); insertion 433.8 ps and spread 53.5 ps SS; SLVT 3.56%; IR sums 1.785/1.711%; hold buffers 581; idle 6.161 mW; scan 1025 and 12295 compares
+release20-clean-b-chan,2026-12-27,nile_chan,signoff whole --record,13.8,0.0,10.9,0,0,3455,fresh clone of f8fe0e3 with an empty home; SIGNOFF PASS (28 checks); power 18.123 mW; IR 0.338/0.370%
+release20-clean-b-top,2026-12-27,nile_idm,signoff whole --record,46.3,0.0,13.9,0,0,2100,fresh clone of f8fe0e3; SIGNOFF PASS (30 checks); power 131.53 mW; IR 1.447/1.340%
+release20-clean-b-checks,2026-12-27,both,make -k checks,10.2,,10.4,,,,every own check passes but the clock layer rule (2 and 28 shapes, longest 0.550 and 3.227 um); insertion 433.8 ps and spread 53.5 ps SS; SLVT 3.56%; IR sums 1.785/1.711%; hold buffers 581; idle 6.161 mW; scan 1025 and 12295 compares
+release20-clean-chan,2026-12-27,nile_chan,signoff whole --record,12.3,0.0,9.9,0,0,3466,fresh clone of 0bb5efe with an empty home; SIGNOFF PASS (28 checks); power 18.129 mW; IR 0.338/0.370%
+release20-clean-top,2026-12-27,nile_idm,signoff whole --record,37.1,0.0,6.8,0,0,2126,fresh clone of 0bb5efe; SIGNOFF PASS (30 checks); power 131.71 mW; IR 1.367/1.341%
+release20-clean-checks,2026-12-27,both,make -k checks,6.2,,6.9,,,,every own check passes; clock layer rule longest stubs 0.451 and 0.192 um; insertion 433.1 ps and spread 52.5 ps SS; SLVT 3.48%; IR sums 1.705/1.712%; idle 6.311 mW; scan 1025 and 12367 compares; hold buffers 817 (failed the release 1.2 bound of 688 and passed when run again at b85fac8 without it)
+release20-clean-release,2026-12-27,both,make release,,,,,,,SIGNOFF PASS nile_chan (29 checks) and nile_idm (31 checks) with --release; signoff/pending empty
