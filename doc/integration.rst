@@ -8,7 +8,11 @@ samples arrive from the ADC interface block on the west edge, and image lines
 leave for the image classifier from the east edge. The behaviour at the ports
 is specified in Nile-IDM interface and behaviour.
 
-The block is delivered as release 1.4. It changes one rule of
+The block is delivered as release 2.0, the 1.2 GHz grade, with the pins,
+outline and function of release 1.4 (section Release 2.0: the 1.2 GHz grade
+gives its clock, latency, power and IR figures). The other sections still give
+release 1.4's figures, such as the spare groups' places and the timing views'
+table, and were not measured again on the 2.0 layouts. Release 1.4 changes one rule of
 ``TRIG_IGNORED``, which now counts every trigger after the hold-off that is
 not accepted, so that ``FRAME_COUNT`` plus ``TRIG_IGNORED`` equals the trigger
 pulses seen (interface specification, section Frames, Trigger count). The
@@ -482,13 +486,12 @@ Release 2.0: the 1.2 GHz grade
 
 Release 2.0 is a faster speed grade of the same block for a 1.2 GS/s ADC. It
 keeps the outline, the pins, the partition footprint and its four placements,
-the register map and every pixel value of release 1.4, and it is not signed
-off yet (plan, section Release 2.0: the 1.2 GHz grade). Until it is, the
-block is delivered as release 1.4, rebuilt from commit 0af8949. The figures
-below are those of the clean build of the 2.0 sources, which signs off at
-both levels (runs ``release20-clean-chan``, ``release20-clean-top`` and
-``release20-clean-checks``, run record Release 2.0: closing passes at 833 ps),
-and may change with the runs that close it.
+the register map and every pixel value of release 1.4 (plan, section Release
+2.0: the 1.2 GHz grade). It is delivered from commit b85fac8, and release 1.4
+stays available from commit 0af8949 at 1.1 GHz. The figures below are those of
+the release build (runs ``release20-clean-chan``, ``release20-clean-top``,
+``release20-clean-checks`` and ``release20-clean-release``, run record Release
+2.0: closing passes at 833 ps).
 
 .. list-table::
    :header-rows: 1
@@ -513,13 +516,13 @@ and may change with the runs that close it.
      - 535 cycles
    * - power at TT on the workload
      - 121.95 mW
-     - 131.53 mW
+     - 131.71 mW
    * - static IR drop, top / sum, VDD
      - 1.273 / 1.587%
-     - 1.447 / 1.785%
+     - 1.367 / 1.705%
    * - clock insertion / spread at SS over every ``clk_smp`` sink
      - 423.2 / 40.1 ps
-     - 433.8 / 53.5 ps
+     - 433.1 / 52.5 ps
 
 The port budgets in ps are unchanged, so every port keeps 76 ps less of its
 cycle. If you integrate release 1.4 today, you change:
@@ -556,15 +559,14 @@ estimates until views at the SS and FF corners exist.
 Hand-off files
 --------------
 
-``make handoff`` builds the release 1.4 hand-off set into ``build/handoff``.
-The partition's files come from its release 1.3 layout and sign-off run, and
-the top's from the ECO'd layout of release 1.4 and its own sign-off run. Each
-level has a folder of its own, and ``manifest.tsv`` names the release and
-lists each of its 40 files with its SHA-256, its source, its sign-off run and
-the commit.
-The rule set-up, the rule checkers and the rule report of the signed-off
-layouts are in ``rules/``. Releases 1.0 to 1.3 build their own sets from their
-own commits.
+``make handoff`` builds the release 2.0 hand-off set into ``build/handoff``,
+from the final layouts and sign-off runs of both levels. Each level has a
+folder of its own, and ``manifest.tsv`` names the release and its clock
+(``clk_smp`` at 833 ps) and lists each file with its SHA-256, its source, its
+sign-off run and the commit. Stand-alone SDC is written for SS, TT and FF in
+both modes. The rule set-up, the rule checkers and the rule report of the
+signed-off layouts are in ``rules/``. Releases 1.0 to 1.4 build their own sets
+from their own commits.
 
 The top's GDS is compared with the release 1.3 top's layer by layer, with the
 partition copies compared as cells, and the table is ``layer_comparison.tsv``
@@ -642,7 +644,11 @@ requirements count from the clock port's edge to the port's data, and
 clock-to-output from the clock port's edge to the output, at the constraints'
 slews and loads. An arc must not be optimistic by more than 5 ps. In run
 ``release13-handoff`` none of the 8,896 arcs was, and the two modes gave the
-same largest figures.
+same largest figures. From release 2.0 the comparison also covers TT and the
+clock tree path and minimum period arcs, which carry the OCV derates. In run
+``release20-clean-handoff`` none of the 13,404 arcs was over, with 1.0 ps on a
+data arc and 0.4 ps on a clock path arc at most. The table below is release
+1.3's.
 
 .. list-table::
    :header-rows: 1

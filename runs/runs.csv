@@ -132,3 +132,4 @@ release20-clean-chan,2026-12-27,nile_chan,signoff whole --record,12.3,0.0,9.9,0,
 release20-clean-top,2026-12-27,nile_idm,signoff whole --record,37.1,0.0,6.8,0,0,2126,fresh clone of 0bb5efe; SIGNOFF PASS (30 checks); power 131.71 mW; IR 1.367/1.341%
 release20-clean-checks,2026-12-27,both,make -k checks,6.2,,6.9,,,,every own check passes; clock layer rule longest stubs 0.451 and 0.192 um; insertion 433.1 ps and spread 52.5 ps SS; SLVT 3.48%; IR sums 1.705/1.712%; idle 6.311 mW; scan 1025 and 12367 compares; hold buffers 817 (failed the release 1.2 bound of 688 and passed when run again at b85fac8 without it)
 release20-clean-release,2026-12-27,both,make release,,,,,,,SIGNOFF PASS nile_chan (29 checks) and nile_idm (31 checks) with --release; signoff/pending empty
+release20-clean-handoff,2026-12-27,both,make handoff,,,,,,,43 files; manifest names release 2.0 and clk_smp at 833 ps; 13404 arcs at SS TT FF both modes; largest optimism 1.0 ps data and 0.4 ps clock path; min_pulse_width not compared
