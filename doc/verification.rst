@@ -368,9 +368,9 @@ copies of the 1.3 GDS, and the 1.3 GDS against itself gave no layer.
 The same rectangle on M2 is listed with one shape and 0.5 um² added, and
 passes.
 
-The bench patch of release 2.0 was seen to fail on a copy of the RTL with
-partition mutant 24, by ``make bench-patches-bad``, which expects the failure.
-The locked ``unmap`` run passes on the same copy.
+The unit-gain case of the locked ``unmap`` run was seen to fail on a copy of
+the RTL with partition mutant 24 of release 2.0, by ``make
+bench-patches-bad``, which expects the failure.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +378,7 @@ The locked ``unmap`` run passes on the same copy.
    * - check
      - bad input
      - failure
-   * - ``unit_gain_powers`` in ``unmap``
+   * - the unit-gain case of ``unmap``
      - butterfly 2 of every partition with its carry of 2 also when it does
        not rotate
      - ``line 0060 differs from the model``, ``pixel 0: got 7645000500050005,
@@ -648,27 +648,19 @@ the bench in ``tests/bench``. A patch begins with a few lines that say what it
 adds and why, and adds its case to one of the twelve runs, so that the bench
 could take it without a thirteenth run. ``make bench-patches`` applies every
 patch to a copy of the bench in ``build/bench_patches`` and makes the run on
-the RTL at 833 ps. It fails when a patch does not apply or its run fails.
+the RTL at 833 ps. It fails when a patch does not apply, when its run fails,
+or when the patches in ``tests/bench`` differ in number from its list.
 ``make bench-patches-bad`` makes each run on a copy of the RTL with the fault
-that the patch is written for, in ``build/mutants20``, and must see the run
+that its case is written for, in ``build/mutants20``, and must see the run
 fail with the expected error.
 
-.. list-table::
-   :header-rows: 1
-
-   * - patch
-     - run
-     - case
-   * - ``unit_gain_powers``
-     - ``unmap``
-     - a four-line frame on the standard windows at 1/256 of their size, with
-       even bins mapped to pixels 0 to 63 at unit gain and no shift or
-       background, so that each pixel carries a whole bin power
-
-In the frame of whole powers 1,023 of the 1,024 pixels are below saturation,
-and the power of bin 0 is between 4 and 30,276 in every channel and line. The
-patched run passes on the RTL in about 2 s, and the other eleven runs and
-``channel_mask`` still pass with the patched bench.
+The release 2.0 patch ``unit_gain_powers`` is now part of the locked bench's
+``unmap`` run: a four-line frame on the standard windows at 1/256 of their
+size, with even bins mapped to pixels 0 to 63 at unit gain and no shift or
+background, so that each pixel carries a whole bin power. ``make
+bench-patches-bad`` runs the locked ``unmap`` run on the copy with partition
+mutant 24 of release 2.0 (butterfly 2's carry) and must see ``line 0060
+differs from the model``.
 
 Release 2.0 runs
 ----------------

@@ -1407,6 +1407,7 @@ module nile_tb;
   // Map 0: even bins to pixels 0 to 57, pixels 5, 17 and 40 hit twice, 58 to 63 unmapped
   // Map 1: every bin valid, two bins per pixel
   // Map 2 and 3: map 0 with every third pixel unmapped, and map 3 also pixels 4k+1
+  // Map 4: even bins to pixels 0 to 63 at unit gain, with no shift or background
   function automatic logic [63:0] bin_word(input int channel, input int bin, input int map);
     int unsigned h;
     logic valid;
@@ -1449,6 +1450,13 @@ module nile_tb;
       end
     endcase
     background = (h % 5 == 0) ? 16'(hash(h + 1)) : 16'(hash(h + 2) % 512);
+    if (map == 4) begin
+      valid = (bin % 2 == 0);
+      pixel = 6'(bin / 2);
+      shift = 5'd0;
+      gain = 16'h0100;
+      background = 16'd0;
+    end
     if (!valid) begin
       return {20'(hash(h + 3)), 44'h0};
     end
@@ -1463,6 +1471,18 @@ module nile_tb;
       end
       for (int k = 0; k < BINS; k++) begin
         bin_write_ok(c, k, bin_word(c, k, map));
+      end
+    end
+  endtask
+
+  // Windows at 1/256 of their size, so that most bin powers fit in a pixel
+  task automatic load_quiet_windows();
+    logic [31:0] word;
+    note("load coefficient tables at 1/256 of the standard windows");
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int n = 0; n < POINTS; n++) begin
+        word = window_word(c, n);
+        coef_write_ok(c, n, {word[31:18], word[17:0] >> 8}, n != POINTS - 1);
       end
     end
   endtask
@@ -2728,6 +2748,17 @@ module nile_tb;
     load_bins(1);
     run_frame(3, 1, 0, "frame that maps every pixel again");
     check_mismatch("matching bin maps");
+
+    // Show the low bits of the powers in the pixels. A rounding fault of one
+    // LSB in the FFT, such as bin 0 with an imaginary part of 1 in place of 0,
+    // is lost under the shifts of the other maps.
+    note("quiet windows and unit gain, so that pixels carry whole bin powers");
+    set_enable(0);
+    wait_not_busy();
+    load_quiet_windows();
+    load_bins(4);
+    run_frame(4, 0, -9, "frame of whole powers");
+    check_mismatch("unit gain map");
   endtask
 
   // Tables of one channel loaded while disabled, then frames and the mismatch status

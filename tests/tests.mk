@@ -103,22 +103,29 @@ bench-mask:
 # Bench patches
 # Each patch in tests/bench adds a case to a run of the locked bench. It is
 # applied to a copy of the bench and its run is made on the RTL. An entry is
-# the patch name and the run that holds its case.
+# the patch name and the run that holds its case. The list is empty while the
+# locked bench holds every case that a patch added.
 PATCH_BENCH_DIR ?= build/bench_patches
-BENCH_PATCHES := unit_gain_powers:unmap
+BENCH_PATCHES :=
 
 # Apply a patch to a fresh copy of the bench
+# The name "locked" stands for the locked bench as it is.
 # $(1) patch name
 define bench_patch_apply
 rm -rf $(PATCH_BENCH_DIR)/$(1); mkdir -p $(PATCH_BENCH_DIR)/$(1)/tb; \
 cp $(BENCH_FILES) $(PATCH_BENCH_DIR)/$(1)/tb/; \
-patch --batch --silent --fuzz=0 -p1 -d $(PATCH_BENCH_DIR)/$(1) < tests/bench/$(1).patch
+if [ "$(1)" != locked ]; then patch --batch --silent --fuzz=0 -p1 -d $(PATCH_BENCH_DIR)/$(1) < tests/bench/$(1).patch; fi
 endef
 
 .PHONY: bench-patches bench-patches-bad
 
 bench-patches:
 	@failed=0; \
+	patches=$$(find tests -path "tests/bench/*.patch" | wc -l); \
+	if [ $$patches -ne $(words $(BENCH_PATCHES)) ]; then \
+	  echo "bench-patches: FAILED, tests/bench holds $$patches patches and the list names $(words $(BENCH_PATCHES))"; exit 1; \
+	fi; \
+	[ $$patches -gt 0 ] || echo "bench-patches: no patch in tests/bench, the locked bench holds every case"; \
 	for entry in $(BENCH_PATCHES); do \
 	  name=$${entry%%:*}; test=$${entry##*:}; \
 	  echo "bench-patches: $$name on $$test"; \
@@ -135,11 +142,12 @@ bench-patches:
 	done; \
 	exit $$failed
 
-# Bench patches on mutated copies of the RTL
-# Each case names a patch, its run, a mutant, the failure that the run must
-# end with and the mutant's sources. The mutant of butterfly 2 takes a
-# parameter, because the other butterflies share its module and keep their
-# carry.
+# Bench cases on mutated copies of the RTL
+# Each case names a patch (or the locked bench), its run, a mutant, the
+# failure that the run must end with and the mutant's sources. The mutant of
+# butterfly 2 takes a parameter, because the other butterflies share its
+# module and keep their carry. Its case came as the patch unit_gain_powers and
+# is now part of the locked bench's unmap run.
 MUTANT_DIR ?= build/mutants20
 BUTTERFLY_CARRY_DIR := $(MUTANT_DIR)/butterfly_2_carry
 BUTTERFLY_CARRY_PARAMETER := s/^module chan_fft_butterfly \#($$/&\n  parameter bit CARRY_STUCK = 0,/
@@ -157,16 +165,16 @@ bench-patches-bad:
 	  || { echo "bench-patches-bad: the edits of butterfly_2_carry did not apply"; exit 1; }
 	@failed=0; \
 	for case in \
-	  "unit_gain_powers#unmap#butterfly_2_carry#line [0-9a-f]* differs from the model#$(BUTTERFLY_CARRY_SOURCES)"; do \
+	  "locked#unmap#butterfly_2_carry#line [0-9a-f]* differs from the model#$(BUTTERFLY_CARRY_SOURCES)"; do \
 	  IFS='#' read -r name test mutant expected sources <<< "$$case"; \
-	  echo "bench-patches-bad: $$name on $$test with $$mutant"; \
+	  echo "bench-patches-bad: $$name bench on $$test with $$mutant"; \
 	  if ! { $(call bench_patch_apply,$$name); }; then \
 	    echo "bench-patches-bad: $$name FAILED, the patch does not apply to the bench"; failed=1; continue; \
 	  fi; \
 	  log=$(MUTANT_DIR)/$$mutant/$$name.$$test.log; \
 	  $(call sim_run,nile_tb,$$sources $(MODELS) $(addprefix $(PATCH_BENCH_DIR)/$$name/tb/,$(notdir $(BENCH_FILES))),+test=$$test $(BENCH_PERIOD),$$log) || true; \
 	  if grep -q "^ERROR .*$$expected" $$log && ! tail -1 $$log | grep -qx "BENCH PASS"; then \
-	    echo "bench-patches-bad: $$name caught $$mutant in run $$test with $$(grep -c "^ERROR" $$log) errors, first $$(grep -m 1 "^ERROR" $$log)"; \
+	    echo "bench-patches-bad: $$name bench caught $$mutant in run $$test with $$(grep -c "^ERROR" $$log) errors, first $$(grep -m 1 "^ERROR" $$log)"; \
 	  else \
 	    echo "bench-patches-bad: $$name FAILED, run $$test did not end with the expected error on $$mutant, see $$log"; tail -3 $$log; failed=1; \
 	  fi; \
