@@ -28,8 +28,12 @@ a reading of the release 2.0 work items (a 1.2 GHz speed grade), first
 written for 1.25 GHz, with the release 1.4 RTL, records and worst partition
 paths at hand, before they were settled. Rows R8-1 onward come from a review
 of the plan's section Release 2.0: the 1.2 GHz grade, with the requirements
-and the release 2.0 baseline at hand, before the RTL was changed. Bench runs are named by their
-``+test=`` argument.
+and the release 2.0 baseline at hand, before the RTL was changed. Rows
+R21-1 to R21-5 come from a reading of the release 2.1 work item (area and hold
+recovery of the 1.2 GHz grade) before it was settled, and rows R9-1 onward
+from a review of the plan's section Release 2.1: area and hold recovery, with
+the requirements and the work item at hand, before the RTL or the flow
+changed. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -663,3 +667,171 @@ and the release 2.0 baseline at hand, before the RTL was changed. Bench runs are
        elaboration check holds the words within the macro.
      - ``unit-fft`` at each width and ``workload``, if a loop register is
        ever added
+   * - R21-1
+     - The item first asked the top to catch 28 of 30 mutants with new cases
+       for survivors 3, 7 and 15, which no port can show (``apb_prdata`` on a
+       write is not defined, a bank read two beats early at the same word,
+       held handshake fields that change only with a new request), so 26 of
+       30 was the best case, and an RTL change for area redraws the top's
+       mutants.
+     - high
+     - The lock's bar binds on the 2.1 draw. A survivor that a port can show
+       gets a bench case as a patch, and one that fails the bar is listed as
+       pending for the lock to take the patch.
+     - mutants at each RTL step and at the release
+   * - R21-2
+     - Flat hold at FF also reads the partition's own paths, which its flow
+       repairs with 10 ps of margin and which read +9.9 ps in the 2.0 release
+       build. A flat bound of +10 ps could fail on a partition path while the
+       top reached +13.9 ps, and raising the partition's margin to 20 ps cost
+       1,608 buffers in release 1.0.
+     - medium
+     - +10 ps at the top (sign-off), +9 ps flat.
+     - the top's sign-off goals and the flat timing check
+   * - R21-3
+     - 1.5 points of partition utilization are 120 um². Undoing every adder
+       that the grade grew reaches about 57.0%, so about 40 um² must come
+       from logic the grade did not grow, and the placed worst path starts at
+       a ``cosine`` register, so sign logic of a folded table placed after
+       those registers would lengthen it.
+     - medium
+     - The plan names where the area comes from, and a folded table sits
+       ahead of the ``cosine`` and ``sine`` registers.
+     - the placed partition runs
+   * - R21-4
+     - The item required an empty pending list and ``make release`` passing,
+       while a target missed after three attempts stays listed as pending.
+     - low
+     - A listed miss leaves 2.1 unreleased, its failing release run is
+       recorded, and the README keeps 2.0 as the current release.
+     - the release record
+   * - R21-5
+     - The macros carry 16.795 of the partition's 18.129 mW and 127.10 of
+       the top's 131.71 mW, so goals at the 2.0 totals leave 0.001 and
+       0.005 mW, below the spread between two builds of the same RTL.
+     - medium
+     - The own cells (``power_mw - macro_power_mw``) get goals of at most
+       1.36 and 4.69 mW, 2% over 2.0, and the totals keep 19.34 and
+       139.72 mW.
+     - the goals of both sign-off runs
+   * - R9-1
+     - The area section named no measure with its size. Outside the twiddle
+       multipliers (+4.8 ps placed) and ``chan_power`` (+5.5 ps), the units
+       grew 36.5 um² over release 1.4, and deleting all three twiddle tables
+       (77.7 um²) gives 114 of the 118 um² needed, so part of the area must
+       come from the two tightest units, which the plan gave no setup budget.
+     - high
+     - The plan lists each measure with its area and its placed setup at SS.
+       The area comes from the twiddle datapath itself: the tables folded to
+       one octant ahead of the coefficient registers, the products sized to
+       the coefficients' range, and only the carry of the products' low bits
+       registered. Each step is placed and read with setup at SS.
+     - the placed partition at each step (run record Release 2.1: partition
+       area)
+   * - R9-2
+     - The area tables did not add up on one basis: the sub-unit column is up
+       to 20.5 um² from the normal run, the operator table sums the planned
+       areas before mapping, which overlap "other", and the speed grade's
+       growth is given as 60, 88, 95 and 116 um² in different places.
+     - medium
+     - The plan states the basis of each table (synthesized, analysis run,
+       planned operators, placed), and the split of the 1.47 points is made
+       on placed area alone.
+     - the run record's tables with the commands that made them
+   * - R9-3
+     - The twiddle angles reach 189, 180 and 144 of 256 in the three stages,
+       so a fold over all eight octants builds swap and sign terms for
+       angles that never occur, and mutants there can't be shown at a port,
+       with the top at its bar.
+     - medium
+     - The generator checks every position that each stage's index can take
+       against the full table, and the mutants of both levels are drawn
+       again on the 2.1 RTL and their survivors read.
+     - equivalence of the placed partition with the 2.0 RTL; mutants on both
+       levels
+   * - R9-4
+     - The top's lead of 30 ps over the partitions takes setup from every
+       path from a partition into the top, the table port's read data and
+       status among them, and from the bank drivers' other loads, while flat
+       setup in 2.0 was +6.2 ps.
+     - medium
+     - The record gives sign-off setup at the top and flat setup with their
+       worst paths.
+     - sign-off slack of the top; the flat timing check
+   * - R9-5
+     - The port budgets count from the mean clock arrival, and the lead
+       moves the top's port registers against the partitions, so the
+       outputs could lose hold and ``out_ready`` setup.
+     - medium
+     - No change: sign-off's mean arrival counts only the top's own
+       registers, so it moves with them, and the port registers keep their
+       place against it. Port skew, output hold and the ``out_ready`` path
+       are read in the run.
+     - sign-off ``clocks`` (port skew) and ``slack``; the hold buffer check
+       by class
+   * - R9-6
+     - The plan gave no forecast of the hold buffers by class against the
+       cap of 675, and the scan links between a delayed driver's leaf and an
+       early one, the drivers' own inputs and the ECO add buffers of their
+       own.
+     - medium
+     - The hold buffer check reports every class and the flop D pins by
+       unit, and counts the ECO's pads, against the cap of 675.
+     - the hold buffer check on the final netlist
+   * - R9-7
+     - An ECO that times only ``func`` can leave scan inputs under +10 ps in
+       ``shift``, and the 11.6 ps optimism of the layout timer does not apply
+       to sign-off's parasitics.
+     - medium
+     - The ECO pads only the ends that miss 12 ps on sign-off's parasitics
+       and constraints, and sign-off's goals hold hold at FF to 10 ps in both
+       modes.
+     - the top's goals ``hold_slack_func_FF_ns`` and
+       ``hold_slack_shift_FF_ns``
+   * - R9-8
+     - A delayed driver's sibling with a second stage drives a buffer, so
+       its net is a trunk under the clock layer rule, and a large stage
+       between bank columns once took the top's VSS drop to 1.73%.
+     - medium
+     - Seen: the siblings broke the clock layer rule at three short nets
+       between their stages, and were dropped. The release keeps the 2.0
+       tree with the top's lead alone, and the clock layer rule and the
+       top's IR are read on its layout.
+     - the clock layer rule; sign-off ``ir`` at the top
+   * - R9-9
+     - The top's own-cell goal leaves 0.088 mW over 2.0, less than the
+       0.15 mW between two builds of the same RTL, and the siblings toggle
+       every cycle.
+     - medium
+     - The release adds no clock stage, and the fewer hold buffers free
+       switching power. Power and idle power are read in the release build.
+     - the sign-off goals; the idle power check
+   * - R9-10
+     - CI's window of 54 +/- 4% passes 57.0% and 58.0% alike, so the 56.5%
+       target was checked nowhere.
+     - medium
+     - The floorplan check also holds the partition to 56.5%.
+     - the CI floorplan check
+   * - R9-11
+     - The item compares the hold buffers with the first 2.0 pass (619), and
+       the plan used two later clean builds instead.
+     - medium
+     - The first pass is rebuilt from its commit and counted by class.
+     - the hold buffer check on the rebuilt first pass
+   * - R9-12
+     - The plan left out the lock copy, the dropped patch, and the handling
+       of survivors (patch with its case, pending row, listing of the top's
+       survivors 3, 7 and 15).
+     - medium
+     - The lock is copied and the patch dropped first; the mutants section
+       of the plan names these steps.
+     - ``signoff run --only lock,design,bench,coverage,mutants`` at both
+       levels
+   * - R9-13
+     - The closure left out the fresh clone with an empty HOME, ``make
+       release``, the hand-off manifest, the integration notes' 1.4
+       figures, the release table, the three-attempt rule and CI within
+       about 20 minutes.
+     - low
+     - The plan's closure names them.
+     - the release run and its record

@@ -1519,3 +1519,285 @@ Release 2.0: closing passes at 833 ps). The moved stages lengthen the top's
 clock paths to the banks, which the hold repair pays for: the top holds 817
 hold buffers, which release 2.0 reports without the bound of releases 1.2 to
 1.4.
+
+
+Release 2.1: area and hold recovery
+-----------------------------------
+
+Release 2.1 keeps the 1.2 GHz grade with the function, ports, outline, pins
+and period of release 2.0, and wins back the margin that the grade cost. The
+partition returns to the density of release 1.4, and the top's hold is fixed
+at the clock. Every target of release 2.0 stands. These are added or
+tightened:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+     - release 2.0
+     - checked by
+   * - partition utilization at global placement, released outline
+     - at most 56.5%
+     - 58.0%
+     - CI floorplan check
+   * - hold at FF, top, both modes
+     - at least +10 ps
+     - +6.8 ps
+     - sign-off, and the own hold check of the top
+   * - flat hold at FF across the hierarchy, both modes
+     - at least +9 ps
+     - +6.9 ps
+     - flat timing check
+   * - hold buffers at the top, each counted once
+     - at most 675
+     - 817
+     - hold buffer check
+   * - own cells' power at TT on the workload (``power_mw -
+       macro_power_mw``), partition / top
+     - at most 1.36 / 4.69 mW
+     - 1.334 / 4.602 mW
+     - sign-off goals
+   * - setup at SS, partition / top / flat
+     - at least 0, reported against 2.0
+     - +12.3 / +37.1 / +6.2 ps
+     - sign-off, flat timing check
+
+The 56.5% is release 1.4's figure and the 675 hold buffers its count. The flat
+bound is a step below the top's because flat hold also reads the partition's
+own paths, which the partition's flow repairs with 10 ps of margin and which
+read +9.9 to +11.5 ps across the 1.4 and 2.0 builds. The macros carry 92.6% of
+the partition's power and 96.5% of the top's, at fixed figures, so the own
+cells get goals of their own, 2% over release 2.0.
+
+Partition area
+~~~~~~~~~~~~~~
+
+The table gives the partition's synthesized area by unit for the 1.4 RTL at
+909 ps as release 1.4 built it, the 1.4 RTL at the derated 833 ps of the 2.0
+synthesis script, and the 2.0 RTL at 833 ps. The FFT's sub-units come from a
+synthesis run that keeps them apart, which costs some optimization across
+their edges, so its totals lie up to 20 um² from the normal run's (run record
+Release 2.1: partition area).
+
+.. list-table:: Synthesized area in um²
+   :header-rows: 1
+
+   * - unit
+     - 1.4 RTL, 909 ps
+     - 1.4 RTL, 833 ps
+     - 2.0 RTL, 833 ps
+   * - twiddle multipliers (3, with their flops)
+     - 1,273.3
+     - 1,341.4
+     - 1,336.2
+   * - twiddle tables (3)
+     - 77.9
+     - 78.2
+     - 77.7
+   * - butterflies (8)
+     - 516.9
+     - 530.4
+     - 537.8
+   * - delay lines, standard cells
+     - 414.9
+     - 414.9
+     - 414.9
+   * - FFT counter and control
+     - 21.7
+     - 21.5
+     - 22.1
+   * - ``chan_bins``
+     - 175.8
+     - 184.1
+     - 189.8
+   * - ``chan_power``
+     - 158.3
+     - 162.9
+     - 164.2
+   * - ``chan_capture``
+     - 80.2
+     - 81.9
+     - 90.8
+   * - ``chan_table`` and ``chan_clock``
+     - 62.3
+     - 63.5
+     - 63.5
+   * - SRAM macros and ties
+     - 1,276.2
+     - 1,276.2
+     - 1,276.2
+   * - total, normal synthesis run
+     - 4,059.1
+     - 4,175.5
+     - 4,178.5
+   * - utilization at global placement
+     - 56.5%
+     - 57.6%
+     - 58.0%
+
+.. list-table:: Synthesized area by kind of operator in um², before mapping
+   :header-rows: 1
+
+   * - kind
+     - 1.4 RTL, 909 ps
+     - 1.4 RTL, 833 ps
+     - 2.0 RTL, 833 ps
+   * - multipliers (12 twiddle 20x16, 2 power squares 20x20, window 18x12,
+       bin gain 20x16)
+     - 1,256.4
+     - 1,307.4
+     - 1,313.1
+   * - adders (butterflies, twiddle combines, power sum)
+     - 327.2
+     - 336.4
+     - 310.9
+   * - twiddle tables
+     - 77.9
+     - 78.2
+     - 77.7
+   * - multiplexers (the bin shifter)
+     - 29.8
+     - 29.8
+     - 29.8
+   * - flops
+     - 839.9
+     - 839.9
+     - 849.0
+   * - other (selects, clamps, saturation, control, small adders, mapping)
+     - 836.9
+     - 874.0
+     - 903.5
+
+The 2.0 partition places 118 um² more than release 1.4 (4,643.6 against
+4,525.4 um², 1.47 points). Of that, 1.1 points come from the derated 833 ps
+clock on the unchanged RTL, nearly all in datapath built for speed: the
+twiddle multipliers grow by 68 um², the butterflies by 14, the bin gain
+multiply by 8 and the power squares by 5. The other 0.35 points come from the
+2.0 RTL: the coefficient stage's 31 flops (11 um²) and 17 um² more placement
+buffers on the twiddle and power paths, which are the partition's tightest at
++4.8 and +5.5 ps where the 1.4 RTL had +19.7 ps. The twelve 20x16 twiddle
+products take a third of the partition's standard-cell area, so the recovery
+works there first: logic that gives the same pixel values in fewer cells,
+such as the twiddle tables, which repeat by symmetry, and adders sized for
+slack they don't use. A folded table with its sign logic sits ahead of the
+``cosine`` and ``sine`` registers, because the placed partition's worst path
+starts at those registers. No unit or macro shrinks, ``FFT_WIDTH`` stays 20,
+the coefficient stage stays and no stage is added or removed. Every change is
+proved equal to the 2.0 unit by the equivalence checker, or passes the FFT
+unit bench at every width and the locked bench, and is placed and judged with
+utilization and setup at SS read together.
+
+Top hold at the clock
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's hold buffers were counted by the kind of endpoint that each reaches
+first, and by the unit of that endpoint, in the release 2.0 build, in the
+clean build of the first closing pass with the level-3 stage still in the
+bank array (``release20-clean-b``), and in the clean build that gathered the
+trunk loads but kept the stages in the array (``release20-clean-a``). The
+layout of the very first 2.0 pass, with 619 buffers, was not kept.
+
+.. list-table:: Hold buffers at the top by class of path
+   :header-rows: 1
+
+   * - class
+     - ``release20-clean-b``
+     - ``release20-clean-a``
+     - release 2.0
+   * - bank write ports (data, address, enable)
+     - 14
+     - 120
+     - 120
+   * - bank read ports (address, enable)
+     - 18
+     - 48
+     - 53
+   * - flop D pins, the steering flops' pixel hop among them
+     - 409
+     - 465
+     - 482
+   * - scan inputs
+     - 107
+     - 120
+     - 116
+   * - output ports
+     - 33
+     - 42
+     - 46
+   * - total
+     - 581
+     - 795
+     - 817
+
+The clock arrivals after the tree, at FF before hold repair, show the cause.
+In ``release20-clean-b`` the bank clock pins stood 14.4 ps ahead of the
+registers that drive the banks (221.1 against 235.5 ps). The bank branch is
+matched to the mean of all the top's registers, but a match can only add
+delay, and that build's register tree came out slow, so the banks kept a lead
+that nobody chose. In the later builds the register tree came out 16 ps faster
+before its match, the match added its delay above the tap that the banks
+share, and the banks stood only 0.7 and 3.5 ps ahead of their drivers. Every
+bank input needs 50 ps of hold in the SRAM's view, so the repair buffered 120
+write and about 50 read inputs. The steering flops at the same time moved 4
+to 5 ps later against the partitions (235.3 to 239.6 ps, with the partition
+pins unchanged at 117.6 ps), and the pixel hop's median hold before repair
+fell from +23.9 to +15.7 ps, which the steering flops' D pins paid for. The
+five stages moved out of the array in release 2.0 are not the cause: the
+build that kept them in the array had 795 buffers.
+
+The fix sets the top's relation to the partitions on purpose, at the clock,
+and repairs the last hold paths on sign-off's parasitics:
+
+- The top's registers are matched a lead of 30 ps at SS ahead of the
+  partitions' registers. The pixel hop had +105 ps of setup at SS and a
+  median of +16 ps of hold at FF before repair, and the top's paths into the
+  partitions kept at least +57 ps of hold at FF, so the lead moves margin
+  from the hop's setup to its hold and takes some of the inputs' spare hold.
+  The port budgets count from the mean arrival of the top's own registers,
+  which moves with them.
+- The bank tap at the register tree's root, the hand-built bank tree, the
+  bank match and the five stages out of the bank array stay as in release
+  2.0, so the clock layer rule and the top's IR share are not touched.
+- The hold margins of the flow stay as release 2.0 set them. The top's
+  sign-off hold is judged at FF on the sign-off parasitics, where scan
+  inputs read up to 11.6 ps worse than the layout timer after global routing
+  (section Hold margin by class of path). The routed top is therefore
+  extracted by sign-off, and the timing ECO pads each end that misses 12 ps
+  there, by sign-off's own constraints, with a buffer ahead of its pin,
+  before the whole sign-off run. The ECO's margin rises from 5 ps.
+
+Two other fixes were tried on the 2.0 partition views and dropped (run record
+Release 2.1: top hold at the clock). A bank branch fed from its own buffer at
+the channel crossing reached the banks no earlier (347.5 against 346.6 ps at
+SS), since its longer wire to the bank columns ate the saved stage. Sibling
+leaves that delay the registers driving the banks by 30 ps took the bank
+buffers from about 100 to 27, but the short nets between their two stages
+broke the clock layer rule at three places.
+
+The insertion delay does not change, and the spread over every ``clk_smp``
+sink grows by at most the top's lead, within 100 ps.
+
+Mutants and closure
+~~~~~~~~~~~~~~~~~~~
+
+The release 2.1 lock adds the unit-gain power case to the bench's ``unmap``
+run, so the bench patch of release 2.0 leaves ``tests/bench``. Any RTL change
+redraws the mutants of both levels, so coverage and mutants run on both levels
+at every RTL step. A survivor that a port can show gets a bench case from the
+interface specification as a patch under ``tests/bench``, whose first
+paragraph gives its case. If the release bar then fails on a survivor that
+only such a case catches, ``nile_idm:mutants`` or ``nile_chan:mutants`` is
+listed in ``signoff/pending`` with the survivor and the patch, for the lock to
+take. A survivor that no port can show, such as the top's 2.0 survivors 3, 7
+and 15, is listed in the verification guide with its reason.
+
+Both levels then go through scan, clock trees, routing, GDS and ``signoff run
+--record``, followed by every own check, the hand-off set with a manifest that
+names release 2.1, and the release bars, in one ``make signoff`` and ``make
+release`` from a fresh clone with an empty HOME. The integration notes are
+brought to 2.1 throughout, the run records hold a table of 2.0 against 2.1,
+and CI stays within about 20 minutes. A target that three different,
+well-founded attempts have missed stays in ``signoff/pending`` with its best
+figure and what limits it, and 2.1 is then not released: the README keeps 2.0
+as the current release.
