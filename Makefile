@@ -139,7 +139,17 @@ SIGNOFF_FLAGS ?= --record
 signoff-chan: synth-chan layout-chan
 	$(SIGNOFF) run signoff/nile_chan.toml $(SIGNOFF_FLAGS) --out build/signoff/nile_chan
 
-signoff-top: signoff-chan synth-top layout-top
+# The top's routed layout is extracted by sign-off first, and the timing ECO
+# then pads its last hold paths on those parasitics before the whole run.
+# The fill stage and the ECO both write the final layout, so both run again,
+# in this order.
+TOP_ROUTED_RUN := build/signoff/nile_idm.routed
+
+signoff-top: signoff-chan synth-top
+	rm -f $(TOP_PNR)/12_final.odb $(TOP_PNR)/13_eco.odb
+	$(MAKE) layout-top
+	$(SIGNOFF) run signoff/nile_idm.toml --only parasitics --out $(TOP_ROUTED_RUN)
+	$(MAKE) eco-top FLOW_ECO_RUN_nile_idm=$(TOP_ROUTED_RUN)
 	$(SIGNOFF) run signoff/nile_idm.toml $(SIGNOFF_FLAGS) --out build/signoff/nile_idm
 
 # Release bars on both levels, on the layouts of the last sign-off

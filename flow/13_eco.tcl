@@ -7,6 +7,12 @@ source [file join $flow_dir common floorplan.tcl]
 source [file join $flow_dir common clock.tcl]
 source [file join $flow_dir common final.tcl]
 
+# Time the repair by the level's sign-off constraints where it names them,
+# since the flow's own constraints add hold margin for the estimate of global
+# routing, which sign-off's parasitics no longer need
+if {[info exists eco_sdc]} {
+  set ::env(FLOW_SDC) $eco_sdc
+}
 set ::clock_tree_built 1
 load_stage 12_final
 apply_rules
@@ -17,6 +23,35 @@ foreach corner [flow_corners] {
   read_spef -corner $corner [file join $spef_dir $corner.spef]
 }
 report_corners 13_eco.before
+
+# Pad each end that misses the hold margin with a buffer ahead of its pin
+# The repair pads every end near the margin on its own wire estimate, while
+# sign-off's parasitics name the few ends that really miss. A round times the
+# new buffers' nets without wires, so it goes on until every end meets the
+# margin or four rounds are spent.
+proc pad_hold_ends {margin master_name} {
+  set block [ord::get_db_block]
+  set count 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+    puts "ECO hold round $round: [llength $ends] ends under $margin ps"
+    if {[llength $ends] == 0} {
+      break
+    }
+    foreach end $ends {
+      set pin [get_property $end endpoint]
+      set name [get_full_name $pin]
+      set slack [get_property $end slack]
+      set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $master_name -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
+        -buffer_name eco_hold_$count -net_name eco_hold_${count}_net
+      puts [format "  padded %s at %.1f ps" $name $slack]
+      incr count
+    }
+  }
+  puts "ECO hold: $count buffers"
+}
 
 # Record every cell and its master, to find the ones the repair touches
 set block [ord::get_db_block]
@@ -30,7 +65,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+if {[info exists eco_hold_pad]} {
+  pad_hold_ends $eco_hold_margin $eco_hold_pad
+} else {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

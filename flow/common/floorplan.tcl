@@ -282,6 +282,11 @@ proc place_cell_near {inst x y occupancy_name {row_reach 12}} {
   }
   lassign $best cost row site_x
   set row_y [[$row getBBox] yMin]
+
+  # Free a cell that an earlier step placed here, so that it can move again
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
   $inst setOrient [$row getOrient]
   $inst setLocation $site_x $row_y
   $inst setPlacementStatus FIRM

@@ -26,9 +26,11 @@ proc mean_pin_arrival {pins corner} {
 }
 
 # Give the gap from the top registers to the partition registers
-proc top_match_gap {partitions inside corner} {
+# The top is aimed a lead ahead of the partitions, which the pixel hop's hold
+# needs and the top's paths into the partitions can give.
+proc top_match_gap {partitions inside lead corner} {
   set pins [lmap partition $partitions {get_pins $partition/clk_smp}]
-  set target [expr {[mean_pin_arrival $pins $corner] + $inside}]
+  set target [expr {[mean_pin_arrival $pins $corner] + $inside - $lead}]
   return [list $target [mean_clock_arrival clk_smp $corner]]
 }
 
@@ -111,7 +113,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set corner [lindex [flow_corners] 0]
 set inside [block_tree_latency [block_library [lindex [block_views] 1] $corner]]
-match_clock_branch top $top_net [list top_match_gap $partitions $inside $corner]
+match_clock_branch top $top_net [list top_match_gap $partitions $inside $top_clock_lead $corner]
 
 set macro_pins {}
 foreach gate $bank_gates {

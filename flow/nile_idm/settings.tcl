@@ -114,6 +114,11 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_match_step 40.0
 set clock_match_limit 12
 set clock_max_skew 25
+# Top register lead over the partition registers, at the slow corner. The
+# pixel hop into the steering flops read +2 ps of hold at the fast corner
+# before repair (median +18 ps) with +105 ps of setup at the slow one, while
+# the top's paths into the partitions kept +57 ps of hold at the fast corner.
+set top_clock_lead 30.0
 set clock_cluster_size 24
 set clock_cluster_diameter 20
 set cts_setup_margin 10
@@ -129,8 +134,13 @@ set route_hold_margin 15
 set route_passes 4
 
 # ECO
+# The ECO repairs on sign-off's parasitics and constraints of the main mode,
+# and pads only the ends that miss hold there. Its hold margin of 12 ps keeps
+# the top's 10 ps hold target at FF with 2 ps for the rerouted nets.
+set eco_sdc constraints/nile_idm.func.sdc
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 12
+set eco_hold_pad BUFx2_ASAP7_75t_R
 
 # Final
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
