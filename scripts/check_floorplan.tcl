@@ -396,6 +396,7 @@ if {$level eq "nile_chan"} {
   }
   set utilization [expr {100.0 * $area / $core_area}]
   check "utilization" [near $utilization 54.0 4.0] [format "%.1f%% of the core, 54%% planned, 4 points allowed for scan, taps and repair" $utilization]
+  check "utilization of release 2.1" [expr {$utilization <= 56.5}] [format "%.1f%% of the core, at most 56.5%%, the density of release 1.4" $utilization]
 
   set order {}
   foreach master $macro_masters {

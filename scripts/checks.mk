@@ -31,24 +31,27 @@ CHECK_CELL_MODELS := $(wildcard $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_*.v) $(
 checks: check-flat check-clock check-vt check-ir check-rules check-scan check-bank-branch check-hold-buffers check-idle-power check-spares
 	@echo "checks: PASS"
 
-# Targets of release 2.0 (plan, section Release 2.0: the 1.2 GHz grade)
-# Release 2.0 reports the hold buffers of the top without a bound, where
-# releases 1.2 to 1.4 held them to half the 1,377 of the 1.1 top. Idle power
+# Targets of releases 2.0 and 2.1 (plan, sections Release 2.0: the 1.2 GHz
+# grade, and Release 2.1: area and hold recovery)
+# Release 2.1 holds the top's hold buffers to release 1.4's count. Idle power
 # of the top's own cells and banks stays within release 1.4's bound of
 # 5.95 mW scaled to the clock, 5.95 x 909 / 833.
 IDLE_MAX_TOP_MW := 6.49
 
 # Flat timing of the top with every partition copy
 # Setup and hold at the slow corner and hold at the fast one, in each mode,
-# one corner and mode to a session.
+# one corner and mode to a session. Release 2.1 holds flat hold at the fast
+# corner to at least 9 ps.
 FLAT_SESSIONS := func:SS:setup,hold func:FF:hold shift:SS:setup,hold shift:FF:hold
+FLAT_HOLD_FLOOR_FF := 9.0
 
 check-flat:
 	@rm -rf $(CHECKS_DIR)/flat; mkdir -p $(CHECKS_DIR)/flat; failed=0; \
 	for session in $(FLAT_SESSIONS); do \
 	  IFS=: read -r mode corner checks <<< "$$session"; \
 	  echo "check-flat: $$mode $$corner"; \
-	  env FLAT_TOP=nile_idm FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CHECKS="$${checks//,/ }" \
+	  floor=0.0; [ $$corner != FF ] || floor=$(FLAT_HOLD_FLOOR_FF); \
+	  env FLAT_TOP=nile_idm FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CHECKS="$${checks//,/ }" FLAT_HOLD_FLOOR=$$floor \
 	    FLAT_NETLISTS="$(CHAN_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v" \
 	    FLAT_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef FLAT_BLOCK_SPEF=$(CHAN_SIGNOFF)/parasitics/$$corner.spef \
 	    FLAT_INSTANCES="$(CHECK_PARTITIONS)" FLAT_SDC=constraints/nile_idm.$$mode.sdc \

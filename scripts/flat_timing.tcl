@@ -81,6 +81,12 @@ if {[info exists flat_load_only]} {
 
 # Judge each asked check
 set checks [expr {[info exists ::env(FLAT_CHECKS)] ? $::env(FLAT_CHECKS) : {setup hold}}]
+
+# Hold may have to keep a margin above zero
+set floors [dict create setup 0.0 hold 0.0]
+if {[info exists ::env(FLAT_HOLD_FLOOR)] && $::env(FLAT_HOLD_FLOOR) ne ""} {
+  dict set floors hold $::env(FLAT_HOLD_FLOOR)
+}
 set failures 0
 set summary [open [file join $out_dir summary.tsv] w]
 foreach check $checks {
@@ -95,13 +101,14 @@ foreach check $checks {
   set slack [expr {[get_property $path slack]}]
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
-  set verdict [expr {$slack >= 0 ? "pass" : "FAIL"}]
-  if {$slack < 0} {
+  set floor [dict get $floors $check]
+  set verdict [expr {$slack >= $floor ? "pass" : "FAIL"}]
+  if {$slack < $floor} {
     incr failures
   }
   set endpoints [llength [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-  puts [format "flat_timing: %s %s %s slack %.1f ps, %d failing endpoints, %s to %s" \
-    $verdict $check $corner $slack $endpoints $start $end]
+  puts [format "flat_timing: %s %s %s slack %.1f ps (at least %.1f), %d failing endpoints, %s to %s" \
+    $verdict $check $corner $slack $floor $endpoints $start $end]
   puts $summary [join [list $mode $corner $check $slack $endpoints $start $end] \t]
 
   # Keep the worst paths

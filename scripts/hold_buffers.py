@@ -10,7 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_shift import cell_outputs, read_netlist  # noqa: E402
 
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^(?:hold|eco_hold_)(\d+)$")
 BUFFER = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_")
 KINDS = ("bank", "partition", "scan", "flop", "output")
 KIND_TITLES = {"bank": "line-buffer SRAM pin", "partition": "partition input pin", "scan": "scan input (SI)",
@@ -100,12 +100,13 @@ class Top:
             return "unclassified", f"clock pin {cell}/{pin}"
         if base == "SI":
             return "scan", base
-        return "flop", base
+        return "flop", cell.lstrip("\\").split(".")[0]
 
     def reach(self, net):
         """Return the endpoint kinds, bank groups and problems reached from a net."""
         kinds = set()
         groups = set()
+        units = set()
         problems = []
         pending = [net]
         seen = set()
@@ -134,7 +135,9 @@ class Top:
                 kinds.add(kind)
                 if kind == "bank":
                     groups.add(detail)
-        return kinds, groups, problems
+                if kind == "flop":
+                    units.add(detail)
+        return kinds, groups, units, problems
 
 
 def count(netlists, top, liberty_files, models, bank_name):
@@ -184,7 +187,7 @@ def count(netlists, top, liberty_files, models, bank_name):
     # Classify each buffer by the first kind it reaches in the order of KINDS
     rows = {}
     for cell, (master, _, output) in sorted(holds.items()):
-        kinds, groups, found = graph.reach(output)
+        kinds, groups, units, found = graph.reach(output)
         kind = next((each for each in KINDS if each in kinds), None)
         if found:
             problems += [f"{cell}: {problem}" for problem in found[:3]]
@@ -194,6 +197,8 @@ def count(netlists, top, liberty_files, models, bank_name):
         group = ""
         if kind == "bank":
             group = "both" if len(groups) == 2 else next(iter(groups))
+        elif kind == "flop":
+            group = next(iter(units)) if len(units) == 1 else "several units"
         rows[cell] = (master, kind, group, chain_of.get(cell, ""), "+".join(each for each in KINDS if each in kinds))
     return rows, problems
 
@@ -255,7 +260,7 @@ def main():
     label = args.label or str(args.netlist[0])
     lines = [f"Hold buffers, {args.top}", "=" * (len(args.top) + 14), "",
              "Netlists: " + ", ".join(str(path) for path in args.netlist), "",
-             f"{total} hold buffers (instances hold<N>) in {chains} chains. Each buffer is counted once, at the first",
+             f"{total} hold buffers (instances hold<N>, and eco_hold_<N> of the timing ECO) in {chains} chains. Each buffer is counted once, at the first",
              "kind in this table that its fanout reaches.", "",
              "=====================================================  =======  ======",
              "endpoint kind                                          buffers  chains",
@@ -271,6 +276,13 @@ def main():
               f"Limits: total {args.max_total if args.max_total is not None else 'none'}, "
               f"bank {args.max_bank if args.max_bank is not None else 'none'}.", "",
               f"Result: {'FAIL' if failures else 'PASS'}", ""]
+    units = {}
+    for cell, (master, kind, group, head, _) in rows.items():
+        if kind == "flop":
+            units[group] = units.get(group, 0) + 1
+    lines += ["Flop D buffers by the unit of their endpoint:", ""]
+    lines += [f"- {unit}: {value}" for unit, value in sorted(units.items(), key=lambda item: -item[1])]
+    lines.append("")
     lines += [f"- {failure}" for failure in failures[:50]]
     if len(failures) > 50:
         lines.append(f"- and {len(failures) - 50} more")
@@ -280,10 +292,11 @@ def main():
     for kind in KINDS + ("unclassified",):
         tsv.append(f"{label}\t{kind}\t{summary[kind][0]}\t{summary[kind][1]}")
     tsv += [f"{label}\tbank_{group}\t{value}\t" for group, value in groups.items()]
+    tsv += [f"{label}\tflop_{unit}\t{value}\t" for unit, value in sorted(units.items())]
     tsv.append(f"{label}\ttotal\t{total}\t{chains}")
     (args.out / "hold_buffers.tsv").write_text("\n".join(tsv) + "\n")
     buffers = ["# written by scripts/hold_buffers.py", "buffer\tcell\tkind\tbank_group\tchain_head\treaches"]
-    buffers += ["\t".join((cell,) + row) for cell, row in sorted(rows.items(), key=lambda item: int(item[0][4:]))]
+    buffers += ["\t".join((cell,) + row) for cell, row in sorted(rows.items(), key=lambda item: (item[0].startswith("eco"), int(HOLD_NAME.match(item[0]).group(1))))]
     (args.out / "buffers.tsv").write_text("\n".join(buffers) + "\n")
 
     for line in lines[6:18]:

@@ -7,11 +7,12 @@ CHECK_TT_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach flavor,RVT
 CHECK_MODELS := $(sort $(wildcard models/*.sv))
 
 # Hold buffers of the top by endpoint kind
-# Limits are off unless given, for example HOLD_MAX_TOTAL=1400 HOLD_MAX_BANK=350.
+# Release 2.1 holds the total to release 1.4's 675, and the bank share is
+# off unless given, for example HOLD_MAX_BANK=350.
 HOLD_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
 HOLD_PARTITION_NETLIST ?= $(CHAN_SIGNOFF)/layout/final.v
 HOLD_LIBERTY ?= $(CHECK_LIBERTY)
-HOLD_MAX_TOTAL ?=
+HOLD_MAX_TOTAL ?= 675
 HOLD_MAX_BANK ?=
 HOLD_LABEL ?= $(notdir $(TOP_SIGNOFF))
 HOLD_COMMAND = python3 scripts/hold_buffers.py --top nile_idm $(addprefix --liberty ,$(HOLD_LIBERTY)) \

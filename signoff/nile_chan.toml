@@ -68,3 +68,11 @@ reason = "the layout flow swaps flops for scan flops after the floorplan and sti
 [[goal]]
 figure = "power_mw"
 max = 19.34
+
+# Release 2.1 goal (plan, section Release 2.1: area and hold recovery)
+# The macros' fixed figures carry most of the power, so the own cells get a
+# goal of their own, release 2.0's 1.334 mW plus 2%.
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 1.36

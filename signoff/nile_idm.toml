@@ -125,3 +125,21 @@ fails = "bench"
 [[goal]]
 figure = "power_mw"
 max = 139.72
+
+# Release 2.1 goal (plan, section Release 2.1: area and hold recovery)
+# The macros' fixed figures carry most of the power, so the own cells get a
+# goal of their own, release 2.0's 4.602 mW plus 2%.
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 4.69
+
+# Hold at FF in both modes keeps 10 ps (plan, section Release 2.1: area and
+# hold recovery)
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
