@@ -4,9 +4,11 @@
 import argparse
 import math
 import os
+import sys
 
 STAGES = 3
 POINTS = 256
+EIGHTH = POINTS // 8
 
 
 def coefficient(position, size):
@@ -20,10 +22,43 @@ def coefficient(position, size):
     return cosine, sine
 
 
-def literal(value):
-    if value < 0:
-        return "-16'sd%d" % -value
-    return "16'sd%d" % value
+def eighth(step):
+    # Cosine and sine of the first octant, in 256ths of a turn
+    theta = 2.0 * math.pi * step / POINTS
+    near = math.floor(math.cos(theta) * 16384.0 + 0.5)
+    far = math.floor(math.sin(theta) * 16384.0 + 0.5)
+    return near, far
+
+
+def folded(position, size):
+    # The RTL's fold, step for step, for the check against the full table
+    stage = int(round(math.log(POINTS // size, 4)))
+    quarter = size // 4
+    q, r = divmod(position, quarter)
+    angle = (r * (0, 2, 1, 3)[q]) << (2 * stage)
+    octant, part = divmod(angle, EIGHTH)
+    step = EIGHTH - part if octant & 1 else part
+    near, far = eighth(step)
+    swap = (octant ^ (octant >> 1)) & 1
+    cosine_negative = ((octant >> 2) ^ (octant >> 1)) & 1
+    sine_negative = ~(octant >> 2) & 1
+    cosine = far if swap else near
+    sine = near if swap else far
+    return (-cosine if cosine_negative else cosine,
+            -sine if sine_negative else sine)
+
+
+def check():
+    # Prove the fold against the full table of every stage
+    for stage in range(STAGES):
+        size = POINTS >> (2 * stage)
+        for position in range(size):
+            full = coefficient(position, size)
+            fold = folded(position, size)
+            if full != fold:
+                sys.exit("gen_twiddle: stage %d position %d: table %s, fold %s"
+                         % (stage, position, full, fold))
+        print("gen_twiddle: stage %d, %d positions match the full table" % (stage, size))
 
 
 def rom_text(script):
@@ -38,30 +73,58 @@ def rom_text(script):
     lines.append("  output logic signed [15:0] sine")
     lines.append(");")
     lines.append("")
-    lines.append("  logic [31:0] word;")
+    lines.append("  logic [1:0]         quarter;")
+    lines.append("  logic [5-2*STAGE:0] offset;")
+    lines.append("  logic [7:0]         step;")
+    lines.append("  logic [7:0]         angle;")
+    lines.append("  logic [2:0]         octant;")
+    lines.append("  logic [4:0]         part;")
+    lines.append("  logic [5:0]         folded;")
+    lines.append("  logic [14:0]        near;")
+    lines.append("  logic [14:0]        far;")
+    lines.append("  logic               swap;")
+    lines.append("  logic [14:0]        cosine_size;")
+    lines.append("  logic [14:0]        sine_size;")
     lines.append("")
-    lines.append("  assign cosine = word[31:16];")
-    lines.append("  assign sine   = word[15:0];")
+    lines.append("  // Turn the position into an angle in 256ths of a turn")
+    lines.append("  // Quarter q takes the exponent offset * (0, 2, 1, 3)[q] of its stage, and")
+    lines.append("  // every stage's turn is 256 >> 2*STAGE steps long.")
+    lines.append("  assign {quarter, offset} = index;")
     lines.append("")
-    for stage in range(STAGES):
-        size = POINTS >> (2 * stage)
-        bits = 8 - 2 * stage
-        if stage == 0:
-            lines.append("  if (STAGE == 0) begin : g_stage0")
-        elif stage < STAGES - 1:
-            lines.append("  end else if (STAGE == %d) begin : g_stage%d" % (stage, stage))
-        else:
-            lines.append("  end else begin : g_stage%d" % stage)
-        lines.append("    always_comb begin")
-        lines.append("      case (index)")
-        for position in range(size):
-            cosine, sine = coefficient(position, size)
-            assert -16384 <= cosine <= 16384 and -16384 <= sine <= 16384
-            lines.append("        %d'd%d: word = {%s, %s};"
-                         % (bits, position, literal(cosine), literal(sine)))
-        lines.append("      endcase")
-        lines.append("    end")
+    lines.append("  always_comb begin")
+    lines.append("    case (quarter)")
+    lines.append("      2'd0: step = 8'd0;")
+    lines.append("      2'd1: step = 8'(offset) << 1;")
+    lines.append("      2'd2: step = 8'(offset);")
+    lines.append("      default: step = 8'(offset) + (8'(offset) << 1);")
+    lines.append("    endcase")
     lines.append("  end")
+    lines.append("")
+    lines.append("  assign angle = step << (2 * STAGE);")
+    lines.append("")
+    lines.append("  // Fold the angle into the first octant")
+    lines.append("  assign octant = angle[7:5];")
+    lines.append("  assign part   = angle[4:0];")
+    lines.append("  assign folded = octant[0] ? 6'd%d - 6'(part) : 6'(part);" % EIGHTH)
+    lines.append("")
+    lines.append("  // Look up the first octant")
+    lines.append("  always_comb begin")
+    lines.append("    case (folded)")
+    for step in range(EIGHTH + 1):
+        near, far = eighth(step)
+        assert 0 <= near <= 16384 and 0 <= far <= 16384
+        lines.append("      6'd%d: {near, far} = {15'd%d, 15'd%d};" % (step, near, far))
+    lines.append("      default: {near, far} = '0;")
+    lines.append("    endcase")
+    lines.append("  end")
+    lines.append("")
+    lines.append("  // Swap and sign by octant")
+    lines.append("  // Octants 6 and 7 are never reached, since no exponent passes 3/4 of a turn.")
+    lines.append("  assign swap        = octant[0] ^ octant[1];")
+    lines.append("  assign cosine_size = swap ? far : near;")
+    lines.append("  assign sine_size   = swap ? near : far;")
+    lines.append("  assign cosine = (octant[2] ^ octant[1]) ? -16'(cosine_size) : 16'(cosine_size);")
+    lines.append("  assign sine   = octant[2] ? 16'(sine_size) : -16'(sine_size);")
     lines.append("")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
@@ -74,10 +137,11 @@ def main():
                         default=os.path.join(root, "rtl", "chan", "chan_fft_twiddle_rom.sv"))
     args = parser.parse_args()
 
+    check()
     text = rom_text("scripts/gen_twiddle.py")
     with open(args.output, "w") as handle:
         handle.write(text)
-    print("wrote %s" % args.output)
+    print("gen_twiddle: wrote %s" % args.output)
 
 
 if __name__ == "__main__":
