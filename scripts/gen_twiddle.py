@@ -41,7 +41,7 @@ def folded(position, size):
     near, far = eighth(step)
     swap = (octant ^ (octant >> 1)) & 1
     cosine_negative = ((octant >> 2) ^ (octant >> 1)) & 1
-    sine_negative = ~(octant >> 2) & 1
+    sine_negative = (octant >> 2) & 1
     cosine = far if swap else near
     sine = near if swap else far
     return (-cosine if cosine_negative else cosine,
@@ -50,14 +50,20 @@ def folded(position, size):
 
 def check():
     # Prove the fold against the full table of every stage
+    # The ROM gives the sine as +sin, the negated table value, and the products
+    # are sized for coefficients in [-16383, 16384].
     for stage in range(STAGES):
         size = POINTS >> (2 * stage)
         for position in range(size):
-            full = coefficient(position, size)
+            cosine, sine = coefficient(position, size)
+            full = (cosine, -sine)
             fold = folded(position, size)
             if full != fold:
                 sys.exit("gen_twiddle: stage %d position %d: table %s, fold %s"
                          % (stage, position, full, fold))
+            if not all(-16383 <= value <= 16384 for value in fold):
+                sys.exit("gen_twiddle: stage %d position %d: %s is out of the product range"
+                         % (stage, position, fold))
         print("gen_twiddle: stage %d, %d positions match the full table" % (stage, size))
 
 
@@ -124,7 +130,7 @@ def rom_text(script):
     lines.append("  assign cosine_size = swap ? far : near;")
     lines.append("  assign sine_size   = swap ? near : far;")
     lines.append("  assign cosine = (octant[2] ^ octant[1]) ? -16'(cosine_size) : 16'(cosine_size);")
-    lines.append("  assign sine   = octant[2] ? 16'(sine_size) : -16'(sine_size);")
+    lines.append("  assign sine   = octant[2] ? -16'(sine_size) : 16'(sine_size);")
     lines.append("")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"

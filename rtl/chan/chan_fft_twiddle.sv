@@ -12,20 +12,22 @@ module chan_fft_twiddle #(
   output logic signed [WIDTH-1:0] out_im
 );
 
-  localparam int PRODUCT_BITS = WIDTH + 16;
+  // Size the products to the coefficients
+  // Both coefficients lie in [-16383, 16384], since the cosine never reaches
+  // -1 and the sine register holds +sin, which never reaches -1 either. A
+  // product with its rounding half then fits WIDTH + 14 bits, and the shifted
+  // sum of two fits WIDTH + 1.
+  localparam int PRODUCT_BITS = WIDTH + 14;
   localparam int SUM_BITS = PRODUCT_BITS + 1;
   localparam int SHIFTED_BITS = SUM_BITS - 14;
   localparam logic signed [PRODUCT_BITS-1:0] HALF = PRODUCT_BITS'(8192);
-  localparam logic signed [SHIFTED_BITS-1:0] LARGEST = SHIFTED_BITS'((1 << (WIDTH - 1)) - 1);
-  localparam logic signed [SHIFTED_BITS-1:0] SMALLEST = -SHIFTED_BITS'(1 << (WIDTH - 1));
+  localparam logic signed [WIDTH-1:0] LARGEST = {1'b0, {(WIDTH-1){1'b1}}};
+  localparam logic signed [WIDTH-1:0] SMALLEST = {1'b1, {(WIDTH-1){1'b0}}};
 
-  // Clamp to the signed word range
+  // Clamp to the signed word range, which is left only where the top two bits differ
   function automatic logic signed [WIDTH-1:0] saturate(input logic signed [SHIFTED_BITS-1:0] value);
-    if (value > LARGEST) begin
-      return LARGEST[WIDTH-1:0];
-    end
-    if (value < SMALLEST) begin
-      return SMALLEST[WIDTH-1:0];
+    if (value[WIDTH] != value[WIDTH-1]) begin
+      return value[WIDTH] ? SMALLEST : LARGEST;
     end
     return value[WIDTH-1:0];
   endfunction
@@ -58,19 +60,19 @@ module chan_fft_twiddle #(
   end
 
   // Multiply
-  // Add the rounding half to the leading product of each sum, so that the
-  // combine is a two-operand add. The largest product, 2^(WIDTH+14), leaves
-  // room for it.
+  // Add the rounding half to the cosine products, so that each combine is a
+  // two-operand add.
   always_ff @(posedge clk) begin
     re_cosine <= in_re * cosine + HALF;
     im_sine   <= in_im * sine;
-    re_sine   <= in_re * sine + HALF;
-    im_cosine <= in_im * cosine;
+    re_sine   <= in_re * sine;
+    im_cosine <= in_im * cosine + HALF;
   end
 
   // Combine and saturate
-  assign sum_re = re_cosine - im_sine;
-  assign sum_im = re_sine + im_cosine;
+  // The twiddle is cos - j sin, so the sine products enter with their signs.
+  assign sum_re = re_cosine + im_sine;
+  assign sum_im = im_cosine - re_sine;
   assign shifted_re = SHIFTED_BITS'(sum_re >>> 14);
   assign shifted_im = SHIFTED_BITS'(sum_im >>> 14);
 

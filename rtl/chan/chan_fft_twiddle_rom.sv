@@ -88,6 +88,6 @@ module chan_fft_twiddle_rom #(
   assign cosine_size = swap ? far : near;
   assign sine_size   = swap ? near : far;
   assign cosine = (octant[2] ^ octant[1]) ? -16'(cosine_size) : 16'(cosine_size);
-  assign sine   = octant[2] ? 16'(sine_size) : -16'(sine_size);
+  assign sine   = octant[2] ? -16'(sine_size) : 16'(sine_size);
 
 endmodule
