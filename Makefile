@@ -167,10 +167,13 @@ handoff: layout-chan layout-top
 
 include scripts/handoff.mk
 
-# Own checks run after both sign-off runs; -k lets every check report
+# Own checks run after both sign-off runs; -k lets every check report, and
+# the channel mask run and the hand-off set follow even where a check failed
 signoff: signoff-top
-	$(MAKE) -k checks
-	$(MAKE) bench-mask
-	$(MAKE) handoff
+	@failed=0; \
+	$(MAKE) -k checks || failed=1; \
+	$(MAKE) bench-mask || failed=1; \
+	$(MAKE) handoff || failed=1; \
+	exit $$failed
 
 FORCE:
