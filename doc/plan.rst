@@ -1692,47 +1692,58 @@ Top hold at the clock
 ~~~~~~~~~~~~~~~~~~~~~
 
 The top's hold buffers were counted by the kind of endpoint that each reaches
-first, and by the unit of that endpoint, in the release 2.0 build, in the
-clean build of the first closing pass with the level-3 stage still in the
-bank array (``release20-clean-b``), and in the clean build that gathered the
-trunk loads but kept the stages in the array (``release20-clean-a``). The
-layout of the very first 2.0 pass, with 619 buffers, was not kept.
+first, and flop D pins by the unit of that endpoint, in the first 2.0 pass
+rebuilt from its commit (``release21-pass1-rebuild``), in the clean build that
+gathered the trunk loads but kept the level-3 stage in the bank array
+(``release20-clean-a``), and in the release 2.0 build.
 
 .. list-table:: Hold buffers at the top by class of path
    :header-rows: 1
 
    * - class
-     - ``release20-clean-b``
+     - first 2.0 pass
      - ``release20-clean-a``
      - release 2.0
    * - bank write ports (data, address, enable)
-     - 14
+     - 11
      - 120
      - 120
    * - bank read ports (address, enable)
-     - 18
+     - 17
      - 48
      - 53
-   * - flop D pins, the steering flops' pixel hop among them
-     - 409
-     - 465
-     - 482
-   * - scan inputs
+   * - steering flops (pixel hop from the partitions)
+     - 271
+     - 286
+     - 296
+   * - sample inputs (``u_ingress``)
      - 107
+     - 106
+     - 105
+   * - crossings (``u_handshake``, ``u_regs``)
+     - 62
+     - 67
+     - 72
+   * - other flop D pins
+     - 3
+     - 6
+     - 9
+   * - scan inputs
+     - 112
      - 120
      - 116
    * - output ports
-     - 33
+     - 36
      - 42
      - 46
    * - total
-     - 581
+     - 619
      - 795
      - 817
 
 The clock arrivals after the tree, at FF before hold repair, show the cause.
-In ``release20-clean-b`` the bank clock pins stood 14.4 ps ahead of the
-registers that drive the banks (221.1 against 235.5 ps). The bank branch is
+In the first pass the bank clock pins stood 14.4 ps ahead of the registers
+that drive the banks (221.1 against 235.5 ps). The bank branch is
 matched to the mean of all the top's registers, but a match can only add
 delay, and that build's register tree came out slow, so the banks kept a lead
 that nobody chose. In the later builds the register tree came out 16 ps faster

@@ -133,3 +133,17 @@ release20-clean-top,2026-12-27,nile_idm,signoff whole --record,37.1,0.0,6.8,0,0,
 release20-clean-checks,2026-12-27,both,make -k checks,6.2,,6.9,,,,every own check passes; clock layer rule longest stubs 0.451 and 0.192 um; insertion 433.1 ps and spread 52.5 ps SS; SLVT 3.48%; IR sums 1.705/1.712%; idle 6.311 mW; scan 1025 and 12367 compares; hold buffers 817 (failed the release 1.2 bound of 688 and passed when run again at b85fac8 without it)
 release20-clean-release,2026-12-27,both,make release,,,,,,,SIGNOFF PASS nile_chan (29 checks) and nile_idm (31 checks) with --release; signoff/pending empty
 release20-clean-handoff,2026-12-27,both,make handoff,,,,,,,43 files; manifest names release 2.0 and clk_smp at 833 ps; 13404 arcs at SS TT FF both modes; largest optimism 1.0 ps data and 0.4 ps clock path; min_pulse_width not compared
+release21-area-rtl14,2026-12-27,nile_chan,7_global_place,17.4,0.0,,,,,1.4 RTL of 0af8949 with its own script at 909 ps; 4059.1 um2 synthesized; utilization 56.5%
+release21-area-rtl14-833,2026-12-27,nile_chan,7_global_place,19.7,0.0,,,,,1.4 RTL with the 2.0 script at the derated 833 ps; 4175.5 um2 synthesized; utilization 57.6%
+release21-area-rtl20,2026-12-27,nile_chan,7_global_place,4.8,0.0,,,,,2.0 RTL at 833 ps; 4178.5 um2 synthesized; utilization 58.0%
+release21-area-step1,2026-12-27,nile_chan,7_global_place,21.9,0.0,,,,,twiddle tables folded to one octant ahead of the coefficient registers; 4165.5 um2; utilization 57.4%; proved equal to the 2.0 RTL
+release21-area-step2,2026-12-27,nile_chan,7_global_place,21.3,0.0,,,,,twiddle products sized to the coefficients' range; 4093.9 um2; utilization 56.8%; top mutants 25 of 30
+release21-area-step3,2026-12-27,nile_chan,7_global_place,20.0,0.0,,,,,low 14 product bits added in the multiply cycle and only their carry registered; 4047.1 um2; 2725 registers; utilization 55.9%; top mutants 25 of 30
+release21-area-route3,2026-12-27,nile_chan,signoff --only slack electrical power,26.6,0.0,8.2,0,,,step 3 routed; own-cell power 1.307 mW; hold on the ctl_run input into u_capture.run_q
+release21-pass1-rebuild,2026-12-27,nile_idm,12_final,,,,,,,first 2.0 pass rebuilt from 964f878; 619 hold buffers (banks 28, steering 271, sample inputs 107, crossings 62, scan 112, outputs 36)
+release21-top-trial-banks,2026-12-27,nile_idm,12_final,,,,,,,2.0 partition views; banks matched 50 ps ahead of their drivers with upsized bank gates; 732 hold buffers (banks 17, steering 323)
+release21-top-trial-lead,2026-12-27,nile_idm,12_final,,,,,,,top 20 and 30 ps ahead of the partitions with the bank trial; 586 and 534 hold buffers
+release21-top-trial-crossing,2026-12-27,nile_idm,12_final,,,,,,,bank branch from its own buffer at the crossing; bank pins at 347.5 ps against 346.6; 577 hold buffers (banks 192)
+release21-top-trial-siblings,2026-12-27,nile_idm,12_final,,,,,,,registers driving the banks delayed 30 ps on sibling leaves; 573 hold buffers (banks 27); clock layer rule failed at 3 nets between sibling stages
+release21-top-t8,2026-12-27,nile_idm,signoff --only slack clocks electrical,61.6,0.0,8.0,0,,,top 30 ps ahead of the partitions; 620 hold buffers; clock layer rule met; hold at FF on a scan input
+release21-top-t11,2026-12-27,nile_idm,signoff --only slack clocks electrical,61.6,0.0,11.3,0,,,after the ECO padding the 2 ends under 12 ps on sign-off parasitics; flat hold FF 11.6 ps and flat setup 6.2 ps
