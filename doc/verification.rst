@@ -563,6 +563,13 @@ from the same two runs as the coverage. The partition is exactly at its bar of
      - 26 of 30 caught (also by the twelve runs alone), 2 set aside
      - 18 of 20 caught (17 by the twelve runs alone), 1 set aside
 
+On the release 2.1 RTL the top catches 25 of 30 against its bar of 26, so the
+top's mutant check fails (run ``nile_idm.bench21``). The one new survivor is
+top mutant 29, in twiddle 1 of ``u_chan0``, and no stimulus at the ports can
+catch it (see its row below). Sign-off's own proof of it ended without a
+result. A proof would need the FFT ahead of the twiddle, because the twiddle
+on its own does reach the clamp.
+
 The mutants below survive the sign-off bench, and the reason is given for
 each. Mutant numbers are those of the 2.0 runs. Partition mutants 1, 2, 14,
 90, 95, 98, 105 and 113 and top mutants 2, 3, 7 and 15 survived in release 1.4
@@ -632,6 +639,22 @@ random start states without a failure; that was not repeated for releases
      - the held fields change only with a new request, which waits for the
        acknowledge to fall; the ``mem_sel`` case is an unqualified crossing in
        silicon, which simulation cannot show
+   * - twiddle 1 clamps a real sum below -2^19 to 0 in place of -2^19
+       (``chan_fft_twiddle``; ``nile_idm`` 29 of release 2.1, in ``u_chan0``)
+     - no period of samples drives that sum below -2^19. Where the
+       coefficient is 1 or -j (positions 0 to 16, 24, 32 and 48 of each
+       64-point block) the sum is an output word of butterfly 4 itself.
+       Everywhere else it is a weighted sum of the 16 FFT inputs of its
+       position, and the weights add up in magnitude to at most 0.9808. That
+       maximum is 16069/16384 at positions 17 and 31 of the first block, where
+       the input is real and the coefficient lies 1/32 turn off an axis. In
+       the other three blocks the weights add up to 0.654 at most. On the
+       extreme input of each of these positions the bit-exact model gives
+       -514,080 at the lowest for windowed samples and -514,207 for any
+       20-bit input, more than 10,000 above the clamp. A scratch bench drove
+       the extreme periods of all 256 positions for both input ranges into the
+       RTL FFT, and in 131,072 cycles twiddle 1 saw -524,288 at the lowest (at
+       a coefficient of 1) and never clamped
    * - ``read_remote`` set on a write (``idm_regs``; ``nile_idm`` 3)
      - a write to a table then ends with the last response on ``apb_prdata``
        instead of 0. The specification defines ``apb_prdata`` only for reads,
@@ -661,6 +684,10 @@ background, so that each pixel carries a whole bin power. ``make
 bench-patches-bad`` runs the locked ``unmap`` run on the copy with partition
 mutant 24 of release 2.0 (butterfly 2's carry) and must see ``line 0060
 differs from the model``.
+
+Release 2.1 adds no patch. Its new top survivor, mutant 29 (section Mutants
+that survive), changes a clamp that no input reaches, so no case at the ports
+can catch it, and the list of patches stays empty.
 
 Release 2.0 runs
 ----------------
