@@ -543,9 +543,14 @@ The points that the top leaves uncovered are these:
 Mutants that survive
 --------------------
 
-The sign-off mutant check passes at both levels. The release 2.0 figures are
-from the same two runs as the coverage. The partition is exactly at its bar of
-26 of 30, so one more survivor among all modules fails sign-off.
+The release 2.1 figures are those of the release build's sign-off runs
+(``release21-clean-chan``, ``release21-clean-top``). The partition passes with
+one above its bar. The top catches 25 of 30 against its bar of 26, so its
+mutant check fails and stands in ``signoff/pending``: its one new survivor,
+top mutant 29 in twiddle 1 of ``u_chan0``, cannot be caught by any stimulus at
+the ports (see its row below), and sign-off's own proof of it ended without a
+result. A proof would need the FFT ahead of the twiddle, because the twiddle
+on its own does reach the clamp.
 
 .. list-table::
    :header-rows: 1
@@ -555,29 +560,24 @@ from the same two runs as the coverage. The partition is exactly at its bar of
      - all modules
      - control logic
    * - ``nile_chan``
-     - ``nile_chan.rtl20``
-     - 26 of 30 caught
+     - ``release21-clean-chan``
+     - 27 of 30 caught, 1 proved equivalent
      - 15 of 20 caught, 2 proved equivalent, 2 set aside
    * - ``nile_idm``
-     - ``nile_idm.rtl20``
-     - 26 of 30 caught (also by the twelve runs alone), 2 set aside
-     - 18 of 20 caught (17 by the twelve runs alone), 1 set aside
-
-On the release 2.1 RTL the top catches 25 of 30 against its bar of 26, so the
-top's mutant check fails (run ``nile_idm.bench21``). The one new survivor is
-top mutant 29, in twiddle 1 of ``u_chan0``, and no stimulus at the ports can
-catch it (see its row below). Sign-off's own proof of it ended without a
-result. A proof would need the FFT ahead of the twiddle, because the twiddle
-on its own does reach the clamp.
+     - ``release21-clean-top``
+     - 25 of 30 caught, 1 set aside
+     - 18 of 20 caught, 1 set aside
 
 The mutants below survive the sign-off bench, and the reason is given for
-each. Mutant numbers are those of the 2.0 runs. Partition mutants 1, 2, 14,
-90, 95, 98, 105 and 113 and top mutants 2, 3, 7 and 15 survived in release 1.4
-too, and top mutant 106 is the ``mem_sel`` case that release 1.2 numbered 105.
-Partition mutant 24 and top mutant 90 are new with release 2.0. In release 1.0
-each survivor then known was run on all twelve runs from zero, all-ones and
-random start states without a failure; that was not repeated for releases
-1.2 to 2.0.
+each. Mutant numbers are those of the 2.1 runs. Partition mutants 1, 2, 14,
+90, 95, 98, 105 and 113 and top mutants 3, 5, 8 and 16 survived in releases
+1.4 and 2.0 too (top 2, 3, 7 and 15 in 2.0), and top mutant 106 is the
+``mem_sel`` case that release 1.2 numbered 105. Top mutant 90 is new with
+release 2.0 and top mutant 29 with release 2.1. Partition mutant 24 of
+release 2.0, butterfly 2's carry, is caught by the locked bench's ``unmap``
+run from release 2.1. In release 1.0 each survivor then known was run on all
+twelve runs from zero, all-ones and random start states without a failure;
+that was not repeated for releases 1.2 to 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -597,7 +597,7 @@ random start states without a failure; that was not repeated for releases
      - the top holds ``mem_req`` low during the partition's reset and for two
        cycles after it, so both forms arm the port
    * - ``fft_valid_q`` stuck at 1, or ``active_q`` stuck at 1 in its logic
-       (``chan_capture``; ``nile_chan`` 90, ``nile_idm`` 2)
+       (``chan_capture``; ``nile_chan`` 90, ``nile_idm`` 3)
      - with a periodic strobe the valid is continuous from the first strobe of
        a run, and the FFT ignores it before that strobe
    * - sample index reset to 1 in place of 0 (``chan_capture``; ``nile_idm``
@@ -613,15 +613,6 @@ random start states without a failure; that was not repeated for releases
        strobe after a reset. In all twelve runs and ``channel_mask`` it gave
        the same FFT input words, bin 0 outputs and ``pix_*`` as the RTL in
        every cycle
-   * - butterfly 2 rounds its imaginary sum up when it does not rotate
-       (``chan_fft_butterfly``; ``nile_chan`` 24)
-     - the bench can catch it, but its maps hide it. The imaginary input of
-       butterfly 2 is 0, so the change makes the imaginary part of bin 0
-       exactly 1 where it is 0, and adds 1 to the power of bin 0. In the
-       twelve runs and ``channel_mask`` that happened in all 3,344 bin 0
-       outputs, and no pixel changed, because the standard maps shift the
-       power of bin 0 by 14 bits or more or scale it by less than 1/16. The
-       bench patch ``unit_gain_powers`` catches it (section Bench patches)
    * - ``last_out`` not qualified by ``ctl_run`` (``chan_bins``; ``nile_chan``
        95)
      - ``ctl_run`` falls only after ``pix_last``, and the next last flag is 256
@@ -631,16 +622,16 @@ random start states without a failure; that was not repeated for releases
    * - ``pix_last_q`` without reset (``chan_bins``; ``nile_chan`` 113)
      - the datapath clock runs in reset with ``ctl_run`` low, which clears it
    * - bank read select bit inverted for one bank of 8 to 15 (``idm_linebuf``;
-       ``nile_idm`` 7)
+       ``nile_idm`` 8)
      - the bank is read two beats early at the same word, which cannot change
        before the slot's 16 beats are accepted
    * - handshake fields captured outside IDLE (``idm_handshake``; ``nile_idm``
-       15 and 106)
+       16 and 106)
      - the held fields change only with a new request, which waits for the
        acknowledge to fall; the ``mem_sel`` case is an unqualified crossing in
        silicon, which simulation cannot show
    * - twiddle 1 clamps a real sum below -2^19 to 0 in place of -2^19
-       (``chan_fft_twiddle``; ``nile_idm`` 29 of release 2.1, in ``u_chan0``)
+       (``chan_fft_twiddle``; ``nile_idm`` 29, in ``u_chan0``)
      - no period of samples drives that sum below -2^19. Where the
        coefficient is 1 or -j (positions 0 to 16, 24, 32 and 48 of each
        64-point block) the sum is an output word of butterfly 4 itself.
@@ -655,7 +646,7 @@ random start states without a failure; that was not repeated for releases
        the extreme periods of all 256 positions for both input ranges into the
        RTL FFT, and in 131,072 cycles twiddle 1 saw -524,288 at the lowest (at
        a coefficient of 1) and never clamped
-   * - ``read_remote`` set on a write (``idm_regs``; ``nile_idm`` 3)
+   * - ``read_remote`` set on a write (``idm_regs``; ``nile_idm`` 5)
      - a write to a table then ends with the last response on ``apb_prdata``
        instead of 0. The specification defines ``apb_prdata`` only for reads,
        so the bench does not judge it on a write
