@@ -32,7 +32,10 @@ if {[file exists $match_script]} {
 }
 gather_close_clock_stages 3.0
 gather_close_sibling_stages 6.0
-clear_clock_pins_of_straps 0.45 1.4
+clear_clock_pins_of_straps $clock_strap_clearance $clock_strap_reach
+if {[info exists clock_gate_driver_reach]} {
+  gather_drivers_of_fixed_gates $clock_gate_driver_reach
+}
 
 # Give every clock trunk net the clock rule
 set trunks 0

@@ -294,6 +294,12 @@ proc report_clock_tree {} {
   }
 }
 
+# Tell a register from a clock gate, which passes the clock on like a buffer
+# and whose clock pin the router reaches on the lower layers
+proc is_register_master {master} {
+  return [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
+}
+
 # Move each tree stage that stands close to its driver up against the driver
 # The router joins two close pins of a trunk net on the lower layers, with a
 # jog too long for a pin stub, rather than climb to the clock layers.
@@ -316,7 +322,7 @@ proc gather_close_clock_stages {reach} {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[$master isBlock] || [$master isSequential] || [$inst getPlacementStatus] ne "PLACED"} {
+      if {[$master isBlock] || [is_register_master $master] || [$inst getPlacementStatus] ne "PLACED"} {
         continue
       }
       lassign [$iterm getAvgXY] found x y
@@ -354,7 +360,7 @@ proc gather_close_sibling_stages {reach} {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[$master isBlock] || [$master isSequential]} {
+      if {[$master isBlock] || [is_register_master $master]} {
         set leaf 1
         break
       }
@@ -394,6 +400,63 @@ proc gather_close_sibling_stages {reach} {
 }
 
 # Give the clock arrival at a pin, midway between early and late
+# Move the driver of each fixed clock gate up against the gate
+# The router joins a driver and a gate a few um apart on the lower layers, and
+# neither the gate, fixed beside its clock pin, nor a stage that the strap
+# step has fixed moves in the gathering. The driver moves so that its output
+# lands at the gate's clock pin, and stays there.
+proc gather_drivers_of_fixed_gates {reach} {
+  set block [ord::get_db_block]
+  set occupancy [row_occupancy]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]] || [$inst getPlacementStatus] ni {FIXED FIRM}} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [$driver getInst] eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {[[$buffer getMaster] isBlock] || [is_register_master [$buffer getMaster]] || [string match ICG* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    lassign [$clock getAvgXY] found clock_x clock_y
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $clock_x) + abs($y - $clock_y)}]
+    if {$distance <= [dbu 0.5] || $distance > [dbu $reach]} {
+      continue
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    place_cell_near $buffer [microns [expr {$clock_x - $x + $buffer_x}]] [microns [expr {$clock_y - $y + $buffer_y}]] occupancy
+    incr moved
+
+    # Bring the driver's other stages along
+    lassign [$driver getAvgXY] found x y
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || $load eq $inst || [[$load getMaster] isBlock] || [is_register_master [$load getMaster]]
+          || [string match ICG* [[$load getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > [dbu $reach]} {
+        continue
+      }
+      lassign [$load getLocation] inst_x inst_y
+      place_cell_near $load [microns [expr {$x - $load_x + $inst_x}]] [microns [expr {$y - $load_y + $inst_y}]] occupancy
+      incr moved
+    }
+  }
+  puts "Moved $moved drivers of fixed clock gates and their other stages up against the gates"
+}
+
 proc clock_pin_arrival {pin corner} {
   sta::redirect_string_begin
   report_arrival -scene $corner -digits 3 $pin

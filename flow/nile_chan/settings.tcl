@@ -84,6 +84,11 @@ set repair_cap_margin 10
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_strap_clearance 0.45
+set clock_strap_reach 1.4
+# The two clock gates stand fixed below the clock pin, so their drivers come
+# to them after the strap step.
+set clock_gate_driver_reach 6.0
 set clock_max_skew 25
 set clock_cluster_size 24
 set clock_cluster_diameter 20

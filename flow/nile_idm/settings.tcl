@@ -113,6 +113,8 @@ set clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BU
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_match_step 40.0
 set clock_match_limit 12
+set clock_strap_clearance 0.45
+set clock_strap_reach 1.4
 set clock_max_skew 25
 # Top register lead over the partition registers, at the slow corner. The
 # pixel hop into the steering flops read +2 ps of hold at the fast corner
