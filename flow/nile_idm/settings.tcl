@@ -113,7 +113,11 @@ set clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BU
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_match_step 40.0
 set clock_match_limit 12
-set clock_strap_clearance 0.45
+# Stage clock pins keep 0.65 um from the centres of the M5 straps, which stand
+# 2.7 um apart over the bank array. At 0.45 um on the release 2.1 partition
+# the router reached pins in the horizontal channel and the bank channels along
+# M4 for up to 7.1 um.
+set clock_strap_clearance 0.65
 set clock_strap_reach 1.4
 set clock_max_skew 25
 # Top register lead over the partition registers, at the slow corner. The
