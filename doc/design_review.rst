@@ -795,8 +795,10 @@ changed. Bench runs are named by their ``+test=`` argument.
      - medium
      - Seen: the siblings broke the clock layer rule at three short nets
        between their stages, and were dropped. The release keeps the 2.0
-       tree with the top's lead alone, and the clock layer rule and the
-       top's IR are read on its layout.
+       tree with the top's lead alone. The rule then failed on the new
+       partition's placement at both levels, and the clock stage now gathers
+       clock gates, brings the partition's fixed gates' drivers to them and
+       keeps the top's stage pins 0.65 um from the M5 strap centres.
      - the clock layer rule; sign-off ``ir`` at the top
    * - R9-9
      - The top's own-cell goal leaves 0.088 mW over 2.0, less than the

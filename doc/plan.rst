@@ -1769,7 +1769,16 @@ and repairs the last hold paths on sign-off's parasitics:
   which moves with them.
 - The bank tap at the register tree's root, the hand-built bank tree, the
   bank match and the five stages out of the bank array stay as in release
-  2.0, so the clock layer rule and the top's IR share are not touched.
+  2.0, and the top's IR share is not touched.
+- The clock layer rule failed on the first release build, at one place in the
+  partition and eight at the top, where the new partition's placement had
+  moved the tree: the partition's table gate, fixed below the clock pin,
+  stood 2.7 um from its driver, and top stage pins 0.46 um from an M5 strap
+  centre were reached along M4 for up to 3.8 um. The clock stage therefore
+  gathers clock gates like tree stages, brings the drivers of the
+  partition's fixed gates and their other stages up against the gates after
+  the strap step, and keeps the top's stage pins 0.65 um from the strap
+  centres, which stand 2.7 um apart over the bank array.
 - The hold margins of the flow stay as release 2.0 set them. The top's
   sign-off hold is judged at FF on the sign-off parasitics, where scan
   inputs read up to 11.6 ps worse than the layout timer after global routing

@@ -96,3 +96,58 @@ flat setup +6.2 ps on the same layout.
 
 The release build on the 2.1 partition gives the final figures (run record
 Release 2.1: release build).
+
+Clock layer rule
+----------------
+
+The first release build, a clean ``make signoff`` of commit e467da0
+(``release21-clean1``), passed every own check but the clock layer rule,
+with the top's sign-off hold at FF +12.1 ps, flat hold at FF +11.3 ps and 542
+hold buffers::
+
+    rule_clock_layers: longest stub 0.915 um on clknet_leaf_0_clk_smp
+    rule_clock_layers: longest stub 3.773 um on clknet_3_2__f_clock_branch_top_net
+    rules_report: FAIL clock_layers/nile_chan: 1 violations
+    rules_report: FAIL clock_layers/nile_idm: 8 violations
+
+In the partition the table gate, fixed below the clock pin, stood 2.7 um from
+its driver, which the strap step had fixed, and the router joined them along
+M4. The gathering passed clock gates by as registers, and moved no fixed
+stage. At the top three leaves of one trunk net stood with their pins
+0.46 um east of an M5 strap centre in a bank channel, just outside the
+0.45 um clearance, and were reached along M4 for up to 3.8 um, and the top
+branch's driver in the crossing's column of branch buffers left along M4 for
+3.1 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - partition
+     - top
+   * - strap clearance 0.6, 0.75 um (partition); 0.9 um (top)
+     - 0.864, 0.789 um on clknet_leaf_0
+     - passes on the 1.4 partition views, fails on the 2.1 views
+   * - strap step before the gathering
+     - 0.784 um
+     - 10.0 um
+   * - clock gates gathered like stages, drivers of fixed gates moved up
+       against them
+     - passes, 0.454 um
+     - 7.1 um at the register root stack in the horizontal channel
+   * - single width and spacing on M5 for the clock rule
+     -
+     - 3.5 um
+   * - top clearance 0.5, 0.55, 0.6, 0.7, 0.8, 0.9 um, 0.45 um with a
+       reach of 1.0 um, sibling gathering over 8 um
+     -
+     - 0.76 to 19.9 um
+   * - top clearance 0.65 um
+     -
+     - passes, 0.198 um
+
+The rule's outcome at the top follows the placement closely: five clearances
+around the passing one failed in three different places (the register root
+stack and the trunk in the horizontal channel, a bank channel). The kept
+setting passes on the 2.1 partition's views, and is not shown to hold for
+another partition. This stays a weakness of the flow.
