@@ -1,8 +1,8 @@
 # Hand-off set for chip integration
 
-# The set carries release 2.0. Earlier releases build their sets from their
+# The set carries release 2.1. Earlier releases build their sets from their
 # own commits.
-HANDOFF_RELEASE ?= 2.0
+HANDOFF_RELEASE ?= 2.1
 HANDOFF_CLOCK ?= clk_smp=$(SMP_PERIOD_NS)
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work

@@ -184,16 +184,6 @@ area and hold buffers at the top (run record Release 1.2: clock and hold
 recovery of the top). Each rebuilds from its own commit as the table of
 releases says.
 
-## Earlier releases
-
-Release 1.0 is the clean build of commit 108bda4 (run records Release 1.0 and
-Release 1.0 sign-off excerpts). Release 1.1 added `CHAN_MASK`
-as an ECO on the routed 1.0 top (run record Release 1.1: channel mask ECO).
-Release 1.2 built that function from the sources and recovered clock power,
-area and hold buffers at the top (run record Release 1.2: clock and hold
-recovery of the top). Each rebuilds from its own commit as the table of
-releases says.
-
 ## Using the repository
 
 You need the ASAP7 kit and the flow scripts of this machine (`$PDK_ROOT`,
