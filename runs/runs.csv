@@ -147,3 +147,6 @@ release21-top-trial-crossing,2026-12-27,nile_idm,12_final,,,,,,,bank branch from
 release21-top-trial-siblings,2026-12-27,nile_idm,12_final,,,,,,,registers driving the banks delayed 30 ps on sibling leaves; 573 hold buffers (banks 27); clock layer rule failed at 3 nets between sibling stages
 release21-top-t8,2026-12-27,nile_idm,signoff --only slack clocks electrical,61.6,0.0,8.0,0,,,top 30 ps ahead of the partitions; 620 hold buffers; clock layer rule met; hold at FF on a scan input
 release21-top-t11,2026-12-27,nile_idm,signoff --only slack clocks electrical,61.6,0.0,11.3,0,,,after the ECO padding the 2 ends under 12 ps on sign-off parasitics; flat hold FF 11.6 ps and flat setup 6.2 ps
+release21-clean1-chan,2026-12-27,nile_chan,signoff whole --record,26.6,0.0,8.2,0,0,3272,fresh clone of e467da0 with an empty home; SIGNOFF PASS (28 checks); power 18.102 mW; own cells 1.307 mW; IR 0.338/0.370%
+release21-clean1-top,2026-12-27,nile_idm,signoff whole --record,43.5,0.0,12.1,0,0,2095,fresh clone of e467da0; SIGNOFF OPEN on mutants (25 of 30); power 131.52 mW; own cells 4.521 mW; IR 1.365/1.339%; the ECO padded no end
+release21-clean1-checks,2026-12-27,both,make -k checks,14.8,,11.3,,,,every own check passes but the clock layer rule (1 and 8 shapes; longest stubs 0.915 and 3.773 um); 542 hold buffers; spread 63.6 ps SS; the release bars were stopped for the next build
