@@ -2,34 +2,36 @@ name,figure,value
 nile_chan,bench_cycles,140676
 nile_chan,bench_line_cycles,256
 nile_chan,bench_line_latency_cycles,284
-nile_chan,cell_area_um2,3466.34
+nile_chan,cell_area_um2,3281.26
 nile_chan,core_area_um2,8009.9
 nile_chan,die_area_um2,8494.66
 nile_chan,excepted_endpoints,0
 nile_chan,exceptions,2
-nile_chan,hold_slack_ns,0.009883
+nile_chan,hold_slack_ns,0.008637
+nile_chan,own_power_mw,1.31574
 nile_chan,period_ns,0.833
-nile_chan,power_mw,18.1289
-nile_chan,setup_slack_ns,0.012331
-nile_chan,synth_cells,20935
-nile_chan,timed_endpoints,12356
-nile_chan,wire_length_um,111779
+nile_chan,power_mw,18.111
+nile_chan,setup_slack_ns,0.025486
+nile_chan,synth_cells,19972
+nile_chan,timed_endpoints,11612
+nile_chan,wire_length_um,105898
 nile_idm,bench_cycles,140676
 nile_idm,bench_line_cycles,256
 nile_idm,bench_line_latency_cycles,284
-nile_idm,cell_area_um2,2125.52
+nile_idm,cell_area_um2,2097.97
 nile_idm,core_area_um2,56339.6
 nile_idm,die_area_um2,57644.5
 nile_idm,excepted_endpoints,540
 nile_idm,exceptions,10
-nile_idm,hold_slack_ns,0.006765
+nile_idm,hold_slack_ns,0.010794
 nile_idm,max_delays_ns,15.833
+nile_idm,own_power_mw,4.56899
 nile_idm,period_ns,0.833
-nile_idm,power_mw,131.705
-nile_idm,setup_slack_ns,0.037132
+nile_idm,power_mw,131.601
+nile_idm,setup_slack_ns,0.057844
 nile_idm,synth_cells,7355
 nile_idm,timed_endpoints,11870
-nile_idm,wire_length_um,208501
+nile_idm,wire_length_um,212502
 nile_idm_eco,bench_cycles,130927
 nile_idm_eco,bench_line_cycles,256
 nile_idm_eco,bench_line_latency_cycles,283

@@ -13,14 +13,18 @@ channel partitions (`nile_chan`) under a top (`nile_idm`).
 
 The full-size pictures of both levels are in `doc/images/`.
 
-**Release 2.0, the 1.2 GHz grade, signed off.** Release 2.0 runs `clk_smp`
-at 833 ps for a 1.2 GS/s ADC, with the function, outline and pins of release
-1.4. A clean build of commit 0bb5efe in a fresh clone with an empty home
-folder gives SIGNOFF PASS at both levels at 833 ps, every own check passes,
-and `make release` passes on both levels (runs `release20-clean-*`). Commit
-b85fac8 then took the release 1.2 bound off the hold buffer count, as the 2.0
-targets ask, and that check was run again on the same build. Main builds
-release 2.0.
+**Release 2.0 is the current release, and main builds release 2.1.** Release
+2.0 runs `clk_smp` at 833 ps for a 1.2 GS/s ADC and is signed off (clean
+build of commit 0bb5efe, runs `release20-clean-*`). Release 2.1 keeps its
+function, pins, outline and period, takes the partition back to the density of
+release 1.4 and fixes the top's hold at the clock. A clean `make signoff` of
+commit 4c7df28 in a fresh clone with an empty home folder (runs
+`release21-clean-*`) gives SIGNOFF PASS on `nile_chan` and SIGNOFF OPEN on
+`nile_idm`, every own check passes, and every 2.1 target is met. The top's one
+open item is the locked mutant bar: it catches 25 of 30 drawn mutants against
+26, and the one new survivor can't be shown at any port (verification guide,
+section Mutants that survive). `make release` therefore fails on the top, and
+release 2.1 is not released.
 
 ## Releases
 
@@ -38,47 +42,116 @@ signs it off too), the project's own checks and the hand-off set, followed by
 | 1.3 | spare cells in the base layers of both levels | 22f9ade | clean `make signoff` and `make release` of 22f9ade (runs `release13-*`, run record Release 1.3: spare cells in the base layers) | `git checkout 22f9ade && make signoff && make release` |
 | 1.4 | every refused trigger counted in `TRIG_IGNORED`, as a metal-only change on the routed 1.3 top | 0af8949 | clean `make signoff` and `make release` of 0af8949 (runs `release14-*`, run record Release 1.4: every refused trigger counted, in metal alone) | `git checkout 0af8949 && make signoff && make release` |
 | 2.0 | the 1.2 GHz grade: `clk_smp` at 833 ps, one more pipeline stage | b85fac8 | clean build of 0bb5efe: `make signoff` targets and `make release` (runs `release20-clean-*`, run record Release 2.0: closing passes at 833 ps); b85fac8 changes only the hold buffer bound, whose check was run again | `git checkout b85fac8 && make signoff && make release` |
+| 2.1 | area and hold recovery of the 1.2 GHz grade | not released | clean `make signoff` of 4c7df28 (runs `release21-clean-*`, run record Release 2.1: release build); `make release` fails on the top's mutant bar (25 of 30, bar 26) | `git checkout main && make signoff && make release` |
 
-This commit builds release 2.0 only. Releases 1.0 to 1.4 are built from their
+This commit builds release 2.1 only. Releases 1.0 to 2.0 are built from their
 own commits, and their hand-off sets, run records and figures stay there and
 in `runs/`.
 
 ## Targets against results
 
 Each figure names the run that made it (rows of `runs/runs.csv`, records in
-`runs/`). The 1.4 figures are those of the clean build of 0af8949 (runs
-`release14-*`). The 2.0 figures are those of the clean build of commit
-0bb5efe in a fresh clone with an empty home folder (runs
-`release20-clean-*`). Figures that rest on the SRAMs' typical-only timing and
+`runs/`). The 2.0 figures are those of the clean build of commit 0bb5efe
+(runs `release20-clean-*`). The 2.1 figures are those of the clean build of
+commit 4c7df28 in a fresh clone with an empty home folder (runs
+`release21-clean-*`). Figures that rest on the SRAMs' typical-only timing and
 power views are estimates.
 
-| target | limit | release 1.4 (909 ps) | release 2.0 (833 ps) | 2.0 run |
+| target | limit | release 2.0 | release 2.1 | 2.1 run |
 |---|---|---|---|---|
-| sign-off verdict, partition / top | SIGNOFF PASS | PASS (28) / PASS (29) | PASS (28) / PASS (30); release bars PASS (29) / PASS (31) | release20-clean-chan, release20-clean-top, release20-clean-release |
-| setup at SS with OCV, partition / top | >= 0 ps | +23.1 / +71.0 ps | +12.3 / +37.1 ps | release20-clean-chan, release20-clean-top |
-| hold at SS and FF, partition / top | >= 0 ps | +11.5 / +12.9 ps | +9.9 / +6.8 ps | as above |
-| flat setup at SS, flat hold at FF, both modes | >= 0 ps | +24.3 / +5.2 ps | +6.2 / +6.9 ps | release20-clean-checks |
-| clock insertion over every `clk_smp` sink, SS / FF | <= 600 ps | 423.2 / 257.2 ps | 433.1 / 265.0 ps | as above |
-| clock spread over every `clk_smp` sink, SS / FF | <= 100 ps | 40.1 / 28.1 ps | 52.5 / 38.7 ps | as above |
-| clock trunks on M5 and above, padding, reserved M7 tracks | no violation | 0, 0, 0 | 0, 0, 0 (longest stub 0.451 and 0.192 um) | as above |
-| SLVT share of cells | <= 25% | 3.72% | 3.48% | as above |
-| static IR per rail: partition, top, sum | 0.5%, 1.5%, 2% | VDD 0.314, 1.273, 1.587%; VSS 0.344, 1.249, 1.592% | VDD 0.338, 1.367, 1.705%; VSS 0.370, 1.341, 1.712% | sign-off runs, release20-clean-checks |
-| power at TT, workload, partition / top | <= 19.34 / 139.72 mW (2.0) | 16.878 / 121.95 mW | 18.129 / 131.71 mW | sign-off runs (goals) |
-| idle power of the top's own cells and banks at TT | <= 6.49 mW (2.0) | 5.908 mW | 6.311 mW | release20-clean-checks |
-| hold buffers at the top, each counted once | <= 688 to 1.4, reported in 2.0 | 675 | 817 | as above |
-| spares, partition / top, reach | 1.5% of the base, 10% flops; <= 25 um (1.4), <= 24 um (2.0) | 374 / 1,459 untaken; 21.3 / 23.9 um | 374 / 1,445 (1.59% / 10.05%, 11.8% flops); 21.6 / 20.6 um | as above |
-| scan chains | <= 400 flops, shifted | 72, longest 294, 12,348 compares | 72, longest 295, 1,025 and 12,367 compares | as above |
-| DRC | no violation beyond a stock block's rules | 0 (42,437 stock markers at the top) | 0 (13,651 and 43,756 stock markers) | sign-off runs |
-| line latency, throughput | <= 300, 256 cycles | 283, 256 | 284, 256 | bench `workload` |
-| frame end after the last line's strobe | 510 to 540 cycles (bench) | 534 | 535 | run record Release 2.0: release 1.4 folded into the sources; verification guide |
+| sign-off verdict, partition / top | SIGNOFF PASS | PASS (28) / PASS (30); release bars PASS | PASS (28) / OPEN (29 passed, mutants open); release bars: see the run | release21-clean-chan, release21-clean-top, release21-clean-release |
+| mutants caught, partition / top | 26 of 30 and 14 of 20 | 26 / 26 of 30; 15 / 18 of 20 | 27 / 25 of 30; 15 / 18 of 20 | release21-clean-chan, release21-clean-top |
+| setup at SS with OCV, partition / top | >= 0 ps | +12.3 / +37.1 ps | +25.5 / +57.8 ps | as above |
+| hold at FF, partition / top | >= 0 ps; top >= +10 ps (2.1) | +9.9 / +6.8 ps | +8.6 / +10.8 ps | as above |
+| flat setup at SS, flat hold at FF, both modes | >= 0 ps; hold >= +9 ps (2.1) | +6.2 / +6.9 ps | +18.9 / +12.3 ps | release21-clean-checks |
+| clock insertion over every `clk_smp` sink, SS / FF | <= 600 ps | 433.1 / 265.0 ps | 434.4 / 264.1 ps | as above |
+| clock spread over every `clk_smp` sink, SS / FF | <= 100 ps | 52.5 / 38.7 ps | 72.9 / 44.9 ps | as above |
+| clock trunks on M5 and above, padding, reserved M7 tracks | no violation | 0, 0, 0 | 0, 0, 0 (longest stub 0.454 and 0.324 um) | as above |
+| SLVT share of cells | <= 25% | 3.48% | 6.95% | as above |
+| static IR per rail: partition, top, sum | 0.5%, 1.5%, 2% | VDD 0.338, 1.367, 1.705%; VSS 0.370, 1.341, 1.712% | VDD 0.338, 1.366, 1.704%; VSS 0.370, 1.340, 1.710% | sign-off runs, release21-clean-checks |
+| power at TT, workload, partition / top | <= 19.34 / 139.72 mW | 18.129 / 131.71 mW | 18.111 / 131.60 mW | sign-off runs (goals) |
+| own cells' power at TT (`power_mw - macro_power_mw`), partition / top | <= 1.36 / 4.69 mW (2.1) | 1.334 / 4.602 mW | 1.316 / 4.569 mW | sign-off runs (goals) |
+| idle power of the top's own cells and banks at TT | <= 6.49 mW | 6.311 mW | 6.273 mW | release21-clean-checks |
+| hold buffers at the top, each counted once | <= 675 (2.1) | 817 | 525 | as above |
+| spares, partition / top, reach | 1.5% of the base, 10% flops; <= 24 um | 374 / 1,445; 21.6 / 20.6 um | 374 / 1,445 (1.69% / 10.26%, 11.8% flops); 20.6 / 20.5 um | as above |
+| scan chains | <= 400 flops, shifted | 72, longest 295, 1,025 and 12,367 compares | 72, longest 297, 1,035 and 13,183 compares | as above |
+| DRC | no violation beyond a stock block's rules | 0 (13,651 and 43,756 stock markers) | 0 (13,322 and 44,171 stock markers) | sign-off runs |
+| line latency, throughput | <= 300, 256 cycles | 284, 256 | 284, 256 | bench `workload` in the sign-off runs |
 | die area, partition / top | <= 8,500 / 57,650 um2 | 8,494.7 / 57,645 | 8,494.7 / 57,645 | sign-off runs |
-| partition utilization at global placement | 54 +/- 4% | 56.5% | 58.0% | release20-placed20-chan |
-| placed setup at SS, partition / top / flat (RTL freeze) | >= -42 ps | - | +4.8 / -20.5 / -20.5 ps | release20-placed20-* |
-| top's hand-off views against flat timing | optimistic by <= 5 ps | 8,896 arcs at SS and FF, 1.3 ps | 13,404 arcs at SS, TT and FF in both modes, clock tree path and minimum period arcs included; largest optimism 1.0 ps (data), 0.4 ps (clock path) | release20-clean-handoff |
+| partition utilization at global placement | 54 +/- 4%; <= 56.5% (2.1) | 58.0% | 55.9% | release21-area-step3; floorplan check of the release build |
+| placed setup at SS, partition | >= -42 ps | +4.8 ps | +20.0 ps | release21-area-step3 |
 
-The 2.0 partition holds 24,272 placed standard cells and the top 17,182,
-114,270 in all with four partitions, spares and ties included and fill, taps
-and decap left out (run `release20-clean-checks`, SLVT share).
+The 2.1 partition holds 22,904 placed standard cells and the top 16,889
+(sign-off runs, placed cells), against 24,272 and 17,182 in 2.0. The frame end
+after the last line's strobe was not measured again: release 2.1 adds or
+removes no stage, so it stays 535 cycles (release 2.0).
+
+## Release 2.1
+
+Release 2.1 wins back the margin that the 1.2 GHz grade cost, with the
+function, pins, outline and period of 2.0 (implementation plan, section
+Release 2.1: area and hold recovery). The plan was reviewed before the RTL
+and the flow changed (design review rows R21-1 to R21-5 and R9-1 to R9-13).
+The changes:
+
+- The partition's twiddle tables are folded into one first-octant table with
+  its swap and sign ahead of the `cosine` and `sine` registers, the twiddle
+  products are sized to the coefficients' range, and only the carry of their
+  low 14 bits is registered. Every pixel stays bit for bit. The partition
+  synthesizes to 4,047.1 um² from 4,178.5 um² (`chan_fft` 2,849.4 from
+  2,979.4 um²), and reads 55.9% at global placement with placed setup
+  +20.0 ps (run record Release 2.1: partition area).
+- The top's registers are matched 30 ps at SS ahead of the partitions', which
+  moves the pixel hop's spare setup to its hold. The routed top is then
+  extracted by sign-off, and the timing ECO pads each end that misses 12 ps of
+  hold on those parasitics with sign-off's own constraints, before the whole
+  run (run record Release 2.1: top hold at the clock).
+- The clock stage gathers clock gates like tree stages, brings the drivers of
+  the partition's fixed gates up against them, and keeps the top's stage pins
+  0.65 um from the M5 strap centres, which the clock layer rule needed on the
+  new partition.
+- The checks hold the 2.1 targets: 56.5% in the floorplan check, 675 hold
+  buffers with the ECO's pads counted, 9 ps of flat hold at FF, and sign-off
+  goals for the top's hold at FF and the own cells' power.
+- The locked bench's `unmap` run holds the unit-gain power case, so the bench
+  patch of 2.0 left `tests/bench`.
+
+The top's hold buffers by class (`make check-hold-buffers`, with the first
+2.0 pass rebuilt from its commit):
+
+| class | first 2.0 pass | release 2.0 | release 2.1 |
+|---|---|---|---|
+| bank write and read ports | 28 | 173 | 129 |
+| steering flops (pixel hop) | 271 | 296 | 120 |
+| sample inputs | 107 | 105 | 81 |
+| crossings (`u_handshake`, `u_regs`) | 62 | 72 | 19 |
+| partition input pins | 0 | 0 | 60 |
+| other flop D pins | 3 | 9 | 8 |
+| scan inputs | 112 | 116 | 108 |
+| output ports | 36 | 46 | 0 |
+| total | 619 | 817 | 525 |
+
+### Still open
+
+- Release 2.1 is not released: the top's mutant check catches 25 of 30
+  against the locked bar of 26 (`nile_idm:mutants` in `signoff/pending`). The
+  new survivor inverts a bit of twiddle 1's low clamp value, which no port can
+  reach, and sign-off's proof of it did not finish. No bench case can catch it.
+- The twiddle steps 2 and 3 rest on the FFT unit bench at every width and the
+  locked bench, not on a proof: the equivalence checker ended without an
+  answer on the changed product registers.
+- The clock layer rule follows the top's placement closely: clearances of
+  0.5 to 0.9 um around the kept 0.65 um failed in three different places
+  on the same partition. The kept settings are not shown to hold for another
+  partition.
+- The spread over every `clk_smp` sink grows to 72.9 ps at SS with the top's
+  lead (limit 100). The partition's own hold at FF is +8.6 ps on
+  `smp_period`, below 2.0's +9.9 ps, while flat hold at FF reads +12.3 ps.
+- The SLVT share rises to 6.95% (8.23% in the partition), from 3.48%.
+- The `min_pulse_width` arcs of the top's views are not compared with the
+  layout, since the flat timer reports no pulse-width check there.
+- Figures at the SRAMs, the power and the IR drop rest on the SRAMs'
+  typical-only views and are estimates.
 
 ## Release 2.0
 
@@ -117,24 +190,6 @@ and flat (run record Release 2.0: the 2.0 RTL placed at 833 ps). The design
 review rows R20-1 to R20-7 and R8-1 to R8-4 (Nile-IDM design review) hold the
 findings on the plan. The run record Release 2.0: closing passes at 833 ps
 has the passes, what failed on the way and the table of 1.4 against 2.0.
-
-### Still open
-
-- The partition reads 58.0% at global placement, at the edge of the CI
-  floorplan check's 54 +/- 4%, and holds no further register.
-- The partition's mutants stand at 26 of 30 caught, the bar. Survivor 24 (the
-  rounding carry of butterfly 2) is caught by the bench patch
-  `tests/bench/unit_gain_powers.patch`, which the locked bench does not hold
-  yet. The top's new control survivor changes no output (verification guide,
-  section Mutants that survive).
-- Hold at FF is the thinnest margin: +6.8 ps at the top and +6.9 ps flat.
-- The release build ran the steps of `make signoff` from a fresh clone of
-  0bb5efe. Commit b85fac8 changes only the hold buffer bound, whose check was
-  run again on that build; `make signoff` was not run once more on b85fac8.
-- The `min_pulse_width` arcs of the top's views are not compared with the
-  layout, since the flat timer reports no pulse-width check there.
-- Figures at the SRAMs, the power and the IR drop rest on the SRAMs'
-  typical-only views and are estimates.
 
 ## Release 1.4
 
@@ -194,7 +249,7 @@ the guide in [tools/](tools/).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, the channel mask run, the clock gate run with the bank branch probe and its broken line buffers, the bench patches on the RTL and on a mutated copy, the bank branch path check on the synthesized top and on broken copies, the FFT unit bench, the four-state reset check, synthesis and placement of the partition at 833 ps, equivalence of its placed netlist with the RTL, early sign-off of both levels, the macro model pin check and the floorplan check |
-| `make signoff` | rebuilds both levels from the sources to GDS, runs `signoff --record` on `nile_chan` and `nile_idm`, then the own checks, the channel mask run and the hand-off set |
+| `make signoff` | rebuilds both levels from the sources to GDS, with the top's hold ECO on sign-off's parasitics of its routed layout, runs `signoff --record` on `nile_chan` and `nile_idm`, then the own checks, the channel mask run and the hand-off set |
 | `make release` | the release bars of `signoff` on `nile_chan` and `nile_idm`, on the last build |
 | `make checks` | the project's own checks: flat timing, clock insertion and spread, SLVT share, IR sum, the three layout rules, scan shift, the bank branch path, the hold buffer count, idle power and spares |
 | `make handoff` | the hand-off set: GDS, LEF, Liberty at SS, TT and FF (the top's in both modes), scan netlist, SPEF at SS, TT and FF and stand-alone SDC of both levels, the rule set-up and report, the comparison of the top's views with flat timing at SS, TT and FF, and a manifest, in `build/handoff` |
@@ -202,7 +257,7 @@ the guide in [tools/](tools/).
 | `make check-placed-flat` | flat timing of both placed levels at SS with placement parasitics |
 | `make bench` | every bench run on the RTL in the simulator, at the design's period |
 | `make bench-mask` | the channel mask run |
-| `make bench-patches`, `make bench-patches-bad` | each bench patch of `tests/bench/` on the RTL, and on the mutated copy that it must catch |
+| `make bench-patches`, `make bench-patches-bad` | each bench patch of `tests/bench/` on the RTL (none while the locked bench holds every case), and the cases on the mutated copies that they must catch, the locked bench's among them |
 | `make bench-gates` | the bench runs and the channel mask run with probes on every gated clock and on the bank branch gate |
 | `make bench-gates-broken` | the gate run on broken copies of the line buffer, which must fail |
 | `make check-bank-branch` | the bank clock pins traced back to the branch gate in the routed top (`BRANCH_NETLIST` names another netlist); `-synth` on the synthesized top, `-bad` on broken copies |
