@@ -2,7 +2,7 @@ Release 2.1: release build
 ==========================
 
 Commit 4c7df28 was built in a fresh clone with an empty home folder by one
-``make signoff`` (3,9xx s), followed by ``make release`` (runs
+``make signoff`` (4,183 s), followed by ``make release`` (runs
 ``release21-clean-chan``, ``release21-clean-top``, ``release21-clean-checks``,
 ``release21-clean-handoff`` and ``release21-clean-release``)::
 
@@ -15,7 +15,14 @@ Commit 4c7df28 was built in a fresh clone with an empty home folder by one
     hold_buffers: PASS, table in build/checks/hold_buffers/report.txt
     checks: PASS
 
-Every own check passes, and every target of release 2.1 is met. The top's
+Every own check passes, and every target of release 2.1 is met. The
+hand-off set of that run still named release 2.0 in its manifest, so it was
+built again in the same clone at commit 429c724, whose changes since 4c7df28
+touch only the README, documents, ``runs/`` and the release name in
+``scripts/handoff.mk``: 43 files, the manifest naming release 2.1 and
+``clk_smp`` at 833 ps, and 13,404 view arcs at SS, TT and FF in both modes
+against flat timing, none optimistic by more than 0.9 ps (data) and 0.5 ps
+(clock path). The ``min_pulse_width`` arcs are not compared. The top's
 mutant check, a locked bar, catches 25 of 30 against 26 and stands in
 ``signoff/pending``: its new survivor, bit 1 of twiddle 1's low clamp value,
 can't be shown at a port (verification guide, section Mutants that survive).

@@ -80,6 +80,7 @@ power views are estimates.
 | die area, partition / top | <= 8,500 / 57,650 um2 | 8,494.7 / 57,645 | 8,494.7 / 57,645 | sign-off runs |
 | partition utilization at global placement | 54 +/- 4%; <= 56.5% (2.1) | 58.0% | 55.9% | release21-area-step3; floorplan check of the release build |
 | placed setup at SS, partition | >= -42 ps | +4.8 ps | +20.0 ps | release21-area-step3 |
+| top's hand-off views against flat timing | optimistic by <= 5 ps | 13,404 arcs at SS, TT and FF in both modes; 1.0 ps (data), 0.4 ps (clock path) | 13,404 arcs; 0.9 ps (data), 0.5 ps (clock path) | release21-clean-handoff |
 
 The 2.1 partition holds 22,904 placed standard cells and the top 16,889
 (sign-off runs, placed cells), against 24,272 and 17,182 in 2.0. The frame end
