@@ -78,7 +78,7 @@ power views are estimates.
 | DRC | no violation beyond a stock block's rules | 0 (13,651 and 43,756 stock markers) | 0 (13,322 and 44,171 stock markers) | sign-off runs |
 | line latency, throughput | <= 300, 256 cycles | 284, 256 | 284, 256 | bench `workload` in the sign-off runs |
 | die area, partition / top | <= 8,500 / 57,650 um2 | 8,494.7 / 57,645 | 8,494.7 / 57,645 | sign-off runs |
-| partition utilization at global placement | 54 +/- 4%; <= 56.5% (2.1) | 58.0% | 55.9% | release21-area-step3; floorplan check of the release build |
+| partition utilization at global placement | 54 +/- 4%; <= 56.5% (2.1) | 58.0% | 55.9% | release21-clean-floorplan |
 | placed setup at SS, partition | >= -42 ps | +4.8 ps | +20.0 ps | release21-area-step3 |
 | top's hand-off views against flat timing | optimistic by <= 5 ps | 13,404 arcs at SS, TT and FF in both modes; 1.0 ps (data), 0.4 ps (clock path) | 13,404 arcs; 0.9 ps (data), 0.5 ps (clock path) | release21-clean-handoff |
 
