@@ -8,33 +8,49 @@ samples arrive from the ADC interface block on the west edge, and image lines
 leave for the image classifier from the east edge. The behaviour at the ports
 is specified in Nile-IDM interface and behaviour.
 
-The block is delivered as release 2.0, the 1.2 GHz grade, with the pins,
-outline and function of release 1.4 (section Release 2.0: the 1.2 GHz grade
-gives its clock, latency, power and IR figures). The other sections still give
-release 1.4's figures, such as the spare groups' places and the timing views'
-table, and were not measured again on the 2.0 layouts. Release 1.4 changes one rule of
-``TRIG_IGNORED``, which now counts every trigger after the hold-off that is
-not accepted, so that ``FRAME_COUNT`` plus ``TRIG_IGNORED`` equals the trigger
-pulses seen (interface specification, section Frames, Trigger count). The
-change was made in metal alone on the routed release 1.3 top, with three of
-its spare cells. Every cell, pin, port, the outline, the clock tree, the power
-grid and every layer from V4 up are those of release 1.3, and the partition is
-release 1.3's. Release 1.3 added the spare cells to the base layers of both
-levels, release 1.2 rebuilt the top's clock tree, bank clock gating, scan
-chains and hold repair, and release 1.1 added the ``CHAN_MASK`` register. The
-figures below come from one clean run of commit 0af8949: the sign-off
-runs ``release14-chan-signoff-record``, ``release14-top-signoff-record`` and
-``release14-eco-signoff-record``, the own checks ``release14-checks`` on the
-1.4 top and the hand-off set ``release14-handoff``. Positions are in um from
-the block's lower left corner, with the block unrotated (R0).
+The block is delivered as release 2.0, the 1.2 GHz grade, which stays the
+current release. Main builds release 2.1, and these notes give its figures.
+Release 2.1 is not released, because its top fails one release bar in run
+``release21-clean-release``, where the partition passes every bar. The top
+catches 25 of its 30 drawn mutants, one below the locked bar of 26. The
+survivor inverts one bit of a twiddle clamp constant inside ``u_chan0``, and no
+stimulus at the ports can make that clamp act (Nile-IDM verification, section
+Mutants that survive).
+
+Release 2.1 keeps the function, ports, outline, port budgets, latency and
+period of release 2.0, and every pin stays on its edge, layer and region. If
+you move from 2.0 to 2.1, nothing changes at the ports, and only the clock
+arrivals and the power figures below change (section Release 2.1: area and hold
+recovery). Note that the pin placer sets the pins of a region again on every
+build, so 218 of the 567 signal pins lie up to 3.6 um from their places in the
+2.0 layout (run ``release20-clean-top``). Take the pin positions from the 2.1
+LEF.
+
+Release 2.0 runs ``clk_smp`` at 833 ps where release 1.4 ran at 909 ps, with
+one more cycle of latency. Release 1.4 changed one rule of ``TRIG_IGNORED``,
+which now counts every trigger after the hold-off that is not accepted, so that
+``FRAME_COUNT`` plus ``TRIG_IGNORED`` equals the trigger pulses seen (interface
+specification, section Frames, Trigger count). That change was made in metal
+alone on the routed release 1.3 top, and from release 2.0 the sources hold it.
+Release 1.3 added the spare cells to the base layers of both levels, release
+1.2 rebuilt the top's clock tree, bank clock gating, scan chains and hold
+repair, and release 1.1 added the ``CHAN_MASK`` register.
+
+The figures below come from one clean ``make signoff`` and ``make release`` of
+commit 4c7df28 in a fresh clone: the sign-off runs ``release21-clean-chan`` and
+``release21-clean-top``, the own checks ``release21-clean-checks``, the
+hand-off set ``release21-clean-handoff`` and the release bars
+``release21-clean-release``. A figure that this build does not give is marked
+as not measured in 2.1, with the older figure and its release. Positions are in
+um from the block's lower left corner, with the block unrotated (R0).
 
 Placement and pins
 ------------------
 
 The block is a 1.6:1 rectangle with the wide side horizontal. Pins on the west
-and east edges are on M4, and pins on the north and south edges are on M5.
-Each port sits on the edge that faces its neighbour, and the positions below
-are pin centres in the final layout.
+and east edges are on M4, and pins on the north and south edges are on M5. Each
+port sits on the edge that faces its neighbour, and the positions below are pin
+centres in the final layout of the release build.
 
 .. list-table::
    :header-rows: 1
@@ -95,14 +111,15 @@ are pin centres in the final layout.
      - cell-event detector
      - input 400 ps
    * - north
-     - ``apb_*``, with ``apb_presetn`` at x = 231.7 and ``apb_pclk`` at x = 232.2
-     - x = 225.5 to 300.2
+     - ``apb_*``, with ``apb_presetn`` at x = 235.0 and ``apb_pclk`` at
+       x = 230.6
+     - x = 225.5 to 300.3
      - APB interconnect
      - input and output 4.0 ns, ``apb_presetn`` asynchronous
    * - east
      - ``out_data``, lane i (bits 64i+63 to 64i) beside bank row i
-     - lane 0 at y = 2.4 to 15.6, lane 1 at 38.5 to 50.5, lane 2 at 74.6 to
-       86.4, lane 3 at 110.7 to 122.0
+     - lane 0 at y = 2.4 to 31.6, lane 1 at 38.5 to 50.0, lane 2 at
+       74.6 to 87.2, lane 3 at 110.7 to 121.1
      - image classifier, across the die
      - output 450 ps
    * - east
@@ -113,16 +130,18 @@ are pin centres in the final layout.
 
 A budget is the part of the period that the outside of the block may use,
 counted from the mean clock arrival at the block's registers (see Clock). The
-minimum delay is 0 on every port. Scan bits 71:70 belong to ``apb_pclk`` chains,
-so their budget in ``func`` mode is 4.0 ns, and every other scan port gets
-364 ps. In ``shift`` mode every port gets 40% of the 5.0 ns shift period, which
-is 2.0 ns. Every port but the two clocks is registered or buffered just inside
-its pin.
+minimum delay is 0 on every port. Scan bits 71:70 belong to ``apb_pclk``
+chains, so their budget in ``func`` mode is 4.0 ns, and every other scan port
+gets 333.2 ps. In ``shift`` mode every port gets 40% of the 5.0 ns shift
+period, which is 2.0 ns. Every port but the two clocks is registered or
+buffered just inside its pin.
 
 Flat timing across the hierarchy meets these budgets with the partitions'
-registers included. In run ``release13-checks`` the least hold slack at FF is
-+5.1 ps, on the input path from ``smp_data2[10]`` into
-``u_ingress.data2[10]``.
+registers included. In run ``release21-clean-checks`` the least setup slack at
+SS is +18.9 ps in ``func`` mode, and the least hold slack at FF is +12.3 ps in
+both modes, on a path inside a partition copy from
+``u_chan0/u_fft.u_delay_5.taps[1][29]`` to
+``u_chan0/u_fft.u_delay_5.taps[2][29]``. The flat hold bound is +9.0 ps.
 
 Clock
 -----
@@ -136,10 +155,10 @@ and clocks the 32 bank gates, so the whole bank branch stops while no bank is
 accessed. ``apb_pclk`` enters on the north edge and is asynchronous to
 ``clk_smp``.
 
-Run ``release13-checks`` measured the ``clk_smp`` tree over all of its 13,312
-sinks (flops and SRAM clock pins, write clocks included), as late arrivals
-with the OCV derate. The 348 spare flops are not counted, since their clocks
-are tied.
+Run ``release21-clean-checks`` measured the ``clk_smp`` tree over all of its
+12,693 sinks (flops and SRAM clock pins, write clocks included), as late
+arrivals with the OCV derate. The 346 spare flops are not counted, since their
+clocks are tied.
 
 .. list-table::
    :header-rows: 1
@@ -148,36 +167,50 @@ are tied.
      - SS
      - FF
    * - to the four partition clock pins
-     - 175.8 to 176.5 ps
-     - 110.2 to 110.6 ps
+     - 177.9 to 178.7 ps
+     - 111.3 to 111.7 ps
    * - inside a partition, largest of each copy
-     - 246.5 to 246.8 ps
-     - 146.5 to 146.7 ps
+     - 255.4 to 255.7 ps
+     - 152.3 to 152.4 ps
+   * - to the top's own registers and bank clock pins
+     - 361.6 to 385.5 ps
+     - 219.2 to 243.7 ps
    * - to every sink
-     - 383.1 to 423.2 ps
-     - 229.1 to 257.2 ps
+     - 361.6 to 434.4 ps
+     - 219.2 to 264.1 ps
    * - spread over every sink
-     - 40.1 ps
-     - 28.1 ps
+     - 72.9 ps
+     - 44.9 ps
 
 The limits are 600 ps of insertion and 100 ps of spread at SS. The latest sink
-is the coefficient SRAM clock of ``u_chan2``. The top's own registers and bank
-clock pins arrive at 383.1 to 403.3 ps at SS. The port budgets count from the
-mean arrival at the top's own registers, midway between early and late, which
-the hand-off constraints of run ``release13-handoff`` give as follows.
+is the coefficient SRAM clock of ``u_chan1`` and the earliest the clock pin of
+the top's register ``u_frame.tag_store[9][12]``. From release 2.1 the clock
+stage aims the top's own registers 30 ps at SS ahead of the partitions'
+registers, which gives the pixel hop from the partitions more hold margin. In
+this build the top's branch met its aim within 1.5 ps (target 360.9 ps, branch
+362.4 ps, on the placement's wire estimate). In the check's sink list the top's
+registers arrive at 377.3 ps on average at SS and the partitions' registers at
+397.9 ps, a lead of 20.5 ps (8.7 ps at FF).
+
+The port budgets count from the mean arrival at the top's own registers, midway
+between early and late, which the hand-off constraints of run
+``release21-clean-handoff`` give as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - SS
+     - TT
      - FF
    * - ``clk_smp``
-     - 368.3 ps
-     - 228.4 ps
+     - 350.6 ps
+     - 264.9 ps
+     - 217.0 ps
    * - ``apb_pclk``
-     - 75.9 ps
-     - 44.1 ps
+     - 71.7 ps
+     - 52.6 ps
+     - 42.4 ps
 
 Balance the clock of each neighbour that exchanges data with the block to these
 arrivals.
@@ -190,13 +223,12 @@ lie at x = 0.016 + 0.064k um, and track k is reserved where k mod 4 = 3, which
 gives 1,186 reserved tracks from x = 0.208 to 303.568 um. The block has no
 shape or pin within 0.048 um of a reserved centreline (0.088 um for shapes
 wider than 0.032 um), so a chip wire of 0.032 um on a reserved track keeps the
-kit's spacing. Run ``release13-checks`` found none of the 34,255 M7 shapes in
-the keep-out, and a chip wire drawn on every reserved track added no DRC
-marker.
-The kit's DRC deck checks only the 0.032 um spacing, so the wider spacing
-beside a wide shape rests on the keep-out check alone. How the keep-out
-follows from the M7 rules is derived in Nile-IDM implementation plan, section
-Manufacturability rules.
+kit's spacing. Run ``release21-clean-checks`` found none of the 34,605 M7
+shapes in the keep-out, and a chip wire drawn on each of the 1,186 reserved
+tracks added no DRC marker. The kit's DRC deck checks only the 0.032 um
+spacing, so the wider spacing beside a wide shape rests on the keep-out check
+alone. How the keep-out follows from the M7 rules is derived in Nile-IDM
+implementation plan, section Manufacturability rules.
 
 The block routes its signals on M2 to M7 and its clock trunks on M5 to M7. Its
 M7 power straps are single 0.032 um wires on tracks with k mod 4 = 1, VDD every
@@ -225,29 +257,47 @@ and IR drop.
      - limit
      - run
    * - static drop inside a partition
-     - 0.314%
-     - 0.344%
+     - 0.338%
+     - 0.370%
      - 0.5%
-     - ``release13-chan-signoff-record``
+     - ``release21-clean-chan``
    * - static drop at the top, fed at the bump sites
-     - 1.273% (8.91 mV)
-     - 1.249% (8.74 mV)
+     - 1.366% (9.56 mV)
+     - 1.340% (9.38 mV)
      - 1.5%
-     - ``release13-top-signoff-record``
+     - ``release21-clean-top``
    * - sum
-     - 1.587%
-     - 1.592%
+     - 1.704%
+     - 1.710%
      - 2%
-     - ``release13-checks``
+     - ``release21-clean-checks``
 
-The drop is that of release 1.2 to the digits shown. It was analysed with
-ideal supplies at the bump sites, so the drop in the bumps and the package
-comes on top of these figures. The block draws 121.95 mW at TT on the bench
-workload in ``func`` mode (run ``release13-top-signoff-record``), which is
-about 174 mA at 0.7 V. Each partition counts in it with the 16.878 mW of its
-own run (``release13-chan-signoff-record``). With the block enabled and no
-trigger the whole block draws 6.714 mW at TT (run ``release13-checks``, idle
-power). The spare cells and their ties draw 0.443 uW of it, all leakage,
+The drop was analysed with ideal supplies at the bump sites, so the drop in the
+bumps and the package comes on top of these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at TT, 0.7 V
+     - mW
+     - run
+   * - whole block, bench workload in ``func`` mode
+     - 131.60 (about 188 mA)
+     - ``release21-clean-top``
+   * - each partition copy, counted in the block's figure
+     - 18.111
+     - ``release21-clean-chan``
+   * - own cells of the top / of a partition (power less macros)
+     - 4.569 / 1.316
+     - ``release21-clean-top``, ``release21-clean-chan``
+   * - whole block, enabled with no trigger (idle)
+     - 7.308
+     - ``release21-clean-checks``
+   * - top's own cells and banks, enabled with no trigger
+     - 6.273
+     - ``release21-clean-checks``
+
+The spare cells and their ties draw 0.440 uW of the idle figure, all leakage,
 because every spare input is tied.
 
 Resets
@@ -304,23 +354,23 @@ stage of a synchronizer.
    * - 15:0
      - ``clk_smp``
      - ``u_chan0``
-     - 180
-     - no
+     - 170, and 171 on bits 3, 6, 9, 12 and 15
+     - on the 171-flop chains
    * - 31:16
      - ``clk_smp``
      - ``u_chan1``
-     - 180
-     - no
+     - 170, and 171 on bits 19, 22, 25, 28 and 31
+     - on the 171-flop chains
    * - 47:32
      - ``clk_smp``
      - ``u_chan2``
-     - 180
-     - no
+     - 170, and 171 on bits 35, 38, 41, 44 and 47
+     - on the 171-flop chains
    * - 63:48
      - ``clk_smp``
      - ``u_chan3``
-     - 180
-     - no
+     - 170, and 171 on bits 51, 54, 57, 60 and 63
+     - on the 171-flop chains
    * - 64
      - ``clk_smp``
      - top
@@ -329,46 +379,45 @@ stage of a synchronizer.
    * - 65
      - ``clk_smp``
      - top
-     - 288
-     - no
+     - 295
+     - yes
    * - 66
      - ``clk_smp``
      - top
-     - 291
+     - 285
      - yes
    * - 67
      - ``clk_smp``
      - top
-     - 293
-     - yes
+     - 282
+     - no
    * - 68
      - ``clk_smp``
      - top
-     - 277
+     - 297
      - yes
    * - 69
      - ``clk_smp``
      - top
-     - 294
-     - no
+     - 285
+     - yes
    * - 70
      - ``apb_pclk``
      - top
-     - 90
+     - 92
      - no
    * - 71
      - ``apb_pclk``
      - top
-     - 90
+     - 88
      - no
 
-The table is written from the scan shift check of run ``release13-checks`` on
-the final netlists. Release 1.3 stitches the top's chains again on its new
-clock tree, by clock leaf and placement, so their lengths and inversions
-differ from release 1.2's. The chains hold 13,428 flops, as in release 1.2.
-The spare flops are left off the chains, 44 in each partition copy and 348 in
-the whole block. A random pattern was shifted through every chain in
-simulation, and all 12,348 compares passed.
+The table is written from the scan shift check of run
+``release21-clean-checks`` on the final netlists. The chains hold 12,809 flops,
+2,725 in each partition copy and 1,909 at the top. The spare flops are left off
+the chains, 44 in each partition copy and 346 in the whole block. A random
+pattern was shifted through every chain in simulation, and all 13,183 compares
+passed (1,035 in the partition's own check).
 
 Spare cells
 -----------
@@ -416,21 +465,70 @@ on a scan chain, and their clocks are tied.
      - 4
 
 A spare is named ``spare_g<NN>_<kind>_<i>``, its group's tie cells
-``spare_g<NN>_tie_<i>`` and their nets ``spare_g<NN>_lo_<i>``. Every spare input,
-a flop's clock included, is on a tie of its own group, with at most 10 inputs
-on a tie, and every spare output is open. Spares and ties are FIXED, and every
-standard cell of a level lies within 25 um (Manhattan) of a spare flop and of
-a spare of each gate kind. A metal-only change takes a spare by moving its
+``spare_g<NN>_tie_<i>`` and their nets ``spare_g<NN>_lo_<i>``. Every spare
+input, a flop's clock included, is on a tie of its own group, with at most 10
+inputs on a tie, and every spare output is open. Spares and ties are FIXED, and
+every standard cell of a level lies within 24 um (Manhattan) of a spare flop
+and of a spare of each gate kind, the distance at which a spare's detour still
+fits 10% of the 833 ps period. A metal-only change takes a spare by moving its
 pins from the tie to the logic, and a flop's clock to the nearest leaf of its
 register's clock. It adds, moves and removes no cell, so its own repair must
 use the ``buf``, ``bufl`` and ``hold`` spares within reach.
 
-Release 1.4 took ``spare_g43_inv_0``, ``spare_g43_nand2_0`` and
-``spare_g43_oa21_0`` at the top, whose table marks them as taken. Without them
-every standard cell still lies within 25 um of a spare of each kind: the
-``nand2`` reach grows from 20.33 to 23.90 um and the ``oa21`` reach from 20.30
-to 23.71 um, and a change near (205, 92) um should take those kinds from
-``g42``. The partition's spares are all untaken.
+Release 1.4 took three spares of group ``g43`` at the top for its change
+(section Release 1.4 change). From release 2.0 the sources hold that function,
+so every spare of release 2.1 is untaken at both levels. The partition holds
+374 spares in 22 groups (1.69% of its base cells, 11.8% of them flops) and the
+top 1,445 in 85 groups (10.26%, 11.8% flops). Run ``release21-clean-checks``
+measured the reach of each kind, the largest distance from a standard cell to
+the nearest spare of that kind, and found no cell beyond 24 um at either
+level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - partition reach (um)
+     - top reach (um)
+   * - ``flop``
+     - 19.82
+     - 20.14
+   * - ``inv``
+     - 19.06
+     - 19.49
+   * - ``nand2``
+     - 20.47
+     - 20.22
+   * - ``nor2``
+     - 20.06
+     - 20.06
+   * - ``aoi21``
+     - 19.90
+     - 20.49
+   * - ``oai21``
+     - 20.55
+     - 20.22
+   * - ``ao21``
+     - 19.71
+     - 20.03
+   * - ``oa21``
+     - 19.84
+     - 20.36
+   * - ``ao22``
+     - 20.63
+     - 20.03
+   * - ``xor2``
+     - 20.22
+     - 20.22
+   * - ``buf``
+     - 18.79
+     - 19.71
+   * - ``bufl``
+     - 20.28
+     - 20.11
+   * - ``hold``
+     - 19.76
+     - 20.01
 
 The tables below are written from the final layouts by ``make check-spares``.
 The partition's groups are placed in the partition's own frame, and each copy
@@ -442,6 +540,10 @@ holds them all. The top's groups are placed in the block's frame.
 
 Release 1.4 change
 ------------------
+
+This section records the change as release 1.4 made it on the routed 1.3 top.
+From release 2.0 the sources hold the function, so the cells and nets named
+here exist only in the 1.4 layout.
 
 The change moves three pins of the 1.3 logic and takes three spares of group
 ``g43`` in the horizontal channel at (194.3, 95.0) um (implementation plan,
@@ -539,6 +641,87 @@ round inside their adders, and the top takes the line-accept pulse that frees
 a slot from a flop beside ``out_ready``, one cycle later. Nothing of this is
 visible at the ports other than the cycle of latency.
 
+Release 2.1: area and hold recovery
+-----------------------------------
+
+Release 2.1 keeps the 1.2 GHz grade with the function, ports, outline, pin
+regions and period of release 2.0 (plan, section Release 2.1: area and hold
+recovery). The partition's twiddle datapath was restructured to give the same
+pixel values in fewer cells, which brings the partition's utilization at global
+placement from 58.0% to 55.9% in the same outline (placement log of the release
+build). The top's own registers are aimed 30 ps at SS ahead of the partitions'
+registers, and a timing ECO pads the top's last hold ends on sign-off's
+parasitics. The register map, the pixel values, the latency and the port
+budgets are those of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+     - 2.1 run
+   * - mean ``clk_smp`` arrival at the top's own registers, SS / FF
+     - not recorded
+     - 350.6 / 217.0 ps
+     - ``release21-clean-top``
+   * - ``clk_smp`` at the partition clock pins, SS
+     - not recorded
+     - 177.9 to 178.7 ps
+     - ``release21-clean-checks``
+   * - clock insertion / spread over every ``clk_smp`` sink, SS
+     - 433.1 / 52.5 ps
+     - 434.4 / 72.9 ps
+     - ``release21-clean-checks``
+   * - clock insertion / spread over every ``clk_smp`` sink, FF
+     - 265.0 / 38.7 ps
+     - 264.1 / 44.9 ps
+     - ``release21-clean-checks``
+   * - power at TT on the workload, partition / top
+     - 18.129 / 131.71 mW
+     - 18.111 / 131.60 mW
+     - ``release21-clean-chan``, ``release21-clean-top``
+   * - own cells' power at TT, partition / top
+     - 1.334 / 4.602 mW
+     - 1.316 / 4.569 mW
+     - as above
+   * - idle power of the top's own cells and banks
+     - 6.311 mW
+     - 6.273 mW
+     - ``release21-clean-checks``
+   * - static IR drop, partition / top / sum, VDD
+     - 0.338 / 1.367 / 1.705%
+     - 0.338 / 1.366 / 1.704%
+     - sign-off runs, ``release21-clean-checks``
+   * - static IR drop, partition / top / sum, VSS
+     - 0.370 / 1.341 / 1.712%
+     - 0.370 / 1.340 / 1.710%
+     - as above
+   * - hold at FF, top sign-off / flat
+     - +6.8 / +6.9 ps
+     - +10.8 / +12.3 ps
+     - ``release21-clean-top``, ``release21-clean-checks``
+   * - line latency, last sample to first beat at ``out_valid``
+     - 284 cycles
+     - 284 cycles
+     - bench ``workload`` of ``release21-clean-top``
+
+The 2.0 notes gave no clock arrivals other than insertion and spread, so those
+two rows have no 2.0 figure. The spread at SS grows by 20.4 ps, within its
+limit of 100 ps, because the top's own registers now arrive ahead of the
+partitions' registers. ``LAT_CHAN`` (279 cycles) and the frame end after
+the last line's strobe (535 cycles) were not measured in 2.1, and the figures
+are release 2.0's.
+
+If you move an integration of release 2.0 to 2.1, you change:
+
+- the clock arrival of each neighbour that exchanges data with the block, to
+  the arrivals of section Clock, because the port budgets count from the top's
+  own registers, whose tree was matched again for the lead;
+- the bump currents, for the power and IR figures of section Power;
+- the hand-off views, LEF and SDC, whose figures and pin positions are those
+  of the 2.1 layouts.
+
 Estimates from the SRAM views
 -----------------------------
 
@@ -552,27 +735,28 @@ estimates until views at the SS and FF corners exist.
 
 - Setup and hold at SS and FF on every path that starts or ends at an SRAM, at
   both levels and in flat timing.
-- The power of 121.95 mW, of which 100 mW is the assumed SRAM power of 2 mW for
-  each single-port and 3 mW for each two-port macro.
+- The power of 131.60 mW at the top and 18.111 mW in the partition (runs
+  ``release21-clean-top`` and ``release21-clean-chan``). Apart from the own
+  cells' 4.569 mW at the top and 1.316 mW in each partition copy, it is the
+  SRAMs' power, at the assumed 2.18 mW for each single-port and 3.27 mW for
+  each two-port macro together with what their Liberty views give.
 - The static IR drop, which spreads that power over the grid.
 
 Hand-off files
 --------------
 
-``make handoff`` builds the release 2.0 hand-off set into ``build/handoff``,
-from the final layouts and sign-off runs of both levels. Each level has a
-folder of its own, and ``manifest.tsv`` names the release and its clock
-(``clk_smp`` at 833 ps) and lists each file with its SHA-256, its source, its
-sign-off run and the commit. Stand-alone SDC is written for SS, TT and FF in
-both modes. The rule set-up, the rule checkers and the rule report of the
-signed-off layouts are in ``rules/``. Releases 1.0 to 1.4 build their own sets
-from their own commits.
-
-The top's GDS is compared with the release 1.3 top's layer by layer, with the
-partition copies compared as cells, and the table is ``layer_comparison.tsv``
-of the set. The manifest's header names the layers whose shapes differ. Only
-M1 to M4 and V1 to V3 may differ. When another layer or the partition differs,
-``make handoff`` fails and writes no manifest.
+``make handoff`` builds the hand-off set into ``build/handoff``, from the final
+layouts and sign-off runs of both levels. Each level has a folder of its own,
+and ``manifest.tsv`` names the release and its clock (``clk_smp`` at 833 ps)
+and lists each file with its SHA-256, its source, its sign-off run and the
+commit. Stand-alone SDC is written for SS, TT and FF in both modes. The rule
+set-up, the rule checkers and the rule report of the signed-off layouts are in
+``rules/``. The set of run ``release21-clean-handoff`` holds 43 files. Its
+manifest header still names release 2.0, because the hand-off make file still
+sets 2.0, so read it as the 2.1 set of commit 4c7df28. Releases 1.0 to 2.0
+build their own sets from their own commits. Release 1.4's set also compared
+its top's GDS with the release 1.3 top layer by layer, which sets built from
+the sources do not.
 
 .. list-table::
    :header-rows: 1
@@ -595,7 +779,7 @@ M1 to M4 and V1 to V3 may differ. When another layer or the partition differs,
    * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
      - parasitics of the sign-off run at SS, TT and FF
    * - ``LEVEL.MODE.CORNER.sdc``
-     - constraints of ``func`` or ``shift`` at ``ss`` or ``ff``
+     - constraints of ``func`` or ``shift`` at ``ss``, ``tt`` or ``ff``
 
 To place ``nile_idm`` as a hard block, read ``nile_idm.lef`` and the
 ``nile_idm_CORNER.lib`` of each corner. To time a level from its netlist, read
@@ -605,31 +789,34 @@ macros' Liberty files and, for ``nile_idm``, the partition's
 ``LEVEL.MODE.CORNER.sdc`` and read ``LEVEL_CORNER.spef`` last, because a load
 that is set after the parasitics is timed wrongly until they are read again.
 
-The port delays of each SDC include the clock arrival at the reference
-register at that corner, which the file's header lists, so an SDC holds only
-with the SPEF and libraries of its own corner. SPEF is handed off at TT for
-power analysis, but no typical-corner SDC. Sign-off extracts once, so the SS,
-TT and FF parasitics of a level are the same. Note that OpenSTA leaves the registers behind the ICG clock gates
-untimed in ``shift`` mode unless the ``when`` condition of the ``GCLK`` arc is
-removed from each ICG cell of the kit's sequential libraries, which the
-hand-off build does in copies of them.
+The port delays of each SDC include the clock arrival at the reference register
+at that corner, which the file's header lists, so an SDC holds only with the
+SPEF and libraries of its own corner. Sign-off extracts once, so the SS, TT and
+FF parasitics of a level are the same. Note that OpenSTA leaves the registers
+behind the ICG clock gates untimed in ``shift`` mode unless the ``when``
+condition of the ``GCLK`` arc is removed from each ICG cell of the kit's
+sequential libraries, which the hand-off build does in copies of them.
 
-In run ``release13-handoff`` each SDC read without warnings in a fresh OpenSTA
-session with the hand-off netlist and SPEF, and gave the worst slacks of the
-sign-off runs ``release13-chan-signoff-record`` and
-``release13-top-signoff-record`` (within 0.001 ps).
+In run ``release21-clean-handoff`` each SDC read without warnings in a fresh
+OpenSTA session with the hand-off netlist and SPEF, and gave the worst slacks
+of the sign-off runs ``release21-clean-chan`` and ``release21-clean-top``
+(within 0.001 ps).
 
 =========  =====  ======  ==============  ==============  =============  =============
 level      mode   corner  setup sign-off  setup hand-off  hold sign-off  hold hand-off
 =========  =====  ======  ==============  ==============  =============  =============
-nile_chan  func   SS      23.090          23.090          40.021         40.021
-nile_chan  func   FF      275.999         275.999         11.528         11.528
-nile_chan  shift  SS      2755.145        2755.145        40.021         40.021
-nile_chan  shift  FF      2865.641        2865.641        11.528         11.528
-nile_idm   func   SS      70.999          70.999          37.816         37.816
-nile_idm   func   FF      233.196         233.196         12.900         12.900
-nile_idm   shift  SS      618.298         618.298         37.816         37.816
-nile_idm   shift  FF      770.257         770.257         12.900         12.900
+nile_chan  func   SS      25.486          25.486          35.670         35.670
+nile_chan  func   TT      184.264         184.264         18.873         18.873
+nile_chan  func   FF      218.225         218.225         8.637          8.637
+nile_chan  shift  SS      2733.522        2733.522        35.670         35.670
+nile_chan  shift  TT      2807.115        2807.115        18.873         18.873
+nile_chan  shift  FF      2848.025        2848.025        8.637          8.637
+nile_idm   func   SS      57.844          57.844          38.162         38.162
+nile_idm   func   TT      145.938         145.938         23.604         23.604
+nile_idm   func   FF      195.178         195.178         10.794         10.794
+nile_idm   shift  SS      573.521         573.521         38.162         38.162
+nile_idm   shift  TT      661.876         661.876         23.604         23.604
+nile_idm   shift  FF      710.179         710.179         10.794         10.794
 =========  =====  ======  ==============  ==============  =============  =============
 
 The slacks are in ps.
@@ -642,35 +829,48 @@ with every partition copy taken from its own netlist and parasitics (``make
 handoff``, table ``liberty_comparison.rst`` of the set). Setup and hold
 requirements count from the clock port's edge to the port's data, and
 clock-to-output from the clock port's edge to the output, at the constraints'
-slews and loads. An arc must not be optimistic by more than 5 ps. In run
-``release13-handoff`` none of the 8,896 arcs was, and the two modes gave the
-same largest figures. From release 2.0 the comparison also covers TT and the
-clock tree path and minimum period arcs, which carry the OCV derates. In run
-``release20-clean-handoff`` none of the 13,404 arcs was over, with 1.0 ps on a
-data arc and 0.4 ps on a clock path arc at most. The table below is release
-1.3's.
+slews and loads. The clock tree path arcs are compared with the clock arrivals
+at the registers, and the minimum period with the shortest period that the
+paths between registers allow. An arc must not be optimistic by more than 5 ps.
+In run ``release21-clean-handoff`` none of the 13,404 arcs at SS, TT and FF in
+both modes was, with 0.9 ps on a data arc and 0.5 ps on a clock path arc at
+most. The table gives the largest optimism of each kind of arc over both modes.
+The ``min_pulse_width`` arcs are not compared, since the flat timer reports no
+pulse-width check on the layout.
 
 .. list-table::
    :header-rows: 1
 
    * - arc
      - largest optimism, SS
+     - largest optimism, TT
      - largest optimism, FF
    * - input setup
-     - 0.5 ps (``smp_data3[7]``)
-     - 0.2 ps (``smp_data1[11]``)
+     - 0.7 ps (``smp_data3[2]``)
+     - 0.4 ps (``smp_data3[2]``)
+     - 0.2 ps (``smp_data3[11]``)
    * - input hold
-     - 0.9 ps (``apb_pwdata[12]``)
-     - 0.4 ps (``scan_in[70]``)
+     - 0.8 ps (``scan_in[70]``)
+     - 0.4 ps (``scan_in[1]``)
+     - 0.3 ps (``apb_pwdata[5]``)
    * - clock-to-output, max
-     - 1.3 ps (``scan_out[70]``)
-     - 0.6 ps (``scan_out[70]``)
+     - 0.9 ps (``scan_out[71]``)
+     - 0.4 ps (``apb_prdata[29]``)
+     - 0.4 ps (``scan_out[70]``)
    * - clock-to-output, min
+     - none (views 0.1 ps pessimistic at worst)
      - none (views 0.2 ps pessimistic at worst)
      - none (views 0.1 ps pessimistic at worst)
+   * - clock tree path, max
+     - 0.5 ps (``clk_smp``)
+     - 0.2 ps (``clk_smp``)
+     - 0.2 ps (``apb_pclk``)
+   * - clock tree path, min
+     - 0.1 ps (``clk_smp``)
+     - 0.1 ps (``clk_smp``)
+     - none (views within 0.1 ps)
 
 The views of releases 1.0 and 1.1 left the on-chip variation derates out of
 their clock-to-output arcs and took the tool's own extraction, so they were up
 to 42 ps optimistic. How that was found and mended is recorded in the run
-record Top timing views against the layout. The TT views and the views' clock
-tree path arcs are not compared.
+record Top timing views against the layout.
