@@ -751,9 +751,10 @@ and ``manifest.tsv`` names the release and its clock (``clk_smp`` at 833 ps)
 and lists each file with its SHA-256, its source, its sign-off run and the
 commit. Stand-alone SDC is written for SS, TT and FF in both modes. The rule
 set-up, the rule checkers and the rule report of the signed-off layouts are in
-``rules/``. The set of run ``release21-clean-handoff`` holds 43 files. Its
-manifest header still names release 2.0, because the hand-off make file still
-sets 2.0, so read it as the 2.1 set of commit 4c7df28. Releases 1.0 to 2.0
+``rules/``. The set of run ``release21-clean-handoff`` holds 43 files, and
+its manifest names release 2.1. It was built in the release build's clone at
+commit 429c724, whose changes since 4c7df28 touch only documents, ``runs/``
+and the release name of the set. Releases 1.0 to 2.0
 build their own sets from their own commits. Release 1.4's set also compared
 its top's GDS with the release 1.3 top layer by layer, which sets built from
 the sources do not.

@@ -27,6 +27,14 @@ mutant check, a locked bar, catches 25 of 30 against 26 and stands in
 ``signoff/pending``: its new survivor, bit 1 of twiddle 1's low clamp value,
 can't be shown at a port (verification guide, section Mutants that survive).
 
+``make release`` then gave (run ``release21-clean-release``)::
+
+    SIGNOFF PASS nile_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  mutants      1 of 2 items passed, 715 s
+    SIGNOFF FAIL nile_idm (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, rebuilt
+
+so release 2.1 is not released, and release 2.0 stays the current release.
+
 Release 2.0 against release 2.1
 -------------------------------
 

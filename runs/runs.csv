@@ -155,3 +155,4 @@ release21-clean-top,2026-12-27,nile_idm,signoff whole --record,57.8,0.0,10.8,0,0
 release21-clean-checks,2026-12-27,both,make -k checks,18.9,,12.3,,,,every own check passes; clock layer rule longest stubs 0.454 and 0.324 um; insertion 434.4 ps and spread 72.9 ps SS; SLVT 6.95%; IR sums 1.704/1.710%; idle 6.273 mW; scan 1035 and 13183 compares; 525 hold buffers; make signoff 4183 s
 release21-clean-handoff,2026-12-27,both,make handoff,,,,,,,built again at 429c724 in the release clone; 43 files; manifest names release 2.1 and clk_smp at 833 ps; 13404 arcs at SS TT FF both modes; largest optimism 0.9 ps data and 0.5 ps clock path; min_pulse_width not compared
 release21-clean-floorplan,2026-12-27,nile_chan,floorplan check,,,,,,,floorplan check of the release clone at 429c724 on the global placement of 4c7df28; utilization 55.9% (at most 56.5%); 43 of 43 checks pass
+release21-clean-release,2026-12-27,both,make release,,,,,,,SIGNOFF PASS nile_chan (29 checks) and SIGNOFF FAIL nile_idm (30 passed; mutants 25 of 30 against 26); release 2.1 not released

@@ -59,7 +59,7 @@ power views are estimates.
 
 | target | limit | release 2.0 | release 2.1 | 2.1 run |
 |---|---|---|---|---|
-| sign-off verdict, partition / top | SIGNOFF PASS | PASS (28) / PASS (30); release bars PASS | PASS (28) / OPEN (29 passed, mutants open); release bars: see the run | release21-clean-chan, release21-clean-top, release21-clean-release |
+| sign-off verdict, partition / top | SIGNOFF PASS | PASS (28) / PASS (30); release bars PASS | PASS (28) / OPEN (29 passed, mutants open); release bars PASS (29) / FAIL (30 passed, mutants failed) | release21-clean-chan, release21-clean-top, release21-clean-release |
 | mutants caught, partition / top | 26 of 30 and 14 of 20 | 26 / 26 of 30; 15 / 18 of 20 | 27 / 25 of 30; 15 / 18 of 20 | release21-clean-chan, release21-clean-top |
 | setup at SS with OCV, partition / top | >= 0 ps | +12.3 / +37.1 ps | +25.5 / +57.8 ps | as above |
 | hold at FF, partition / top | >= 0 ps; top >= +10 ps (2.1) | +9.9 / +6.8 ps | +8.6 / +10.8 ps | as above |
@@ -149,6 +149,14 @@ The top's hold buffers by class (`make check-hold-buffers`, with the first
   lead (limit 100). The partition's own hold at FF is +8.6 ps on
   `smp_period`, below 2.0's +9.9 ps, while flat hold at FF reads +12.3 ps.
 - The SLVT share rises to 6.95% (8.23% in the partition), from 3.48%.
+- The pin placer sets the pins of each region again on every build, so 218 of
+  the top's 567 signal pins lie up to 3.6 um from their places in the 2.0
+  layout, on the same edges, layers and regions. The 2.1 LEF gives them.
+- The ECO pads ends to 12 ps on the routed layout's parasitics, and the
+  routing of its pads moved others: the top signs off hold at FF with
+  +10.8 ps on `smp_data0[4]`, above the 10 ps target but under the margin.
+- The top's registers stand 20.5 ps ahead of the partitions at SS in the
+  final layout, where the clock stage aimed 30 ps.
 - The `min_pulse_width` arcs of the top's views are not compared with the
   layout, since the flat timer reports no pulse-width check there.
 - Figures at the SRAMs, the power and the IR drop rest on the SRAMs'
