@@ -152,9 +152,11 @@ The top's hold buffers by class (`make check-hold-buffers`, with the first
 - The pin placer sets the pins of each region again on every build, so 218 of
   the top's 567 signal pins lie up to 3.6 um from their places in the 2.0
   layout, on the same edges, layers and regions. The 2.1 LEF gives them.
-- The ECO pads ends to 12 ps on the routed layout's parasitics, and the
-  routing of its pads moved others: the top signs off hold at FF with
-  +10.8 ps on `smp_data0[4]`, above the 10 ps target but under the margin.
+- The ECO padded the one end under 12 ps on the routed layout's parasitics
+  (a scan input of `u_smp_reset`), and the whole run then read hold at FF of
+  +10.8 ps on `smp_data0[4]` to `u_ingress`, an end that the ECO's timing had
+  above 12 ps. It meets the 10 ps target; the cause of the difference was not
+  traced.
 - The top's registers stand 20.5 ps ahead of the partitions at SS in the
   final layout, where the clock stage aimed 30 ps.
 - The `min_pulse_width` arcs of the top's views are not compared with the
