@@ -1688,6 +1688,29 @@ proved equal to the 2.0 unit by the equivalence checker, or passes the FFT
 unit bench at every width and the locked bench, and is placed and judged with
 utilization and setup at SS read together.
 
+.. list-table:: Measures for the partition's area, each placed and timed
+   :header-rows: 1
+
+   * - measure
+     - synthesized area
+     - utilization at global placement
+     - placed setup at SS
+   * - twiddle tables folded into one first-octant table, swap and sign
+       ahead of the coefficient registers
+     - 4,165.5 um² (tables 77.7 to 50.9)
+     - 57.4%
+     - +21.9 ps
+   * - twiddle products sized to the coefficients' range (+sin in the sine
+       register, WIDTH + 14 bits with the rounding half)
+     - 4,093.9 um²
+     - 56.8%
+     - +21.3 ps
+   * - only the carry of the products' low 14 bits registered beside the
+       high words
+     - 4,047.1 um²
+     - 55.9%
+     - +20.0 ps
+
 Top hold at the clock
 ~~~~~~~~~~~~~~~~~~~~~
 
