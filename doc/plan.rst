@@ -1844,3 +1844,129 @@ and CI stays within about 20 minutes. A target that three different,
 well-founded attempts have missed stays in ``signoff/pending`` with its best
 figure and what limits it, and 2.1 is then not released: the README keeps 2.0
 as the current release.
+
+Release 2.1: pins of release 2.0, ECO timing and the read data
+---------------------------------------------------------------
+
+A chip that integrates release 2.0 must be able to take release 2.1 without
+routing to the block again. Release 2.1 therefore keeps every pin of the top
+where release 2.0 put it, keeps the 30 ps clock lead that fixed the top's
+hold, and gives the integrator the clock arrivals and port arcs that the lead
+moved. The timing ECO is brought to time hold as sign-off does, and the
+interface specification fixes ``apb_prdata`` outside reads, which the RTL
+already holds at 0. Every target of releases 2.0 and 2.1 stands.
+
+Pin table
+~~~~~~~~~
+
+The top's pin placer sets every pin again on each build, so 218 of the 567
+signal, clock and scan pins of the first 2.1 build lie up to 3.6 um from their
+2.0 places, on the same edge, layer and region. The die, the partition
+outline, the partitions' places and the bank array are those of release 2.0,
+so the 2.0 pins keep their relation to everything that they feed.
+
+The pins are placed from a table, ``flow/nile_idm/pins.tsv``, with one row a
+port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``port``
+     - port name, one bit a row
+   * - ``edge``
+     - ``west``, ``north``, ``east`` or ``south``
+   * - ``layer``
+     - pin layer (M4 on the west and east edges, M5 on the north and south)
+   * - ``x_low y_low x_high y_high``
+     - pin rectangle in um, from the die origin
+
+``scripts/pin_table.py`` writes the table from the top's final DEF of a build
+of release 2.0 at its own commit, b85fac8, and its first lines say so, with the
+commit and the stage. It refuses a build whose checkout is at another commit,
+and nobody edits the table by hand. ``make pin-table PIN_TABLE_BUILD=DIR``
+writes it again.
+
+The top's floorplan no longer runs the pin placer. After the partitions and
+banks are placed, each row is placed with ``place_pin`` at its rectangle, and
+the stage stops on a port without a row, a row without a port, or a placed
+pin whose layer or rectangle differs from its row. The partition's pins stay
+as its floorplan places them, inside the block, so a sample or scan port of
+the top can lie a little off the partition pin that it feeds, and the top's
+edge ring takes the jog. ``make checks`` compares every pin of the final top
+LEF and DEF (layer and rectangle) with the table and fails on any difference,
+and is seen to fail on a copy with one pin moved. CI places only the partition,
+so there the table is held against the port list of the synthesized top, which
+needs no layout.
+
+Port timing after the clock lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets of the interface specification count from the mean clock
+arrival of the top's own registers, which the 2.1 lead moved: the top's
+registers are matched 30 ps ahead of the partitions at SS, against the 2.0
+match at the mean. The lead stays, since it carries the 2.1 hold fix. The
+integration notes give, for release 2.0 (from a rebuild at its commit) and
+for 2.1, the mean clock arrival of the top's registers and of its port
+registers at SS and FF, each timed in a session of one corner on sign-off's
+parasitics, and every port arc of the hand-off timing views that moved by more
+than 5 ps, so that an integrator can balance the neighbours' clocks again.
+After the change, the port budgets, the port skew and the input hold buffers
+are read at SS and FF against the first 2.1 build.
+
+ECO hold timing
+~~~~~~~~~~~~~~~
+
+The first 2.1 build's final hold at FF, +10.8 ps on ``smp_data0[4]``, lies
+under the ECO's 12 ps margin at an end that the ECO timed above 12 ps. The ECO
+loads SS and FF in one session and times only the functional mode, while
+sign-off times one corner and one mode a session. The trace splits the
+difference among the parasitics after the ECO's own routing, the derates and
+OCV, the clock arrival, the input delay and its reference register, the
+driver, the corner's libraries and the mode, and the ECO is fixed at the
+cause. It finds its hold ends in sessions of one corner, for each mode with
+that mode's constraints, and times again after its own routing. A report after
+sign-off times the final top at FF in each mode on sign-off's parasitics and
+compares its worst 20 hold ends with sign-off's figures of the same run; the
+two must agree within 1 ps, and the report fails otherwise. No hold margin is
+lowered.
+
+APB read data outside reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the APB reset has acted, ``idm_regs`` drives ``apb_prdata`` to 0 in every
+cycle but the one that completes a read. The interface specification left the
+value free, so top mutant 5 (``read_remote`` set on a write) survives. The RTL
+is read and probed over every case (local and table reads and writes, error
+completions, either reset, back-to-back transfers and a table access that
+waits on the sample clock), and the specification then states the value, with
+the number of ``apb_pclk`` edges after ``apb_presetn`` falls before it holds,
+so that a fabric which ORs its completers' read data can rely on it. A case
+that does not hold 0 is specified as it is, and the RTL does not change.
+
+A bench case checks ``apb_prdata`` in every ``apb_pclk`` cycle from the end of
+the first APB reset and allows a value other than 0 only in a cycle with
+``apb_pready`` high that completes a read. It is a patch under ``tests/bench``
+inside one of the twelve runs. ``make bench-patches`` runs it from unknown and
+random start states, ``make bench-patches-bad`` sees it fail on a copy of the
+RTL with mutant 5, and it also runs on the final netlists from random start
+states. Until the lock takes it, the patched bench counts in sign-off as an
+extra bench of the top, which the release bars do not count, so ``make
+release`` still fails on the top's mutant bar. The top's other survivors and
+the partition's are read again for outputs that the RTL holds in a defined way
+while the specification leaves them free.
+
+Closure
+~~~~~~~
+
+Both levels go through scan, clock trees, routing, GDS and ``signoff run
+--record``, then every own check, in one ``make signoff`` from a fresh clone
+with an empty HOME, followed by ``make release``. Sign-off passes at both
+levels with the new case counted by its extra bench, every own check passes
+with the top's pins equal to the table, and the release bars pass on the
+partition and fail on the top only for the case that the lock has yet to take.
+The run records hold the pins moved against the first 2.1 build, the port
+timing before and after, the ECO trace, and the release build against the
+first 2.1 build. A target missed after three different, well-founded attempts
+stays listed with its best figure and what limits it.
