@@ -14,6 +14,7 @@ include scripts/spares.mk
 include tests/tests.mk
 include scripts/baseline.mk
 include scripts/placed.mk
+include scripts/pins.mk
 
 STAMP := scripts/stamp.sh
 SIGNOFF := signoff
@@ -129,7 +130,7 @@ ci-checks-top:
 macro-models:
 	python3 scripts/check_macro_models.py
 
-ci: ci-checks-chan ci-checks-top bench-mask four-state unit-fft synth-chan place-chan equiv-chan early macro-models floorplan-check
+ci: ci-checks-chan ci-checks-top bench-mask four-state unit-fft synth-chan place-chan equiv-chan early macro-models floorplan-check pin-table-ports pin-table-ports-bad
 	@echo "ci: passed"
 
 # Sign-off from committed files, partition first

@@ -71,7 +71,7 @@ FLOW_ECO_RUN_nile_idm ?= build/signoff/nile_idm
 # The top places the partition from its final abstract and timing views
 # The view's name holds %s for the corner.
 FLOW_BLOCK_VIEWS_nile_idm = $(CHAN_VIEWS)/nile_chan.lef $(CHAN_VIEWS)/nile_chan_%s.lib
-FLOW_EXTRA_nile_idm = $(CHAN_VIEWS)/nile_chan.lef $(CHAN_VIEWS)/nile_chan_ss.lib $(CHAN_VIEWS)/nile_chan_ff.lib constraints/nile_idm.func.sdc
+FLOW_EXTRA_nile_idm = $(CHAN_VIEWS)/nile_chan.lef $(CHAN_VIEWS)/nile_chan_ss.lib $(CHAN_VIEWS)/nile_chan_ff.lib constraints/nile_idm.func.sdc flow/nile_idm/pins.tsv
 
 $(eval $(call flow_level,nile_chan))
 $(eval $(call flow_level,nile_idm))

@@ -28,7 +28,7 @@ CHECK_CELL_MODELS := $(wildcard $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_*.v) $(
 
 # Run every check
 # Call it with make -k, so that a failed check does not stop the others.
-checks: check-flat check-clock check-vt check-ir check-rules check-scan check-bank-branch check-hold-buffers check-idle-power check-spares
+checks: check-flat check-clock check-vt check-ir check-rules check-scan check-bank-branch check-hold-buffers check-idle-power check-spares check-pins check-pins-bad
 	@echo "checks: PASS"
 
 # Targets of releases 2.0 and 2.1 (plan, sections Release 2.0: the 1.2 GHz

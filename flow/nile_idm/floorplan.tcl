@@ -81,77 +81,62 @@ for {set column 0} {$column < $bank_columns} {incr column} {
 set array_north [expr {$array_south + $bank_rows * $row_pitch}]
 block_macro_pin_edges $macro_pin_keepout
 
-# Put the sample clock at the southwest corner
-place_pin -pin_name clk_smp -layer $pin_layer_vertical \
-  -location [list [expr {$die_llx + 2.0}] $die_lly] -force_to_die_boundary
+# Place every pin from the pin table
+# The table holds the pins of release 2.0, so that a chip which routes to
+# that release takes this one unchanged. The pin placer would set them again.
+set pin_table [file join [file dirname [info script]] pins.tsv]
+set rows [dict create]
+set file [open $pin_table]
+foreach line [split [read $file] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "port\t*" $line]} {
+    continue
+  }
+  lassign [split $line "\t"] port edge layer x_low y_low x_high y_high
+  dict set rows $port [list $layer $x_low $y_low $x_high $y_high]
+}
+close $file
+puts "Pins from [file tail $pin_table]: [dict size $rows] rows"
 
-# Put each partition's samples and scan ports in line with its own pins
-# A port sits on the die edge across the ring from the partition pin that its
-# edge register or port buffer feeds.
-proc align_ports {partition pins ports edge layer} {
-  lassign [die_box] die_llx die_lly die_urx die_ury
-  set inst [[ord::get_db_block] findInst $partition]
-  foreach pin $pins port $ports {
-    set box [[$inst findITerm $pin] getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    switch $edge {
-      left { set x $die_llx }
-      bottom { set y $die_lly }
-      top { set y $die_ury }
-    }
-    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $rows [$bterm getName]]} {
+    lappend missing [$bterm getName]
   }
 }
+if {[llength $missing]} {
+  error "ports without a row in the pin table: [join [lrange $missing 0 9] { }]"
+}
 
-foreach {channel partition} {0 u_chan0 2 u_chan2} {
-  set pins {}
-  set ports {}
-  for {set bit 0} {$bit < 12} {incr bit} {
-    lappend pins "smp_data\[$bit\]"
-    lappend ports "smp_data$channel\[$bit\]"
+dict for {port row} $rows {
+  lassign $row layer x_low y_low x_high y_high
+  if {[$block findBTerm $port] eq "NULL"} {
+    error "pin table row $port names no port"
   }
-  align_ports $partition $pins $ports left $pin_layer_horizontal
+  place_pin -pin_name $port -layer $layer \
+    -location [list [expr {($x_low + $x_high) / 2.0}] [expr {($y_low + $y_high) / 2.0}]] \
+    -pin_size [list [expr {$x_high - $x_low}] [expr {$y_high - $y_low}]] \
+    -force_to_die_boundary
 }
-foreach {channel partition edge} {0 u_chan0 bottom 1 u_chan1 bottom 2 u_chan2 top 3 u_chan3 top} {
-  set pins {}
-  set ports {}
-  for {set bit 0} {$bit < 16} {incr bit} {
-    set top_bit [expr {16 * $channel + $bit}]
-    lappend pins "scan_in\[$bit\]" "scan_out\[$bit\]"
-    lappend ports "scan_in\[$top_bit\]" "scan_out\[$top_bit\]"
+
+# Stop on a pin that differs from its row
+set moved 0
+dict for {port row} $rows {
+  lassign $row layer x_low y_low x_high y_high
+  set bterm [$block findBTerm $port]
+  set pins [$bterm getBPins]
+  set boxes [[lindex $pins 0] getBoxes]
+  set box [lindex $boxes 0]
+  set placed [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set expected [list $layer [dbu $x_low] [dbu $y_low] [dbu $x_high] [dbu $y_high]]
+  if {[llength $pins] != 1 || [llength $boxes] != 1 || $placed ne $expected} {
+    puts "  $port placed at $placed, the table has $expected"
+    incr moved
   }
-  align_ports $partition $pins $ports $edge $pin_layer_vertical
 }
-
-# Put the east partitions' samples, the strobe and the reset at the channel
-# Horizontal wires reach the east partitions only through the channel.
-set_io_pin_constraint -pin_names [get_ports {smp_data1 smp_data3 smp_period rst_smp_n}] \
-  -region left:[expr {$channel_south + 0.5}]-[expr {$channel_north - 0.5}]
-
-# Put the trigger and the APB on the north edge above the top region
-set_io_pin_constraint -pin_names [get_ports {trig_event apb_*}] \
-  -region top:[expr {$region_west + 1.0}]-[expr {$core_urx - 1.0}]
-
-# Put each output lane on the east edge beside its row of banks
-for {set lane 0} {$lane < $bank_rows} {incr lane} {
-  set bits {}
-  for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} {
-    lappend bits "out_data\[$bit\]"
-  }
-  set row_south [expr {$array_south + $lane * $row_pitch}]
-  set_io_pin_constraint -pin_names [get_ports $bits] \
-    -region right:[expr {$row_south}]-[expr {$row_south + $row_pitch}]
+if {$moved} {
+  error "$moved pins differ from the pin table"
 }
-set_io_pin_constraint -pin_names [get_ports {out_valid out_ready out_last out_tag*}] \
-  -region right:[expr {$array_north}]-[expr {$core_ury - 1.0}]
-
-# Put the top's own scan ports and the test controls on the south edge under the banks
-set own_scan {scan_en test_mode}
-for {set bit 64} {$bit < 72} {incr bit} {
-  lappend own_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
-}
-set_io_pin_constraint -pin_names [get_ports $own_scan] \
-  -region bottom:[expr {$region_west + 1.0}]-[expr {$core_urx - 1.0}]
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+puts "Placed [dict size $rows] pins, each equal to its row"

@@ -14,8 +14,6 @@ set bank_rows 4
 set macro_halo 1.0
 set macro_pin_keepout 5.0
 set block_halo 0.5
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
 
 # Power grid
 set rail_width 0.018
