@@ -2,6 +2,7 @@
 """Top pin table"""
 
 import argparse
+import hashlib
 import re
 import subprocess
 import sys
@@ -11,7 +12,10 @@ from pathlib import Path
 RELEASE_COMMIT = "b85fac8"
 SOURCE_DEF = "build/nile_idm/final/nile_idm.def"
 SOURCE_STAGE = "12_final"
+HANDOFF_LEF = "build/handoff/nile_idm/nile_idm.lef"
+HANDOFF_MANIFEST = "build/handoff/manifest.tsv"
 COLUMNS = ["port", "edge", "layer", "x_low", "y_low", "x_high", "y_high"]
+SUPPLY_COLUMNS = ["net", "layer", "x_low", "y_low", "x_high", "y_high"]
 
 
 def fail(message):
@@ -53,25 +57,30 @@ def read_def(path):
     scale = int(units.group(1))
     die_um = (Fraction(int(die.group(1)), scale), Fraction(int(die.group(2)), scale))
     pins = {}
+    supplies = {}
     entries = re.split(r"^\s+- ", section.group(2), flags=re.M)[1:]
     if len(entries) != int(section.group(1)):
         fail(f"{path} lists {section.group(1)} pins and holds {len(entries)}")
     for entry in entries:
         name = entry.split()[0]
-        if "+ SPECIAL" in entry:
-            continue
         layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;", entry)
-        if len(layers) != 1 or not place:
-            fail(f"{path}: pin {name} has {len(layers)} shapes or no place")
+        if not layers or not place:
+            fail(f"{path}: pin {name} has no shape or no place")
         if place.group(3) != "N":
             fail(f"{path}: pin {name} is placed {place.group(3)}, only N is read")
-        layer, *offsets = layers[0]
         x, y = int(place.group(1)), int(place.group(2))
-        box = (Fraction(x + int(offsets[0]), scale), Fraction(y + int(offsets[1]), scale),
-               Fraction(x + int(offsets[2]), scale), Fraction(y + int(offsets[3]), scale))
-        pins[name] = (layer, box)
-    return die_um, pins
+        shapes = []
+        for layer, *offsets in layers:
+            shapes.append((layer, (Fraction(x + int(offsets[0]), scale), Fraction(y + int(offsets[1]), scale),
+                                   Fraction(x + int(offsets[2]), scale), Fraction(y + int(offsets[3]), scale))))
+        if re.search(r"\+ USE (POWER|GROUND)", entry):
+            supplies[name] = sorted(shapes)
+            continue
+        if len(shapes) != 1:
+            fail(f"{path}: signal pin {name} has {len(shapes)} shapes")
+        pins[name] = shapes[0]
+    return die_um, pins, supplies
 
 
 # Read the signal pins of an abstract LEF, in um from its origin
@@ -82,18 +91,24 @@ def read_lef(path):
         fail(f"{path} has no SIZE")
     die = (Fraction(size.group(1)), Fraction(size.group(2)))
     pins = {}
+    supplies = {}
     for match in re.finditer(r"^\s+PIN (\S+)\n(.*?)^\s+END \1\n", text, re.M | re.S):
         name, body = match.groups()
+        shapes = []
+        for layer, rects in re.findall(r"LAYER (\S+) ;\s*((?:RECT\s+\S+ \S+ \S+ \S+ ;\s*)+)", body):
+            for rect in re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", rects):
+                shapes.append((layer, tuple(Fraction(value) for value in rect)))
+        if not shapes or len(shapes) != len(re.findall(r"\bRECT\b", body)):
+            fail(f"{path}: pin {name} has shapes that were not read")
         if re.search(r"USE (POWER|GROUND) ;", body):
+            supplies[name] = sorted(shapes)
             continue
-        layers = re.findall(r"LAYER (\S+) ;", body)
-        rects = re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", body)
-        if len(layers) != 1 or len(rects) != 1:
-            fail(f"{path}: pin {name} has {len(layers)} layers and {len(rects)} rectangles")
-        pins[name] = (layers[0], tuple(Fraction(value) for value in rects[0]))
+        if len(shapes) != 1:
+            fail(f"{path}: signal pin {name} has {len(shapes)} shapes")
+        pins[name] = shapes[0]
     if not pins:
         fail(f"{path} holds no signal pin")
-    return die, pins
+    return die, pins, supplies
 
 
 # Read the port bits of the top module of a netlist
@@ -115,8 +130,8 @@ def read_ports(path, top):
     return ports
 
 
-def read_table(path):
-    rows = {}
+def read_rows(path, columns):
+    rows = []
     header = None
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line or line.startswith("#"):
@@ -124,31 +139,96 @@ def read_table(path):
         fields = line.split("\t")
         if header is None:
             header = fields
-            if header != COLUMNS:
-                fail(f"{path}:{number}: columns {header}, expected {COLUMNS}")
+            if header != columns:
+                fail(f"{path}:{number}: columns {header}, expected {columns}")
             continue
-        if len(fields) != len(COLUMNS):
+        if len(fields) != len(columns):
             fail(f"{path}:{number}: {len(fields)} fields")
-        port, edge, layer, *box = fields
-        if port in rows:
-            fail(f"{path}:{number}: {port} has two rows")
-        rows[port] = (edge, layer, tuple(Fraction(value) for value in box))
+        rows.append(fields)
     if not rows:
         fail(f"{path} holds no row")
     return rows
 
 
-# Write the table from a release 2.0 build at its own commit
+def read_table(path):
+    rows = {}
+    for port, edge, layer, *box in read_rows(path, COLUMNS):
+        if port in rows:
+            fail(f"{path}: {port} has two rows")
+        rows[port] = (edge, layer, tuple(Fraction(value) for value in box))
+    return rows
+
+
+def read_supply_table(path):
+    supplies = {}
+    for net, layer, *box in read_rows(path, SUPPLY_COLUMNS):
+        supplies.setdefault(net, []).append((layer, tuple(Fraction(value) for value in box)))
+    return {net: sorted(shapes) for net, shapes in supplies.items()}
+
+
+def shape_text(shape):
+    layer, box = shape
+    return " ".join([layer] + [microns(value) for value in box])
+
+
+# Compare signal pins with the table and supply shapes with the supply table
+def differences(rows, pins, supply_rows, supplies):
+    problems = []
+    for name in sorted(set(pins) & set(rows)):
+        edge, layer, box = rows[name]
+        if pins[name] != (layer, box):
+            problems.append(f"{name} is {shape_text(pins[name])}, the table has {shape_text((layer, box))}")
+    for name in sorted(set(pins) - set(rows)):
+        problems.append(f"{name} has no row")
+    for name in sorted(set(rows) - set(pins)):
+        problems.append(f"row {name} has no pin")
+    if supply_rows is not None:
+        for net in sorted(set(supplies) | set(supply_rows)):
+            found = set(supplies.get(net, []))
+            expected = set(supply_rows.get(net, []))
+            for shape in sorted(found - expected):
+                problems.append(f"supply {net} has {shape_text(shape)}, which the supply table lacks")
+            for shape in sorted(expected - found):
+                problems.append(f"supply {net} lacks {shape_text(shape)} of the supply table")
+    return problems
+
+
+def report(problems, source, table):
+    for problem in problems[:20]:
+        print(f"pin_table: {problem}")
+    if problems:
+        fail(f"{source}: {len(problems)} differences from {table}")
+
+
+# Write the tables from a release 2.0 build at its own commit
+# The checkout may differ from the commit only in the pictures and run tables
+# that its build rewrites. The pins are read from the final DEF and must equal
+# those of the build's hand-off LEF, whose hash its manifest gives.
 def write(arguments):
     build = Path(arguments.build)
     head = subprocess.run(["git", "-C", str(build), "rev-parse", "HEAD"], capture_output=True, text=True)
     if head.returncode != 0 or not head.stdout.startswith(RELEASE_COMMIT):
         fail(f"{build} is not a checkout at release 2.0's commit {RELEASE_COMMIT}")
+    status = subprocess.run(["git", "-C", str(build), "status", "--porcelain", "--untracked-files=no"],
+                            capture_output=True, text=True, check=True)
+    changed = [line[3:] for line in status.stdout.splitlines()
+               if not line[3:].startswith(("doc/images/", "runs/"))]
+    if changed:
+        fail(f"{build} changes files that its build does not write: {' '.join(changed[:5])}")
     source = build / SOURCE_DEF
-    die, pins = read_def(source)
+    die, pins, supplies = read_def(source)
+    lef = build / HANDOFF_LEF
+    manifest = (build / HANDOFF_MANIFEST).read_text()
+    digest = hashlib.sha256(lef.read_bytes()).hexdigest()
+    if not re.search(rf"^nile_idm/nile_idm.lef\t\d+\t{digest}\t", manifest, re.M):
+        fail(f"{lef} does not match the hash in {HANDOFF_MANIFEST}")
+    lef_die, lef_pins, lef_supplies = read_lef(lef)
+    if lef_die != die or lef_pins != pins or lef_supplies != supplies:
+        fail(f"the pins of {source} differ from those of {lef}")
+    note = f"of a release 2.0 build at commit {RELEASE_COMMIT}, written from stage {SOURCE_STAGE}"
     lines = [
         "# Top pin table, generated by scripts/pin_table.py; do not edit",
-        f"# Source: {SOURCE_DEF} of a release 2.0 build at commit {RELEASE_COMMIT}, written from stage {SOURCE_STAGE}",
+        f"# Source: {SOURCE_DEF} {note}, equal to its hand-off LEF",
         f"# Rectangles in um from the die origin; die {microns(die[0])} x {microns(die[1])} um, {len(pins)} pins",
         "\t".join(COLUMNS),
     ]
@@ -159,38 +239,39 @@ def write(arguments):
         lines.append("\t".join([name, edge, layer] + [microns(value) for value in box]))
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     print(f"pin_table: wrote {len(pins)} rows from {source} to {arguments.out}")
+    count = sum(len(shapes) for shapes in supplies.values())
+    lines = [
+        "# Top supply pin shapes, generated by scripts/pin_table.py; do not edit",
+        f"# Source: {SOURCE_DEF} {note}, equal to its hand-off LEF",
+        f"# Rectangles in um from the die origin; {count} shapes",
+        "\t".join(SUPPLY_COLUMNS),
+    ]
+    for net, shapes in supplies.items():
+        lines += ["\t".join([net, layer] + [microns(value) for value in box]) for layer, box in shapes]
+    Path(arguments.supply_out).write_text("\n".join(lines) + "\n")
+    print(f"pin_table: wrote {count} supply shapes to {arguments.supply_out}")
 
 
-# Compare the pins of a DEF or LEF, or the ports of a netlist, with the table
+# Compare the pins of a DEF or LEF, or the ports of a netlist, with the tables
 def check(arguments):
     rows = read_table(arguments.table)
-    problems = []
     if arguments.ports:
         ports = read_ports(arguments.ports, arguments.top)
-        names = set(ports)
-        if len(names) != len(ports):
-            problems.append("the netlist declares a port bit twice")
-        source = arguments.ports
-    else:
-        reader = read_def if arguments.def_file else read_lef
-        source = arguments.def_file or arguments.lef
-        die, pins = reader(source)
-        names = set(pins)
-        for name in sorted(names & set(rows)):
-            edge, layer, box = rows[name]
-            placed_layer, placed_box = pins[name]
-            if placed_layer != layer or placed_box != box:
-                problems.append(f"{name} is {placed_layer} {' '.join(microns(value) for value in placed_box)}, "
-                                f"the table has {layer} {' '.join(microns(value) for value in box)}")
-    for name in sorted(names - set(rows)):
-        problems.append(f"{name} has no row")
-    for name in sorted(set(rows) - names):
-        problems.append(f"row {name} has no pin")
-    for problem in problems[:20]:
-        print(f"pin_table: {problem}")
-    if problems:
-        fail(f"{source}: {len(problems)} differences from {arguments.table}")
-    print(f"pin_table: PASS {source}, {len(names)} pins equal to {arguments.table}")
+        if len(set(ports)) != len(ports):
+            fail(f"{arguments.ports} declares a port bit twice")
+        pins = {name: (rows[name][1], rows[name][2]) for name in ports if name in rows}
+        pins.update({name: None for name in ports if name not in rows})
+        report(differences(rows, pins, None, {}), arguments.ports, arguments.table)
+        print(f"pin_table: PASS {arguments.ports}, {len(ports)} ports, each with one row of {arguments.table}")
+        return
+    source = arguments.def_file or arguments.lef
+    reader = read_def if arguments.def_file else read_lef
+    die, pins, supplies = reader(source)
+    supply_rows = read_supply_table(arguments.supply_table)
+    report(differences(rows, pins, supply_rows, supplies), source, arguments.table)
+    count = sum(len(shapes) for shapes in supplies.values())
+    print(f"pin_table: PASS {source}, {len(pins)} signal pins equal to {arguments.table}, "
+          f"{count} supply shapes of {' '.join(sorted(supplies))} equal to {arguments.supply_table}")
 
 
 def main():
@@ -199,14 +280,18 @@ def main():
     writer = commands.add_parser("write")
     writer.add_argument("--build", required=True, help="checkout of release 2.0 holding its build")
     writer.add_argument("--out", required=True)
+    writer.add_argument("--supply-out", required=True)
     checker = commands.add_parser("check")
     checker.add_argument("--table", required=True)
+    checker.add_argument("--supply-table", help="needed with --def and --lef")
     sources = checker.add_mutually_exclusive_group(required=True)
     sources.add_argument("--def", dest="def_file")
     sources.add_argument("--lef")
     sources.add_argument("--ports", help="netlist whose top module's ports are compared")
     checker.add_argument("--top", default="nile_idm")
     arguments = parser.parse_args()
+    if arguments.command == "check" and not arguments.ports and not arguments.supply_table:
+        parser.error("--def and --lef need --supply-table")
     write(arguments) if arguments.command == "write" else check(arguments)
 
 

@@ -1,6 +1,7 @@
 # Top pins against the pin table
 
 PIN_TABLE := flow/nile_idm/pins.tsv
+SUPPLY_TABLE := flow/nile_idm/supply_pins.tsv
 PIN_CHECK_DIR := build/checks/pins
 PIN_TABLE_BUILD ?=
 CHECK_TOP_ABSTRACT ?= build/handoff_work/abstract/nile_idm.lef
@@ -12,7 +13,7 @@ PIN_TOP_NETLIST := build/nile_idm/synth/nile_idm.v
 # Write the table again from a checkout of release 2.0 that holds its build
 pin-table:
 	@test -n "$(PIN_TABLE_BUILD)" || { echo "pin-table: give PIN_TABLE_BUILD, a checkout of release 2.0 with its build"; exit 1; }
-	python3 scripts/pin_table.py write --build $(PIN_TABLE_BUILD) --out $(PIN_TABLE)
+	python3 scripts/pin_table.py write --build $(PIN_TABLE_BUILD) --out $(PIN_TABLE) --supply-out $(SUPPLY_TABLE)
 
 # Hold the table against the synthesized top's ports, which needs no layout
 pin-table-ports: $(PIN_TOP_NETLIST)
@@ -29,17 +30,18 @@ pin-table-ports-bad: $(PIN_TOP_NETLIST)
 	  echo "pin-table-ports-bad: FAIL, a table without $(PIN_BAD_PORT) passed"; exit 1; fi
 	@grep -F "$(PIN_BAD_PORT) has no row" $(PIN_CHECK_DIR)/short.log | sed "s/^/pin-table-ports-bad: caught, /"
 
-# Compare every pin of the final top DEF and abstract LEF with the table
+# Compare every pin of the final top DEF and abstract LEF with the tables
 check-pins: $(CHECK_TOP_ABSTRACT)
 	@mkdir -p $(PIN_CHECK_DIR)
 	@failed=0; \
-	python3 scripts/pin_table.py check --table $(PIN_TABLE) --def $(CHECK_TOP_FINAL)/nile_idm.def \
+	python3 scripts/pin_table.py check --table $(PIN_TABLE) --supply-table $(SUPPLY_TABLE) --def $(CHECK_TOP_FINAL)/nile_idm.def \
 	  | tee $(PIN_CHECK_DIR)/def.txt || failed=1; \
-	python3 scripts/pin_table.py check --table $(PIN_TABLE) --lef $(CHECK_TOP_ABSTRACT) \
+	python3 scripts/pin_table.py check --table $(PIN_TABLE) --supply-table $(SUPPLY_TABLE) --lef $(CHECK_TOP_ABSTRACT) \
 	  | tee $(PIN_CHECK_DIR)/lef.txt || failed=1; \
 	exit $$failed
 
-# The same on copies with one pin moved one M5 track (0.144 um) east, which must fail
+# The same on copies with one pin moved one M5 track (0.144 um) east, and on
+# a copy of the LEF with one VDD strap moved 0.5 um east, which must all fail
 check-pins-bad: $(CHECK_TOP_ABSTRACT)
 	@mkdir -p $(PIN_CHECK_DIR)
 	@awk -v port="$(PIN_BAD_PORT)" '$$1 == "-" && $$2 == port {found = 1} \
@@ -50,8 +52,16 @@ check-pins-bad: $(CHECK_TOP_ABSTRACT)
 	  found && $$1 == "RECT" {$$2 += 0.144; $$4 += 0.144; found = 0; moved++; $$0 = "        " $$0} \
 	  {print} END {if (moved != 1) exit 1}' $(CHECK_TOP_ABSTRACT) > $(PIN_CHECK_DIR)/moved.lef \
 	  || { echo "check-pins-bad: FAIL, $(PIN_BAD_PORT) was not moved in the LEF copy"; exit 1; }
+	@awk '$$1 == "PIN" && $$2 == "VDD" {found = 1} \
+	  found && $$1 == "RECT" {$$2 += 0.5; $$4 += 0.5; found = 0; moved++; $$0 = "        " $$0} \
+	  {print} END {if (moved != 1) exit 1}' $(CHECK_TOP_ABSTRACT) > $(PIN_CHECK_DIR)/moved_supply.lef \
+	  || { echo "check-pins-bad: FAIL, no VDD strap was moved in the LEF copy"; exit 1; }
+	@if python3 scripts/pin_table.py check --table $(PIN_TABLE) --supply-table $(SUPPLY_TABLE) --lef $(PIN_CHECK_DIR)/moved_supply.lef \
+	    > $(PIN_CHECK_DIR)/moved_supply.log; then \
+	  echo "check-pins-bad: FAIL, the LEF copy with a VDD strap moved passed"; exit 1; fi
+	@grep -m 1 "supply VDD has" $(PIN_CHECK_DIR)/moved_supply.log | sed "s/^/check-pins-bad: supply caught, /"
 	@for kind in def lef; do \
-	  if python3 scripts/pin_table.py check --table $(PIN_TABLE) --$$kind $(PIN_CHECK_DIR)/moved.$$kind \
+	  if python3 scripts/pin_table.py check --table $(PIN_TABLE) --supply-table $(SUPPLY_TABLE) --$$kind $(PIN_CHECK_DIR)/moved.$$kind \
 	      > $(PIN_CHECK_DIR)/moved_$$kind.log; then \
 	    echo "check-pins-bad: FAIL, the $$kind copy with $(PIN_BAD_PORT) moved passed"; exit 1; fi; \
 	  grep -F "$(PIN_BAD_PORT) is" $(PIN_CHECK_DIR)/moved_$$kind.log | sed "s/^/check-pins-bad: $$kind caught, /"; \
