@@ -33,7 +33,10 @@ R21-1 to R21-5 come from a reading of the release 2.1 work item (area and hold
 recovery of the 1.2 GHz grade) before it was settled, and rows R9-1 onward
 from a review of the plan's section Release 2.1: area and hold recovery, with
 the requirements and the work item at hand, before the RTL or the flow
-changed. Bench runs are named by their ``+test=`` argument.
+changed. Rows R21b-1 to R21b-5 come from a reading of the second release 2.1
+work item (the top's pins at their 2.0 places, the ECO's hold timing and a
+case for the APB read data) before it was settled. Bench runs are named by
+their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -837,3 +840,46 @@ changed. Bench runs are named by their ``+test=`` argument.
      - low
      - The plan's closure names them.
      - the release run and its record
+   * - R21b-1
+     - A check of ``apb_prdata`` in every ``apb_pclk`` cycle fails on the
+       unmutated RTL: the reset synchronizer needs two edges and the read
+       data is first cleared at the third, so the simulator sees X there and
+       gate-level runs from random start states see random values.
+     - high
+     - The case judges from the end of the first APB reset, allows a value
+       other than 0 only in a read's completion cycle, and the interface
+       specification gives the edge count. The patch runs from unknown and
+       random start states before the lock takes it.
+     - ``make bench-patches`` (four-state and random starts) and the patched
+       bench on the final netlists
+   * - R21b-2
+     - CI's floorplan check was to hold the placed top to the pin table, but
+       CI places only the partition, and placing the top needs the routed
+       partition's views, beyond CI's scope and its 20 minutes.
+     - high
+     - The top's floorplan stage stops on a pin that differs from its row,
+       ``make checks`` compares the final LEF and DEF, and CI holds the table
+       against the synthesized top's ports.
+     - ``make pin-table-ports`` in CI; ``make check-pins`` and
+       ``check-pins-bad``
+   * - R21b-3
+     - Fixed pins alone do not keep release 2.0's interface timing: the port
+       budgets count from the mean arrival of the top's registers, which the
+       2.1 lead moved.
+     - medium
+     - The lead stays. The integration notes give the 2.0 and 2.1 arrivals
+       and every hand-off view arc that moved by more than 5 ps.
+     - ``make port-timing`` and ``make port-arcs`` on the 2.0 rebuild and the
+       release build
+   * - R21b-4
+     - The list of the top's survivors to read again left out 90 and 106 of
+       the control-logic draw.
+     - low
+     - Both are read again with 3, 8, 16 and 29.
+     - the verification guide, section on survivors
+   * - R21b-5
+     - The review was asked of the work item, not of a plan section.
+     - low
+     - The plan gets its section first, and the review reads only the
+       requirements and the plan.
+     - rows R10-1 onward

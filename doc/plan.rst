@@ -1544,7 +1544,7 @@ tightened:
    * - hold at FF, top, both modes
      - at least +10 ps
      - +6.8 ps
-     - sign-off, and the own hold check of the top
+     - sign-off goals ``hold_slack_func_FF_ns`` and ``hold_slack_shift_FF_ns``
    * - flat hold at FF across the hierarchy, both modes
      - at least +9 ps
      - +6.9 ps
@@ -1882,21 +1882,29 @@ port:
    * - ``x_low y_low x_high y_high``
      - pin rectangle in um, from the die origin
 
-``scripts/pin_table.py`` writes the table from the top's final DEF of a build
-of release 2.0 at its own commit, b85fac8, and its first lines say so, with the
-commit and the stage. It refuses a build whose checkout is at another commit,
-and nobody edits the table by hand. ``make pin-table PIN_TABLE_BUILD=DIR``
-writes it again.
+``scripts/pin_table.py`` writes the table from the top's final DEF of the
+release 2.0 build at its own commit, b85fac8, and its first lines say so, with
+the commit and the stage. It refuses a checkout at another commit or with
+changes beyond the pictures and run tables that the build rewrites, and a
+final DEF whose pins differ from that build's hand-off LEF, whose hash the 2.0
+manifest gives. It also writes ``flow/nile_idm/supply_pins.tsv``, the VDD and
+VSS straps of the same LEF, which the chip's power connects to. Nobody edits
+either table by hand, and ``make pin-table PIN_TABLE_BUILD=DIR`` writes them
+again.
 
 The top's floorplan no longer runs the pin placer. After the partitions and
 banks are placed, each row is placed with ``place_pin`` at its rectangle, and
 the stage stops on a port without a row, a row without a port, or a placed
 pin whose layer or rectangle differs from its row. The partition's pins stay
-as its floorplan places them, inside the block, so a sample or scan port of
-the top can lie a little off the partition pin that it feeds, and the top's
-edge ring takes the jog. ``make checks`` compares every pin of the final top
-LEF and DEF (layer and rectangle) with the table and fails on any difference,
-and is seen to fail on a copy with one pin moved. CI places only the partition,
+as its floorplan places them, inside the block. A scan port of the top, which
+feeds a partition pin directly, can therefore lie a little off that pin, and
+the top's edge ring takes the jog. A sample port feeds the top's ingress
+registers, whose placement follows the fixed pin. ``make checks`` compares
+every signal pin of the final top LEF and DEF (layer and rectangle) with the
+table and every supply shape with the supply table, fails on any difference,
+and is seen to fail on copies with one pin or one strap moved. The floorplan's
+stop is seen to fail on a table without a row, with an extra row and with a
+row off the die edge. CI places only the partition,
 so there the table is held against the port list of the synthesized top, which
 needs no layout.
 
@@ -1913,7 +1921,15 @@ registers at SS and FF, each timed in a session of one corner on sign-off's
 parasitics, and every port arc of the hand-off timing views that moved by more
 than 5 ps, so that an integrator can balance the neighbours' clocks again.
 After the change, the port budgets, the port skew and the input hold buffers
-are read at SS and FF against the first 2.1 build.
+are read at SS and FF against release 2.0 and the first 2.1 build.
+
+Release 2.1 is therefore a drop-in for the chip's routing, not for its
+timing. Every ``clk_smp`` port arc moves by about the lead, which reads about
+20 ps at SS in the first 2.1 build and less at FF, so a chip closed on 2.0
+must time its ports to the block again, with the 2.1 views, and may balance
+its clocks to the new arrivals. The list of moved arcs compares the 2.1
+views with the hand-off views of the 2.0 release build, from which the pin
+table also comes.
 
 ECO hold timing
 ~~~~~~~~~~~~~~~
@@ -1926,11 +1942,14 @@ difference among the parasitics after the ECO's own routing, the derates and
 OCV, the clock arrival, the input delay and its reference register, the
 driver, the corner's libraries and the mode, and the ECO is fixed at the
 cause. It finds its hold ends in sessions of one corner, for each mode with
-that mode's constraints, and times again after its own routing. A report after
-sign-off times the final top at FF in each mode on sign-off's parasitics and
-compares its worst 20 hold ends with sign-off's figures of the same run; the
-two must agree within 1 ps, and the report fails otherwise. No hold margin is
-lowered.
+that mode's constraints, times setup at SS in both modes after padding, and
+times again after its own routing, extracted as sign-off extracts. It writes
+its final hold slack of each end at FF in each mode. A report after sign-off
+compares those figures with sign-off's of the same run, for every end that
+the ECO padded or timed under 15 ps and the worst 20 of each mode; the two
+must agree within 1 ps, and the report fails otherwise, and on an end that
+either side lacks. It is seen to fail on a copy of the ECO's figures with one
+slack raised by 2 ps. No hold margin is lowered.
 
 APB read data outside reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1947,7 +1966,9 @@ that does not hold 0 is specified as it is, and the RTL does not change.
 
 A bench case checks ``apb_prdata`` in every ``apb_pclk`` cycle from the end of
 the first APB reset and allows a value other than 0 only in a cycle with
-``apb_pready`` high that completes a read. It is a patch under ``tests/bench``
+``apb_pready`` high that completes a read. Its rule is written from the
+specification's final text, once the RTL has been probed, and an unknown or
+high-impedance bit counts as a failure. It is a patch under ``tests/bench``
 inside one of the twelve runs. ``make bench-patches`` runs it from unknown and
 random start states, ``make bench-patches-bad`` sees it fail on a copy of the
 RTL with mutant 5, and it also runs on the final netlists from random start
@@ -1966,7 +1987,10 @@ with an empty HOME, followed by ``make release``. Sign-off passes at both
 levels with the new case counted by its extra bench, every own check passes
 with the top's pins equal to the table, and the release bars pass on the
 partition and fail on the top only for the case that the lock has yet to take.
-The run records hold the pins moved against the first 2.1 build, the port
-timing before and after, the ECO trace, and the release build against the
-first 2.1 build. A target missed after three different, well-founded attempts
+Until the lock takes it, release 2.1 is a release candidate: the README keeps
+2.0 as the current release, says that the top's release bar waits on the
+lock, and names the patch. The hand-off manifest names release 2.1. The run
+records hold the pins moved against the first 2.1 build, the port timing
+before and after, the ECO trace, and the release build against the first 2.1
+build. A target missed after three different, well-founded attempts
 stays listed with its best figure and what limits it.
