@@ -42,3 +42,48 @@ hold-margins:
 	grep -h "^hold_agreement: \|flat_timing: FAIL" $(MARGIN_DIR)/*.log || true; \
 	[ $$failed -eq 0 ] || { echo "hold-margins: FAIL, logs in $(MARGIN_DIR)"; exit 1; }; \
 	python3 scripts/hold_margins.py --dir $(MARGIN_DIR) --modes $(MARGIN_MODES) --out $(MARGIN_DIR)/summary.rst
+
+# Hold ends of the layout timer against the last sign-off run
+# Each mode is timed on the final top at FF alone, on the run's own
+# parasitics, and its worst ends must match the run's figures within 1 ps.
+AGREEMENT_RUN ?= $(MARGIN_TOP_SIGNOFF)
+AGREEMENT_LAYOUT ?= $(MARGIN_BUILD)/nile_idm/final/nile_idm.odb
+AGREEMENT_DIR ?= build/hold_agreement
+AGREEMENT_CORNERS ?= FF
+AGREEMENT_ORDER ?= parasitics_first
+AGREEMENT_COUNT ?= 20
+AGREEMENT_TOLERANCE ?= 1.0
+
+.PHONY: hold-agreement hold-agreement-bad
+checks: hold-agreement
+
+hold-agreement:
+	@rm -rf $(AGREEMENT_DIR); mkdir -p $(AGREEMENT_DIR); failed=0; \
+	for mode in $(MARGIN_MODES); do \
+	  echo "hold-agreement: timing $$mode at FF with $(AGREEMENT_CORNERS) loaded"; \
+	  env FLOW_LEVEL=nile_idm FLOW_RESULTS=$(AGREEMENT_DIR) FLOW_THREADS=$(MARGIN_THREADS) \
+	    FLOW_BLOCK_VIEWS="$(MARGIN_CHAN_VIEWS)/nile_chan.lef $(MARGIN_CHAN_VIEWS)/nile_chan_%s.lib" \
+	    FLOW_CORNERS="$(AGREEMENT_CORNERS)" HOLD_ORDER=$(AGREEMENT_ORDER) HOLD_LAYOUT=$(AGREEMENT_LAYOUT) \
+	    HOLD_PARASITICS=$(AGREEMENT_RUN)/parasitics HOLD_SDC=constraints/nile_idm.$$mode.sdc HOLD_CORNER=FF \
+	    HOLD_COUNT=$$(( 5 * $(AGREEMENT_COUNT) )) HOLD_OUT=$(AGREEMENT_DIR)/$$mode.ends.tsv \
+	    $(PNR) $(PNR_FLAGS) -log $(AGREEMENT_DIR)/$$mode.log scripts/hold_ends.tcl > /dev/null \
+	    || { echo "hold-agreement: FAIL the timing of $$mode stopped, see $(AGREEMENT_DIR)/$$mode.log"; failed=1; continue; }; \
+	  python3 scripts/hold_ends_compare.py --mode $$mode --flow $(AGREEMENT_DIR)/$$mode.ends.tsv \
+	    --signoff $(AGREEMENT_RUN)/timing/$$mode/FF/sta.tsv --count $(AGREEMENT_COUNT) \
+	    --tolerance $(AGREEMENT_TOLERANCE) --out $(AGREEMENT_DIR)/$$mode.tsv || failed=1; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "hold-agreement: FAIL, tables in $(AGREEMENT_DIR)"; exit 1; }; \
+	echo "hold-agreement: PASS"
+
+# Time as the old ECO did, with SS and FF loaded and the constraints read
+# before the parasitics, which the check must fail
+hold-agreement-bad:
+	@mkdir -p build; \
+	if $(MAKE) --no-print-directory hold-agreement AGREEMENT_DIR=$(AGREEMENT_DIR)-bad AGREEMENT_CORNERS="SS FF" \
+	  AGREEMENT_ORDER=constraints_first > $(AGREEMENT_DIR)-bad.log 2>&1; then \
+	  echo "hold-agreement-bad: FAIL the old ECO's session passed"; exit 1; fi; \
+	if ! grep -q "differ by more than" $(AGREEMENT_DIR)-bad.log; then \
+	  echo "hold-agreement-bad: FAIL the check stopped for another reason, see $(AGREEMENT_DIR)-bad.log"; \
+	  tail -3 $(AGREEMENT_DIR)-bad.log; exit 1; fi; \
+	grep "hold-agreement: \(FAIL\|.*worst hold\)" $(AGREEMENT_DIR)-bad.log | sed "s/^hold-agreement/hold-agreement-bad/"; \
+	echo "hold-agreement-bad: PASS, the old ECO's session failed the check"
