@@ -13,44 +13,95 @@ source [file join $flow_dir common final.tcl]
 if {[info exists eco_sdc]} {
   set ::env(FLOW_SDC) $eco_sdc
 }
+if {[info exists eco_corners]} {
+  set ::env(FLOW_CORNERS) $eco_corners
+}
 set ::clock_tree_built 1
-load_stage 12_final
+puts "Loading 12_final"
+read_kit
+read_db [file join $results_dir 12_final.odb]
 apply_rules
 
-# Time the layout on sign-off's parasitics of each corner
+# Read sign-off's parasitics of each corner before the constraints
+# The port budgets take their reference register from the clock arrivals at
+# the moment the constraints are read. Read before the parasitics, they named
+# a register 4.1 ps late at FF, which hid 3.7 ps of hold at the sample inputs.
 set spef_dir $::env(FLOW_ECO_PARASITICS)
-foreach corner [flow_corners] {
-  read_spef -corner $corner [file join $spef_dir $corner.spef]
+set corners [flow_corners]
+foreach corner $corners {
+  if {[llength $corners] > 1} {
+    read_spef -corner $corner [file join $spef_dir $corner.spef]
+  } else {
+    read_spef [file join $spef_dir $corner.spef]
+  }
 }
+read_constraints
 report_corners 13_eco.before
 
-# Pad each end that misses the hold margin with a buffer ahead of its pin
-# The repair pads every end near the margin on its own wire estimate, while
-# sign-off's parasitics name the few ends that really miss. A round times the
-# new buffers' nets without wires, so it goes on until every end meets the
-# margin or four rounds are spent.
-proc pad_hold_ends {margin master_name} {
-  set block [ord::get_db_block]
-  set count 0
-  for {set round 1} {$round <= 4} {incr round} {
-    set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
-    puts "ECO hold round $round: [llength $ends] ends under $margin ps"
-    if {[llength $ends] == 0} {
-      break
-    }
-    foreach end $ends {
-      set pin [get_property $end endpoint]
-      set name [get_full_name $pin]
-      set slack [get_property $end slack]
-      set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
-      lassign [$iterm getAvgXY] found x y
-      insert_buffer -buffer_cell $master_name -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
-        -buffer_name eco_hold_$count -net_name eco_hold_${count}_net
-      puts [format "  padded %s at %.1f ps" $name $slack]
-      incr count
+# Time the hold ends of each mode in a session of one corner each
+# A session with several corners picks one reference register for all of
+# them, and sign-off times each corner alone, so the ends are found the way
+# sign-off loads them. Each session writes its ends to a table and prints the
+# worst.
+proc time_hold_ends {stage layout parasitics} {
+  global results_dir flow_dir eco_hold_modes eco_hold_corners eco_hold_margin eco_mode_sdc
+  set tool [expr {[info exists ::env(FLOW_TOOL)] ? $::env(FLOW_TOOL) : "[info nameofexecutable] -no_init -no_splash -exit"}]
+  set script [file join $flow_dir .. scripts hold_ends.tcl]
+  set corners $::env(FLOW_CORNERS)
+  set ends {}
+  foreach mode $eco_hold_modes {
+    foreach corner $eco_hold_corners {
+      set table [file join $results_dir $stage.hold.$mode.$corner.tsv]
+      set log [file join $results_dir logs $stage.hold.$mode.$corner.log]
+      array set ::env [list FLOW_CORNERS $corner HOLD_LAYOUT $layout HOLD_PARASITICS $parasitics \
+        HOLD_SDC [format $eco_mode_sdc $mode] HOLD_CORNER $corner HOLD_OUT $table \
+        HOLD_SLACK_MAX $eco_hold_margin HOLD_COUNT 20]
+      set failed [catch {exec {*}$tool -log $log $script > /dev/null 2>@1} message]
+      set ::env(FLOW_CORNERS) $corners
+      if {$failed} {
+        error "hold timing of $mode at $corner failed, see $log: $message"
+      }
+      set file [open $table]
+      set rows [lsearch -all -inline -not -regexp [split [read $file] \n] {^(#|end\t|$)}]
+      close $file
+      lassign [split [lindex $rows 0] \t] worst_end worst_slack
+      puts [format "$stage hold %s %s: worst %.1f ps at %s" $mode $corner $worst_slack $worst_end]
+      foreach row $rows {
+        lassign [split $row \t] end slack
+        if {$slack < $eco_hold_margin} {
+          lappend ends [list $mode $corner $end $slack]
+        }
+      }
     }
   }
-  puts "ECO hold: $count buffers"
+  return $ends
+}
+
+# Pad each end that misses the hold margin with a buffer ahead of its pin
+# An end that misses in several modes or corners gets one buffer, and a port
+# is left to the report.
+proc pad_hold_ends {ends master_name} {
+  set block [ord::get_db_block]
+  set padded {}
+  foreach record [lsort -real -index 3 $ends] {
+    lassign $record mode corner name slack
+    if {[dict exists $padded $name]} {
+      continue
+    }
+    dict set padded $name 1
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      puts [format "  left port %s at %.1f ps (%s %s)" $name $slack $mode $corner]
+      continue
+    }
+    set count [dict size $padded]
+    set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $master_name -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
+      -buffer_name eco_hold_$count -net_name eco_hold_${count}_net
+    puts [format "  padded %s at %.1f ps (%s %s)" $name $slack $mode $corner]
+  }
+  puts "ECO hold: [dict size $padded] ends padded"
 }
 
 # Record every cell and its master, to find the ones the repair touches
@@ -66,7 +117,7 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 if {[info exists eco_hold_pad]} {
-  pad_hold_ends $eco_hold_margin $eco_hold_pad
+  pad_hold_ends [time_hold_ends 13_eco.before [file join $results_dir 12_final.odb] $spef_dir] $eco_hold_pad
 } else {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 }
@@ -136,3 +187,17 @@ report_corners 13_eco
 run_hook eco
 save_stage 13_eco
 write_final
+
+# Time the hold ends again on the layout's own extraction
+# The kit has one set of RC rules, so the one extraction serves every corner.
+if {[info exists eco_hold_pad]} {
+  set own_dir [file join $results_dir 13_eco.parasitics]
+  file mkdir $own_dir
+  set first [file join $own_dir [lindex $eco_hold_corners 0].spef]
+  write_spef $first
+  foreach corner [lrange $eco_hold_corners 1 end] {
+    file copy -force $first [file join $own_dir $corner.spef]
+  }
+  set left [time_hold_ends 13_eco [file join $results_dir 13_eco.odb] $own_dir]
+  puts "ECO hold after routing: [llength $left] ends under $eco_hold_margin ps"
+}

@@ -51,7 +51,7 @@ $(call flow_stage,$(1),9_clock_tree,build/$(1)/pnr/8_detail_place.odb)
 $(call flow_stage,$(1),10_global_route,build/$(1)/pnr/9_clock_tree.odb)
 $(call flow_stage,$(1),11_detail_route,build/$(1)/pnr/10_global_route.odb)
 $(call flow_stage,$(1),12_final,build/$(1)/pnr/11_detail_route.odb)
-$(call flow_stage,$(1),13_eco,build/$(1)/pnr/12_final.odb $$(wildcard $$(FLOW_ECO_RUN_$(1))/parasitics/*.spef))
+$(call flow_stage,$(1),13_eco,build/$(1)/pnr/12_final.odb $$(wildcard $$(FLOW_ECO_RUN_$(1))/parasitics/*.spef) scripts/hold_ends.tcl $$(wildcard constraints/$(1).*.sdc))
 endef
 
 # Time the stages from the clock tree on at the slow and fast corners

@@ -140,13 +140,18 @@ set route_hold_margin 15
 set route_passes 4
 
 # ECO
-# The ECO repairs on sign-off's parasitics and constraints of the main mode,
-# and pads only the ends that miss hold there. Its hold margin of 12 ps keeps
-# the top's 10 ps hold target at FF with 2 ps for the rerouted nets.
+# The ECO repairs setup at SS on sign-off's parasitics and constraints of the
+# main mode. It pads the ends that miss hold in either mode at FF, each timed
+# in a session of that one corner. Its hold margin of 12 ps keeps the top's
+# 10 ps hold target at FF with 2 ps for the rerouted nets.
 set eco_sdc constraints/nile_idm.func.sdc
+set eco_corners SS
 set eco_setup_margin 5
 set eco_hold_margin 12
 set eco_hold_pad BUFx2_ASAP7_75t_R
+set eco_hold_modes {func shift}
+set eco_hold_corners FF
+set eco_mode_sdc constraints/nile_idm.%s.sdc
 
 # Final
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
