@@ -190,6 +190,10 @@ write_final
 
 # Time the hold ends again on the layout's own extraction
 # The kit has one set of RC rules, so the one extraction serves every corner.
+# This extraction reads the long wires of the ingress clock branch lighter than
+# sign-off's, so the sample inputs read up to 7.4 ps more hold here than in
+# sign-off while register paths agree within 1 ps. The figures catch a pad
+# that routing undid, and the hold agreement after sign-off decides.
 if {[info exists eco_hold_pad]} {
   set own_dir [file join $results_dir 13_eco.parasitics]
   file mkdir $own_dir
