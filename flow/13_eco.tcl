@@ -43,7 +43,7 @@ report_corners 13_eco.before
 # them, and sign-off times each corner alone, so the ends are found the way
 # sign-off loads them. Each session writes its ends to a table and prints the
 # worst.
-proc time_hold_ends {stage layout parasitics} {
+proc time_hold_ends {stage layout parasitics {report_max ""} {extra ""}} {
   global results_dir flow_dir eco_hold_modes eco_hold_corners eco_hold_margin eco_mode_sdc
   set tool [expr {[info exists ::env(FLOW_TOOL)] ? $::env(FLOW_TOOL) : "[info nameofexecutable] -no_init -no_splash -exit"}]
   set script [file join $flow_dir .. scripts hold_ends.tcl]
@@ -55,7 +55,8 @@ proc time_hold_ends {stage layout parasitics} {
       set log [file join $results_dir logs $stage.hold.$mode.$corner.log]
       array set ::env [list FLOW_CORNERS $corner HOLD_LAYOUT $layout HOLD_PARASITICS $parasitics \
         HOLD_SDC [format $eco_mode_sdc $mode] HOLD_CORNER $corner HOLD_OUT $table \
-        HOLD_SLACK_MAX $eco_hold_margin HOLD_COUNT 20]
+        HOLD_SLACK_MAX [expr {$report_max eq "" ? $eco_hold_margin : $report_max}] HOLD_COUNT 20 \
+        HOLD_EXTRA $extra]
       set failed [catch {exec {*}$tool -log $log $script > /dev/null 2>@1} message]
       set ::env(FLOW_CORNERS) $corners
       if {$failed} {
@@ -102,6 +103,7 @@ proc pad_hold_ends {ends master_name} {
     puts [format "  padded %s at %.1f ps (%s %s)" $name $slack $mode $corner]
   }
   puts "ECO hold: [dict size $padded] ends padded"
+  return [dict keys $padded]
 }
 
 # Record every cell and its master, to find the ones the repair touches
@@ -117,7 +119,7 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 if {[info exists eco_hold_pad]} {
-  pad_hold_ends [time_hold_ends 13_eco.before [file join $results_dir 12_final.odb] $spef_dir] $eco_hold_pad
+  set padded [pad_hold_ends [time_hold_ends 13_eco.before [file join $results_dir 12_final.odb] $spef_dir] $eco_hold_pad]
 } else {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 }
@@ -188,20 +190,24 @@ run_hook eco
 save_stage 13_eco
 write_final
 
-# Time the hold ends again on the layout's own extraction
-# The kit has one set of RC rules, so the one extraction serves every corner.
-# This extraction reads the long wires of the ingress clock branch lighter than
-# sign-off's, so the sample inputs read up to 7.4 ps more hold here than in
-# sign-off while register paths agree within 1 ps. The figures catch a pad
-# that routing undid, and the hold agreement after sign-off decides.
+# Time the hold ends again, extracted as sign-off extracts
+# The layout tool's own extraction read 5.6% more wire capacitance than
+# sign-off's on the routed top, and its sample inputs 7.4 ps more hold, so the
+# routed layout is extracted from its DEF by the extraction tool of the flow.
+# The tables hold every end under 15 ps, the worst 20 and every padded end,
+# for the hold agreement after sign-off.
 if {[info exists eco_hold_pad]} {
   set own_dir [file join $results_dir 13_eco.parasitics]
-  file mkdir $own_dir
-  set first [file join $own_dir [lindex $eco_hold_corners 0].spef]
-  write_spef $first
-  foreach corner [lrange $eco_hold_corners 1 end] {
-    file copy -force $first [file join $own_dir $corner.spef]
+  set log [file join $results_dir logs 13_eco.extract.log]
+  array set ::env [list FLOW_EXTRACT_DEF [file join $results_dir 13_eco.def] FLOW_EXTRACT_OUT $own_dir \
+    FLOW_EXTRACT_CORNERS $eco_hold_corners]
+  if {[catch {exec {*}$::env(FLOW_EXTRACT_TOOL) -log $log [file join $flow_dir extract.tcl] > /dev/null 2>@1} message]} {
+    error "extraction of 13_eco failed, see $log: $message"
   }
-  set left [time_hold_ends 13_eco [file join $results_dir 13_eco.odb] $own_dir]
+  set padded_file [file join $results_dir 13_eco.padded.txt]
+  set file [open $padded_file w]
+  puts $file [join $padded "\n"]
+  close $file
+  set left [time_hold_ends 13_eco [file join $results_dir 13_eco.odb] $own_dir $eco_report_margin $padded_file]
   puts "ECO hold after routing: [llength $left] ends under $eco_hold_margin ps"
 }

@@ -3,6 +3,7 @@
 PNR ?= openroad
 PNR_FLAGS ?= -no_init -no_splash -exit
 PICTURE_TOOL ?= openroad
+EXTRACT_TOOL ?= openroad -no_init -no_splash -exit
 FLOW_THREADS ?= 8
 FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/stage.sh
 FLOW_STAMP ?= scripts/stamp.sh
@@ -33,7 +34,7 @@ build/$(1)/pnr/$(2).odb: flow/$(2).tcl $(3) constraints/$(1).sdc $(FLOW_COMMON) 
 	  env FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1)/pnr FLOW_FINAL=build/$(1)/final FLOW_THREADS=$(FLOW_THREADS) \
 	  FLOW_NETLIST=build/$(1)/synth/$(1).v FLOW_SDC=constraints/$(1).sdc \
 	  FLOW_BLOCK_VIEWS="$$(FLOW_BLOCK_VIEWS_$(1))" FLOW_CORNERS="$$(FLOW_CORNERS_$(2))" $(FLOW_HOOKS) \
-	  FLOW_ECO_PARASITICS=$$(FLOW_ECO_RUN_$(1))/parasitics \
+	  FLOW_ECO_PARASITICS=$$(FLOW_ECO_RUN_$(1))/parasitics FLOW_EXTRACT_TOOL="$(EXTRACT_TOOL)" \
 	  FLOW_TOOL="$(PNR) $(PNR_FLAGS)" flow/stage.sh $(1) $(2)
 endef
 
@@ -51,7 +52,7 @@ $(call flow_stage,$(1),9_clock_tree,build/$(1)/pnr/8_detail_place.odb)
 $(call flow_stage,$(1),10_global_route,build/$(1)/pnr/9_clock_tree.odb)
 $(call flow_stage,$(1),11_detail_route,build/$(1)/pnr/10_global_route.odb)
 $(call flow_stage,$(1),12_final,build/$(1)/pnr/11_detail_route.odb)
-$(call flow_stage,$(1),13_eco,build/$(1)/pnr/12_final.odb $$(wildcard $$(FLOW_ECO_RUN_$(1))/parasitics/*.spef) scripts/hold_ends.tcl $$(wildcard constraints/$(1).*.sdc))
+$(call flow_stage,$(1),13_eco,build/$(1)/pnr/12_final.odb $$(wildcard $$(FLOW_ECO_RUN_$(1))/parasitics/*.spef) scripts/hold_ends.tcl flow/extract.tcl $$(wildcard constraints/$(1).*.sdc))
 endef
 
 # Time the stages from the clock tree on at the slow and fast corners

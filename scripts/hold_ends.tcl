@@ -109,6 +109,38 @@ foreach path $paths {
     puts [format "hold_ends: %8.2f ps  %s" $slack $end]
   }
 }
+
+# Write each named end that is not written yet
+# The ECO names the ends that it padded, whose slack after routing may lie
+# far above the others.
+set extra_file [expr {[info exists ::env(HOLD_EXTRA)] ? $::env(HOLD_EXTRA) : ""}]
+if {$extra_file ne ""} {
+  set file [open $extra_file]
+  set names [lsearch -all -inline -not [split [read $file] "\n"] {}]
+  close $file
+  foreach name $names {
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set pin [get_pins -quiet $pattern]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $pattern]
+    }
+    if {$pin eq ""} {
+      puts "hold_ends: FAIL named end $name is not in the layout"
+      exit 1
+    }
+    set path [find_timing_paths -path_delay min -scenes $scene -to $pin]
+    if {$path eq ""} {
+      puts "hold_ends: FAIL named end $name has no hold path"
+      exit 1
+    }
+    dict set seen $name 1
+    puts $out [format "%s\t%.3f\t%s" $name [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+  }
+  puts "hold_ends: [llength $names] named ends written"
+}
 close $out
 if {[dict size $seen] < $count} {
   puts "hold_ends: FAIL only [dict size $seen] hold ends found"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold ends of the layout timer against sign-off's figures of the same layout."""
+"""Hold ends of the layout timer against sign-off's figures of the same layout"""
 
 import argparse
 import sys
@@ -63,6 +63,7 @@ def main():
     parser.add_argument("--flow", required=True, help="table of scripts/hold_ends.tcl")
     parser.add_argument("--signoff", required=True, help="sign-off's sta.tsv of the mode and corner")
     parser.add_argument("--count", type=int, default=20)
+    parser.add_argument("--under", type=float, default=15.0, help="ps; every sign-off end under it is paired")
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -72,10 +73,12 @@ def main():
     for clock, pin, arrival, mean in references:
         print(f"hold-agreement: {args.mode} {clock} reference {pin} at {float(arrival):.2f} ps, mean {float(mean):.2f} ps")
 
-    # Pair the worst ends of either timer
+    # Pair every end of the layout timer's table with sign-off's worst ends
+    # and those under the bound
     worst_flow = sorted(flow, key=flow.get)[: args.count]
     worst_signoff = sorted(signoff, key=signoff.get)[: args.count]
-    names = sorted(set(worst_flow) | set(worst_signoff), key=lambda name: signoff.get(name, flow.get(name)))
+    under_signoff = [name for name in signoff if signoff[name] < args.under]
+    names = sorted(set(flow) | set(worst_signoff) | set(under_signoff), key=lambda name: signoff.get(name, flow.get(name)))
     if len(worst_flow) < args.count or len(worst_signoff) < args.count:
         fail(f"{args.mode}: fewer than {args.count} ends in a table")
 

@@ -43,47 +43,47 @@ hold-margins:
 	[ $$failed -eq 0 ] || { echo "hold-margins: FAIL, logs in $(MARGIN_DIR)"; exit 1; }; \
 	python3 scripts/hold_margins.py --dir $(MARGIN_DIR) --modes $(MARGIN_MODES) --out $(MARGIN_DIR)/summary.rst
 
-# Hold ends of the layout timer against the last sign-off run
-# Each mode is timed on the final top at FF alone, on the run's own
-# parasitics, and its worst ends must match the run's figures within 1 ps.
+# Hold ends of the ECO against the last sign-off run
+# The ECO times its routed top at FF in each mode, one corner a session, on
+# its own extraction, and writes every end under 15 ps, its worst 20 and every
+# end that it padded. Each of those ends, and sign-off's worst 20 and every end
+# under 15 ps, must read within 1 ps on both sides.
 AGREEMENT_RUN ?= $(MARGIN_TOP_SIGNOFF)
-AGREEMENT_LAYOUT ?= $(MARGIN_BUILD)/nile_idm/final/nile_idm.odb
+AGREEMENT_ECO ?= $(MARGIN_BUILD)/nile_idm/pnr
 AGREEMENT_DIR ?= build/hold_agreement
-AGREEMENT_CORNERS ?= FF
-AGREEMENT_ORDER ?= parasitics_first
 AGREEMENT_COUNT ?= 20
+AGREEMENT_UNDER ?= 15.0
 AGREEMENT_TOLERANCE ?= 1.0
 
 .PHONY: hold-agreement hold-agreement-bad
-checks: hold-agreement
+checks: hold-agreement hold-agreement-bad
 
 hold-agreement:
 	@rm -rf $(AGREEMENT_DIR); mkdir -p $(AGREEMENT_DIR); failed=0; \
 	for mode in $(MARGIN_MODES); do \
-	  echo "hold-agreement: timing $$mode at FF with $(AGREEMENT_CORNERS) loaded"; \
-	  env FLOW_LEVEL=nile_idm FLOW_RESULTS=$(AGREEMENT_DIR) FLOW_THREADS=$(MARGIN_THREADS) \
-	    FLOW_BLOCK_VIEWS="$(MARGIN_CHAN_VIEWS)/nile_chan.lef $(MARGIN_CHAN_VIEWS)/nile_chan_%s.lib" \
-	    FLOW_CORNERS="$(AGREEMENT_CORNERS)" HOLD_ORDER=$(AGREEMENT_ORDER) HOLD_LAYOUT=$(AGREEMENT_LAYOUT) \
-	    HOLD_PARASITICS=$(AGREEMENT_RUN)/parasitics HOLD_SDC=constraints/nile_idm.$$mode.sdc HOLD_CORNER=FF \
-	    HOLD_COUNT=$$(( 5 * $(AGREEMENT_COUNT) )) HOLD_OUT=$(AGREEMENT_DIR)/$$mode.ends.tsv \
-	    $(PNR) $(PNR_FLAGS) -log $(AGREEMENT_DIR)/$$mode.log scripts/hold_ends.tcl > /dev/null \
-	    || { echo "hold-agreement: FAIL the timing of $$mode stopped, see $(AGREEMENT_DIR)/$$mode.log"; failed=1; continue; }; \
-	  python3 scripts/hold_ends_compare.py --mode $$mode --flow $(AGREEMENT_DIR)/$$mode.ends.tsv \
-	    --signoff $(AGREEMENT_RUN)/timing/$$mode/FF/sta.tsv --count $(AGREEMENT_COUNT) \
+	  echo "hold-agreement: $$mode at FF, the ECO's table against $(AGREEMENT_RUN)"; \
+	  python3 scripts/hold_ends_compare.py --mode $$mode --flow $(AGREEMENT_ECO)/13_eco.hold.$$mode.FF.tsv \
+	    --signoff $(AGREEMENT_RUN)/timing/$$mode/FF/sta.tsv --count $(AGREEMENT_COUNT) --under $(AGREEMENT_UNDER) \
 	    --tolerance $(AGREEMENT_TOLERANCE) --out $(AGREEMENT_DIR)/$$mode.tsv || failed=1; \
 	done; \
 	[ $$failed -eq 0 ] || { echo "hold-agreement: FAIL, tables in $(AGREEMENT_DIR)"; exit 1; }; \
 	echo "hold-agreement: PASS"
 
-# Time as the old ECO did, with SS and FF loaded and the constraints read
-# before the parasitics, which the check must fail
+# The same on copies of the ECO's tables with the worst end's slack raised by
+# 2 ps, which the check must fail
 hold-agreement-bad:
-	@mkdir -p build; \
-	if $(MAKE) --no-print-directory hold-agreement AGREEMENT_DIR=$(AGREEMENT_DIR)-bad AGREEMENT_CORNERS="SS FF" \
-	  AGREEMENT_ORDER=constraints_first > $(AGREEMENT_DIR)-bad.log 2>&1; then \
-	  echo "hold-agreement-bad: FAIL the old ECO's session passed"; exit 1; fi; \
+	@rm -rf $(AGREEMENT_DIR)-bad; mkdir -p $(AGREEMENT_DIR)-bad/eco; \
+	for mode in $(MARGIN_MODES); do \
+	  table=$(AGREEMENT_ECO)/13_eco.hold.$$mode.FF.tsv; \
+	  test -f $$table || { echo "hold-agreement-bad: FAIL missing $$table"; exit 1; }; \
+	  awk -F'\t' 'BEGIN {OFS = "\t"} !/^#/ && $$1 != "end" && !done {$$2 = sprintf("%.3f", $$2 + 2.0); done = 1} {print}' \
+	    $$table > $(AGREEMENT_DIR)-bad/eco/13_eco.hold.$$mode.FF.tsv; \
+	done; \
+	if $(MAKE) --no-print-directory hold-agreement AGREEMENT_DIR=$(AGREEMENT_DIR)-bad/run \
+	  AGREEMENT_ECO=$(AGREEMENT_DIR)-bad/eco > $(AGREEMENT_DIR)-bad.log 2>&1; then \
+	  echo "hold-agreement-bad: FAIL the tables with a raised slack passed"; exit 1; fi; \
 	if ! grep -q "differ by more than" $(AGREEMENT_DIR)-bad.log; then \
 	  echo "hold-agreement-bad: FAIL the check stopped for another reason, see $(AGREEMENT_DIR)-bad.log"; \
 	  tail -3 $(AGREEMENT_DIR)-bad.log; exit 1; fi; \
-	grep "hold-agreement: \(FAIL\|.*worst hold\)" $(AGREEMENT_DIR)-bad.log | sed "s/^hold-agreement/hold-agreement-bad/"; \
-	echo "hold-agreement-bad: PASS, the old ECO's session failed the check"
+	grep "hold-agreement: .*FAIL" $(AGREEMENT_DIR)-bad.log | sed "s/^hold-agreement/hold-agreement-bad/"; \
+	echo "hold-agreement-bad: PASS, the raised slack failed the check"
