@@ -15,6 +15,7 @@ include tests/tests.mk
 include scripts/baseline.mk
 include scripts/placed.mk
 include scripts/pins.mk
+include scripts/port_timing.mk
 
 STAMP := scripts/stamp.sh
 SIGNOFF := signoff

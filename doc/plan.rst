@@ -1941,9 +1941,9 @@ sign-off times one corner and one mode a session. The trace splits the
 difference among the parasitics after the ECO's own routing, the derates and
 OCV, the clock arrival, the input delay and its reference register, the
 driver, the corner's libraries and the mode, and the ECO is fixed at the
-cause. It finds its hold ends in sessions of one corner, for each mode with
-that mode's constraints, times setup at SS in both modes after padding, and
-times again after its own routing, extracted as sign-off extracts. It writes
+cause. It repairs setup in a session of SS alone, finds its hold ends in
+sessions of FF alone, for each mode with that mode's constraints, and times
+again after its own routing, extracted as sign-off extracts. It writes
 its final hold slack of each end at FF in each mode. A report after sign-off
 compares those figures with sign-off's of the same run, for every end that
 the ECO padded or timed under 15 ps and the worst 20 of each mode; the two
