@@ -34,6 +34,12 @@ proc top_match_gap {partitions inside lead corner} {
   return [list $target [mean_clock_arrival clk_smp $corner]]
 }
 
+# Give the gap from one partition's clock pin to the top registers' aim
+proc partition_match_gap {partition inside lead corner} {
+  set target [expr {[mean_clock_arrival clk_smp $corner] - $inside + $lead}]
+  return [list $target [clock_pin_arrival [get_pins $partition/clk_smp] $corner]]
+}
+
 # Give the gap from the bank macro clock pins to the top registers
 proc bank_match_gap {macro_pins corner} {
   return [list [mean_clock_arrival clk_smp $corner] [mean_pin_arrival $macro_pins $corner]]
@@ -114,6 +120,19 @@ set_propagated_clock [all_clocks]
 set corner [lindex [flow_corners] 0]
 set inside [block_tree_latency [block_library [lindex [block_views] 1] $corner]]
 match_clock_branch top $top_net [list top_match_gap $partitions $inside $top_clock_lead $corner]
+
+# Delay the partitions where the top's own tree came out too slow for the lead
+# A match can only add delay, so a register tree that comes out slower than
+# its aim loses the lead. Each partition's branch is then delayed until its
+# registers stand the lead after the top's.
+lassign [top_match_gap $partitions $inside $top_clock_lead $corner] target latency
+if {$target - $latency < -$clock_match_step / 4.0} {
+  puts [format "Clock match top is %.1f ps late, so the partitions are delayed" [expr {$latency - $target}]]
+  foreach partition $partitions {
+    set net [[[$block findInst clock_branch_$partition] findITerm Y] getNet]
+    match_clock_branch $partition $net [list partition_match_gap $partition $inside $top_clock_lead $corner]
+  }
+}
 
 set macro_pins {}
 foreach gate $bank_gates {

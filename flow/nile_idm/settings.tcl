@@ -14,6 +14,12 @@ set bank_rows 4
 set macro_halo 1.0
 set macro_pin_keepout 5.0
 set block_halo 0.5
+# M5 capacity beside the bank pin edges, as a share of the tracks taken away.
+# The bank nets filled every M5 track 4.7 to 7.9 um west of the bank edges,
+# and clock stages there reached M5 through M4 stubs of up to 1.4 um.
+set macro_corridor_layer M5
+set macro_corridor_width 8.0
+set macro_corridor_adjustment 0.5
 
 # Power grid
 set rail_width 0.018
