@@ -495,6 +495,42 @@ Errors
    write may or may not have reached the table, and a read returns 0. Any access
    to the sample domain that ends OKAY took effect exactly once.
 
+Read data
+   ``apb_prdata`` is 0 in every ``apb_pclk`` cycle except one in which
+   ``apb_pready`` is high and completes a read. A fabric that ORs the read
+   data of its completers can rely on this. Writes, accesses that end with
+   ``apb_pslverr``, setup phases, wait states (a table or counter access waits
+   for ``clk_smp``), idle cycles and back-to-back transfers all leave it at 0,
+   and a sample-domain reset does not change it.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - ``apb_pclk`` cycle
+        - ``apb_prdata``
+      * - completion of a read that ends OKAY
+        - the register, counter or table data
+      * - completion of a read that ends with ``apb_pslverr``
+        - 0
+      * - completion of a write
+        - 0
+      * - any other cycle
+        - 0
+      * - after the first and second rising edges that sample ``apb_presetn``
+          low
+        - as in operation (unknown after power-up)
+      * - from the third rising edge that samples ``apb_presetn`` low
+        - 0, through the release of the reset and until the first read
+          completes, at the earliest at the sixth rising edge after
+          ``apb_presetn`` rises
+
+   A read that is in progress when ``apb_presetn`` falls can still complete at
+   the first or second edge of the reset, with its data on ``apb_prdata`` and
+   ``apb_pready`` high for one cycle, although the master has already dropped
+   ``apb_psel``. If you reset the block alone while the bus carries
+   transfers to other completers, qualify its ``apb_prdata`` with its
+   ``apb_psel`` in an OR fabric, because of that cycle.
+
 Order
    APB accesses are served one at a time in bus order, so two accesses never meet
    on one address. Table accesses and the datapath never meet, because a table
