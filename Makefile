@@ -123,7 +123,7 @@ early-top: synth-top
 ci-checks-chan:
 	$(SIGNOFF) run signoff/nile_chan.toml --only lock,design,bench,coverage,mutants --out build/signoff/nile_chan.ci
 
-ci-checks-top:
+ci-checks-top: bench-patches-signoff
 	$(SIGNOFF) run signoff/nile_idm.toml --only lock,design,bench,coverage,mutants --out build/signoff/nile_idm.ci
 
 macro-models:
@@ -145,7 +145,7 @@ signoff-chan: synth-chan layout-chan
 # in this order.
 TOP_ROUTED_RUN := build/signoff/nile_idm.routed
 
-signoff-top: signoff-chan synth-top
+signoff-top: signoff-chan synth-top bench-patches-signoff
 	rm -f $(TOP_PNR)/12_final.odb $(TOP_PNR)/13_eco.odb
 	$(MAKE) layout-top
 	$(SIGNOFF) run signoff/nile_idm.toml --only parasitics --out $(TOP_ROUTED_RUN)
