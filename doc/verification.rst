@@ -648,8 +648,10 @@ that was not repeated for releases 1.2 to 2.1.
        a coefficient of 1) and never clamped
    * - ``read_remote`` set on a write (``idm_regs``; ``nile_idm`` 5)
      - a write to a table then ends with the last response on ``apb_prdata``
-       instead of 0. The specification defines ``apb_prdata`` only for reads,
-       so the bench does not judge it on a write
+       instead of 0, which the locked bench does not judge. The interface
+       specification now holds ``apb_prdata`` at 0 outside read completions
+       (section Registers, Read data), and the bench patch
+       ``prdata_outside_reads`` catches the mutant (section Bench patches)
 
 These are listed as weaknesses of the bench: a survivor may still hide a fault
 that the arguments above do not foresee.
@@ -676,9 +678,64 @@ bench-patches-bad`` runs the locked ``unmap`` run on the copy with partition
 mutant 24 of release 2.0 (butterfly 2's carry) and must see ``line 0060
 differs from the model``.
 
-Release 2.1 adds no patch. Its new top survivor, mutant 29 (section Mutants
-that survive), changes a clamp that no input reaches, so no case at the ports
-can catch it, and the list of patches stays empty.
+Top mutant 29 of release 2.1 changes a clamp that no input reaches, so no
+case at the ports can catch it and it has no patch.
+
+The patch ``prdata_outside_reads`` adds a case to the ``tables`` run. From the
+third ``apb_pclk`` edge of the first APB reset it checks ``apb_prdata`` at
+every falling edge of ``apb_pclk`` and fails with ``apb_prdata ... outside a
+read's completion`` where it is not 0 in a cycle other than a read's
+completion. It prints its progress every 10,000 cycles and a count of the
+cycles checked at the end. ``tables`` takes it because it has the widest mix
+of APB traffic: register, counter and table reads and writes, every PSLVERR
+rule, refusals during a sample reset, an APB reset followed by an access in
+its first cycle, and every coefficient word read back to back. It catches top
+mutant 5, which ends a table write with the last response on ``apb_prdata``.
+The lock should take the case into the locked bench, as it took
+``unit_gain_powers``.
+
+``make bench-patches`` runs each patch from an unknown start state and from
+the random start states 1, 2 and 3 of ``nile_idm``, and ``make
+bench-patches-gates`` runs it on the final netlists of both levels together
+(``PATCH_TOP_NETLIST`` and ``PATCH_CHAN_NETLIST`` name other netlists) from
+random start 1. The top's sign-off configuration lists the patched ``tables``
+run as an extra bench, written by ``make bench-patches-signoff`` before
+``ci-checks-top`` and ``signoff-top``. Sign-off counts it for coverage and
+mutants, but a release counts only the locked bench, so mutant 5 stays a
+survivor at the release bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - time
+   * - ``bench-patches``
+     - ``tables`` passes from X and from random starts 1 to 3, 36,047
+       ``apb_pclk`` cycles checked and 2,359 read completions each
+     - 7 s
+   * - ``bench-patches-bad``
+     - top mutant 5 fails ``tables`` with 20 errors, first ``apb_prdata
+       11112222 outside a read's completion``
+     - 3 s
+   * - ``bench-patches-gates``, final netlists of the release 2.1 build
+     - ``tables`` passes from random start 1, 36,047 cycles checked and 2,359
+       read completions
+     - 21 min 19 s
+   * - ``signoff run ... --only lock,design,bench,coverage,mutants`` with the
+       extra bench (``apb.mut``)
+     - mutant 5 caught by ``nile_tb.test=tables``, 26 of 30 and 18 of 20
+       caught; the check fails on the pending row ``nile_idm:mutants``, which
+       no longer fails, and reads 83.3% (25 of 30) by the locked bench alone
+     - 17 min 9 s
+
+A probe bound into the top over the twelve runs and ``channel_mask`` found
+``apb_prdata`` at 0 outside read completions in all 245,527 cycles after the
+first APB reset, from X and from random start 1. From X it first reads 0
+after the third edge that samples ``apb_presetn`` low. A counter read cut by
+an APB reset in ``apb_reset`` completed at the second edge of the reset with
+its data, after the bench had dropped ``apb_psel``, which the interface
+specification lists.
 
 Release 2.0 runs
 ----------------
