@@ -681,21 +681,25 @@ differs from the model``.
 Top mutant 29 of release 2.1 changes a clamp that no input reaches, so no
 case at the ports can catch it and it has no patch.
 
-The patch ``prdata_outside_reads`` adds a case to the ``tables`` run. From the
-third ``apb_pclk`` edge of the first APB reset it checks ``apb_prdata`` at
-every falling edge of ``apb_pclk`` and fails with ``apb_prdata ... outside a
-read's completion`` where it is not 0 in a cycle other than a read's
-completion. It prints its progress every 10,000 cycles and a count of the
-cycles checked at the end. ``tables`` takes it because it has the widest mix
-of APB traffic: register, counter and table reads and writes, every PSLVERR
+The patch ``prdata_outside_reads`` adds a case whose home is the ``tables``
+run. From the third ``apb_pclk`` edge of the first APB reset it checks
+``apb_prdata`` at every falling edge of ``apb_pclk`` and fails with
+``apb_prdata ... outside a read's completion`` where it is not 0, or holds an
+unknown bit, in a cycle other than a read's completion. The check starts in
+every run that begins with both resets, so it also sees the resets of
+``apb_reset``, ``resets_both`` and ``reset_sweep`` in each cycle of a
+transfer. It prints its progress every 10,000 cycles and a count of the
+cycles checked at the end. ``tables`` is its home because it has the widest
+mix of APB traffic: register, counter and table reads and writes, every PSLVERR
 rule, refusals during a sample reset, an APB reset followed by an access in
 its first cycle, and every coefficient word read back to back. It catches top
 mutant 5, which ends a table write with the last response on ``apb_prdata``.
 The lock should take the case into the locked bench, as it took
 ``unit_gain_powers``.
 
-``make bench-patches`` runs each patch from an unknown start state and from
-the random start states 1, 2 and 3 of ``nile_idm``, and ``make
+``make bench-patches`` runs each patch in its runs (here ``tables``,
+``apb_reset`` and ``reset_sweep``) from an unknown start state and from the
+random start states 1, 2 and 3 of ``nile_idm``, and ``make
 bench-patches-gates`` runs it on the final netlists of both levels together
 (``PATCH_TOP_NETLIST`` and ``PATCH_CHAN_NETLIST`` name other netlists) from
 random start 1. The top's sign-off configuration lists the patched ``tables``
@@ -711,9 +715,10 @@ survivor at the release bars.
      - result
      - time
    * - ``bench-patches``
-     - ``tables`` passes from X and from random starts 1 to 3, 36,047
-       ``apb_pclk`` cycles checked and 2,359 read completions each
-     - 7 s
+     - each run passes from X and from random starts 1 to 3: ``tables``
+       36,047 ``apb_pclk`` cycles checked and 2,359 read completions,
+       ``apb_reset`` 12,786 and 24, ``reset_sweep`` 22,536 and 3,033
+     - 17 s
    * - ``bench-patches-bad``
      - top mutant 5 fails ``tables`` with 20 errors, first ``apb_prdata
        11112222 outside a read's completion``

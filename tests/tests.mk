@@ -104,9 +104,10 @@ bench-mask:
 # Each patch in tests/bench adds a case to a run of the locked bench. It is
 # applied to a copy of the bench and its run is made on the RTL, from an
 # unknown start state and then from random start states of the design. An
-# entry is the patch name and the run that holds its case.
+# entry is the patch name and the runs that it is made in, its case's own run
+# first, separated by commas.
 PATCH_BENCH_DIR ?= build/bench_patches
-BENCH_PATCHES := prdata_outside_reads:tables
+BENCH_PATCHES := prdata_outside_reads:tables,apb_reset,reset_sweep
 PATCH_RANDOM_SEEDS ?= 1 2 3
 
 # Apply a patch to a fresh copy of the bench
@@ -138,19 +139,21 @@ bench-patches:
 	  echo "bench-patches: FAILED, tests/bench holds $$patches patches and the list names $(words $(BENCH_PATCHES))"; exit 1; \
 	fi; \
 	for entry in $(BENCH_PATCHES); do \
-	  name=$${entry%%:*}; test=$${entry##*:}; folder=$(PATCH_BENCH_DIR)/$$name; \
-	  echo "bench-patches: $$name on $$test"; \
+	  name=$${entry%%:*}; tests=$${entry##*:}; folder=$(PATCH_BENCH_DIR)/$$name; \
+	  echo "bench-patches: $$name on $${tests//,/, }"; \
 	  if ! { $(call bench_patch_apply,$$name,$$folder); }; then \
 	    echo "bench-patches: $$name FAILED, the patch does not apply to the bench"; failed=1; continue; \
 	  fi; \
 	  sources="$(TOP_RTL) $(MODELS) $(addprefix $$folder/tb/,$(notdir $(BENCH_FILES)))"; \
-	  start=$$(date +%s); log=$$folder/$$test.log; \
-	  $(call sim_run,nile_tb,$$sources,+test=$$test $(BENCH_PERIOD),$$log) || true; \
-	  $(call bench_patch_verdict,bench-patches,$$name run $$test from X,$$log,$$start); \
-	  for seed in $(PATCH_RANDOM_SEEDS); do \
-	    start=$$(date +%s); log=$$folder/$$test.random$$seed.log; \
-	    $(call sim_run_random,nile_tb,$$sources,+test=$$test $(BENCH_PERIOD),$$log,$$seed) || true; \
-	    $(call bench_patch_verdict,bench-patches,$$name run $$test from random start $$seed,$$log,$$start); \
+	  for test in $${tests//,/ }; do \
+	    start=$$(date +%s); log=$$folder/$$test.log; \
+	    $(call sim_run,nile_tb,$$sources,+test=$$test $(BENCH_PERIOD),$$log) || true; \
+	    $(call bench_patch_verdict,bench-patches,$$name run $$test from X,$$log,$$start); \
+	    for seed in $(PATCH_RANDOM_SEEDS); do \
+	      start=$$(date +%s); log=$$folder/$$test.random$$seed.log; \
+	      $(call sim_run_random,nile_tb,$$sources,+test=$$test $(BENCH_PERIOD),$$log,$$seed) || true; \
+	      $(call bench_patch_verdict,bench-patches,$$name run $$test from random start $$seed,$$log,$$start); \
+	    done; \
 	  done; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "bench-patches: PASS"; else echo "bench-patches: FAIL"; fi; \
@@ -183,7 +186,7 @@ bench-patches-gates:
 	done; \
 	echo "bench-patches-gates: $(PATCH_CHAN_NETLIST) and $(PATCH_TOP_NETLIST), cell flavors R $$flavors"; \
 	for entry in $(BENCH_PATCHES); do \
-	  name=$${entry%%:*}; test=$${entry##*:}; folder=$(PATCH_GATE_DIR)/$$name; \
+	  name=$${entry%%:*}; test=$${entry##*:}; test=$${test%%,*}; folder=$(PATCH_GATE_DIR)/$$name; \
 	  if ! { $(call bench_patch_apply,$$name,$$folder); }; then \
 	    echo "bench-patches-gates: $$name FAILED, the patch does not apply to the bench"; failed=1; continue; \
 	  fi; \
