@@ -35,8 +35,10 @@ from a review of the plan's section Release 2.1: area and hold recovery, with
 the requirements and the work item at hand, before the RTL or the flow
 changed. Rows R21b-1 to R21b-5 come from a reading of the second release 2.1
 work item (the top's pins at their 2.0 places, the ECO's hold timing and a
-case for the APB read data) before it was settled. Bench runs are named by
-their ``+test=`` argument.
+case for the APB read data) before it was settled, and rows R10-1 onward from
+a review of the plan's section Release 2.1: pins of release 2.0, ECO timing
+and the read data, with only the requirements and the plan at hand. Bench
+runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -883,3 +885,91 @@ their ``+test=`` argument.
      - The plan gets its section first, and the review reads only the
        requirements and the plan.
      - rows R10-1 onward
+   * - R10-1
+     - A pin table written from a rebuild of 2.0 that differs from the
+       shipped 2.0 layout by one track matches itself, so the floorplan stop
+       and the final comparison pass while the chip's 2.0 route misses the
+       pin.
+     - high
+     - The table is written from the 2.0 release build itself. The script
+       refuses a checkout at another commit or with changes beyond the
+       pictures and run tables that its build rewrites, and a final DEF whose
+       pins differ from the build's hand-off LEF, whose hash the 2.0 manifest
+       gives.
+     - ``make pin-table`` (refused on the first 2.1 build's checkout);
+       ``make check-pins``
+   * - R10-2
+     - The table holds only the 567 signal, clock and scan pins, so the
+       supply straps that the chip's power connects to are never held to
+       2.0.
+     - medium
+     - A supply table of the 2.0 straps (100 M9 shapes) is written beside the
+       pin table and compared with the final DEF and LEF.
+     - ``make check-pins``; ``check-pins-bad`` with one VDD strap moved
+   * - R10-3
+     - The clock lead moves every ``clk_smp`` port arc, so 2.1 is not a
+       timing drop-in for a chip closed on 2.0, and a reading against the
+       first 2.1 build hides the move.
+     - medium
+     - The plan and the integration notes say that 2.1 is a drop-in for the
+       chip's routing, not its timing, and list the moved arcs against the
+       hand-off views of the 2.0 release build.
+     - ``make port-arcs`` of 2.0 against the release build;
+       ``port-arcs-bad``
+   * - R10-4
+     - An agreement report that times the final top again and compares it
+       with sign-off would agree with sign-off at +10.8 ps and never measure
+       the ECO's own optimism.
+     - high
+     - The ECO writes its own hold figures after its routing, extracted as
+       sign-off extracts, and the report compares those with sign-off's for
+       every end that the ECO padded or timed under 15 ps and the worst 20
+       of each mode.
+     - ``make hold-agreement``; ``hold-agreement-bad`` with one slack raised
+       by 2 ps
+   * - R10-5
+     - A fault that shows a table response on ``apb_prdata`` only during a
+       sample reset is missed by a case in one run, and an unknown value
+       outside a read passes a check written as ``!= 0``.
+     - medium
+     - The check starts in every run that begins with both resets, so the
+       resets of ``apb_reset``, ``resets_both`` and ``reset_sweep`` fall in
+       each cycle of a transfer, and it compares with ``!==``, so an unknown
+       or high-impedance bit fails.
+     - ``make bench-patches`` (``tables``, ``apb_reset``, ``reset_sweep``
+       from X and random starts); ``bench-patches-bad`` with mutant 5
+   * - R10-6
+     - A monitor that starts at the end of the first reset cannot show that
+       the stated edge count is right, and a rule fixed before the probe may
+       fail an RTL that meets the final text.
+     - low
+     - The rule was written after the probe from the specification's text.
+       The check starts at the third edge of the first reset, the count that
+       the specification gives, and stays on through every later reset, with
+       only the in-flight read completion that the specification lists let
+       through. A copy with one more reset stage was not run.
+     - ``make bench-patches``; the probe over all runs (verification guide,
+       section Bench patches)
+   * - R10-7
+     - The floorplan stop, the CI comparison with the ports, the writer's
+       refusal of another commit and the agreement report had no failing
+       input planned.
+     - low
+     - Each is seen to fail once: the floorplan on a table without a row,
+       with an extra row and with a row off the die edge; CI on a table
+       without a row; the writer on the first 2.1 build's checkout; the
+       agreement on a raised slack.
+     - run record Release 2.1: pins of release 2.0
+   * - R10-8
+     - The closure left open what is released while ``make release`` fails
+       on the top as planned.
+     - low
+     - Release 2.1 is a candidate until the lock takes the case. The README
+       keeps 2.0 as the current release and names the patch.
+     - the release run and the README
+   * - R10-9
+     - The plan said that a sample port can lie off the partition pin that it
+       feeds, but the samples are registered in the top's ingress first.
+     - low
+     - Only the scan ports feed partition pins directly; the plan says so.
+     - ``make check-pins``
