@@ -18,7 +18,9 @@ HANDOFF_RUN_nile_idm ?= build/signoff/nile_idm
 HANDOFF_FINAL_nile_chan ?= $(CHAN_FINAL)
 HANDOFF_FINAL_nile_idm ?= $(TOP_FINAL)
 HANDOFF_TOP_RESULTS ?= $(TOP_PNR)
-HANDOFF_TOP_STAGE ?= $(FLOW_LAST_nile_idm)
+# The top's final layout is the timing ECO's, which make signoff always runs.
+# The first release 2.1 build wrote its views from the fill stage before it.
+HANDOFF_TOP_STAGE ?= 13_eco
 HANDOFF_CHECKS ?= build/checks
 HANDOFF_MACROS_nile_chan := $(CHAN_MACROS)
 HANDOFF_MACROS_nile_idm := $(TOP_MACROS)
@@ -78,7 +80,7 @@ HANDOFF_FILES := nile_chan/nile_chan.gds=$(CHAN_FINAL)/nile_chan.gds \
   $(foreach file,$(HANDOFF_RULE_FILES),rules/$(file)=$(file)) \
   rules/rules_report.rst=$(HANDOFF_CHECKS)/rules/report.rst
 
-.PHONY: handoff-set handoff-liberty handoff-sdc handoff-views handoff-collect handoff-check handoff-arcs handoff-arcs-bad
+.PHONY: handoff-set handoff-liberty handoff-sdc handoff-abstract handoff-views handoff-collect handoff-check handoff-arcs handoff-arcs-bad
 
 # Build the set once the layouts stand
 handoff:
@@ -185,6 +187,12 @@ $(STAMP) $(HANDOFF_WORK)/views/$(1)/nile_idm_$(call handoff_lower,$(2)).stamp \
   || { failed=1; tail -5 $(HANDOFF_WORK)/views/$(1)/views_$(call handoff_lower,$(2)).log; }; \
 echo "handoff: views of nile_idm, $(1), $(2), $$(( $$(date +%s) - start )) s";
 endef
+
+# Write the top's abstract alone, for the pin check
+handoff-abstract:
+	@failed=0; \
+	$(handoff_abstract_session) \
+	[ $$failed -eq 0 ] && test -f $(HANDOFF_WORK)/abstract/nile_idm.lef
 
 handoff-views: handoff-sdc
 	@mkdir -p $(HANDOFF_WORK)/views; failed=0; \

@@ -5,6 +5,7 @@ SUPPLY_TABLE := flow/nile_idm/supply_pins.tsv
 PIN_CHECK_DIR := build/checks/pins
 PIN_TABLE_BUILD ?=
 CHECK_TOP_ABSTRACT ?= build/handoff_work/abstract/nile_idm.lef
+# The abstract is written by the hand-off rules from the final top
 PIN_BAD_PORT := apb_paddr[0]
 PIN_TOP_NETLIST := build/nile_idm/synth/nile_idm.v
 
@@ -31,7 +32,8 @@ pin-table-ports-bad: $(PIN_TOP_NETLIST)
 	@grep -F "$(PIN_BAD_PORT) has no row" $(PIN_CHECK_DIR)/short.log | sed "s/^/pin-table-ports-bad: caught, /"
 
 # Compare every pin of the final top DEF and abstract LEF with the tables
-check-pins: $(CHECK_TOP_ABSTRACT)
+check-pins:
+	@$(MAKE) --no-print-directory handoff-abstract
 	@mkdir -p $(PIN_CHECK_DIR)
 	@failed=0; \
 	python3 scripts/pin_table.py check --table $(PIN_TABLE) --supply-table $(SUPPLY_TABLE) --def $(CHECK_TOP_FINAL)/nile_idm.def \
@@ -42,7 +44,7 @@ check-pins: $(CHECK_TOP_ABSTRACT)
 
 # The same on copies with one pin moved one M5 track (0.144 um) east, and on
 # a copy of the LEF with one VDD strap moved 0.5 um east, which must all fail
-check-pins-bad: $(CHECK_TOP_ABSTRACT)
+check-pins-bad: check-pins
 	@mkdir -p $(PIN_CHECK_DIR)
 	@awk -v port="$(PIN_BAD_PORT)" '$$1 == "-" && $$2 == port {found = 1} \
 	  found && $$1 == "+" && ($$2 == "PLACED" || $$2 == "FIXED") {$$4 += 144; found = 0; moved++; $$0 = "        " $$0} \
