@@ -44,7 +44,7 @@ report_corners 13_eco.before
 # sign-off loads them. Each session writes its ends to a table and prints the
 # worst.
 proc time_hold_ends {stage layout parasitics {report_max ""} {extra ""}} {
-  global results_dir flow_dir eco_hold_modes eco_hold_corners eco_hold_margin eco_mode_sdc
+  global results_dir flow_dir eco_hold_modes eco_hold_corners eco_hold_margin eco_mode_sdc eco_report_count
   set tool [expr {[info exists ::env(FLOW_TOOL)] ? $::env(FLOW_TOOL) : "[info nameofexecutable] -no_init -no_splash -exit"}]
   set script [file join $flow_dir .. scripts hold_ends.tcl]
   set corners $::env(FLOW_CORNERS)
@@ -55,7 +55,7 @@ proc time_hold_ends {stage layout parasitics {report_max ""} {extra ""}} {
       set log [file join $results_dir logs $stage.hold.$mode.$corner.log]
       array set ::env [list FLOW_CORNERS $corner HOLD_LAYOUT $layout HOLD_PARASITICS $parasitics \
         HOLD_SDC [format $eco_mode_sdc $mode] HOLD_CORNER $corner HOLD_OUT $table \
-        HOLD_SLACK_MAX [expr {$report_max eq "" ? $eco_hold_margin : $report_max}] HOLD_COUNT 20 \
+        HOLD_SLACK_MAX [expr {$report_max eq "" ? $eco_hold_margin : $report_max}] HOLD_COUNT $eco_report_count \
         HOLD_EXTRA $extra]
       set failed [catch {exec {*}$tool -log $log $script > /dev/null 2>@1} message]
       set ::env(FLOW_CORNERS) $corners
@@ -194,7 +194,7 @@ write_final
 # The layout tool's own extraction read 5.6% more wire capacitance than
 # sign-off's on the routed top, and its sample inputs 7.4 ps more hold, so the
 # routed layout is extracted from its DEF by the extraction tool of the flow.
-# The tables hold every end under 15 ps, the worst 20 and every padded end,
+# The tables hold every end under 16 ps, the worst 40 and every padded end,
 # for the hold agreement after sign-off.
 if {[info exists eco_hold_pad]} {
   set own_dir [file join $results_dir 13_eco.parasitics]

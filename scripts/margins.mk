@@ -45,7 +45,7 @@ hold-margins:
 
 # Hold ends of the ECO against the last sign-off run
 # The ECO times its routed top at FF in each mode, one corner a session, on
-# its own extraction, and writes every end under 15 ps, its worst 20 and every
+# its own extraction, and writes every end under 16 ps, its worst 40 and every
 # end that it padded. Each of those ends, and sign-off's worst 20 and every end
 # under 15 ps, must read within 1 ps on both sides.
 AGREEMENT_RUN ?= $(MARGIN_TOP_SIGNOFF)

@@ -152,7 +152,10 @@ set eco_sdc constraints/nile_idm.func.sdc
 set eco_corners SS
 set eco_setup_margin 5
 set eco_hold_margin 12
-set eco_report_margin 15
+# The ECO writes more ends than the hold agreement pairs, so that an end
+# near either bound on one side is found on the other.
+set eco_report_margin 16
+set eco_report_count 40
 set eco_hold_pad BUFx2_ASAP7_75t_R
 set eco_hold_modes {func shift}
 set eco_hold_corners FF
