@@ -156,3 +156,7 @@ release21-clean-checks,2026-12-27,both,make -k checks,18.9,,12.3,,,,every own ch
 release21-clean-handoff,2026-12-27,both,make handoff,,,,,,,built again at 429c724 in the release clone; 43 files; manifest names release 2.1 and clk_smp at 833 ps; 13404 arcs at SS TT FF both modes; largest optimism 0.9 ps data and 0.5 ps clock path; min_pulse_width not compared
 release21-clean-floorplan,2026-12-27,nile_chan,floorplan check,,,,,,,floorplan check of the release clone at 429c724 on the global placement of 4c7df28; utilization 55.9% (at most 56.5%); 43 of 43 checks pass
 release21-clean-release,2026-12-27,both,make release,,,,,,,SIGNOFF PASS nile_chan (29 checks) and SIGNOFF FAIL nile_idm (30 passed; mutants 25 of 30 against 26); release 2.1 not released
+release21b-pins-a,2026-12-27,nile_idm,signoff parasitics slack clocks,38.2,0.0,12.8,0,,,first top with the pins of 2.0 from the pin table; top register tree 19 ps slow and the 30 ps lead lost (gap -22.6 ps); 730 hold buffers (limit 675); clock layer rule passes; hold agreement 0.91 ps on bank 13 wen_in
+release21b-pins-c,2026-12-27,nile_idm,signoff parasitics slack clocks,63.6,0.0,12.3,0,,,partition branches delayed when the top's tree comes out late; 561 hold buffers; clock layer rule fails with 10 shapes up to 1.374 um on clknet_3_4__f_clock_branch_top_net in the M5-filled strips beside the bank pin edges
+release21b-pins-d,2026-12-27,nile_idm,signoff parasitics slack clocks,35.2,0.0,12.7,0,,,M5 capacity halved in 8 um strips beside the bank pin edges; clock layer rule passes (0.347 um); 576 hold buffers; hold agreement 0.06 ps over 44 ends; bank write enables read 0.84 to 0.94 ps more hold in the layout timer than in sign-off
+release21b-eco-trace,2026-12-27,nile_idm,ECO hold sessions on the first 2.1 build,,,10.8,,,,ECO's SS+FF session with constraints read before parasitics took u_readout.out_data[100] as reference (4.1 ps late at FF): +14.34 against sign-off +10.79 ps on smp_data0[4]; FF alone with parasitics first +10.74 ps; own extraction 5.6% more capacitance than sign-off's
