@@ -1978,6 +1978,27 @@ release`` still fails on the top's mutant bar. The top's other survivors and
 the partition's are read again for outputs that the RTL holds in a defined way
 while the specification leaves them free.
 
+Lead and pin strips
+~~~~~~~~~~~~~~~~~~~
+
+The first build with the 2.0 pins showed two hazards that the placement
+alone decides. Its register tree came out 19 ps slower than the first 2.1
+build's, and the clock match, which can only add delay, left the top's
+registers 22.6 ps behind their aim, so the lead was lost and the hold buffers
+rose to 730. When the top's tree comes out more than 10 ps late, the clock
+stage therefore delays each partition's branch at the crossing until the
+partition's registers stand the lead after the top's. The partitions' clock
+arrival then grows by up to the top's lateness, within the 600 ps insertion
+and the 100 ps spread.
+
+The nets to the bank pins run north and south on M5 beside each bank column's
+pin edge and filled every M5 track there, so a clock stage placed in that
+strip reached M5 only along M4, for up to 1.4 um, which the clock layer rule
+forbids. The global router takes half the M5 capacity off an 8 um strip
+beside each bank's pin edge, and those nets rise to M7, which carries about
+1% of its capacity (run record Release 2.1: the top's pins at their 2.0
+places).
+
 Closure
 ~~~~~~~
 
