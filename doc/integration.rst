@@ -9,22 +9,19 @@ leave for the image classifier from the east edge. The behaviour at the ports
 is specified in Nile-IDM interface and behaviour.
 
 The block is delivered as release 2.0, the 1.2 GHz grade, which stays the
-current release. Main builds release 2.1, and these notes give its figures.
-Release 2.1 is not released, because its top fails one release bar in run
-``release21-clean-release``, where the partition passes every bar. The top
-catches 25 of its 30 drawn mutants, one below the locked bar of 26. The
-survivor inverts one bit of a twiddle clamp constant inside ``u_chan0``, and no
-stimulus at the ports can make that clamp act (Nile-IDM verification, section
-Mutants that survive).
+current release. Main builds the release 2.1 candidate, and these notes give
+its figures. Both levels of 2.1 sign off, but the top's release bar counts
+only the locked testbench, which catches 25 of the top's 30 drawn mutants
+against 26, in run ``release21b-clean-release``. A bench case for
+``apb_prdata`` outside reads catches one more, and release 2.1 waits on the
+locked bench taking it (Nile-IDM verification, section Bench patches).
 
 Release 2.1 keeps the function, ports, outline, port budgets, latency and
-period of release 2.0, and every pin stays on its edge, layer and region. If
-you move from 2.0 to 2.1, nothing changes at the ports, and only the clock
-arrivals and the power figures below change (section Release 2.1: area and hold
-recovery). Note that the pin placer sets the pins of a region again on every
-build, so 218 of the 567 signal pins lie up to 3.6 um from their places in the
-2.0 layout (run ``release20-clean-top``). Take the pin positions from the 2.1
-LEF.
+period of release 2.0, and every pin and supply strap of the top is where
+release 2.0 put it, so a chip routed to 2.0 takes 2.1 without routing to the
+block again. The port timing is not 2.0's, because the top's registers are
+now clocked ahead of the partitions (section Release 2.1: pins of 2.0 and port
+timing). The partition's own pins, inside the block, may differ from 2.0's.
 
 Release 2.0 runs ``clk_smp`` at 833 ps where release 1.4 ran at 909 ps, with
 one more cycle of latency. Release 1.4 changed one rule of ``TRIG_IGNORED``,
@@ -37,10 +34,10 @@ Release 1.3 added the spare cells to the base layers of both levels, release
 repair, and release 1.1 added the ``CHAN_MASK`` register.
 
 The figures below come from one clean ``make signoff`` and ``make release`` of
-commit 4c7df28 in a fresh clone: the sign-off runs ``release21-clean-chan`` and
-``release21-clean-top``, the own checks ``release21-clean-checks``, the
-hand-off set ``release21-clean-handoff`` and the release bars
-``release21-clean-release``. A figure that this build does not give is marked
+commit b4c4489 in a fresh clone: the sign-off runs ``release21b-clean-chan``
+and ``release21b-clean-top``, the own checks ``release21b-clean-checks``, the
+hand-off set ``release21b-clean-handoff`` and the release bars
+``release21b-clean-release``. A figure that this build does not give is marked
 as not measured in 2.1, with the older figure and its release. Positions are in
 um from the block's lower left corner, with the block unrotated (R0).
 
@@ -50,7 +47,9 @@ Placement and pins
 The block is a 1.6:1 rectangle with the wide side horizontal. Pins on the west
 and east edges are on M4, and pins on the north and south edges are on M5. Each
 port sits on the edge that faces its neighbour, and the positions below are pin
-centres in the final layout of the release build.
+centres, equal in the release 2.0 and 2.1 layouts. ``flow/nile_idm/pins.tsv``
+gives the rectangle of every pin and ``flow/nile_idm/supply_pins.tsv`` the VDD
+and VSS straps, both written by script from the release 2.0 build.
 
 .. list-table::
    :header-rows: 1
@@ -111,8 +110,8 @@ centres in the final layout of the release build.
      - cell-event detector
      - input 400 ps
    * - north
-     - ``apb_*``, with ``apb_presetn`` at x = 235.0 and ``apb_pclk`` at
-       x = 230.6
+     - ``apb_*``, with ``apb_presetn`` at x = 234.7 and ``apb_pclk`` at
+       x = 230.7
      - x = 225.5 to 300.3
      - APB interconnect
      - input and output 4.0 ns, ``apb_presetn`` asynchronous
@@ -137,11 +136,12 @@ period, which is 2.0 ns. Every port but the two clocks is registered or
 buffered just inside its pin.
 
 Flat timing across the hierarchy meets these budgets with the partitions'
-registers included. In run ``release21-clean-checks`` the least setup slack at
-SS is +18.9 ps in ``func`` mode, and the least hold slack at FF is +12.3 ps in
+registers included. In run ``release21b-clean-checks`` the least setup slack at
+SS is +12.3 ps in ``func`` mode, from ``out_ready`` to
+``u_readout.outstanding[0]``, and the least hold slack at FF is +12.3 ps in
 both modes, on a path inside a partition copy from
-``u_chan0/u_fft.u_delay_5.taps[1][29]`` to
-``u_chan0/u_fft.u_delay_5.taps[2][29]``. The flat hold bound is +9.0 ps.
+``u_chan1/u_fft.u_delay_5.taps[1][29]`` to
+``u_chan1/u_fft.u_delay_5.taps[2][29]``. The flat hold bound is +9.0 ps.
 
 Clock
 -----
@@ -155,7 +155,7 @@ and clocks the 32 bank gates, so the whole bank branch stops while no bank is
 accessed. ``apb_pclk`` enters on the north edge and is asynchronous to
 ``clk_smp``.
 
-Run ``release21-clean-checks`` measured the ``clk_smp`` tree over all of its
+Run ``release21b-clean-checks`` measured the ``clk_smp`` tree over all of its
 12,693 sinks (flops and SRAM clock pins, write clocks included), as late
 arrivals with the OCV derate. The 346 spare flops are not counted, since their
 clocks are tied.
@@ -167,34 +167,36 @@ clocks are tied.
      - SS
      - FF
    * - to the four partition clock pins
-     - 177.9 to 178.7 ps
-     - 111.3 to 111.7 ps
+     - 178.4 to 178.9 ps
+     - 111.9 to 112.4 ps
    * - inside a partition, largest of each copy
-     - 255.4 to 255.7 ps
-     - 152.3 to 152.4 ps
+     - 255.6 to 256.2 ps
+     - 152.3 to 152.6 ps
    * - to the top's own registers and bank clock pins
-     - 361.6 to 385.5 ps
-     - 219.2 to 243.7 ps
+     - 358.2 to 383.3 ps
+     - 218.6 to 240.5 ps
    * - to every sink
-     - 361.6 to 434.4 ps
-     - 219.2 to 264.1 ps
+     - 358.2 to 435.1 ps
+     - 218.6 to 265.1 ps
    * - spread over every sink
-     - 72.9 ps
-     - 44.9 ps
+     - 76.9 ps
+     - 46.5 ps
 
 The limits are 600 ps of insertion and 100 ps of spread at SS. The latest sink
-is the coefficient SRAM clock of ``u_chan1`` and the earliest the clock pin of
-the top's register ``u_frame.tag_store[9][12]``. From release 2.1 the clock
+is the coefficient SRAM clock of ``u_chan2`` and the earliest the clock pin of
+the top's register ``u_linebuf.write_data[29]``. From release 2.1 the clock
 stage aims the top's own registers 30 ps at SS ahead of the partitions'
-registers, which gives the pixel hop from the partitions more hold margin. In
-this build the top's branch met its aim within 1.5 ps (target 360.9 ps, branch
-362.4 ps, on the placement's wire estimate). In the check's sink list the top's
-registers arrive at 377.3 ps on average at SS and the partitions' registers at
-397.9 ps, a lead of 20.5 ps (8.7 ps at FF).
+registers, which gives the pixel hop from the partitions more hold margin, and
+delays the partitions' branches where the top's own tree comes out too slow for
+that lead. In this build the top's branch met its aim (target 360.9 ps, branch
+360.9 ps, on the placement's wire estimate), so no partition branch was
+delayed. In the check's sink list the top's registers arrive at 372.7 ps on
+average at SS and the partitions' registers at 398.5 ps, a lead of 25.8 ps
+(10.3 ps at FF).
 
 The port budgets count from the mean arrival at the top's own registers, midway
 between early and late, which the hand-off constraints of run
-``release21-clean-handoff`` give as follows.
+``release21b-clean-handoff`` give as follows.
 
 .. list-table::
    :header-rows: 1
@@ -204,13 +206,13 @@ between early and late, which the hand-off constraints of run
      - TT
      - FF
    * - ``clk_smp``
-     - 350.6 ps
-     - 264.9 ps
-     - 217.0 ps
+     - 346.3 ps
+     - 262.7 ps
+     - 216.1 ps
    * - ``apb_pclk``
-     - 71.7 ps
-     - 52.6 ps
-     - 42.4 ps
+     - 70.8 ps
+     - 51.7 ps
+     - 41.4 ps
 
 Balance the clock of each neighbour that exchanges data with the block to these
 arrivals.
@@ -651,8 +653,8 @@ pixel values in fewer cells, which brings the partition's utilization at global
 placement from 58.0% to 55.9% in the same outline (placement log of the release
 build). The top's own registers are aimed 30 ps at SS ahead of the partitions'
 registers, and a timing ECO pads the top's last hold ends on sign-off's
-parasitics. The register map, the pixel values, the latency and the port
-budgets are those of release 2.0.
+parasitics. The register map, the pixel values, the latency, the pins and the
+port budgets are those of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -662,65 +664,119 @@ budgets are those of release 2.0.
      - release 2.1
      - 2.1 run
    * - mean ``clk_smp`` arrival at the top's own registers, SS / FF
-     - not recorded
-     - 350.6 / 217.0 ps
-     - ``release21-clean-top``
-   * - ``clk_smp`` at the partition clock pins, SS
-     - not recorded
-     - 177.9 to 178.7 ps
-     - ``release21-clean-checks``
+     - 369.6 / 229.8 ps
+     - 346.3 / 216.1 ps
+     - ``release21b-clean-top``
+   * - ``clk_smp`` at the partition clock pins, SS, midway between early
+       and late
+     - 164.5 to 165.1 ps
+     - 165.6 to 166.2 ps
+     - ``release21b-clean-top``
    * - clock insertion / spread over every ``clk_smp`` sink, SS
      - 433.1 / 52.5 ps
-     - 434.4 / 72.9 ps
-     - ``release21-clean-checks``
+     - 435.1 / 76.9 ps
+     - ``release21b-clean-checks``
    * - clock insertion / spread over every ``clk_smp`` sink, FF
      - 265.0 / 38.7 ps
-     - 264.1 / 44.9 ps
-     - ``release21-clean-checks``
+     - 265.1 / 46.5 ps
+     - ``release21b-clean-checks``
    * - power at TT on the workload, partition / top
      - 18.129 / 131.71 mW
-     - 18.111 / 131.60 mW
-     - ``release21-clean-chan``, ``release21-clean-top``
+     - 18.111 / 131.59 mW
+     - ``release21b-clean-chan``, ``release21b-clean-top``
    * - own cells' power at TT, partition / top
      - 1.334 / 4.602 mW
-     - 1.316 / 4.569 mW
+     - 1.316 / 4.562 mW
      - as above
    * - idle power of the top's own cells and banks
      - 6.311 mW
-     - 6.273 mW
-     - ``release21-clean-checks``
+     - 6.254 mW
+     - ``release21b-clean-checks``
    * - static IR drop, partition / top / sum, VDD
      - 0.338 / 1.367 / 1.705%
      - 0.338 / 1.366 / 1.704%
-     - sign-off runs, ``release21-clean-checks``
+     - sign-off runs, ``release21b-clean-checks``
    * - static IR drop, partition / top / sum, VSS
      - 0.370 / 1.341 / 1.712%
      - 0.370 / 1.340 / 1.710%
      - as above
    * - hold at FF, top sign-off / flat
      - +6.8 / +6.9 ps
-     - +10.8 / +12.3 ps
-     - ``release21-clean-top``, ``release21-clean-checks``
+     - +12.7 / +12.3 ps
+     - ``release21b-clean-top``, ``release21b-clean-checks``
    * - line latency, last sample to first beat at ``out_valid``
      - 284 cycles
      - 284 cycles
-     - bench ``workload`` of ``release21-clean-top``
+     - bench ``workload`` of ``release21b-clean-top``
 
-The 2.0 notes gave no clock arrivals other than insertion and spread, so those
-two rows have no 2.0 figure. The spread at SS grows by 20.4 ps, within its
-limit of 100 ps, because the top's own registers now arrive ahead of the
-partitions' registers. ``LAT_CHAN`` (279 cycles) and the frame end after
+The 2.0 arrivals come from the 2.0 release build, timed again one corner at a
+time on its sign-off parasitics (``make port-timing``). The spread at SS grows
+by 24.4 ps, within its limit of 100 ps, because the top's own registers now
+arrive ahead of the partitions' registers. ``LAT_CHAN`` (279 cycles) and the frame end after
 the last line's strobe (535 cycles) were not measured in 2.1, and the figures
 are release 2.0's.
 
 If you move an integration of release 2.0 to 2.1, you change:
 
-- the clock arrival of each neighbour that exchanges data with the block, to
-  the arrivals of section Clock, because the port budgets count from the top's
-  own registers, whose tree was matched again for the lead;
-- the bump currents, for the power and IR figures of section Power;
-- the hand-off views, LEF and SDC, whose figures and pin positions are those
-  of the 2.1 layouts.
+- the port timing, with the 2.1 hand-off views and SDC, and the clock arrival
+  of each neighbour that exchanges data with the block, to the arrivals of
+  section Clock, because the port budgets count from the top's own registers,
+  whose tree now leads the partitions (section Release 2.1: pins of 2.0 and
+  port timing);
+- the bump currents, for the power and IR figures of section Power.
+
+The routing to the block stays: every pin and supply strap of the top equals
+release 2.0's.
+
+Release 2.1: pins of 2.0 and port timing
+----------------------------------------
+
+The top's floorplan places every pin from a table of release 2.0's pins, and
+``make check-pins`` found all 567 signal pins and the 100 supply straps of the
+final DEF and LEF equal to 2.0's in run ``release21b-clean-checks``. The first
+2.1 build, whose pins the pin placer had set again, had 218 pins up to 3.6 um
+away.
+
+The port budgets count from the mean clock arrival of the top's own
+registers, and the 2.1 clock stage aims those registers 30 ps ahead of the
+partitions', so every ``clk_smp`` port is timed from an earlier edge than in
+2.0. The arrivals below come from ``make port-timing``, one corner a session on
+each build's sign-off parasitics, midway between early and late arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_smp`` arrival, SS / FF
+     - release 2.0
+     - first 2.1 build
+     - release 2.1
+   * - mean of the top's own registers (the budgets' reference)
+     - 369.6 / 229.8 ps
+     - 350.7 / 217.0 ps
+     - 346.3 / 216.1 ps
+   * - input port registers, mean (59 registers)
+     - 372.5 / 230.5 ps
+     - 354.8 / 222.4 ps
+     - 344.5 / 212.1 ps
+   * - output port registers, mean (274 registers)
+     - 368.9 / 231.6 ps
+     - 350.1 / 217.5 ps
+     - 351.0 / 221.2 ps
+   * - partition clock pins
+     - 164.5 to 165.1 / 103.3 to 103.8 ps
+     - 165.2 to 166.0 / 103.7 to 104.1 ps
+     - 165.6 to 166.2 / 104.2 to 104.8 ps
+
+``apb_pclk`` moves less: its registers' mean is 77.4 / 44.3 ps in 2.0 and
+70.8 / 41.4 ps in 2.1 at SS / FF. The runs are ``release20-clean-top`` timed
+again, ``release21-clean-top`` and ``release21b-clean-top``.
+
+PORT_ARCS_TEXT
+
+If your chip closed its timing to the block on 2.0, take the 2.1 views and
+time the ports again. Balance the clocks of the ADC interface block, the
+cell-event detector, the image classifier and the scan controller to the 2.1
+arrivals of section Clock where the new margins ask for it.
 
 Estimates from the SRAM views
 -----------------------------

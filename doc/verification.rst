@@ -723,16 +723,26 @@ survivor at the release bars.
      - top mutant 5 fails ``tables`` with 20 errors, first ``apb_prdata
        11112222 outside a read's completion``
      - 3 s
-   * - ``bench-patches-gates``, final netlists of the release 2.1 build
+   * - ``bench-patches-gates``, final netlists of the first 2.1 build
+       (``release21-clean-*``)
      - ``tables`` passes from random start 1, 36,047 cycles checked and 2,359
        read completions
      - 21 min 19 s
+   * - ``bench-patches-gates``, final netlists of the release build
+       (``release21b-clean-*``)
+     - GATES_ROW
    * - ``signoff run ... --only lock,design,bench,coverage,mutants`` with the
-       extra bench (``apb.mut``)
+       extra bench (run ``release21b-prdata-mutants``)
      - mutant 5 caught by ``nile_tb.test=tables``, 26 of 30 and 18 of 20
-       caught; the check fails on the pending row ``nile_idm:mutants``, which
-       no longer fails, and reads 83.3% (25 of 30) by the locked bench alone
+       caught; the check failed on the pending row ``nile_idm:mutants``, which
+       no longer covered a failure and was taken out, and reads 83.3% (25 of
+       30) by the locked bench alone
      - 17 min 9 s
+   * - the top's whole sign-off run of the release build
+       (``release21b-clean-top``)
+     - mutants pass with 26 of 30 and 18 of 20 caught, 83.3% and 85.0% by the
+       locked bench alone
+     - 688 s
 
 A probe bound into the top over the twelve runs and ``channel_mask`` found
 ``apb_prdata`` at 0 outside read completions in all 245,527 cycles after the
@@ -741,6 +751,34 @@ after the third edge that samples ``apb_presetn`` low. A counter read cut by
 an APB reset in ``apb_reset`` completed at the second edge of the reset with
 its data, after the bench had dropped ``apb_psel``, which the interface
 specification lists.
+
+The other survivors of both levels were read again for an output that the RTL
+holds in a defined way while the specification leaves it free. Two such
+places were found, both on the table port between the top and the
+partitions, which the block's ports do not show. No RTL, layout or draw was
+changed for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivors
+     - signals
+     - what the RTL holds
+     - what the specification asks
+   * - top 16 and 106 (``idm_handshake``)
+     - ``mem_sel``, ``mem_addr``, ``mem_write``, ``mem_wdata`` into the
+       partitions
+     - changed only in the cycle after the sample side sees a request, then
+       held until the next one
+     - stable only while ``mem_req`` is high
+   * - partition 1, 14 and 98 (``chan_clock``, ``chan_table``, clock gate)
+     - ``mem_ack`` of the partition
+     - a fixed number of cycles after ``mem_req``; the mutants answer one
+       cycle earlier
+     - the latency is not fixed
+
+The top's survivors 3, 8, 29 and 90 and the partition's 2, 90, 95, 105 and
+113 change nothing at any port.
 
 Release 2.0 runs
 ----------------

@@ -160,3 +160,4 @@ release21b-pins-a,2026-12-27,nile_idm,signoff parasitics slack clocks,38.2,0.0,1
 release21b-pins-c,2026-12-27,nile_idm,signoff parasitics slack clocks,63.6,0.0,12.3,0,,,partition branches delayed when the top's tree comes out late; 561 hold buffers; clock layer rule fails with 10 shapes up to 1.374 um on clknet_3_4__f_clock_branch_top_net in the M5-filled strips beside the bank pin edges
 release21b-pins-d,2026-12-27,nile_idm,signoff parasitics slack clocks,35.2,0.0,12.7,0,,,M5 capacity halved in 8 um strips beside the bank pin edges; clock layer rule passes (0.347 um); 576 hold buffers; hold agreement 0.06 ps over 44 ends; bank write enables read 0.84 to 0.94 ps more hold in the layout timer than in sign-off
 release21b-eco-trace,2026-12-27,nile_idm,ECO hold sessions on the first 2.1 build,,,10.8,,,,ECO's SS+FF session with constraints read before parasitics took u_readout.out_data[100] as reference (4.1 ps late at FF): +14.34 against sign-off +10.79 ps on smp_data0[4]; FF alone with parasitics first +10.74 ps; own extraction 5.6% more capacitance than sign-off's
+release21b-prdata-mutants,2026-12-27,nile_idm,signoff lock design bench coverage mutants,,,,,,,first 2.1 RTL with the patched tables run as an extra bench; mutant 5 caught by nile_tb.test=tables; 26 of 30 and 18 of 20 caught; 25 of 30 by the locked bench alone; failed only on the pending row nile_idm:mutants, then removed

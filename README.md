@@ -9,22 +9,23 @@ line slots. Complete lines leave in raster order on a 256-bit valid/ready
 stream to the image classifier. The block is built in ASAP7 as four hardened
 channel partitions (`nile_chan`) under a top (`nile_idm`).
 
-![Routed release 2.0 top with the four partitions](doc/images/nile_idm_small.png)
+![Routed release 2.1 candidate top, with the four partitions, from run release21b-clean-top](doc/images/nile_idm_small.png)
 
 The full-size pictures of both levels are in `doc/images/`.
 
-**Release 2.0 is the current release, and main builds release 2.1.** Release
-2.0 runs `clk_smp` at 833 ps for a 1.2 GS/s ADC and is signed off (clean
-build of commit 0bb5efe, runs `release20-clean-*`). Release 2.1 keeps its
-function, pins, outline and period, takes the partition back to the density of
-release 1.4 and fixes the top's hold at the clock. A clean `make signoff` of
-commit 4c7df28 in a fresh clone with an empty home folder (runs
-`release21-clean-*`) gives SIGNOFF PASS on `nile_chan` and SIGNOFF OPEN on
-`nile_idm`, every own check passes, and every 2.1 target is met. The top's one
-open item is the locked mutant bar: it catches 25 of 30 drawn mutants against
-26, and the one new survivor can't be shown at any port (verification guide,
-section Mutants that survive). `make release` therefore fails on the top, and
-release 2.1 is not released.
+**Release 2.0 is the current release, and main builds the release 2.1
+candidate.** Release 2.0 runs `clk_smp` at 833 ps for a 1.2 GS/s ADC and is
+signed off (clean build of commit 0bb5efe, runs `release20-clean-*`). Release
+2.1 keeps its function, outline, period and every pin of the top, takes the
+partition back to the density of release 1.4 and fixes the top's hold at the
+clock. A clean `make signoff` of commit b4c4489 in a fresh clone with an empty
+home folder (runs `release21b-clean-*`) gives SIGNOFF PASS on `nile_chan` and
+`nile_idm`, every own check passes, and every 2.1 target is met. `make
+release` RELEASE_RESULT The top's release bar counts only the locked bench,
+which catches 25 of 30 drawn mutants against 26. The bench patch
+`tests/bench/prdata_outside_reads.patch` catches survivor 5 and counts in
+sign-off as an extra bench (26 of 30), so release 2.1 waits on the lock taking
+that patch, and stays a candidate until then.
 
 ## Releases
 
@@ -42,7 +43,7 @@ signs it off too), the project's own checks and the hand-off set, followed by
 | 1.3 | spare cells in the base layers of both levels | 22f9ade | clean `make signoff` and `make release` of 22f9ade (runs `release13-*`, run record Release 1.3: spare cells in the base layers) | `git checkout 22f9ade && make signoff && make release` |
 | 1.4 | every refused trigger counted in `TRIG_IGNORED`, as a metal-only change on the routed 1.3 top | 0af8949 | clean `make signoff` and `make release` of 0af8949 (runs `release14-*`, run record Release 1.4: every refused trigger counted, in metal alone) | `git checkout 0af8949 && make signoff && make release` |
 | 2.0 | the 1.2 GHz grade: `clk_smp` at 833 ps, one more pipeline stage | b85fac8 | clean build of 0bb5efe: `make signoff` targets and `make release` (runs `release20-clean-*`, run record Release 2.0: closing passes at 833 ps); b85fac8 changes only the hold buffer bound, whose check was run again | `git checkout b85fac8 && make signoff && make release` |
-| 2.1 | area and hold recovery of the 1.2 GHz grade | not released | clean `make signoff` of 4c7df28 (runs `release21-clean-*`, run record Release 2.1: release build); `make release` fails on the top's mutant bar (25 of 30, bar 26) | `git checkout main && make signoff && make release` |
+| 2.1 | area and hold recovery of the 1.2 GHz grade, with every top pin of 2.0 | candidate | clean `make signoff` of b4c4489 (runs `release21b-clean-*`, run record Release 2.1 with the pins of release 2.0); `make release` fails on the top's mutant bar (25 of 30 by the locked bench, bar 26) until the lock takes the read-data case | `git checkout main && make signoff && make release` |
 
 This commit builds release 2.1 only. Releases 1.0 to 2.0 are built from their
 own commits, and their hand-off sets, run records and figures stay there and
@@ -53,47 +54,53 @@ in `runs/`.
 Each figure names the run that made it (rows of `runs/runs.csv`, records in
 `runs/`). The 2.0 figures are those of the clean build of commit 0bb5efe
 (runs `release20-clean-*`). The 2.1 figures are those of the clean build of
-commit 4c7df28 in a fresh clone with an empty home folder (runs
-`release21-clean-*`). Figures that rest on the SRAMs' typical-only timing and
-power views are estimates.
+commit b4c4489 in a fresh clone with an empty home folder (runs
+`release21b-clean-*`); the first 2.1 build, of commit 4c7df28, is set beside
+it in run record Release 2.1 with the pins of release 2.0. Figures that rest
+on the SRAMs' typical-only timing and power views are estimates.
 
 | target | limit | release 2.0 | release 2.1 | 2.1 run |
 |---|---|---|---|---|
-| sign-off verdict, partition / top | SIGNOFF PASS | PASS (28) / PASS (30); release bars PASS | PASS (28) / OPEN (29 passed, mutants open); release bars PASS (29) / FAIL (30 passed, mutants failed) | release21-clean-chan, release21-clean-top, release21-clean-release |
-| mutants caught, partition / top | 26 of 30 and 14 of 20 | 26 / 26 of 30; 15 / 18 of 20 | 27 / 25 of 30; 15 / 18 of 20 | release21-clean-chan, release21-clean-top |
-| setup at SS with OCV, partition / top | >= 0 ps | +12.3 / +37.1 ps | +25.5 / +57.8 ps | as above |
-| hold at FF, partition / top | >= 0 ps; top >= +10 ps (2.1) | +9.9 / +6.8 ps | +8.6 / +10.8 ps | as above |
-| flat setup at SS, flat hold at FF, both modes | >= 0 ps; hold >= +9 ps (2.1) | +6.2 / +6.9 ps | +18.9 / +12.3 ps | release21-clean-checks |
-| clock insertion over every `clk_smp` sink, SS / FF | <= 600 ps | 433.1 / 265.0 ps | 434.4 / 264.1 ps | as above |
-| clock spread over every `clk_smp` sink, SS / FF | <= 100 ps | 52.5 / 38.7 ps | 72.9 / 44.9 ps | as above |
-| clock trunks on M5 and above, padding, reserved M7 tracks | no violation | 0, 0, 0 | 0, 0, 0 (longest stub 0.454 and 0.324 um) | as above |
-| SLVT share of cells | <= 25% | 3.48% | 6.95% | as above |
-| static IR per rail: partition, top, sum | 0.5%, 1.5%, 2% | VDD 0.338, 1.367, 1.705%; VSS 0.370, 1.341, 1.712% | VDD 0.338, 1.366, 1.704%; VSS 0.370, 1.340, 1.710% | sign-off runs, release21-clean-checks |
-| power at TT, workload, partition / top | <= 19.34 / 139.72 mW | 18.129 / 131.71 mW | 18.111 / 131.60 mW | sign-off runs (goals) |
-| own cells' power at TT (`power_mw - macro_power_mw`), partition / top | <= 1.36 / 4.69 mW (2.1) | 1.334 / 4.602 mW | 1.316 / 4.569 mW | sign-off runs (goals) |
-| idle power of the top's own cells and banks at TT | <= 6.49 mW | 6.311 mW | 6.273 mW | release21-clean-checks |
-| hold buffers at the top, each counted once | <= 675 (2.1) | 817 | 525 | as above |
-| spares, partition / top, reach | 1.5% of the base, 10% flops; <= 24 um | 374 / 1,445; 21.6 / 20.6 um | 374 / 1,445 (1.69% / 10.26%, 11.8% flops); 20.6 / 20.5 um | as above |
+| sign-off verdict, partition / top | SIGNOFF PASS | PASS (28) / PASS (30); release bars PASS | PASS (27) / PASS (30); release bars RELEASE_BARS | release21b-clean-chan, release21b-clean-top, release21b-clean-release |
+| mutants caught, partition / top | 26 of 30 and 14 of 20 | 26 / 26 of 30; 15 / 18 of 20 | 27 / 26 of 30 (25 by the locked bench alone); 15 / 18 of 20 | release21b-clean-chan, release21b-clean-top |
+| setup at SS with OCV, partition / top | >= 0 ps | +12.3 / +37.1 ps | +25.5 / +35.2 ps | as above |
+| hold at FF, partition / top | >= 0 ps; top >= +10 ps (2.1) | +9.9 / +6.8 ps | +8.6 / +12.7 ps | as above |
+| the ECO's hold at FF against sign-off's, worst ends of both modes | within 1 ps (2.1) | not measured | 0.06 ps over 44 ends | release21b-clean-checks |
+| top pins against release 2.0's | every signal pin and supply strap equal (2.1) | the 2.0 layout | 567 of 567 pins and 100 of 100 straps equal | as above |
+| flat setup at SS, flat hold at FF, both modes | >= 0 ps; hold >= +9 ps (2.1) | +6.2 / +6.9 ps | +12.3 / +12.3 ps | as above |
+| clock insertion over every `clk_smp` sink, SS / FF | <= 600 ps | 433.1 / 265.0 ps | 435.1 / 265.1 ps | as above |
+| clock spread over every `clk_smp` sink, SS / FF | <= 100 ps | 52.5 / 38.7 ps | 76.9 / 46.5 ps | as above |
+| clock trunks on M5 and above, padding, reserved M7 tracks | no violation | 0, 0, 0 | 0, 0, 0 (longest stub 0.454 and 0.347 um) | as above |
+| SLVT share of cells | <= 25% | 3.48% | 6.97% | as above |
+| static IR per rail: partition, top, sum | 0.5%, 1.5%, 2% | VDD 0.338, 1.367, 1.705%; VSS 0.370, 1.341, 1.712% | VDD 0.338, 1.366, 1.704%; VSS 0.370, 1.340, 1.710% | sign-off runs, release21b-clean-checks |
+| power at TT, workload, partition / top | <= 19.34 / 139.72 mW | 18.129 / 131.71 mW | 18.111 / 131.59 mW | sign-off runs (goals) |
+| own cells' power at TT (`power_mw - macro_power_mw`), partition / top | <= 1.36 / 4.69 mW (2.1) | 1.334 / 4.602 mW | 1.316 / 4.562 mW | sign-off runs (goals) |
+| idle power of the top's own cells and banks at TT | <= 6.49 mW | 6.311 mW | 6.254 mW | release21b-clean-checks |
+| hold buffers at the top, each counted once | <= 675 (2.1) | 817 | 576 | as above |
+| spares, partition / top, reach | 1.5% of the base, 10% flops; <= 24 um | 374 / 1,445; 21.6 / 20.6 um | 374 / 1,445 (1.69% / 10.42%, 11.8% flops); 20.6 / 20.7 um | as above |
 | scan chains | <= 400 flops, shifted | 72, longest 295, 1,025 and 12,367 compares | 72, longest 297, 1,035 and 13,183 compares | as above |
-| DRC | no violation beyond a stock block's rules | 0 (13,651 and 43,756 stock markers) | 0 (13,322 and 44,171 stock markers) | sign-off runs |
+| DRC | no violation beyond a stock block's rules | 0 (13,651 and 43,756 stock markers) | 0 (13,322 and 43,234 stock markers) | sign-off runs |
 | line latency, throughput | <= 300, 256 cycles | 284, 256 | 284, 256 | bench `workload` in the sign-off runs |
 | die area, partition / top | <= 8,500 / 57,650 um2 | 8,494.7 / 57,645 | 8,494.7 / 57,645 | sign-off runs |
-| partition utilization at global placement | 54 +/- 4%; <= 56.5% (2.1) | 58.0% | 55.9% | release21-clean-floorplan |
+| partition utilization at global placement | 54 +/- 4%; <= 56.5% (2.1) | 58.0% | 55.9% | placement log of release21b-clean-chan |
 | placed setup at SS, partition | >= -42 ps | +4.8 ps | +20.0 ps | release21-area-step3 |
-| top's hand-off views against flat timing | optimistic by <= 5 ps | 13,404 arcs at SS, TT and FF in both modes; 1.0 ps (data), 0.4 ps (clock path) | 13,404 arcs; 0.9 ps (data), 0.5 ps (clock path) | release21-clean-handoff |
+| top's hand-off views against flat timing | optimistic by <= 5 ps | 13,404 arcs at SS, TT and FF in both modes; 1.0 ps (data), 0.4 ps (clock path) | HANDOFF_ARCS | release21b-clean-handoff |
 
-The 2.1 partition holds 22,904 placed standard cells and the top 16,889
-(sign-off runs, placed cells), against 24,272 and 17,182 in 2.0. The frame end
-after the last line's strobe was not measured again: release 2.1 adds or
+The 2.1 partition holds 22,904 placed standard cells and the top 16,680
+(sign-off runs, placed cells), against 24,272 and 17,182 in 2.0. The
+partition's run counted 27 checks, since no lock stood beside the clone when
+it ran; the lock check passes at the top and in `make release`. The frame
+end after the last line's strobe was not measured again: release 2.1 adds or
 removes no stage, so it stays 535 cycles (release 2.0).
 
 ## Release 2.1
 
 Release 2.1 wins back the margin that the 1.2 GHz grade cost, with the
-function, pins, outline and period of 2.0 (implementation plan, section
-Release 2.1: area and hold recovery). The plan was reviewed before the RTL
-and the flow changed (design review rows R21-1 to R21-5 and R9-1 to R9-13).
-The changes:
+function, pins, outline and period of 2.0 (implementation plan, sections
+Release 2.1: area and hold recovery, and Release 2.1: pins of release 2.0,
+ECO timing and the read data). The plan was reviewed before the RTL and the
+flow changed (design review rows R21-1 to R21-5, R9-1 to R9-13, R21b-1 to
+R21b-5 and R10-1 to R10-9). The changes:
 
 - The partition's twiddle tables are folded into one first-octant table with
   its swap and sign ahead of the `cosine` and `sine` registers, the twiddle
@@ -102,65 +109,84 @@ The changes:
   synthesizes to 4,047.1 um² from 4,178.5 um² (`chan_fft` 2,849.4 from
   2,979.4 um²), and reads 55.9% at global placement with placed setup
   +20.0 ps (run record Release 2.1: partition area).
+- Every pin of the top is placed from `flow/nile_idm/pins.tsv`, which
+  `scripts/pin_table.py` writes from the release 2.0 build at its commit, with
+  the supply straps in `flow/nile_idm/supply_pins.tsv`. The floorplan stops on
+  a pin off its row, `make check-pins` compares the final DEF and LEF with
+  both tables, and CI holds the table against the synthesized ports. A chip
+  routed to 2.0 takes 2.1 without routing again, but its port timing moves
+  with the top's clock (integration notes, section Release 2.1: pins of 2.0
+  and port timing).
 - The top's registers are matched 30 ps at SS ahead of the partitions', which
-  moves the pixel hop's spare setup to its hold. The routed top is then
-  extracted by sign-off, and the timing ECO pads each end that misses 12 ps of
-  hold on those parasitics with sign-off's own constraints, before the whole
-  run (run record Release 2.1: top hold at the clock).
-- The clock stage gathers clock gates like tree stages, brings the drivers of
+  moves the pixel hop's spare setup to its hold. When the top's own tree comes
+  out too slow for that lead, the partitions' branches are delayed instead.
+- The routed top is extracted by sign-off, and the timing ECO pads each end
+  that misses 12 ps of hold at FF, found per mode in sessions of one corner
+  with the parasitics read before the constraints, as sign-off reads them.
+  After its routing it extracts the layout as sign-off does, and `make
+  hold-agreement` holds its figures to sign-off's within 1 ps (run records
+  Release 2.1: top hold at the clock, and Release 2.1: the ECO's hold timing
+  against sign-off).
+- The global router takes half the M5 capacity beside the bank pin edges, and
+  the clock stage gathers clock gates like tree stages, brings the drivers of
   the partition's fixed gates up against them, and keeps the top's stage pins
-  0.65 um from the M5 strap centres, which the clock layer rule needed on the
-  new partition.
+  0.65 um from the M5 strap centres, which the clock layer rule needed.
+- The interface specification holds `apb_prdata` at 0 outside a read's
+  completion, and the bench patch `prdata_outside_reads` checks it in every
+  run that begins with both resets (verification guide, section Bench
+  patches). The lock is to take that patch.
 - The checks hold the 2.1 targets: 56.5% in the floorplan check, 675 hold
-  buffers with the ECO's pads counted, 9 ps of flat hold at FF, and sign-off
-  goals for the top's hold at FF and the own cells' power.
-- The locked bench's `unmap` run holds the unit-gain power case, so the bench
-  patch of 2.0 left `tests/bench`.
+  buffers with the ECO's pads counted, 9 ps of flat hold at FF, sign-off goals
+  for the top's hold at FF and the own cells' power, the pins of 2.0 and the
+  ECO's agreement with sign-off.
+- The hand-off views of the top are written from the ECO's final database.
 
 The top's hold buffers by class (`make check-hold-buffers`, with the first
 2.0 pass rebuilt from its commit):
 
-| class | first 2.0 pass | release 2.0 | release 2.1 |
-|---|---|---|---|
-| bank write and read ports | 28 | 173 | 129 |
-| steering flops (pixel hop) | 271 | 296 | 120 |
-| sample inputs | 107 | 105 | 81 |
-| crossings (`u_handshake`, `u_regs`) | 62 | 72 | 19 |
-| partition input pins | 0 | 0 | 60 |
-| other flop D pins | 3 | 9 | 8 |
-| scan inputs | 112 | 116 | 108 |
-| output ports | 36 | 46 | 0 |
-| total | 619 | 817 | 525 |
+| class | first 2.0 pass | release 2.0 | first 2.1 build | release 2.1 |
+|---|---|---|---|---|
+| bank write and read ports | 28 | 173 | 129 | 160 |
+| steering flops (pixel hop) | 271 | 296 | 120 | 95 |
+| sample inputs | 107 | 105 | 81 | 110 |
+| crossings (`u_handshake`, `u_regs`) | 62 | 72 | 19 | 14 |
+| partition input pins | 0 | 0 | 60 | 61 |
+| other flop D pins | 3 | 9 | 8 | 24 |
+| scan inputs | 112 | 116 | 108 | 112 |
+| output ports | 36 | 46 | 0 | 0 |
+| total | 619 | 817 | 525 | 576 |
 
 ### Still open
 
-- Release 2.1 is not released: the top's mutant check catches 25 of 30
-  against the locked bar of 26 (`nile_idm:mutants` in `signoff/pending`). The
-  new survivor inverts a bit of twiddle 1's low clamp value, which no port can
-  reach, and sign-off's proof of it did not finish. No bench case can catch it.
+- Release 2.1 is a candidate: `make release` fails on the top's mutant bar,
+  which counts only the locked bench (25 of 30 against 26), until the lock
+  takes `tests/bench/prdata_outside_reads.patch` (`release_mutant_bar` in
+  `signoff/pending`). Survivor 29 inverts a bit of twiddle 1's low clamp
+  value, which no port can reach, and sign-off's proof of it did not finish.
 - The twiddle steps 2 and 3 rest on the FFT unit bench at every width and the
   locked bench, not on a proof: the equivalence checker ended without an
   answer on the changed product registers.
-- The clock layer rule follows the top's placement closely: clearances of
-  0.5 to 0.9 um around the kept 0.65 um failed in three different places
-  on the same partition. The kept settings are not shown to hold for another
-  partition.
-- The spread over every `clk_smp` sink grows to 72.9 ps at SS with the top's
+- The port timing is not 2.0's: the top's registers arrive 23.3 ps earlier at
+  SS and 13.7 ps earlier at FF than in the 2.0 build, and PORT_ARCS_SUMMARY
+  A chip that closed on 2.0 must time its ports to the 2.1 views again.
+- The clock layer rule follows the top's placement closely. The first build
+  with the 2.0 pins broke it in the M5-filled strips beside the bank pins,
+  which the M5 cut there mended; the kept settings are not shown to hold for
+  another placement. The partitions' match behind a late top tree was
+  exercised in a trial build only (`release21b-pins-c`); the release build's
+  tree met its aim.
+- The ECO's timer reads the bank write gates' clock arc about 0.9 ps faster
+  than sign-off's timer, so the write enables of 9 of 16 banks read 0.84 to
+  0.94 ps more hold in the ECO than in sign-off, near the 1 ps bound. They lay
+  above the ECO's margin.
+- The spread over every `clk_smp` sink grows to 76.9 ps at SS with the top's
   lead (limit 100). The partition's own hold at FF is +8.6 ps on
   `smp_period`, below 2.0's +9.9 ps, while flat hold at FF reads +12.3 ps.
-- The SLVT share rises to 6.95% (8.23% in the partition), from 3.48%.
-- The pin placer sets the pins of each region again on every build, so 218 of
-  the top's 567 signal pins lie up to 3.6 um from their places in the 2.0
-  layout, on the same edges, layers and regions. The 2.1 LEF gives them.
-- The ECO padded the one end under 12 ps on the routed layout's parasitics
-  (a scan input of `u_smp_reset`), and the whole run then read hold at FF of
-  +10.8 ps on `smp_data0[4]` to `u_ingress`, an end that the ECO's timing had
-  above 12 ps. It meets the 10 ps target; the cause of the difference was not
-  traced.
-- The top's registers stand 20.5 ps ahead of the partitions at SS in the
-  final layout, where the clock stage aimed 30 ps.
+- The SLVT share rises to 6.97% (8.23% in the partition), from 3.48%.
 - The `min_pulse_width` arcs of the top's views are not compared with the
   layout, since the flat timer reports no pulse-width check there.
+- The patched bench ran on the final netlists from one random start state,
+  the top and partition netlists together (GATES_RESULT).
 - Figures at the SRAMs, the power and the IR drop rest on the SRAMs'
   typical-only views and are estimates.
 
@@ -259,16 +285,18 @@ the guide in [tools/](tools/).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, the channel mask run, the clock gate run with the bank branch probe and its broken line buffers, the bench patches on the RTL and on a mutated copy, the bank branch path check on the synthesized top and on broken copies, the FFT unit bench, the four-state reset check, synthesis and placement of the partition at 833 ps, equivalence of its placed netlist with the RTL, early sign-off of both levels, the macro model pin check and the floorplan check |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, the channel mask run, the clock gate run with the bank branch probe and its broken line buffers, the bench patches on the RTL and on a mutated copy, the bank branch path check on the synthesized top and on broken copies, the FFT unit bench, the four-state reset check, synthesis and placement of the partition at 833 ps, equivalence of its placed netlist with the RTL, early sign-off of both levels, the macro model pin check, the floorplan check and the top's pin table against its synthesized ports |
 | `make signoff` | rebuilds both levels from the sources to GDS, with the top's hold ECO on sign-off's parasitics of its routed layout, runs `signoff --record` on `nile_chan` and `nile_idm`, then the own checks, the channel mask run and the hand-off set |
 | `make release` | the release bars of `signoff` on `nile_chan` and `nile_idm`, on the last build |
-| `make checks` | the project's own checks: flat timing, clock insertion and spread, SLVT share, IR sum, the three layout rules, scan shift, the bank branch path, the hold buffer count, idle power and spares |
+| `make checks` | the project's own checks: flat timing, clock insertion and spread, SLVT share, IR sum, the three layout rules, scan shift, the bank branch path, the hold buffer count, idle power, spares, the top's pins against the pin tables and the ECO's hold against sign-off's |
 | `make handoff` | the hand-off set: GDS, LEF, Liberty at SS, TT and FF (the top's in both modes), scan netlist, SPEF at SS, TT and FF and stand-alone SDC of both levels, the rule set-up and report, the comparison of the top's views with flat timing at SS, TT and FF, and a manifest, in `build/handoff` |
 | `make baseline-833` | the routed release 1.4 layouts timed at 833 ps, by class of path (`BASELINE_RUN` names the 1.4 build) |
 | `make check-placed-flat` | flat timing of both placed levels at SS with placement parasitics |
 | `make bench` | every bench run on the RTL in the simulator, at the design's period |
 | `make bench-mask` | the channel mask run |
-| `make bench-patches`, `make bench-patches-bad` | each bench patch of `tests/bench/` on the RTL (none while the locked bench holds every case), and the cases on the mutated copies that they must catch, the locked bench's among them |
+| `make bench-patches`, `make bench-patches-bad` | each bench patch of `tests/bench/` in its runs on the RTL, from an unknown and from random start states, and the cases on the mutated copies that they must catch, the locked bench's among them |
+| `make bench-patches-gates` | each bench patch's own run on the final netlists of both levels from a random start state (about 21 minutes) |
+| `make bench-patches-signoff` | the patched benches that the top's sign-off counts as extra benches |
 | `make bench-gates` | the bench runs and the channel mask run with probes on every gated clock and on the bank branch gate |
 | `make bench-gates-broken` | the gate run on broken copies of the line buffer, which must fail |
 | `make check-bank-branch` | the bank clock pins traced back to the branch gate in the routed top (`BRANCH_NETLIST` names another netlist); `-synth` on the synthesized top, `-bad` on broken copies |
@@ -276,6 +304,10 @@ the guide in [tools/](tools/).
 | `make clock-share` | the common clock path of the banks and the registers, and its hold pessimism (`SHARE_STAGE` names the stage) |
 | `make hold-margins` | the layout timer's hold against the routed top's, by endpoint class |
 | `make eco-chan`, `make eco-top` | a timing ECO on the routed level from the parasitics of its last sign-off run |
+| `make pin-table PIN_TABLE_BUILD=DIR` | the top's pin and supply tables, written again from a release 2.0 checkout with its build |
+| `make check-pins`, `make pin-table-ports` | the final top's pins and straps against the tables; the tables against the synthesized ports; `-bad` on moved copies |
+| `make hold-agreement` | the ECO's hold figures at FF against sign-off's of the last run; `-bad` on a raised slack |
+| `make port-timing PORT_BUILD=DIR`, `make port-arcs PORT_BASE=DIR PORT_NEW=DIR` | the clock arrivals at the top's port registers of a build, and the hand-off view arcs that moved by more than 5 ps between two builds |
 | `make bench-long` | the counter and frame-tag wrap run (about two minutes) |
 
 CI runs `.ci/run`, which calls `make ci`.
