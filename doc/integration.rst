@@ -771,7 +771,88 @@ each build's sign-off parasitics, midway between early and late arrival.
 70.8 / 41.4 ps in 2.1 at SS / FF. The runs are ``release20-clean-top`` timed
 again, ``release21-clean-top`` and ``release21b-clean-top``.
 
-PORT_ARCS_TEXT
+``make port-arcs`` compares the top's hand-off views of the 2.0 release build
+with those of run ``release21b-clean-handoff``, at SS and FF in both modes,
+each table read at index 0 of every transition axis and at 10 fF of load. Of
+8,960 arcs, 7,326 moved by more than 5 ps. The full list is
+``runs/release21b_port_arcs.tsv``, written by ``scripts/port_arcs.py``. The
+moves are not the lead alone, since the top was placed and routed again
+around the fixed pins and each port's own path changed as well. A negative
+move of a constraint arc gives the outside more room, and a negative move of
+a delay arc means the output leaves earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arcs moved over 5 ps
+     - least / median / most move
+   * - ``apb_paddr``
+     - 186 of 224
+     - -132.3 / -52.1 / +14.4 ps
+   * - ``apb_pclk``
+     - 10 of 32
+     - -114.8 / -60.6 / -7.7 ps
+   * - ``apb_prdata``
+     - 306 of 512
+     - -29.4 / +6.7 / +28.3 ps
+   * - ``apb_pready``
+     - 16 of 16
+     - -22.0 / -14.8 / -9.6 ps
+   * - ``apb_presetn``
+     - 4 of 8
+     - -9.1 / -8.2 / -7.4 ps
+   * - ``apb_psel``
+     - 8 of 16
+     - -138.9 / -94.1 / -61.1 ps
+   * - ``apb_pslverr``
+     - 8 of 16
+     - -6.7 / -6.1 / -5.5 ps
+   * - ``apb_pstrb``
+     - 32 of 64
+     - -142.0 / -95.9 / -61.8 ps
+   * - ``apb_pwdata``
+     - 376 of 512
+     - -158.1 / -6.3 / +34.2 ps
+   * - ``apb_pwrite``
+     - 8 of 16
+     - -140.1 / -94.5 / -61.9 ps
+   * - ``clk_smp``
+     - 12 of 32
+     - -13.7 / -11.2 / -6.4 ps
+   * - ``out_data``
+     - 3810 of 4096
+     - -69.6 / -11.0 / +29.4 ps
+   * - ``out_last``
+     - 12 of 16
+     - -11.8 / -6.9 / -5.8 ps
+   * - ``out_ready``
+     - 10 of 16
+     - -6.0 / +23.0 / +30.0 ps
+   * - ``out_tag``
+     - 256 of 256
+     - -37.3 / -14.4 / -6.6 ps
+   * - ``out_valid``
+     - 16 of 16
+     - -61.4 / -41.0 / -26.1 ps
+   * - ``rst_smp_n``
+     - 8 of 8
+     - -106.6 / -69.6 / -34.5 ps
+   * - ``scan_in``
+     - 680 of 1152
+     - -40.0 / +5.8 / +42.4 ps
+   * - ``scan_out``
+     - 854 of 1152
+     - -73.9 / -6.6 / +77.5 ps
+   * - ``smp_data``
+     - 690 of 768
+     - -125.1 / -7.2 / +134.8 ps
+   * - ``smp_period``
+     - 16 of 16
+     - -16.8 / +13.4 / +65.7 ps
+   * - ``trig_event``
+     - 8 of 16
+     - -21.6 / -7.4 / +13.8 ps
 
 If your chip closed its timing to the block on 2.0, take the 2.1 views and
 time the ports again. Balance the clocks of the ADC interface block, the

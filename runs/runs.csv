@@ -161,3 +161,7 @@ release21b-pins-c,2026-12-27,nile_idm,signoff parasitics slack clocks,63.6,0.0,1
 release21b-pins-d,2026-12-27,nile_idm,signoff parasitics slack clocks,35.2,0.0,12.7,0,,,M5 capacity halved in 8 um strips beside the bank pin edges; clock layer rule passes (0.347 um); 576 hold buffers; hold agreement 0.06 ps over 44 ends; bank write enables read 0.84 to 0.94 ps more hold in the layout timer than in sign-off
 release21b-eco-trace,2026-12-27,nile_idm,ECO hold sessions on the first 2.1 build,,,10.8,,,,ECO's SS+FF session with constraints read before parasitics took u_readout.out_data[100] as reference (4.1 ps late at FF): +14.34 against sign-off +10.79 ps on smp_data0[4]; FF alone with parasitics first +10.74 ps; own extraction 5.6% more capacitance than sign-off's
 release21b-prdata-mutants,2026-12-27,nile_idm,signoff lock design bench coverage mutants,,,,,,,first 2.1 RTL with the patched tables run as an extra bench; mutant 5 caught by nile_tb.test=tables; 26 of 30 and 18 of 20 caught; 25 of 30 by the locked bench alone; failed only on the pending row nile_idm:mutants, then removed
+release21b-clean-chan,2026-12-27,nile_chan,signoff whole --record,25.5,0.0,8.6,0,0,,fresh clone of b4c4489; SIGNOFF PASS (27 checks; lock not applicable since no lock stood beside the clone when the partition ran); mutants 27 of 30 and 15 of 20; the same partition layout as release21-clean-chan
+release21b-clean-top,2026-12-27,nile_idm,signoff whole --record,35.2,0.0,12.7,0,0,2084,fresh clone of b4c4489; SIGNOFF PASS (30 checks); mutants 26 of 30 with the patched tables run as extra bench (25 by the locked bench); pins of 2.0; ECO padded 3 ends; power 131.59 mW; own cells 4.562 mW; IR 1.366/1.340%
+release21b-clean-checks,2026-12-27,both,make -k checks,12.3,,12.3,,,,every own check passes; 567 pins and 100 straps equal to 2.0's; hold agreement 0.06 ps over 44 ends; clock layer rule longest stubs 0.454 and 0.347 um; insertion 435.1 ps and spread 76.9 ps SS; lead 25.8 ps SS; SLVT 6.97%; IR sums 1.704/1.710%; idle 6.254 mW; 576 hold buffers; make signoff 3726 s
+release21b-clean-handoff,2026-12-27,both,make handoff,,,,,,,43 files; manifest names release 2.1 and clk_smp at 833 ps; top views from 13_eco; 13404 arcs at SS TT FF both modes; largest optimism 0.7 ps data and 0.5 ps clock path; min_pulse_width not compared; 7326 of 8960 port arcs moved over 5 ps against release 2.0's views

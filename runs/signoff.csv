@@ -18,20 +18,20 @@ nile_chan,wire_length_um,105898
 nile_idm,bench_cycles,140676
 nile_idm,bench_line_cycles,256
 nile_idm,bench_line_latency_cycles,284
-nile_idm,cell_area_um2,2097.97
+nile_idm,cell_area_um2,2083.88
 nile_idm,core_area_um2,56339.6
 nile_idm,die_area_um2,57644.5
 nile_idm,excepted_endpoints,540
 nile_idm,exceptions,10
-nile_idm,hold_slack_ns,0.010794
+nile_idm,hold_slack_ns,0.012719
 nile_idm,max_delays_ns,15.833
-nile_idm,own_power_mw,4.56899
+nile_idm,own_power_mw,4.56173
 nile_idm,period_ns,0.833
-nile_idm,power_mw,131.601
-nile_idm,setup_slack_ns,0.057844
+nile_idm,power_mw,131.594
+nile_idm,setup_slack_ns,0.03523
 nile_idm,synth_cells,7355
 nile_idm,timed_endpoints,11870
-nile_idm,wire_length_um,212502
+nile_idm,wire_length_um,209616
 nile_idm_eco,bench_cycles,130927
 nile_idm_eco,bench_line_cycles,256
 nile_idm_eco,bench_line_latency_cycles,283

@@ -84,7 +84,7 @@ on the SRAMs' typical-only timing and power views are estimates.
 | die area, partition / top | <= 8,500 / 57,650 um2 | 8,494.7 / 57,645 | 8,494.7 / 57,645 | sign-off runs |
 | partition utilization at global placement | 54 +/- 4%; <= 56.5% (2.1) | 58.0% | 55.9% | placement log of release21b-clean-chan |
 | placed setup at SS, partition | >= -42 ps | +4.8 ps | +20.0 ps | release21-area-step3 |
-| top's hand-off views against flat timing | optimistic by <= 5 ps | 13,404 arcs at SS, TT and FF in both modes; 1.0 ps (data), 0.4 ps (clock path) | HANDOFF_ARCS | release21b-clean-handoff |
+| top's hand-off views against flat timing | optimistic by <= 5 ps | 13,404 arcs at SS, TT and FF in both modes; 1.0 ps (data), 0.4 ps (clock path) | 13,404 arcs; 0.7 ps (data), 0.5 ps (clock path) | release21b-clean-handoff |
 
 The 2.1 partition holds 22,904 placed standard cells and the top 16,680
 (sign-off runs, placed cells), against 24,272 and 17,182 in 2.0. The
@@ -167,8 +167,9 @@ The top's hold buffers by class (`make check-hold-buffers`, with the first
   locked bench, not on a proof: the equivalence checker ended without an
   answer on the changed product registers.
 - The port timing is not 2.0's: the top's registers arrive 23.3 ps earlier at
-  SS and 13.7 ps earlier at FF than in the 2.0 build, and PORT_ARCS_SUMMARY
-  A chip that closed on 2.0 must time its ports to the 2.1 views again.
+  SS and 13.7 ps earlier at FF than in the 2.0 build, and 7,326 of the
+  8,960 hand-off view arcs compared moved by more than 5 ps
+  (`runs/release21b_port_arcs.tsv`). A chip that closed on 2.0 must time its ports to the 2.1 views again.
 - The clock layer rule follows the top's placement closely. The first build
   with the 2.0 pins broke it in the M5-filled strips beside the bank pins,
   which the M5 cut there mended; the kept settings are not shown to hold for
