@@ -730,7 +730,9 @@ survivor at the release bars.
      - 21 min 19 s
    * - ``bench-patches-gates``, final netlists of the release build
        (``release21b-clean-*``)
-     - GATES_ROW
+     - ``tables`` passes from random start 1, 36,047 cycles checked and 2,359
+       read completions
+     - 26 min 36 s
    * - ``signoff run ... --only lock,design,bench,coverage,mutants`` with the
        extra bench (run ``release21b-prdata-mutants``)
      - mutant 5 caught by ``nile_tb.test=tables``, 26 of 30 and 18 of 20

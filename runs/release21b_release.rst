@@ -26,7 +26,14 @@ patched ``tables`` run, and 25 of 30 by the locked bench alone.
 
 ``make release`` then gave (run ``release21b-clean-release``)::
 
-RELEASE_LINES
+    SIGNOFF PASS nile_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  mutants      1 of 2 items passed, 710 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+    SIGNOFF FAIL nile_idm (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, rebuilt
+
+The release bar counts only the locked bench, so the top fails on its mutant
+bar alone, as the plan expected, and release 2.1 stays a candidate until the
+lock takes ``tests/bench/prdata_outside_reads.patch``.
 
 The hand-off set of the same run (``release21b-clean-handoff``) holds
 43 files and its manifest names release 2.1 and ``clk_smp`` at 833 ps. Its
@@ -37,7 +44,8 @@ database, are optimistic against flat timing by 0.7 ps at most on data arcs
 
 The patched bench ran on the final netlists of both levels together from
 random start 1 (``make bench-patches-gates``, run ``release21b-clean-gates``):
-GATES_LINE
+it passed in 1,596 s with 36,047 ``apb_pclk`` cycles checked, 2,359 read
+completions and no failure.
 
 First 2.1 build against this build
 ----------------------------------

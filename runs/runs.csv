@@ -165,3 +165,5 @@ release21b-clean-chan,2026-12-27,nile_chan,signoff whole --record,25.5,0.0,8.6,0
 release21b-clean-top,2026-12-27,nile_idm,signoff whole --record,35.2,0.0,12.7,0,0,2084,fresh clone of b4c4489; SIGNOFF PASS (30 checks); mutants 26 of 30 with the patched tables run as extra bench (25 by the locked bench); pins of 2.0; ECO padded 3 ends; power 131.59 mW; own cells 4.562 mW; IR 1.366/1.340%
 release21b-clean-checks,2026-12-27,both,make -k checks,12.3,,12.3,,,,every own check passes; 567 pins and 100 straps equal to 2.0's; hold agreement 0.06 ps over 44 ends; clock layer rule longest stubs 0.454 and 0.347 um; insertion 435.1 ps and spread 76.9 ps SS; lead 25.8 ps SS; SLVT 6.97%; IR sums 1.704/1.710%; idle 6.254 mW; 576 hold buffers; make signoff 3726 s
 release21b-clean-handoff,2026-12-27,both,make handoff,,,,,,,43 files; manifest names release 2.1 and clk_smp at 833 ps; top views from 13_eco; 13404 arcs at SS TT FF both modes; largest optimism 0.7 ps data and 0.5 ps clock path; min_pulse_width not compared; 7326 of 8960 port arcs moved over 5 ps against release 2.0's views
+release21b-clean-gates,2026-12-27,both,make bench-patches-gates,,,,,,,patched tables run on the final netlists of b4c4489 (both levels together) from random start 1; passed in 1596 s; 36047 apb_pclk cycles checked; 2359 read completions; 0 failures
+release21b-clean-release,2026-12-27,both,make release,,,,,,,SIGNOFF PASS nile_chan (29 checks) and SIGNOFF FAIL nile_idm (30 passed; mutants 25 of 30 by the locked bench against 26); release 2.1 a candidate until the lock takes tests/bench/prdata_outside_reads.patch

@@ -21,8 +21,10 @@ partition back to the density of release 1.4 and fixes the top's hold at the
 clock. A clean `make signoff` of commit b4c4489 in a fresh clone with an empty
 home folder (runs `release21b-clean-*`) gives SIGNOFF PASS on `nile_chan` and
 `nile_idm`, every own check passes, and every 2.1 target is met. `make
-release` RELEASE_RESULT The top's release bar counts only the locked bench,
-which catches 25 of 30 drawn mutants against 26. The bench patch
+release` passes every bar on `nile_chan` (29 checks) and fails on `nile_idm`
+on the mutant bar alone (30 passed, run `release21b-clean-release`). The
+top's release bar counts only the locked bench, which catches 25 of 30 drawn
+mutants against 26. The bench patch
 `tests/bench/prdata_outside_reads.patch` catches survivor 5 and counts in
 sign-off as an extra bench (26 of 30), so release 2.1 waits on the lock taking
 that patch, and stays a candidate until then.
@@ -61,7 +63,7 @@ on the SRAMs' typical-only timing and power views are estimates.
 
 | target | limit | release 2.0 | release 2.1 | 2.1 run |
 |---|---|---|---|---|
-| sign-off verdict, partition / top | SIGNOFF PASS | PASS (28) / PASS (30); release bars PASS | PASS (27) / PASS (30); release bars RELEASE_BARS | release21b-clean-chan, release21b-clean-top, release21b-clean-release |
+| sign-off verdict, partition / top | SIGNOFF PASS | PASS (28) / PASS (30); release bars PASS | PASS (27) / PASS (30); release bars PASS (29) / FAIL (30 passed, mutants failed) | release21b-clean-chan, release21b-clean-top, release21b-clean-release |
 | mutants caught, partition / top | 26 of 30 and 14 of 20 | 26 / 26 of 30; 15 / 18 of 20 | 27 / 26 of 30 (25 by the locked bench alone); 15 / 18 of 20 | release21b-clean-chan, release21b-clean-top |
 | setup at SS with OCV, partition / top | >= 0 ps | +12.3 / +37.1 ps | +25.5 / +35.2 ps | as above |
 | hold at FF, partition / top | >= 0 ps; top >= +10 ps (2.1) | +9.9 / +6.8 ps | +8.6 / +12.7 ps | as above |
@@ -187,7 +189,8 @@ The top's hold buffers by class (`make check-hold-buffers`, with the first
 - The `min_pulse_width` arcs of the top's views are not compared with the
   layout, since the flat timer reports no pulse-width check there.
 - The patched bench ran on the final netlists from one random start state,
-  the top and partition netlists together (GATES_RESULT).
+  the top and partition netlists together (passed in 1,596 s, 36,047 cycles
+  checked, run `release21b-clean-gates`).
 - Figures at the SRAMs, the power and the IR drop rest on the SRAMs'
   typical-only views and are estimates.
 
