@@ -142,5 +142,58 @@ stage ``12_final`` while ``make signoff`` ends the top with the ECO's
 layout onto a database without the ECO's pads. The rules now take
 ``13_eco``, and ``make check-pins`` writes the abstract from it first.
 
-The release build's pins, port timing and figures are in run record Release
-2.1 with the pins of release 2.0.
+Ports after the change
+----------------------
+
+The release build (``release21b-clean-*``) placed every pin at its 2.0 place.
+Its ports read as follows at sign-off, against the first 2.1 build, and the
+clock arrivals against the 2.0 release build as well (``make port-timing``,
+one corner a session on each build's sign-off parasitics, midway between early
+and late).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, SS / FF
+     - release 2.0
+     - first 2.1 build
+     - release build
+   * - mean ``clk_smp`` arrival at the top's registers
+     - 369.6 / 229.8 ps
+     - 350.7 / 217.0 ps
+     - 346.3 / 216.1 ps
+   * - mean arrival at the input / output port registers
+     - 372.5 / 230.5, 368.9 / 231.6 ps
+     - 354.8 / 222.4, 350.1 / 217.5 ps
+     - 344.5 / 212.1, 351.0 / 221.2 ps
+   * - worst input port setup (``out_ready`` to ``u_readout.outstanding[0]``)
+     - not read
+     - +57.8 / +195.2 ps
+     - +35.2 / +182.4 ps
+   * - worst output setup
+     - not read
+     - +109.4 / +232.2 ps (``out_data[1]``)
+     - +108.5 / +228.3 ps (``out_last``)
+   * - worst output hold
+     - not read
+     - +124.9 / +55.6 ps
+     - +137.0 / +60.8 ps
+   * - port skew of ``clk_smp`` (limit 41.65 ps)
+     - not read
+     - 7.3 / 11.2 ps
+     - 8.3 / 8.2 ps
+   * - hold buffers at the sample inputs
+     - 105
+     - 81
+     - 110
+
+The worst input hold at FF moved off the ports: it was +10.8 ps on
+``smp_data0[4]`` in the first 2.1 build and the ECO now pads the sample inputs
+under 12 ps, so the release build's worst hold at FF is +12.7 ps between two
+registers of ``u_readout``. ``make port-arcs`` found 7,326 of the 8,960 port
+arcs of the top's views at SS and FF moved by more than 5 ps against release
+2.0's views (``runs/release21b_port_arcs.tsv``); the integration notes give
+them by port group.
+
+The release build's other figures are in run record Release 2.1 with the pins
+of release 2.0.
