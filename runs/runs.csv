@@ -167,3 +167,4 @@ release21b-clean-checks,2026-12-27,both,make -k checks,12.3,,12.3,,,,every own c
 release21b-clean-handoff,2026-12-27,both,make handoff,,,,,,,43 files; manifest names release 2.1 and clk_smp at 833 ps; top views from 13_eco; 13404 arcs at SS TT FF both modes; largest optimism 0.7 ps data and 0.5 ps clock path; min_pulse_width not compared; 7326 of 8960 port arcs moved over 5 ps against release 2.0's views
 release21b-clean-gates,2026-12-27,both,make bench-patches-gates,,,,,,,patched tables run on the final netlists of b4c4489 (both levels together) from random start 1; passed in 1596 s; 36047 apb_pclk cycles checked; 2359 read completions; 0 failures
 release21b-clean-release,2026-12-27,both,make release,,,,,,,SIGNOFF PASS nile_chan (29 checks) and SIGNOFF FAIL nile_idm (30 passed; mutants 25 of 30 by the locked bench against 26); release 2.1 a candidate until the lock takes tests/bench/prdata_outside_reads.patch
+release21b-ci,2026-12-27,both,.ci/run,,,,,,,fresh clone of 1e3a744 with an empty HOME; ci: passed in 787 s; pin table held against the synthesized top's 567 ports and its bad copy caught
