@@ -314,7 +314,8 @@ the guide in [tools/](tools/).
 | `make port-timing PORT_BUILD=DIR`, `make port-arcs PORT_BASE=DIR PORT_NEW=DIR` | the clock arrivals at the top's port registers of a build, and the hand-off view arcs that moved by more than 5 ps between two builds |
 | `make bench-long` | the counter and frame-tag wrap run (about two minutes) |
 
-CI runs `.ci/run`, which calls `make ci`.
+CI runs `.ci/run`, which calls `make ci`. On a fresh clone with an empty home
+folder it passed in 787 s (run `release21b-ci`).
 
 ## Layout of the repository
 
