@@ -123,10 +123,10 @@ early-top: synth-top
 
 # Continuous integration
 ci-checks-chan:
-	$(SIGNOFF) run signoff/nile_chan.toml --only lock,design,bench,coverage,mutants --out build/signoff/nile_chan.ci
+	$(SIGNOFF) run signoff/nile_chan.toml --only lock,design,bench,faults,coverage,mutants --out build/signoff/nile_chan.ci
 
-ci-checks-top: bench-patches-signoff
-	$(SIGNOFF) run signoff/nile_idm.toml --only lock,design,bench,coverage,mutants --out build/signoff/nile_idm.ci
+ci-checks-top:
+	$(SIGNOFF) run signoff/nile_idm.toml --only lock,design,bench,faults,coverage,mutants --out build/signoff/nile_idm.ci
 
 macro-models:
 	python3 scripts/check_macro_models.py
@@ -147,7 +147,7 @@ signoff-chan: synth-chan layout-chan
 # in this order.
 TOP_ROUTED_RUN := build/signoff/nile_idm.routed
 
-signoff-top: signoff-chan synth-top bench-patches-signoff
+signoff-top: signoff-chan synth-top
 	rm -f $(TOP_PNR)/12_final.odb $(TOP_PNR)/13_eco.odb
 	$(MAKE) layout-top
 	$(SIGNOFF) run signoff/nile_idm.toml --only parasitics --out $(TOP_ROUTED_RUN)

@@ -111,17 +111,6 @@ files = ["tb/nile_ref_pkg.sv", "tb/nile_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=channel_mask"]
 
-# Read data outside reads
-# The tables run of the bench with the patch prdata_outside_reads, which holds
-# apb_prdata at 0 outside read completions. make bench-patches-signoff writes
-# the patched copy before every sign-off run of the top.
-[[extra_bench]]
-top = "nile_tb"
-files = ["build/bench_patches_signoff/prdata_outside_reads/tb/nile_ref_pkg.sv",
-         "build/bench_patches_signoff/prdata_outside_reads/tb/nile_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=tables"]
-
 # Faults of the trigger count, each planted in a copy of the RTL
 [[fault]]
 patch = "tests/faults/trigger_ignore_line_1_3.patch"
@@ -129,6 +118,11 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/trigger_ignore_no_holdoff.patch"
+fails = "bench"
+
+# Read data outside a read's completion, caught by the tables run
+[[fault]]
+patch = "tests/faults/read_remote_on_writes.patch"
 fails = "bench"
 
 # Release 2.0 goal (plan, section Release 2.0: the 1.2 GHz grade)

@@ -906,6 +906,59 @@ module nile_tb;
     end
   end
 
+  // Read data outside reads
+  // A read still in flight when apb_presetn falls can complete after the
+  // bench has dropped apb_psel, so the direction is taken from the last
+  // transfer presented rather than from the bus in that cycle.
+  localparam int PRDATA_RESET_EDGES = 3;
+  localparam longint PRDATA_REPORT_CYCLES = 10000;
+  bit prdata_watch = 0;
+  bit prdata_armed = 0;
+  bit prdata_last_read = 0;
+  int prdata_reset_edges = 0;
+  longint prdata_cycles = 0;
+  longint prdata_reads = 0;
+  longint prdata_failures = 0;
+
+  always @(posedge apb_pclk) begin
+    if (prdata_watch && !prdata_armed && apb_presetn === 1'b0) begin
+      prdata_reset_edges++;
+      if (prdata_reset_edges == PRDATA_RESET_EDGES) begin
+        prdata_armed = 1;
+        note($sformatf("read data outside reads: checked from apb_pclk edge %0d of the APB reset",
+                       PRDATA_RESET_EDGES));
+      end
+    end
+  end
+
+  always @(negedge apb_pclk) begin
+    if (prdata_armed) begin
+      if (apb_psel === 1'b1) begin
+        prdata_last_read = (apb_pwrite === 1'b0);
+      end
+      prdata_cycles++;
+      if (apb_pready === 1'b1 && prdata_last_read) begin
+        prdata_reads++;
+      end else if (apb_prdata !== '0) begin
+        prdata_failures++;
+        fail($sformatf("apb_prdata %h outside a read's completion (apb_pready %b, apb_psel %b, apb_pwrite %b)",
+                       apb_prdata, apb_pready, apb_psel, apb_pwrite));
+      end
+      if (prdata_cycles % PRDATA_REPORT_CYCLES == 0) begin
+        note($sformatf("read data outside reads: %0d apb_pclk cycles checked", prdata_cycles));
+      end
+    end
+  end
+
+  function automatic void report_prdata();
+    if (!prdata_armed) begin
+      fail("read data outside reads: the check never started");
+      return;
+    end
+    note($sformatf("read data outside reads: %0d apb_pclk cycles checked, %0d read completions, %0d failures",
+                   prdata_cycles, prdata_reads, prdata_failures));
+  endfunction
+
   // Register model
   function automatic int decode(input logic [15:0] address);
     if (address[15:12] == 4'h1) begin
@@ -1727,6 +1780,7 @@ module nile_tb;
   task automatic start_run();
     note($sformatf("start %s: clk_smp %0.3f ns, apb_pclk %0.3f ns, both resets at minimum length", test_name,
                    smp_period_ns, apb_period_ns));
+    prdata_watch = 1;
     fork
       smp_reset(RESET_SMP_CYCLES);
       apb_reset(RESET_APB_CYCLES);
@@ -3252,6 +3306,9 @@ module nile_tb;
     report_gates();
 `endif
 
+    if (prdata_watch) begin
+      report_prdata();
+    end
     if (latency_lines > 0) begin
       $display("FIGURE line_latency_cycles %0d", latency_worst);
     end
