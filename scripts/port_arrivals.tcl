@@ -84,12 +84,24 @@ proc is_macro_cell {cell} {
 }
 
 # Collect the clock pins of a clock's own registers, macros and partitions aside
+# PORT_LEAVE_OUT names registers to drop, which only the bad case of the
+# register mean's cross-check gives.
 proc own_registers {clock} {
+  set leave_out [expr {[info exists ::env(PORT_LEAVE_OUT)] ? $::env(PORT_LEAVE_OUT) : ""}]
   set pins {}
+  set dropped 0
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {![is_macro_cell [get_cells -of_objects $pin]]} {
-      dict set pins [get_full_name $pin] $pin
+    set name [get_full_name $pin]
+    if {$leave_out ne "" && [string match $leave_out $name]} {
+      incr dropped
+      continue
     }
+    if {![is_macro_cell [get_cells -of_objects $pin]]} {
+      dict set pins $name $pin
+    }
+  }
+  if {$leave_out ne ""} {
+    puts "port_arrivals: $dropped registers of $clock left out by $leave_out"
   }
   return $pins
 }

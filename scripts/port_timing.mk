@@ -26,7 +26,7 @@ port_inputs = PORT_DB=$(1)/build/nile_idm/final/nile_idm.odb \
   PORT_SEQ_DIR=$(1)/build/signoff/nile_idm/liberty$(FLOW_HOME)/platforms/asap7/lib/NLDM \
   PORT_SDC=$(1)/constraints/nile_idm.func.sdc
 
-.PHONY: port-timing port-arcs port-timing-bad port-arcs-bad
+.PHONY: port-timing port-arcs port-timing-bad port-arcs-bad port-mean-bad
 
 # Clock arrivals at the port registers, one session for each corner
 # $(1) checkout, $(2) name
@@ -124,3 +124,23 @@ port-arcs-bad:
 	if arcs missing; then echo "port-arcs-bad: FAIL the set without a view passed"; exit 1; fi; \
 	grep "FAIL" $$out/missing.log | sed "s/^/port-arcs-bad: caught, /"; \
 	echo "port-arcs-bad: PASS"
+
+# The arrivals at SS with the readout's registers left out of the
+# script's own set, so that its register mean parts from the SDC helper's
+# and the cross-check must fail
+PORT_BAD_LEAVE_OUT ?= u_readout.*
+
+port-mean-bad:
+	@test -n "$(PORT_BAD_BUILD)" || { echo "port-mean-bad: FAIL give PORT_BUILD, a checkout with its build"; exit 1; }
+	@out=$(PORT_BAD_DIR)/mean; rm -rf $$out; mkdir -p $$out; \
+	echo "port-mean-bad: $(PORT_BAD_BUILD) at SS without $(PORT_BAD_LEAVE_OUT)"; \
+	if env $(call port_inputs,$(PORT_BAD_BUILD),SS) PORT_NAME=mean_bad PORT_CORNER=SS PORT_OUT=$$out \
+	    PORT_THREADS=$(PORT_THREADS) PORT_LEAVE_OUT='$(PORT_BAD_LEAVE_OUT)' \
+	    $(PORT_TIMEOUT) $(PORT_STA) scripts/port_arrivals.tcl > $$out/SS.log 2>&1; then \
+	  echo "port-mean-bad: FAIL the arrivals passed without $(PORT_BAD_LEAVE_OUT)"; exit 1; \
+	fi; \
+	grep "left out by" $$out/SS.log | sed "s/^port_arrivals: /port-mean-bad: /"; \
+	grep -q "^port_arrivals: FAIL own register mean" $$out/SS.log \
+	  || { echo "port-mean-bad: FAIL the run failed, but not on the register mean"; tail -5 $$out/SS.log; exit 1; }; \
+	grep "^port_arrivals: FAIL own register mean" $$out/SS.log | sed "s/^port_arrivals: /port-mean-bad: caught, /"; \
+	echo "port-mean-bad: PASS"
