@@ -100,3 +100,38 @@ bench-mask:
 	tail -1 $$log; \
 	tail -1 $$log | grep -qx "BENCH PASS"
 
+
+# Read data check with one more APB reset stage
+# The check of apb_prdata outside reads starts at the third apb_pclk edge of
+# the APB reset. A copy of the top with one more stage in the APB reset
+# synchronizer runs every bench run from an unknown start, and each run's
+# read data failures are reported. The outcome is recorded, not judged, so
+# only a run that ends without a verdict fails the target.
+RESET_STAGE_DIR ?= build/tests/reset_stage
+RESET_STAGE_EDIT := s/^  idm_reset_sync u_apb_reset (/  idm_reset_sync \#(.DEPTH (1)) u_apb_reset (/
+
+.PHONY: bench-reset-stage
+
+bench-reset-stage:
+	@mkdir -p $(RESET_STAGE_DIR)
+	@sed '$(RESET_STAGE_EDIT)' rtl/top/nile_idm.sv > $(RESET_STAGE_DIR)/nile_idm.sv
+	@test $$(diff rtl/top/nile_idm.sv $(RESET_STAGE_DIR)/nile_idm.sv | grep -c '^>') = 1 \
+	  || { echo "bench-reset-stage: FAILED, the extra stage was not added"; exit 1; }
+	@failed=0; caught=0; \
+	sources="$(filter-out rtl/top/nile_idm.sv,$(TOP_RTL)) $(RESET_STAGE_DIR)/nile_idm.sv $(MODELS) $(BENCH_FILES)"; \
+	for test in $(BENCH_TESTS); do \
+	  log=$(RESET_STAGE_DIR)/$$test.log; start=$$(date +%s); \
+	  $(call sim_run,nile_tb,$$sources,+test=$$test $(BENCH_PERIOD),$$log) || true; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  errors=$$(grep -c "^ERROR .*outside a read's completion" $$log || true); \
+	  if ! tail -1 $$log | grep -qx "BENCH PASS\|BENCH FAIL"; then \
+	    echo "bench-reset-stage: $$test FAILED, no verdict after $$seconds s, see $$log"; tail -3 $$log; failed=1; \
+	  elif [ $$errors -gt 0 ]; then \
+	    caught=$$(( caught + 1 )); \
+	    echo "bench-reset-stage: $$test, read data check failed $$errors times, first $$(grep -m 1 "^ERROR .*outside a read's completion" $$log)"; \
+	  else \
+	    echo "bench-reset-stage: $$test, read data check passed, $$(grep "read data outside reads: .* failures" $$log | tail -1), $$(tail -1 $$log)"; \
+	  fi; \
+	done; \
+	echo "bench-reset-stage: the read data check failed in $$caught of $(words $(BENCH_TESTS)) runs"; \
+	exit $$failed
