@@ -23,13 +23,6 @@ CHECK_TOOL := laypnr
 # $(1) top, $(2) source files, $(3) plusargs, $(4) log
 sim_run = poppy sim --threads $(SIM_THREADS) --top $(1) --seed 1 $(2) $(3) > $(4) 2>&1
 
-# Simulation from a random start state of the design
-# The design's own assertions are dropped, because they judge the random
-# state before the resets have acted.
-# $(1) top, $(2) source files, $(3) plusargs, $(4) log, $(5) seed of the start state
-sim_run_random = poppy sim --threads $(SIM_THREADS) --top $(1) --seed 1 --two-state=random:$(5) --two-state-module nile_idm \
-  --two-state-no-assert $(2) $(3) > $(4) 2>&1
-
 # Equivalence of a netlist with the RTL
 # $(1) level, $(2) top, $(3) netlist, $(4) synthesis stages, $(5) clocks, $(6) macros, $(7) RTL
 equiv_run = env EQCHECK_THREADS=$(EQUIV_THREADS) tools/eqcheck.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(7)
@@ -51,8 +44,3 @@ SCAN_SIMULATOR := poppy sim --threads $(SIM_THREADS) --seed 1 -nospecify --times
 # Start the idle window from a random state, as the block powers up. From X,
 # the flops' internal power came out 0.31 mW lower.
 IDLE_SIMULATOR := $(SCAN_SIMULATOR) --two-state=random:1 --two-state-module nile_idm
-
-# Bench runs on the final netlists from a random start state
-# $(1) top, $(2) source files, $(3) plusargs, $(4) log, $(5) seed of the start state
-gate_sim_run_random = $(SCAN_SIMULATOR) --top $(1) --two-state=random:$(5) --two-state-module nile_idm \
-  $(2) $(3) > $(4) 2>&1
