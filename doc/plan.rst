@@ -2015,3 +2015,70 @@ records hold the pins moved against the first 2.1 build, the port timing
 before and after, the ECO trace, and the release build against the first 2.1
 build. A target missed after three different, well-founded attempts
 stays listed with its best figure and what limits it.
+
+Release 2.1: the release
+------------------------
+
+The lock now holds the bench with the read data case of the section above, so
+release 2.1 is built and released from it. Nothing in the design, the
+constraints or the layout changes, and every target of releases 2.0 and 2.1
+stands.
+
+The bench with the read data case
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project takes the lock's bench as it stands. The patch
+``prdata_outside_reads``, its extra bench in the top's configuration and the
+targets that applied it leave the project, because no other bench patch is
+open. The two cases that the patches brought are held as faults of the
+sign-off configurations, so that a later change of the bench cannot lose them
+unseen:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - level
+     - run that must fail
+   * - ``read_remote`` set on every access (top mutant 5 of release 2.1)
+     - ``nile_idm``
+     - ``tables``, where a table write then ends with the last response on
+       ``apb_prdata``
+   * - butterfly 2 adds its carry of 2 also when it does not rotate (partition
+       mutant 24 of release 2.0)
+     - ``nile_chan``
+     - ``unmap``, whose unit-gain case sees the first line differ from the
+       model
+
+CI runs the faults of both levels beside the bench. The pending row of the
+top's mutant bar is removed, and top survivor 29 stays listed in the
+verification guide as unreachable at the ports, with its bound.
+
+Open checks of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port timing script's cross-check of its register mean against the
+helper's is seen to fail on a run that leaves the readout's registers out of
+the script's own set. The read data check begins at the third ``apb_pclk``
+edge of the APB reset. Every bench run is made once, from an unknown start, on
+a copy of the top with a third stage in the APB reset synchronizer, and the
+verification guide records whether the check fails there.
+
+The strip beside each bank's pin edge is computed twice, once for the
+placement keep-out of the floorplan and once for the M5 capacity cut of the
+global router. One procedure now lists the strips for both. Its change must
+leave the layouts as they were, so a script compares the final DEFs of both
+levels, section by section, with those of the candidate build of b4c4489, and
+the change is dropped if any section differs. The script is seen to fail on a
+copy of the top's DEF with one cell moved by a site.
+
+Release
+~~~~~~~
+
+One ``make signoff`` from a fresh clone with an empty HOME, beside the lock,
+is followed by ``make release``. Both levels must give SIGNOFF PASS, every own
+check must pass, and the release bars must pass at both levels with the locked
+bench alone. The README then makes 2.1 the current release with its commit and
+runs, keeps the row and rebuild command of 2.0, and the integration notes and
+the hand-off manifest name 2.1. The run record of the release gives the
+release bars' figures.
