@@ -16,6 +16,7 @@ include scripts/baseline.mk
 include scripts/placed.mk
 include scripts/pins.mk
 include scripts/port_timing.mk
+include scripts/def_compare.mk
 
 STAMP := scripts/stamp.sh
 SIGNOFF := signoff

@@ -96,14 +96,11 @@ proc macro_pin_side {inst} {
   return right
 }
 
-# Keep a strip along the pin edge of every macro free of placement
-# The strip keeps its rows and taps for the hold buffers of the macro's pins.
-# The blockage is hard through placement and is made soft once the cells are
-# legal, so that the later repair can put those buffers there.
-proc block_macro_pin_edges {width} {
+# List the strips of a given width along the pin edges of the macros
+proc macro_pin_strips {width} {
   global macro_masters
-  set block [ord::get_db_block]
   lassign [core_box] core_llx core_lly core_urx core_ury
+  set strips {}
   foreach inst [placed_macros] {
     if {[[$inst getMaster] getName] ni $macro_masters} {
       continue
@@ -116,7 +113,20 @@ proc block_macro_pin_edges {width} {
       set x1 $urx
       set x2 [expr {min($core_urx, $urx + $width)}]
     }
-    odb::dbBlockage_create $block [dbu $x1] [dbu $lly] [dbu $x2] [dbu $ury]
+    lappend strips [list $inst $x1 $lly $x2 $ury]
+  }
+  return $strips
+}
+
+# Keep a strip along the pin edge of every macro free of placement
+# The strip keeps its rows and taps for the hold buffers of the macro's pins.
+# The blockage is hard through placement and is made soft once the cells are
+# legal, so that the later repair can put those buffers there.
+proc block_macro_pin_edges {width} {
+  set block [ord::get_db_block]
+  foreach strip [macro_pin_strips $width] {
+    lassign $strip inst x1 y1 x2 y2
+    odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
     puts [format "  pin keep-out of %s from %.3f to %.3f" [$inst getName] $x1 $x2]
   }
 }

@@ -44,25 +44,13 @@ proc apply_rules {} {
 # layer only through a long stub below it. With less capacity there, the
 # router takes other nets up to the next vertical layer.
 proc reserve_macro_pin_corridors {} {
-  global macro_masters macro_corridor_layer macro_corridor_width macro_corridor_adjustment
-  lassign [core_box] core_llx core_lly core_urx core_ury
-  set count 0
-  foreach inst [placed_macros] {
-    if {[[$inst getMaster] getName] ni $macro_masters} {
-      continue
-    }
-    lassign [inst_box $inst] llx lly urx ury
-    if {[macro_pin_side $inst] eq "left"} {
-      set x1 [expr {max($core_llx, $llx - $macro_corridor_width)}]
-      set x2 $llx
-    } else {
-      set x1 $urx
-      set x2 [expr {min($core_urx, $urx + $macro_corridor_width)}]
-    }
-    set_global_routing_region_adjustment [list $x1 $lly $x2 $ury] -layer $macro_corridor_layer \
+  global macro_corridor_layer macro_corridor_width macro_corridor_adjustment
+  set strips [macro_pin_strips $macro_corridor_width]
+  foreach strip $strips {
+    lassign $strip inst x1 y1 x2 y2
+    set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer $macro_corridor_layer \
       -adjustment $macro_corridor_adjustment
-    incr count
   }
   puts [format "Rules: %s capacity cut by %.0f%% in %d strips of %.1f um beside macro pins" \
-    $macro_corridor_layer [expr {100 * $macro_corridor_adjustment}] $count $macro_corridor_width]
+    $macro_corridor_layer [expr {100 * $macro_corridor_adjustment}] [llength $strips] $macro_corridor_width]
 }
