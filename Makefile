@@ -132,7 +132,7 @@ ci-checks-top:
 macro-models:
 	python3 scripts/check_macro_models.py
 
-ci: ci-checks-chan ci-checks-top bench-mask four-state unit-fft synth-chan place-chan equiv-chan early macro-models floorplan-check pin-table-ports pin-table-ports-bad
+ci: ci-checks-chan ci-checks-top bench bench-mask four-state unit-fft synth-chan place-chan equiv-chan early macro-models floorplan-check pin-table-ports pin-table-ports-bad
 	@echo "ci: passed"
 
 # Sign-off from committed files, partition first

@@ -66,7 +66,7 @@ reason = "the layout flow swaps flops for scan flops after the floorplan and sti
 # Butterfly 2's rounding carry, caught by the unit-gain case of the unmap run
 [[fault]]
 patch = "tests/faults/butterfly_2_carry.patch"
-fails = "bench"
+fails = "bench:run/test=unmap"
 
 # Release 2.0 goal (plan, section Release 2.0: the 1.2 GHz grade)
 # Power at 833 ps stays within release 1.4's 16.878 mW scaled by 909/833, plus 5%.

@@ -123,7 +123,7 @@ fails = "bench"
 # Read data outside a read's completion, caught by the tables run
 [[fault]]
 patch = "tests/faults/read_remote_on_writes.patch"
-fails = "bench"
+fails = "bench:run/test=tables"
 
 # Release 2.0 goal (plan, section Release 2.0: the 1.2 GHz grade)
 # Power at 833 ps stays within release 1.4's 121.95 mW scaled by 909/833, plus 5%.
