@@ -2040,7 +2040,8 @@ unseen:
    * - fault
      - level
      - run that must fail
-   * - ``read_remote`` set on every access (top mutant 5 of release 2.1)
+   * - ``read_remote`` loaded with 1 in place of ``~pwrite``, so that it is
+       set on writes as well as reads (top mutant 5 of release 2.1)
      - ``nile_idm``
      - ``tables``, where a table write then ends with the last response on
        ``apb_prdata``
@@ -2050,7 +2051,13 @@ unseen:
      - ``unmap``, whose unit-gain case sees the first line differ from the
        model
 
-CI runs the faults of both levels beside the bench. The pending row of the
+Each fault names the run that must fail, not only the bench. Both mutants
+survived the bench before their cases were added (top mutant 5 in the
+candidate's locked bench, partition mutant 24 in release 2.0), so only the
+new cases catch them. CI runs the faults of both levels through sign-off's
+``faults`` check, and every bench run on the RTL from an unknown start (``make
+bench``), which the bench patch's own target did before. Sign-off's gate-level
+runs make every run on both netlists from random starts. The pending row of the
 top's mutant bar is removed, and top survivor 29 stays listed in the
 verification guide as unreachable at the ports, with its bound.
 
@@ -2060,9 +2067,11 @@ Open checks of release 2.1
 The port timing script's cross-check of its register mean against the
 helper's is seen to fail on a run that leaves the readout's registers out of
 the script's own set. The read data check begins at the third ``apb_pclk``
-edge of the APB reset. Every bench run is made once, from an unknown start, on
-a copy of the top with a third stage in the APB reset synchronizer, and the
-verification guide records whether the check fails there.
+edge of the APB reset, which rests on the APB reset synchronizer's two
+flops, without an asynchronous reset, ahead of the read data register's
+synchronous clear. Every bench run is made once, from an unknown start, on a
+copy of the top with a third flop in that synchronizer, and the verification
+guide records whether the check fails there, or else what the count rests on.
 
 The strip beside each bank's pin edge is computed twice, once for the
 placement keep-out of the floorplan and once for the M5 capacity cut of the
@@ -2078,7 +2087,11 @@ Release
 One ``make signoff`` from a fresh clone with an empty HOME, beside the lock,
 is followed by ``make release``. Both levels must give SIGNOFF PASS, every own
 check must pass, and the release bars must pass at both levels with the locked
-bench alone. The README then makes 2.1 the current release with its commit and
-runs, keeps the row and rebuild command of 2.0, and the integration notes and
-the hand-off manifest name 2.1. The run record of the release gives the
-release bars' figures.
+bench alone, with the targets of release 2.1 itemized in the README. A
+failure is fixed at its cause and the run is repeated, and later commits touch
+only documents and ``runs/``. The README then makes 2.1 the current release
+with its commit and runs, keeps the row and rebuild command of 2.0, and says
+that an older release's lock check passes only beside the lock of its own
+time, since the lock now holds the 2.1 bench. The integration notes and the
+hand-off manifest name 2.1, the run record of the release gives the release
+bars' figures, and CI passes on a clean clone with an empty HOME.
