@@ -37,8 +37,10 @@ changed. Rows R21b-1 to R21b-5 come from a reading of the second release 2.1
 work item (the top's pins at their 2.0 places, the ECO's hold timing and a
 case for the APB read data) before it was settled, and rows R10-1 onward from
 a review of the plan's section Release 2.1: pins of release 2.0, ECO timing
-and the read data, with only the requirements and the plan at hand. Bench
-runs are named by their ``+test=`` argument.
+and the read data, with only the requirements and the plan at hand. Rows
+R11-1 onward come from a review of the plan's section Release 2.1: the
+release, with the requirements and the work item at hand, before the release
+build. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -973,3 +975,77 @@ runs are named by their ``+test=`` argument.
      - low
      - Only the scan ports feed partition pins directly; the plan says so.
      - ``make check-pins``
+   * - R11-1
+     - A fault named only by the bench would pass on any failing run, so a
+       later bench that lost the read data check could still fail the fault
+       on another check, and the case would be lost unseen.
+     - high
+     - Each fault names the run that must fail (``tables``, ``unmap``). The
+       top fault loads ``read_remote`` with 1 in place of ``~pwrite``, which
+       changes writes alone and is mutant 5 itself. Both mutants survived the
+       bench before their cases came, so only the new cases catch them.
+     - ``faults`` in sign-off and CI (run ``release21c-faults``); mutant 5
+       among the survivors of ``release21b-clean-top``
+   * - R11-2
+     - With the patch targets gone, the read data case no longer runs from an
+       unknown start anywhere, since the sign-off bench is two-state.
+     - medium
+     - ``make bench``, every run on the RTL from X, joins CI. Sign-off's
+       gate-level runs make every run on both netlists from random starts and
+       all ones.
+     - ``make ci``; ``gatesim`` in the release run
+   * - R11-3
+     - The final DEFs are not committed, so the comparison after the shared
+       strip procedure needs a baseline, and a flow that does not repeat would
+       drop a sound change.
+     - medium
+     - The candidate build of b4c4489 is kept beside the project, and the
+       development build, rebuilt from the floorplan with the change, is
+       compared with it before the release build. The release build's DEFs
+       are compared again.
+     - ``make def-compare`` (run ``release21c-def-compare``) and the release
+       run; ``def-compare-bad``
+   * - R11-4
+     - A bad input that moves the register mean by less than 0.1 ps would let
+       the cross-check pass.
+     - medium
+     - ``mean_clock_arrival`` is a procedure of sign-off's SDC helper that
+       takes the mean from the loaded layout, so the SDC holds no figure to
+       move. The bad run leaves the readout's 595 registers out of the
+       script's own set, which moves its mean by 2.4 ps, and must fail on the
+       mean's own message.
+     - ``make port-mean-bad`` (run ``release21c-port-mean-bad``)
+   * - R11-5
+     - The extra stage is meaningless unless the present stage count and the
+       kind of reset are known.
+     - medium
+     - The APB reset synchronizer has two flops without an asynchronous
+       reset, and the read data register clears synchronously. The copy adds
+       a third flop.
+     - ``make bench-reset-stage`` (run ``release21c-reset-stage``)
+   * - R11-6
+     - The faults could fall outside CI's checks or push CI past its 20
+       minutes.
+     - medium
+     - CI's sign-off runs include the ``faults`` check, and CI is timed on a
+       clean clone with an empty HOME. A fault that the bench misses was not
+       planted to show CI failing, since the ``faults`` check is sign-off's
+       own.
+     - run ``release21c-ci``
+   * - R11-7
+     - The top's mutant bar is met with no margin (26 of 30), and a redraw on
+       the release commit could miss it after hours of building.
+     - medium
+     - The RTL and the draw are those of the lock trial, so no separate
+       mutant run precedes the build. The release run names its commit, later
+       commits touch only documents and ``runs/``, and a failure is fixed at
+       its cause and the run repeated.
+     - the release run and the README
+   * - R11-8
+     - A rebuild of an older release beside the present lock fails the lock
+       check, because the lock holds the 2.1 bench.
+     - low
+     - The README says that an older release's lock check passes only beside
+       the lock of its own time. Nothing in the older commits changes.
+     - ``signoff lock`` at b85fac8 beside the present lock (run
+       ``release21c-lock20``)

@@ -369,8 +369,9 @@ The same rectangle on M2 is listed with one shape and 0.5 um² added, and
 passes.
 
 The unit-gain case of the locked ``unmap`` run was seen to fail on a copy of
-the RTL with partition mutant 24 of release 2.0, by ``make
-bench-patches-bad``, which expects the failure.
+the RTL with partition mutant 24 of release 2.0, which the partition's
+sign-off configuration holds as the fault ``butterfly_2_carry`` (section Read
+data outside reads).
 
 .. list-table::
    :header-rows: 1
@@ -646,105 +647,89 @@ that was not repeated for releases 1.2 to 2.1.
        the extreme periods of all 256 positions for both input ranges into the
        RTL FFT, and in 131,072 cycles twiddle 1 saw -524,288 at the lowest (at
        a coefficient of 1) and never clamped
-   * - ``read_remote`` set on a write (``idm_regs``; ``nile_idm`` 5)
-     - a write to a table then ends with the last response on ``apb_prdata``
-       instead of 0, which the locked bench does not judge. The interface
-       specification now holds ``apb_prdata`` at 0 outside read completions
-       (section Registers, Read data), and the bench patch
-       ``prdata_outside_reads`` catches the mutant (section Bench patches)
 
 These are listed as weaknesses of the bench: a survivor may still hide a fault
 that the arguments above do not foresee.
 
-Bench patches
--------------
+Read data outside reads
+-----------------------
 
-The sign-off bench is locked, so a case that it lacks is kept as a patch of
-the bench in ``tests/bench``. A patch begins with a few lines that say what it
-adds and why, and adds its case to one of the twelve runs, so that the bench
-could take it without a thirteenth run. ``make bench-patches`` applies every
-patch to a copy of the bench in ``build/bench_patches`` and makes the run on
-the RTL at 833 ps. It fails when a patch does not apply, when its run fails,
-or when the patches in ``tests/bench`` differ in number from its list.
-``make bench-patches-bad`` makes each run on a copy of the RTL with the fault
-that its case is written for, in ``build/mutants20``, and must see the run
-fail with the expected error.
+From release 2.1 the locked bench checks ``apb_prdata`` outside reads, a case
+that was kept as the bench patch ``prdata_outside_reads`` until the lock took
+it. Its home is the ``tables`` run, which has the widest mix of APB traffic:
+register, counter and table reads and writes, every PSLVERR rule, refusals
+during a sample reset, an APB reset followed by an access in its first cycle,
+and every coefficient word read back to back. The check starts in every run
+that begins with both resets, so it also sees the resets of ``apb_reset``,
+``resets_both`` and ``reset_sweep`` in each cycle of a transfer.
 
-The release 2.0 patch ``unit_gain_powers`` is now part of the locked bench's
-``unmap`` run: a four-line frame on the standard windows at 1/256 of their
-size, with even bins mapped to pixels 0 to 63 at unit gain and no shift or
-background, so that each pixel carries a whole bin power. ``make
-bench-patches-bad`` runs the locked ``unmap`` run on the copy with partition
-mutant 24 of release 2.0 (butterfly 2's carry) and must see ``line 0060
-differs from the model``.
+From the third ``apb_pclk`` edge of the first APB reset, the check samples
+``apb_prdata`` at every falling edge of ``apb_pclk``. It fails with
+``apb_prdata ... outside a read's completion`` where the value is not 0, or
+holds an unknown bit, in a cycle other than a read's completion. It prints its
+progress every 10,000 cycles and a count of the cycles checked at the end.
 
-Top mutant 29 of release 2.1 changes a clamp that no input reaches, so no
-case at the ports can catch it and it has no patch.
-
-The patch ``prdata_outside_reads`` adds a case whose home is the ``tables``
-run. From the third ``apb_pclk`` edge of the first APB reset it checks
-``apb_prdata`` at every falling edge of ``apb_pclk`` and fails with
-``apb_prdata ... outside a read's completion`` where it is not 0, or holds an
-unknown bit, in a cycle other than a read's completion. The check starts in
-every run that begins with both resets, so it also sees the resets of
-``apb_reset``, ``resets_both`` and ``reset_sweep`` in each cycle of a
-transfer. It prints its progress every 10,000 cycles and a count of the
-cycles checked at the end. ``tables`` is its home because it has the widest
-mix of APB traffic: register, counter and table reads and writes, every PSLVERR
-rule, refusals during a sample reset, an APB reset followed by an access in
-its first cycle, and every coefficient word read back to back. It catches top
-mutant 5, which ends a table write with the last response on ``apb_prdata``.
-The lock should take the case into the locked bench, as it took
-``unit_gain_powers``.
-
-``make bench-patches`` runs each patch in its runs (here ``tables``,
-``apb_reset`` and ``reset_sweep``) from an unknown start state and from the
-random start states 1, 2 and 3 of ``nile_idm``, and ``make
-bench-patches-gates`` runs it on the final netlists of both levels together
-(``PATCH_TOP_NETLIST`` and ``PATCH_CHAN_NETLIST`` name other netlists) from
-random start 1. The top's sign-off configuration lists the patched ``tables``
-run as an extra bench, written by ``make bench-patches-signoff`` before
-``ci-checks-top`` and ``signoff-top``. Sign-off counts it for coverage and
-mutants, but a release counts only the locked bench, so mutant 5 stays a
-survivor at the release bars.
+Two cases that bench patches brought are held as faults of the sign-off
+configurations, so that a later change of the bench cannot lose them unseen.
+Each is planted in a copy of the RTL, and the named run of the bench must fail
+on it. Both mutants survived the bench before their cases were added (top
+mutant 5 in ``release21b-clean-top``, partition mutant 24 in release 2.0).
+CI runs both levels' faults, and ``make bench``, which makes every run on the
+RTL from an unknown start. There all 12 runs check ``apb_prdata``, 233,120
+``apb_pclk`` cycles with 6,555 read completions and no failure.
 
 .. list-table::
    :header-rows: 1
 
-   * - target
+   * - fault
+     - level
+     - failure (run ``release21c-faults``)
+   * - ``read_remote`` loaded with 1 in place of ``~pwrite``, so that it is
+       set on writes too, top mutant 5 of release 2.1
+       (``tests/faults/read_remote_on_writes.patch``)
+     - ``nile_idm``
+     - ``tables``: ``apb_prdata 11112222 outside a read's completion``
+   * - butterfly 2 adds its carry of 2 also when it does not rotate,
+       partition mutant 24 of release 2.0
+       (``tests/faults/butterfly_2_carry.patch``)
+     - ``nile_chan``
+     - ``unmap``: ``line 0060 differs from the model``
+
+The edge count rests on the APB reset synchronizer's two flops, which have no
+asynchronous reset, ahead of the read data register's synchronous clear. ``make
+bench-reset-stage`` makes every bench run once from an unknown start on a copy
+of the top with a third stage, and the check failed in all 12 runs, once each,
+with ``apb_prdata`` unknown in its first checked cycle (for example ``ERROR
+[41] apb_prdata xxxxxxxx outside a read's completion`` in ``tables``, run
+``release21c-reset-stage``). From an unknown start, a synchronizer one stage
+longer therefore fails the bench. From a start state whose read data register
+happens to hold 0 it could pass, and that was not run.
+
+Before the lock took the case, the patch was run as follows on the release 2.1
+candidate. These targets left the project with the patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
      - result
-     - time
-   * - ``bench-patches``
-     - each run passes from X and from random starts 1 to 3: ``tables``
-       36,047 ``apb_pclk`` cycles checked and 2,359 read completions,
-       ``apb_reset`` 12,786 and 24, ``reset_sweep`` 22,536 and 3,033
-     - 17 s
-   * - ``bench-patches-bad``
-     - top mutant 5 fails ``tables`` with 20 errors, first ``apb_prdata
-       11112222 outside a read's completion``
-     - 3 s
-   * - ``bench-patches-gates``, final netlists of the first 2.1 build
-       (``release21-clean-*``)
-     - ``tables`` passes from random start 1, 36,047 cycles checked and 2,359
-       read completions
-     - 21 min 19 s
-   * - ``bench-patches-gates``, final netlists of the release build
-       (``release21b-clean-*``)
-     - ``tables`` passes from random start 1, 36,047 cycles checked and 2,359
-       read completions
-     - 26 min 36 s
-   * - ``signoff run ... --only lock,design,bench,coverage,mutants`` with the
-       extra bench (run ``release21b-prdata-mutants``)
-     - mutant 5 caught by ``nile_tb.test=tables``, 26 of 30 and 18 of 20
-       caught; the check failed on the pending row ``nile_idm:mutants``, which
-       no longer covered a failure and was taken out, and reads 83.3% (25 of
-       30) by the locked bench alone
-     - 17 min 9 s
-   * - the top's whole sign-off run of the release build
-       (``release21b-clean-top``)
-     - mutants pass with 26 of 30 and 18 of 20 caught, 83.3% and 85.0% by the
-       locked bench alone
-     - 688 s
+   * - the patch on the RTL, from X and from random starts 1 to 3
+     - ``tables`` 36,047 ``apb_pclk`` cycles checked and 2,359 read
+       completions, ``apb_reset`` 12,786 and 24, ``reset_sweep`` 22,536 and
+       3,033
+   * - the patch on a copy of the RTL with top mutant 5
+     - ``tables`` fails with 20 errors, first ``apb_prdata 11112222 outside
+       a read's completion``
+   * - the patch on the final netlists of the first 2.1 build and of the
+       candidate build (``release21-clean-*``, ``release21b-clean-*``)
+     - ``tables`` passes from random start 1 on both, 36,047 cycles checked
+       and 2,359 read completions
+   * - the patched ``tables`` run as an extra bench of the top's sign-off
+       (``release21b-prdata-mutants``, ``release21b-clean-top``)
+     - mutant 5 caught, 26 of 30 and 18 of 20
+
+From release 2.1 the case runs in sign-off's gate-level runs (``gatesim``) on
+the synthesized and final netlists of both levels, with the rest of the bench.
 
 A probe bound into the top over the twelve runs and ``channel_mask`` found
 ``apb_prdata`` at 0 outside read completions in all 245,527 cycles after the

@@ -168,3 +168,9 @@ release21b-clean-handoff,2026-12-27,both,make handoff,,,,,,,43 files; manifest n
 release21b-clean-gates,2026-12-27,both,make bench-patches-gates,,,,,,,patched tables run on the final netlists of b4c4489 (both levels together) from random start 1; passed in 1596 s; 36047 apb_pclk cycles checked; 2359 read completions; 0 failures
 release21b-clean-release,2026-12-27,both,make release,,,,,,,SIGNOFF PASS nile_chan (29 checks) and SIGNOFF FAIL nile_idm (30 passed; mutants 25 of 30 by the locked bench against 26); release 2.1 a candidate until the lock takes tests/bench/prdata_outside_reads.patch
 release21b-ci,2026-12-27,both,.ci/run,,,,,,,fresh clone of 1e3a744 with an empty HOME; ci: passed in 787 s; pin table held against the synthesized top's 567 ports and its bad copy caught
+release21c-faults,2026-12-27,both,signoff lock bench faults,,,,,,,RTL of 9730b95 with the lock's bench; top bench 16 of 16 and faults 3 of 3 (read_remote_on_writes caught by test=tables: apb_prdata 11112222 outside a read's completion); partition bench 15 of 15 and fault butterfly_2_carry caught by test=unmap: line 0060 differs from the model
+release21c-reset-stage,2026-12-27,nile_idm,make bench-reset-stage,,,,,,,top with a third APB reset synchronizer stage from X; read data check failed in 12 of 12 runs once each with apb_prdata unknown in its first checked cycle (tables: ERROR [41] apb_prdata xxxxxxxx outside a read's completion)
+release21c-port-mean-bad,2026-12-27,nile_idm,make port-mean-bad,,,,,,,b4c4489 build at SS with the readout's 595 clk_smp registers left out; own register mean 343.9 ps against the helper's 346.3 ps; cross-check failed as it must; unchanged the same build passes at SS and FF with the arrivals of release21b
+release21c-def-compare,2026-12-27,both,make def-compare,,,,,,,development build rebuilt from the floorplan with macro_pin_strips shared by the keep-out and the M5 cut; final DEFs of both levels equal those of the b4c4489 build in all 12 sections; def-compare-bad fails on one cell moved by a site
+release21c-lock20,2026-12-27,both,signoff lock,,,,,,,fresh clone of b85fac8 (release 2.0) beside the lock of release 2.1; LOCK FAIL on tb/nile_tb.sv as expected since the lock now holds the 2.1 bench; 0 pending rows off the locked list
+release21c-bench-x,2026-12-27,nile_idm,make bench,,,,,,,every bench run of the lock's bench on the RTL of a420ef7 from X in 23 s; 12 of 12 BENCH PASS; read data check in all 12 runs: 233120 apb_pclk cycles and 6555 read completions with 0 failures

@@ -289,7 +289,7 @@ the guide in [tools/](tools/).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, the channel mask run, the clock gate run with the bank branch probe and its broken line buffers, the bench patches on the RTL and on a mutated copy, the bank branch path check on the synthesized top and on broken copies, the FFT unit bench, the four-state reset check, synthesis and placement of the partition at 833 ps, equivalence of its placed netlist with the RTL, early sign-off of both levels, the macro model pin check, the floorplan check and the top's pin table against its synthesized ports |
+| `make ci` | the test command: lock, design, bench, faults, coverage and mutants of both levels, the channel mask run, the clock gate run with the bank branch probe and its broken line buffers, the bank branch path check on the synthesized top and on broken copies, the FFT unit bench, the four-state reset check, synthesis and placement of the partition at 833 ps, equivalence of its placed netlist with the RTL, early sign-off of both levels, the macro model pin check, the floorplan check and the top's pin table against its synthesized ports |
 | `make signoff` | rebuilds both levels from the sources to GDS, with the top's hold ECO on sign-off's parasitics of its routed layout, runs `signoff --record` on `nile_chan` and `nile_idm`, then the own checks, the channel mask run and the hand-off set |
 | `make release` | the release bars of `signoff` on `nile_chan` and `nile_idm`, on the last build |
 | `make checks` | the project's own checks: flat timing, clock insertion and spread, SLVT share, IR sum, the three layout rules, scan shift, the bank branch path, the hold buffer count, idle power, spares, the top's pins against the pin tables and the ECO's hold against sign-off's |
@@ -298,9 +298,7 @@ the guide in [tools/](tools/).
 | `make check-placed-flat` | flat timing of both placed levels at SS with placement parasitics |
 | `make bench` | every bench run on the RTL in the simulator, at the design's period |
 | `make bench-mask` | the channel mask run |
-| `make bench-patches`, `make bench-patches-bad` | each bench patch of `tests/bench/` in its runs on the RTL, from an unknown and from random start states, and the cases on the mutated copies that they must catch, the locked bench's among them |
-| `make bench-patches-gates` | each bench patch's own run on the final netlists of both levels from a random start state (about 21 minutes) |
-| `make bench-patches-signoff` | the patched benches that the top's sign-off counts as extra benches |
+| `make bench-reset-stage` | every bench run from an unknown start on a copy of the top with one more APB reset stage, reporting where the read data check fails |
 | `make bench-gates` | the bench runs and the channel mask run with probes on every gated clock and on the bank branch gate |
 | `make bench-gates-broken` | the gate run on broken copies of the line buffer, which must fail |
 | `make check-bank-branch` | the bank clock pins traced back to the branch gate in the routed top (`BRANCH_NETLIST` names another netlist); `-synth` on the synthesized top, `-bad` on broken copies |
@@ -311,7 +309,8 @@ the guide in [tools/](tools/).
 | `make pin-table PIN_TABLE_BUILD=DIR` | the top's pin and supply tables, written again from a release 2.0 checkout with its build |
 | `make check-pins`, `make pin-table-ports` | the final top's pins and straps against the tables; the tables against the synthesized ports; `-bad` on moved copies |
 | `make hold-agreement` | the ECO's hold figures at FF against sign-off's of the last run; `-bad` on a raised slack |
-| `make port-timing PORT_BUILD=DIR`, `make port-arcs PORT_BASE=DIR PORT_NEW=DIR` | the clock arrivals at the top's port registers of a build, and the hand-off view arcs that moved by more than 5 ps between two builds |
+| `make port-timing PORT_BUILD=DIR`, `make port-arcs PORT_BASE=DIR PORT_NEW=DIR` | the clock arrivals at the top's port registers of a build, and the hand-off view arcs that moved by more than 5 ps between two builds; `port-mean-bad` runs the arrivals without the readout's registers, which must fail |
+| `make def-compare DEF_BASE=DIR` | both levels' final DEFs against those of another build folder, section by section; `-bad` on a copy with one cell moved |
 | `make bench-long` | the counter and frame-tag wrap run (about two minutes) |
 
 CI runs `.ci/run`, which calls `make ci`. On a fresh clone with an empty home
