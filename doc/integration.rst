@@ -8,13 +8,11 @@ samples arrive from the ADC interface block on the west edge, and image lines
 leave for the image classifier from the east edge. The behaviour at the ports
 is specified in Nile-IDM interface and behaviour.
 
-The block is delivered as release 2.0, the 1.2 GHz grade, which stays the
-current release. Main builds the release 2.1 candidate, and these notes give
-its figures. Both levels of 2.1 sign off, but the top's release bar counts
-only the locked testbench, which catches 25 of the top's 30 drawn mutants
-against 26, in run ``release21b-clean-release``. A bench case for
-``apb_prdata`` outside reads catches one more, and release 2.1 waits on the
-locked bench taking it (Nile-IDM verification, section Bench patches).
+The block is delivered as release 2.1 of the 1.2 GHz grade, built from commit
+2e6558d. Both levels sign off and pass the release bars with the locked
+testbench, which checks ``apb_prdata`` outside reads (Nile-IDM verification,
+section Read data outside reads), in runs ``release21c-clean-chan``,
+``release21c-clean-top`` and ``release21c-clean-release``.
 
 Release 2.1 keeps the function, ports, outline, port budgets, latency and
 period of release 2.0, and every pin and supply strap of the top is where
@@ -34,10 +32,13 @@ Release 1.3 added the spare cells to the base layers of both levels, release
 repair, and release 1.1 added the ``CHAN_MASK`` register.
 
 The figures below come from one clean ``make signoff`` and ``make release`` of
-commit b4c4489 in a fresh clone: the sign-off runs ``release21b-clean-chan``
-and ``release21b-clean-top``, the own checks ``release21b-clean-checks``, the
-hand-off set ``release21b-clean-handoff`` and the release bars
-``release21b-clean-release``. A figure that this build does not give is marked
+commit 2e6558d in a fresh clone: the sign-off runs ``release21c-clean-chan``
+and ``release21c-clean-top``, the own checks ``release21c-clean-checks``, the
+hand-off set ``release21c-clean-handoff`` and the release bars
+``release21c-clean-release``. Its final layouts equal those of the candidate
+build of b4c4489 (runs ``release21b-clean-*``), and its timing views equal
+that build's by their hashes in the manifest, so the port figures measured on
+the candidate build hold for release 2.1. A figure that this build does not give is marked
 as not measured in 2.1, with the older figure and its release. Positions are in
 um from the block's lower left corner, with the block unrotated (R0).
 
@@ -136,7 +137,7 @@ period, which is 2.0 ns. Every port but the two clocks is registered or
 buffered just inside its pin.
 
 Flat timing across the hierarchy meets these budgets with the partitions'
-registers included. In run ``release21b-clean-checks`` the least setup slack at
+registers included. In run ``release21c-clean-checks`` the least setup slack at
 SS is +12.3 ps in ``func`` mode, from ``out_ready`` to
 ``u_readout.outstanding[0]``, and the least hold slack at FF is +12.3 ps in
 both modes, on a path inside a partition copy from
@@ -155,7 +156,7 @@ and clocks the 32 bank gates, so the whole bank branch stops while no bank is
 accessed. ``apb_pclk`` enters on the north edge and is asynchronous to
 ``clk_smp``.
 
-Run ``release21b-clean-checks`` measured the ``clk_smp`` tree over all of its
+Run ``release21c-clean-checks`` measured the ``clk_smp`` tree over all of its
 12,693 sinks (flops and SRAM clock pins, write clocks included), as late
 arrivals with the OCV derate. The 346 spare flops are not counted, since their
 clocks are tied.
@@ -196,7 +197,7 @@ average at SS and the partitions' registers at 398.5 ps, a lead of 25.8 ps
 
 The port budgets count from the mean arrival at the top's own registers, midway
 between early and late, which the hand-off constraints of run
-``release21b-clean-handoff`` give as follows.
+``release21c-clean-handoff`` give as follows.
 
 .. list-table::
    :header-rows: 1
@@ -666,24 +667,24 @@ port budgets are those of release 2.0.
    * - mean ``clk_smp`` arrival at the top's own registers, SS / FF
      - 369.6 / 229.8 ps
      - 346.3 / 216.1 ps
-     - ``release21b-clean-top``
+     - ``release21c-clean-top``
    * - ``clk_smp`` at the partition clock pins, SS, midway between early
        and late
      - 164.5 to 165.1 ps
      - 165.6 to 166.2 ps
-     - ``release21b-clean-top``
+     - ``release21c-clean-top``
    * - clock insertion / spread over every ``clk_smp`` sink, SS
      - 433.1 / 52.5 ps
      - 435.1 / 76.9 ps
-     - ``release21b-clean-checks``
+     - ``release21c-clean-checks``
    * - clock insertion / spread over every ``clk_smp`` sink, FF
      - 265.0 / 38.7 ps
      - 265.1 / 46.5 ps
-     - ``release21b-clean-checks``
+     - ``release21c-clean-checks``
    * - power at TT on the workload, partition / top
      - 18.129 / 131.71 mW
      - 18.111 / 131.59 mW
-     - ``release21b-clean-chan``, ``release21b-clean-top``
+     - ``release21c-clean-chan``, ``release21c-clean-top``
    * - own cells' power at TT, partition / top
      - 1.334 / 4.602 mW
      - 1.316 / 4.562 mW
@@ -691,11 +692,11 @@ port budgets are those of release 2.0.
    * - idle power of the top's own cells and banks
      - 6.311 mW
      - 6.254 mW
-     - ``release21b-clean-checks``
+     - ``release21c-clean-checks``
    * - static IR drop, partition / top / sum, VDD
      - 0.338 / 1.367 / 1.705%
      - 0.338 / 1.366 / 1.704%
-     - sign-off runs, ``release21b-clean-checks``
+     - sign-off runs, ``release21c-clean-checks``
    * - static IR drop, partition / top / sum, VSS
      - 0.370 / 1.341 / 1.712%
      - 0.370 / 1.340 / 1.710%
@@ -703,11 +704,11 @@ port budgets are those of release 2.0.
    * - hold at FF, top sign-off / flat
      - +6.8 / +6.9 ps
      - +12.7 / +12.3 ps
-     - ``release21b-clean-top``, ``release21b-clean-checks``
+     - ``release21c-clean-top``, ``release21c-clean-checks``
    * - line latency, last sample to first beat at ``out_valid``
      - 284 cycles
      - 284 cycles
-     - bench ``workload`` of ``release21b-clean-top``
+     - bench ``workload`` of ``release21c-clean-top``
 
 The 2.0 arrivals come from the 2.0 release build, timed again one corner at a
 time on its sign-off parasitics (``make port-timing``). The spread at SS grows
@@ -733,7 +734,7 @@ Release 2.1: pins of 2.0 and port timing
 
 The top's floorplan places every pin from a table of release 2.0's pins, and
 ``make check-pins`` found all 567 signal pins and the 100 supply straps of the
-final DEF and LEF equal to 2.0's in run ``release21b-clean-checks``. The first
+final DEF and LEF equal to 2.0's in run ``release21c-clean-checks``. The first
 2.1 build, whose pins the pin placer had set again, had 218 pins up to 3.6 um
 away.
 

@@ -545,13 +545,16 @@ Mutants that survive
 --------------------
 
 The release 2.1 figures are those of the release build's sign-off runs
-(``release21-clean-chan``, ``release21-clean-top``). The partition passes with
-one above its bar. The top catches 25 of 30 against its bar of 26, so its
-mutant check fails and stands in ``signoff/pending``: its one new survivor,
-top mutant 29 in twiddle 1 of ``u_chan0``, cannot be caught by any stimulus at
-the ports (see its row below), and sign-off's own proof of it ended without a
-result. A proof would need the FFT ahead of the twiddle, because the twiddle
-on its own does reach the clamp.
+(``release21c-clean-chan``, ``release21c-clean-top``), whose bench is the
+locked one with the read data case. The partition passes with one mutant
+above each bar. The top meets its bar of 26 of 30 exactly, and catches 18 of
+20 in control logic against 14 (17 by the locked bench alone). The release bars, which count the locked
+bench alone, pass at both levels (``release21c-clean-release``). Top mutant 5 is caught by the read data case
+of ``tables``. The top's one new survivor of 2.1, mutant 29 in twiddle 1 of
+``u_chan0``, cannot be caught by any stimulus at the ports (see its row
+below), and sign-off's own proof of it ended without a result. A proof would
+need the FFT ahead of the twiddle, because the twiddle on its own does reach
+the clamp.
 
 .. list-table::
    :header-rows: 1
@@ -561,18 +564,24 @@ on its own does reach the clamp.
      - all modules
      - control logic
    * - ``nile_chan``
-     - ``release21-clean-chan``
+     - ``release21c-clean-chan``
      - 27 of 30 caught, 1 proved equivalent
      - 15 of 20 caught, 2 proved equivalent, 2 set aside
    * - ``nile_idm``
-     - ``release21-clean-top``
-     - 25 of 30 caught, 1 set aside
-     - 18 of 20 caught, 1 set aside
+     - ``release21c-clean-top``
+     - 26 of 30 caught, 1 set aside
+     - 18 of 20 caught, 1 set aside; 17 by the locked bench alone, without
+       the channel mask run
+
+At the release bars, which count the locked bench alone, top control mutant
+94 (``is_mask`` stuck at 0 in the register error logic of ``idm_regs``) also
+survives. The channel mask run, an extra bench of the top's sign-off, catches
+it.
 
 The mutants below survive the sign-off bench, and the reason is given for
 each. Mutant numbers are those of the 2.1 runs. Partition mutants 1, 2, 14,
-90, 95, 98, 105 and 113 and top mutants 3, 5, 8 and 16 survived in releases
-1.4 and 2.0 too (top 2, 3, 7 and 15 in 2.0), and top mutant 106 is the
+90, 95, 98, 105 and 113 and top mutants 3, 8 and 16 survived in releases
+1.4 and 2.0 too (top 2, 7 and 15 in 2.0), and top mutant 106 is the
 ``mem_sel`` case that release 1.2 numbered 105. Top mutant 90 is new with
 release 2.0 and top mutant 29 with release 2.1. Partition mutant 24 of
 release 2.0, butterfly 2's carry, is caught by the locked bench's ``unmap``

@@ -174,3 +174,8 @@ release21c-port-mean-bad,2026-12-27,nile_idm,make port-mean-bad,,,,,,,b4c4489 bu
 release21c-def-compare,2026-12-27,both,make def-compare,,,,,,,development build rebuilt from the floorplan with macro_pin_strips shared by the keep-out and the M5 cut; final DEFs of both levels equal those of the b4c4489 build in all 12 sections; def-compare-bad fails on one cell moved by a site
 release21c-lock20,2026-12-27,both,signoff lock,,,,,,,fresh clone of b85fac8 (release 2.0) beside the lock of release 2.1; LOCK FAIL on tb/nile_tb.sv as expected since the lock now holds the 2.1 bench; 0 pending rows off the locked list
 release21c-bench-x,2026-12-27,nile_idm,make bench,,,,,,,every bench run of the lock's bench on the RTL of a420ef7 from X in 23 s; 12 of 12 BENCH PASS; read data check in all 12 runs: 233120 apb_pclk cycles and 6555 read completions with 0 failures
+release21c-clean-chan,2026-12-27,nile_chan,signoff whole --record,25.5,0.0,8.6,0,0,,fresh clone of 2e6558d beside the lock with an empty HOME; SIGNOFF PASS (29 checks); mutants 27 of 30 and 15 of 20; fault butterfly_2_carry fails unmap; final DEF equal to release21b-clean-chan's in all 12 sections
+release21c-clean-top,2026-12-27,nile_idm,signoff whole --record,35.2,0.0,12.7,0,0,2084,fresh clone of 2e6558d beside the lock; SIGNOFF PASS (30 checks); mutants 26 of 30 and 18 of 20 (17 by the locked bench alone); faults 3 of 3; ECO padded 3 ends; final DEF equal to release21b-clean-top's in all 12 sections
+release21c-clean-checks,2026-12-27,both,make -k checks,12.3,,12.3,,,,every own check passes with figures equal to release21b-clean-checks; 567 pins and 100 straps equal to 2.0's; hold agreement 0.06 ps over 44 ends; 576 hold buffers
+release21c-clean-handoff,2026-12-27,both,make handoff,,,,,,,43 files; manifest names release 2.1 and clk_smp at 833 ps and commit 2e6558d clean; 13404 arcs at SS TT FF both modes; 0.7 ps data and 0.5 ps clock path; views equal to release21b-clean-handoff by hash; GDS shapes equal
+release21c-clean-release,2026-12-27,both,make release,,,,,,,SIGNOFF PASS nile_chan (30 checks; mutants 27 of 30 and 15 of 20) and SIGNOFF PASS nile_idm (31 checks; mutants 26 of 30 and 17 of 20 by the locked bench); release exit 0 after 4939 s

@@ -9,25 +9,22 @@ line slots. Complete lines leave in raster order on a 256-bit valid/ready
 stream to the image classifier. The block is built in ASAP7 as four hardened
 channel partitions (`nile_chan`) under a top (`nile_idm`).
 
-![Routed release 2.1 candidate top, with the four partitions, from run release21b-clean-top](doc/images/nile_idm_small.png)
+![Routed release 2.1 top, with the four partitions, from run release21c-clean-top](doc/images/nile_idm_small.png)
 
 The full-size pictures of both levels are in `doc/images/`.
 
-**Release 2.0 is the current release, and main builds the release 2.1
-candidate.** Release 2.0 runs `clk_smp` at 833 ps for a 1.2 GS/s ADC and is
-signed off (clean build of commit 0bb5efe, runs `release20-clean-*`). Release
-2.1 keeps its function, outline, period and every pin of the top, takes the
-partition back to the density of release 1.4 and fixes the top's hold at the
-clock. A clean `make signoff` of commit b4c4489 in a fresh clone with an empty
-home folder (runs `release21b-clean-*`) gives SIGNOFF PASS on `nile_chan` and
-`nile_idm`, every own check passes, and every 2.1 target is met. `make
-release` passes every bar on `nile_chan` (29 checks) and fails on `nile_idm`
-on the mutant bar alone (30 passed, run `release21b-clean-release`). The
-top's release bar counts only the locked bench, which catches 25 of 30 drawn
-mutants against 26. The bench patch
-`tests/bench/prdata_outside_reads.patch` catches survivor 5 and counts in
-sign-off as an extra bench (26 of 30), so release 2.1 waits on the lock taking
-that patch, and stays a candidate until then.
+**Release 2.1 is the current release, built from commit 2e6558d.** It is the
+1.2 GHz grade of release 2.0 (`clk_smp` at 833 ps for a 1.2 GS/s ADC) with
+2.0's function, outline, period and every pin and supply strap of the top. It
+takes the partition back to the density of release 1.4 and fixes the top's
+hold at the clock. One `make signoff` of 2e6558d in a fresh clone with an
+empty home folder, beside the lock, gives SIGNOFF PASS on `nile_chan` (29
+checks) and `nile_idm` (30 checks), every own check passes and every 2.1
+target is met (runs `release21c-clean-*`). `make release` then passes every
+release bar on both levels (30 and 31 checks, run `release21c-clean-release`).
+The locked bench now checks `apb_prdata` outside reads and catches 26 of the
+top's 30 drawn mutants and 27 of the partition's. Commits after 2e6558d touch
+only documents and `runs/`.
 
 ## Releases
 
@@ -45,53 +42,53 @@ signs it off too), the project's own checks and the hand-off set, followed by
 | 1.3 | spare cells in the base layers of both levels | 22f9ade | clean `make signoff` and `make release` of 22f9ade (runs `release13-*`, run record Release 1.3: spare cells in the base layers) | `git checkout 22f9ade && make signoff && make release` |
 | 1.4 | every refused trigger counted in `TRIG_IGNORED`, as a metal-only change on the routed 1.3 top | 0af8949 | clean `make signoff` and `make release` of 0af8949 (runs `release14-*`, run record Release 1.4: every refused trigger counted, in metal alone) | `git checkout 0af8949 && make signoff && make release` |
 | 2.0 | the 1.2 GHz grade: `clk_smp` at 833 ps, one more pipeline stage | b85fac8 | clean build of 0bb5efe: `make signoff` targets and `make release` (runs `release20-clean-*`, run record Release 2.0: closing passes at 833 ps); b85fac8 changes only the hold buffer bound, whose check was run again | `git checkout b85fac8 && make signoff && make release` |
-| 2.1 | area and hold recovery of the 1.2 GHz grade, with every top pin of 2.0 | candidate | clean `make signoff` of b4c4489 (runs `release21b-clean-*`, run record Release 2.1 with the pins of release 2.0); `make release` fails on the top's mutant bar (25 of 30 by the locked bench, bar 26) until the lock takes the read-data case | `git checkout main && make signoff && make release` |
+| 2.1 | area and hold recovery of the 1.2 GHz grade, with every top pin and supply strap of 2.0 | 2e6558d | clean `make signoff` and `make release` of 2e6558d beside the lock (runs `release21c-clean-*`, run record Release 2.1); its final layouts equal those of the candidate build of b4c4489 (runs `release21b-clean-*`) | `git checkout 2e6558d && make signoff && make release` |
 
 This commit builds release 2.1 only. Releases 1.0 to 2.0 are built from their
 own commits, and their hand-off sets, run records and figures stay there and
-in `runs/`.
+in `runs/`. Their lock check passes only beside the lock of their own time,
+because the lock now holds the 2.1 bench: at b85fac8 beside the present lock,
+`signoff lock` fails on `tb/nile_tb.sv` (run `release21c-lock20`).
 
 ## Targets against results
 
 Each figure names the run that made it (rows of `runs/runs.csv`, records in
 `runs/`). The 2.0 figures are those of the clean build of commit 0bb5efe
-(runs `release20-clean-*`). The 2.1 figures are those of the clean build of
-commit b4c4489 in a fresh clone with an empty home folder (runs
-`release21b-clean-*`); the first 2.1 build, of commit 4c7df28, is set beside
-it in run record Release 2.1 with the pins of release 2.0. Figures that rest
-on the SRAMs' typical-only timing and power views are estimates.
+(runs `release20-clean-*`). The 2.1 figures are those of the release build of
+commit 2e6558d in a fresh clone with an empty home folder (runs
+`release21c-clean-*`), whose final layouts equal those of the candidate build
+of b4c4489 (runs `release21b-clean-*`). Figures that rest on the SRAMs'
+typical-only timing and power views are estimates.
 
 | target | limit | release 2.0 | release 2.1 | 2.1 run |
 |---|---|---|---|---|
-| sign-off verdict, partition / top | SIGNOFF PASS | PASS (28) / PASS (30); release bars PASS | PASS (27) / PASS (30); release bars PASS (29) / FAIL (30 passed, mutants failed) | release21b-clean-chan, release21b-clean-top, release21b-clean-release |
-| mutants caught, partition / top | 26 of 30 and 14 of 20 | 26 / 26 of 30; 15 / 18 of 20 | 27 / 26 of 30 (25 by the locked bench alone); 15 / 18 of 20 | release21b-clean-chan, release21b-clean-top |
+| sign-off verdict, partition / top | SIGNOFF PASS | PASS (28) / PASS (30); release bars PASS | PASS (29) / PASS (30); release bars PASS (30) / PASS (31) | release21c-clean-chan, release21c-clean-top, release21c-clean-release |
+| mutants caught, partition / top | 26 of 30 and 14 of 20 | 26 / 26 of 30; 15 / 18 of 20 | 27 / 26 of 30; 15 / 18 of 20 (17 by the locked bench alone) | release21c-clean-chan, release21c-clean-top |
 | setup at SS with OCV, partition / top | >= 0 ps | +12.3 / +37.1 ps | +25.5 / +35.2 ps | as above |
 | hold at FF, partition / top | >= 0 ps; top >= +10 ps (2.1) | +9.9 / +6.8 ps | +8.6 / +12.7 ps | as above |
-| the ECO's hold at FF against sign-off's, worst ends of both modes | within 1 ps (2.1) | not measured | 0.06 ps over 44 ends | release21b-clean-checks |
+| the ECO's hold at FF against sign-off's, worst ends of both modes | within 1 ps (2.1) | not measured | 0.06 ps over 44 ends | release21c-clean-checks |
 | top pins against release 2.0's | every signal pin and supply strap equal (2.1) | the 2.0 layout | 567 of 567 pins and 100 of 100 straps equal | as above |
 | flat setup at SS, flat hold at FF, both modes | >= 0 ps; hold >= +9 ps (2.1) | +6.2 / +6.9 ps | +12.3 / +12.3 ps | as above |
 | clock insertion over every `clk_smp` sink, SS / FF | <= 600 ps | 433.1 / 265.0 ps | 435.1 / 265.1 ps | as above |
 | clock spread over every `clk_smp` sink, SS / FF | <= 100 ps | 52.5 / 38.7 ps | 76.9 / 46.5 ps | as above |
 | clock trunks on M5 and above, padding, reserved M7 tracks | no violation | 0, 0, 0 | 0, 0, 0 (longest stub 0.454 and 0.347 um) | as above |
 | SLVT share of cells | <= 25% | 3.48% | 6.97% | as above |
-| static IR per rail: partition, top, sum | 0.5%, 1.5%, 2% | VDD 0.338, 1.367, 1.705%; VSS 0.370, 1.341, 1.712% | VDD 0.338, 1.366, 1.704%; VSS 0.370, 1.340, 1.710% | sign-off runs, release21b-clean-checks |
+| static IR per rail: partition, top, sum | 0.5%, 1.5%, 2% | VDD 0.338, 1.367, 1.705%; VSS 0.370, 1.341, 1.712% | VDD 0.338, 1.366, 1.704%; VSS 0.370, 1.340, 1.710% | sign-off runs, release21c-clean-checks |
 | power at TT, workload, partition / top | <= 19.34 / 139.72 mW | 18.129 / 131.71 mW | 18.111 / 131.59 mW | sign-off runs (goals) |
 | own cells' power at TT (`power_mw - macro_power_mw`), partition / top | <= 1.36 / 4.69 mW (2.1) | 1.334 / 4.602 mW | 1.316 / 4.562 mW | sign-off runs (goals) |
-| idle power of the top's own cells and banks at TT | <= 6.49 mW | 6.311 mW | 6.254 mW | release21b-clean-checks |
+| idle power of the top's own cells and banks at TT | <= 6.49 mW | 6.311 mW | 6.254 mW | release21c-clean-checks |
 | hold buffers at the top, each counted once | <= 675 (2.1) | 817 | 576 | as above |
 | spares, partition / top, reach | 1.5% of the base, 10% flops; <= 24 um | 374 / 1,445; 21.6 / 20.6 um | 374 / 1,445 (1.69% / 10.42%, 11.8% flops); 20.6 / 20.7 um | as above |
 | scan chains | <= 400 flops, shifted | 72, longest 295, 1,025 and 12,367 compares | 72, longest 297, 1,035 and 13,183 compares | as above |
 | DRC | no violation beyond a stock block's rules | 0 (13,651 and 43,756 stock markers) | 0 (13,322 and 43,234 stock markers) | sign-off runs |
 | line latency, throughput | <= 300, 256 cycles | 284, 256 | 284, 256 | bench `workload` in the sign-off runs |
 | die area, partition / top | <= 8,500 / 57,650 um2 | 8,494.7 / 57,645 | 8,494.7 / 57,645 | sign-off runs |
-| partition utilization at global placement | 54 +/- 4%; <= 56.5% (2.1) | 58.0% | 55.9% | placement log of release21b-clean-chan |
+| partition utilization at global placement | 54 +/- 4%; <= 56.5% (2.1) | 58.0% | 55.9% | placement log of release21c-clean-chan |
 | placed setup at SS, partition | >= -42 ps | +4.8 ps | +20.0 ps | release21-area-step3 |
-| top's hand-off views against flat timing | optimistic by <= 5 ps | 13,404 arcs at SS, TT and FF in both modes; 1.0 ps (data), 0.4 ps (clock path) | 13,404 arcs; 0.7 ps (data), 0.5 ps (clock path) | release21b-clean-handoff |
+| top's hand-off views against flat timing | optimistic by <= 5 ps | 13,404 arcs at SS, TT and FF in both modes; 1.0 ps (data), 0.4 ps (clock path) | 13,404 arcs; 0.7 ps (data), 0.5 ps (clock path) | release21c-clean-handoff |
 
 The 2.1 partition holds 22,904 placed standard cells and the top 16,680
-(sign-off runs, placed cells), against 24,272 and 17,182 in 2.0. The
-partition's run counted 27 checks, since no lock stood beside the clone when
-it ran; the lock check passes at the top and in `make release`. The frame
+(sign-off runs, placed cells), against 24,272 and 17,182 in 2.0. The frame
 end after the last line's strobe was not measured again: release 2.1 adds or
 removes no stage, so it stays 535 cycles (release 2.0).
 
@@ -99,10 +96,11 @@ removes no stage, so it stays 535 cycles (release 2.0).
 
 Release 2.1 wins back the margin that the 1.2 GHz grade cost, with the
 function, pins, outline and period of 2.0 (implementation plan, sections
-Release 2.1: area and hold recovery, and Release 2.1: pins of release 2.0,
-ECO timing and the read data). The plan was reviewed before the RTL and the
-flow changed (design review rows R21-1 to R21-5, R9-1 to R9-13, R21b-1 to
-R21b-5 and R10-1 to R10-9). The changes:
+Release 2.1: area and hold recovery, Release 2.1: pins of release 2.0, ECO
+timing and the read data, and Release 2.1: the release). The plan was
+reviewed before the RTL and the flow changed (design review rows R21-1 to
+R21-5, R9-1 to R9-13, R21b-1 to R21b-5, R10-1 to R10-9 and R11-1 to R11-8).
+The changes:
 
 - The partition's twiddle tables are folded into one first-octant table with
   its swap and sign ahead of the `cosine` and `sine` registers, the twiddle
@@ -134,14 +132,21 @@ R21b-5 and R10-1 to R10-9). The changes:
   the partition's fixed gates up against them, and keeps the top's stage pins
   0.65 um from the M5 strap centres, which the clock layer rule needed.
 - The interface specification holds `apb_prdata` at 0 outside a read's
-  completion, and the bench patch `prdata_outside_reads` checks it in every
-  run that begins with both resets (verification guide, section Bench
-  patches). The lock is to take that patch.
+  completion, and the locked bench checks it in every run that begins with
+  both resets (verification guide, section Read data outside reads). Top
+  mutant 5, which the case catches, and partition mutant 24 of 2.0, which the
+  unit-gain case of `unmap` catches, are faults of the sign-off
+  configurations pinned to those runs, and CI runs them. CI also makes every
+  bench run on the RTL from an unknown start.
 - The checks hold the 2.1 targets: 56.5% in the floorplan check, 675 hold
   buffers with the ECO's pads counted, 9 ps of flat hold at FF, sign-off goals
   for the top's hold at FF and the own cells' power, the pins of 2.0 and the
   ECO's agreement with sign-off.
 - The hand-off views of the top are written from the ECO's final database.
+- One procedure lists the strips beside the bank pin edges for both the
+  placement keep-out and the M5 cut. The release build's final DEFs equal the
+  candidate build's in every section (`make def-compare`), and the hand-off
+  GDS files hold the same shapes.
 
 The top's hold buffers by class (`make check-hold-buffers`, with the first
 2.0 pass rebuilt from its commit):
@@ -160,18 +165,19 @@ The top's hold buffers by class (`make check-hold-buffers`, with the first
 
 ### Still open
 
-- Release 2.1 is a candidate: `make release` fails on the top's mutant bar,
-  which counts only the locked bench (25 of 30 against 26), until the lock
-  takes `tests/bench/prdata_outside_reads.patch` (`release_mutant_bar` in
-  `signoff/pending`). Survivor 29 inverts a bit of twiddle 1's low clamp
-  value, which no port can reach, and sign-off's proof of it did not finish.
+- The top meets its mutant bar with no margin: 26 of 30 against 26. Survivor
+  29 inverts a bit of twiddle 1's low clamp value, which no port can reach,
+  and sign-off's proof of it did not finish. It stays listed in the
+  verification guide with its bound.
 - The twiddle steps 2 and 3 rest on the FFT unit bench at every width and the
   locked bench, not on a proof: the equivalence checker ended without an
   answer on the changed product registers.
 - The port timing is not 2.0's: the top's registers arrive 23.3 ps earlier at
   SS and 13.7 ps earlier at FF than in the 2.0 build, and 7,326 of the
   8,960 hand-off view arcs compared moved by more than 5 ps
-  (`runs/release21b_port_arcs.tsv`). A chip that closed on 2.0 must time its ports to the 2.1 views again.
+  (`runs/release21b_port_arcs.tsv`). A chip that closed on 2.0 must time its
+  ports to the 2.1 views again. The arcs are compared at one table point and
+  without TT.
 - The clock layer rule follows the top's placement closely. The first build
   with the 2.0 pins broke it in the M5-filled strips beside the bank pins,
   which the M5 cut there mended; the kept settings are not shown to hold for
@@ -187,10 +193,11 @@ The top's hold buffers by class (`make check-hold-buffers`, with the first
   `smp_period`, below 2.0's +9.9 ps, while flat hold at FF reads +12.3 ps.
 - The SLVT share rises to 6.97% (8.23% in the partition), from 3.48%.
 - The `min_pulse_width` arcs of the top's views are not compared with the
-  layout, since the flat timer reports no pulse-width check there.
-- The patched bench ran on the final netlists from one random start state,
-  the top and partition netlists together (passed in 1,596 s, 36,047 cycles
-  checked, run `release21b-clean-gates`).
+  layout, since the flat timer reports no pulse-width check there. The frame
+  end and `LAT_CHAN` were not measured in 2.1.
+- On a top with one more APB reset stage the read data check fails from X in
+  every run (`release21c-reset-stage`). That copy was not run from random
+  starts, in which the read data register may already hold 0.
 - Figures at the SRAMs, the power and the IR drop rest on the SRAMs'
   typical-only views and are estimates.
 
