@@ -855,7 +855,8 @@ build. Bench runs are named by their ``+test=`` argument.
        specification gives the edge count. The patch runs from unknown and
        random start states before the lock takes it.
      - ``make bench-patches`` (four-state and random starts) and the patched
-       bench on the final netlists
+       bench on the final netlists until the lock took the case; then ``make
+       bench`` from X and sign-off's ``gatesim`` from random starts
    * - R21b-2
      - CI's floorplan check was to hold the placed top to the pin table, but
        CI places only the partition, and placing the top needs the routed
@@ -939,7 +940,9 @@ build. Bench runs are named by their ``+test=`` argument.
        each cycle of a transfer, and it compares with ``!==``, so an unknown
        or high-impedance bit fails.
      - ``make bench-patches`` (``tables``, ``apb_reset``, ``reset_sweep``
-       from X and random starts); ``bench-patches-bad`` with mutant 5
+       from X and random starts) and ``bench-patches-bad`` with mutant 5
+       until the lock took the case; then ``make bench`` from X and the
+       fault ``read_remote_on_writes`` (row R11-1)
    * - R10-6
      - A monitor that starts at the end of the first reset cannot show that
        the stated edge count is right, and a rule fixed before the probe may
@@ -949,9 +952,11 @@ build. Bench runs are named by their ``+test=`` argument.
        The check starts at the third edge of the first reset, the count that
        the specification gives, and stays on through every later reset, with
        only the in-flight read completion that the specification lists let
-       through. A copy with one more reset stage was not run.
-     - ``make bench-patches``; the probe over all runs (verification guide,
-       section Bench patches)
+       through. A copy with one more reset stage fails the check from X in
+       every run (row R11-5).
+     - ``make bench-patches`` until the lock took the case; the probe over
+       all runs and ``make bench-reset-stage`` (verification guide, section
+       Read data outside reads)
    * - R10-7
      - The floorplan stop, the CI comparison with the ports, the writer's
        refusal of another commit and the agreement report had no failing
