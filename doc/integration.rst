@@ -38,9 +38,10 @@ hand-off set ``release21c-clean-handoff`` and the release bars
 ``release21c-clean-release``. Its final layouts equal those of the candidate
 build of b4c4489 (runs ``release21b-clean-*``), and its timing views equal
 that build's by their hashes in the manifest, so the port figures measured on
-the candidate build hold for release 2.1. A figure that this build does not give is marked
-as not measured in 2.1, with the older figure and its release. Positions are in
-um from the block's lower left corner, with the block unrotated (R0).
+the candidate build hold for release 2.1. A figure that this build does not
+give is marked as not measured in 2.1, with the older figure and its release.
+Positions are in um from the block's lower left corner, with the block
+unrotated (R0).
 
 Placement and pins
 ------------------
