@@ -179,3 +179,4 @@ release21c-clean-top,2026-12-27,nile_idm,signoff whole --record,35.2,0.0,12.7,0,
 release21c-clean-checks,2026-12-27,both,make -k checks,12.3,,12.3,,,,every own check passes with figures equal to release21b-clean-checks; 567 pins and 100 straps equal to 2.0's; hold agreement 0.06 ps over 44 ends; 576 hold buffers
 release21c-clean-handoff,2026-12-27,both,make handoff,,,,,,,43 files; manifest names release 2.1 and clk_smp at 833 ps and commit 2e6558d clean; 13404 arcs at SS TT FF both modes; 0.7 ps data and 0.5 ps clock path; views equal to release21b-clean-handoff by hash; GDS shapes equal
 release21c-clean-release,2026-12-27,both,make release,,,,,,,SIGNOFF PASS nile_chan (30 checks; mutants 27 of 30 and 15 of 20) and SIGNOFF PASS nile_idm (31 checks; mutants 26 of 30 and 17 of 20 by the locked bench); release exit 0 after 4939 s
+release21c-ci,2026-12-27,both,.ci/run,,,,,,,fresh clone of cef84f0 with an empty HOME; ci: passed in 810 s; faults 1 of 1 (partition) and 3 of 3 (top); make bench 12 runs from X pass; lock not applicable without a lock beside the clone

@@ -321,7 +321,8 @@ the guide in [tools/](tools/).
 | `make bench-long` | the counter and frame-tag wrap run (about two minutes) |
 
 CI runs `.ci/run`, which calls `make ci`. On a fresh clone with an empty home
-folder it passed in 787 s (run `release21b-ci`).
+folder it passed in 810 s (run `release21c-ci`), with the faults of both levels
+and every bench run from an unknown start.
 
 ## Layout of the repository
 
