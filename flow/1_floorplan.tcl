@@ -7,7 +7,7 @@ source [file join $flow_dir common scan.tcl]
 
 read_kit
 read_verilog $::env(FLOW_NETLIST)
-link_design $level
+link_design [expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : $level}]
 read_constraints
 
 source [file join $flow_dir $level floorplan.tcl]

@@ -11,6 +11,11 @@ apply_rules
 
 global_placement -timing_driven -density $place_density
 
+# Bring the level's register groups to their places and place again
+if {[file exists [file join $flow_dir $level place.tcl]]} {
+  source [file join $flow_dir $level place.tcl]
+}
+
 # Add the spare groups around their grid points
 set spare_groups [insert_spare_groups]
 

@@ -586,3 +586,55 @@ proc clear_clock_pins_of_straps {clearance {reach 1.0}} {
   }
   puts "Moved $moved clock tree stages clear of the M5 straps, [llength $stuck] without room: $stuck"
 }
+
+# Put a clock buffer between a driver and a new net at the free site nearest x y
+proc add_clock_buffer {name master input_net x y occupancy_name} {
+  upvar 1 $occupancy_name occupancy
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  place_cell_near $buffer $x $y occupancy
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $input_net
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $output_net
+    }
+  }
+  return $output_net
+}
+
+# List the points of a trunk's buffers along a path, at most one trunk step apart
+proc clock_trunk_points {path} {
+  global clock_trunk_step
+  set points [list [lindex $path 0]]
+  for {set leg 1} {$leg < [llength $path]} {incr leg} {
+    lassign [lindex $path [expr {$leg - 1}]] x1 y1
+    lassign [lindex $path $leg] x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set steps [expr {max(1, int(ceil($length / $clock_trunk_step)))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      set share [expr {double($step) / $steps}]
+      lappend points [list [expr {$x1 + $share * ($x2 - $x1)}] [expr {$y1 + $share * ($y2 - $y1)}]]
+    }
+  }
+  return $points
+}
+
+# Lay trunk buffers along a path from a net, at most one trunk step apart
+# The first buffer stands at the path's start. The net of the last one is
+# returned.
+proc lay_clock_trunk {name path net occupancy_name} {
+  upvar 1 $occupancy_name occupancy
+  global clock_trunk_buffer
+  set master [[ord::get_db] findMaster $clock_trunk_buffer]
+  set index 0
+  foreach point [clock_trunk_points $path] {
+    lassign $point x y
+    set net [add_clock_buffer ${name}_$index $master $net $x $y occupancy]
+    puts [format "  %s_%d at %.2f %.2f" $name $index $x $y]
+    incr index
+  }
+  return $net
+}

@@ -44,6 +44,22 @@ proc placed_macros {} {
   return $macros
 }
 
+# List the boxes of the placed partitions and of the placed SRAMs
+proc placed_block_boxes {} {
+  global block_master macro_masters
+  set partitions {}
+  set macros {}
+  foreach inst [placed_macros] {
+    set name [[$inst getMaster] getName]
+    if {$name eq $block_master} {
+      lappend partitions [inst_box $inst]
+    } elseif {$name in $macro_masters} {
+      lappend macros [inst_box $inst]
+    }
+  }
+  return [list $partitions $macros]
+}
+
 # Place a macro with its lower left corner at x y
 # The corner is put on the site grid across and on the M4 pitch upward, so
 # that the macro's M4 pins sit on tracks.

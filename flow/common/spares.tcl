@@ -712,3 +712,72 @@ proc report_spare_groups {groups path} {
       $worst_kind $worst {*}$worst_sample $spare_reach]
   }
 }
+
+# Box the register tree's root
+# The root lands near the middle of the top's own registers on the sample
+# clock. The box reaches 30 um west, toward the root's driver in the channel,
+# because the root stood 14 um west of that middle in release 1.2, and spare
+# groups close by pushed it further west, where the branch gate stacked on it
+# overlapped a tap cell. It reaches 2.5 um north and south, since the root,
+# its tap buffer and the branch gate take three rows, and a taller box can
+# close both strips of the horizontal channel to the groups that serve it.
+proc spare_root_keepout {} {
+  set block [ord::get_db_block]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$block findBTerm clk_smp] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + [microns $x]}]
+    set sum_y [expr {$sum_y + [microns $y]}]
+    incr count
+  }
+  set root_x [expr {$sum_x / $count}]
+  set root_y [expr {$sum_y / $count}]
+  puts [format "  %d registers on clk_smp, centroid at %.1f %.1f" $count $root_x $root_y]
+  return [list "register tree root" [expr {$root_x - 30.0}] [expr {$root_y - 2.5}] \
+    [expr {$root_x + 12.0}] [expr {$root_y + 2.5}]]
+}
+
+# Box each bank gate where the tree stage will put it
+# The gate goes 1.5 um off its bank's clock pin, and its buffer abuts it on
+# the far side.
+proc spare_bank_gate_keepouts {} {
+  global macro_masters clock_macro_gate clock_macro_buffer
+  set block [ord::get_db_block]
+  set boxes {}
+  set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set reach [expr {1.5 + [lindex [master_size $clock_macro_gate] 0] + [lindex [master_size $clock_macro_buffer] 0]}]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set macro [$iterm getInst]
+      if {[[$macro getMaster] getName] ni $macro_masters} {
+        continue
+      }
+      lassign [inst_box $macro] llx lly urx ury
+      lassign [$iterm getAvgXY] found x y
+      set y [microns $y]
+      if {[macro_pin_side $macro] eq "left"} {
+        set x1 [expr {$llx - $reach}]
+        set x2 $llx
+      } else {
+        set x1 $urx
+        set x2 [expr {$urx + $reach}]
+      }
+      lappend boxes [list [$inst getName] [expr {$x1 - 4.0}] [expr {$y - 4.0}] \
+        [expr {$x2 + 4.0}] [expr {$y + $row_height + 4.0}]]
+    }
+  }
+  return $boxes
+}

@@ -37,6 +37,7 @@ set m7_vss_tracks 8
 set bump_pitch 30.0
 set vdd_bump_origin 15.0
 set vss_bump_origin 0.0
+set bump_shift_y 0.0
 set upper_strap_pitch 6.0
 set m8_strap_width 1.0
 set m9_strap_width 1.6
