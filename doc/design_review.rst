@@ -40,7 +40,11 @@ a review of the plan's section Release 2.1: pins of release 2.0, ECO timing
 and the read data, with only the requirements and the plan at hand. Rows
 R11-1 onward come from a review of the plan's section Release 2.1: the
 release, with the requirements and the work item at hand, before the release
-build. Bench runs are named by their ``+test=`` argument.
+build. Rows R30-1 to R30-4 come from a review of the release 3.0 plan (the
+column derivative) before the work was filed, and rows R12-1 onward from a
+review of the plan's section Release 3.0: the column derivative, with the
+requirements and the plan at hand, before the floorplan was written. Bench
+runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -1054,3 +1058,104 @@ build. Bench runs are named by their ``+test=`` argument.
        the lock of its own time. Nothing in the older commits changes.
      - ``signoff lock`` at b85fac8 beside the present lock (run
        ``release21c-lock20``)
+   * - R30-1
+     - Frame control at the north end puts the bank write on a round trip: the
+       steering flops feed ``idm_frame``'s allocate and write logic, which
+       drives the bank port registers and the tag store back at mid-height,
+       about 300 um of wire (about 170 ps) on what was the top's worst class
+       of path (+35.2 ps in 2.1).
+     - high
+     - ``idm_frame``, the bank port registers, the read control and the
+       sample side of the table handshake sit at mid-height with the steering
+       flops. Only the trigger's input flop and the APB register file sit at
+       the north end.
+     - placed setup at SS by class of path (run ``release30a-place``); the
+       derivative's floorplan check holds each group to its box
+   * - R30-2
+     - One trunk tapped at the first channel on its way to the third puts the
+       south pair 189 um of trunk ahead of the north pair, 107 to 126 ps at
+       SS, against a spread of 100 ps of which 2.1 uses 76.9 ps.
+     - high
+     - The trunk splits at the west end of the second channel into equal
+       branches north and south, about 340 um to every partition pin, and
+       the top's tree is fed from the same split.
+     - insertion and spread over every ``clk_smp`` sink in the first full
+       pass (run ``release30a-checks``)
+   * - R30-3
+     - The plan said that every physical rule of the specification holds,
+       but the slot (2.17:1, wide side vertical) replaces the 1.6:1 outline.
+     - medium
+     - The slot and its pin edges are the derivative's own requirement, and
+       the 1.6:1 block keeps the specification's outline.
+     - the derivative's floorplan check (``make floorplan-check``)
+   * - R30-4
+     - A total power goal of 139.72 mW can never bind, since the partitions
+       and banks are unchanged at 127.03 mW and the own cells' 5.02 mW gives
+       at most 132.05 mW.
+     - low
+     - The derivative's total power goal is 132.05 mW.
+     - the derivative's power goals (run ``release30a-signoff``)
+   * - R12-1
+     - The locked limits hold the slot only as a die area of 66,500 um2, which
+       a die of 153.792 by 432 um or of 190 by 349 um would meet, and no
+       check held the derivative's outline.
+     - high
+     - The derivative's configuration adds goals of at most 175 um of die
+       width and 380 um of height, and its floorplan check holds the outline,
+       the partition and bank orientations and the pin sides. The frozen
+       outline goes to the specification's limits after the first full pass.
+     - ``make floorplan-check``, which runs ``floorplan-check-column-bad`` on
+       a copy 380.16 um tall; the goals in run ``release30a-signoff``
+   * - R12-2
+     - CI checked the lock, design and constraints of the two 2.1 levels only,
+       so a bad derivative configuration or constraint would show first in a
+       sign-off of hours. Repeating the bench, faults, coverage and mutants
+       for the same RTL would double the top's share of CI.
+     - medium
+     - CI runs the derivative's lock and design checks, its ``--early`` run on
+       the top's synthesized netlist and its floorplan check, and not the
+       bench, faults, coverage or mutants, which the top's run covers.
+     - ``make ci`` (run ``release30a-ci``)
+   * - R12-3
+     - The worst top drop of 2.1, 1.37%, lay at the middle of ``u_chan2``,
+       14.1 um from a bump, and in the column with the 2.1 lattice two
+       partitions' middles lie 17.4 and 18.7 um from the nearest VDD bump.
+     - medium
+     - The lattices move 9.5 um north, which puts every partition's middle
+       at most 14.6 um from a VDD bump and 12.9 um from a VSS bump. The
+       integration notes give the sites.
+     - the derivative's IR drop and the IR sum (run ``release30a-checks``)
+   * - R12-4
+     - No share of the 100 ps spread was budgeted, though 2.1 uses 76.9 ps,
+       the partition pins now hang on two branches, and the sample input
+       flops beside the partitions are leaves about 260 um from the top's
+       root.
+     - medium
+     - The spread is budgeted as at most 5 ps between partition pins, the
+       top's own range at most 2.1's plus 10 ps, and the 30 ps lead. If the
+       top's range passes its budget, the sample input flops move onto taps of
+       the branches.
+     - the clock check over every sink (run ``release30a-checks``)
+   * - R12-5
+     - The port budgets count from the mean arrival at the top's registers,
+       which the longer trunk moves by about 45 ps at SS and 28 ps at FF, so a
+       neighbour balanced to 2.1 would launch the sample inputs 28 ps early.
+     - medium
+     - The integration notes give the derivative's own arrivals.
+     - the derivative's hand-off (release 3.0, part 2)
+   * - R12-6
+     - The plan counted 113 west pins, leaving out ``rst_smp_n``, for 566 of
+       567 ports.
+     - low
+     - 114 west pins. The floorplan stops on a port without a pin.
+     - the floorplan stage's own stop; ``make floorplan-check``
+   * - R12-7
+     - The chains of ``u_chan1`` and ``u_chan2`` have their 64 ports on the
+       west edge, where the ADC interface block abuts, and the APB chains'
+       ports stand at the south, about 370 um from their flops.
+     - low
+     - The pin plan of the derivative puts them there, so they stay, and the
+       chip routes past the ADC block. Shift mode and the flow's scan timing
+       cover the length of the APB chains' ports.
+     - scan shift through every chain and shift-mode timing (run
+       ``release30a-checks``)

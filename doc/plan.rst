@@ -353,7 +353,7 @@ Pins
 Clocking
 --------
 
-The clock enters at the southwest corner. The top trunk runs on M5 to M7 to
+The clock enters at the southwest corner pin on the south edge. The top trunk runs on M5 to M7 to
 the crossing of the two channels. From there four equal branches of about 60 um
 reach the partition clock pins, and a fifth, delay-matched branch feeds a
 balanced tree over the top's registers. The fifth branch is delayed until the
@@ -2095,3 +2095,309 @@ that an older release's lock check passes only beside the lock of its own
 time, since the lock now holds the 2.1 bench. The integration notes and the
 hand-off manifest name 2.1, the run record of the release gives the release
 bars' figures, and CI passes on a clean clone with an empty HOME.
+
+Release 3.0: the column derivative
+----------------------------------
+
+A second sorter chip gives the demodulator a tall slot along its ADC
+interface block: at most 175 um wide and 380 um tall, wide side vertical,
+with the ADC interface block along the west edge and the classifier to the
+east. Release 3.0 adds that derivative as a third sign-off configuration,
+``nile_idm_column``, beside the two levels of release 2.1, built from the same
+commit. The slot and its pin edges are the derivative's own requirement; they
+replace the specification's 1.6:1 outline and pin edges for it alone. Every
+clock, mode, uncertainty, port budget, the other physical rules and the
+targets of the specification hold, and so do the 2.1 figures of the top's
+hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - top module
+     - layout
+     - limits
+   * - ``nile_chan``
+     - ``nile_chan``
+     - ``flow/nile_chan/``, built once
+     - the partition's
+   * - ``nile_idm``
+     - ``nile_idm``
+     - ``flow/nile_idm/``, the 1.6:1 block
+     - the top's
+   * - ``nile_idm_column``
+     - ``nile_idm``
+     - ``flow/nile_idm_column/``, built under ``build/nile_idm_column/``
+     - the top's, with the slot's 66,500 um2 as the die area goal
+
+The derivative's RTL, ports, register map, bench, model and function are
+those of release 2.1. It reads the top's synthesized netlist and the top's
+constraints: the constraint files of ``nile_idm_column`` source the top's,
+so that a port budget cannot differ between the two tops. It places the 2.1
+partition ``nile_chan``, hardened once, four times without change. The 1.6:1
+block stays as it is: at the end of each part of the work, the final DEFs of
+``nile_chan`` and ``nile_idm`` must equal those of release 2.1, section by
+section (``make def-compare`` against a build of 2e6558d). Procedures that
+the two tops share move to ``flow/common/`` only on that condition.
+
+Outline
+~~~~~~~
+
+The partitions stand in one column against the west edge, ``u_chan0`` at the
+south to ``u_chan3`` at the north. The height and width follow from the 2.1
+partition die, 102.816 by 82.620 um, and the margins of the 1.6:1 top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - height, um
+     - width, um
+   * - core margins (rows and sites of the kit)
+     - 2 x 1.350
+     - 2 x 1.296
+   * - edge ring, west, south and north
+     - 2 x 5.0
+     - 5.0
+   * - partitions
+     - 4 x 82.620
+     - 102.816
+   * - channels between partitions
+     - 3 x 12.0
+     - \-
+   * - partition halo
+     - \-
+     - 0.5
+   * - top region east of the partitions
+     - \-
+     - 42.7 (below)
+   * - sum
+     - 379.18, on the 0.27 um row grid 379.08
+     - 153.6, on the 0.432 um grid 153.792
+
+The top region is the smallest that holds the line buffer in two columns of
+eight banks and the logic beside it, with the proportions of the 1.6:1 top:
+each bank is 8.36 um wide with its 5 um pin keep-out, 26.72 um for two
+columns, and the free width is cut into shares of about 4 um (the 2.1 share
+west of the bank array is 3.93 um), one west of the first column, one between
+the columns and two at the east edge for the read mux, the output flops and
+the ``out_`` port buffers: 26.72 + 4 x 4.0 = 42.72 um. The die is then
+153.792 by 379.08 um, 58,300 um2, within the slot of 175 by 380 um
+(66,500 um2) with 21 um of width to spare for a later change. The first full
+pass fixes the outline, and the README and the integration notes then give
+it as the derivative's frozen outline.
+
+Floorplan
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - place
+   * - ``u_chan0`` to ``u_chan3``
+     - one column at the west, south to north, on the 1.6:1 top's grid rule
+       (mirrored copies shifted back onto the M4 tracks), orientations R0,
+       MX, R0, MX; channels of at most 12 um between them
+   * - banks 0 to 15
+     - two columns of eight east of the partitions, every bank R0 with its
+       pins facing west. Output lane i reads banks i, 4+i, 8+i and 12+i,
+       which form a 2 by 2 cluster: banks i and 4+i in the west column,
+       8+i and 12+i in the east column. The clusters are stacked from lane 0
+       at the south to lane 3 at the north, lanes 0 and 1 below the second
+       channel and lanes 2 and 3 above it, with a gap of 40 um at the middle
+   * - steering flops, ``idm_frame``, the bank port registers, the read
+       control and the sample side of the table handshake
+     - the middle band, which is the bank columns' gap and the second
+       channel (design review R30-1)
+   * - the trigger's input flop and the APB register file with the APB side
+       of the handshake
+     - the north end, above lane 3
+   * - read mux and output flops of each lane
+     - free, pulled by their banks and pins to the east share beside their
+       cluster
+   * - port buffers
+     - in the edge ring and the east share, at their pins, as in the 1.6:1
+       top
+
+With ``u_chan0`` and ``u_chan2`` at R0 and ``u_chan1`` and ``u_chan3`` at
+MX, the clock edges of ``u_chan0`` and ``u_chan1`` face the first channel and
+those of ``u_chan2`` and ``u_chan3`` the third, and the scan edges of
+``u_chan1`` and ``u_chan2`` face the second channel. Each partition's sample
+pins face the west edge and its pixel and table pins face the bank columns.
+The pixel pins stand at 38.2 um of the partition's own height, so they lie
+about 44, 145, 234 and 335 um from the die's south edge, and the middle band
+at about 190 um: the pixel hop of ``u_chan0`` and ``u_chan3`` is about
+145 um of height and 10 to 15 um of width. The bank write from the middle
+band reaches the farthest bank row over about 160 um. The trigger crosses
+from the north end to frame control in one registered hop of about 170 um.
+
+The floorplan script finds every object by query: the partitions by their
+master and the banks by ``u_linebuf.bank[N].u_bank.u_macro``. The placer
+does not bind a group to a region that other cells may enter, so the
+registers of the middle band and the north end are found by their
+hierarchical names and clocks after a first global placement, squeezed into
+their boxes in the order that placement gave them, and held there while the
+rest is placed a second time. They are then freed for legalization and
+repair. The keep-out at each bank pin edge, the reserved M7 tracks, the
+padding, the routing layers and the M5 corridors are those of the 1.6:1
+top.
+
+Pins
+~~~~
+
+The pin placer of the flow places the pins from the sides of the plan, by
+script, within the spans that the partitions and clusters give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge and span
+   * - ``clk_smp``
+     - south, at the southwest corner
+   * - ``rst_smp_n``
+     - west, at the southwest corner
+   * - ``smp_data0`` to ``smp_data3``
+     - west, each within its own partition's height, centred on its sample
+       pins
+   * - ``smp_period``
+     - west, at the second channel
+   * - ``trig_event``, ``apb_*``
+     - north
+   * - ``out_data`` of lane i (bits 64i to 64i+63)
+     - east, within lane i's cluster
+   * - ``out_valid``, ``out_last``, ``out_tag``, ``out_ready``
+     - east, at the middle band
+   * - ``scan_in`` and ``scan_out`` bits 0 to 15 (``u_chan0``) and 64 to 71
+       (the top's chains), ``scan_en``, ``test_mode``
+     - south
+   * - bits 16 to 31 (``u_chan1``) and 32 to 47 (``u_chan2``)
+     - west, at the second channel
+   * - bits 48 to 63 (``u_chan3``)
+     - north
+
+That is 114 pins on the west edge, 127 on the north, 51 on the south and 275
+on the east, each on a track of its layer. The pins of ``u_chan1`` and
+``u_chan2``'s chains stand on the west edge, where the ADC interface block
+abuts, as the derivative's pin plan puts them, so the chip routes them past
+that block (design review R12-7). The derivative's pin table
+is written from its release build for later releases, as the 1.6:1 top's is.
+
+Clock
+~~~~~
+
+The clock enters at the southwest corner pin on the south edge. The trunk runs north on M5 to M7
+in the west ring to the west end of the second channel, about 190 um, and
+splits there into two equal branches, north along the ring to the third
+channel and south to the first, about 95 um each, and then east along each
+channel to the partitions' clock pins, which stand at 51.4 um of the
+partition's width, about 52 um. At the end of each branch one buffer feeds
+each of the two partition pins that face it, so that a partition can be
+delayed alone. Every partition clock pin is then about 340 um of route from
+the corner. A fifth branch leaves the same split east along the second
+channel, about 110 um, to the root of the top's register tree in the middle
+band, which feeds the registers and, through the line buffer's branch gate,
+the bank clusters, as in the 1.6:1 top (design review R30-2).
+
+Tapping the first channel on the way to the third is not done: it would put
+the south pair about 190 um of trunk, more than 100 ps, ahead of the north
+pair. In the 2.1 block the partition pins are reached at 178.9 ps at SS and
+the partitions' own trees take at most 256.2 ps. The longer trunk is
+budgeted at 280 ps to the partition pins, 290 ps inside a partition and
+30 ps in hand, against the 600 ps limit. The spread over every ``clk_smp``
+sink of both levels stays at most 100 ps, of which 2.1 used 76.9 ps. It is
+budgeted as at most 5 ps between the four partition pins, the top's own
+range at most 2.1's plus 10 ps, and the 30 ps lead (design review R12-4). The
+sample input flops beside each partition are leaves of the top's tree, about
+260 um of route from its root in the middle band. If the top's range passes
+its budget, they move onto taps of the north and south branches. The top's registers keep their
+30 ps lead over the partitions' at SS, set by the same match as in the 1.6:1
+top, so that the pixel hop keeps its hold margin.
+
+Power
+~~~~~
+
+The grid is that of release 2.1: M1 and M2 rails, M5 and M6 straps, an M8 and
+M9 mesh at the top, the single-cut stacks from the top's M7 straps to the
+partitions' M6 supply pins and the M7 straps on free tracks. The bump
+lattices keep their 30 um pitch and move 9.5 um north, so that no
+partition's middle lies farther from a bump of each rail than in the 1.6:1
+top (design review R12-3): VDD has 5 by 12 sites at (15 + 30i, 24.5 + 30j) um
+and VSS 5 by 13 at (30 + 30i, 9.5 + 30j) um, at most 14.6 um and 12.9 um from
+a partition's middle. The M8 straps move with them. The integration notes list
+the sites, and the top's analysis is fed there. The 16 banks draw 52 mW in
+two columns about 40 by 290 um, about 4.5 W/mm2 at 3.27 mW a bank, under the
+5.2 W/mm2 at which the 1.6:1 top's bank array read 1.03% at the top, so the
+banks are not where the drop binds. In 2.1 the worst top drop, 1.37%, lay at
+the middle of ``u_chan2``, which is why the lattice follows the partitions.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured by
+   * - sign-off of ``nile_idm_column``
+     - SIGNOFF PASS with the locked limits and bench
+     - ``make signoff``
+   * - outline
+     - within 175 by 380 um, wide side vertical; then the frozen outline
+     - the derivative's floorplan check
+   * - placed setup at SS, at the top and flat across the hierarchy
+     - within 5% of the period, at least -42 ps (part 1)
+     - the placed timing and placed flat timing
+   * - setup at SS with OCV, hold at SS and FF, both modes
+     - met; top hold at FF at least +10 ps, flat hold at FF at least +9 ps
+     - sign-off, flat timing
+   * - hold buffers at the top
+     - at most 675
+     - own script
+   * - insertion and spread over every ``clk_smp`` sink at SS
+     - at most 600 and 100 ps; budget 280 ps to the partition pins
+     - own script on flat timing
+   * - SLVT, IR (0.5% in the partition plus 1.5% at the top), the three rules,
+       scan chains of at most 400 flops shifted through, spares
+     - as the specification and release 1.3
+     - own scripts
+   * - power at TT on the workload, total and own cells
+     - at most 132.05 mW and 5.02 mW
+     - goals of the derivative's configuration
+   * - latency and throughput
+     - at most 300 and 256 cycles
+     - the bench's goals
+   * - the 1.6:1 block
+     - final DEFs of both levels equal to release 2.1's
+     - ``make def-compare``
+
+The total power's bound is the partitions' and banks' 127.03 mW, unchanged,
+plus the own cells' 5.02 mW, which is 2.1's 4.562 mW plus 10% for the longer
+buses and trunk (design review R30-4). The locked limits hold the slot only as
+a die area of 66,500 um2, which a die 432 um tall would meet, so the
+derivative's configuration adds goals on the die's width and height, and its
+floorplan check holds the outline too (design review R12-1). The frozen
+outline then goes to the specification's limits.
+
+The port budgets count from the mean clock arrival at the top's registers,
+which the longer trunk moves by some 45 ps at SS against 2.1. The
+integration notes give the derivative's own arrivals, so that the
+neighbours can balance to them (design review R12-5).
+
+Work
+~~~~
+
+Part 1 floorplans the derivative, places it within 5% of the period and
+takes it through a first full pass (scan chains, clock tree, routing, the hold
+ECO stage, GDS, sign-off, flat timing and every own check), with each miss
+listed in ``signoff/pending`` with its figure. CI adds the derivative's lock
+and design checks, its ``--early`` run on the top's synthesized netlist, and
+its floorplan check on a placement built in CI, seen to fail on a copy 0.96 um
+taller than the slot. The bench, faults, coverage and mutants are not run
+again for it in CI, because its RTL, bench and faults are the top's, which the
+top's own CI run checks (design review R12-2). Part 2 closes it, writes its
+hand-off set and pin table and releases 3.0. If a class of placed paths
+cannot be closed by floorplan, placement or repeaters, the work stops there
+with its paths; no RTL changes for the derivative.
