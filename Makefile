@@ -17,6 +17,7 @@ include scripts/placed.mk
 include scripts/pins.mk
 include scripts/port_timing.mk
 include scripts/def_compare.mk
+include scripts/column.mk
 
 STAMP := scripts/stamp.sh
 SIGNOFF := signoff
@@ -48,6 +49,7 @@ CHAN_PLACED_DEF := $(CHAN_PNR)/7_global_place.def
 BENCH_DIR := build/signoff/bench
 
 .PHONY: release handoff four-state unit-fft ci signoff synth-chan synth-top synth-widths synth-chan-width equiv-chan bench early early-chan early-top \
+	early-column signoff-column ci-checks-column \
 	ci-checks-chan ci-checks-top macro-models signoff-chan signoff-top FORCE
 
 # Synthesis
@@ -114,13 +116,16 @@ unit-fft:
 	done
 
 # Constraints and taps before routing, the partition on its placed DEF
-early: early-chan early-top
+early: early-chan early-top early-column
 
 early-chan: place-chan
 	$(SIGNOFF) run signoff/nile_chan.toml --early $(CHAN_PLACED_DEF) --out build/signoff/nile_chan.early
 
 early-top: synth-top
 	$(SIGNOFF) run signoff/nile_idm.toml --early $(TOP_SYNTH)/nile_idm.v --out build/signoff/nile_idm.early
+
+early-column: synth-top
+	$(SIGNOFF) run signoff/nile_idm_column.toml --early $(TOP_SYNTH)/nile_idm.v --out build/signoff/nile_idm_column.early
 
 # Continuous integration
 ci-checks-chan:
@@ -129,10 +134,15 @@ ci-checks-chan:
 ci-checks-top:
 	$(SIGNOFF) run signoff/nile_idm.toml --only lock,design,bench,faults,coverage,mutants --out build/signoff/nile_idm.ci
 
+# The column derivative has the top's RTL, bench and faults, which the top's
+# run above checks, so CI holds only its own configuration to the lock.
+ci-checks-column:
+	$(SIGNOFF) run signoff/nile_idm_column.toml --only lock,design --out build/signoff/nile_idm_column.ci
+
 macro-models:
 	python3 scripts/check_macro_models.py
 
-ci: ci-checks-chan ci-checks-top bench bench-mask four-state unit-fft synth-chan place-chan equiv-chan early macro-models floorplan-check pin-table-ports pin-table-ports-bad
+ci: ci-checks-chan ci-checks-top ci-checks-column bench bench-mask four-state unit-fft synth-chan place-chan equiv-chan early macro-models floorplan-check pin-table-ports pin-table-ports-bad
 	@echo "ci: passed"
 
 # Sign-off from committed files, partition first
@@ -155,10 +165,21 @@ signoff-top: signoff-chan synth-top
 	$(MAKE) eco-top FLOW_ECO_RUN_nile_idm=$(TOP_ROUTED_RUN)
 	$(SIGNOFF) run signoff/nile_idm.toml $(SIGNOFF_FLAGS) --out build/signoff/nile_idm
 
-# Release bars on both levels, on the layouts of the last sign-off
+# The column derivative is signed off as the top is, after it
+COLUMN_ROUTED_RUN := build/signoff/nile_idm_column.routed
+
+signoff-column: signoff-top
+	rm -f $(COLUMN_PNR)/12_final.odb $(COLUMN_PNR)/13_eco.odb
+	$(MAKE) layout-column
+	$(SIGNOFF) run signoff/nile_idm_column.toml --only parasitics --out $(COLUMN_ROUTED_RUN)
+	$(MAKE) eco-column FLOW_ECO_RUN_nile_idm_column=$(COLUMN_ROUTED_RUN)
+	$(SIGNOFF) run signoff/nile_idm_column.toml $(SIGNOFF_FLAGS) --out build/signoff/nile_idm_column
+
+# Release bars on every configuration, on the layouts of the last sign-off
 release:
 	$(SIGNOFF) run signoff/nile_chan.toml --release --out build/signoff/nile_chan.release
 	$(SIGNOFF) run signoff/nile_idm.toml --release --out build/signoff/nile_idm.release
+	$(SIGNOFF) run signoff/nile_idm_column.toml --release --out build/signoff/nile_idm_column.release
 
 # Small picture of the routed top for the README
 doc/images/nile_idm_small.png: doc/images/nile_idm_final.png
@@ -172,7 +193,7 @@ include scripts/handoff.mk
 
 # Own checks run after both sign-off runs; -k lets every check report, and
 # the channel mask run and the hand-off set follow even where a check failed
-signoff: signoff-top
+signoff: signoff-column
 	@failed=0; \
 	$(MAKE) -k checks || failed=1; \
 	$(MAKE) bench-mask || failed=1; \

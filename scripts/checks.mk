@@ -6,6 +6,8 @@ CHAN_SIGNOFF ?= build/signoff/nile_chan
 TOP_SIGNOFF ?= build/signoff/nile_idm
 CHECK_CHAN_FINAL ?= build/nile_chan/final
 CHECK_TOP_FINAL ?= build/nile_idm/final
+CHECK_TOP_DEF ?= $(CHECK_TOP_FINAL)/nile_idm.def
+CHECK_TOP_GDS ?= $(CHECK_TOP_FINAL)/nile_idm.gds
 CHECK_PARTITIONS := u_chan0 u_chan1 u_chan2 u_chan3
 
 # Static timing, in the layout tool's timer
@@ -91,7 +93,7 @@ check-clock:
 
 # SLVT share of the placed cells
 check-vt:
-	python3 scripts/vt_share.py --partition $(CHECK_CHAN_FINAL)/nile_chan.def --top $(CHECK_TOP_FINAL)/nile_idm.def \
+	python3 scripts/vt_share.py --partition $(CHECK_CHAN_FINAL)/nile_chan.def --top $(CHECK_TOP_DEF) \
 	  --out $(CHECKS_DIR)/vt
 
 # Static IR drop of both levels added
@@ -104,14 +106,14 @@ check-rules:
 	@mkdir -p $(CHECKS_DIR)/rules
 	-python3 scripts/rule_clock_layers.py --level nile_chan --def $(CHECK_CHAN_FINAL)/nile_chan.def \
 	  $(addprefix --lef ,$(CHECK_CHAN_LEF)) --out $(CHECKS_DIR)/rules/clock_layers/nile_chan
-	-python3 scripts/rule_clock_layers.py --level nile_idm --def $(CHECK_TOP_FINAL)/nile_idm.def \
+	-python3 scripts/rule_clock_layers.py --level nile_idm --def $(CHECK_TOP_DEF) \
 	  $(addprefix --lef ,$(CHECK_TOP_LEF)) --out $(CHECKS_DIR)/rules/clock_layers/nile_idm
 	-python3 scripts/rule_padding.py --level nile_chan --def $(CHECK_CHAN_FINAL)/nile_chan.def \
 	  $(addprefix --lef ,$(CHECK_CELL_LEF)) --out $(CHECKS_DIR)/rules/padding/nile_chan
-	-python3 scripts/rule_padding.py --level nile_idm --def $(CHECK_TOP_FINAL)/nile_idm.def \
+	-python3 scripts/rule_padding.py --level nile_idm --def $(CHECK_TOP_DEF) \
 	  $(addprefix --lef ,$(CHECK_CELL_LEF)) --out $(CHECKS_DIR)/rules/padding/nile_idm
-	-$(CHECK_PYTHON) scripts/rule_reserved_tracks.py --level nile_idm --gds $(CHECK_TOP_FINAL)/nile_idm.gds \
-	  --def $(CHECK_TOP_FINAL)/nile_idm.def --deck $(CHECK_DECK) --out $(CHECKS_DIR)/rules/reserved_tracks/nile_idm
+	-$(CHECK_PYTHON) scripts/rule_reserved_tracks.py --level nile_idm --gds $(CHECK_TOP_GDS) \
+	  --def $(CHECK_TOP_DEF) --deck $(CHECK_DECK) --out $(CHECKS_DIR)/rules/reserved_tracks/nile_idm
 	python3 scripts/rules_report.py --results $(CHECKS_DIR)/rules --out $(CHECKS_DIR)/rules/report.rst \
 	  --expect clock_layers/nile_chan clock_layers/nile_idm padding/nile_chan padding/nile_idm reserved_tracks/nile_idm
 

@@ -5,6 +5,9 @@ SPARES_DEF_nile_chan ?= $(CHECK_CHAN_FINAL)/nile_chan.def
 SPARES_DEF_nile_idm ?= $(CHECK_TOP_FINAL)/nile_idm.def
 SPARES_RECORD_nile_chan ?= $(CHAN_PNR)/spares.tsv
 SPARES_RECORD_nile_idm ?= $(TOP_PNR)/spares.tsv
+SPARES_DEF_nile_idm_column ?= build/nile_idm_column/final/nile_idm_column.def
+SPARES_RECORD_nile_idm_column ?= build/nile_idm_column/pnr/spares.tsv
+SPARES_LEVELS ?= nile_chan nile_idm
 SPARES_FLAGS ?=
 
 # Spares taken by a metal-only change, and the kinds whose reach is only reported
@@ -28,7 +31,7 @@ endef
 
 check-spares:
 	@rm -rf $(SPARES_DIR); mkdir -p $(SPARES_DIR); failed=0; \
-	$(foreach level,nile_chan nile_idm,$(call spares_level,$(level))) \
+	$(foreach level,$(SPARES_LEVELS),$(call spares_level,$(level))) \
 	[ $$failed -eq 0 ] || { echo "check-spares: FAIL, logs in $(SPARES_DIR)"; exit 1; }; \
 	echo "check-spares: PASS"
 

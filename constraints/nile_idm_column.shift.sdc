@@ -1,0 +1,4 @@
+# Column derivative, shift mode
+
+set sdc_mode shift
+source [file join [file dirname [info script]] nile_idm.sdc]

@@ -1,0 +1,3 @@
+# Column derivative clock match
+
+source [file join $flow_dir common top_clock_match.tcl]

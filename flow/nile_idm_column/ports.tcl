@@ -1,0 +1,3 @@
+# Column derivative port buffers
+
+source [file join $flow_dir common top_ports.tcl]

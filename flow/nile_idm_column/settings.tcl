@@ -1,0 +1,26 @@
+# Column derivative settings
+
+# The derivative is the top in a tall outline, so it takes every setting of
+# the 1.6:1 top and changes only those of its floorplan and constraints.
+source [file join [file dirname [info script]] .. nile_idm settings.tcl]
+
+# Floorplan
+# The width follows from the bank columns and their shares of free width, the
+# height from the four partitions and three channels.
+set bank_columns 2
+set bank_rows 8
+set bank_share 4.0
+set bank_gap 40.0
+unset aspect_ratio
+
+# Pins
+set pin_pitch 0.192
+
+# Power grid
+# The bump lattices move 9.5 um north, so that every partition's middle lies
+# as near a bump of each rail as in the 1.6:1 top.
+set bump_shift_y 9.5
+
+# ECO
+set eco_sdc constraints/nile_idm_column.func.sdc
+set eco_mode_sdc constraints/nile_idm_column.%s.sdc
