@@ -276,8 +276,8 @@ check "spare flops tied" [expr {[llength $spare_faults] == 0}] \
 
 # Check the routing layer settings against the specification
 puts "Rules"
-set spec_signal [dict get {nile_chan M2-M6 nile_idm M2-M7} $level]
-set spec_clock [dict get {nile_chan M5-M6 nile_idm M5-M7} $level]
+set spec_signal [dict get {nile_chan M2-M6 nile_idm M2-M7 nile_idm_column M2-M7} $level]
+set spec_clock [dict get {nile_chan M5-M6 nile_idm M5-M7 nile_idm_column M5-M7} $level]
 check "signal layers" [expr {$signal_layers eq $spec_signal}] "$signal_layers, specified $spec_signal"
 check "clock layers" [expr {$clock_layers eq $spec_clock}] "$clock_layers, specified $spec_clock"
 check "clock rule" [expr {[$block findNonDefaultRule clock_tree] ne "NULL"}] "non-default rule clock_tree"
@@ -382,8 +382,219 @@ proc check_taps {master_name distance} {
 check_taps $tap_master $tap_distance
 
 set highest [highest_layer]
-set allowed [dict get {nile_chan 6 nile_idm 9} $level]
+set allowed [dict get {nile_chan 6 nile_idm 9 nile_idm_column 9} $level]
 check "highest layer" [expr {$highest <= $allowed}] "M$highest used, M$allowed allowed"
+
+# Check the reserved M7 tracks and the partition chains of a top
+proc check_top_tracks_and_chains {} {
+  global reserved_track_layer reserved_track_offset reserved_track_pitch reserved_track_index reserved_track_period die_urx
+  set block [ord::get_db_block]
+  set blocked 0
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq $reserved_track_layer} {
+      incr blocked
+    }
+  }
+  set tracks [expr {int(($die_urx - $reserved_track_offset) / $reserved_track_pitch) + 1}]
+  set reserved [expr {($tracks - $reserved_track_index - 1) / $reserved_track_period + 1}]
+  check "reserved tracks blocked" [expr {$blocked >= $reserved}] "$blocked obstructions for $reserved reserved M7 tracks"
+  set faults [reserved_track_faults]
+  check "reserved tracks clear" [expr {$faults == 0}] "$faults supply shapes within the keep-out of a reserved track"
+
+  # Check the partition chains pass through one port buffer each way
+  set through 0
+  for {set bit 0} {$bit < 64} {incr bit} {
+    lassign [trace_chain $bit] result target
+    if {$result eq "partition" && [lindex $target 0] eq "u_chan[expr {$bit / 16}]"} {
+      incr through
+    }
+  }
+  check "partition chains" [expr {$through == 64}] "$through of 64 scan inputs reach their partition"
+}
+
+# Check the column derivative's outline, partitions, banks, pins and register groups
+proc check_column_floorplan {} {
+  global die_llx die_lly die_urx die_ury core_llx core_lly core_urx core_ury macro_pin_keepout \
+    padding_pin_count padding_sites macro_halo
+  set block [ord::get_db_block]
+  set width [expr {$die_urx - $die_llx}]
+  set height [expr {$die_ury - $die_lly}]
+  check "outline in the slot" [expr {$width <= 175.0 && $height <= 380.0 && $height > $width}] \
+    [format "%.3f x %.3f um, %.0f um2, slot 175 x 380 um with the wide side vertical" $width $height [expr {$width * $height}]]
+
+  # Check the partition column
+  set boxes {}
+  foreach {name orientation} {u_chan0 R0 u_chan1 MX u_chan2 R0 u_chan3 MX} {
+    set inst [$block findInst $name]
+    check "orientation $name" [expr {[$inst getOrient] eq $orientation}] [$inst getOrient]
+    lappend boxes [inst_box $inst]
+  }
+  set channels {}
+  set aligned 1
+  for {set index 1} {$index < 4} {incr index} {
+    lappend channels [expr {[lindex $boxes $index 1] - [lindex $boxes [expr {$index - 1}] 3]}]
+    if {![near [lindex $boxes $index 0] [lindex $boxes 0 0] 0.001]} {
+      set aligned 0
+    }
+  }
+  set channels_ok [expr {$aligned && [tcl::mathfunc::min {*}$channels] > 0 && [tcl::mathfunc::max {*}$channels] <= 12.0}]
+  check "partition column" $channels_ok \
+    [format "u_chan0 to u_chan3 south to north at one x, channels %s um, at most 12" [lmap value $channels {format %.3f $value}]]
+  set ring [expr {min([lindex $boxes 0 0] - $core_llx, [lindex $boxes 0 1] - $core_lly, $core_ury - [lindex $boxes 3 3])}]
+  check "edge ring" [expr {$ring >= 4.5}] [format "%.2f um of rows west, south and north of the partitions" $ring]
+  set block_east [lindex $boxes 0 2]
+  lassign [lindex $boxes 1] llx middle_south
+  set middle_south [lindex $boxes 1 3]
+  set middle_north [lindex $boxes 2 1]
+
+  # Check the bank columns and lane clusters
+  set columns {}
+  set lanes {}
+  set faults {}
+  for {set bank 0} {$bank < 16} {incr bank} {
+    set inst [$block findInst "u_linebuf.bank\[$bank\].u_bank.u_macro"]
+    if {$inst eq "NULL" || [$inst getOrient] ne "R0"} {
+      lappend faults "bank $bank missing or not R0"
+      continue
+    }
+    lassign [inst_box $inst] llx lly urx ury
+    if {$llx <= $block_east} {
+      lappend faults "bank $bank not east of the partitions"
+    }
+    dict lappend columns [format %.3f $llx] $bank
+    set lane [expr {$bank % 4}]
+    if {[dict exists $lanes $lane]} {
+      lassign [dict get $lanes $lane] low high
+      dict set lanes $lane [list [expr {min($low, $lly)}] [expr {max($high, $ury)}]]
+    } else {
+      dict set lanes $lane [list $lly $ury]
+    }
+  }
+  set xs [lsort -real [dict keys $columns]]
+  if {[llength $xs] == 2} {
+    foreach x $xs expected {{0 1 2 3 4 5 6 7} {8 9 10 11 12 13 14 15}} {
+      if {[lsort -integer [dict get $columns $x]] ne $expected} {
+        lappend faults "column at $x holds banks [lsort -integer [dict get $columns $x]]"
+      }
+    }
+  } else {
+    lappend faults "[llength $xs] bank columns"
+  }
+  for {set lane 0} {$lane < 4 && [dict size $lanes] == 4} {incr lane} {
+    lassign [dict get $lanes $lane] low high
+    if {$high - $low > 2 * 33.6 + 4 * $macro_halo + 1.0} {
+      lappend faults [format "lane %d spans %.1f um, more than two banks" $lane [expr {$high - $low}]]
+    }
+    if {$lane > 0 && $low < [lindex [dict get $lanes [expr {$lane - 1}]] 1]} {
+      lappend faults "lane $lane is not north of lane [expr {$lane - 1}]"
+    }
+  }
+  check "bank clusters" [expr {[llength $faults] == 0}] \
+    "[expr {[llength $faults] ? [lrange $faults 0 3] : "two columns of eight, lanes 0 to 3 in 2 by 2 clusters south to north"}]"
+  set gap_south [lindex [dict get $lanes 1] 1]
+  set gap_north [lindex [dict get $lanes 2] 0]
+  check "middle band" [expr {$gap_north > $gap_south && $gap_south < ($middle_south + $middle_north) / 2.0 \
+      && $gap_north > ($middle_south + $middle_north) / 2.0}] \
+    [format "gap between lanes 1 and 2 from %.1f to %.1f um, second channel at %.1f um" $gap_south $gap_north \
+      [expr {($middle_south + $middle_north) / 2.0}]]
+  check_sram_keepouts $macro_pin_keepout
+  check_padding $padding_pin_count $padding_sites
+
+  # Check each pin's edge and span
+  proc span_faults {ports edge low high} {
+    set wrong {}
+    foreach port $ports {
+      lassign [pin_center $port] x y
+      set along [expr {$edge in {left right} ? $y : $x}]
+      if {[pin_edge $port] ne $edge || $along < $low || $along > $high} {
+        lappend wrong $port
+      }
+    }
+    return $wrong
+  }
+  proc check_span {label ports edge low high} {
+    set wrong [span_faults $ports $edge $low $high]
+    check "pins $label" [expr {[llength $ports] > 0 && [llength $wrong] == 0}] \
+      [format "%d on the %s edge from %.1f to %.1f um%s" [llength $ports] $edge $low $high \
+        [expr {[llength $wrong] ? ", wrong: [lrange $wrong 0 3]" : ""}]]
+  }
+  proc ports_matching {pattern} {
+    lmap bterm [[ord::get_db_block] getBTerms] {expr {[string match $pattern [$bterm getName]] ? [$bterm getName] : [continue]}}
+  }
+  proc scan_ports {first last} {
+    set ports {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+      lappend ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+    return $ports
+  }
+  check_span clk_smp clk_smp bottom $die_llx [expr {$die_llx + 5.0}]
+  check_span rst_smp_n rst_smp_n left $die_lly [expr {$die_lly + 5.0}]
+  foreach index {0 1 2 3} {
+    check_span smp_data$index [ports_matching "smp_data$index*"] left [lindex $boxes $index 1] [lindex $boxes $index 3]
+  }
+  check_span "smp_period, scan 16 to 47" [concat smp_period [scan_ports 16 47]] left \
+    [expr {$middle_south - 6.5}] [expr {$middle_north + 6.5}]
+  check_span "scan 0 to 15" [scan_ports 0 15] bottom [lindex $boxes 0 0] [lindex $boxes 0 2]
+  check_span "scan 48 to 63" [scan_ports 48 63] top [lindex $boxes 3 0] [lindex $boxes 3 2]
+  check_span "scan 64 to 71, scan_en, test_mode" [concat scan_en test_mode [scan_ports 64 71]] bottom $block_east $die_urx
+  check_span "apb_*, trig_event" [concat trig_event [ports_matching apb_*]] top $block_east $die_urx
+  foreach lane {0 1 2 3} {
+    set bits {}
+    for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} {
+      lappend bits "out_data\[$bit\]"
+    }
+    check_span "out_data lane $lane" $bits right {*}[dict get $lanes $lane]
+  }
+  check_span "out_valid, out_last, out_ready, out_tag" [concat out_valid out_last out_ready [ports_matching out_tag*]] \
+    right $gap_south $gap_north
+
+  # Check the register groups against the middle band and the north end
+  # A register may stand up to 2 um outside its box after legalization.
+  set banks_north [lindex [dict get $lanes 3] 1]
+  set groups [dict create "middle band" {} "north end" {}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set clock [clock_root [$inst findITerm CLK]]
+    if {[regexp {^u_(regs|apb_reset)\.|^u_ingress\.trigger} $name] || ([string match u_handshake.* $name] && $clock eq "apb_pclk")} {
+      dict lappend groups "north end" $inst
+    } elseif {[regexp {^u_(steer|frame|linebuf|handshake)\.} $name] \
+        || ([string match u_readout.* $name] && ![regexp {out_data|skid_data} $name])} {
+      dict lappend groups "middle band" $inst
+    }
+  }
+  # The middle band takes in the second channel.
+  set west [lindex $boxes 0 0]
+  foreach {label regions} [list \
+      "middle band" [list [list $block_east $gap_south $core_urx $gap_north] [list $west $middle_south $block_east $middle_north]] \
+      "north end" [list [list $block_east $banks_north $core_urx $core_ury]]] {
+    set outside {}
+    foreach inst [dict get $groups $label] {
+      lassign [inst_center $inst] x y
+      set x [microns $x]
+      set y [microns $y]
+      set inside 0
+      foreach box $regions {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 - 2.0 && $x <= $x2 + 2.0 && $y >= $y1 - 2.0 && $y <= $y2 + 2.0} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        lappend outside [$inst getName]
+      }
+    }
+    set count [llength [dict get $groups $label]]
+    check "registers in the $label" [expr {$count > 0 && [llength $outside] == 0}] \
+      [format "%d of %d within %s%s" [expr {$count - [llength $outside]}] $count \
+        [join [lmap box $regions {format "%.1f %.1f %.1f %.1f" {*}$box}] " or "] \
+        [expr {[llength $outside] ? ", such as [lindex $outside 0]" : ""}]]
+  }
+}
 
 # Check the level's own floorplan
 puts "Floorplan"
@@ -422,6 +633,9 @@ if {$level eq "nile_chan"} {
   check_ports_on_edge rst_smp_n top
   lassign [pin_center clk_smp] clock_x clock_y
   check "clock pin centred" [near $clock_x [expr {($die_llx + $die_urx) / 2}] 1.0] [format "x = %.2f um" $clock_x]
+} elseif {$level eq "nile_idm_column"} {
+  check_column_floorplan
+  check_top_tracks_and_chains
 } else {
   set width [expr {$die_urx - $die_llx}]
   set height [expr {$die_ury - $die_lly}]
@@ -477,27 +691,7 @@ if {$level eq "nile_chan"} {
   check "clock pin at the southwest corner" [expr {[pin_edge clk_smp] eq "bottom" && $clock_x - $die_llx < 5.0}] \
     [format "x = %.2f um on the %s edge" $clock_x [pin_edge clk_smp]]
 
-  set blocked 0
-  foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq $reserved_track_layer} {
-      incr blocked
-    }
-  }
-  set tracks [expr {int(($die_urx - $reserved_track_offset) / $reserved_track_pitch) + 1}]
-  set reserved [expr {($tracks - $reserved_track_index - 1) / $reserved_track_period + 1}]
-  check "reserved tracks blocked" [expr {$blocked >= $reserved}] "$blocked obstructions for $reserved reserved M7 tracks"
-  set faults [reserved_track_faults]
-  check "reserved tracks clear" [expr {$faults == 0}] "$faults supply shapes within the keep-out of a reserved track"
-
-  # Check the partition chains pass through one port buffer each way
-  set through 0
-  for {set bit 0} {$bit < 64} {incr bit} {
-    lassign [trace_chain $bit] result target
-    if {$result eq "partition" && [lindex $target 0] eq "u_chan[expr {$bit / 16}]"} {
-      incr through
-    }
-  }
-  check "partition chains" [expr {$through == 64}] "$through of 64 scan inputs reach their partition"
+  check_top_tracks_and_chains
 }
 
 puts "$checks checks, [expr {$checks - $failures}] passed, $failures failed"
