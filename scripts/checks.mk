@@ -74,10 +74,14 @@ CLOCK_SPEF_nile_chan = $(CHAN_SIGNOFF)/parasitics
 CLOCK_SPEF_nile_idm = $(TOP_SIGNOFF)/parasitics
 CLOCK_INSTANCES_nile_idm = $(CHECK_PARTITIONS)
 
+# The shares of insertion to the partition pins and inside a partition are
+# the 1.6:1 top's unless CLOCK_SHARES gives others.
+CLOCK_SHARES ?=
+
 # $(1) level, $(2) corner
 define clock_session
 echo "check-clock: $(1) $(2)"; \
-env FLAT_TOP=$(1) FLAT_MODE=func FLAT_CORNER=$(2) FLAT_NETLISTS="$(CLOCK_NETLISTS_$(1))" \
+env $(CLOCK_SHARES) FLAT_TOP=$(1) FLAT_MODE=func FLAT_CORNER=$(2) FLAT_NETLISTS="$(CLOCK_NETLISTS_$(1))" \
   FLAT_SPEF=$(CLOCK_SPEF_$(1))/$(2).spef FLAT_BLOCK_SPEF=$(CHAN_SIGNOFF)/parasitics/$(2).spef \
   FLAT_INSTANCES="$(CLOCK_INSTANCES_$(1))" FLAT_SDC=constraints/$(1).func.sdc \
   FLAT_OUT=$(CHECKS_DIR)/clock/$(1)_$(2) FLAT_THREADS=$(CHECK_THREADS) \

@@ -7,8 +7,8 @@ source [file join [file dirname [info script]] .. flow common scan.tcl]
 set clock_name clk_smp
 set max_insertion 600.0
 set max_spread 100.0
-set partition_share 340.0
-set top_share 230.0
+set partition_share [expr {[info exists ::env(CLOCK_PARTITION_SHARE)] ? $::env(CLOCK_PARTITION_SHARE) : 340.0}]
+set top_share [expr {[info exists ::env(CLOCK_PIN_SHARE)] ? $::env(CLOCK_PIN_SHARE) : 230.0}]
 puts "clock_tree: $clock_name sinks of $top at $corner"
 
 # Collect the rising-edge sinks, flops and SRAM clock pins alike

@@ -4,7 +4,8 @@ COLUMN_SIGNOFF ?= build/signoff/nile_idm_column
 COLUMN_CHECKS_DIR := build/checks/column
 
 # The derivative is the top in another outline, so each check of the top runs
-# on its layout and sign-off run. The pin table checks wait for the
+# on its layout and sign-off run, with the derivative's insertion budget of
+# 280 ps to the partition pins and 290 ps inside a partition. The pin table checks wait for the
 # derivative's own table, which its release build writes.
 COLUMN_CHECKS := check-flat check-clock check-vt check-ir check-rules check-scan check-bank-branch \
   check-hold-buffers check-idle-power check-spares hold-agreement hold-agreement-bad
@@ -12,7 +13,7 @@ COLUMN_CHECK_VARS = CHECKS_DIR=$(COLUMN_CHECKS_DIR) TOP_SIGNOFF=$(COLUMN_SIGNOFF
   CHECK_TOP_FINAL=$(COLUMN_FINAL) CHECK_TOP_DEF=$(COLUMN_FINAL)/nile_idm_column.def \
   CHECK_TOP_GDS=$(COLUMN_FINAL)/nile_idm_column.gds SPARES_LEVELS=nile_idm_column \
   AGREEMENT_RUN=$(COLUMN_SIGNOFF) AGREEMENT_ECO=$(COLUMN_PNR) AGREEMENT_DIR=$(COLUMN_CHECKS_DIR)/hold_agreement \
-  IDLE_MAX_TOP_MW=$(IDLE_MAX_TOP_MW)
+  IDLE_MAX_TOP_MW=$(IDLE_MAX_TOP_MW) CLOCK_SHARES="CLOCK_PIN_SHARE=280 CLOCK_PARTITION_SHARE=290"
 
 .PHONY: checks-column
 

@@ -223,22 +223,56 @@ foreach gate $bank_gates {
   lassign [[$gate findITerm CLK] getAvgXY] found x y
   dict lappend columns [expr {round([microns $x])}] $gate
 }
+# Join columns whose gates stand within a micron of each other
+# Legalization can leave one gate of a column a site aside, which rounds to
+# a column of its own.
+set joined [dict create]
+foreach {column gates} $columns {
+  set home $column
+  foreach other [dict keys $joined] {
+    if {abs($other - $column) <= 1} {
+      set home $other
+      break
+    }
+  }
+  dict lappend joined $home {*}$gates
+}
+set columns $joined
+
 set column_master [[ord::get_db] findMaster $bank_column_buffer]
 set index 0
-foreach {column gates} $columns {
-  set sum_y 0.0
-  foreach gate $gates {
-    lassign [[$gate findITerm CLK] getAvgXY] found x y
-    set sum_y [expr {$sum_y + [microns $y]}]
+foreach {column column_gates} $columns {
+
+  # Cut a tall column into parts along its height, one buffer each
+  set parts [list $column_gates]
+  if {$bank_column_parts > 1 && [llength $column_gates] >= $bank_column_parts} {
+    set sorted [lsort -real -index 1 [lmap gate $column_gates {
+      list $gate [microns [lindex [[$gate findITerm CLK] getAvgXY] 2]]
+    }]]
+    set count [llength $sorted]
+    set parts {}
+    for {set part 0} {$part < $bank_column_parts} {incr part} {
+      set first [expr {$part * $count / $bank_column_parts}]
+      set last [expr {($part + 1) * $count / $bank_column_parts - 1}]
+      lappend parts [lmap entry [lrange $sorted $first $last] {lindex $entry 0}]
+    }
   }
-  set column_net [add_clock_buffer clock_bank_column_$index $column_master $bank_net $column [expr {$sum_y / [llength $gates]}] occupancy]
-  foreach gate $gates {
-    set clock_pin [$gate findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $column_net
+
+  foreach gates $parts {
+    set sum_y 0.0
+    foreach gate $gates {
+      lassign [[$gate findITerm CLK] getAvgXY] found x y
+      set sum_y [expr {$sum_y + [microns $y]}]
+    }
+    set column_net [add_clock_buffer clock_bank_column_$index $column_master $bank_net $column [expr {$sum_y / [llength $gates]}] occupancy]
+    foreach gate $gates {
+      set clock_pin [$gate findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $column_net
+    }
+    puts [format "  clock_bank_column_%d at x = %d um drives %d bank gates" $index $column [llength $gates]]
+    incr index
   }
-  puts [format "  clock_bank_column_%d at x = %d um drives %d bank gates" $index $column [llength $gates]]
-  incr index
 }
 
 # Feed each bank gate through a buffer beside it

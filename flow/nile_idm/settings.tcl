@@ -114,6 +114,7 @@ set clock_macro_gate ICGx4_ASAP7_75t_L
 set clock_branch_gate ICGx8DC_ASAP7_75t_L
 set clock_tap_buffer BUFx12f_ASAP7_75t_L
 set bank_column_buffer BUFx12f_ASAP7_75t_L
+set bank_column_parts 1
 set clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_match_step 40.0

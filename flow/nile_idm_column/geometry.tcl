@@ -29,9 +29,10 @@ proc column_edges {} {
 # Give the paths of the trunk and its branches
 # The trunk runs up the west ring to the west end of the second channel. Two
 # equal branches run from there north and south along the ring to the first
-# and third channels and east along them to the partition clock pins, which
-# face each other there, and a fifth runs east along the second channel to
-# the top's register tree.
+# and third channels and east along them to 6 um short of the partition clock
+# pins, which face each other there, and a fifth runs east along the second
+# channel to 6 um short of the top region, where the top's register tree
+# starts.
 proc column_clock_paths {} {
   set edges [column_edges]
   lassign [core_box] core_llx core_lly
@@ -42,7 +43,7 @@ proc column_clock_paths {} {
   set pin_x [microns $pin_x]
   return [dict create \
     trunk [list [list $ring_x [expr {$core_lly + 1.0}]] [list $ring_x $split_y]] \
-    south [list [list $ring_x $split_y] [list $ring_x $first_y] [list $pin_x $first_y]] \
-    north [list [list $ring_x $split_y] [list $ring_x $third_y] [list $pin_x $third_y]] \
-    top [list [list $ring_x $split_y] [list [dict get $edges block_east] $split_y]]]
+    south [list [list $ring_x $split_y] [list $ring_x $first_y] [list [expr {$pin_x - 6.0}] $first_y]] \
+    north [list [list $ring_x $split_y] [list $ring_x $third_y] [list [expr {$pin_x - 6.0}] $third_y]] \
+    top [list [list $ring_x $split_y] [list [expr {[dict get $edges block_east] - 6.0}] $split_y]]]
 }
