@@ -9,7 +9,7 @@ foreach lib $::env(HANDOFF_LIBERTY) {
   read_liberty $lib
 }
 read_verilog $::env(HANDOFF_NETLIST)
-link_design $level
+link_design [expr {[info exists ::env(HANDOFF_DESIGN)] ? $::env(HANDOFF_DESIGN) : $level}]
 
 # Stop on a file that is not the generated one
 set stream [open $sdc]

@@ -21,7 +21,7 @@ foreach netlist $::env(HANDOFF_NETLISTS) {
   puts "handoff_views: reading [require $netlist]"
   read_verilog $netlist
 }
-link_design $level
+link_design [expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : $level}]
 
 # Read the constraints on the built tree
 # The stage's own reader also sets wire models from the layers, which a
