@@ -181,9 +181,12 @@ release:
 	$(SIGNOFF) run signoff/nile_idm.toml --release --out build/signoff/nile_idm.release
 	$(SIGNOFF) run signoff/nile_idm_column.toml --release --out build/signoff/nile_idm_column.release
 
-# Small picture of the routed top for the README
+# Small pictures of the routed tops for the README
 doc/images/nile_idm_small.png: doc/images/nile_idm_final.png
 	convert $< -resize 540x $@
+
+doc/images/nile_idm_column_small.png: doc/images/nile_idm_column_final.png
+	convert $< -resize x540 $@
 
 # Hand-off set for chip integration, from the final layouts and the sign-off
 # runs' netlists and parasitics
@@ -196,8 +199,10 @@ include scripts/handoff.mk
 signoff: signoff-column
 	@failed=0; \
 	$(MAKE) -k checks || failed=1; \
+	$(MAKE) checks-column || failed=1; \
 	$(MAKE) bench-mask || failed=1; \
 	$(MAKE) handoff || failed=1; \
+	$(MAKE) handoff-column || failed=1; \
 	exit $$failed
 
 FORCE:

@@ -5,10 +5,11 @@ COLUMN_CHECKS_DIR := build/checks/column
 
 # The derivative is the top in another outline, so each check of the top runs
 # on its layout and sign-off run, with the derivative's insertion budget of
-# 280 ps to the partition pins and 290 ps inside a partition. The pin table checks wait for the
-# derivative's own table, which its release build writes.
+# 280 ps to the partition pins and 290 ps inside a partition, and its pins are
+# held to its own tables.
 COLUMN_CHECKS := check-flat check-clock check-vt check-ir check-rules check-scan check-bank-branch \
-  check-hold-buffers check-idle-power check-spares hold-agreement hold-agreement-bad
+  check-hold-buffers check-idle-power check-spares hold-agreement hold-agreement-bad \
+  check-pins-column check-pins-column-bad
 COLUMN_CHECK_VARS = CHECKS_DIR=$(COLUMN_CHECKS_DIR) TOP_SIGNOFF=$(COLUMN_SIGNOFF) \
   CHECK_TOP_FINAL=$(COLUMN_FINAL) CHECK_TOP_DEF=$(COLUMN_FINAL)/nile_idm_column.def \
   CHECK_TOP_GDS=$(COLUMN_FINAL)/nile_idm_column.gds SPARES_LEVELS=nile_idm_column \
