@@ -861,6 +861,97 @@ time the ports again. Balance the clocks of the ADC interface block, the
 cell-event detector, the image classifier and the scan controller to the 2.1
 arrivals of section Clock where the new margins ask for it.
 
+Column derivative (release 3.0)
+-------------------------------
+
+The column derivative, ``nile_idm_column``, is the same block for a tall slot
+beside the ADC interface block: the ``nile_idm`` module with its ports,
+register map, function and timing budgets, in a die of 153.792 by 379.08 um
+(58,299 um2), wide side vertical. The four partitions stand in one column at
+the west, ``u_chan0`` at the south to ``u_chan3`` at the north (R0, MX, R0,
+MX), and the 16 banks stand east of them in two columns of eight, each output
+lane's four banks in a 2 by 2 cluster. A chip that takes the 1.6:1 block needs
+nothing of this section.
+
+The derivative's pins lie on these edges. Positions are in um from the
+derivative's lower left corner, with the block unrotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - span
+   * - ``clk_smp``
+     - south
+     - x 0.5 to 6.0, the southwest corner
+   * - ``rst_smp_n``
+     - west
+     - y 1.4 to 3.4, the southwest corner
+   * - ``smp_dataN``
+     - west
+     - in front of partition N's sample pins, 2.3 um for 12 bits
+   * - ``smp_period``, ``scan_in`` and ``scan_out`` bits 16 to 47
+     - west
+     - about 24 um around the second channel
+   * - ``scan_in`` and ``scan_out`` bits 0 to 15
+     - south
+     - x 16.5 to 91.5
+   * - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` bits 64 to 71
+     - south
+     - x 109.3 to 152.5
+   * - ``scan_in`` and ``scan_out`` bits 48 to 63
+     - north
+     - x 16.5 to 91.5
+   * - ``trig_event``, ``apb_*``
+     - north
+     - x 109.3 to 152.5
+   * - ``out_data`` of lane i, bits 64i to 64i+63
+     - east
+     - beside lane i's cluster, lane 0 at the south
+   * - ``out_valid``, ``out_last``, ``out_ready``, ``out_tag``
+     - east
+     - the middle band between lanes 1 and 2
+
+The supplies come from M9 bumps on the lattices of the 1.6:1 block, moved
+9.5 um north so that every partition's middle lies near a bump of each rail.
+VDD bumps sit at (15 + 30i, 24.5 + 30j) um for i = 0 to 4 and j = 0 to 11 (60
+sites), and VSS bumps at (30 + 30i, 9.5 + 30j) um for i = 0 to 4 and j = 0 to
+12 (65 sites). The M8 and M9 straps are those of the 1.6:1 block, with the M8
+straps moved north with the lattice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivative
+     - 1.6:1 block
+     - run
+   * - static drop at the top, VDD / VSS
+     - 1.340% / 1.233% (limit 1.5%)
+     - 1.366% / 1.340%
+     - ``release30a-signoff``
+   * - sum with the partition's drop, VDD / VSS
+     - 1.678% / 1.603% (limit 2%)
+     - 1.704% / 1.710%
+     - ``release30a-checks``
+   * - mean clock arrival at the top's registers, SS / TT / FF
+     - 401.1 / 301.6 / 245.5 ps
+     - 346.3 / 262.7 / 216.1 ps
+     - ``release30a-signoff``
+   * - power at TT on the workload, total / own cells
+     - 131.47 / 4.435 mW
+     - 131.59 / 4.562 mW
+     - ``release30a-signoff``
+
+The port budgets of the interface specification count from the mean clock
+arrival at the top's registers. The derivative's clock tree is about 110 um
+of trunk longer, so that arrival lies 54.8 ps later at SS and 29.4 ps later at
+FF than in the 1.6:1 block. Balance the clocks of the ADC interface block,
+the cell-event detector and the image classifier to the derivative's
+arrivals. The derivative's own hand-off set and pin tables are written by
+``make handoff-column`` and ``make pin-table-column``.
+
 Estimates from the SRAM views
 -----------------------------
 

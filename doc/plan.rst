@@ -2205,7 +2205,7 @@ Floorplan
        which form a 2 by 2 cluster: banks i and 4+i in the west column,
        8+i and 12+i in the east column. The clusters are stacked from lane 0
        at the south to lane 3 at the north, lanes 0 and 1 below the second
-       channel and lanes 2 and 3 above it, with a gap of 40 um at the middle
+       channel and lanes 2 and 3 above it, with a gap of 48 um at the middle
    * - steering flops, ``idm_frame``, the bank port registers, the read
        control and the sample side of the table handshake
      - the middle band, which is the bank columns' gap and the second
@@ -2287,18 +2287,27 @@ is written from its release build for later releases, as the 1.6:1 top's is.
 Clock
 ~~~~~
 
-The clock enters at the southwest corner pin on the south edge. The trunk runs north on M5 to M7
-in the west ring to the west end of the second channel, about 190 um, and
+The clock enters at the southwest corner pin on the south edge. The trunk
+runs north on M5 to M7 in the west ring to the west end of the second channel, about 190 um, and
 splits there into two equal branches, north along the ring to the third
 channel and south to the first, about 95 um each, and then east along each
 channel to the partitions' clock pins, which stand at 51.4 um of the
-partition's width, about 52 um. At the end of each branch one buffer feeds
-each of the two partition pins that face it, so that a partition can be
-delayed alone. Every partition clock pin is then about 340 um of route from
-the corner. A fifth branch leaves the same split east along the second
-channel, about 110 um, to the root of the top's register tree in the middle
-band, which feeds the registers and, through the line buffer's branch gate,
-the bank clusters, as in the 1.6:1 top (design review R30-2).
+partition's width, about 52 um. Every partition clock pin is then about
+340 um of route from the corner. A fifth branch leaves the same split east
+along the second channel, about 110 um, to the root of the top's register
+tree in the middle band, which feeds the registers and, through the line
+buffer's branch gate, the bank clusters, as in the 1.6:1 top (design review
+R30-2).
+
+At each branch's end one buffer feeds each partition pin, so that the match
+can delay a partition alone. The router reaches a clock pin a few um away on
+M2 to M4, which the clock layer rule forbids, so these buffers stand one row
+off the channel's middle with their outputs over the pins' M5 track, about
+5.7 um from the pins, and each branch ends 6 um west of them. The fifth
+branch ends 6 um short of the top region, and its last buffer drives the
+register tree's root in the middle band. Each bank column of eight, 290 um
+tall, is fed by two buffers, one for each half, where the 1.6:1 top has one
+for a column of four.
 
 Tapping the first channel on the way to the third is not done: it would put
 the south pair about 190 um of trunk, more than 100 ps, ahead of the north
@@ -2401,3 +2410,37 @@ top's own CI run checks (design review R12-2). Part 2 closes it, writes its
 hand-off set and pin table and releases 3.0. If a class of placed paths
 cannot be closed by floorplan, placement or repeaters, the work stops there
 with its paths; no RTL changes for the derivative.
+
+First full passes
+~~~~~~~~~~~~~~~~~
+
+Three full passes of the derivative were made in the development build (run
+record Release 3.0: the column derivative's first passes). Each signed off.
+The first missed flat setup by 7.7 ps on ``out_ready`` and the clock layer
+rule by a 0.63 um M4 jog at a partition's branch buffer. The second missed
+flat setup by 10.7 ps on ``scan_in[69]`` and the hold buffer bound with 683.
+The fixes, each at its cause:
+
+- The port budgets count from the mean register arrival, which across the
+  hierarchy lies about 50 ps after the top's own, because the partitions'
+  registers outnumber the top's and the top leads them. The derivative's
+  flow constraints therefore time the sample-clock and scan inputs 25 ps
+  against that mean, and give ``out_ready`` the 5 ps of input hold margin of
+  every other port, so that the flow's hold repair no longer buys hold with
+  the setup that flat timing needs.
+- One buffer fed a bank column of eight, 290 um tall, 24.5 ps after the
+  registers that write the banks, so the top took 253 hold buffers at bank
+  pins. Each column now has two buffers, one for each half, and the banks'
+  clock comes within 3.5 ps of its aim.
+- The router reaches a clock pin a few um away on M2 to M4. The branch
+  buffers, the branch ends and the fifth branch's last buffer are placed as
+  in section Clock, with each hop at least about 5 um long, and the middle
+  band grows from 40 to 48 um, where a tree net of the register tree found
+  no M5 access.
+
+The third pass meets every target of the derivative: setup at SS +46.3 ps
+and flat +18.9 ps, hold at FF +13.5 ps at the top and +12.3 ps flat, 654 hold
+buffers, insertion 493.7 ps and spread 76.4 ps, the clock layer rule with a
+longest stub of 0.310 um, and power 131.47 mW (runs ``release30a-signoff`` and
+``release30a-checks``).
+

@@ -180,3 +180,12 @@ release21c-clean-checks,2026-12-27,both,make -k checks,12.3,,12.3,,,,every own c
 release21c-clean-handoff,2026-12-27,both,make handoff,,,,,,,43 files; manifest names release 2.1 and clk_smp at 833 ps and commit 2e6558d clean; 13404 arcs at SS TT FF both modes; 0.7 ps data and 0.5 ps clock path; views equal to release21b-clean-handoff by hash; GDS shapes equal
 release21c-clean-release,2026-12-27,both,make release,,,,,,,SIGNOFF PASS nile_chan (30 checks; mutants 27 of 30 and 15 of 20) and SIGNOFF PASS nile_idm (31 checks; mutants 26 of 30 and 17 of 20 by the locked bench); release exit 0 after 4939 s
 release21c-ci,2026-12-27,both,.ci/run,,,,,,,fresh clone of cef84f0 with an empty HOME; ci: passed in 810 s; faults 1 of 1 (partition) and 3 of 3 (top); make bench 12 runs from X pass; lock not applicable without a lock beside the clone
+release30a-def-compare,2026-12-27,both,make def-compare,,,,,,,fresh clones of c380704 and ef474b6 built from the floorplan with the top's ECO on its own routed parasitics; nile_chan and nile_idm final DEFs equal release 2.1's in all 12 sections
+release30a-place-regions,2026-12-27,nile_idm_column,7_global_place,,,,,,,placement regions for the middle band and north end; the placer read only the top-level region and a spare group was legalized 58 um out of the second channel; stage stopped on spare reach 61.7 um against 24
+release30a-place,2026-12-27,nile_idm_column,7_global_place,45.6,0.0,,1,,2256,registers squeezed into the middle band (48 um) and the north end after a first placement; floorplan check 64 of 64; placed flat setup +20.0 ps; worst class frame control; 30 um band had 25 registers outside (59 of 61)
+release30a-tree-padding,2026-12-27,nile_idm_column,9_clock_tree,,,,,,,stopped on the padding rule at clock_trunk_0 beside a spare group; spares now keep clear of every trunk and branch buffer
+release30a-signoff-1,2026-12-27,nile_idm_column,signoff whole --record,12.4,0.0,12.2,0,0,2135,first full pass: SIGNOFF PASS (30 checks) after the partition was signed off again; first try failed levels and record with 59.0 mW; out_ready worst at SS; power 131.47 mW
+release30a-checks-1,2026-12-27,nile_idm_column,make checks-column,-7.7,,12.2,,,,flat setup FAIL on out_ready to outstanding[0] behind two hold buffers; clock layer rule FAIL 0.625 um on u_chan2's branch; 631 hold buffers; insertion 509.7 and spread 76.5 ps
+release30a-signoff-2,2026-12-27,nile_idm_column,signoff whole --record,18.2,0.0,14.1,0,0,2173,SIGNOFF PASS (30); flat setup -10.7 ps on scan_in[69]; 683 hold buffers (253 at bank pins with the banks 24.5 ps late); clock layer rule passed
+release30a-signoff,2026-12-27,nile_idm_column,signoff whole --record,46.3,0.0,13.5,0,0,2133,third pass: SIGNOFF PASS (30 checks); IR 1.340 / 1.233%; power 131.47 mW and own cells 4.435 mW; mutants 26 of 30 and 18 of 20; faults 3 of 3
+release30a-checks,2026-12-27,nile_idm_column,make checks-column,18.9,,12.3,,,,every own check passes but the pin tables not yet written; insertion 493.7 ps and spread 76.4 ps at SS; partition pins 243.1 ps; 654 hold buffers; SLVT 6.93%; IR sum 1.678 / 1.603%; clock layer rule longest stub 0.310 um; idle 6.203 mW; hold agreement 0.04 ps over 40 ends

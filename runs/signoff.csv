@@ -32,6 +32,23 @@ nile_idm,setup_slack_ns,0.03523
 nile_idm,synth_cells,7355
 nile_idm,timed_endpoints,11870
 nile_idm,wire_length_um,209616
+nile_idm_column,bench_cycles,140676
+nile_idm_column,bench_line_cycles,256
+nile_idm_column,bench_line_latency_cycles,284
+nile_idm_column,cell_area_um2,2132.78
+nile_idm_column,core_area_um2,56908.7
+nile_idm_column,die_area_um2,58299.5
+nile_idm_column,excepted_endpoints,540
+nile_idm_column,exceptions,10
+nile_idm_column,hold_slack_ns,0.013521
+nile_idm_column,max_delays_ns,15.833
+nile_idm_column,own_power_mw,4.43524
+nile_idm_column,period_ns,0.833
+nile_idm_column,power_mw,131.468
+nile_idm_column,setup_slack_ns,0.046288
+nile_idm_column,synth_cells,7355
+nile_idm_column,timed_endpoints,11870
+nile_idm_column,wire_length_um,226982
 nile_idm_eco,bench_cycles,130927
 nile_idm_eco,bench_line_cycles,256
 nile_idm_eco,bench_line_latency_cycles,283

@@ -7,11 +7,15 @@ transformed by a 256-point FFT, the power of each tagged bin becomes a 16-bit
 pixel value, and the four channels of a pixel are written into a ring of 32
 line slots. Complete lines leave in raster order on a 256-bit valid/ready
 stream to the image classifier. The block is built in ASAP7 as four hardened
-channel partitions (`nile_chan`) under a top (`nile_idm`).
+channel partitions (`nile_chan`) under a top (`nile_idm`). The top comes in
+two outlines: the 1.6:1 block of 303.696 by 189.81 um, and the column
+derivative `nile_idm_column` of 153.792 by 379.08 um for a tall slot beside
+the ADC interface block, with the same partition, RTL, ports and function.
 
 ![Routed release 2.1 top, with the four partitions, from run release21c-clean-top](doc/images/nile_idm_small.png)
+![Routed column derivative, from run release30a-signoff](doc/images/nile_idm_column_small.png)
 
-The full-size pictures of both levels are in `doc/images/`.
+The full-size pictures of every level are in `doc/images/`.
 
 **Release 2.1 is the current release, built from commit 2e6558d.** It is the
 1.2 GHz grade of release 2.0 (`clk_smp` at 833 ps for a 1.2 GS/s ADC) with
@@ -91,6 +95,58 @@ The 2.1 partition holds 22,904 placed standard cells and the top 16,680
 (sign-off runs, placed cells), against 24,272 and 17,182 in 2.0. The frame
 end after the last line's strobe was not measured again: release 2.1 adds or
 removes no stage, so it stays 535 cycles (release 2.0).
+
+## Release 3.0 in progress: the column derivative
+
+Release 3.0 adds the column derivative as a third sign-off configuration,
+built from the same commit as the 1.6:1 block (implementation plan, section
+Release 3.0: the column derivative; design review rows R30-1 to R30-4 and
+R12-1 to R12-7). The four partitions stand in one column at the west, the 16
+banks in two columns of eight east of them with each output lane's cluster
+beside its `out_data` pins, and the registers that write the banks in a
+middle band at the second channel. The clock trunk splits at the second
+channel into equal branches to the first and third channels. The 1.6:1
+block's final DEFs still equal release 2.1's in every section (run
+`release30a-def-compare`).
+
+The derivative's third full pass in the development build signs off and
+meets every target (runs `release30a-signoff` and `release30a-checks`, run
+record Release 3.0: the column derivative's first passes). It is not released
+until the release build of its commit:
+
+| target | limit | `nile_idm_column` | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS (30 checks) | release30a-signoff |
+| outline | within 175 x 380 um | 153.792 x 379.08 um, 58,299 um² | release30a-signoff |
+| placed setup at SS, top / flat | >= -42 ps | +45.6 / +20.0 ps | release30a-place |
+| setup at SS with OCV, top / flat | >= 0 ps | +46.3 / +18.9 ps | release30a-signoff, release30a-checks |
+| hold at FF, top / flat, both modes | >= +10 / +9 ps | +13.5 / +12.3 ps | as above |
+| hold buffers at the top | <= 675 | 654 | release30a-checks |
+| insertion / spread over every `clk_smp` sink at SS | <= 600 / 100 ps | 493.7 / 76.4 ps | release30a-checks |
+| partition clock pins at SS | <= 280 ps | 243.1 ps, within 0.2 ps of each other | release30a-checks |
+| static IR, top and sum, VDD / VSS | 1.5%, 2% | 1.340 / 1.233%; 1.678 / 1.603% | release30a-signoff, release30a-checks |
+| power at TT, total / own cells | <= 132.05 / 5.02 mW | 131.47 / 4.435 mW | release30a-signoff (goals) |
+| clock layers, padding, reserved M7 tracks | no violation | 0, 0, 0 (longest stub 0.310 um) | release30a-checks |
+| SLVT share | <= 25% | 6.93% | release30a-checks |
+| scan chains | <= 400 flops, shifted | 72, 13,687 compares | release30a-checks |
+| idle power of the top's own cells and banks | <= 6.49 mW | 6.203 mW | release30a-checks |
+| latency, throughput | <= 300, 256 cycles | 284, 256 | release30a-signoff |
+
+The first pass missed flat setup at SS by 7.7 ps on `out_ready` and the clock
+layer rule by a 0.63 um jog, and the second flat setup by 10.7 ps on
+`scan_in[69]` and the hold buffer bound with 683. The fixes are in the plan,
+section First full passes. Open for the derivative:
+
+- The release build, its hand-off set and its pin tables.
+- The spread over every sink grows with the sample input flops, which are
+  leaves of the top's tree beside the partitions, about 260 um from its root.
+  It reads 76.4 ps at SS in the third pass and read 84.0 ps in the second.
+- The clock layer rule at the derivative rests on the placement of the branch
+  buffers and the width of the middle band, which five trials set; the rule
+  is still placement-sensitive there, as at the 1.6:1 top.
+- The port timing moves with the longer tree: the mean register arrival is
+  54.8 ps later at SS than in the 1.6:1 block (integration notes, section
+  Column derivative).
 
 ## Release 2.1
 
@@ -296,9 +352,12 @@ the guide in [tools/](tools/).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, faults, coverage and mutants of both levels, the channel mask run, the clock gate run with the bank branch probe and its broken line buffers, the bank branch path check on the synthesized top and on broken copies, the FFT unit bench, the four-state reset check, synthesis and placement of the partition at 833 ps, equivalence of its placed netlist with the RTL, early sign-off of both levels, the macro model pin check, the floorplan check and the top's pin table against its synthesized ports |
-| `make signoff` | rebuilds both levels from the sources to GDS, with the top's hold ECO on sign-off's parasitics of its routed layout, runs `signoff --record` on `nile_chan` and `nile_idm`, then the own checks, the channel mask run and the hand-off set |
-| `make release` | the release bars of `signoff` on `nile_chan` and `nile_idm`, on the last build |
+| `make ci` | the test command: lock, design, bench, faults, coverage and mutants of both levels, the lock and design checks of the column derivative, the channel mask run, the clock gate run with the bank branch probe and its broken line buffers, the bank branch path check on the synthesized top and on broken copies, the FFT unit bench, the four-state reset check, synthesis and placement of the partition at 833 ps, equivalence of its placed netlist with the RTL, early sign-off of all three configurations, the macro model pin check, the floorplan checks of the partition and of the placed derivative (and of a copy taller than its slot, which must fail) and the top's pin table against its synthesized ports |
+| `make signoff` | rebuilds both levels and the column derivative from the sources to GDS, with the hold ECO of each top on sign-off's parasitics of its routed layout, runs `signoff --record` on `nile_chan`, `nile_idm` and `nile_idm_column`, then the own checks, the channel mask run and the hand-off set |
+| `make release` | the release bars of `signoff` on all three configurations, on the last build |
+| `make checks-column` | the top's own checks on the column derivative's layout and sign-off run, with its clock insertion shares |
+| `make place-column`, `make layout-column`, `make eco-column` | the derivative's layout to global placement, to GDS, and its timing ECO |
+| `make placed-classes PLACED_TOP=nile_idm_column` | the worst placed path of each class of the top's paths at SS; `check-placed-flat` takes the same `PLACED_TOP` |
 | `make checks` | the project's own checks: flat timing, clock insertion and spread, SLVT share, IR sum, the three layout rules, scan shift, the bank branch path, the hold buffer count, idle power, spares, the top's pins against the pin tables and the ECO's hold against sign-off's |
 | `make handoff` | the hand-off set: GDS, LEF, Liberty at SS, TT and FF (the top's in both modes), scan netlist, SPEF at SS, TT and FF and stand-alone SDC of both levels, the rule set-up and report, the comparison of the top's views with flat timing at SS, TT and FF, and a manifest, in `build/handoff` |
 | `make baseline-833` | the routed release 1.4 layouts timed at 833 ps, by class of path (`BASELINE_RUN` names the 1.4 build) |
