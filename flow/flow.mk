@@ -5,6 +5,9 @@ PNR_FLAGS ?= -no_init -no_splash -exit
 PICTURE_TOOL ?= openroad
 EXTRACT_TOOL ?= openroad -no_init -no_splash -exit
 FLOW_THREADS ?= 8
+# The derivative was closed at four threads, and a layout repeats exactly
+# only at the thread count that made it.
+FLOW_THREADS_nile_idm_column := 4
 FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/stage.sh
 FLOW_STAMP ?= scripts/stamp.sh
 
@@ -41,7 +44,7 @@ place-column: $(COLUMN_PNR)/7_global_place.odb
 define flow_stage
 build/$(1)/pnr/$(2).odb: flow/$(2).tcl $(3) constraints/$(1).sdc $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) $$(FLOW_EXTRA_$(1))
 	@$(FLOW_STAMP) build/$(1)/pnr/logs/$(2).stamp --in $$^ --out $$@ -- \
-	  env FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1)/pnr FLOW_FINAL=build/$(1)/final FLOW_THREADS=$(FLOW_THREADS) \
+	  env FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1)/pnr FLOW_FINAL=build/$(1)/final FLOW_THREADS=$(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)) \
 	  FLOW_DESIGN=$(call flow_design,$(1)) FLOW_NETLIST=$(call flow_netlist,$(1)) FLOW_SDC=constraints/$(1).sdc \
 	  FLOW_BLOCK_VIEWS="$$(FLOW_BLOCK_VIEWS_$(1))" FLOW_CORNERS="$$(FLOW_CORNERS_$(2))" $(FLOW_HOOKS) \
 	  FLOW_ECO_PARASITICS=$$(FLOW_ECO_RUN_$(1))/parasitics FLOW_EXTRACT_TOOL="$(EXTRACT_TOOL)" \
