@@ -301,7 +301,7 @@ def write_column(arguments):
         fail(f"no stage in {COLUMN_STAGES} wrote {COLUMN_DEF}")
     stage = matching[-1]
 
-    note = f"of the build in {build.resolve()} at commit {commit} ({tree}), written from stage {stage}"
+    note = f"of a build at commit {commit} ({tree}), written from stage {stage}"
     write_tables(arguments, "Column derivative", build, COLUMN_DEF, note, die, pins, supplies)
 
 
