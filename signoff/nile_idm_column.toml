@@ -31,12 +31,13 @@ figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
 max = 5.02
 
-# Slot of the column derivative (plan, section Release 3.0: the column
+# Outline of the column derivative, frozen from its first full pass within
+# the slot of 175 by 380 um (plan, section Release 3.0: the column
 # derivative), which the die area alone would not hold
 [[goal]]
 figure = "die_width_um"
-max = 175.0
+max = 153.792
 
 [[goal]]
 figure = "die_height_um"
-max = 380.0
+max = 379.08
