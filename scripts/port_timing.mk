@@ -19,12 +19,14 @@ PORT_BASE_NAME ?= $(call port_name,$(PORT_BASE))
 PORT_NEW_NAME ?= $(call port_name,$(PORT_NEW))
 
 # Inputs of one build at one corner
+# PORT_TOP names the top level, nile_idm_column for the derivative.
 # $(1) checkout, $(2) corner, a shell word
-port_inputs = PORT_DB=$(1)/build/nile_idm/final/nile_idm.odb \
-  PORT_SPEF=$(1)/build/signoff/nile_idm/parasitics/$(2).spef \
+PORT_TOP ?= nile_idm
+port_inputs = PORT_DB=$(1)/build/$(PORT_TOP)/final/$(PORT_TOP).odb \
+  PORT_SPEF=$(1)/build/signoff/$(PORT_TOP)/parasitics/$(2).spef \
   PORT_BLOCK_LIB=$(1)/build/nile_chan/views/nile_chan_$$(echo $(2) | tr A-Z a-z).lib \
-  PORT_SEQ_DIR=$(1)/build/signoff/nile_idm/liberty$(FLOW_HOME)/platforms/asap7/lib/NLDM \
-  PORT_SDC=$(1)/constraints/nile_idm.func.sdc
+  PORT_SEQ_DIR=$(1)/build/signoff/$(PORT_TOP)/liberty$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+  PORT_SDC=$(1)/constraints/$(PORT_TOP).func.sdc
 
 .PHONY: port-timing port-arcs port-timing-bad port-arcs-bad port-mean-bad
 
