@@ -1141,8 +1141,10 @@ runs are named by their ``+test=`` argument.
        which the longer trunk moves by about 45 ps at SS and 28 ps at FF, so a
        neighbour balanced to 2.1 would launch the sample inputs 28 ps early.
      - medium
-     - The integration notes give the derivative's own arrivals.
-     - the derivative's hand-off (release 3.0, part 2)
+     - The integration notes give the derivative's own arrivals at its port
+       registers.
+     - ``make port-timing PORT_TOP=nile_idm_column`` (run
+       ``release30-clean-port-timing``)
    * - R12-6
      - The plan counted 113 west pins, leaving out ``rst_smp_n``, for 566 of
        567 ports.

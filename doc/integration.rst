@@ -8,11 +8,16 @@ samples arrive from the ADC interface block on the west edge, and image lines
 leave for the image classifier from the east edge. The behaviour at the ports
 is specified in Nile-IDM interface and behaviour.
 
-The block is delivered as release 2.1 of the 1.2 GHz grade, built from commit
-2e6558d. Both levels sign off and pass the release bars with the locked
-testbench, which checks ``apb_prdata`` outside reads (Nile-IDM verification,
-section Read data outside reads), in runs ``release21c-clean-chan``,
-``release21c-clean-top`` and ``release21c-clean-release``.
+The block is delivered as release 3.0 of the 1.2 GHz grade, built from commit
+cfc1334. Release 3.0 holds the 1.6:1 block of release 2.1 (commit 2e6558d),
+whose final layouts it equals section by section, and adds the column
+derivative for a tall slot (section Column derivative). A chip that takes the
+1.6:1 block needs nothing new. All three configurations sign off and pass the
+release bars with the locked testbench, which checks ``apb_prdata`` outside
+reads (Nile-IDM verification, section Read data outside reads), in runs
+``release30-clean-chan``, ``release30-clean-top``, ``release30-clean-column``
+and ``release30-clean-release``. The 1.6:1 block's figures below are those of
+release 2.1, which the 3.0 build gave again.
 
 Release 2.1 keeps the function, ports, outline, port budgets, latency and
 period of release 2.0, and every pin and supply strap of the top is where
@@ -861,8 +866,8 @@ time the ports again. Balance the clocks of the ADC interface block, the
 cell-event detector, the image classifier and the scan controller to the 2.1
 arrivals of section Clock where the new margins ask for it.
 
-Column derivative (release 3.0)
--------------------------------
+Column derivative
+-----------------
 
 The column derivative, ``nile_idm_column``, is the same block for a tall slot
 beside the ADC interface block: the ``nile_idm`` module with its ports,
@@ -930,27 +935,59 @@ straps moved north with the lattice.
    * - static drop at the top, VDD / VSS
      - 1.340% / 1.233% (limit 1.5%)
      - 1.366% / 1.340%
-     - ``release30a-signoff``
+     - ``release30-clean-column``
    * - sum with the partition's drop, VDD / VSS
      - 1.678% / 1.603% (limit 2%)
      - 1.704% / 1.710%
-     - ``release30a-checks``
+     - ``release30-clean-checks``
    * - mean clock arrival at the top's registers, SS / TT / FF
      - 401.1 / 301.6 / 245.5 ps
      - 346.3 / 262.7 / 216.1 ps
-     - ``release30a-signoff``
+     - ``release30-clean-column``
    * - power at TT on the workload, total / own cells
      - 131.47 / 4.435 mW
      - 131.59 / 4.562 mW
-     - ``release30a-signoff``
+     - ``release30-clean-column``
 
 The port budgets of the interface specification count from the mean clock
 arrival at the top's registers. The derivative's clock tree is about 110 um
 of trunk longer, so that arrival lies 54.8 ps later at SS and 29.4 ps later at
 FF than in the 1.6:1 block. Balance the clocks of the ADC interface block,
 the cell-event detector and the image classifier to the derivative's
-arrivals. The derivative's own hand-off set and pin tables are written by
-``make handoff-column`` and ``make pin-table-column``.
+arrivals at its port registers, each midway between early and late and
+counted from the ``clk_smp`` pin (``make port-timing
+PORT_TOP=nile_idm_column``, run ``release30-clean-port-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - SS mean (min to max)
+     - FF mean (min to max)
+   * - every register of the top
+     - 401.0 (388.8 to 418.1) ps
+     - 245.5 (239.6 to 257.5) ps
+   * - ``smp_data`` inputs
+     - 402.6 (396.8 to 406.6) ps
+     - 251.0 (247.8 to 257.2) ps
+   * - ``trig_event``, ``out_ready`` inputs
+     - 400.8, 403.7 ps
+     - 245.0, 246.7 ps
+   * - ``out_data`` outputs
+     - 397.7 (388.8 to 408.9) ps
+     - 245.7 (239.6 to 251.2) ps
+   * - partition clock pins
+     - 225.1 to 226.3 ps
+     - 141.4 to 142.3 ps
+
+The derivative's pins and supply straps are listed in
+``flow/nile_idm_column/pins.tsv`` and ``supply_pins.tsv``, written by
+``make pin-table-column`` from its build, and ``make check-pins-column`` holds
+the final DEF and the hand-off abstract to them. Its hand-off set is written
+by ``make handoff-column`` into ``build/handoff_column``, with the same files
+as the 1.6:1 block's under the name ``nile_idm_column``. Its views match flat
+timing within 0.9 ps on the data arcs and 0.5 ps on the clock paths (13,404
+arcs, run ``release30-clean-handoff-column``).
 
 Estimates from the SRAM views
 -----------------------------

@@ -2444,3 +2444,16 @@ buffers, insertion 493.7 ps and spread 76.4 ps, the clock layer rule with a
 longest stub of 0.310 um, and power 131.47 mW (runs ``release30a-signoff`` and
 ``release30a-checks``).
 
+
+Hand-off and release
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative gets the hand-off set of the 1.6:1 top from the same rules,
+named ``nile_idm_column`` (``make handoff-column``), and pin and supply tables
+written from its build, against which its final DEF and abstract are checked
+in every sign-off (``make check-pins-column``), so that a later release can
+keep its pins. Its layout stages run at four threads, the count at which it
+was closed, since a layout repeats exactly only at a fixed count. Release 3.0
+is one ``make signoff`` of its commit in a fresh clone with an empty home
+folder, beside the lock, and ``make release`` on all three configurations.
+The 1.6:1 block's final DEFs must equal release 2.1's there too.

@@ -544,6 +544,12 @@ The points that the top leaves uncovered are these:
 Mutants that survive
 --------------------
 
+The column derivative of release 3.0 has the top's RTL and bench, so its
+sign-off draws the same mutants and catches the same ones: 26 of 30 and 18 of
+20 in control logic, with survivors 3, 8, 16 and 29, and 90 and 106
+(``release30-clean-column``), and its faults are the top's three. CI does
+not run them again for it.
+
 The release 2.1 figures are those of the release build's sign-off runs
 (``release21c-clean-chan``, ``release21c-clean-top``), whose bench is the
 locked one with the read data case. The partition passes with one mutant

@@ -189,3 +189,15 @@ release30a-checks-1,2026-12-27,nile_idm_column,make checks-column,-7.7,,12.2,,,,
 release30a-signoff-2,2026-12-27,nile_idm_column,signoff whole --record,18.2,0.0,14.1,0,0,2173,SIGNOFF PASS (30); flat setup -10.7 ps on scan_in[69]; 683 hold buffers (253 at bank pins with the banks 24.5 ps late); clock layer rule passed
 release30a-signoff,2026-12-27,nile_idm_column,signoff whole --record,46.3,0.0,13.5,0,0,2133,third pass: SIGNOFF PASS (30 checks); IR 1.340 / 1.233%; power 131.47 mW and own cells 4.435 mW; mutants 26 of 30 and 18 of 20; faults 3 of 3
 release30a-checks,2026-12-27,nile_idm_column,make checks-column,18.9,,12.3,,,,every own check passes but the pin tables not yet written; insertion 493.7 ps and spread 76.4 ps at SS; partition pins 243.1 ps; 654 hold buffers; SLVT 6.93%; IR sum 1.678 / 1.603%; clock layer rule longest stub 0.310 um; idle 6.203 mW; hold agreement 0.04 ps over 40 ends
+release30-lock21,2026-12-27,both,signoff lock,,,,,,,fresh clone of 2e6558d (release 2.1) beside the present lock: LOCK FAIL on signoff/nile_idm_column.limits.toml alone (1 of 6 locked files missing); the 2.1 configurations do not read it
+release30a-port-timing,2026-12-27,nile_idm_column,make port-timing PORT_TOP=nile_idm_column,,,,,,,development build at cba554a: mean arrival over the top's 1729 registers 401.0 ps at SS and 245.5 ps at FF; partition pins 225.1 to 226.3 ps at SS; smp_data port registers 402.6 ps at SS
+release30-clean-port-timing,2026-12-27,nile_idm_column,make port-timing PORT_TOP=nile_idm_column,,,,,,,release build of cfc1334: mean over the top's 1729 registers 401.0 ps at SS and 245.5 ps at FF; smp_data 402.6 / 251.0 ps; out_data 397.7 / 245.7 ps; partition pins 225.1 to 226.3 ps at SS; equal to release30a-port-timing
+release30a-ci,2026-12-27,all,.ci/run,,,,,,,fresh clone of c6e2a3c with an empty HOME: ci: passed in 612 s; the derivative's lock and design checks, its early sign-off and its floorplan check (64 of 64) with the taller copy caught
+release30-clean-chan,2026-12-27,nile_chan,signoff whole --record,25.5,0.0,8.6,0,0,3281,fresh clone of cfc1334 beside the lock with an empty HOME; SIGNOFF PASS (29 checks); figures equal to release21c-clean-chan
+release30-clean-top,2026-12-27,nile_idm,signoff whole --record,35.2,0.0,12.7,0,0,2084,SIGNOFF PASS (30 checks); ECO padded 3 ends; figures equal to release21c-clean-top; power 131.59 mW
+release30-clean-column,2026-12-27,nile_idm_column,signoff whole --record,46.3,0.0,13.5,0,0,2133,SIGNOFF PASS (30 checks); ECO padded 0 ends; final DEF equal to release30a-signoff's; IR 1.340 / 1.233%; power 131.47 and own 4.435 mW; mutants 26 of 30 and 18 of 20; faults 3 of 3
+release30-clean-def-compare,2026-12-27,both,def_compare.py,,,,,,,release build's final DEFs of nile_chan and nile_idm against release21c-clean's: PASS, 12 sections equal at both levels; the derivative's 12_final DEF equal to the development build's
+release30-clean-checks,2026-12-27,all,make -k checks and make checks-column,18.9,,12.3,,,,checks: PASS with 2.1's figures (flat +12.3 / +12.3 ps, 576 hold buffers); checks-column: PASS (flat +18.9 / +12.3 ps, insertion 493.7 and spread 76.4 ps, 654 hold buffers, clock stub 0.310 um, 567 pins and 50 straps equal to its tables)
+release30-clean-handoff,2026-12-27,nile_idm,make handoff,,,,,,,43 files; manifest names release 3.0 and commit cfc1334 clean; 13404 arcs, 0.7 ps data and 0.5 ps clock path
+release30-clean-handoff-column,2026-12-27,nile_idm_column,make handoff-column,,,,,,,44 files; manifest names release 3.0 and commit cfc1334 clean; 13404 arcs at SS TT FF both modes, 0.9 ps data and 0.5 ps clock path optimism; SDC read back within 1 ps
+release30-clean-release,2026-12-27,all,make release,,,,,,,SIGNOFF PASS nile_chan (30 checks; mutants 27 of 30 and 15 of 20), nile_idm (31; 26 of 30 and 17 of 20) and nile_idm_column (31; 26 of 30 and 17 of 20) by the locked bench; release exit 0 after 5636 s from the start of make signoff

@@ -12,23 +12,29 @@ two outlines: the 1.6:1 block of 303.696 by 189.81 um, and the column
 derivative `nile_idm_column` of 153.792 by 379.08 um for a tall slot beside
 the ADC interface block, with the same partition, RTL, ports and function.
 
-![Routed release 2.1 top, with the four partitions, from run release21c-clean-top](doc/images/nile_idm_small.png)
-![Routed column derivative, from run release30a-signoff](doc/images/nile_idm_column_small.png)
+![Routed 1.6:1 top of releases 2.1 and 3.0, with the four partitions, from run release21c-clean-top](doc/images/nile_idm_small.png)
+![Routed column derivative of release 3.0, from run release30-clean-column](doc/images/nile_idm_column_small.png)
 
 The full-size pictures of every level are in `doc/images/`.
 
-**Release 2.1 is the current release, built from commit 2e6558d.** It is the
-1.2 GHz grade of release 2.0 (`clk_smp` at 833 ps for a 1.2 GS/s ADC) with
-2.0's function, outline, period and every pin and supply strap of the top. It
-takes the partition back to the density of release 1.4 and fixes the top's
-hold at the clock. One `make signoff` of 2e6558d in a fresh clone with an
-empty home folder, beside the lock, gives SIGNOFF PASS on `nile_chan` (29
-checks) and `nile_idm` (30 checks), every own check passes and every 2.1
-target is met (runs `release21c-clean-*`). `make release` then passes every
-release bar on both levels (30 and 31 checks, run `release21c-clean-release`).
-The locked bench now checks `apb_prdata` outside reads and catches 26 of the
-top's 30 drawn mutants and 27 of the partition's. Commits after 2e6558d touch
-only documents and `runs/`.
+**Release 3.0 is the current release, built from commit cfc1334.** It adds
+the column derivative `nile_idm_column` as a third sign-off configuration
+beside the two levels of release 2.1, from one commit. The 1.6:1 block is
+release 2.1's, whose final DEFs it equals in every section, and a chip that
+takes it needs nothing new. One `make signoff` of cfc1334 in a fresh clone
+with an empty home folder, beside the lock, gives SIGNOFF PASS on
+`nile_chan` (29 checks), `nile_idm` (30) and `nile_idm_column` (30), and
+every own check of both tops passes (runs `release30-clean-*`). `make
+release` then passes every release bar on all three (30, 31 and 31 checks,
+run `release30-clean-release`). Commits after cfc1334 touch only documents
+and `runs/`.
+
+Release 2.1 is the 1.2 GHz grade of release 2.0 (`clk_smp` at 833 ps for a
+1.2 GS/s ADC) with 2.0's function, outline, period and every pin and supply
+strap of the top. It took the partition back to the density of release 1.4
+and fixed the top's hold at the clock. Its locked bench checks `apb_prdata`
+outside reads and catches 26 of the top's 30 drawn mutants and 27 of the
+partition's.
 
 ## Releases
 
@@ -39,7 +45,7 @@ signs it off too), the project's own checks and the hand-off set, followed by
 `make release`, the release bars of `signoff run --release`.
 
 | release | contents | commit | signed off by | rebuild |
-|---|---|---|---|---|
+|---|---|---|---|---|---|---|
 | 1.0 | the block as specified, 1.1 GHz | 108bda4 | clean `make signoff` and `make release` of 108bda4 (runs `release1-*`, run record Release 1.0) | `git checkout 108bda4 && make signoff && make release` |
 | 1.1 | adds the `CHAN_MASK` register by an ECO on the routed 1.0 top | 664f3e9 | clean `make signoff` and `make release` of 8c069e2 (runs `release11-*`, run record Release 1.1: channel mask ECO); a fresh clone of 664f3e9, whose later commits touch only documents and records, gave the same verdicts and figures | `git checkout 664f3e9 && make signoff && make release` |
 | 1.2 | the 1.1 function in the sources; clock and hold recovery of the top | 866fb95 | clean `make signoff` and `make release` of 866fb95 (runs `release12-*`, run record Release 1.2: clock and hold recovery of the top) | `git checkout 866fb95 && make signoff && make release` |
@@ -47,12 +53,16 @@ signs it off too), the project's own checks and the hand-off set, followed by
 | 1.4 | every refused trigger counted in `TRIG_IGNORED`, as a metal-only change on the routed 1.3 top | 0af8949 | clean `make signoff` and `make release` of 0af8949 (runs `release14-*`, run record Release 1.4: every refused trigger counted, in metal alone) | `git checkout 0af8949 && make signoff && make release` |
 | 2.0 | the 1.2 GHz grade: `clk_smp` at 833 ps, one more pipeline stage | b85fac8 | clean build of 0bb5efe: `make signoff` targets and `make release` (runs `release20-clean-*`, run record Release 2.0: closing passes at 833 ps); b85fac8 changes only the hold buffer bound, whose check was run again | `git checkout b85fac8 && make signoff && make release` |
 | 2.1 | area and hold recovery of the 1.2 GHz grade, with every top pin and supply strap of 2.0 | 2e6558d | clean `make signoff` and `make release` of 2e6558d beside the lock (runs `release21c-clean-*`, run record Release 2.1); its final layouts equal those of the candidate build of b4c4489 (runs `release21b-clean-*`) | `git checkout 2e6558d && make signoff && make release` |
+| 3.0 | the column derivative `nile_idm_column` beside the 1.6:1 block of 2.1, whose final DEFs it keeps | cfc1334 | clean `make signoff` and `make release` of cfc1334 beside the lock (runs `release30-clean-*`, run record Release 3.0) | `git checkout cfc1334 && make signoff && make release` |
 
-This commit builds release 2.1 only. Releases 1.0 to 2.0 are built from their
-own commits, and their hand-off sets, run records and figures stay there and
-in `runs/`. Their lock check passes only beside the lock of their own time,
-because the lock now holds the 2.1 bench: at b85fac8 beside the present lock,
-`signoff lock` fails on `tb/nile_tb.sv` (run `release21c-lock20`).
+This commit builds release 3.0 only: the partition, the 1.6:1 top and the
+column derivative. Releases 1.0 to 2.1 are built from their own commits, and
+their hand-off sets, run records and figures stay there and in `runs/`. The
+lock check of an older release passes only beside the lock of its own time:
+at b85fac8 (2.0) beside the present lock, `signoff lock` fails on
+`tb/nile_tb.sv`, which the lock holds from 2.1 on (run `release21c-lock20`),
+and at 2e6558d (2.1) on `signoff/nile_idm_column.limits.toml`, which 3.0
+added (run `release30-lock21`).
 
 ## Targets against results
 
@@ -61,92 +71,98 @@ Each figure names the run that made it (rows of `runs/runs.csv`, records in
 (runs `release20-clean-*`). The 2.1 figures are those of the release build of
 commit 2e6558d in a fresh clone with an empty home folder (runs
 `release21c-clean-*`), whose final layouts equal those of the candidate build
-of b4c4489 (runs `release21b-clean-*`). Figures that rest on the SRAMs'
-typical-only timing and power views are estimates.
+of b4c4489 (runs `release21b-clean-*`). The 1.6:1 block of release 3.0 is
+2.1's layout, whose final DEFs the release build of 3.0 equals, and that build
+gave every one of its figures again (runs `release30-clean-*`). The column
+derivative's figures are those of the release build of commit cfc1334 in a
+fresh clone with an empty home folder (runs `release30-clean-*`), where the
+partition's are shared. Figures that rest on the SRAMs' typical-only timing
+and power views are estimates.
 
-| target | limit | release 2.0 | release 2.1 | 2.1 run |
-|---|---|---|---|---|
-| sign-off verdict, partition / top | SIGNOFF PASS | PASS (28) / PASS (30); release bars PASS | PASS (29) / PASS (30); release bars PASS (30) / PASS (31) | release21c-clean-chan, release21c-clean-top, release21c-clean-release |
-| mutants caught, partition / top | 26 of 30 and 14 of 20 | 26 / 26 of 30; 15 / 18 of 20 | 27 / 26 of 30; 15 / 18 of 20 (17 by the locked bench alone) | release21c-clean-chan, release21c-clean-top |
-| setup at SS with OCV, partition / top | >= 0 ps | +12.3 / +37.1 ps | +25.5 / +35.2 ps | as above |
-| hold at FF, partition / top | >= 0 ps; top >= +10 ps (2.1) | +9.9 / +6.8 ps | +8.6 / +12.7 ps | as above |
-| the ECO's hold at FF against sign-off's, worst ends of both modes | within 1 ps (2.1) | not measured | 0.06 ps over 44 ends | release21c-clean-checks |
-| top pins against release 2.0's | every signal pin and supply strap equal (2.1) | the 2.0 layout | 567 of 567 pins and 100 of 100 straps equal | as above |
-| flat setup at SS, flat hold at FF, both modes | >= 0 ps; hold >= +9 ps (2.1) | +6.2 / +6.9 ps | +12.3 / +12.3 ps | as above |
-| clock insertion over every `clk_smp` sink, SS / FF | <= 600 ps | 433.1 / 265.0 ps | 435.1 / 265.1 ps | as above |
-| clock spread over every `clk_smp` sink, SS / FF | <= 100 ps | 52.5 / 38.7 ps | 76.9 / 46.5 ps | as above |
-| clock trunks on M5 and above, padding, reserved M7 tracks | no violation | 0, 0, 0 | 0, 0, 0 (longest stub 0.454 and 0.347 um) | as above |
-| SLVT share of cells | <= 25% | 3.48% | 6.97% | as above |
-| static IR per rail: partition, top, sum | 0.5%, 1.5%, 2% | VDD 0.338, 1.367, 1.705%; VSS 0.370, 1.341, 1.712% | VDD 0.338, 1.366, 1.704%; VSS 0.370, 1.340, 1.710% | sign-off runs, release21c-clean-checks |
-| power at TT, workload, partition / top | <= 19.34 / 139.72 mW | 18.129 / 131.71 mW | 18.111 / 131.59 mW | sign-off runs (goals) |
-| own cells' power at TT (`power_mw - macro_power_mw`), partition / top | <= 1.36 / 4.69 mW (2.1) | 1.334 / 4.602 mW | 1.316 / 4.562 mW | sign-off runs (goals) |
-| idle power of the top's own cells and banks at TT | <= 6.49 mW | 6.311 mW | 6.254 mW | release21c-clean-checks |
-| hold buffers at the top, each counted once | <= 675 (2.1) | 817 | 576 | as above |
-| spares, partition / top, reach | 1.5% of the base, 10% flops; <= 24 um | 374 / 1,445; 21.6 / 20.6 um | 374 / 1,445 (1.69% / 10.42%, 11.8% flops); 20.6 / 20.7 um | as above |
-| scan chains | <= 400 flops, shifted | 72, longest 295, 1,025 and 12,367 compares | 72, longest 297, 1,035 and 13,183 compares | as above |
-| DRC | no violation beyond a stock block's rules | 0 (13,651 and 43,756 stock markers) | 0 (13,322 and 43,234 stock markers) | sign-off runs |
-| line latency, throughput | <= 300, 256 cycles | 284, 256 | 284, 256 | bench `workload` in the sign-off runs |
-| die area, partition / top | <= 8,500 / 57,650 um2 | 8,494.7 / 57,645 | 8,494.7 / 57,645 | sign-off runs |
-| partition utilization at global placement | 54 +/- 4%; <= 56.5% (2.1) | 58.0% | 55.9% | placement log of release21c-clean-chan |
-| placed setup at SS, partition | >= -42 ps | +4.8 ps | +20.0 ps | release21-area-step3 |
-| top's hand-off views against flat timing | optimistic by <= 5 ps | 13,404 arcs at SS, TT and FF in both modes; 1.0 ps (data), 0.4 ps (clock path) | 13,404 arcs; 0.7 ps (data), 0.5 ps (clock path) | release21c-clean-handoff |
+| target | limit | release 2.0 | release 2.1 | 2.1 run | column derivative, release 3.0 | 3.0 run |
+|---|---|---|---|---|---|---|
+| sign-off verdict, partition / top | SIGNOFF PASS | PASS (28) / PASS (30); release bars PASS | PASS (29) / PASS (30); release bars PASS (30) / PASS (31) | release21c-clean-chan, release21c-clean-top, release21c-clean-release | PASS (30); release bars PASS (31) | release30-clean-column, release30-clean-release |
+| mutants caught, partition / top | 26 of 30 and 14 of 20 | 26 / 26 of 30; 15 / 18 of 20 | 27 / 26 of 30; 15 / 18 of 20 (17 by the locked bench alone) | release21c-clean-chan, release21c-clean-top | 26 of 30; 18 of 20 (17 by the locked bench alone) | release30-clean-column, release30-clean-release |
+| setup at SS with OCV, partition / top | >= 0 ps | +12.3 / +37.1 ps | +25.5 / +35.2 ps | as above | +46.3 ps at the top | release30-clean-column |
+| hold at FF, partition / top | >= 0 ps; top >= +10 ps (2.1) | +9.9 / +6.8 ps | +8.6 / +12.7 ps | as above | +13.5 ps at the top, both modes | release30-clean-column |
+| the ECO's hold at FF against sign-off's, worst ends of both modes | within 1 ps (2.1) | not measured | 0.06 ps over 44 ends | release21c-clean-checks | 0.04 ps over 40 ends | release30-clean-checks |
+| top pins against release 2.0's | every signal pin and supply strap equal (2.1) | the 2.0 layout | 567 of 567 pins and 100 of 100 straps equal | as above | 567 pins and 50 straps equal to its own tables | release30-clean-checks |
+| flat setup at SS, flat hold at FF, both modes | >= 0 ps; hold >= +9 ps (2.1) | +6.2 / +6.9 ps | +12.3 / +12.3 ps | as above | +18.9 / +12.3 ps | release30-clean-checks |
+| clock insertion over every `clk_smp` sink, SS / FF | <= 600 ps | 433.1 / 265.0 ps | 435.1 / 265.1 ps | as above | 493.7 / 301.4 ps (partition pins 243.1 ps, budget 280) | release30-clean-checks |
+| clock spread over every `clk_smp` sink, SS / FF | <= 100 ps | 52.5 / 38.7 ps | 76.9 / 46.5 ps | as above | 76.4 / 45.4 ps | release30-clean-checks |
+| clock trunks on M5 and above, padding, reserved M7 tracks | no violation | 0, 0, 0 | 0, 0, 0 (longest stub 0.454 and 0.347 um) | as above | 0, 0, 0 (longest stub 0.310 um) | release30-clean-checks |
+| SLVT share of cells | <= 25% | 3.48% | 6.97% | as above | 6.93% | release30-clean-checks |
+| static IR per rail: partition, top, sum | 0.5%, 1.5%, 2% | VDD 0.338, 1.367, 1.705%; VSS 0.370, 1.341, 1.712% | VDD 0.338, 1.366, 1.704%; VSS 0.370, 1.340, 1.710% | sign-off runs, release21c-clean-checks | VDD 0.338, 1.340, 1.678%; VSS 0.370, 1.233, 1.603% | release30-clean-column, release30-clean-checks |
+| power at TT, workload, partition / top | <= 19.34 / 139.72 mW | 18.129 / 131.71 mW | 18.111 / 131.59 mW | sign-off runs (goals) | 131.47 mW (limit 132.05) | release30-clean-column (goals) |
+| own cells' power at TT (`power_mw - macro_power_mw`), partition / top | <= 1.36 / 4.69 mW (2.1) | 1.334 / 4.602 mW | 1.316 / 4.562 mW | sign-off runs (goals) | 4.435 mW (limit 5.02) | release30-clean-column (goals) |
+| idle power of the top's own cells and banks at TT | <= 6.49 mW | 6.311 mW | 6.254 mW | release21c-clean-checks | 6.203 mW | release30-clean-checks |
+| hold buffers at the top, each counted once | <= 675 (2.1) | 817 | 576 | as above | 654 | release30-clean-checks |
+| spares, partition / top, reach | 1.5% of the base, 10% flops; <= 24 um | 374 / 1,445; 21.6 / 20.6 um | 374 / 1,445 (1.69% / 10.42%, 11.8% flops); 20.6 / 20.7 um | as above | 1,411 (9.73%, 11.8% flops); 20.7 um | release30-clean-checks |
+| scan chains | <= 400 flops, shifted | 72, longest 295, 1,025 and 12,367 compares | 72, longest 297, 1,035 and 13,183 compares | as above | 72, longest 304, 13,687 compares | release30-clean-checks |
+| DRC | no violation beyond a stock block's rules | 0 (13,651 and 43,756 stock markers) | 0 (13,322 and 43,234 stock markers) | sign-off runs | 0 (43,835 stock markers) | release30-clean-column |
+| line latency, throughput | <= 300, 256 cycles | 284, 256 | 284, 256 | bench `workload` in the sign-off runs | 284, 256 | bench `workload` in release30-clean-column |
+| die area, partition / top | <= 8,500 / 57,650 um2 | 8,494.7 / 57,645 | 8,494.7 / 57,645 | sign-off runs | 58,299 um2, 153.792 x 379.08 um (slot 175 x 380 um, 66,500 um2) | release30-clean-column |
+| partition utilization at global placement | 54 +/- 4%; <= 56.5% (2.1) | 58.0% | 55.9% | placement log of release21c-clean-chan | the 2.1 partition | - |
+| placed setup at SS, partition | >= -42 ps | +4.8 ps | +20.0 ps | release21-area-step3 | +45.6 ps at the top, +20.0 ps flat | release30a-place |
+| top's hand-off views against flat timing | optimistic by <= 5 ps | 13,404 arcs at SS, TT and FF in both modes; 1.0 ps (data), 0.4 ps (clock path) | 13,404 arcs; 0.7 ps (data), 0.5 ps (clock path) | release21c-clean-handoff | 13,404 arcs; 0.9 ps (data), 0.5 ps (clock path) | release30-clean-handoff-column |
 
 The 2.1 partition holds 22,904 placed standard cells and the top 16,680
 (sign-off runs, placed cells), against 24,272 and 17,182 in 2.0. The frame
 end after the last line's strobe was not measured again: release 2.1 adds or
 removes no stage, so it stays 535 cycles (release 2.0).
 
-## Release 3.0 in progress: the column derivative
+## Release 3.0: the column derivative
 
 Release 3.0 adds the column derivative as a third sign-off configuration,
 built from the same commit as the 1.6:1 block (implementation plan, section
 Release 3.0: the column derivative; design review rows R30-1 to R30-4 and
-R12-1 to R12-7). The four partitions stand in one column at the west, the 16
-banks in two columns of eight east of them with each output lane's cluster
-beside its `out_data` pins, and the registers that write the banks in a
-middle band at the second channel. The clock trunk splits at the second
-channel into equal branches to the first and third channels. The 1.6:1
-block's final DEFs still equal release 2.1's in every section (run
-`release30a-def-compare`).
+R12-1 to R12-7). It is the `nile_idm` module, unchanged, in a die of 153.792
+by 379.08 um for a slot of at most 175 by 380 um. The four partitions stand in
+one column at the west, the 16 banks in two columns of eight east of them
+with each output lane's cluster beside its `out_data` pins, and the registers
+that write the banks in a middle band at the second channel. The clock trunk
+splits at the second channel into equal branches to the first and third
+channels. The 1.6:1 block's final DEFs equal release 2.1's in every section,
+in the development build (run `release30a-def-compare`) and in the release
+build (run `release30-clean-def-compare`).
 
-The derivative's third full pass in the development build signs off and
-meets every target (runs `release30a-signoff` and `release30a-checks`, run
-record Release 3.0: the column derivative's first passes). It is not released
-until the release build of its commit:
+The changes:
 
-| target | limit | `nile_idm_column` | run |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS (30 checks) | release30a-signoff |
-| outline | within 175 x 380 um | 153.792 x 379.08 um, 58,299 um² | release30a-signoff |
-| placed setup at SS, top / flat | >= -42 ps | +45.6 / +20.0 ps | release30a-place |
-| setup at SS with OCV, top / flat | >= 0 ps | +46.3 / +18.9 ps | release30a-signoff, release30a-checks |
-| hold at FF, top / flat, both modes | >= +10 / +9 ps | +13.5 / +12.3 ps | as above |
-| hold buffers at the top | <= 675 | 654 | release30a-checks |
-| insertion / spread over every `clk_smp` sink at SS | <= 600 / 100 ps | 493.7 / 76.4 ps | release30a-checks |
-| partition clock pins at SS | <= 280 ps | 243.1 ps, within 0.2 ps of each other | release30a-checks |
-| static IR, top and sum, VDD / VSS | 1.5%, 2% | 1.340 / 1.233%; 1.678 / 1.603% | release30a-signoff, release30a-checks |
-| power at TT, total / own cells | <= 132.05 / 5.02 mW | 131.47 / 4.435 mW | release30a-signoff (goals) |
-| clock layers, padding, reserved M7 tracks | no violation | 0, 0, 0 (longest stub 0.310 um) | release30a-checks |
-| SLVT share | <= 25% | 6.93% | release30a-checks |
-| scan chains | <= 400 flops, shifted | 72, 13,687 compares | release30a-checks |
-| idle power of the top's own cells and banks | <= 6.49 mW | 6.203 mW | release30a-checks |
-| latency, throughput | <= 300, 256 cycles | 284, 256 | release30a-signoff |
+- The top's grid, port buffers, clock, match, scan order and bump sites are
+  procedures and steps in `flow/common`, shared by both tops, and the
+  derivative's own scripts in `flow/nile_idm_column` place its partitions,
+  banks, pins, register groups and trunk. Its constraints source the top's.
+- `make signoff` signs off all three configurations, runs the own checks of
+  both tops (`checks`, `checks-column`) and writes both hand-off sets
+  (`handoff`, `handoff-column`). CI runs the derivative's lock and design
+  checks, its early sign-off and its floorplan check, which a copy taller
+  than the slot must fail.
+- The derivative's pins are held to its own tables,
+  `flow/nile_idm_column/pins.tsv` and `supply_pins.tsv`, written from its
+  build, so that a later release can keep them.
 
-The first pass missed flat setup at SS by 7.7 ps on `out_ready` and the clock
-layer rule by a 0.63 um jog, and the second flat setup by 10.7 ps on
-`scan_in[69]` and the hold buffer bound with 683. The fixes are in the plan,
-section First full passes. Open for the derivative:
+Three passes in the development build closed the derivative (run record
+Release 3.0: the column derivative's first passes). The first missed flat
+setup at SS by 7.7 ps on `out_ready` and the clock layer rule by a 0.63 um
+jog, and the second flat setup by 10.7 ps on `scan_in[69]` and the hold buffer
+bound with 683. Each was fixed at its cause (plan, section First full passes),
+and the release build repeats the third pass's layout exactly.
 
-- The release build, its hand-off set and its pin tables.
+### Still open
+
 - The spread over every sink grows with the sample input flops, which are
-  leaves of the top's tree beside the partitions, about 260 um from its root.
-  It reads 76.4 ps at SS in the third pass and read 84.0 ps in the second.
+  leaves of the top's tree beside the partitions, about 260 um from its root:
+  76.4 ps at SS against the 100 ps limit, and 84.0 ps in the second pass.
 - The clock layer rule at the derivative rests on the placement of the branch
-  buffers and the width of the middle band, which five trials set; the rule
-  is still placement-sensitive there, as at the 1.6:1 top.
-- The port timing moves with the longer tree: the mean register arrival is
+  buffers and the width of the middle band, which five trials set. The rule is
+  placement-sensitive there, as at the 1.6:1 top.
+- The derivative's frozen outline, 153.792 by 379.08 um, is a goal of its own
+  configuration. The locked limits hold the slot's 66,500 um² only.
+- The port timing of the derivative is its own: the mean register arrival is
   54.8 ps later at SS than in the 1.6:1 block (integration notes, section
-  Column derivative).
+  Column derivative). The derivative's view arcs were not compared with the
+  1.6:1 block's.
+- The open items of release 2.1 below stand for both tops.
 
 ## Release 2.1
 
@@ -208,7 +224,7 @@ The top's hold buffers by class (`make check-hold-buffers`, with the first
 2.0 pass rebuilt from its commit):
 
 | class | first 2.0 pass | release 2.0 | first 2.1 build | release 2.1 |
-|---|---|---|---|---|
+|---|---|---|---|---|---|---|
 | bank write and read ports | 28 | 173 | 129 | 160 |
 | steering flops (pixel hop) | 271 | 296 | 120 | 95 |
 | sample inputs | 107 | 105 | 81 | 110 |
@@ -380,8 +396,9 @@ the guide in [tools/](tools/).
 | `make bench-long` | the counter and frame-tag wrap run (about two minutes) |
 
 CI runs `.ci/run`, which calls `make ci`. On a fresh clone with an empty home
-folder it passed in 810 s (run `release21c-ci`), with the faults of both levels
-and every bench run from an unknown start.
+folder it passed in 612 s (run `release30a-ci`), with the faults of both levels,
+every bench run from an unknown start, and the derivative's placement and
+floorplan check.
 
 ## Layout of the repository
 
