@@ -371,7 +371,9 @@ the guide in [tools/](tools/).
 | `make ci` | the test command: lock, design, bench, faults, coverage and mutants of both levels, the lock and design checks of the column derivative, the channel mask run, the clock gate run with the bank branch probe and its broken line buffers, the bank branch path check on the synthesized top and on broken copies, the FFT unit bench, the four-state reset check, synthesis and placement of the partition at 833 ps, equivalence of its placed netlist with the RTL, early sign-off of all three configurations, the macro model pin check, the floorplan checks of the partition and of the placed derivative (and of a copy taller than its slot, which must fail) and the top's pin table against its synthesized ports |
 | `make signoff` | rebuilds both levels and the column derivative from the sources to GDS, with the hold ECO of each top on sign-off's parasitics of its routed layout, runs `signoff --record` on `nile_chan`, `nile_idm` and `nile_idm_column`, then the own checks, the channel mask run and the hand-off set |
 | `make release` | the release bars of `signoff` on all three configurations, on the last build |
-| `make checks-column` | the top's own checks on the column derivative's layout and sign-off run, with its clock insertion shares |
+| `make checks-column` | the top's own checks on the column derivative's layout and sign-off run, with its clock insertion shares, and its pins against its tables |
+| `make handoff-column` | the derivative's hand-off set in `build/handoff_column`, with the files of the 1.6:1 set under the name `nile_idm_column` |
+| `make pin-table-column PIN_TABLE_BUILD=DIR`, `make check-pins-column` | the derivative's pin and supply tables, written from a checkout of this commit with its build; the final DEF and abstract against them; `-bad` on moved copies |
 | `make place-column`, `make layout-column`, `make eco-column` | the derivative's layout to global placement, to GDS, and its timing ECO |
 | `make placed-classes PLACED_TOP=nile_idm_column` | the worst placed path of each class of the top's paths at SS; `check-placed-flat` takes the same `PLACED_TOP` |
 | `make checks` | the project's own checks: flat timing, clock insertion and spread, SLVT share, IR sum, the three layout rules, scan shift, the bank branch path, the hold buffer count, idle power, spares, the top's pins against the pin tables and the ECO's hold against sign-off's |
@@ -391,7 +393,7 @@ the guide in [tools/](tools/).
 | `make pin-table PIN_TABLE_BUILD=DIR` | the top's pin and supply tables, written again from a release 2.0 checkout with its build |
 | `make check-pins`, `make pin-table-ports` | the final top's pins and straps against the tables; the tables against the synthesized ports; `-bad` on moved copies |
 | `make hold-agreement` | the ECO's hold figures at FF against sign-off's of the last run; `-bad` on a raised slack |
-| `make port-timing PORT_BUILD=DIR`, `make port-arcs PORT_BASE=DIR PORT_NEW=DIR` | the clock arrivals at the top's port registers of a build, and the hand-off view arcs that moved by more than 5 ps between two builds; `port-mean-bad` runs the arrivals without the readout's registers, which must fail |
+| `make port-timing PORT_BUILD=DIR`, `make port-arcs PORT_BASE=DIR PORT_NEW=DIR` | the clock arrivals at the top's port registers of a build (`PORT_TOP=nile_idm_column` for the derivative), and the hand-off view arcs that moved by more than 5 ps between two builds; `port-mean-bad` runs the arrivals without the readout's registers, which must fail |
 | `make def-compare DEF_BASE=DIR` | both levels' final DEFs against those of another build folder, section by section; `-bad` on a copy with one cell moved |
 | `make bench-long` | the counter and frame-tag wrap run (about two minutes) |
 
