@@ -201,3 +201,4 @@ release30-clean-checks,2026-12-27,all,make -k checks and make checks-column,18.9
 release30-clean-handoff,2026-12-27,nile_idm,make handoff,,,,,,,43 files; manifest names release 3.0 and commit cfc1334 clean; 13404 arcs, 0.7 ps data and 0.5 ps clock path
 release30-clean-handoff-column,2026-12-27,nile_idm_column,make handoff-column,,,,,,,44 files; manifest names release 3.0 and commit cfc1334 clean; 13404 arcs at SS TT FF both modes, 0.9 ps data and 0.5 ps clock path optimism; SDC read back within 1 ps
 release30-clean-release,2026-12-27,all,make release,,,,,,,SIGNOFF PASS nile_chan (30 checks; mutants 27 of 30 and 15 of 20), nile_idm (31; 26 of 30 and 17 of 20) and nile_idm_column (31; 26 of 30 and 17 of 20) by the locked bench; release exit 0 after 5636 s from the start of make signoff
+release30-ci,2026-12-27,all,.ci/run,,,,,,,fresh clone of 8070bc2 with an empty HOME: ci: passed in 604 s; lock not applicable without a lock beside the clone
