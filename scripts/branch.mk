@@ -28,7 +28,7 @@ BRANCH_BAD_CASES := \
   "loop loop 12\]\.u_write 1 fault, loop at net"
 
 check-bank-branch-bad: synth-top
-	@mkdir -p $(BRANCH_DIR)
+	@$(call fresh,$(BRANCH_DIR))
 	@failed=0; \
 	for case in $(BRANCH_BAD_CASES); do \
 	  read -r name fault gates count unit expected <<< "$$case"; \

@@ -28,6 +28,10 @@ CHECK_CELL_MODELS := $(wildcard $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_*.v) $(
 
 .PHONY: checks check-flat check-clock check-vt check-ir check-rules check-scan clock-share
 
+# Empty a check's results folder first, so that a result of an earlier run
+# can't stand for one that this run failed to write
+fresh = rm -rf $(1); mkdir -p $(1)
+
 # Run every check
 # Call it with make -k, so that a failed check does not stop the others.
 checks: check-flat check-clock check-vt check-ir check-rules check-scan check-bank-branch check-hold-buffers check-idle-power check-spares check-pins check-pins-bad
@@ -48,7 +52,7 @@ FLAT_SESSIONS := func:SS:setup,hold func:FF:hold shift:SS:setup,hold shift:FF:ho
 FLAT_HOLD_FLOOR_FF := 9.0
 
 check-flat:
-	@rm -rf $(CHECKS_DIR)/flat; mkdir -p $(CHECKS_DIR)/flat; failed=0; \
+	@$(call fresh,$(CHECKS_DIR)/flat); failed=0; \
 	for session in $(FLAT_SESSIONS); do \
 	  IFS=: read -r mode corner checks <<< "$$session"; \
 	  echo "check-flat: $$mode $$corner"; \
@@ -90,40 +94,55 @@ grep "^clock_tree: \|^flat_timing: FAIL" $(CHECKS_DIR)/clock/$(1)_$(2).log | tee
 endef
 
 check-clock:
-	@rm -rf $(CHECKS_DIR)/clock; mkdir -p $(CHECKS_DIR)/clock; failed=0; \
+	@$(call fresh,$(CHECKS_DIR)/clock); failed=0; \
 	$(foreach level,nile_chan nile_idm,$(foreach corner,SS FF,$(call clock_session,$(level),$(corner)))) \
 	[ $$failed -eq 0 ] || { echo "check-clock: FAIL, logs in $(CHECKS_DIR)/clock"; exit 1; }; \
 	echo "check-clock: PASS"
 
 # SLVT share of the placed cells
 check-vt:
+	@$(call fresh,$(CHECKS_DIR)/vt)
 	python3 scripts/vt_share.py --partition $(CHECK_CHAN_FINAL)/nile_chan.def --top $(CHECK_TOP_DEF) \
 	  --out $(CHECKS_DIR)/vt
 
 # Static IR drop of both levels added
 check-ir:
+	@$(call fresh,$(CHECKS_DIR)/ir)
 	python3 scripts/ir_sum.py --partition $(CHAN_SIGNOFF)/report.json --top $(TOP_SIGNOFF)/report.json \
 	  --out $(CHECKS_DIR)/ir
 
 # Manufacturability rules on both levels, then their report
+# Every rule runs even where one fails, so that the report lists each result
+# of this run, and a rule that fails or can't run fails the target.
+RULE_RESULTS = $(CHECKS_DIR)/rules
+
+# $(1) rule and level, $(2) command
+define rule_run
+echo "check-rules: $(1)"; \
+$(2) --out $(RULE_RESULTS)/$(1) || { echo "check-rules: $(1) FAIL"; failed=1; };
+endef
+
 check-rules:
-	@mkdir -p $(CHECKS_DIR)/rules
-	-python3 scripts/rule_clock_layers.py --level nile_chan --def $(CHECK_CHAN_FINAL)/nile_chan.def \
-	  $(addprefix --lef ,$(CHECK_CHAN_LEF)) --out $(CHECKS_DIR)/rules/clock_layers/nile_chan
-	-python3 scripts/rule_clock_layers.py --level nile_idm --def $(CHECK_TOP_DEF) \
-	  $(addprefix --lef ,$(CHECK_TOP_LEF)) --out $(CHECKS_DIR)/rules/clock_layers/nile_idm
-	-python3 scripts/rule_padding.py --level nile_chan --def $(CHECK_CHAN_FINAL)/nile_chan.def \
-	  $(addprefix --lef ,$(CHECK_CELL_LEF)) --out $(CHECKS_DIR)/rules/padding/nile_chan
-	-python3 scripts/rule_padding.py --level nile_idm --def $(CHECK_TOP_DEF) \
-	  $(addprefix --lef ,$(CHECK_CELL_LEF)) --out $(CHECKS_DIR)/rules/padding/nile_idm
-	-$(CHECK_PYTHON) scripts/rule_reserved_tracks.py --level nile_idm --gds $(CHECK_TOP_GDS) \
-	  --def $(CHECK_TOP_DEF) --deck $(CHECK_DECK) --out $(CHECKS_DIR)/rules/reserved_tracks/nile_idm
-	python3 scripts/rules_report.py --results $(CHECKS_DIR)/rules --out $(CHECKS_DIR)/rules/report.rst \
-	  --expect clock_layers/nile_chan clock_layers/nile_idm padding/nile_chan padding/nile_idm reserved_tracks/nile_idm
+	@$(call fresh,$(RULE_RESULTS)); failed=0; \
+	$(call rule_run,clock_layers/nile_chan,python3 scripts/rule_clock_layers.py --level nile_chan \
+	  --def $(CHECK_CHAN_FINAL)/nile_chan.def $(addprefix --lef ,$(CHECK_CHAN_LEF))) \
+	$(call rule_run,clock_layers/nile_idm,python3 scripts/rule_clock_layers.py --level nile_idm \
+	  --def $(CHECK_TOP_DEF) $(addprefix --lef ,$(CHECK_TOP_LEF))) \
+	$(call rule_run,padding/nile_chan,python3 scripts/rule_padding.py --level nile_chan \
+	  --def $(CHECK_CHAN_FINAL)/nile_chan.def $(addprefix --lef ,$(CHECK_CELL_LEF))) \
+	$(call rule_run,padding/nile_idm,python3 scripts/rule_padding.py --level nile_idm \
+	  --def $(CHECK_TOP_DEF) $(addprefix --lef ,$(CHECK_CELL_LEF))) \
+	$(call rule_run,reserved_tracks/nile_idm,$(CHECK_PYTHON) scripts/rule_reserved_tracks.py --level nile_idm \
+	  --gds $(CHECK_TOP_GDS) --def $(CHECK_TOP_DEF) --deck $(CHECK_DECK)) \
+	python3 scripts/rules_report.py --results $(RULE_RESULTS) --out $(RULE_RESULTS)/report.rst \
+	  --expect clock_layers/nile_chan clock_layers/nile_idm padding/nile_chan padding/nile_idm reserved_tracks/nile_idm \
+	  || failed=1; \
+	[ $$failed -eq 0 ] || { echo "check-rules: FAIL, results in $(RULE_RESULTS)"; exit 1; }; \
+	echo "check-rules: PASS"
 
 # Scan shift through every chain, the partition alone and the top with its partitions
 check-scan:
-	@failed=0; \
+	@$(call fresh,$(CHECKS_DIR)/scan); failed=0; \
 	python3 scripts/scan_shift.py --top nile_chan --netlist $(CHAN_SIGNOFF)/layout/final.v \
 	  $(addprefix --model ,$(wildcard models/*.sv)) $(addprefix --cell-model ,$(CHECK_CELL_MODELS)) --clock clk_smp \
 	  --simulator "$(SCAN_SIMULATOR)" --out $(CHECKS_DIR)/scan/nile_chan || failed=1; \
@@ -167,7 +186,7 @@ endef
 
 .PHONY: check-spare-clock-bad
 check-spare-clock-bad: $(CHAN_PNR)/12_final.odb
-	@rm -rf $(SPARE_BAD_DIR); mkdir -p $(SPARE_BAD_DIR)
+	@$(call fresh,$(SPARE_BAD_DIR))
 	@for stage in 7_global_place 8_detail_place 12_final; do \
 	  env FLOW_LEVEL=nile_chan FLOW_RESULTS=$(CHAN_PNR) FLOW_THREADS=$(CHECK_THREADS) FLOW_SDC=constraints/nile_chan.sdc \
 	    BAD_STAGE=$$stage BAD_OUT=$(SPARE_BAD_DIR) $(CHECK_STA) scripts/spare_bad_copy.tcl \

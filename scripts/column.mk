@@ -19,7 +19,7 @@ COLUMN_CHECK_VARS = CHECKS_DIR=$(COLUMN_CHECKS_DIR) TOP_SIGNOFF=$(COLUMN_SIGNOFF
 .PHONY: checks-column
 
 checks-column:
-	@mkdir -p $(COLUMN_CHECKS_DIR); failed=0; \
+	@$(call fresh,$(COLUMN_CHECKS_DIR)); failed=0; \
 	for check in $(COLUMN_CHECKS); do \
 	  echo "checks-column: $$check"; \
 	  $(MAKE) --no-print-directory $(COLUMN_CHECK_VARS) $$check > $(COLUMN_CHECKS_DIR)/$$check.log 2>&1 \

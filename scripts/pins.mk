@@ -37,7 +37,7 @@ pin-table-ports-bad: $(PIN_TOP_NETLIST)
 # Compare every pin of the final top DEF and abstract LEF with the tables
 check-pins:
 	@$(MAKE) --no-print-directory handoff-abstract
-	@mkdir -p $(PIN_CHECK_DIR)
+	@$(call fresh,$(PIN_CHECK_DIR))
 	@failed=0; \
 	python3 scripts/pin_table.py check --table $(PIN_TABLE) --supply-table $(SUPPLY_TABLE) --def $(CHECK_TOP_DEF) \
 	  | tee $(PIN_CHECK_DIR)/def.txt || failed=1; \

@@ -19,6 +19,7 @@ HOLD_COMMAND = python3 scripts/hold_buffers.py --top nile_idm $(addprefix --libe
   $(addprefix --model ,$(CHECK_MODELS)) --netlist $(HOLD_PARTITION_NETLIST)
 
 check-hold-buffers:
+	@$(call fresh,$(CHECKS_DIR)/hold_buffers)
 	$(HOLD_COMMAND) --netlist $(HOLD_NETLIST) --label $(HOLD_LABEL) \
 	  $(if $(HOLD_MAX_TOTAL),--max-total $(HOLD_MAX_TOTAL)) $(if $(HOLD_MAX_BANK),--max-bank $(HOLD_MAX_BANK)) \
 	  --out $(CHECKS_DIR)/hold_buffers
@@ -28,7 +29,7 @@ check-hold-buffers:
 HOLD_BAD_DIR := $(CHECKS_DIR)/hold_buffers_bad
 
 check-hold-buffers-bad:
-	@mkdir -p $(HOLD_BAD_DIR)
+	@$(call fresh,$(HOLD_BAD_DIR))
 	@printf '%s\n' '// Top with an unknown cell, written by scripts/recovery.mk' \
 	  'module nile_idm (clk_smp, scan_in, scan_out);' ' input clk_smp;' ' input scan_in;' ' output scan_out;' \
 	  ' wire net1;' ' wire net2;' ' BUFx2_ASAP7_75t_R hold1 (.A(scan_in), .Y(net1));' \
@@ -68,13 +69,14 @@ IDLE_COMMAND = python3 scripts/idle_power.py --top nile_idm \
   --power-tool "$(IDLE_POWER_TOOL)" --threads $(CHECK_THREADS) --settle $(IDLE_SETTLE) --window $(IDLE_WINDOW)
 
 check-idle-power:
+	@$(call fresh,$(CHECKS_DIR)/idle_power)
 	$(IDLE_COMMAND) $(if $(IDLE_MAX_TOP_MW),--max-top-mw $(IDLE_MAX_TOP_MW)) --out $(CHECKS_DIR)/idle_power
 
 # Bad input, which must fail: a VCD that holds none of the design's nets
 IDLE_BAD_DIR := $(CHECKS_DIR)/idle_power_bad
 
 check-idle-power-bad:
-	@mkdir -p $(IDLE_BAD_DIR)
+	@$(call fresh,$(IDLE_BAD_DIR))
 	@printf '%s\n' '$$timescale 1ps $$end' '$$scope module idle_tb $$end' '$$scope module dut $$end' \
 	  '$$var wire 1 ! other $$end' '$$upscope $$end' '$$upscope $$end' '$$enddefinitions $$end' '#0' '0!' '#1000' '1!' \
 	  > $(IDLE_BAD_DIR)/empty.vcd
