@@ -135,17 +135,18 @@ Sample stream and pixel periods
 The ADC interface delivers one sample per channel in every cycle and raises
 ``smp_period`` every 256 cycles, in the cycle of sample 0 of each period. Call
 that cycle t0. Sample n of the period (0 to 255) is at the ports in cycle t0 + n.
-All four channels share the strobe. The strobe is expected to be exactly periodic;
-a strobe that comes early restarts the period count, and the design is only
-specified for a periodic strobe.
+All four channels share the strobe. The first strobe after a sample reset may
+come in any cycle, and a frame accepted before it waits for it. From then the
+strobe is expected to be exactly periodic. A strobe that comes early restarts
+the period count, and the design is only specified for a periodic strobe.
 
 Per-channel signal chain
 ------------------------
 
-The arithmetic below is exact. ``W`` is the FFT word width ``FFT_WIDTH``
-(planned 18, allowed 16 to 20). ``>>>`` is an arithmetic shift right (floor
-division by a power of two), and ``sat_W(v)`` clamps v to the signed W-bit range
--2^(W-1) to 2^(W-1)-1.
+The arithmetic below is exact. ``W`` is the FFT word width ``FFT_WIDTH``, 20 in
+this block (the partition allows 16 to 20). ``>>>`` is an arithmetic shift right
+(floor division by a power of two), and ``sat_W(v)`` clamps v to the signed
+W-bit range -2^(W-1) to 2^(W-1)-1.
 
 Window
    s is the signed 12-bit sample and c bits 17:0 of coefficient word n (unsigned).
@@ -233,7 +234,9 @@ driven straight from a flop.
    * - ``rst_smp_n``
      - in
      - 1
-     - reset from the top, already synchronous to ``clk_smp``, active low
+     - reset from the top, already synchronous to ``clk_smp``, active low.
+       ``pix_*``, ``mem_ack`` and ``mem_rdata`` take their reset values by the
+       fourth rising edge that samples it low
    * - ``smp_data``, ``smp_period``
      - in
      - 12, 1
@@ -249,7 +252,7 @@ driven straight from a flop.
    * - ``mem_addr``
      - in
      - 8
-     - coefficient word 0 to 255, or bin 0 to 127 in bits 6:0
+     - coefficient word 0 to 255, or bin 0 to 127 in bits 6:0 (bit 7 ignored)
    * - ``mem_wdata``
      - in
      - 64
@@ -292,7 +295,8 @@ Table port
    holds until the next read and is not changed by a write. ``mem_req`` is only raised while ``ctl_run`` is low. After its
    reset the partition ignores ``mem_req`` until it has seen it low, so the top
    keeps ``mem_req`` low for at least two cycles after the partition's reset ends. ``mem_ack``
-   falls within 8 cycles of ``mem_req`` falling.
+   rises within 8 cycles of ``mem_req`` rising and falls within 8 cycles of
+   ``mem_req`` falling.
 
 Pixels, lines and the line ring
 -------------------------------
@@ -333,20 +337,23 @@ high on beat 15. ``out_tag`` is the same for all beats of a line: bits 4:0 hold 
 line number within its frame and bits 15:5 the frame number (accepted triggers
 since the sample-domain reset, first frame 0, modulo 2048). While ``out_valid`` is
 high and ``out_ready`` low, ``out_valid``, ``out_data``, ``out_tag`` and ``out_last`` hold.
-``out_valid`` is low during and after a sample-domain reset until a line is
-complete. ``out_valid`` never depends on ``out_ready`` in the same cycle, and it is
-low for one cycle after every accepted beat, so a line takes at least 32 cycles
-at the port. This keeps ``out_ready`` off the enables of the 273 output flops and
-is far inside the rate of one line every 64 cycles that four channels need.
+At a sample-domain reset a beat can still be shown and taken, with its line's
+data, up to the fifth rising edge that samples ``rst_smp_n`` low. From that edge
+``out_valid`` is low until a line is complete after the reset, and a line being
+sent is cut there without its last beat. ``out_valid`` never depends on
+``out_ready`` in the same cycle, and it is low for one cycle after every
+accepted beat, so a line takes at least 32 cycles at the port. This keeps
+``out_ready`` off the enables of the 273 output flops and still gives eight
+times the line rate that the block needs (section Throughput).
 
 Line latency
    For a line whose last sample (sample 255) is at the ports in cycle t, with
-   ``out_ready`` high and no line waiting ahead of it, the first beat is at
-   ``out_valid`` by cycle t + 300.
+   ``out_ready`` high and every earlier line sent by the time this line is
+   complete, the first beat is at ``out_valid`` by cycle t + 300.
 
 Throughput
-   One line per channel every 256 cycles, sustained for a frame of 32 lines with
-   ``out_ready`` high.
+   One line, which carries all four channels, every 256 cycles, sustained for a
+   frame of 32 lines with ``out_ready`` high.
 
 Frames
 ------
@@ -372,7 +379,9 @@ next accepted trigger.
   ``TRIG_IGNORED``, including those while the frame in flight finishes.
 - ``ctl_run`` rises at least four cycles before the strobe of line 0 and falls
   in the cycle after the last line's ``pix_last`` from ``u_chan0`` reaches the
-  steering flops. The frame ends with that edge. A trigger before the first
+  steering flops. The frame ends with that edge. At the ports, a trigger 535 or
+  more cycles after the strobe of the frame's last line is outside the frame,
+  and one in an earlier cycle is inside it. A trigger before the first
   strobe after a sample reset can give a short run pulse before the one that
   carries line 0, so a partition must restart cleanly after any run length.
 
@@ -392,22 +401,29 @@ Trigger count (changed in release 1.4)
    A write to ``CTRL`` takes effect at the ``apb_pclk`` edge that ends its setup
    phase, or at a later edge while ``apb_pready`` is held low in the first
    cycles after an APB reset. Call E the first ``clk_smp`` rising edge after the
-   ``apb_pclk`` edge at which a write changes ``ENABLE``. A ``trig_event`` pulse sampled at edge E or earlier is
-   decided with the old value, one sampled at E + 2 or later with the new value,
-   and one sampled at E + 1 with either, so it can land in either counter. It is
-   counted in exactly one of them.
+   ``apb_pclk`` edge at which a write changes ``ENABLE``. An APB reset clears
+   ``ENABLE`` at the third rising edge of ``apb_pclk`` that samples
+   ``apb_presetn`` low, and E counts from that edge. A ``trig_event`` pulse
+   sampled at edge E or earlier is decided with the old value, one sampled at
+   E + 2 or later with the new value, and one sampled at E + 1 with either, so
+   it can land in either counter. It is counted in exactly one of them.
 
-``STATUS.BUSY`` is set while the sample domain sees ``CTRL.ENABLE`` set, or a frame
-is in progress. It crosses to the APB side through a synchronizer that resets to
-busy. After ``CTRL.ENABLE`` is cleared, ``STATUS.BUSY`` therefore stays set until the
-sample domain has seen the clear and no frame remains.
+``STATUS.BUSY`` is set while the sample domain is in reset, sees ``CTRL.ENABLE``
+set, or has a frame in progress. After ``CTRL.ENABLE`` is cleared, ``STATUS.BUSY``
+therefore stays set until the sample domain has seen the clear and no frame
+remains. The ``STATUS`` bits cross to the APB side through two-flop
+synchronizers. A ``STATUS`` read shows the sample domain as it was one to three
+``apb_pclk`` cycles before the end of its setup phase, and an access is refused
+for ``BUSY`` or ``SMP_RESET`` on the same values.
 
 Registers
 ---------
 
 The APB address is 16 bits. Registers answer in the access phase with no wait
-state, except the counters, which are read from the sample domain through the
-table handshake and take wait states.
+state, except the counters and the tables, which are reached in the sample
+domain through the table handshake and take wait states. A table or counter
+access takes at most five wait states, and up to five more when it starts while
+``apb_pready`` is held low after an APB reset.
 
 .. list-table::
    :header-rows: 1
@@ -475,8 +491,9 @@ Unused register bits read 0 and ignore writes. A bin word is written as two
 halves: a write of the lower half (bit 2 = 0) is held in the APB domain and
 changes no table, and the write of the upper half commits the whole 64-bit word
 (upper half from this write, lower half from the held value). The held value is
-shared by all bins and channels and resets to 0. A read of either half reads the
-whole word from the table and returns that half.
+shared by all bins and channels. It is kept until the next lower-half write or
+an APB reset, which sets it to 0. A read of either half reads the whole word
+from the table and returns that half.
 
 Errors
    The access ends with ``apb_pslverr`` high, changes nothing and reads 0 when:
@@ -492,8 +509,10 @@ Errors
 
    If the sample domain enters reset after a table or counter request has been
    raised and before it is acknowledged, the access ends with ``apb_pslverr``. A
-   write may or may not have reached the table, and a read returns 0. Any access
-   to the sample domain that ends OKAY took effect exactly once.
+   write may or may not have reached the table, and a read returns 0. A table
+   write in progress when ``apb_presetn`` falls may or may not have reached the
+   table either. Any other access to the sample domain that ends OKAY took
+   effect exactly once.
 
 Read data
    ``apb_prdata`` is 0 in every ``apb_pclk`` cycle except one in which
@@ -568,8 +587,11 @@ First cycles after a reset
    While its reset synchronizer holds the APB logic in reset, and for three
    ``apb_pclk`` cycles after, ``apb_pready`` is low, so an access started in the
    first cycle after ``apb_presetn`` rises takes wait states and then completes
-   normally. The three cycles let ``STATUS.BUSY`` and ``STATUS.SMP_RESET`` leave their
-   reset value (set) before the first access is decided. Counting from the first cycle that samples
+   normally. A transfer that the master keeps open through the block's APB
+   reset is served once after the reset, as one that starts in the first cycle
+   after it, and ``apb_pready`` stays low until then. The three cycles let
+   ``STATUS.BUSY`` and ``STATUS.SMP_RESET`` leave their reset value (set) before
+   the first access is decided. Counting from the first cycle that samples
    ``rst_smp_n`` high as cycle 0, a trigger in cycles 0 to 7 is ignored and not
    counted, and one in cycle 8 or later is handled normally. ``STATUS.SMP_RESET`` falls within four
    ``apb_pclk`` cycles after ``rst_smp_n`` rises, and from then table accesses are

@@ -538,8 +538,13 @@ The points that the top leaves uncovered are these:
    * - ``idm_frame``, the period phase held at all ones
      - 511 cycles without a strobe, which a periodic strobe never gives
    * - ``idm_handshake``, the request still seen high in ``WAIT_LOW``
-     - an APB request still seen high by the sample side in the first cycle
-       after its reset
+     - unreachable, because the request synchronizer is reset with the sample
+       domain, so ``WAIT_LOW`` moves to ``IDLE`` at the first edge after the
+       reset whatever the APB side holds. A request pending at a sample reset
+       is kept from being served after it by the minimum reset of 48 cycles.
+       The APB side drops the request within three ``apb_pclk`` cycles of the
+       sample domain entering reset, about 8 ns before the sample side samples
+       it again (at 833 ps and 100 MHz)
 
 Mutants that survive
 --------------------

@@ -106,8 +106,10 @@ module idm_handshake (
     end
   end
 
-  // Serve the request in the sample domain. After a reset the request must
-  // first be seen low, because the APB side may still hold one from before.
+  // Serve the request in the sample domain. WAIT_LOW moves to IDLE at the
+  // first edge after a reset, because the request synchronizer resets with
+  // this side. The APB side drops a request pending at the reset well inside
+  // the minimum reset length, which keeps it from being served afterwards.
   always_ff @(posedge clk_smp) begin
     if (!smp_reset_n) begin
       state   <= WAIT_LOW;
