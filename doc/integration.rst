@@ -16,8 +16,11 @@ derivative for a tall slot (section Column derivative). A chip that takes the
 release bars with the locked testbench, which checks ``apb_prdata`` outside
 reads (Nile-IDM verification, section Read data outside reads), in runs
 ``release30-clean-chan``, ``release30-clean-top``, ``release30-clean-column``
-and ``release30-clean-release``. The 1.6:1 block's figures below are those of
-release 2.1, which the 3.0 build gave again.
+and ``release30-clean-release``. The hand-off sets are built from commit
+61eebb5, which gives the same layouts and figures (runs
+``release30b-clean-*``), and each manifest names that commit. The 1.6:1
+block's figures below are those of release 2.1, which the 3.0 build gave
+again.
 
 Release 2.1 keeps the function, ports, outline, port budgets, latency and
 period of release 2.0, and every pin and supply strap of the top is where

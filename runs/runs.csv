@@ -202,3 +202,13 @@ release30-clean-handoff,2026-12-27,nile_idm,make handoff,,,,,,,43 files; manifes
 release30-clean-handoff-column,2026-12-27,nile_idm_column,make handoff-column,,,,,,,44 files; manifest names release 3.0 and commit cfc1334 clean; 13404 arcs at SS TT FF both modes, 0.9 ps data and 0.5 ps clock path optimism; SDC read back within 1 ps
 release30-clean-release,2026-12-27,all,make release,,,,,,,SIGNOFF PASS nile_chan (30 checks; mutants 27 of 30 and 15 of 20), nile_idm (31; 26 of 30 and 17 of 20) and nile_idm_column (31; 26 of 30 and 17 of 20) by the locked bench; release exit 0 after 5636 s from the start of make signoff
 release30-ci,2026-12-27,all,.ci/run,,,,,,,fresh clone of 8070bc2 with an empty HOME: ci: passed in 604 s; lock not applicable without a lock beside the clone
+release30b-stale-before,2026-12-28,both,make check-rules,,,,,,,export of a21d3ae without build/ and with five seeded PASS results: every rule script stopped on a missing input and make ignored it; rules_report PASS; make exit 0
+release30b-stale-after,2026-12-28,both,make check-rules,,,,,,,the same on the tree of 9fbce6c: each rule script FAIL; rules_report FAIL with five no-result rows; make exit 2; the same with the column derivative's variables
+release30b-base,2026-12-28,all,make signoff,,,,,,,fresh clone of a21d3ae (release 3.0 documents) in 6097 s: SIGNOFF PASS 29 / 30 / 30; checks and checks-column PASS; figures equal release30-clean-*; the mended check-rules check-vt and check-ir passed on this build
+release30b-clean-chan,2026-12-28,nile_chan,signoff whole --record,25.5,0.0,8.6,0,0,3281,fresh clone of 61eebb5 beside the lock with an empty HOME; make signoff 5836 s; SIGNOFF PASS (29 checks); record unchanged
+release30b-clean-top,2026-12-28,nile_idm,signoff whole --record,35.2,0.0,12.7,0,0,2084,SIGNOFF PASS (30 checks); ECO padded 3 ends; record unchanged
+release30b-clean-column,2026-12-28,nile_idm_column,signoff whole --record,46.3,0.0,13.5,0,0,2133,SIGNOFF PASS (30 checks); ECO padded 0 ends; record unchanged
+release30b-clean-def-compare,2026-12-28,all,def_compare.py,,,,,,,final DEFs of nile_chan nile_idm and nile_idm_column against release30b-base's: PASS with 12 sections equal at each; synthesized netlists byte-equal; GDS differ in header dates only
+release30b-clean-checks,2026-12-28,all,make -k checks and make checks-column,18.9,,12.3,,,,checks: PASS and checks-column: PASS from emptied folders; every report equal to release30b-base's but for run times; rules 0 / 0 / 0 at both tops (longest stub 0.347 and 0.310 um)
+release30b-clean-handoff,2026-12-28,nile_idm,make handoff,,,,,,,43 files; manifest names release 3.0 and commit 61eebb5 clean; rules report from the mended check; 13404 arcs 0.7 ps data and 0.5 ps clock path
+release30b-clean-handoff-column,2026-12-28,nile_idm_column,make handoff-column,,,,,,,44 files; manifest names release 3.0 and commit 61eebb5 clean; rules report from the mended check; 13404 arcs 0.9 ps data and 0.5 ps clock path

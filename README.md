@@ -26,8 +26,13 @@ with an empty home folder, beside the lock, gives SIGNOFF PASS on
 `nile_chan` (29 checks), `nile_idm` (30) and `nile_idm_column` (30), and
 every own check of both tops passes (runs `release30-clean-*`). `make
 release` then passes every release bar on all three (30, 31 and 31 checks,
-run `release30-clean-release`). Commits after cfc1334 touch only documents
-and `runs/`.
+run `release30-clean-release`). Commits after cfc1334 change the own checks,
+which each start from an empty results folder and fail when one of their
+scripts fails, a comment in the RTL, the documents and `runs/`. One `make
+signoff` of 61eebb5 in a fresh clone gives the same final layouts, sign-off
+verdicts and figures, and its hand-off sets, which name that commit, carry
+rules reports from the mended check (runs `release30b-clean-*`, run record
+Release 3.0: own checks from fresh results).
 
 Release 2.1 is the 1.2 GHz grade of release 2.0 (`clk_smp` at 833 ps for a
 1.2 GS/s ADC) with 2.0's function, outline, period and every pin and supply
@@ -74,37 +79,39 @@ commit 2e6558d in a fresh clone with an empty home folder (runs
 of b4c4489 (runs `release21b-clean-*`). The 1.6:1 block of release 3.0 is
 2.1's layout, whose final DEFs the release build of 3.0 equals, and that build
 gave every one of its figures again (runs `release30-clean-*`). The column
-derivative's figures are those of the release build of commit cfc1334 in a
-fresh clone with an empty home folder (runs `release30-clean-*`), where the
-partition's are shared. Figures that rest on the SRAMs' typical-only timing
+derivative's figures are those of the build of commit 61eebb5 in a fresh
+clone with an empty home folder, beside the lock (runs `release30b-clean-*`),
+where the partition's are shared. That build repeats the layouts and figures
+of the release build of cfc1334 (runs `release30-clean-*`), whose release bars
+it did not run again. Figures that rest on the SRAMs' typical-only timing
 and power views are estimates.
 
 | target | limit | release 2.0 | release 2.1 | 2.1 run | column derivative, release 3.0 | 3.0 run |
 |---|---|---|---|---|---|---|
-| sign-off verdict, partition / top | SIGNOFF PASS | PASS (28) / PASS (30); release bars PASS | PASS (29) / PASS (30); release bars PASS (30) / PASS (31) | release21c-clean-chan, release21c-clean-top, release21c-clean-release | PASS (30); release bars PASS (31) | release30-clean-column, release30-clean-release |
-| mutants caught, partition / top | 26 of 30 and 14 of 20 | 26 / 26 of 30; 15 / 18 of 20 | 27 / 26 of 30; 15 / 18 of 20 (17 by the locked bench alone) | release21c-clean-chan, release21c-clean-top | 26 of 30; 18 of 20 (17 by the locked bench alone) | release30-clean-column, release30-clean-release |
-| setup at SS with OCV, partition / top | >= 0 ps | +12.3 / +37.1 ps | +25.5 / +35.2 ps | as above | +46.3 ps at the top | release30-clean-column |
-| hold at FF, partition / top | >= 0 ps; top >= +10 ps (2.1) | +9.9 / +6.8 ps | +8.6 / +12.7 ps | as above | +13.5 ps at the top, both modes | release30-clean-column |
-| the ECO's hold at FF against sign-off's, worst ends of both modes | within 1 ps (2.1) | not measured | 0.06 ps over 44 ends | release21c-clean-checks | 0.04 ps over 40 ends | release30-clean-checks |
-| top pins against release 2.0's | every signal pin and supply strap equal (2.1) | the 2.0 layout | 567 of 567 pins and 100 of 100 straps equal | as above | 567 pins and 50 straps equal to its own tables | release30-clean-checks |
-| flat setup at SS, flat hold at FF, both modes | >= 0 ps; hold >= +9 ps (2.1) | +6.2 / +6.9 ps | +12.3 / +12.3 ps | as above | +18.9 / +12.3 ps | release30-clean-checks |
-| clock insertion over every `clk_smp` sink, SS / FF | <= 600 ps | 433.1 / 265.0 ps | 435.1 / 265.1 ps | as above | 493.7 / 301.4 ps (partition pins 243.1 ps, budget 280) | release30-clean-checks |
-| clock spread over every `clk_smp` sink, SS / FF | <= 100 ps | 52.5 / 38.7 ps | 76.9 / 46.5 ps | as above | 76.4 / 45.4 ps | release30-clean-checks |
-| clock trunks on M5 and above, padding, reserved M7 tracks | no violation | 0, 0, 0 | 0, 0, 0 (longest stub 0.454 and 0.347 um) | as above | 0, 0, 0 (longest stub 0.310 um) | release30-clean-checks |
-| SLVT share of cells | <= 25% | 3.48% | 6.97% | as above | 6.93% | release30-clean-checks |
-| static IR per rail: partition, top, sum | 0.5%, 1.5%, 2% | VDD 0.338, 1.367, 1.705%; VSS 0.370, 1.341, 1.712% | VDD 0.338, 1.366, 1.704%; VSS 0.370, 1.340, 1.710% | sign-off runs, release21c-clean-checks | VDD 0.338, 1.340, 1.678%; VSS 0.370, 1.233, 1.603% | release30-clean-column, release30-clean-checks |
-| power at TT, workload, partition / top | <= 19.34 / 139.72 mW | 18.129 / 131.71 mW | 18.111 / 131.59 mW | sign-off runs (goals) | 131.47 mW (limit 132.05) | release30-clean-column (goals) |
-| own cells' power at TT (`power_mw - macro_power_mw`), partition / top | <= 1.36 / 4.69 mW (2.1) | 1.334 / 4.602 mW | 1.316 / 4.562 mW | sign-off runs (goals) | 4.435 mW (limit 5.02) | release30-clean-column (goals) |
-| idle power of the top's own cells and banks at TT | <= 6.49 mW | 6.311 mW | 6.254 mW | release21c-clean-checks | 6.203 mW | release30-clean-checks |
-| hold buffers at the top, each counted once | <= 675 (2.1) | 817 | 576 | as above | 654 | release30-clean-checks |
-| spares, partition / top, reach | 1.5% of the base, 10% flops; <= 24 um | 374 / 1,445; 21.6 / 20.6 um | 374 / 1,445 (1.69% / 10.42%, 11.8% flops); 20.6 / 20.7 um | as above | 1,411 (9.73%, 11.8% flops); 20.7 um | release30-clean-checks |
-| scan chains | <= 400 flops, shifted | 72, longest 295, 1,025 and 12,367 compares | 72, longest 297, 1,035 and 13,183 compares | as above | 72, longest 304, 13,687 compares | release30-clean-checks |
-| DRC | no violation beyond a stock block's rules | 0 (13,651 and 43,756 stock markers) | 0 (13,322 and 43,234 stock markers) | sign-off runs | 0 (43,835 stock markers) | release30-clean-column |
-| line latency, throughput | <= 300, 256 cycles | 284, 256 | 284, 256 | bench `workload` in the sign-off runs | 284, 256 | bench `workload` in release30-clean-column |
-| die area, partition / top | <= 8,500 / 57,650 um2 | 8,494.7 / 57,645 | 8,494.7 / 57,645 | sign-off runs | 58,299 um2, 153.792 x 379.08 um (slot 175 x 380 um, 66,500 um2) | release30-clean-column |
+| sign-off verdict, partition / top | SIGNOFF PASS | PASS (28) / PASS (30); release bars PASS | PASS (29) / PASS (30); release bars PASS (30) / PASS (31) | release21c-clean-chan, release21c-clean-top, release21c-clean-release | PASS (30); release bars PASS (31) | release30b-clean-column, release30-clean-release |
+| mutants caught, partition / top | 26 of 30 and 14 of 20 | 26 / 26 of 30; 15 / 18 of 20 | 27 / 26 of 30; 15 / 18 of 20 (17 by the locked bench alone) | release21c-clean-chan, release21c-clean-top | 26 of 30; 18 of 20 (17 by the locked bench alone) | release30b-clean-column, release30-clean-release |
+| setup at SS with OCV, partition / top | >= 0 ps | +12.3 / +37.1 ps | +25.5 / +35.2 ps | as above | +46.3 ps at the top | release30b-clean-column |
+| hold at FF, partition / top | >= 0 ps; top >= +10 ps (2.1) | +9.9 / +6.8 ps | +8.6 / +12.7 ps | as above | +13.5 ps at the top, both modes | release30b-clean-column |
+| the ECO's hold at FF against sign-off's, worst ends of both modes | within 1 ps (2.1) | not measured | 0.06 ps over 44 ends | release21c-clean-checks | 0.04 ps over 40 ends | release30b-clean-checks |
+| top pins against release 2.0's | every signal pin and supply strap equal (2.1) | the 2.0 layout | 567 of 567 pins and 100 of 100 straps equal | as above | 567 pins and 50 straps equal to its own tables | release30b-clean-checks |
+| flat setup at SS, flat hold at FF, both modes | >= 0 ps; hold >= +9 ps (2.1) | +6.2 / +6.9 ps | +12.3 / +12.3 ps | as above | +18.9 / +12.3 ps | release30b-clean-checks |
+| clock insertion over every `clk_smp` sink, SS / FF | <= 600 ps | 433.1 / 265.0 ps | 435.1 / 265.1 ps | as above | 493.7 / 301.4 ps (partition pins 243.1 ps, budget 280) | release30b-clean-checks |
+| clock spread over every `clk_smp` sink, SS / FF | <= 100 ps | 52.5 / 38.7 ps | 76.9 / 46.5 ps | as above | 76.4 / 45.4 ps | release30b-clean-checks |
+| clock trunks on M5 and above, padding, reserved M7 tracks | no violation | 0, 0, 0 | 0, 0, 0 (longest stub 0.454 and 0.347 um) | as above | 0, 0, 0 (longest stub 0.310 um) | release30b-clean-checks |
+| SLVT share of cells | <= 25% | 3.48% | 6.97% | as above | 6.93% | release30b-clean-checks |
+| static IR per rail: partition, top, sum | 0.5%, 1.5%, 2% | VDD 0.338, 1.367, 1.705%; VSS 0.370, 1.341, 1.712% | VDD 0.338, 1.366, 1.704%; VSS 0.370, 1.340, 1.710% | sign-off runs, release21c-clean-checks | VDD 0.338, 1.340, 1.678%; VSS 0.370, 1.233, 1.603% | release30b-clean-column, release30b-clean-checks |
+| power at TT, workload, partition / top | <= 19.34 / 139.72 mW | 18.129 / 131.71 mW | 18.111 / 131.59 mW | sign-off runs (goals) | 131.47 mW (limit 132.05) | release30b-clean-column (goals) |
+| own cells' power at TT (`power_mw - macro_power_mw`), partition / top | <= 1.36 / 4.69 mW (2.1) | 1.334 / 4.602 mW | 1.316 / 4.562 mW | sign-off runs (goals) | 4.435 mW (limit 5.02) | release30b-clean-column (goals) |
+| idle power of the top's own cells and banks at TT | <= 6.49 mW | 6.311 mW | 6.254 mW | release21c-clean-checks | 6.203 mW | release30b-clean-checks |
+| hold buffers at the top, each counted once | <= 675 (2.1) | 817 | 576 | as above | 654 | release30b-clean-checks |
+| spares, partition / top, reach | 1.5% of the base, 10% flops; <= 24 um | 374 / 1,445; 21.6 / 20.6 um | 374 / 1,445 (1.69% / 10.42%, 11.8% flops); 20.6 / 20.7 um | as above | 1,411 (9.73%, 11.8% flops); 20.7 um | release30b-clean-checks |
+| scan chains | <= 400 flops, shifted | 72, longest 295, 1,025 and 12,367 compares | 72, longest 297, 1,035 and 13,183 compares | as above | 72, longest 304, 13,687 compares | release30b-clean-checks |
+| DRC | no violation beyond a stock block's rules | 0 (13,651 and 43,756 stock markers) | 0 (13,322 and 43,234 stock markers) | sign-off runs | 0 (43,835 stock markers) | release30b-clean-column |
+| line latency, throughput | <= 300, 256 cycles | 284, 256 | 284, 256 | bench `workload` in the sign-off runs | 284, 256 | bench `workload` in release30b-clean-column |
+| die area, partition / top | <= 8,500 / 57,650 um2 | 8,494.7 / 57,645 | 8,494.7 / 57,645 | sign-off runs | 58,299 um2, 153.792 x 379.08 um (slot 175 x 380 um, 66,500 um2) | release30b-clean-column |
 | partition utilization at global placement | 54 +/- 4%; <= 56.5% (2.1) | 58.0% | 55.9% | placement log of release21c-clean-chan | the 2.1 partition | - |
 | placed setup at SS, partition | >= -42 ps | +4.8 ps | +20.0 ps | release21-area-step3 | +45.6 ps at the top, +20.0 ps flat | release30a-place |
-| top's hand-off views against flat timing | optimistic by <= 5 ps | 13,404 arcs at SS, TT and FF in both modes; 1.0 ps (data), 0.4 ps (clock path) | 13,404 arcs; 0.7 ps (data), 0.5 ps (clock path) | release21c-clean-handoff | 13,404 arcs; 0.9 ps (data), 0.5 ps (clock path) | release30-clean-handoff-column |
+| top's hand-off views against flat timing | optimistic by <= 5 ps | 13,404 arcs at SS, TT and FF in both modes; 1.0 ps (data), 0.4 ps (clock path) | 13,404 arcs; 0.7 ps (data), 0.5 ps (clock path) | release21c-clean-handoff | 13,404 arcs; 0.9 ps (data), 0.5 ps (clock path) | release30b-clean-handoff-column |
 
 The 2.1 partition holds 22,904 placed standard cells and the top 16,680
 (sign-off runs, placed cells), against 24,272 and 17,182 in 2.0. The frame
@@ -376,7 +383,7 @@ the guide in [tools/](tools/).
 | `make pin-table-column PIN_TABLE_BUILD=DIR`, `make check-pins-column` | the derivative's pin and supply tables, written from a checkout of this commit with its build; the final DEF and abstract against them; `-bad` on moved copies |
 | `make place-column`, `make layout-column`, `make eco-column` | the derivative's layout to global placement, to GDS, and its timing ECO |
 | `make placed-classes PLACED_TOP=nile_idm_column` | the worst placed path of each class of the top's paths at SS; `check-placed-flat` takes the same `PLACED_TOP` |
-| `make checks` | the project's own checks: flat timing, clock insertion and spread, SLVT share, IR sum, the three layout rules, scan shift, the bank branch path, the hold buffer count, idle power, spares, the top's pins against the pin tables and the ECO's hold against sign-off's |
+| `make checks` | the project's own checks, each from an empty results folder: flat timing, clock insertion and spread, SLVT share, IR sum, the three layout rules, scan shift, the bank branch path, the hold buffer count, idle power, spares, the top's pins against the pin tables and the ECO's hold against sign-off's |
 | `make handoff` | the hand-off set: GDS, LEF, Liberty at SS, TT and FF (the top's in both modes), scan netlist, SPEF at SS, TT and FF and stand-alone SDC of both levels, the rule set-up and report, the comparison of the top's views with flat timing at SS, TT and FF, and a manifest, in `build/handoff` |
 | `make baseline-833` | the routed release 1.4 layouts timed at 833 ps, by class of path (`BASELINE_RUN` names the 1.4 build) |
 | `make check-placed-flat` | flat timing of both placed levels at SS with placement parasitics |
