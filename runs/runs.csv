@@ -212,3 +212,4 @@ release30b-clean-def-compare,2026-12-28,all,def_compare.py,,,,,,,final DEFs of n
 release30b-clean-checks,2026-12-28,all,make -k checks and make checks-column,18.9,,12.3,,,,checks: PASS and checks-column: PASS from emptied folders; every report equal to release30b-base's but for run times; rules 0 / 0 / 0 at both tops (longest stub 0.347 and 0.310 um)
 release30b-clean-handoff,2026-12-28,nile_idm,make handoff,,,,,,,43 files; manifest names release 3.0 and commit 61eebb5 clean; rules report from the mended check; 13404 arcs 0.7 ps data and 0.5 ps clock path
 release30b-clean-handoff-column,2026-12-28,nile_idm_column,make handoff-column,,,,,,,44 files; manifest names release 3.0 and commit 61eebb5 clean; rules report from the mended check; 13404 arcs 0.9 ps data and 0.5 ps clock path
+release30b-ci,2026-12-28,all,.ci/run,,,,,,,fresh clone of 311044d with an empty HOME: ci: passed in 918 s; lock not applicable without a lock beside the clone

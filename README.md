@@ -405,9 +405,9 @@ the guide in [tools/](tools/).
 | `make bench-long` | the counter and frame-tag wrap run (about two minutes) |
 
 CI runs `.ci/run`, which calls `make ci`. On a fresh clone with an empty home
-folder it passed in 604 s on the release documents (run `release30-ci`), with the faults of both levels,
-every bench run from an unknown start, and the derivative's placement and
-floorplan check.
+folder it passed in 918 s on 311044d (run `release30b-ci`), with the faults of
+both levels, every bench run from an unknown start, and the derivative's
+placement and floorplan check.
 
 ## Layout of the repository
 
