@@ -398,12 +398,13 @@ Trigger count (changed in release 1.4)
    disabled.
 
    ``CTRL.ENABLE`` reaches the sample domain through a two-flop synchronizer.
-   A write to ``CTRL`` takes effect at the ``apb_pclk`` edge that ends its setup
-   phase, or at a later edge while ``apb_pready`` is held low in the first
-   cycles after an APB reset. Call E the first ``clk_smp`` rising edge after the
-   ``apb_pclk`` edge at which a write changes ``ENABLE``. An APB reset clears
-   ``ENABLE`` at the third rising edge of ``apb_pclk`` that samples
-   ``apb_presetn`` low, and E counts from that edge. A ``trig_event`` pulse
+   A write to ``CTRL`` takes effect at the ``apb_pclk`` edge at which the
+   access is decided. That is the edge that ends its setup phase, or edge 6
+   for an access that waits in the first cycles after an APB reset (section
+   Clock domains and resets, First cycles after a reset). Call E the first
+   ``clk_smp`` rising edge after the ``apb_pclk`` edge at which a write changes
+   ``ENABLE``. An APB reset clears ``ENABLE`` at the third rising edge of
+   ``apb_pclk`` that samples ``apb_presetn`` low, and E counts from that edge. A ``trig_event`` pulse
    sampled at edge E or earlier is decided with the old value, one sampled at
    E + 2 or later with the new value, and one sampled at E + 1 with either, so
    it can land in either counter. It is counted in exactly one of them.
@@ -413,17 +414,20 @@ set, or has a frame in progress. After ``CTRL.ENABLE`` is cleared, ``STATUS.BUSY
 therefore stays set until the sample domain has seen the clear and no frame
 remains. The ``STATUS`` bits cross to the APB side through two-flop
 synchronizers. A ``STATUS`` read shows the sample domain as it was one to three
-``apb_pclk`` cycles before the end of its setup phase, and an access is refused
-for ``BUSY`` or ``SMP_RESET`` on the same values.
+``apb_pclk`` cycles before the edge at which the access is decided (Trigger
+count), and an access is refused for ``BUSY`` or ``SMP_RESET`` on the same
+values.
 
 Registers
 ---------
 
 The APB address is 16 bits. Registers answer in the access phase with no wait
 state, except the counters and the tables, which are reached in the sample
-domain through the table handshake and take wait states. A table or counter
-access takes at most five wait states, and up to five more when it starts while
-``apb_pready`` is held low after an APB reset.
+domain through the table handshake and take wait states, and except in the
+first cycles after an APB reset (section Clock domains and resets, First
+cycles after a reset). A table or counter access takes at most five wait
+states, and up to five more when it starts while ``apb_pready`` is held low
+after an APB reset.
 
 .. list-table::
    :header-rows: 1
@@ -540,8 +544,8 @@ Read data
         - as in operation (unknown after power-up)
       * - from the third rising edge that samples ``apb_presetn`` low
         - 0, through the release of the reset and until the first read
-          completes, at the earliest at the sixth rising edge after
-          ``apb_presetn`` rises
+          completes, at the earliest in the cycle after edge 6 (section
+          Clock domains and resets, First cycles after a reset)
 
    A read that is in progress when ``apb_presetn`` falls can still complete at
    the first or second edge of the reset, with its data on ``apb_prdata`` and
@@ -585,11 +589,12 @@ sample domain sees the disable before any frame register bit moves.
 
 First cycles after a reset
    While its reset synchronizer holds the APB logic in reset, and for three
-   ``apb_pclk`` cycles after, ``apb_pready`` is low, so an access started in the
-   first cycle after ``apb_presetn`` rises takes wait states and then completes
-   normally. A transfer that the master keeps open through the block's APB
-   reset is served once after the reset, as one that starts in the first cycle
-   after it, and ``apb_pready`` stays low until then. The three cycles let
+   ``apb_pclk`` cycles after, ``apb_pready`` is low. Count the first rising edge
+   of ``apb_pclk`` that samples ``apb_presetn`` high as edge 1. An access whose
+   setup phase ends at edges 1 to 5 takes wait states, is decided at edge 6 and
+   then completes normally. A transfer that the master keeps open through the
+   block's APB reset is served once after the reset, decided at edge 6 too, and
+   ``apb_pready`` stays low until then. The three cycles let
    ``STATUS.BUSY`` and ``STATUS.SMP_RESET`` leave their reset value (set) before
    the first access is decided. Counting from the first cycle that samples
    ``rst_smp_n`` high as cycle 0, a trigger in cycles 0 to 7 is ignored and not
