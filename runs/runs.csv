@@ -213,3 +213,4 @@ release30b-clean-checks,2026-12-28,all,make -k checks and make checks-column,18.
 release30b-clean-handoff,2026-12-28,nile_idm,make handoff,,,,,,,43 files; manifest names release 3.0 and commit 61eebb5 clean; rules report from the mended check; 13404 arcs 0.7 ps data and 0.5 ps clock path
 release30b-clean-handoff-column,2026-12-28,nile_idm_column,make handoff-column,,,,,,,44 files; manifest names release 3.0 and commit 61eebb5 clean; rules report from the mended check; 13404 arcs 0.9 ps data and 0.5 ps clock path
 release30b-ci,2026-12-28,all,.ci/run,,,,,,,fresh clone of 311044d with an empty HOME: ci: passed in 918 s; lock not applicable without a lock beside the clone
+release30c-ci,2026-12-28,all,.ci/run,,,,,,,fresh clone of d130492 (interface specification only) with an empty HOME: ci: passed in 967 s; lock not applicable without a lock beside the clone

@@ -405,7 +405,7 @@ the guide in [tools/](tools/).
 | `make bench-long` | the counter and frame-tag wrap run (about two minutes) |
 
 CI runs `.ci/run`, which calls `make ci`. On a fresh clone with an empty home
-folder it passed in 918 s on 311044d (run `release30b-ci`), with the faults of
+folder it passed in 967 s on d130492 (run `release30c-ci`), with the faults of
 both levels, every bench run from an unknown start, and the derivative's
 placement and floorplan check.
 
